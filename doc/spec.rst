@@ -447,8 +447,10 @@ eighths.
 
 Triangles are processed in the order of their TRI1 beats. The quads of one
 triangle are processed by block row (by from 0 to 3), then by block in the row
-(bx from 0 to 3), then by quad in the block in the order (0,0), (1,0), (0,1),
-(1,1). A quad takes part when it holds a covered sample.
+(bx from 0 to 3), then by quad in the block in the order (0,0), (0,1), (1,0),
+(1,1) of its position in the block. The west column comes first because a
+coverage array of width 2 tests the west half of a block before the east half.
+A quad takes part when it holds a covered sample.
 
 For each covered sample the new depth D is compared with the stored depth by
 the triangle's compare function. A sample passes when it is covered and the
