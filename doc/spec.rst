@@ -23,540 +23,90 @@ coverage array tests in one cycle. It is set to 4, so the region is a whole
 block. The value 2 is legal and halves the coverage rate, and 3 is not legal
 because quads are two pixels wide.
 
-2. Ports
-========
+The ports and handshakes, the reset behaviour by cycle, the packet formats and
+sequence rules, the geometry and arithmetic, the depth test, the output word,
+the merge window and the latency and throughput are specified in the
+Milos-RAST interface specification, sections 2 to 7. Its section 8 gives the
+outcome wherever requests meet on one address or resource.
 
-All ports are synchronous to ``clk``. Budgets count from the mean clock arrival
-at the registers. In scan shift mode every port has 4.0 ns of input and output
-budget against the 10 ns shift clock.
+The macro ``fakeregfile_64x64`` has a typical timing view only. Every figure
+in this document that rests on its timing or power is an estimate, and so is
+every cell count, area and utilization until synthesis and layout have
+measured it.
 
-.. list-table:: Ports
-   :header-rows: 1
+2. Units and pipeline
+=====================
 
-   * - Port
-     - Dir
-     - Width
-     - Edge
-     - Function
-     - Budget (func)
-   * - ``clk``
-     - in
-     - 1
-     - south
-     - core clock
-     - 888.8 ps period
-   * - ``rst_n``
-     - in
-     - 1
-     - south
-     - synchronous reset, active low
-     - input 445 ps
-   * - ``tri_valid``
-     - in
-     - 1
-     - west
-     - a beat is offered
-     - input 355 ps
-   * - ``tri_data``
-     - in
-     - 192
-     - west
-     - packet beat (section 4)
-     - input 355 ps
-   * - ``tri_ready``
-     - out
-     - 1
-     - west
-     - a beat can be taken, driven by a flop
-     - output 355 ps
-   * - ``quad_valid``
-     - out
-     - 1
-     - east
-     - a quad or tile marker is offered, driven by a flop
-     - output 445 ps
-   * - ``quad_data``
-     - out
-     - 64
-     - east
-     - output word (section 6), driven by flops
-     - output 445 ps
-   * - ``quad_ready``
-     - in
-     - 1
-     - east
-     - dispatch can take a word, captured in a flop
-     - input 445 ps
-   * - ``scan_en``
-     - in
-     - 1
-     - south
-     - scan shift enable, held low in functional mode
-     - input 445 ps
-   * - ``scan_in``
-     - in
-     - 8
-     - south
-     - scan chain inputs
-     - shift mode only
-   * - ``scan_out``
-     - out
-     - 8
-     - south
-     - scan chain outputs
-     - shift mode only
-
-Both streams use valid/ready handshakes. A transfer takes place in every cycle
-in which valid and ready are both high. The source must hold valid and the data
-until the transfer. ``tri_ready`` and ``quad_valid`` may fall only after a
-transfer or at reset. ``quad_ready`` may change in any cycle. Every port is
-driven by ``BUFx4_ASAP7_75t_L`` and every output carries 4 fF.
-
-3. Reset
-========
-
-``rst_n`` is synchronous. It is sampled by a first flop (``reset_early_q``) and
-then a second (``reset_q``), whose output drives the reset tree of the control
-state. Only control state is reset. Datapath registers are not.
-
-A cycle is the interval after a rising edge of ``clk``. An input that is high
-in cycle n is sampled at the end of cycle n. The table below gives the port
-behaviour when ``rst_n`` is low in cycles A to B-1 and high from cycle B on
-(B is at least A+1).
-
-.. list-table:: Reset behaviour by cycle
-   :header-rows: 1
-
-   * - Cycle
-     - ``tri_ready``
-     - ``quad_valid``
-     - Internal state
-   * - A
-     - as before reset
-     - as before reset
-     - running
-   * - A+1 to B+1
-     - low
-     - low
-     - reset at the end of every cycle from A+2 to B+1
-   * - B+2
-     - high
-     - low
-     - running from its reset values
-
-A transfer in cycle A or earlier completes normally at the port, but nothing
-that entered the block before the end of cycle A appears at the east port
-after cycle A. The first beat that can be taken after reset is the one offered
-in cycle B+2, and it is processed normally. ``tri_ready`` is cleared directly
-from ``rst_n`` in parallel with ``reset_early_q``, and held low by
-``reset_early_q`` until the reset tree has acted, so that no beat is taken
-while the logic behind the port is in reset.
-
-After reset the block behaves as after a TILE packet with clear depth
-0xFFFFFF and as after a STATE packet with compare function LESS, depth writes
-enabled and merging enabled. No tile marker is sent for this reset.
-
-4. Input packets
-================
-
-4.1 Beat types
---------------
-
-Every 192-bit beat carries its type in bits 191:189. Bits marked reserved are
-ignored.
-
-.. list-table:: Beat types
-   :header-rows: 1
-
-   * - Type
-     - Code
-     - Function
-   * - TRI0
-     - 1
-     - first beat of a triangle, edges 0 and 1, bounding box, tag
-   * - TRI1
-     - 2
-     - second beat of a triangle, edge 2 and depth plane
-   * - TILE
-     - 3
-     - start of a tile, clear depth and tile number
-   * - STATE
-     - 4
-     - depth compare function, depth write enable, merge enable
-   * - unknown
-     - 0, 5, 6, 7
-     - dropped
-
-4.2 TRI0
---------
-
-All fields are two's complement unless marked unsigned.
-
-.. list-table:: TRI0 fields
-   :header-rows: 1
-
-   * - Bits
-     - Field
-     - Format
-   * - 20:0
-     - ``a0``
-     - 21 bits, 8 fractional
-   * - 41:21
-     - ``b0``
-     - 21 bits, 8 fractional
-   * - 80:42
-     - ``c0``
-     - 39 bits, 16 fractional
-   * - 101:81
-     - ``a1``
-     - 21 bits, 8 fractional
-   * - 122:102
-     - ``b1``
-     - 21 bits, 8 fractional
-   * - 161:123
-     - ``c1``
-     - 39 bits, 16 fractional
-   * - 165:162
-     - ``x_min``
-     - unsigned pixel column, 0 to 15
-   * - 169:166
-     - ``x_max``
-     - unsigned pixel column, 0 to 15
-   * - 173:170
-     - ``y_min``
-     - unsigned pixel row, 0 to 15
-   * - 177:174
-     - ``y_max``
-     - unsigned pixel row, 0 to 15
-   * - 185:178
-     - ``tag``
-     - unsigned primitive tag
-   * - 188:186
-     - reserved
-     -
-   * - 191:189
-     - type
-     - 1
-
-4.3 TRI1
---------
-
-.. list-table:: TRI1 fields
-   :header-rows: 1
-
-   * - Bits
-     - Field
-     - Format
-   * - 20:0
-     - ``a2``
-     - 21 bits, 8 fractional
-   * - 41:21
-     - ``b2``
-     - 21 bits, 8 fractional
-   * - 80:42
-     - ``c2``
-     - 39 bits, 16 fractional
-   * - 119:81
-     - ``z0``
-     - 39 bits, 8 fractional, depth at the tile origin
-   * - 152:120
-     - ``dzdx``
-     - 33 bits, 8 fractional, depth per pixel in x
-   * - 185:153
-     - ``dzdy``
-     - 33 bits, 8 fractional, depth per pixel in y
-   * - 188:186
-     - reserved
-     -
-   * - 191:189
-     - type
-     - 2
-
-4.4 TILE and STATE
-------------------
-
-.. list-table:: TILE and STATE fields
-   :header-rows: 1
-
-   * - Beat
-     - Bits
-     - Field
-   * - TILE
-     - 23:0
-     - ``clear_depth``, unsigned
-   * - TILE
-     - 39:24
-     - ``tile_number``, unsigned
-   * - STATE
-     - 2:0
-     - ``compare`` (table below)
-   * - STATE
-     - 3
-     - ``write_enable``
-   * - STATE
-     - 4
-     - ``merge_enable``
-
-Other bits below 189 are reserved. The compare functions are coded as follows.
-
-.. list-table:: Compare functions
-   :header-rows: 1
-
-   * - Code
-     - Function
-     - A covered sample passes when
-   * - 0
-     - NEVER
-     - never
-   * - 1
-     - LESS
-     - new < stored
-   * - 2
-     - EQUAL
-     - new = stored
-   * - 3
-     - LEQUAL
-     - new <= stored
-   * - 4
-     - GREATER
-     - new > stored
-   * - 5
-     - NOTEQUAL
-     - new /= stored
-   * - 6
-     - GEQUAL
-     - new >= stored
-   * - 7
-     - ALWAYS
-     - always
-
-4.5 Packet sequence and malformed packets
------------------------------------------
-
-A triangle is a TRI0 beat followed by a TRI1 beat as the next transferred beat.
-Idle cycles may separate them. TILE and STATE are single beats that may arrive
-between triangles. A STATE applies to every triangle whose TRI1 is transferred
-after it, and may change within a tile. A TILE applies to every later triangle.
-
-The block holds one TRI0 at a time. The rules below are applied to every
-transferred beat in order.
-
-.. list-table:: Beat handling
-   :header-rows: 1
-
-   * - Beat
-     - TRI0 held
-     - Action
-   * - TRI0
-     - no
-     - the beat is held
-   * - TRI0
-     - yes
-     - the held TRI0 is dropped and the new beat is held
-   * - TRI1
-     - yes
-     - the triangle is formed from both beats, nothing is held
-   * - TRI1
-     - no
-     - the beat is dropped
-   * - TILE, STATE
-     - no
-     - the packet is processed
-   * - TILE, STATE
-     - yes
-     - the held TRI0 is dropped, then the packet is processed
-   * - unknown
-     - either
-     - the beat is dropped, and a held TRI0 is dropped
-
-A dropped beat has no other effect. A reset drops a held TRI0.
-
-5. Geometry and arithmetic
-==========================
-
-5.1 Coordinates
----------------
-
-Coordinates are tile-relative, with x increasing to the east and y increasing
-to the north, both in pixels. Pixel (px, py) covers the square from (px, py)
-to (px+1, py+1), with px and py from 0 to 15. A quad (qx, qy), with qx and qy
-from 0 to 7, holds the pixels (2qx, 2qy), (2qx+1, 2qy), (2qx, 2qy+1) and
-(2qx+1, 2qy+1), numbered 0 to 3 in that order. Its address is 8qy + qx. A
-block (bx, by), with bx and by from 0 to 3, holds the pixels 4bx to 4bx+3 and
-4by to 4by+3, and its index is 4by + bx.
-
-Each pixel has four samples, numbered 0 to 3, at the offsets below in eighths
-of a pixel. Sample s of a quad, from 0 to 15, is sample s mod 4 of pixel s/4
-(integer division).
-
-.. list-table:: Sample offsets in a pixel
-   :header-rows: 1
-
-   * - Sample
-     - x offset (eighths)
-     - y offset (eighths)
-   * - 0
-     - 3
-     - 1
-   * - 1
-     - 7
-     - 3
-   * - 2
-     - 1
-     - 5
-   * - 3
-     - 5
-     - 7
-
-The position of a sample in eighths of a pixel is X8 = 8px + x offset and
-Y8 = 8py + y offset. In units of 1/256 pixel it is X = 32 X8 and Y = 32 Y8.
-
-5.2 Edges and coverage
-----------------------
-
-Edge i has the value E_i = a_i X + b_i Y + c_i at a sample, computed exactly
-in integers. The fields hold a and b in units of 1/256 and c in units of
-1/65536, so E_i is in units of 1/65536 and needs 41 bits. Setup orients the
-edges so that the inside of the triangle is positive.
-
-Edge i is a top or left edge when a_i > 0, or a_i = 0 and b_i > 0. A sample is
-inside edge i when E_i > 0, or when E_i = 0 and edge i is a top or left edge.
-A sample is covered by a triangle when it is inside all three edges and its
-pixel lies in the bounding box (x_min <= px <= x_max and y_min <= py <= y_max).
-A box with x_min > x_max or y_min > y_max covers nothing.
-
-5.3 Depth
+2.1 Units
 ---------
 
-The depth plane is exact at every sample. With the integer numerator
-N = 8 z0 + dzdx X8 + dzdy Y8, the plane's depth is N/2048 in depth units. The
-sample's depth is rounded to nearest with ties up and clamped to 24 bits:
+The units are listed below from west to east. Each is one module under
+``rtl/``. The cell counts are the plan's estimate for ``COVERAGE_WIDTH`` = 4,
+and the first synthesis checks them.
 
-    D = clamp(floor((N + 1024) / 2048), 0, 0xFFFFFF)
-
-The floor is taken toward minus infinity (an arithmetic shift right by 11).
-The 8 fractional bits of z0, dzdx and dzdy are the guard bits of the
-interpolation, and the three further bits come from the sample positions in
-eighths.
-
-6. Depth test and output
-========================
-
-6.1 Depth test
---------------
-
-Triangles are processed in the order of their TRI1 beats. The quads of one
-triangle are processed by block row (by from 0 to 3), then by block in the row
-(bx from 0 to 3), then by quad in the block in the order (0,0), (0,1), (1,0),
-(1,1) of its position in the block. The west column comes first because a
-coverage array of width 2 tests the west half of a block before the east half.
-A quad takes part when it holds a covered sample.
-
-For each covered sample the new depth D is compared with the stored depth by
-the triangle's compare function. A sample passes when it is covered and the
-compare holds. When the triangle's write enable is set, every passing sample's
-stored depth becomes D. The result is the same as if every quad were tested and
-written in the order above, one at a time.
-
-The depth buffer holds one 24-bit depth per sample of the tile. A TILE packet
-sets every sample to its clear depth, after every quad of the earlier
-triangles and before every quad of the later ones.
-
-6.2 Output word
----------------
-
-A quad whose depth test passes at least one sample is sent east. A quad in
-which no sample passes is not sent. A TILE packet is sent as a tile marker, in
-order after every quad of the earlier triangles and ahead of every quad of the
-later ones.
-
-.. list-table:: Quad word (bit 63 = 0)
+.. list-table:: Units
    :header-rows: 1
+   :widths: 18 62 20
 
-   * - Bits
-     - Field
-   * - 2:0
-     - ``qx``, quad column
-   * - 5:3
-     - ``qy``, quad row
-   * - 21:6
-     - ``coverage``, bit 6+s for sample s, set when the sample passed
-   * - 29:22
-     - tag of pixel 0
-   * - 37:30
-     - tag of pixel 1
-   * - 45:38
-     - tag of pixel 2
-   * - 53:46
-     - tag of pixel 3
-   * - 62:54
-     - zero
-   * - 63
-     - 0
+   * - Unit
+     - Function
+     - Cells (estimate)
+   * - ``tri_in``
+     - input flop stage, packet decode, TRI0 holding register, ``tri_ready``
+     - 900
+   * - ``tri_setup``
+     - fill-rule bias, edge values at the first block row, column terms, the
+       four in-pixel sample depth offsets and the pixel depth steps, in two
+       triangle contexts so that setup of the next triangle overlaps the
+       current one
+     - 6,000
+   * - ``block_scan``
+     - walks the block rows of the bounding box, tests a row of up to four
+       blocks per cycle against the extent of their samples for edge and
+       depth reject, issues one surviving block per cycle with its four quad
+       base depths
+     - 3,500
+   * - ``hiz``
+     - 64 quad and 16 block farthest-depth registers, maximum of each written
+       quad
+     - 4,500
+   * - ``coverage``
+     - registered per-edge partial sums for the 16 sample rows of the block,
+       64 x 3 sign tests with the fill rule, four quad masks
+     - 19,000
+   * - ``quad_queue``
+     - four block entries between coverage (up to four quads per cycle) and
+       the depth test (one quad per cycle), bypassed when empty
+     - 800
+   * - ``depth_interp``
+     - 16 sample depths of the issued quad, each the sum of at most three
+       terms (quad base, pixel step, sample offset), rounded and clamped
+     - 4,000
+   * - ``depth_test``
+     - clear bits, forwarding, compare, write word, issue credits toward the
+       merge window
+     - 5,500
+   * - ``depth_ram`` (six)
+     - wrapper around ``fakeregfile_64x64``
+     - macro
+   * - ``merge_window``
+     - post-depth buffer, four slots, one-cycle merge decision, fixed
+       four-cycle residency
+     - 1,500
+   * - ``quad_out``
+     - two-entry output skid buffer, ``quad_valid``, ``quad_data``,
+       ``quad_ready`` flop
+     - 400
+   * - ``rast_ctrl``
+     - reset flops, configuration state
+     - 500
 
-A pixel's tag is that of the triangle whose samples it holds. The tag of a
-pixel with no coverage bit set is zero.
-
-.. list-table:: Tile marker (bit 63 = 1)
-   :header-rows: 1
-
-   * - Bits
-     - Field
-   * - 15:0
-     - ``tile_number``
-   * - 62:16
-     - zero
-   * - 63
-     - 1
-
-6.3 Merge window
-----------------
-
-Quads leave the depth test one per cycle at most and enter a window of four
-slots, numbered 0 (youngest) to 3 (oldest). The window advances in every cycle
-in which the output register can take the content of slot 3. When it
-advances, slot 3 moves to the output register, every other slot moves up by
-one, and slot 0 takes the candidate or is left empty. The candidate is the
-oldest item in the post-depth buffer, or the item leaving the depth test when
-that buffer is empty. When the window does not advance, the item leaving the
-depth test is put in the post-depth buffer, which has four entries. The depth
-test issues a quad only while the post-depth buffer has a free entry for every
-item in the depth test.
-
-A candidate quad Q merges into slot k, in place of entering slot 0, when slot
-k is the oldest slot for which all of the following hold:
-
-* slot k holds a quad (not a marker) at the same quad position as Q,
-* no slot younger than k holds a tile marker,
-* merging is enabled for both Q and slot k,
-* no pixel holds a coverage bit in both Q and slot k,
-* no slot younger than k holds a quad at the same position with a pixel that
-  also holds a coverage bit in Q.
-
-A merge sets slot k's coverage to the union of both and gives each pixel of Q
-its tag from Q. A merge into slot 3 is allowed and leaves with the slot in the
-same cycle. Merging is enabled for a quad when its triangle's STATE had merge
-enable set. A tile marker never merges and occupies a slot. Merging is decided
-per pixel, so the coverage bits and tag of a pixel always come from one
-triangle, and the fragments of every pixel leave in triangle order.
-
-With ``quad_ready`` held high the window advances every cycle, and a quad stays
-exactly four cycles in the window. A quad at position P that leaves the depth
-test in cycle t can therefore merge with every quad that left it in cycles t-4
-to t-1 without contention.
-
-6.4 Output buffer
------------------
-
-The output register and a second entry form a two-entry skid buffer, because
-``quad_ready`` is taken through a flop. ``quad_valid`` and ``quad_data`` come
-straight from flops.
-
-7. Pipeline, latency and throughput
-===================================
+2.2 Schedule
+------------
 
 The first quad of a triangle follows the schedule below, counted from the
-cycle in which its TRI1 beat is transferred at the west port.
+cycle in which its TRI1 beat is transferred at the west port. No stage may be
+added to it.
 
 .. list-table:: Pipeline schedule
    :header-rows: 1
@@ -596,18 +146,10 @@ cycle in which its TRI1 beat is transferred at the west port.
      - OUT
      - ``quad_valid`` and ``quad_data`` at the east port
 
-The latency of a triangle is the number of cycles from the transfer of its
-TRI1 to the first cycle in which ``quad_valid`` is high with a quad that holds
-one of its pixels. It is 12 cycles when the first block issued holds a covered
-sample, and at most 16 cycles for an isolated triangle (sent when the block is
-idle, with ``quad_ready`` high).
+The farthest-depth update that follows W, and the two counters of section 4,
+are described in the Milos-RAST protocol model check.
 
-The depth test takes one quad per cycle. On a stream of triangles that each
-cover 8 to 24 quads, with ``quad_ready`` high, the block issues at least 95
-quads to the depth test in every 100 cycles between the first and the last
-issue.
-
-8. Depth buffer
+3. Depth buffer
 ===============
 
 The tile's depth is one word per quad, 64 words of 384 bits (16 samples of 24
@@ -621,7 +163,8 @@ read captured at that same edge returns undefined data for the whole macro.
 The read of a macro row is enabled only when the quad covers a sample of that
 row and the row is not cleared, and a write only when one of its samples
 passes. A write carries the whole row word, with the new depth in passing
-samples and the old or clear depth elsewhere.
+samples and the old or clear depth elsewhere, so the wrapper holds the
+macro's write mask at all ones.
 
 Each quad has a clear bit per macro row. A read of a cleared row gives the
 clear depth for its eight samples. A write to a cleared row writes all eight
@@ -633,9 +176,10 @@ A quad in D1 takes each macro row from the youngest of three sources: the row
 word in W in the same cycle, the row word that left W at the edge that began
 the cycle, and the macro (or the clear depth for a cleared row). Each
 forwarding source must match the quad address, the epoch and the row, and must
-have written that row.
+have written that row. No other write can be in flight, because the depth test
+issues at most one quad per cycle and never stalls an issued quad.
 
-9. Block rejection
+4. Block rejection
 ==================
 
 The block keeps the farthest depth of each quad and of each block. After every
@@ -653,14 +197,22 @@ raise a stored depth (GREATER, GEQUAL, NOTEQUAL or ALWAYS with writes enabled)
 or a TILE packet lies between the scanner and the update stage. Rejection never
 changes the output, only the time it takes.
 
-10. Clocking and test
-=====================
+The sample extent of a block runs from 1/8 to 31/8 pixel from the block's
+origin in each axis. The edge test rejects a block when one edge excludes the
+whole extent.
+
+5. Clocking
+===========
 
 There is one clock. Clock gates (``clock_gate``, an ICG cell with its test
 enable on ``scan_en``) stand on the setup contexts, the coverage partial sums,
 the depth stage registers, each farthest-depth register and the merge slots.
-Every flop is scanned, in eight chains stitched by location, with ``scan_in``
-and ``scan_out`` on the south edge.
+
+The ``clk`` pin is on the south edge near the middle, below the coverage
+array, which is close to the centre of the register mass. The tree is built
+from that pin northward into the core and branches west and east to the
+clock gates and the flops. The two clock pins of each depth macro (``rclk``
+and ``wclk``) are leaves of the same tree in that macro's channel.
 
 The sign-off modes are listed below.
 
@@ -681,16 +233,412 @@ The sign-off modes are listed below.
      - 27 ps, 8 ps
 
 Timing is signed off at SS (0.63 V, 100 C) for setup and at FF for hold, with
-5% derates on cells and nets.
+5% derates on cells and nets. The depth macros take a 10% derate instead,
+because their timing view is typical only.
 
-11. Verification figures
+6. Reset
+========
+
+``rst_n`` is sampled by a first flop (``reset_early_q``) and then a second
+(``reset_q``), whose output drives the reset tree of the control state. Only
+control state is reset. Datapath registers are not. ``tri_ready`` is cleared
+directly from ``rst_n`` in parallel with ``reset_early_q``, and held low by
+``reset_early_q`` until the reset tree has acted, so that no beat is taken
+while the logic behind the port is in reset. ``quad_valid`` is cleared in the
+same way.
+
+Reset sets every clear bit and loads the clear depth and every farthest-depth
+register with 0xFFFFFF, as a TILE would. The depth macros keep their
+contents.
+
+7. Scan
+=======
+
+Every flop is scanned, in eight chains stitched by location after global
+placement. The core is divided from west to east into eight bands that hold
+about the same number of flops, and each chain serves one band. Chain i
+enters at ``scan_in[i]`` and leaves at ``scan_out[i]``, both on the south
+edge below its band. In ``shift`` mode ``scan_en`` is high, every scan flop
+takes its scan input and every clock gate is open.
+
+8. Floorplan
+============
+
+8.1 Outline
+-----------
+
+The outline is a rectangle twice as wide west to east as it is tall, sized for
+54% utilization of standard cells and macros at the first synthesis. The
+plan's estimate of about 6,300 um2 of cells and 1,405 um2 of macros gives a
+core of about 170 x 85 um (section 9.2). The outline is fixed at RTL freeze.
+
+8.2 Regions
+-----------
+
+The regions run west to east in data-flow order. Their widths below are the
+plan's estimate, from the cell estimate of section 2.1 and the depth macro
+columns of section 8.3.
+
+.. list-table:: Regions from west to east
+   :header-rows: 1
+
+   * - Region
+     - Units
+     - Width (estimate)
+   * - Input and setup
+     - ``tri_in``, ``tri_setup``, ``rast_ctrl``
+     - 20 um
+   * - Scanner
+     - ``block_scan``, ``hiz``
+     - 22 um
+   * - Coverage
+     - ``coverage``, ``quad_queue``
+     - 55 um
+   * - Depth section
+     - ``depth_interp``, ``depth_test``, ``depth_ram``
+     - 67 um
+   * - Merge and output
+     - ``merge_window``, ``quad_out``
+     - 5 um
+
+8.3 Depth macros and channels
+-----------------------------
+
+The six depth macros form three columns of two at the west side of the depth
+section. Column c holds byte c of the depth, so byte 0 is in the west and
+byte 2 in the east. In every column the lower macro holds samples 0 to 7 and
+the upper macro samples 8 to 15, and the pair is centred on the depth slices.
+
+A macro has all 208 signal pins on one 28 um edge on M4, and M1 to M4 are
+blocked over it. Every macro is therefore placed with its pin edge facing west
+into its own channel of about 10 um of standard-cell rows, and no pin edge
+faces the back of another macro across a gap. The channel holds the read,
+forwarding and write registers of its column's byte and the hold buffers of
+the macro inputs. Macros keep a 2 um halo, so a column with its channel is
+about 22.4 um wide.
+
+8.4 Slice placement
+-------------------
+
+A placement script puts the datapath registers on assigned sites before global
+placement, and the tool places the rest of the logic around them. The script
+records every assigned site.
+
+The depth section has 16 slices, one per sample, stacked south to north in
+sample order. A slice is a band of about 3.5 um (13 rows), so eight slices
+span one macro. Each slice holds its sample's 24-bit interpolated depth, write
+data and forwarding copy, with stages running west to east. Its three bytes
+sit in the channels of the three macro columns within the slice's band, and
+its compare runs from byte 0 in the west to byte 2 in the east.
+
+The coverage array has 16 slices, one per sample row of the block, stacked
+south to north. Each slice holds the three edges' partial sums for its row.
+
+A script of the project measures the routed database against the recorded
+sites. Every scripted register must sit within 2 um of its site, and each
+sample's 24 depth bits must lie in one slice.
+
+8.5 Pins
+--------
+
+Pins are placed by script in bit order. The edges and layers are listed below.
+
+.. list-table:: Pins by edge
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layers
+   * - West
+     - ``tri_valid``, ``tri_data``, ``tri_ready``
+     - M4, M6
+   * - East
+     - ``quad_valid``, ``quad_data``, ``quad_ready``
+     - M4, M6
+   * - South
+     - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - M5, M7
+
+The west and east pins are spread over the edge, and ``clk`` is placed as
+section 5 gives. ``rst_n`` and ``scan_en`` stand next to ``clk``, and each
+chain's scan pins stand below its band.
+
+8.6 Routing and power
+---------------------
+
+Signals route on M1 to M7, where M1, M3, M5 and M7 are vertical and M2, M4
+and M6 horizontal. Over a macro only M5 to M7 are free, so nets cross the
+macro columns on those layers.
+
+The grid uses M1 and M2 rails, straps on M5, M6 and M7, a macro grid reaching
+the macros' M4 power pins, and M8 and M9 straps that carry power alone. The
+block is fed at M9 as the shader core's grid would feed it. The static drop
+limit is 3% on each rail with each macro taken at 1.5 mW.
+
+9. Sizes and margins
+====================
+
+9.1 Depth word and macros
+-------------------------
+
+A quad holds 16 samples of 24 bits, so its depth word is 384 bits, and a tile
+needs 64 words. A 64x64 macro holds 64 words of 64 bits, so 384 / 64 = 6
+macros hold the tile, with 24,576 bits in all. Two rows of eight samples and
+three columns of one byte give the same six macros, and each macro word is
+one byte of eight samples.
+
+The macro's 208 signal pins are listed below from the macro's abstract.
+
+.. list-table:: Macro signal pins
+   :header-rows: 1
+
+   * - Pins
+     - Count
+     - Use in this block
+   * - ``rdata_out``
+     - 64
+     - read data to the D1 select
+   * - ``wdata_in``
+     - 64
+     - write word from W
+   * - ``wmask_in``
+     - 64
+     - held at all ones
+   * - ``raddr_in``, ``waddr_in``
+     - 12
+     - quad address in D0 and W
+   * - ``ren_in``, ``wen_in``
+     - 2
+     - row enables
+   * - ``rclk``, ``wclk``
+     - 2
+     - ``clk``
+
+9.2 Outline and utilization
+---------------------------
+
+The unit estimates of section 2.1 add up to 46,600 cells. About 15% more for
+scan, the clock tree and repair gives about 53,600 placed cells, which the
+plan takes as 6,300 um2 (0.118 um2 per cell on average). The six macros take
+6 x 8.36 x 28 = 1,405 um2. At 54% utilization the core needs
+(6,300 + 1,405) / 0.54 = 14,270 um2, which at 2:1 gives 169 x 84.5 um. The
+plan rounds this to 170 x 85 um (14,450 um2, 53.3%).
+
+The depth section is set by its macro columns, 3 x 22.4 = 67 um wide, and
+holds about 1,280 um2 of cells besides the macros, so it fills about 47%. The
+other 103 um hold about 5,020 um2 of cells at about 57%. These figures are
+the plan's estimate, and the first synthesis and placement measure them.
+
+9.3 Macro read in D1
+--------------------
+
+The macro's read data arrives in D1 and must pass the clear select, the
+forwarding select, the compare and the new-word select before the D1 register.
+The budget below uses the macro's typical clock-to-data time with the 10%
+derate of section 5, so it is an estimate.
+
+.. list-table:: D1 budget at SS
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - Clock period
+     - 888.8
+   * - Setup uncertainty
+     - -27.0
+   * - Macro clock to data, 218 ps typical, derated 10%
+     - -239.8
+   * - D1 register setup (``DFFHQNx1``, LVT, SS)
+     - -15.0
+   * - Left for D1 logic and wire, derated
+     - 607.0
+   * - The same before the 5% derate (607.0 / 1.05)
+     - 578.1
+
+The typical view hides the SS corner. The ASAP7 libraries' flops and simple
+gates are about 1.4 times slower at SS than at typical. If the macro scales
+the same way its clock-to-data time is about 305 ps, 336 ps derated, and the
+D1 logic has about 487 ps of nominal SS delay. The compare runs across the
+three macro columns, about 45 um, so the D1 path must be checked in placed
+timing at SS and treated as an estimate until the macro has an SS view.
+
+9.4 Port budgets
+----------------
+
+The port budgets leave the internal share of the cycle given below. Clock to
+output is taken as 69 ps and setup as 15 ps for a ``DFFHQNx1`` at SS.
+
+.. list-table:: Internal share of the port budgets (func)
+   :header-rows: 1
+
+   * - Path
+     - Budget
+     - Internal share
+     - Left for logic and wire
+   * - ``tri_valid``, ``tri_data`` to the input flops
+     - 355 ps
+     - 506.8 ps
+     - 491.8 ps
+   * - ``tri_ready`` flop to pin
+     - 355 ps
+     - 506.8 ps
+     - 437.8 ps
+   * - ``quad_valid``, ``quad_data`` flops to pins
+     - 445 ps
+     - 416.8 ps
+     - 347.8 ps
+   * - ``quad_ready`` to its flop
+     - 445 ps
+     - 416.8 ps
+     - 401.8 ps
+   * - ``rst_n`` to ``reset_early_q``, ``tri_ready`` and ``quad_valid``
+     - 445 ps
+     - 416.8 ps
+     - 401.8 ps
+
+The internal share is the period less the budget and the setup uncertainty,
+and the last column takes the flop's setup or clock to output from it.
+The 355 ps west input therefore leaves about 490 ps to the input flop stage,
+which holds only the wire from the pin and a buffer, so the input flops sit
+within a few microns of the west edge and have most of the cycle in reserve.
+The east outputs leave about 350 ps after the output flops for a buffer and
+the wire to the pins. ``rst_n`` runs from the south edge to the flops at both
+the west and the east edge, up to about 130 um, which needs buffering but
+fits. Because the budgets count from the mean clock arrival, the skew of the
+port flops against that mean comes out of these shares.
+
+9.5 Pins against edges
+----------------------
+
+The pin counts are compared with the edges of the 170 x 85 um core below. The
+track counts are the edge length over the layer pitch (M4 and M5 48 nm, M6
+and M7 64 nm).
+
+.. list-table:: Pins and tracks by edge
+   :header-rows: 1
+
+   * - Edge
+     - Length
+     - Pins
+     - Layers
+     - Tracks
+     - Pin pitch per layer
+   * - West
+     - 85 um
+     - 194
+     - M4, M6
+     - 1,770 and 1,328
+     - 0.88 um (97 per layer)
+   * - East
+     - 85 um
+     - 66
+     - M4, M6
+     - 1,770 and 1,328
+     - 2.6 um (33 per layer)
+   * - South
+     - 170 um
+     - 19
+     - M5, M7
+     - 3,541 and 2,656
+     - placed by function
+
+The west edge is the densest. Its 194 pins use one M4 track in 18 and one M6
+track in 14 when spread over the whole edge, so the edge does not limit the
+outline.
+
+9.6 Channel width
+-----------------
+
+The macro's pins sit at a pitch of 96 nm and are grouped by bus along the
+edge, with the read data in the lowest 6 um, the write data above it, the
+addresses in the middle and the write mask in the upper 6 um. The 64 mask
+pins are tied, which leaves 144 live pins per macro. The 128 data nets run
+from their pins to the slices of their samples, on average about 8.4 um
+vertically, and at most 66 of them cross any horizontal line of the channel.
+A 10 um channel has about 277 M3 and 208 M5 vertical tracks, so those turns
+take about 14% of the vertical tracks.
+
+Each macro needs about 192 flops in its channel (the interpolated byte, the
+write word and the forwarding copy of eight samples), 64 three-way selects,
+64 new-word selects, eight byte compares and the hold buffers of its 78 input
+pins. With scan flops of 0.36 um2 this is about 116 um2 per macro, or 232 um2
+for the 60 um of a column. A 10 um channel offers about 600 um2 of rows beside
+the column, so it is filled to about 40%, which leaves room for the pin
+access and the turns above. A channel narrower than about 5.5 um would be
+filled beyond 70%. The channel width is the plan's estimate and the global route around the
+macros checks it.
+
+9.7 Latency
+-----------
+
+The schedule of section 2.2 gives 12 cycles from TRI1 to the east port, of
+which four are the merge window's fixed residency. The limit is 16 cycles, so
+four cycles remain. They are spent by the scanner before the first block that
+holds a covered sample. Each block row scanned before that block costs one
+cycle, or one cycle per surviving block when it has more than one, and every
+surviving block without a covered sample ahead of it in its own row costs one
+cycle. The plan holds this to at most four, which gives 12 + 4 = 16.
+
+The sample-extent test rejects the blocks that a strip touches only outside
+their outer samples, which a test at the block corners kept alive. It does
+not bound the count for every legal triangle. A needle that follows a diagonal of the sample
+pattern can cross several block extents without covering a sample. For
+example, the triangle with vertices (3.18359375, 1.25), (6.51171875,
+4.26953125) and (15.84375, 14.09765625) in pixels covers one sample, in block
+(3, 3), and leaves two surviving empty blocks in each of block rows 0, 1 and
+2 ahead of it. With one row test and one block issue per cycle its first quad
+reaches the east port in cycle 18. Such triangles are listed misses of the
+latency run, and the target stays at 16.
+
+The bound also assumes that the first covered quad passes the depth test.
+A quad that fails is not sent, and the next one follows a cycle later.
+
+9.8 Throughput
+--------------
+
+The depth test takes one quad per cycle, and the coverage array delivers up
+to four quads per cycle (two at ``COVERAGE_WIDTH`` = 2), so coverage keeps
+ahead of the depth test while the issued blocks hold covered quads. The west
+port needs two cycles per triangle, which a triangle of eight or more quads
+covers. The five cycles from TRI1 to the queue write (IN to CV2) are hidden
+by the second triangle context and the quad queue, whose four block entries
+hold up to 16 quads. The next triangle is set up and scanned while the
+current one drains, so no cycle is lost between triangles that keep the depth
+test busy for five cycles. A single idle cycle per triangle would already
+miss the rate target, because at a mean of 16 quads it gives 16 / 17 = 94%. The merge window and the output take one item per cycle and
+never limit the rate with ``quad_ready`` high.
+
+9.9 IR drop
+-----------
+
+The static drop limit is 3% of the supply on each rail, 21 mV at the nominal
+0.7 V and 18.9 mV at the SS supply of 0.63 V. Each depth macro is taken at
+1.5 mW, about 2.1 mA at 0.7 V, so the six macros draw about 12.9 mA (9 mW).
+A macro concentrates 1.5 mW on 234 um2, about 6.4 uW/um2, and a column holds
+two, so the macro grid feeds each macro from the M5 straps over it onto its
+M4 power pins. The standard
+cells' power is not estimated here. It comes from the activity of the
+workload run in the power analysis, and the drop is measured at sign-off.
+
+9.10 Cell estimate
+------------------
+
+The plan's estimate by unit is given in section 2.1. The coverage array is the
+largest unit, with 144 sign adders of 22 bits, 48 row sums and about 2,000
+partial-sum flops, 16,400 to 20,200 cells, planned at 19,000. The sum of
+46,600 cells gives about 53,600 placed cells with the 15% for scan, the clock
+tree and repair. At ``COVERAGE_WIDTH`` = 2 the coverage array halves to about
+9,500 cells and the block falls to about 37,100 cells, or about 42,700 placed.
+The first synthesis decides the width and replaces these figures with its own
+count by unit.
+
+One unit may exceed its estimate. ``tri_in`` holds the input register, a
+skid entry and the TRI0 holding register, about 570 flops, which is more than
+its 900 cells allow once the selects are added. The figure for the whole
+block stays well inside the sign-off ceiling of 96,000 cells.
+
+10. Protocol model check
 ========================
 
-The testbench prints two figures. ``FIGURE quad_rate_pct N`` comes from the
-workload run, a stream of random triangles each covering 8 to 24 quads with
-``quad_ready`` high. N is the number of quads that the reference model gives a
-covered sample, divided by the number of cycles from the first to the last
-word at the east port plus one, in percent. It must be at least 95.
-``FIGURE first_quad_latency N`` comes from the latency run of isolated
-triangles, strip and needle triangles along block edges among them. N is the
-worst latency of section 7, and it must be at most 16.
+The findings of the protocol model check, and the rules that its writer had
+to decide, are given in the Milos-RAST protocol model check.
