@@ -1,0 +1,126 @@
+========================
+Milos-RAST design review
+========================
+
+1. Review of the plan
+=====================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and who reported only faults that they could show
+with a failing case. The plan was then fixed, and every later change to the
+architecture gets the same review. Test names are runs of the testbench
+(``test=NAME``), and ``test=review`` holds one named test for each finding
+that no other run covers.
+
+The table below lists each finding with its failing case, severity, fix and
+the test or run that covers it.
+
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Under LESS, a TILE that resets the farthest-depth registers at the
+       scanner is followed by late writes of the previous tile's queued quads,
+       so a visible triangle of the new tile is rejected.
+     - high
+     - The TILE loads the registers at the update stage, behind every earlier
+       write, and a TILE counter turns rejection off until then.
+     - ``test=tile_state``
+   * - R2
+     - A quad that reads only one macro row takes the maximum over unknown
+       data for the other row, so a later visible triangle is rejected.
+     - high
+     - The new farthest depth is the maximum of the known new depths, and of
+       the old value when a row was neither read nor written.
+     - ``test=review``
+   * - R3
+     - An empty tile puts two markers in the window, and a quad two tiles
+       later with the same one-bit epoch merges into a quad of the first tile.
+     - high
+     - Tile markers are merge barriers.
+     - ``test=tile_state``
+   * - R4
+     - A write leaves W at the edge that captures a later read of the same
+       quad, and forwarding of only the written samples leaves the others
+       compared against undefined macro data.
+     - high
+     - Forwarding takes the writer's whole row word, which is complete
+       because the writer read or cleared that row.
+     - ``test=forwarding``, with the macro model returning random data on a
+       same-edge collision
+   * - R5
+     - Under EQUAL with a sloped plane through the stored depth, a block
+       whose nearest depth differs from its farthest is rejected although
+       samples pass.
+     - high
+     - LESS rejects at or beyond the farthest depth, LEQUAL and EQUAL only
+       beyond it.
+     - ``test=compare``, a depth pre-pass followed by an EQUAL pass
+   * - R6
+     - After a reset in mid-traffic the farthest-depth registers keep the old
+       tile's values, so a triangle sent before any TILE is rejected, and at
+       power-up they are unknown.
+     - high
+     - Reset loads every farthest-depth register with 0xFFFFFF, as a TILE
+       would.
+     - ``test=reset``
+   * - R7
+     - Three macro columns all facing east put two pin edges 3 um from the
+       back of the next column, and about 280 nets per row would have to
+       cross a macro on M6.
+     - high
+     - Every pin edge faces its own channel of about 10 um with that column's
+       registers and hold buffers, and the word is sliced by byte.
+     - Global route of the floorplan around the macros without overflow
+   * - R8
+     - A triangle along a block row boundary keeps six empty blocks alive
+       under a corner-based reject, and its first quad reaches the east port
+       in cycle 18.
+     - high
+     - The scanner tests the blocks' sample extents. Needles along a diagonal
+       of the sample pattern can still exceed the bound (Milos-RAST block
+       specification, section 9.7).
+     - ``test=latency``, with strip and needle triangles along block edges
+       and every miss listed
+   * - R9
+     - Interpolating 16 sample depths in D0 adds up to eight operands, about
+       1,030 ps at SS against 888.8 ps.
+     - medium
+     - Setup computes the in-pixel sample offsets and pixel steps, and the
+       scanner gives each block its four quad base depths, so D0 adds at
+       most three terms.
+     - Placed timing of D0 at SS within the period
+   * - R10
+     - A TILE in D1 sets every clear bit while a previous-tile write in W
+       clears one, and the new tile's quad reads undefined data.
+     - medium
+     - The TILE's set wins.
+     - ``test=tile_state``, a TILE directly behind a write to a cleared quad
+   * - R11
+     - With both reset flops ahead of the port flops, ``tri_ready`` stays high
+       for a cycle after the logic starts resetting, and a beat is lost.
+     - medium
+     - ``tri_ready`` and ``quad_valid`` are cleared from the first reset
+       stage, and the port behaviour is specified cycle by cycle.
+     - ``test=reset``, beats offered in every cycle around reset and an access
+       in the first cycle after it
+   * - R12
+     - Vertices at the ends of their range give A = 2^19, too wide for 20
+       bits, and z0 extrapolated from 33-bit gradients needs 39 bits.
+     - medium
+     - Vertices are in [-1024, 1024), A and B are 21 bits, z0 is 39 bits,
+       and both triangle beats use 189 bits.
+     - ``test=review``, vertices and gradients at both ends of their ranges
+   * - R13
+     - The coverage array needs 144 sign adders of 22 bits, 48 row sums and
+       about 2,000 flops, 16,400 to 20,200 cells against 14,000 planned.
+     - low
+     - Coverage is re-estimated at 19,000 cells and the outline at about
+       170 x 85 um.
+     - Cell count by unit at the first synthesis
