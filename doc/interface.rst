@@ -379,8 +379,9 @@ A dropped beat has no other effect. A reset drops a held TRI0.
 5.1 Coordinates
 ---------------
 
-Coordinates are tile-relative, with x increasing to the east and y increasing
-to the north, both in pixels. Pixel (px, py) covers the square from (px, py)
+Coordinates are tile-relative in screen orientation, with x increasing to the
+right and y increasing down the screen, both in pixels. Top and left in the
+fill rule of section 5.2 refer to this orientation. Pixel (px, py) covers the square from (px, py)
 to (px+1, py+1), with px and py from 0 to 15. A quad (qx, qy), with qx and qy
 from 0 to 7, holds the pixels (2qx, 2qy), (2qx+1, 2qy), (2qx, 2qy+1) and
 (2qx+1, 2qy+1), numbered 0 to 3 in that order. Its address is 8qy + qx. A
