@@ -1,0 +1,68 @@
+# ============================================================
+# func.sdc   functional mode constraints, milos_rast
+# ============================================================
+# Units are ps and fF, as in the ASAP7 libraries.
+
+# ------------------------------------------------------------
+# Clock
+# ------------------------------------------------------------
+
+create_clock -name clk -period 888.8 [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold   8 [get_clocks clk]
+
+# ------------------------------------------------------------
+# On-chip variation
+# ------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The depth macros have a typical view only, so they take twice the cell derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+
+# ------------------------------------------------------------
+# Mode
+# ------------------------------------------------------------
+
+# Functional mode holds the scan enable low, which closes every clock gate's
+# test enable and selects the data input of every scan flop.
+set_case_analysis 0 [get_ports scan_en]
+
+# ------------------------------------------------------------
+# Port electrical environment
+# ------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4.0 [all_outputs]
+
+# ------------------------------------------------------------
+# Port budgets against the mean clock arrival
+# ------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# west, triangle setup
+set west_inputs [get_ports {tri_valid tri_data[*]}]
+set_input_delay  {*}$outside -max 355 $west_inputs
+set_input_delay  {*}$outside -min   0 $west_inputs
+set_output_delay {*}$outside -max 355 [get_ports tri_ready]
+set_output_delay {*}$outside -min   0 [get_ports tri_ready]
+
+# east, quad dispatch
+set east_outputs [get_ports {quad_valid quad_data[*]}]
+set_output_delay {*}$outside -max 445 $east_outputs
+set_output_delay {*}$outside -min   0 $east_outputs
+set_input_delay  {*}$outside -max 445 [get_ports quad_ready]
+set_input_delay  {*}$outside -min   0 [get_ports quad_ready]
+
+# south, reset and scan
+set south_inputs [get_ports {rst_n scan_en scan_in[*]}]
+set_input_delay  {*}$outside -max 445 $south_inputs
+set_input_delay  {*}$outside -min   0 $south_inputs
+set_output_delay {*}$outside -max 445 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min   0 [get_ports {scan_out[*]}]
