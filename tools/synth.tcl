@@ -1,0 +1,92 @@
+# ============================================================
+# synth.tcl   gatesyn script, milos_rast at the slow corner
+# ============================================================
+# Inputs come from the environment that tools.mk sets:
+#   RTL_FILES TOP PARAMETERS LIB_SLOW MACRO_LIB TECH_LEF CELL_LEFS
+#   MACRO_LEF SYNTH_SDC SDC_HELPER_DIR DONT_USE LEAK_PRICE THREADS OUT
+
+set out $env(OUT)
+file mkdir $out
+
+set_thread_count $env(THREADS)
+
+# ------------------------------------------------------------
+# Libraries, slow corner, three threshold flavours
+# ------------------------------------------------------------
+
+# The first library sets the time unit (ps), so the macro view comes last.
+foreach lib $env(LIB_SLOW) {
+    read_liberty $lib
+}
+read_liberty $env(MACRO_LIB)
+read_lef $env(TECH_LEF)
+foreach lef [concat $env(CELL_LEFS) $env(MACRO_LEF)] {
+    read_lef $lef
+}
+
+set_dont_use $env(DONT_USE)
+set_layout_estimate -figures [list leak_price $env(LEAK_PRICE)]
+
+# ------------------------------------------------------------
+# Registers and hierarchy
+# ------------------------------------------------------------
+
+# Registers pair by name with the RTL and hold their true polarity, so that
+# the sign-off structure check and equivalence checking follow every flop.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# Units keep their borders only as name prefixes in the flat netlist.
+set_keep_hierarchy -all -across
+
+# ------------------------------------------------------------
+# Design and constraints
+# ------------------------------------------------------------
+
+set rtl_options [list -top $env(TOP)]
+foreach parameter $env(PARAMETERS) {
+    lappend rtl_options -parameter $parameter
+}
+read_rtl {*}$rtl_options {*}$env(RTL_FILES)
+link_design
+
+read_sdc -read_dir $env(SDC_HELPER_DIR) $env(SYNTH_SDC)
+
+# ------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------
+
+synthesize -stages $out/stages
+
+write_netlist -flat -paths $out/$env(TOP).v
+write_register_record -flat $out/registers.tsv
+
+report_results > $out/results.txt
+report_estimate -path_count 4 > $out/estimate.txt
+report_cell_usage -flat > $out/cell_usage.txt
+report_checks -path_count 20 > $out/paths.txt
+
+# ------------------------------------------------------------
+# Cells by unit
+# ------------------------------------------------------------
+
+# A cell belongs to the top-level instance that begins its flat name.
+set counts [dict create]
+set areas [dict create]
+foreach cell [get_cells *] {
+    set name [get_full_name $cell]
+    set unit top
+    if {[regexp {^\\?(u_[A-Za-z0-9_]+)[./]} $name -> prefix]} {
+        set unit $prefix
+    }
+    dict incr counts $unit
+    set area [get_property $cell area]
+    dict set areas $unit [expr {([dict exists $areas $unit] ? [dict get $areas $unit] : 0.0) + $area}]
+}
+set report [open $out/units.tsv w]
+puts $report "unit\tcells\tarea_um2"
+foreach unit [lsort [dict keys $counts]] {
+    puts $report [format "%s\t%d\t%.2f" $unit [dict get $counts $unit] [dict get $areas $unit]]
+}
+close $report
