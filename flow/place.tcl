@@ -1,0 +1,57 @@
+# ============================================================
+# place.tcl   slices, global placement and placed timing
+# ============================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] checks.tcl]
+
+# ------------------------------------------------------------
+# Slices and global placement
+# ------------------------------------------------------------
+
+source [file join [file dirname [info script]] slices.tcl]
+
+# Ports and clocks are ideal until the tree is built.
+global_placement -timing_driven -density $place(density) -random_seed $place(seed)
+
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# ------------------------------------------------------------
+# Electrical repair and legalization
+# ------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+# ------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------
+
+check_macros
+check_supplies 1
+check_constraints $build/check_setup.txt
+check_chains $build/scan_chains.tsv
+
+# ------------------------------------------------------------
+# Placed timing, slow corner, ideal clock
+# ------------------------------------------------------------
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 1 > $build/setup_worst.txt
+report_tns -digits 1 > $build/setup_tns.txt
+report_worst_slack -min -digits 1 > $build/hold_worst.txt
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 1 > $build/setup_paths.txt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $build/hold_paths.txt
+report_units $build/setup_by_unit.tsv 2000
+run_hook place_reports
+
+# ------------------------------------------------------------
+# Results
+# ------------------------------------------------------------
+
+write_db  $build/$::env(TOP).odb
+write_def $build/$::env(TOP).def
+write_verilog -remove_cells $tech(tap_master) $build/$::env(TOP).v

@@ -1,0 +1,89 @@
+# ============================================================
+# settings.tcl   flow settings by stage, milos_rast
+# ============================================================
+
+# ------------------------------------------------------------
+# Technology
+# ------------------------------------------------------------
+
+set tech(site)           asap7sc7p5t
+set tech(row_height)     0.27
+set tech(site_width)     0.054
+set tech(macro_master)   fakeregfile_64x64
+set tech(tap_master)     TAPCELL_ASAP7_75t_R
+set tech(signal_layers)  M2-M7
+set tech(clock_layers)   M4-M7
+set tech(supply_layers)  {M1 M2 M5 M6 M7 M8 M9}
+set tech(top_signal)     M7
+set tech(top_supply)     M9
+
+# ------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------
+
+# Outline from the first synthesis: cells and macros at 54% of the core,
+# a die twice as wide as it is tall and four rows of margin on every side.
+set floorplan(utilization)   0.54
+set floorplan(aspect)        2.0
+set floorplan(core_margin)   1.08
+set floorplan(die)           {}
+
+# Regions west to east in data-flow order, each a list of top-level instances.
+set floorplan(regions) {
+    input      {u_rast_ctrl u_tri_in u_tri_setup}
+    scanner    {u_block_scan u_hiz}
+    coverage   {u_coverage}
+    queue      {u_quad_queue}
+    depth      {u_depth_interp u_depth_test u_depth_ram_*}
+    output     {u_merge_window u_quad_out}
+}
+
+# Depth macros: three columns, pins west, each facing its own channel.
+set floorplan(macro_halo)     2.0
+set floorplan(channel)        10.0
+set floorplan(macro_orient)   R0
+
+# ------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------
+
+set pins(west_layers)   {M4 M6}
+set pins(east_layers)   {M4 M6}
+set pins(south_layers)  {M5 M7}
+set pins(pitch)         0.384
+set pins(size)          {0.048 0.048}
+
+# ------------------------------------------------------------
+# Taps and end caps
+# ------------------------------------------------------------
+
+set taps(distance)   25
+
+# ------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------
+
+set pdn(rail_width)    0.018
+set pdn(m5)            {width 0.12  spacing 0.072 pitch 5.4  offset 0.300}
+set pdn(m6)            {width 0.288 spacing 0.096 pitch 5.4  offset 0.513}
+set pdn(m7)            {width 0.544 spacing 0.32  pitch 10.8 offset 2.0}
+set pdn(m8)            {width 1.6   spacing 1.6   pitch 21.6 offset 4.0}
+set pdn(m9)            {width 1.6   spacing 1.6   pitch 21.6 offset 4.0}
+set pdn(macro_m5)      {width 0.12  spacing 0.6   pitch 1.92 offset 0.5}
+set pdn(cut_pitch_m6)  0.078
+set pdn(cut_pitch_m8)  0.114
+
+# ------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------
+
+set scan(chains)       8
+set scan(enable)       scan_en
+set scan(twins)        {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+
+# ------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------
+
+set place(density)      0.68
+set place(seed)         1

@@ -1,0 +1,199 @@
+# ============================================================
+# slices.tcl   datapath registers on assigned sites
+# ============================================================
+
+# Registers are found by name and placed FIRM before global placement; the
+# placer then builds the logic around them. Every assigned site goes to
+# slice_sites.tsv, and every slice band to slice_bands.tsv.
+
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set row_height [expr {round($tech(row_height) * $dbu)}]
+set site_width [expr {round($tech(site_width) * $dbu)}]
+
+proc plain_name {inst} {
+    string map {\\ {}} [$inst getName]
+}
+
+# ------------------------------------------------------------
+# Site bookkeeping
+# ------------------------------------------------------------
+
+# Row pieces by their y, so a register takes the orientation of its row and
+# stays clear of taps, end caps and registers placed before it.
+set rows_at [dict create]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend rows_at [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+}
+set taken [dict create]
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {FIRM LOCKED} && ![[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+}
+
+# Place one register at the free site nearest to x in the row at y (dbu).
+proc place_register {inst x y} {
+    global rows_at taken site_width
+    set width [[$inst getMaster] getWidth]
+    set pieces [expr {[dict exists $rows_at $y] ? [dict get $rows_at $y] : {}}]
+    for {set step 0} {$step < 200} {incr step} {
+        foreach candidate [list [expr {$x + $step * $site_width}] [expr {$x - $step * $site_width}]] {
+            foreach piece $pieces {
+                lassign $piece row_lx row_ux orient
+                set lx [expr {$row_lx + (($candidate - $row_lx) / $site_width) * $site_width}]
+                if {$lx < $row_lx || $lx + $width > $row_ux} {
+                    continue
+                }
+                set clear 1
+                if {[dict exists $taken $y]} {
+                    foreach span [dict get $taken $y] {
+                        if {$lx < [lindex $span 1] && [lindex $span 0] < $lx + $width} {
+                            set clear 0
+                            break
+                        }
+                    }
+                }
+                if {$clear} {
+                    $inst setOrient $orient
+                    $inst setLocation $lx $y
+                    $inst setPlacementStatus FIRM
+                    dict lappend taken $y [list $lx [expr {$lx + $width}]]
+                    return [list $lx $y $orient]
+                }
+            }
+        }
+    }
+    error "no free site near ([expr {$x / 1000.0}], [expr {$y / 1000.0}]) for [plain_name $inst]"
+}
+
+# Registers whose plain names match a pattern, keyed by the pattern's groups.
+proc find_registers {pattern} {
+    set found [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp $pattern [plain_name $inst] -> first second third]} {
+            dict set found [list $first $second $third] $inst
+        }
+    }
+    return $found
+}
+
+proc row_floor {y} {
+    global core row_height
+    expr {[$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height}
+}
+
+set sites [open $build/slice_sites.tsv w]
+puts $sites "instance\tgroup\tslice\tregister\tbit\tx\ty\torient"
+set bands [open $build/slice_bands.tsv w]
+puts $bands "group\tslice\ty0\ty1"
+
+proc record {inst group slice register bit placed} {
+    global sites dbu
+    lassign $placed x y orient
+    puts $sites [format "%s\t%s\t%d\t%s\t%d\t%.3f\t%.3f\t%s" [plain_name $inst] $group $slice $register $bit \
+        [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $orient]
+}
+
+# ------------------------------------------------------------
+# Depth section: 16 sample slices beside the macro rows
+# ------------------------------------------------------------
+
+# Sample s lies beside macro row s/8 in the band (s mod 8) of that row's
+# eight, and byte c of each register in the channel west of column c. The
+# three registers run west to east in pipeline order.
+set depth_registers {
+    sample_depth_q  {^u_depth_interp\.sample_depth_q\[([0-9]+)\]\[([0-9]+)\]()}    0.15
+    write_depth_q   {^u_depth_test\.write_depth_q\[([0-9]+)\]\[([0-9]+)\]()}       0.50
+    forward_depth_q {^u_depth_test\.forward_depth_q\[([0-9]+)\]\[([0-9]+)\]()}     0.85
+}
+set macro_box [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {u_depth_ram_row([01])_col([012])} [plain_name $inst] -> row column] && [[$inst getMaster] isBlock]} {
+        dict set macro_box $row $column [$inst getBBox]
+    }
+}
+if {[dict size $macro_box] != 2} {
+    error "slices: depth macros not found"
+}
+set halo [expr {round($floorplan(macro_halo) * $dbu)}]
+set channel [expr {round($floorplan(channel) * $dbu)}]
+set band_rows [expr {int(([[dict get $macro_box 0 0] yMax] - [[dict get $macro_box 0 0] yMin]) / 8 / $row_height)}]
+set bit_offset [expr {($band_rows - 8) / 2}]
+
+for {set sample 0} {$sample < 16} {incr sample} {
+    set macro_row [expr {$sample / 8}]
+    set band_y [row_floor [expr {[[dict get $macro_box $macro_row 0] yMin] + ($sample % 8) * ([[dict get $macro_box $macro_row 0] yMax] - [[dict get $macro_box $macro_row 0] yMin]) / 8}]]
+    puts $bands [format "depth\t%d\t%.3f\t%.3f" $sample [expr {$band_y / double($dbu)}] \
+        [expr {($band_y + $band_rows * $row_height) / double($dbu)}]]
+}
+
+foreach {register pattern share} $depth_registers {
+    set found [find_registers $pattern]
+    if {[dict size $found] != 16 * 24} {
+        error "slices: $register has [dict size $found] flops, expected 384"
+    }
+    dict for {key inst} $found {
+        lassign $key sample bit
+        set macro_row [expr {$sample / 8}]
+        set column [expr {$bit / 8}]
+        set box [dict get $macro_box $macro_row $column]
+        set channel_x1 [expr {[$box xMin] - $halo}]
+        set channel_x0 [expr {$channel_x1 - $channel}]
+        set width [[$inst getMaster] getWidth]
+        set x [expr {round($channel_x0 + $share * $channel - $width / 2.0)}]
+        set band_y [row_floor [expr {[$box yMin] + ($sample % 8) * ([$box yMax] - [$box yMin]) / 8}]]
+        set y [expr {$band_y + ($bit_offset + $bit % 8) * $row_height}]
+        record $inst depth $sample $register $bit [place_register $inst $x $y]
+    }
+}
+
+# ------------------------------------------------------------
+# Coverage array: 16 sample-row slices over the core height
+# ------------------------------------------------------------
+
+# Sample row r takes the r-th sixteenth of the core height. Its three edge
+# sums stand west to east, each in columns of bits stacked south to north,
+# a third of the way into the coverage region so that the sign tests fill
+# the rest of it to the east.
+set found [find_registers {^u_coverage\.row_sum_q\[([0-9]+)\]\[([0-9]+)\]\[([0-9]+)\]}]
+set sum_bits 0
+dict for {key inst} $found {
+    set sum_bits [expr {max($sum_bits, [lindex $key 2] + 1)}]
+}
+if {$sum_bits == 0 || [dict size $found] != 16 * 3 * $sum_bits} {
+    error "slices: row_sum_q has [dict size $found] flops, expected 48 sums of $sum_bits bits"
+}
+set regions [open $::env(FLOORPLAN_DIR)/regions.tsv]
+while {[gets $regions line] >= 0} {
+    lassign [split $line \t] name x0 x1
+    if {$name eq "coverage"} {
+        set coverage_x0 [expr {round($x0 * $dbu)}]
+        set coverage_x1 [expr {round($x1 * $dbu)}]
+    }
+}
+close $regions
+set slice_rows [expr {int(([$core yMax] - [$core yMin]) / 16 / $row_height)}]
+set columns_per_sum [expr {($sum_bits + $slice_rows - 1) / $slice_rows}]
+set column_pitch [expr {2 * [[[lindex [dict values $found] 0] getMaster] getWidth]}]
+set first_x [expr {$coverage_x0 + ($coverage_x1 - $coverage_x0) / 3}]
+
+for {set slice 0} {$slice < 16} {incr slice} {
+    set band_y [row_floor [expr {[$core yMin] + $slice * ([$core yMax] - [$core yMin]) / 16}]]
+    puts $bands [format "coverage\t%d\t%.3f\t%.3f" $slice [expr {$band_y / double($dbu)}] \
+        [expr {($band_y + $slice_rows * $row_height) / double($dbu)}]]
+}
+dict for {key inst} $found {
+    lassign $key slice edge bit
+    set band_y [row_floor [expr {[$core yMin] + $slice * ([$core yMax] - [$core yMin]) / 16}]]
+    set column [expr {$edge * $columns_per_sum + $bit / $slice_rows}]
+    set x [expr {$first_x + $column * $column_pitch}]
+    set y [expr {$band_y + ($bit % $slice_rows) * $row_height}]
+    record $inst coverage $slice "row_sum_q\[$edge\]" $bit [place_register $inst $x $y]
+}
+
+close $sites
+close $bands
+puts "slices: [expr {3 * 384}] depth and [dict size $found] coverage registers placed"
