@@ -8,12 +8,14 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEF)] {
 }
 read_def $::env(PICTURE_DEF)
 
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Layers/M8" visible false
-gui::set_display_controls "Layers/M9" visible false
-gui::set_display_controls "Layers/V8" visible false
-gui::set_display_controls "Misc/Instances/names" visible false
-save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
+# Cells and macros over the grid; supply nets and fill stay hidden.
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Instances/Physical/*" visible false
+
+# The view has no extent of its own offscreen, so the die is named.
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+save_image -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] \
+    -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
+exit

@@ -1,0 +1,246 @@
+# ============================================================
+# Makefile   milos_rast builds, layout flow and checks
+# ============================================================
+
+-include model/model.mk
+include tools/tools.mk
+
+.DELETE_ON_ERROR:
+.PHONY: FORCE
+
+# ============================================================
+# Project
+# ============================================================
+
+export TOP        := milos_rast
+export THREADS    ?= 8
+export PARAMETERS ?=
+BUILD             := build/flow
+
+export RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+# ============================================================
+# Technology: ASAP7, slow corner (SS, 0.63 V, 100 C)
+# ============================================================
+
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR             := $(PLATFORM_DIR)/lib/NLDM
+VT_FLAVOURS         := LVT RVT SLVT
+LEF_FLAVOURS        := L R SL
+
+export TECH_LEF  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export CELL_LEFS := $(foreach flavour,$(LEF_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+export MACRO_LEF := $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export MACRO_LIB := $(LIB_DIR)/fakeregfile_64x64.lib
+export LIB_SLOW  := $(foreach vt,$(VT_FLAVOURS), \
+    $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+
+# Smallest sizes crowd the pins; DFFHQx4 has no scan twin; scan flops and
+# clock gates come only from the scan swap and the RTL.
+DONT_USE_COMMON := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ* DFFASRHQN* SDF*
+
+export SDC_FUNC       := $(abspath constraints/func.sdc)
+export SDC_SHIFT      := $(abspath constraints/shift.sdc)
+export SDC_HELPER_DIR := /opt/signoff
+
+# ============================================================
+# Content stamps
+# ============================================================
+
+# $(call stamp,FILES,TEXT) rewrites the target only when the content of the
+# files or the text changes, so a stage reruns on new content, never on dates.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) && echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# $(call show_log,LOG) prints the end of a failed step's log.
+show_log = { echo "failed, see $(1)"; tail -40 $(1); exit 1; }
+
+# ============================================================
+# Synthesis
+# ============================================================
+
+SYNTH       := $(BUILD)/synth
+SYNTH_STAMP := $(SYNTH)/inputs.sha
+NETLIST     := $(SYNTH)/$(TOP).v
+
+export LEAK_PRICE ?= 0.04
+
+.PHONY: synth
+synth: $(NETLIST)
+
+$(SYNTH_STAMP): FORCE
+	$(call stamp,$(RTL_FILES) constraints/func.sdc tools/synth.tcl, \
+	    $(SYNTHESIS_VERSION) $(PARAMETERS) $(LEAK_PRICE) $(DONT_USE_COMMON) $(LIB_SLOW) $(MACRO_LIB))
+
+$(NETLIST): $(SYNTH_STAMP)
+	@test -n "$(RTL_FILES)" || { echo "design.json lists no RTL files"; exit 1; }
+	@mkdir -p $(SYNTH)
+	@echo "synthesis: $(TOP) $(PARAMETERS)"
+	@OUT=$(abspath $(SYNTH)) SYNTH_SDC=$(SDC_FUNC) DONT_USE="$(DONT_USE_COMMON)" \
+	    $(call run_synthesis,$(SYNTH)/synth.log) || $(call show_log,$(SYNTH)/synth.log)
+	@grep -v "^#" $(SYNTH)/results.txt | head -4
+	@column -t $(SYNTH)/units.tsv
+	@python3 scripts/vt_mix.py $(NETLIST) | tee $(SYNTH)/vt_mix.txt
+
+# ============================================================
+# Layout: floorplan, slices and global placement
+# ============================================================
+
+# Clock gates come only from the RTL, so the layout tool may not add any.
+export DONT_USE := $(DONT_USE_COMMON) ICG*
+
+FLOORPLAN        := $(BUILD)/floorplan
+FLOORPLAN_STAMP  := $(FLOORPLAN)/inputs.sha
+FLOORPLAN_DB     := $(FLOORPLAN)/$(TOP).odb
+FLOORPLAN_SCRIPTS := flow/settings.tcl flow/setup.tcl flow/checks.tcl flow/floorplan.tcl \
+                     flow/pdn.tcl flow/scan_swap.tcl
+
+PLACE            := $(BUILD)/place
+PLACE_STAMP      := $(PLACE)/inputs.sha
+PLACE_DB         := $(PLACE)/$(TOP).odb
+PLACE_DEF        := $(PLACE)/$(TOP).def
+PLACE_NETLIST    := $(PLACE)/$(TOP).v
+PLACE_SCRIPTS    := flow/settings.tcl flow/setup.tcl flow/checks.tcl flow/place.tcl \
+                    flow/slices.tcl flow/scan_stitch.tcl
+
+.PHONY: floorplan place
+floorplan: $(FLOORPLAN_DB)
+place: $(PLACE_DEF) measure-slices
+
+$(FLOORPLAN_STAMP): $(NETLIST) FORCE
+	$(call stamp,$(NETLIST) $(FLOORPLAN_SCRIPTS) constraints/func.sdc $(wildcard tools/hooks/floorplan.tcl), \
+	    $(LAYOUT_VERSION) $(DONT_USE))
+
+$(FLOORPLAN_DB): $(FLOORPLAN_STAMP)
+	@echo "floorplan"
+	@STAGE_DIR=$(abspath $(FLOORPLAN)) NETLIST=$(abspath $(NETLIST)) \
+	    $(call run_layout,flow/floorplan.tcl,$(FLOORPLAN)/floorplan.log) || $(call show_log,$(FLOORPLAN)/floorplan.log)
+	@grep -h "^outline:\|^check_\|^scan:" $(FLOORPLAN)/floorplan.log
+
+$(PLACE_STAMP): $(FLOORPLAN_DB) FORCE
+	$(call stamp,$(FLOORPLAN_DB) $(PLACE_SCRIPTS) constraints/func.sdc $(wildcard tools/hooks/place.tcl), \
+	    $(LAYOUT_VERSION) $(DONT_USE))
+
+$(PLACE_DEF): $(PLACE_STAMP)
+	@echo "slices and global placement"
+	@STAGE_DIR=$(abspath $(PLACE)) STAGE_INPUT_DB=$(abspath $(FLOORPLAN_DB)) FLOORPLAN_DIR=$(abspath $(FLOORPLAN)) \
+	    $(call run_layout,flow/place.tcl,$(PLACE)/place.log) || $(call show_log,$(PLACE)/place.log)
+	@grep -h "^slices:\|^check_\|^scan:" $(PLACE)/place.log
+	@cat $(PLACE)/setup_worst.txt $(PLACE)/setup_tns.txt
+	@python3 scripts/vt_mix.py $(PLACE_NETLIST) | tee $(PLACE)/vt_mix.txt
+
+# ============================================================
+# Project checks
+# ============================================================
+
+.PHONY: measure-slices check-floorplan eqcheck picture
+
+# Every scripted register within 2 um of its site, each sample's 24 depth
+# bits inside its slice.
+measure-slices: $(PLACE_DEF)
+	@STAGE_DEF=$(abspath $(PLACE_DEF)) SLICE_DIR=$(abspath $(PLACE)) \
+	    $(call run_layout,scripts/measure_slices.tcl,$(PLACE)/measure_slices.log) || $(call show_log,$(PLACE)/measure_slices.log)
+	@grep "^measure_slices:" $(PLACE)/measure_slices.log
+
+# Utilization, halos, pin sides, macro orientation, routing layers, chains.
+check-floorplan: $(PLACE_DEF)
+	@STAGE_DEF=$(abspath $(PLACE_DEF)) STAGE_DIR=$(abspath $(PLACE)) FLOORPLAN_DIR=$(abspath $(FLOORPLAN)) \
+	    SYNTH_DIR=$(abspath $(SYNTH)) LIMITS=$(abspath signoff/$(TOP).limits.toml) \
+	    $(call run_layout,scripts/check_floorplan.tcl,$(PLACE)/check_floorplan.log) || $(call show_log,$(PLACE)/check_floorplan.log)
+	@grep "^check_floorplan:" $(PLACE)/check_floorplan.log
+
+# The last netlist of the flow against the RTL, scan_en held low.
+EQUIVALENCE_BUDGET ?= 900
+EQUIVALENCE_DIR    := $(BUILD)/equivalence
+eqcheck: $(PLACE_DEF)
+	@echo "equivalence: $(PLACE_NETLIST) against the RTL"
+	@$(call run_equivalence,$(EQUIVALENCE_DIR),$(PLACE_NETLIST),$(abspath $(EQUIVALENCE_DIR))/equivalence.log) \
+	    || $(call show_log,$(EQUIVALENCE_DIR)/equivalence.log)
+	@tail -1 $(EQUIVALENCE_DIR)/equivalence.log | cut -c1-200
+
+# Layout picture, about 800 pixels wide.
+PICTURE := $(BUILD)/picture/$(TOP).png
+picture: $(PICTURE)
+$(PICTURE): $(PLACE_DEF) flow/picture.tcl
+	@mkdir -p $(@D)
+	@PICTURE_DEF=$(abspath $(PLACE_DEF)) PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -gui flow/picture.tcl > $(@D)/picture.log 2>&1 || $(call show_log,$(@D)/picture.log)
+	@test -s $@ || $(call show_log,$(@D)/picture.log)
+	@echo "picture: $@"
+
+# ============================================================
+# Checks seen to fail on bad inputs
+# ============================================================
+
+# Each target damages a copy of a result or of the constraints under
+# build/flow/faults and passes only when the check stops on it.
+
+FAULTS      := $(BUILD)/faults
+FLOW_FAULTS := unmatched unconstrained macro_off_grid macro_overlap supply chain
+
+.PHONY: check-faults $(addprefix fault-,$(FLOW_FAULTS)) fault-floorplan fault-slices fault-equivalence
+check-faults: $(addprefix fault-,$(FLOW_FAULTS)) fault-floorplan fault-slices fault-equivalence
+
+$(FAULTS)/unmatched.sdc: constraints/func.sdc
+	@mkdir -p $(@D)
+	@sed 's/quad_data\[\*\]/quad_dta[*]/' $< > $@
+	@! cmp -s $< $@
+$(FAULTS)/unconstrained.sdc: constraints/func.sdc
+	@mkdir -p $(@D)
+	@sed '/set_output_delay.*east_outputs/d' $< > $@
+	@! cmp -s $< $@
+$(FAULTS)/%.sdc: constraints/func.sdc
+	@mkdir -p $(@D)
+	@cp $< $@
+
+$(addprefix fault-,$(FLOW_FAULTS)): fault-%: $(FAULTS)/%.sdc $(PLACE_DEF)
+	@FAULT=$* SDC_FUNC=$(abspath $<) STAGE_DIR=$(abspath $(FAULTS)/$*) STAGE_INPUT_DB=$(abspath $(PLACE_DB)) \
+	    $(call run_layout,scripts/flow_faults.tcl,$(FAULTS)/$*.log) || $(call show_log,$(FAULTS)/$*.log)
+	@grep "^flow_faults:" $(FAULTS)/$*.log
+
+# A macro turned over must fail the floorplan check.
+fault-floorplan: $(PLACE_DEF)
+	@mkdir -p $(FAULTS)
+	@sed -E 's/(u_depth_ram_row0_col1\.u_regfile fakeregfile_64x64 \+ [A-Z]+ \( [0-9]+ [0-9]+ \)) N /\1 FN /' \
+	    $(PLACE_DEF) > $(FAULTS)/turned_macro.def
+	@! cmp -s $(PLACE_DEF) $(FAULTS)/turned_macro.def
+	@! STAGE_DEF=$(abspath $(FAULTS)/turned_macro.def) STAGE_DIR=$(abspath $(PLACE)) FLOORPLAN_DIR=$(abspath $(FLOORPLAN)) \
+	    SYNTH_DIR=$(abspath $(SYNTH)) LIMITS=$(abspath signoff/$(TOP).limits.toml) \
+	    $(call run_layout,scripts/check_floorplan.tcl,$(FAULTS)/floorplan.log)
+	@grep "FAULT.*orientation" $(FAULTS)/floorplan.log
+
+# A depth register 3 um off its site must fail the slice measurement.
+SLICE_FAULT_REGISTER := u_depth_test.write_depth_q[5][12]
+fault-slices: $(PLACE_DEF)
+	@mkdir -p $(FAULTS)
+	@register=$$(awk -F'\t' 'index($$1, "$(SLICE_FAULT_REGISTER)") == 1 {print $$1; exit}' $(PLACE)/slice_sites.tsv); \
+	test -n "$$register" || { echo "$(SLICE_FAULT_REGISTER) has no recorded site"; exit 1; }; \
+	! STAGE_DEF=$(abspath $(PLACE_DEF)) SLICE_DIR=$(abspath $(PLACE)) DISPLACE="$$register 0 3.0" \
+	    $(call run_layout,scripts/measure_slices.tcl,$(FAULTS)/slices.log)
+	@grep "^measure_slices:" $(FAULTS)/slices.log
+
+# One gate of the layout netlist changed must fail equivalence (exit 1).
+fault-equivalence: $(PLACE_DEF)
+	@mkdir -p $(FAULTS)
+	@python3 scripts/swap_gate.py < $(PLACE_NETLIST) > $(FAULTS)/swapped_gate.v
+	@$(call run_equivalence,$(FAULTS)/equivalence,$(abspath $(FAULTS)/swapped_gate.v),$(abspath $(FAULTS))/equivalence.log); \
+	    status=$$?; tail -1 $(FAULTS)/equivalence.log | cut -c1-200; test $$status -eq 1
+
+# ============================================================
+# Housekeeping
+# ============================================================
+
+.PHONY: clean-flow
+clean-flow:
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/equivalence $(BUILD)/picture $(BUILD)/faults
