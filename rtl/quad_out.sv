@@ -19,4 +19,71 @@ module quad_out (
     input  logic        quad_ready
 );
 
+    logic        out_valid_q;
+    logic [63:0] out_data_q;
+    logic        skid_valid_q;
+    logic [63:0] skid_data_q;
+
+    logic        port_reset;
+    logic        out_free;
+    logic        accept;
+
+    // ------------------------------------------------------------
+    // Handshakes
+    // ------------------------------------------------------------
+
+    // The window sees only the skid flop, never the port's ready.
+    assign window_ready = ~skid_valid_q;
+    assign accept       = window_valid & ~skid_valid_q;
+    assign out_free     = ~out_valid_q | quad_ready;
+
+    // quad_valid falls at the edge that samples rst_n low and stays low
+    // until the internal reset has acted.
+    assign port_reset = ~rst_n | reset_early_q | reset_q;
+
+    // ------------------------------------------------------------
+    // Output register
+    // ------------------------------------------------------------
+
+    always_ff @(posedge clk) begin
+        if (port_reset) begin
+            out_valid_q <= 1'b0;
+        end else if (out_free) begin
+            out_valid_q <= skid_valid_q | accept;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (out_free) begin
+            if (skid_valid_q) begin
+                out_data_q <= skid_data_q;
+            end else begin
+                out_data_q <= window_data;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------
+    // Skid entry
+    // ------------------------------------------------------------
+
+    always_ff @(posedge clk) begin
+        if (reset_q) begin
+            skid_valid_q <= 1'b0;
+        end else if (out_free) begin
+            skid_valid_q <= 1'b0;
+        end else if (accept) begin
+            skid_valid_q <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (accept & ~out_free) begin
+            skid_data_q <= window_data;
+        end
+    end
+
+    assign quad_valid = out_valid_q;
+    assign quad_data  = out_data_q;
+
 endmodule
