@@ -15,7 +15,7 @@ include tools/tools.mk
 export TOP        := milos_rast
 export THREADS    ?= 8
 export PARAMETERS ?=
-BUILD             := build/flow
+BUILD             ?= build/flow
 
 export RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
@@ -74,7 +74,8 @@ SYNTH       := $(BUILD)/synth
 SYNTH_STAMP := $(SYNTH)/inputs.sha
 NETLIST     := $(SYNTH)/$(TOP).v
 
-export LEAK_PRICE ?= 0.04
+# Leakier flavours count 15% larger, which keeps SLVT well under its 28%.
+export LEAK_PRICE ?= 0.15
 
 .PHONY: synth
 synth: $(NETLIST)
@@ -91,7 +92,7 @@ $(NETLIST): $(SYNTH_STAMP)
 	    $(call run_synthesis,$(SYNTH)/synth.log) || $(call show_log,$(SYNTH)/synth.log)
 	@grep -v "^#" $(SYNTH)/results.txt | head -4
 	@column -t $(SYNTH)/units.tsv
-	@python3 scripts/vt_mix.py $(NETLIST) | tee $(SYNTH)/vt_mix.txt
+	@python3 scripts/vt_mix.py $(NETLIST) > $(SYNTH)/vt_mix.txt; status=$$?; cat $(SYNTH)/vt_mix.txt; exit $$status
 
 # ============================================================
 # Layout: floorplan, slices and global placement
@@ -136,9 +137,9 @@ $(PLACE_DEF): $(PLACE_STAMP)
 	@echo "slices and global placement"
 	@STAGE_DIR=$(abspath $(PLACE)) STAGE_INPUT_DB=$(abspath $(FLOORPLAN_DB)) FLOORPLAN_DIR=$(abspath $(FLOORPLAN)) \
 	    $(call run_layout,flow/place.tcl,$(PLACE)/place.log) || $(call show_log,$(PLACE)/place.log)
-	@grep -h "^slices:\|^check_\|^scan:" $(PLACE)/place.log
+	@grep -h "^slices:\|^check_\|^scan:\|^placed:" $(PLACE)/place.log
 	@cat $(PLACE)/setup_worst.txt $(PLACE)/setup_tns.txt
-	@python3 scripts/vt_mix.py $(PLACE_NETLIST) | tee $(PLACE)/vt_mix.txt
+	@python3 scripts/vt_mix.py $(PLACE_NETLIST) > $(PLACE)/vt_mix.txt; status=$$?; cat $(PLACE)/vt_mix.txt; exit $$status
 
 # ============================================================
 # Project checks

@@ -49,6 +49,36 @@ report_units $build/setup_by_unit.tsv 2000
 run_hook place_reports
 
 # ------------------------------------------------------------
+# Cells by unit
+# ------------------------------------------------------------
+
+# Placed cells leave out taps, end caps and the macros.
+set unit_cells [dict create]
+set unit_area [dict create]
+set placed_cells 0
+set placed_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getName] eq $tech(tap_master)} {
+        continue
+    }
+    set unit top
+    regexp {^(u_[A-Za-z0-9_]+)[./]} [string map {\\ {}} [$inst getName]] -> unit
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    dict incr unit_cells $unit
+    dict set unit_area $unit [expr {([dict exists $unit_area $unit] ? [dict get $unit_area $unit] : 0.0) + $area}]
+    incr placed_cells
+    set placed_area [expr {$placed_area + $area}]
+}
+set units_file [open $build/units.tsv w]
+puts $units_file "unit\tcells\tarea_um2"
+foreach unit [lsort [dict keys $unit_cells]] {
+    puts $units_file [format "%s\t%d\t%.2f" $unit [dict get $unit_cells $unit] [dict get $unit_area $unit]]
+}
+close $units_file
+puts [format "placed: %d cells, %.1f um2, taps and macros aside" $placed_cells $placed_area]
+
+# ------------------------------------------------------------
 # Results
 # ------------------------------------------------------------
 
