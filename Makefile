@@ -2,11 +2,13 @@
 # Makefile   milos_rast builds, layout flow and checks
 # ============================================================
 
+.DEFAULT_GOAL := all
+
 -include model/model.mk
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: FORCE
+.PHONY: all FORCE
 
 # ============================================================
 # Project
@@ -22,6 +24,8 @@ export RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(op
 empty :=
 space := $(empty) $(empty)
 comma := ,
+
+all: place check-floorplan eqcheck picture
 
 # ============================================================
 # Technology: ASAP7, slow corner (SS, 0.63 V, 100 C)

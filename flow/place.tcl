@@ -55,6 +55,7 @@ run_hook place_reports
 # Placed cells leave out taps, end caps and the macros.
 set unit_cells [dict create]
 set unit_area [dict create]
+set unit_x [dict create]
 set placed_cells 0
 set placed_area 0.0
 foreach inst [$block getInsts] {
@@ -66,14 +67,18 @@ foreach inst [$block getInsts] {
     regexp {^(u_[A-Za-z0-9_]+)[./]} [string map {\\ {}} [$inst getName]] -> unit
     set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
     dict incr unit_cells $unit
+    set box [$inst getBBox]
+    dict set unit_x $unit [expr {([dict exists $unit_x $unit] ? [dict get $unit_x $unit] : 0.0) + ([$box xMin] + [$box xMax]) / 2.0}]
     dict set unit_area $unit [expr {([dict exists $unit_area $unit] ? [dict get $unit_area $unit] : 0.0) + $area}]
     incr placed_cells
     set placed_area [expr {$placed_area + $area}]
 }
 set units_file [open $build/units.tsv w]
-puts $units_file "unit\tcells\tarea_um2"
+puts $units_file "unit\tcells\tarea_um2\tcentre_x_um"
 foreach unit [lsort [dict keys $unit_cells]] {
-    puts $units_file [format "%s\t%d\t%.2f" $unit [dict get $unit_cells $unit] [dict get $unit_area $unit]]
+    set cells [dict get $unit_cells $unit]
+    puts $units_file [format "%s\t%d\t%.2f\t%.1f" $unit $cells [dict get $unit_area $unit] \
+        [expr {[dict get $unit_x $unit] / $cells / double($dbu)}]]
 }
 close $units_file
 puts [format "placed: %d cells, %.1f um2, taps and macros aside" $placed_cells $placed_area]
