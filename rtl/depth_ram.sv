@@ -16,4 +16,17 @@ module depth_ram (
     input  logic [63:0] write_data
 );
 
+    // Every write carries the whole row word, so the bit mask is held open.
+    fakeregfile_64x64 u_regfile (
+        .rclk      (clk),
+        .wclk      (clk),
+        .ren_in    (read_enable),
+        .raddr_in  (read_addr),
+        .rdata_out (read_data),
+        .wen_in    (write_enable),
+        .waddr_in  (write_addr),
+        .wdata_in  (write_data),
+        .wmask_in  ({64{1'b1}})
+    );
+
 endmodule
