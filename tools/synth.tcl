@@ -3,7 +3,8 @@
 # ============================================================
 # Inputs come from the environment that tools.mk sets:
 #   RTL_FILES TOP PARAMETERS LIB_SLOW MACRO_LIB TECH_LEF CELL_LEFS
-#   MACRO_LEF SYNTH_SDC SDC_HELPER_DIR DONT_USE LEAK_PRICE THREADS OUT
+#   MACRO_LEF SYNTH_SDC SDC_HELPER_DIR DONT_USE LEAK_PRICE UNIT_MODULES
+#   THREADS OUT
 
 set out $env(OUT)
 file mkdir $out
@@ -37,8 +38,9 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# Units keep their borders only as name prefixes in the flat netlist.
-set_keep_hierarchy -all -across
+# The units of the top keep their borders, so every cell of the flat
+# netlist carries its unit's instance name as a prefix.
+set_keep_hierarchy $env(UNIT_MODULES)
 
 # ------------------------------------------------------------
 # Design and constraints
@@ -68,25 +70,45 @@ report_cell_usage -flat > $out/cell_usage.txt
 report_checks -path_count 20 > $out/paths.txt
 
 # ------------------------------------------------------------
-# Cells by unit
+# Cells and worst endpoints by unit
 # ------------------------------------------------------------
 
-# A cell belongs to the top-level instance that begins its flat name.
+# A cell or register pin belongs to the top-level instance that begins its
+# flat name.
+proc unit_of {name} {
+    if {[regexp {^\\?(u_[A-Za-z0-9_]+)[./]} $name -> unit]} {
+        return $unit
+    }
+    return top
+}
 set counts [dict create]
 set areas [dict create]
 foreach cell [get_cells *] {
-    set name [get_full_name $cell]
-    set unit top
-    if {[regexp {^\\?(u_[A-Za-z0-9_]+)[./]} $name -> prefix]} {
-        set unit $prefix
-    }
+    set unit [unit_of [get_full_name $cell]]
     dict incr counts $unit
     set area [get_property $cell area]
     dict set areas $unit [expr {([dict exists $areas $unit] ? [dict get $areas $unit] : 0.0) + $area}]
 }
+set worst [dict create]
+set failing [dict create]
+foreach pin [all_registers -data_pins] {
+    set slack [get_property $pin slack_max]
+    if {$slack > 1e20} {
+        continue
+    }
+    set unit [unit_of [get_full_name $pin]]
+    if {![dict exists $worst $unit] || $slack < [dict get $worst $unit]} {
+        dict set worst $unit $slack
+    }
+    if {$slack < 0} {
+        dict incr failing $unit
+    }
+}
 set report [open $out/units.tsv w]
-puts $report "unit\tcells\tarea_um2"
+puts $report "unit\tcells\tarea_um2\tworst_slack_ps\tfailing_endpoints"
 foreach unit [lsort [dict keys $counts]] {
-    puts $report [format "%s\t%d\t%.2f" $unit [dict get $counts $unit] [dict get $areas $unit]]
+    puts $report [format "%s\t%d\t%.2f\t%s\t%d" $unit [dict get $counts $unit] [dict get $areas $unit] \
+        [expr {[dict exists $worst $unit] ? [format %.1f [dict get $worst $unit]] : "-"}] \
+        [expr {[dict exists $failing $unit] ? [dict get $failing $unit] : 0}]]
 }
 close $report
