@@ -78,6 +78,10 @@ SYNTH       := $(BUILD)/synth
 SYNTH_STAMP := $(SYNTH)/inputs.sha
 NETLIST     := $(SYNTH)/$(TOP).v
 
+# Modules of the top-level units, which synthesis keeps apart for counting.
+export UNIT_MODULES := rast_ctrl tri_in tri_setup block_scan hiz coverage quad_queue \
+                       depth_interp depth_test depth_ram merge_window quad_out
+
 # Leakier flavours count 15% larger, which keeps SLVT well under its 28%.
 export LEAK_PRICE ?= 0.15
 
@@ -86,7 +90,7 @@ synth: $(NETLIST)
 
 $(SYNTH_STAMP): FORCE
 	$(call stamp,$(RTL_FILES) constraints/func.sdc tools/synth.tcl, \
-	    $(SYNTHESIS_VERSION) $(PARAMETERS) $(LEAK_PRICE) $(DONT_USE_COMMON) $(LIB_SLOW) $(MACRO_LIB))
+	    $(SYNTHESIS_VERSION) $(PARAMETERS) $(LEAK_PRICE) $(UNIT_MODULES) $(DONT_USE_COMMON) $(LIB_SLOW) $(MACRO_LIB))
 
 $(NETLIST): $(SYNTH_STAMP)
 	@test -n "$(RTL_FILES)" || { echo "design.json lists no RTL files"; exit 1; }
