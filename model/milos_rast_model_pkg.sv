@@ -4,6 +4,9 @@
 
 package milos_rast_model_pkg;
 
+  // Functions that callers run in loops carry no_inline_task. Inlined into
+  // unrolled loops they stall the Verilator build for many minutes.
+
   // ==========================================================
   // Types
   // ==========================================================
@@ -111,6 +114,7 @@ package milos_rast_model_pkg;
 
   // the triangle as its beat fields carry it
   function automatic triangle_t triangle_fields(triangle_t t);
+    /*verilator no_inline_task*/
     triangle_t f;
     for (int i = 0; i < 3; i++) begin
       f.a[i] = wrap_signed(t.a[i], EDGE_AB_WIDTH);
@@ -133,6 +137,7 @@ package milos_rast_model_pkg;
   // ==========================================================
 
   function automatic logic [191:0] tri0_beat(triangle_t t);
+    /*verilator no_inline_task*/
     logic [191:0] data;
     data = '0;
     data[20:0]    = 21'(t.a[0]);
@@ -151,6 +156,7 @@ package milos_rast_model_pkg;
   endfunction
 
   function automatic logic [191:0] tri1_beat(triangle_t t);
+    /*verilator no_inline_task*/
     logic [191:0] data;
     data = '0;
     data[20:0]    = 21'(t.a[2]);
@@ -187,6 +193,7 @@ package milos_rast_model_pkg;
   // ==========================================================
 
   function automatic triangle_t triangle_from_beats(logic [191:0] first, logic [191:0] second);
+    /*verilator no_inline_task*/
     triangle_t t;
     t.a[0]  = field_signed(first, 0,   EDGE_AB_WIDTH);
     t.b[0]  = field_signed(first, 21,  EDGE_AB_WIDTH);
@@ -213,6 +220,7 @@ package milos_rast_model_pkg;
   // ==========================================================
 
   function automatic logic [63:0] quad_word(int quad, bit [15:0] coverage, int tags [4]);
+    /*verilator no_inline_task*/
     logic [63:0] word;
     word        = '0;
     word[2:0]   = 3'(quad % 8);
@@ -269,6 +277,7 @@ package milos_rast_model_pkg;
   // ==========================================================
 
   function automatic longint edge_value(triangle_t t, int index, int px, int py, int sample);
+    /*verilator no_inline_task*/
     triangle_t f;
     f = triangle_fields(t);
     return f.a[index] * longint'(32 * sample_x8(px, sample))
@@ -281,6 +290,7 @@ package milos_rast_model_pkg;
   endfunction
 
   function automatic bit sample_covered(triangle_t t, int px, int py, int sample);
+    /*verilator no_inline_task*/
     triangle_t f;
     longint    value;
     f = triangle_fields(t);
@@ -298,6 +308,7 @@ package milos_rast_model_pkg;
 
   // depth numerator, 2048 per depth unit
   function automatic longint depth_numerator(triangle_t t, int px, int py, int sample);
+    /*verilator no_inline_task*/
     triangle_t f;
     f = triangle_fields(t);
     return 8 * f.z0
@@ -305,9 +316,15 @@ package milos_rast_model_pkg;
          + f.dzdy * longint'(sample_y8(py, sample));
   endfunction
 
+  // nearest, ties up, before the clamp
+  function automatic longint depth_round(longint numerator);
+    return (numerator + 1024) >>> 11;
+  endfunction
+
   function automatic int sample_depth(triangle_t t, int px, int py, int sample);
+    /*verilator no_inline_task*/
     longint rounded;
-    rounded = (depth_numerator(t, px, py, sample) + 1024) >>> 11;
+    rounded = depth_round(depth_numerator(t, px, py, sample));
     if (rounded < 0)
       return 0;
     if (rounded > longint'(DEPTH_MAX))
@@ -316,6 +333,7 @@ package milos_rast_model_pkg;
   endfunction
 
   function automatic bit [15:0] quad_coverage(triangle_t t, int quad);
+    /*verilator no_inline_task*/
     bit [15:0] covered;
     for (int s = 0; s < 16; s++)
       covered[s] = sample_covered(t, quad_sample_px(quad, s), quad_sample_py(quad, s), s % 4);
@@ -323,6 +341,7 @@ package milos_rast_model_pkg;
   endfunction
 
   function automatic int covered_quad_count(triangle_t t);
+    /*verilator no_inline_task*/
     int count;
     count = 0;
     for (int quad = 0; quad < 64; quad++)
@@ -375,6 +394,7 @@ package milos_rast_model_pkg;
   endfunction
 
   function automatic triangle_t triangle_from_vertices(int vx [3], int vy [3], longint vz [3], int tag);
+    /*verilator no_inline_task*/
     triangle_t t;
     longint    x [3];
     longint    y [3];
