@@ -16,7 +16,7 @@ module tri_in (
     // head beat offered to setup
     output logic         offer_triangle,
     output logic         offer_tile,
-    output logic [191:0] head_data,
+    output logic [185:0] head_data,
     output logic [185:0] tri0_data,
     input  logic         setup_take,
 
@@ -34,9 +34,9 @@ module tri_in (
 
     logic         ready_q;
     logic         main_valid_q;
-    logic [191:0] main_q;
+    logic [188:0] main_q;
     logic         skid_valid_q;
-    logic [191:0] skid_q;
+    logic [188:0] skid_q;
     logic         tri0_held_q;
     logic [185:0] tri0_q;
 
@@ -50,12 +50,20 @@ module tri_in (
     logic         head_unknown;
     logic         main_valid_next;
     logic         skid_valid_next;
+    logic [188:0] beat;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [2:0]   unused_reserved;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    // reserved bits 188:186 are not kept
+    assign beat            = {tri_data[191:189], tri_data[185:0]};
+    assign unused_reserved = tri_data[188:186];
 
     // ------------------------------------------------------------
     // Decode
     // ------------------------------------------------------------
 
-    assign head_type    = main_q[191:189];
+    assign head_type    = main_q[188:186];
     assign head_tri0    = main_valid_q & (head_type == BEAT_TRI0);
     assign head_tri1    = main_valid_q & (head_type == BEAT_TRI1);
     assign head_tile    = main_valid_q & (head_type == BEAT_TILE);
@@ -64,7 +72,7 @@ module tri_in (
 
     assign offer_triangle = head_tri1 & tri0_held_q;
     assign offer_tile     = head_tile;
-    assign head_data      = main_q;
+    assign head_data      = main_q[185:0];
     assign tri0_data      = tri0_q;
 
     // A TRI0, a STATE, an unknown beat and an orphan TRI1 never wait.
@@ -123,13 +131,13 @@ module tri_in (
         if (pop && skid_valid_q) begin
             main_q <= skid_q;
         end else if (push && (pop || !main_valid_q)) begin
-            main_q <= tri_data;
+            main_q <= beat;
         end
     end
 
     always_ff @(posedge clk) begin
         if (push && main_valid_q && (skid_valid_q || !pop)) begin
-            skid_q <= tri_data;
+            skid_q <= beat;
         end
     end
 
