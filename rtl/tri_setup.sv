@@ -1,0 +1,348 @@
+// ============================================================
+// tri_setup.sv   triangle setup and two triangle contexts
+// ============================================================
+
+module tri_setup (
+    input  logic                clk,
+    input  logic                reset_q,
+    input  logic                scan_en,
+
+    // offered by the input stage
+    input  logic                offer_triangle,
+    input  logic                offer_tile,
+    input  logic [185:0]        head_data,
+    input  logic [185:0]        tri0_data,
+    output logic                setup_take,
+
+    // current STATE
+    input  logic [2:0]          compare_q,
+    input  logic                write_enable_q,
+    input  logic                merge_enable_q,
+
+    // contexts released behind D0 or by the scanner
+    input  logic [1:0]          release_mask,
+
+    // written context and its first-row values, to the scanner
+    output logic                setup_write,
+    output logic                setup_ctx,
+    output logic [1:0]          setup_row,
+    output logic signed [40:0]  setup_edge_reject [0:2],
+    output logic signed [43:0]  setup_depth_reject,
+
+    // context registers
+    output logic                ctx_tile             [0:1],
+    output logic [23:0]         ctx_clear_depth      [0:1],
+    output logic [15:0]         ctx_tile_number      [0:1],
+    output logic [3:0]          ctx_x_min            [0:1],
+    output logic [3:0]          ctx_x_max            [0:1],
+    output logic [3:0]          ctx_y_min            [0:1],
+    output logic [3:0]          ctx_y_max            [0:1],
+    output logic [7:0]          ctx_tag              [0:1],
+    output logic [2:0]          ctx_compare          [0:1],
+    output logic                ctx_write_enable     [0:1],
+    output logic                ctx_merge_enable     [0:1],
+    output logic                ctx_raising          [0:1],
+    output logic signed [40:0]  ctx_edge_reject      [0:1][0:2],
+    output logic signed [20:0]  ctx_edge_a           [0:1][0:2],
+    output logic signed [22:0]  ctx_edge_a3          [0:1][0:2],
+    output logic signed [20:0]  ctx_edge_b           [0:1][0:2],
+    output logic signed [22:0]  ctx_edge_b3          [0:1][0:2],
+    output logic signed [26:0]  ctx_row_offset       [0:1][0:2][0:3],
+    output logic signed [43:0]  ctx_depth_reject     [0:1],
+    output logic signed [32:0]  ctx_dzdx             [0:1],
+    output logic signed [32:0]  ctx_dzdy             [0:1],
+    output logic signed [34:0]  ctx_dzdx3            [0:1],
+    output logic signed [33:0]  ctx_dzdsum           [0:1],
+    output logic signed [39:0]  ctx_quad_offset      [0:1][0:3],
+    output logic signed [36:0]  ctx_sample_offset    [0:1][0:3]
+);
+
+    localparam logic [2:0] COMPARE_EQUAL  = 3'd2;
+    localparam logic [2:0] COMPARE_LEQUAL = 3'd3;
+
+    // sample offsets in eighths of a pixel
+    localparam int SAMPLE_X [0:3] = '{3, 7, 1, 5};
+    localparam int SAMPLE_Y [0:3] = '{1, 3, 5, 7};
+
+    // ============================================================
+    // Context allocation
+    // ============================================================
+
+    logic       write_ctx_q;
+    logic [1:0] busy_q;
+    logic [1:0] ctx_load;
+    logic [1:0] ctx_clk;
+
+    assign setup_take  = (offer_triangle | offer_tile) & ~busy_q[write_ctx_q];
+    assign setup_write = setup_take;
+    assign setup_ctx   = write_ctx_q;
+
+    always_ff @(posedge clk) begin
+        if (reset_q) begin
+            write_ctx_q <= 1'b0;
+            busy_q      <= 2'b00;
+        end else begin
+            if (setup_take) begin
+                write_ctx_q <= ~write_ctx_q;
+            end
+            for (int k = 0; k < 2; k++) begin
+                if (setup_take && write_ctx_q == 1'(k)) begin
+                    busy_q[k] <= 1'b1;
+                end else if (release_mask[k]) begin
+                    busy_q[k] <= 1'b0;
+                end
+            end
+        end
+    end
+
+    // ============================================================
+    // Fields
+    // ============================================================
+
+    logic signed [20:0] field_a [0:2];
+    logic signed [20:0] field_b [0:2];
+    logic signed [38:0] field_c [0:2];
+    logic [3:0]         field_x_min;
+    logic [3:0]         field_x_max;
+    logic [3:0]         field_y_min;
+    logic [3:0]         field_y_max;
+    logic [7:0]         field_tag;
+    logic signed [38:0] field_z0;
+    logic signed [32:0] field_dzdx;
+    logic signed [32:0] field_dzdy;
+    logic [1:0]         first_row;
+
+    assign field_a[0]  = tri0_data[20:0];
+    assign field_b[0]  = tri0_data[41:21];
+    assign field_c[0]  = tri0_data[80:42];
+    assign field_a[1]  = tri0_data[101:81];
+    assign field_b[1]  = tri0_data[122:102];
+    assign field_c[1]  = tri0_data[161:123];
+    assign field_x_min = tri0_data[165:162];
+    assign field_x_max = tri0_data[169:166];
+    assign field_y_min = tri0_data[173:170];
+    assign field_y_max = tri0_data[177:174];
+    assign field_tag   = tri0_data[185:178];
+    assign field_a[2]  = head_data[20:0];
+    assign field_b[2]  = head_data[41:21];
+    assign field_c[2]  = head_data[80:42];
+    assign field_z0    = head_data[119:81];
+    assign field_dzdx  = head_data[152:120];
+    assign field_dzdy  = head_data[185:153];
+    assign first_row   = field_y_min[3:2];
+
+    // ============================================================
+    // Edge setup
+    // ============================================================
+
+    // The row values are taken at the corner of the block's sample extent
+    // (1/8 to 31/8 pixel) where the edge is largest, so a block is rejected
+    // by a sign test alone. The row offsets take that corner back out.
+
+    logic signed [40:0] edge_reject [0:2];
+    logic signed [26:0] row_offset  [0:2][0:3];
+    logic signed [22:0] edge_a3     [0:2];
+    logic signed [22:0] edge_b3     [0:2];
+
+    for (genvar i = 0; i < 3; i++) begin : g_edge
+        logic               a_positive;
+        logic               b_positive;
+        logic               top_left;
+        logic [6:0]         reject_y;
+        logic signed [26:0] a_corner;
+        logic signed [28:0] b_corner;
+
+        assign a_positive = ~field_a[i][20] & (|field_a[i]);
+        assign b_positive = ~field_b[i][20] & (|field_b[i]);
+        assign top_left   = a_positive | ((field_a[i] == '0) & b_positive);
+        assign reject_y   = {first_row, 5'd0} + (b_positive ? 7'd31 : 7'd1);
+
+        // a * 31 or a * 1, and b * reject_y
+        assign a_corner = a_positive ? (27'(field_a[i]) <<< 5) - 27'(field_a[i]) : 27'(field_a[i]);
+        assign b_corner = field_b[i] * $signed({1'b0, reject_y});
+
+        // fill rule bias: inside when the biased value is not negative
+        assign edge_reject[i] = 41'(field_c[i])
+                              - 41'({40'd0, ~top_left})
+                              + (41'(a_corner) <<< 5)
+                              + (41'(b_corner) <<< 5);
+
+        assign edge_a3[i] = 23'(field_a[i]) + (23'(field_a[i]) <<< 1);
+        assign edge_b3[i] = 23'(field_b[i]) + (23'(field_b[i]) <<< 1);
+
+        for (genvar s = 0; s < 4; s++) begin : g_row
+            logic signed [26:0] a_term;
+            logic signed [26:0] b_term;
+
+            assign a_term = a_positive ? 27'(field_a[i]) * 27'(SAMPLE_X[s] - 31) : 27'(field_a[i]) * 27'(SAMPLE_X[s] - 1);
+            assign b_term = b_positive ? 27'(field_b[i]) * 27'(SAMPLE_Y[s] - 31) : 27'(field_b[i]) * 27'(SAMPLE_Y[s] - 1);
+            assign row_offset[i][s] = a_term + b_term;
+        end
+    end
+
+    // ============================================================
+    // Depth setup
+    // ============================================================
+
+    // The reject row value sits at the nearest corner of the sample extent
+    // and carries the bias of the block test, (1 - strict) * 2048 on top of
+    // the rounding half. The quad offsets remove both again.
+
+    logic               strict;
+    logic               raising;
+    logic               dzdx_negative;
+    logic               dzdy_negative;
+    logic [6:0]         depth_reject_y;
+    logic signed [37:0] dzdx_corner;
+    logic signed [37:0] dzdy_corner;
+    logic signed [40:0] dzdy_reject;
+    logic signed [43:0] depth_bias;
+    logic signed [43:0] depth_reject;
+    logic signed [39:0] quad_offset   [0:3];
+    logic signed [36:0] sample_offset [0:3];
+    logic signed [34:0] dzdx3;
+    logic signed [33:0] dzdsum;
+
+    assign strict         = (compare_q == COMPARE_EQUAL) | (compare_q == COMPARE_LEQUAL);
+    assign raising        = write_enable_q & compare_q[2];
+    assign dzdx_negative  = field_dzdx[32];
+    assign dzdy_negative  = field_dzdy[32];
+    assign depth_reject_y = {first_row, 5'd0} + (dzdy_negative ? 7'd31 : 7'd1);
+    assign depth_bias     = strict ? 44'sd1024 : 44'sd3072;
+
+    // dzdx * 31 or dzdx * 1, likewise dzdy, and dzdy * depth_reject_y
+    assign dzdx_corner = dzdx_negative ? (38'(field_dzdx) <<< 5) - 38'(field_dzdx) : 38'(field_dzdx);
+    assign dzdy_corner = dzdy_negative ? (38'(field_dzdy) <<< 5) - 38'(field_dzdy) : 38'(field_dzdy);
+    assign dzdy_reject = field_dzdy * $signed({1'b0, depth_reject_y});
+
+    assign depth_reject = (44'(field_z0) <<< 3)
+                        + depth_bias
+                        + 44'(dzdx_corner)
+                        + 44'(dzdy_reject);
+
+    for (genvar q = 0; q < 4; q++) begin : g_quad
+        assign quad_offset[q] = (q / 2 == 1 ? (40'(field_dzdx) <<< 4) : 40'sd0)
+                              + (q % 2 == 1 ? (40'(field_dzdy) <<< 4) : 40'sd0)
+                              - 40'(dzdx_corner)
+                              - 40'(dzdy_corner)
+                              - (strict ? 40'sd0 : 40'sd2048);
+    end
+
+    for (genvar s = 0; s < 4; s++) begin : g_sample
+        assign sample_offset[s] = 37'(field_dzdx) * 37'(SAMPLE_X[s])
+                                + 37'(field_dzdy) * 37'(SAMPLE_Y[s]);
+    end
+
+    assign dzdx3  = 35'(field_dzdx) + (35'(field_dzdx) <<< 1);
+    assign dzdsum = 34'(field_dzdx) + 34'(field_dzdy);
+
+    // ============================================================
+    // Scanner first row
+    // ============================================================
+
+    assign setup_row          = first_row;
+    assign setup_edge_reject  = edge_reject;
+    assign setup_depth_reject = depth_reject;
+
+    // ============================================================
+    // Contexts
+    // ============================================================
+
+    for (genvar k = 0; k < 2; k++) begin : g_ctx
+        assign ctx_load[k] = setup_take & (write_ctx_q == 1'(k));
+
+        clock_gate u_ctx_gate (
+            .clk         (clk),
+            .enable      (ctx_load[k]),
+            .test_enable (scan_en),
+            .gated_clk   (ctx_clk[k])
+        );
+
+        logic               held_tile_q;
+        logic [23:0]        held_clear_depth_q;
+        logic [15:0]        held_tile_number_q;
+        logic [3:0]         held_x_min_q;
+        logic [3:0]         held_x_max_q;
+        logic [3:0]         held_y_min_q;
+        logic [3:0]         held_y_max_q;
+        logic [7:0]         held_tag_q;
+        logic [2:0]         held_compare_q;
+        logic               held_write_enable_q;
+        logic               held_merge_enable_q;
+        logic               held_raising_q;
+        logic signed [40:0] held_edge_reject_q [0:2];
+        logic signed [20:0] held_edge_a_q [0:2];
+        logic signed [22:0] held_edge_a3_q [0:2];
+        logic signed [20:0] held_edge_b_q [0:2];
+        logic signed [22:0] held_edge_b3_q [0:2];
+        logic signed [26:0] held_row_offset_q [0:2][0:3];
+        logic signed [43:0] held_depth_reject_q;
+        logic signed [32:0] held_dzdx_q;
+        logic signed [32:0] held_dzdy_q;
+        logic signed [34:0] held_dzdx3_q;
+        logic signed [33:0] held_dzdsum_q;
+        logic signed [39:0] held_quad_offset_q [0:3];
+        logic signed [36:0] held_sample_offset_q [0:3];
+
+        always_ff @(posedge ctx_clk[k]) begin
+            held_tile_q          <= offer_tile;
+            held_clear_depth_q   <= head_data[23:0];
+            held_tile_number_q   <= head_data[39:24];
+            held_x_min_q         <= field_x_min;
+            held_x_max_q         <= field_x_max;
+            held_y_min_q         <= field_y_min;
+            held_y_max_q         <= field_y_max;
+            held_tag_q           <= field_tag;
+            held_compare_q       <= compare_q;
+            held_write_enable_q  <= write_enable_q;
+            held_merge_enable_q  <= merge_enable_q;
+            held_raising_q       <= raising;
+            held_depth_reject_q  <= depth_reject;
+            held_dzdx_q          <= field_dzdx;
+            held_dzdy_q          <= field_dzdy;
+            held_dzdx3_q         <= dzdx3;
+            held_dzdsum_q        <= dzdsum;
+            for (int i = 0; i < 3; i++) begin
+                held_edge_reject_q[i] <= edge_reject[i];
+                held_edge_a_q[i]      <= field_a[i];
+                held_edge_a3_q[i]     <= edge_a3[i];
+                held_edge_b_q[i]      <= field_b[i];
+                held_edge_b3_q[i]     <= edge_b3[i];
+                for (int s = 0; s < 4; s++) begin
+                    held_row_offset_q[i][s] <= row_offset[i][s];
+                end
+            end
+            for (int q = 0; q < 4; q++) begin
+                held_quad_offset_q[q]   <= quad_offset[q];
+                held_sample_offset_q[q] <= sample_offset[q];
+            end
+        end
+
+        assign ctx_tile[k]          = held_tile_q;
+        assign ctx_clear_depth[k]   = held_clear_depth_q;
+        assign ctx_tile_number[k]   = held_tile_number_q;
+        assign ctx_x_min[k]         = held_x_min_q;
+        assign ctx_x_max[k]         = held_x_max_q;
+        assign ctx_y_min[k]         = held_y_min_q;
+        assign ctx_y_max[k]         = held_y_max_q;
+        assign ctx_tag[k]           = held_tag_q;
+        assign ctx_compare[k]       = held_compare_q;
+        assign ctx_write_enable[k]  = held_write_enable_q;
+        assign ctx_merge_enable[k]  = held_merge_enable_q;
+        assign ctx_raising[k]       = held_raising_q;
+        assign ctx_edge_reject[k]   = held_edge_reject_q;
+        assign ctx_edge_a[k]        = held_edge_a_q;
+        assign ctx_edge_a3[k]       = held_edge_a3_q;
+        assign ctx_edge_b[k]        = held_edge_b_q;
+        assign ctx_edge_b3[k]       = held_edge_b3_q;
+        assign ctx_row_offset[k]    = held_row_offset_q;
+        assign ctx_depth_reject[k]  = held_depth_reject_q;
+        assign ctx_dzdx[k]          = held_dzdx_q;
+        assign ctx_dzdy[k]          = held_dzdy_q;
+        assign ctx_dzdx3[k]         = held_dzdx3_q;
+        assign ctx_dzdsum[k]        = held_dzdsum_q;
+        assign ctx_quad_offset[k]   = held_quad_offset_q;
+        assign ctx_sample_offset[k] = held_sample_offset_q;
+    end
+
+endmodule
