@@ -1,0 +1,423 @@
+// ============================================================
+// block_scan.sv   block row walker with edge and depth reject
+// ============================================================
+
+module block_scan #(
+    parameter int COVERAGE_WIDTH = 4
+) (
+    input  logic               clk,
+    input  logic               reset_q,
+
+    // setup writes and first-row values
+    input  logic               setup_write,
+    input  logic               setup_ctx,
+    input  logic [1:0]         setup_row,
+    input  logic signed [40:0] setup_edge_reject [0:2],
+    input  logic signed [43:0] setup_depth_reject,
+
+    // context registers
+    input  logic               ctx_tile          [0:1],
+    input  logic [23:0]        ctx_clear_depth   [0:1],
+    input  logic [15:0]        ctx_tile_number   [0:1],
+    input  logic [3:0]         ctx_x_min         [0:1],
+    input  logic [3:0]         ctx_x_max         [0:1],
+    input  logic [3:0]         ctx_y_min         [0:1],
+    input  logic [3:0]         ctx_y_max         [0:1],
+    input  logic [2:0]         ctx_compare       [0:1],
+    input  logic               ctx_raising       [0:1],
+    input  logic signed [40:0] ctx_edge_reject   [0:1][0:2],
+    input  logic signed [20:0] ctx_edge_a        [0:1][0:2],
+    input  logic signed [22:0] ctx_edge_a3       [0:1][0:2],
+    input  logic signed [20:0] ctx_edge_b        [0:1][0:2],
+    input  logic signed [43:0] ctx_depth_reject  [0:1],
+    input  logic signed [32:0] ctx_dzdx          [0:1],
+    input  logic signed [32:0] ctx_dzdy          [0:1],
+    input  logic signed [34:0] ctx_dzdx3         [0:1],
+
+    // farthest depths and counters
+    input  logic [23:0]        block_far_depth   [0:15],
+    input  logic               reject_allow,
+    output logic [4:0]         scan_raise_add,
+    output logic               scan_tile_issue,
+
+    // room in the quad queue for one more block
+    input  logic               scan_allow,
+
+    // TILE contexts are free once their token is out
+    output logic [1:0]         scan_release_mask,
+
+    // issued item, input of CV1
+    output logic               scan_valid_q,
+    output logic               scan_block_q,
+    output logic               scan_tile_q,
+    output logic               scan_release_q,
+    output logic               scan_ctx_q,
+    output logic [1:0]         scan_bx_q,
+    output logic [1:0]         scan_by_q,
+    output logic               scan_half_q,
+    output logic               scan_raising_q,
+    output logic signed [34:0] scan_edge_q       [0:2],
+    output logic signed [43:0] scan_depth_q
+);
+
+    localparam logic [2:0] COMPARE_NEVER  = 3'd0;
+    localparam logic [2:0] COMPARE_LESS   = 3'd1;
+    localparam logic [2:0] COMPARE_EQUAL  = 3'd2;
+    localparam logic [2:0] COMPARE_LEQUAL = 3'd3;
+    localparam logic [23:0] DEPTH_MAX     = 24'hFFFFFF;
+
+    // ============================================================
+    // Scanner state
+    // ============================================================
+
+    logic               loaded_q;
+    logic               current_q;
+    logic [1:0]         pending_q;
+    logic [1:0]         row_q;
+    logic               fresh_q;
+    logic [3:0]         issued_q;
+    logic signed [40:0] edge_row_q [0:2];
+    logic signed [43:0] depth_row_q;
+
+    // ============================================================
+    // Current context
+    // ============================================================
+
+    logic               is_tile;
+    logic               is_triangle;
+    logic [3:0]         x_min;
+    logic [3:0]         x_max;
+    logic [3:0]         y_min;
+    logic [3:0]         y_max;
+    logic [2:0]         compare;
+    logic               raising;
+    logic signed [20:0] edge_a  [0:2];
+    logic signed [22:0] edge_a3 [0:2];
+    logic signed [20:0] edge_b  [0:2];
+    logic signed [32:0] dzdx;
+    logic signed [32:0] dzdy;
+    logic signed [34:0] dzdx3;
+
+    assign is_tile     = loaded_q & ctx_tile[current_q];
+    assign is_triangle = loaded_q & ~ctx_tile[current_q];
+    assign x_min       = ctx_x_min[current_q];
+    assign x_max       = ctx_x_max[current_q];
+    assign y_min       = ctx_y_min[current_q];
+    assign y_max       = ctx_y_max[current_q];
+    assign compare     = ctx_compare[current_q];
+    assign raising     = ctx_raising[current_q];
+    assign edge_a      = ctx_edge_a[current_q];
+    assign edge_a3     = ctx_edge_a3[current_q];
+    assign edge_b      = ctx_edge_b[current_q];
+    assign dzdx        = ctx_dzdx[current_q];
+    assign dzdy        = ctx_dzdy[current_q];
+    assign dzdx3       = ctx_dzdx3[current_q];
+
+    // ============================================================
+    // Row test
+    // ============================================================
+
+    logic       box_empty;
+    logic       last_row;
+    logic [3:0] column_in_box;
+    logic [3:0] edge_pass;
+    logic [3:0] depth_reject;
+    logic       depth_test_on;
+    logic       strict;
+
+    assign box_empty     = (x_min > x_max) | (y_min > y_max);
+    assign last_row      = box_empty | (row_q == y_max[3:2]);
+    assign column_in_box = (4'b1111 << x_min[3:2]) & (4'b1111 >> (2'd3 - x_max[3:2]));
+
+    // Edge test at the largest corner of each block's sample extent
+    for (genvar bx = 0; bx < 4; bx++) begin : g_block
+        logic [2:0]         edge_inside;
+        logic               margin_positive;
+        logic signed [45:0] depth_column;
+        logic [23:0]        far_depth;
+        logic               far_zero;
+        logic               far_max;
+
+        for (genvar i = 0; i < 3; i++) begin : g_edge
+            logic signed [41:0] column_term;
+
+            if (bx == 0) begin : g_first
+                assign column_term = '0;
+            end else if (bx == 3) begin : g_last
+                assign column_term = 42'(edge_a3[i]) <<< 10;
+            end else begin : g_middle
+                assign column_term = 42'(edge_a[i]) <<< (9 + bx);
+            end
+
+            assign edge_inside[i] = (42'(edge_row_q[i]) + column_term) >= 42'sd0;
+        end
+
+        assign edge_pass[bx] = &edge_inside;
+
+        // Depth test at the nearest corner: the margin is not negative
+        // exactly when the rounded nearest depth reaches far + strict.
+        if (bx == 0) begin : g_depth_first
+            assign depth_column = '0;
+        end else if (bx == 3) begin : g_depth_last
+            assign depth_column = 46'(dzdx3) <<< 5;
+        end else begin : g_depth_middle
+            assign depth_column = 46'(dzdx) <<< (4 + bx);
+        end
+
+        assign far_depth    = block_far_depth[{row_q, 2'(bx)}];
+        assign far_zero     = (far_depth == 24'd0);
+        assign far_max      = (far_depth == DEPTH_MAX);
+        assign margin_positive = (46'(depth_row_q) + depth_column + $signed({11'h7FF, ~far_depth, 11'd0})) >= 46'sd0;
+
+        assign depth_reject[bx] = reject_allow & ((compare == COMPARE_NEVER) | (depth_test_on & (strict ? (~far_max & margin_positive) : (far_zero | margin_positive))));
+    end
+
+    assign strict        = (compare == COMPARE_EQUAL) | (compare == COMPARE_LEQUAL);
+    assign depth_test_on = (compare == COMPARE_LESS) | strict;
+
+    // ============================================================
+    // Block choice
+    // ============================================================
+
+    logic [3:0] candidates;
+    logic [3:0] survivors;
+    logic [3:0] pick;
+    logic [1:0] pick_bx;
+    logic [3:0] remaining;
+    logic       any_survivor;
+    logic       step;
+
+    assign candidates   = (box_empty ? 4'd0 : column_in_box) & edge_pass;
+    assign survivors    = candidates & ~depth_reject & ~issued_q;
+    assign pick_bx      = survivors[0] ? 2'd0 : survivors[1] ? 2'd1 : survivors[2] ? 2'd2 : 2'd3;
+    assign pick         = 4'b0001 << pick_bx;
+    assign remaining    = survivors & ~pick;
+    assign any_survivor = |survivors;
+    assign step         = loaded_q & scan_allow;
+
+    // A raising triangle counts its quads in every surviving block when the
+    // row is first tested, before any of its blocks can reach the queue.
+    // With half blocks only the halves that will be issued are counted.
+    logic [2:0] block_quads [0:3];
+
+    for (genvar bx = 0; bx < 4; bx++) begin : g_block_quads
+        if (COVERAGE_WIDTH == 2) begin : g_half_quads
+            logic west_half;
+            logic east_half;
+
+            assign west_half       = x_min <= 4'(4 * bx + 1);
+            assign east_half       = x_max >= 4'(4 * bx + 2);
+            assign block_quads[bx] = {west_half & east_half, west_half ^ east_half, 1'b0};
+        end else begin : g_whole_quads
+            assign block_quads[bx] = 3'd4;
+        end
+    end
+
+    always_comb begin
+        scan_raise_add = 5'd0;
+        if (is_triangle && fresh_q && raising) begin
+            for (int bx = 0; bx < 4; bx++) begin
+                scan_raise_add = scan_raise_add + (candidates[bx] ? {2'd0, block_quads[bx]} : 5'd0);
+            end
+        end
+    end
+
+    // ============================================================
+    // Issue and row advance
+    // ============================================================
+
+    logic       issue;
+    logic       issue_half;
+    logic [1:0] issue_bx;
+    logic       block_done;
+    logic       row_done;
+    logic       finish;
+    logic       advance;
+
+    if (COVERAGE_WIDTH == 2) begin : g_half
+        logic       east_pending_q;
+        logic [1:0] held_bx_q;
+        logic [3:0] held_mask;
+        logic       west_needed;
+        logic       east_needed;
+        logic       start_east;
+
+        assign held_mask   = 4'b0001 << held_bx_q;
+        assign west_needed = x_min <= {pick_bx, 2'd1};
+        assign east_needed = x_max >= {pick_bx, 2'd2};
+
+        always_comb begin
+            issue      = 1'b0;
+            issue_half = 1'b0;
+            issue_bx   = pick_bx;
+            block_done = 1'b0;
+            start_east = 1'b0;
+            row_done   = 1'b0;
+            if (is_triangle && step) begin
+                if (east_pending_q) begin
+                    issue      = 1'b1;
+                    issue_half = 1'b1;
+                    issue_bx   = held_bx_q;
+                    block_done = 1'b1;
+                    row_done   = ~|(survivors & ~held_mask);
+                end else if (any_survivor) begin
+                    issue      = 1'b1;
+                    issue_half = ~west_needed;
+                    start_east = west_needed & east_needed;
+                    block_done = ~start_east;
+                    row_done   = block_done & ~|remaining;
+                end else begin
+                    row_done   = 1'b1;
+                end
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            if (reset_q) begin
+                east_pending_q <= 1'b0;
+            end else if (step) begin
+                east_pending_q <= start_east;
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            if (start_east) begin
+                held_bx_q <= pick_bx;
+            end
+        end
+    end else begin : g_whole
+        always_comb begin
+            issue      = is_triangle & step & any_survivor;
+            issue_half = 1'b0;
+            issue_bx   = pick_bx;
+            block_done = issue;
+            row_done   = is_triangle & step & ~|remaining;
+        end
+    end
+
+    assign finish  = (is_tile & step) | (row_done & last_row);
+    assign advance = row_done & ~last_row;
+
+    // ============================================================
+    // Next item
+    // ============================================================
+
+    logic next_ctx;
+    logic load_direct;
+    logic load_pending;
+    logic load;
+
+    assign next_ctx     = finish ? ~current_q : current_q;
+    assign load_direct  = setup_write & (setup_ctx == next_ctx);
+    assign load_pending = pending_q[next_ctx];
+    assign load         = (finish | ~loaded_q) & (load_direct | load_pending);
+
+    always_ff @(posedge clk) begin
+        if (reset_q) begin
+            loaded_q  <= 1'b0;
+            current_q <= 1'b0;
+            pending_q <= 2'b00;
+        end else begin
+            if (finish | ~loaded_q) begin
+                loaded_q  <= load;
+                current_q <= next_ctx;
+            end
+            for (int k = 0; k < 2; k++) begin
+                if (setup_write && setup_ctx == 1'(k) && !(load_direct && next_ctx == 1'(k))) begin
+                    pending_q[k] <= 1'b1;
+                end else if (load && next_ctx == 1'(k)) begin
+                    pending_q[k] <= 1'b0;
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (load) begin
+            row_q    <= load_direct ? setup_row : ctx_y_min[next_ctx][3:2];
+            fresh_q  <= 1'b1;
+            issued_q <= 4'd0;
+            for (int i = 0; i < 3; i++) begin
+                edge_row_q[i] <= load_direct ? setup_edge_reject[i] : ctx_edge_reject[next_ctx][i];
+            end
+            depth_row_q <= load_direct ? setup_depth_reject : ctx_depth_reject[next_ctx];
+        end else if (advance) begin
+            row_q    <= row_q + 2'd1;
+            fresh_q  <= 1'b1;
+            issued_q <= 4'd0;
+            for (int i = 0; i < 3; i++) begin
+                edge_row_q[i] <= edge_row_q[i] + (41'(edge_b[i]) <<< 10);
+            end
+            depth_row_q <= depth_row_q + (44'(dzdy) <<< 5);
+        end else begin
+            if (loaded_q) begin
+                fresh_q <= 1'b0;
+            end
+            if (block_done) begin
+                issued_q <= issued_q | (4'b0001 << issue_bx);
+            end
+        end
+    end
+
+    // ============================================================
+    // Issued item
+    // ============================================================
+
+    logic               emit;
+    logic signed [34:0] edge_out [0:2];
+
+    assign emit              = (is_tile & step) | issue | (row_done & last_row);
+    assign scan_tile_issue   = is_tile & step;
+    assign scan_release_mask = {is_tile & step & current_q, is_tile & step & ~current_q};
+
+    // Saturate the row value to 35 bits. Every term that coverage adds
+    // stays below 2^33, and the sign test saturates at 2^30, so a value
+    // beyond 2^34 decides the same way as the saturated one.
+    for (genvar i = 0; i < 3; i++) begin : g_edge_out
+        logic signed [41:0] edge_value;
+
+        if (COVERAGE_WIDTH == 2) begin : g_east
+            assign edge_value = 42'(edge_row_q[i]) + (issue_half ? (42'(edge_a[i]) <<< 9) : 42'sd0);
+        end else begin : g_whole_value
+            assign edge_value = 42'(edge_row_q[i]);
+        end
+
+        always_comb begin
+            if (edge_value > 42'sh3_FFFF_FFFF) begin
+                edge_out[i] = 35'sh3_FFFF_FFFF;
+            end else if (edge_value < -42'sh4_0000_0000) begin
+                edge_out[i] = -35'sh4_0000_0000;
+            end else begin
+                edge_out[i] = 35'(edge_value);
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset_q) begin
+            scan_valid_q <= 1'b0;
+        end else begin
+            scan_valid_q <= emit;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (emit) begin
+            scan_block_q   <= issue;
+            scan_tile_q    <= is_tile;
+            scan_release_q <= ~is_tile & finish;
+            scan_ctx_q     <= current_q;
+            scan_bx_q      <= issue_bx;
+            scan_by_q      <= row_q;
+            scan_half_q    <= issue_half;
+            scan_raising_q <= raising;
+            scan_edge_q    <= edge_out;
+            if (is_tile) begin
+                scan_depth_q <= 44'({ctx_tile_number[current_q], ctx_clear_depth[current_q]});
+            end else begin
+                scan_depth_q <= depth_row_q;
+            end
+        end
+    end
+
+endmodule

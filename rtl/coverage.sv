@@ -1,0 +1,313 @@
+// ============================================================
+// coverage.sv   sample coverage array
+// ============================================================
+
+module coverage #(
+    parameter int COVERAGE_WIDTH = 4
+) (
+    input  logic               clk,
+    input  logic               reset_q,
+    input  logic               scan_en,
+
+    // item in CV1
+    input  logic               scan_valid_q,
+    input  logic               scan_block_q,
+    input  logic               scan_tile_q,
+    input  logic               scan_release_q,
+    input  logic               scan_ctx_q,
+    input  logic [1:0]         scan_bx_q,
+    input  logic [1:0]         scan_by_q,
+    input  logic               scan_half_q,
+    input  logic               scan_raising_q,
+    input  logic signed [34:0] scan_edge_q       [0:2],
+    input  logic signed [43:0] scan_depth_q,
+
+    // context registers
+    input  logic [3:0]         ctx_x_min         [0:1],
+    input  logic [3:0]         ctx_x_max         [0:1],
+    input  logic [3:0]         ctx_y_min         [0:1],
+    input  logic [3:0]         ctx_y_max         [0:1],
+    input  logic signed [20:0] ctx_edge_a        [0:1][0:2],
+    input  logic signed [22:0] ctx_edge_a3       [0:1][0:2],
+    input  logic signed [20:0] ctx_edge_b        [0:1][0:2],
+    input  logic signed [22:0] ctx_edge_b3       [0:1][0:2],
+    input  logic signed [26:0] ctx_row_offset    [0:1][0:2][0:3],
+    input  logic signed [32:0] ctx_dzdx          [0:1],
+    input  logic signed [34:0] ctx_dzdx3         [0:1],
+    input  logic signed [39:0] ctx_quad_offset   [0:1][0:3],
+
+    // item in CV2, to the quad queue
+    output logic               cover_valid,
+    output logic               cover_block,
+    output logic               cover_tile,
+    output logic               cover_release,
+    output logic               cover_ctx,
+    output logic [1:0]         cover_bx,
+    output logic [1:0]         cover_by,
+    output logic [3:0]         cover_quads,
+    output logic [15:0]        cover_mask        [0:3],
+    output logic signed [38:0] cover_base        [0:3],
+
+    // raising quads that turned out empty
+    output logic [2:0]         cover_raise_sub
+);
+
+    // ============================================================
+    // CV1 partial sums
+    // ============================================================
+
+    // Row r of the block is sample s = r % 4 of pixel row r / 4. Its sum is
+    // the edge value at the block's west sample of that row divided by 256
+    // and saturated to 23 bits, which keeps every sign test exact because
+    // a sample further east adds at most 3 * 2^20.
+
+    logic signed [22:0] row_sum    [0:15][0:2];
+    logic signed [38:0] quad_base  [0:3];
+    logic [COVERAGE_WIDTH-1:0] column_mask;
+    logic [3:0]         row_mask;
+
+    for (genvar i = 0; i < 3; i++) begin : g_edge
+        logic signed [36:0] column_term;
+        logic signed [36:0] row_term [0:3];
+
+        always_comb begin
+            case (scan_bx_q)
+                2'd0:    column_term = '0;
+                2'd1:    column_term = 37'(ctx_edge_a[scan_ctx_q][i]) <<< 10;
+                2'd2:    column_term = 37'(ctx_edge_a[scan_ctx_q][i]) <<< 11;
+                default: column_term = 37'(ctx_edge_a3[scan_ctx_q][i]) <<< 10;
+            endcase
+        end
+
+        assign row_term[0] = '0;
+        assign row_term[1] = 37'(ctx_edge_b[scan_ctx_q][i]) <<< 8;
+        assign row_term[2] = 37'(ctx_edge_b[scan_ctx_q][i]) <<< 9;
+        assign row_term[3] = 37'(ctx_edge_b3[scan_ctx_q][i]) <<< 8;
+
+        for (genvar r = 0; r < 16; r++) begin : g_row
+            logic signed [36:0] total;
+            logic signed [28:0] scaled;
+
+            assign total  = 37'(scan_edge_q[i]) + column_term + row_term[r / 4] + (37'(ctx_row_offset[scan_ctx_q][i][r % 4]) <<< 5);
+            assign scaled = 29'(total >>> 8);
+
+            always_comb begin
+                if (scaled > 29'sh3F_FFFF) begin
+                    row_sum[r][i] = 23'sh3F_FFFF;
+                end else if (scaled < -29'sh40_0000) begin
+                    row_sum[r][i] = -23'sh40_0000;
+                end else begin
+                    row_sum[r][i] = 23'(scaled);
+                end
+            end
+        end
+    end
+
+    // bounding box pixels of the tested region
+    for (genvar c = 0; c < COVERAGE_WIDTH; c++) begin : g_column
+        logic [3:0] pixel_x;
+
+        if (COVERAGE_WIDTH == 2) begin : g_half
+            assign pixel_x = {scan_bx_q, scan_half_q, 1'b0} + 4'(c % 2);
+        end else begin : g_whole
+            assign pixel_x = {scan_bx_q, 2'(c)};
+        end
+
+        assign column_mask[c] = (pixel_x >= ctx_x_min[scan_ctx_q]) & (pixel_x <= ctx_x_max[scan_ctx_q]);
+    end
+
+    for (genvar p = 0; p < 4; p++) begin : g_pixel_row
+        logic [3:0] pixel_y;
+
+        assign pixel_y     = {scan_by_q, 2'(p)};
+        assign row_mask[p] = (pixel_y >= ctx_y_min[scan_ctx_q]) & (pixel_y <= ctx_y_max[scan_ctx_q]);
+    end
+
+    // quad base depths, saturated to 39 bits
+    for (genvar q = 0; q < 4; q++) begin : g_quad_base
+        logic signed [44:0] column_depth;
+        logic signed [44:0] base;
+
+        always_comb begin
+            case (scan_bx_q)
+                2'd0:    column_depth = '0;
+                2'd1:    column_depth = 45'(ctx_dzdx[scan_ctx_q]) <<< 5;
+                2'd2:    column_depth = 45'(ctx_dzdx[scan_ctx_q]) <<< 6;
+                default: column_depth = 45'(ctx_dzdx3[scan_ctx_q]) <<< 5;
+            endcase
+        end
+
+        assign base = 45'(scan_depth_q) + column_depth + 45'(ctx_quad_offset[scan_ctx_q][q]);
+
+        always_comb begin
+            if (base > 45'sh3F_FFFF_FFFF) begin
+                quad_base[q] = 39'sh3F_FFFF_FFFF;
+            end else if (base < -45'sh40_0000_0000) begin
+                quad_base[q] = -39'sh40_0000_0000;
+            end else begin
+                quad_base[q] = 39'(base);
+            end
+        end
+    end
+
+    // ============================================================
+    // CV1 registers
+    // ============================================================
+
+    logic signed [22:0] row_sum_q     [0:15][0:2];
+    logic signed [38:0] quad_base_q   [0:3];
+    logic [COVERAGE_WIDTH-1:0] column_mask_q;
+    logic [3:0]         row_mask_q;
+    logic               cv2_valid_q;
+    logic               cv2_block_q;
+    logic               cv2_tile_q;
+    logic               cv2_release_q;
+    logic               cv2_ctx_q;
+    logic [1:0]         cv2_bx_q;
+    logic [1:0]         cv2_by_q;
+    logic               cv2_raising_q;
+    logic               sums_clk;
+
+    clock_gate u_sums_gate (
+        .clk         (clk),
+        .enable      (scan_valid_q),
+        .test_enable (scan_en),
+        .gated_clk   (sums_clk)
+    );
+
+    always_ff @(posedge clk) begin
+        if (reset_q) begin
+            cv2_valid_q <= 1'b0;
+        end else begin
+            cv2_valid_q <= scan_valid_q;
+        end
+    end
+
+    // TILE data rides in the quad base fields
+    always_ff @(posedge sums_clk) begin
+        row_sum_q     <= row_sum;
+        column_mask_q <= column_mask;
+        row_mask_q    <= row_mask;
+        cv2_block_q   <= scan_block_q;
+        cv2_tile_q    <= scan_tile_q;
+        cv2_release_q <= scan_release_q;
+        cv2_ctx_q     <= scan_ctx_q;
+        cv2_bx_q      <= scan_bx_q;
+        cv2_by_q      <= scan_by_q;
+        cv2_raising_q <= scan_raising_q;
+        if (scan_tile_q) begin
+            quad_base_q[0] <= 39'({15'd0, scan_depth_q[23:0]});
+            quad_base_q[1] <= 39'({23'd0, scan_depth_q[39:24]});
+            quad_base_q[2] <= quad_base[2];
+            quad_base_q[3] <= quad_base[3];
+        end else begin
+            quad_base_q <= quad_base;
+        end
+    end
+
+    // ============================================================
+    // CV2 sign tests
+    // ============================================================
+
+    // sample_in[r][c]: the sample of row r in tested column c is inside every edge
+    logic [COVERAGE_WIDTH-1:0] sample_in [0:15];
+
+    for (genvar r = 0; r < 16; r++) begin : g_test_row
+        for (genvar c = 0; c < COVERAGE_WIDTH; c++) begin : g_test_column
+            logic [2:0] edge_inside;
+
+            for (genvar i = 0; i < 3; i++) begin : g_test_edge
+                logic signed [23:0] step;
+
+                if (c == 0) begin : g_zero
+                    assign step = '0;
+                end else if (c == 3) begin : g_three
+                    assign step = 24'(ctx_edge_a3[cv2_ctx_q][i]);
+                end else begin : g_shift
+                    assign step = 24'(ctx_edge_a[cv2_ctx_q][i]) <<< (c - 1);
+                end
+
+                assign edge_inside[i] = (24'(row_sum_q[r][i]) + step) >= 24'sd0;
+            end
+
+            assign sample_in[r][c] = (&edge_inside) & column_mask_q[c] & row_mask_q[r / 4];
+        end
+    end
+
+    // ============================================================
+    // CV2 quad masks
+    // ============================================================
+
+    // Quad slot q = 2 * column + row sample_in the block, so the west column
+    // comes first. Sample 4 * pixel + s of a quad sits in block row
+    // 4 * (2 * quad row + pixel / 2) + s.
+    logic [15:0] mask [0:3];
+    logic [3:0]  quad_any;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic        cv2_half;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    if (COVERAGE_WIDTH == 2) begin : g_half_register
+        logic cv2_half_q;
+
+        always_ff @(posedge sums_clk) begin
+            cv2_half_q <= scan_half_q;
+        end
+
+        assign cv2_half = cv2_half_q;
+    end else begin : g_no_half
+        // a whole block is tested, the scanner never sets the half bit
+        /* verilator lint_off UNUSEDSIGNAL */
+        logic unused_half;
+        /* verilator lint_on UNUSEDSIGNAL */
+
+        assign unused_half = scan_half_q;
+        assign cv2_half    = 1'b0;
+    end
+
+    for (genvar q = 0; q < 4; q++) begin : g_quad
+        for (genvar t = 0; t < 16; t++) begin : g_sample
+            localparam int PIXEL        = t / 4;
+            localparam int SAMPLE       = t % 4;
+            localparam int QUAD_COLUMN  = q / 2;
+            localparam int QUAD_ROW     = q % 2;
+            localparam int BLOCK_ROW    = 4 * (2 * QUAD_ROW + PIXEL / 2) + SAMPLE;
+            localparam int BLOCK_COLUMN = 2 * QUAD_COLUMN + PIXEL % 2;
+
+            if (COVERAGE_WIDTH == 2) begin : g_half
+                assign mask[q][t] = (cv2_half == 1'(QUAD_COLUMN)) & sample_in[BLOCK_ROW][PIXEL % 2];
+            end else begin : g_whole
+                assign mask[q][t] = sample_in[BLOCK_ROW][BLOCK_COLUMN];
+            end
+        end
+
+        assign quad_any[q] = cv2_block_q & (|mask[q]);
+    end
+
+    // ============================================================
+    // CV2 outputs
+    // ============================================================
+
+    logic [2:0] covered_count;
+
+    always_comb begin
+        covered_count = 3'd0;
+        for (int q = 0; q < 4; q++) begin
+            covered_count = covered_count + {2'd0, quad_any[q]};
+        end
+    end
+
+    assign cover_raise_sub = (cv2_valid_q & cv2_block_q & cv2_raising_q) ? 3'(COVERAGE_WIDTH) - covered_count : 3'd0;
+
+    assign cover_valid   = cv2_valid_q;
+    assign cover_block   = cv2_block_q;
+    assign cover_tile    = cv2_tile_q;
+    assign cover_release = cv2_release_q;
+    assign cover_ctx     = cv2_ctx_q;
+    assign cover_bx      = cv2_bx_q;
+    assign cover_by      = cv2_by_q;
+    assign cover_quads   = quad_any;
+    assign cover_mask    = mask;
+    assign cover_base    = quad_base_q;
+
+endmodule
