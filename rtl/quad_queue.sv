@@ -1,0 +1,159 @@
+// ============================================================
+// quad_queue.sv   block queue ahead of the depth test
+// ============================================================
+
+module quad_queue (
+    input  logic               clk,
+    input  logic               reset_q,
+
+    // items in CV1 and CV2, for the scanner's credit
+    input  logic               scan_valid_q,
+    input  logic               scan_block_q,
+    input  logic               scan_tile_q,
+    output logic               scan_allow,
+
+    // item in CV2
+    input  logic               cover_valid,
+    input  logic               cover_block,
+    input  logic               cover_tile,
+    input  logic               cover_release,
+    input  logic               cover_ctx,
+    input  logic [1:0]         cover_bx,
+    input  logic [1:0]         cover_by,
+    input  logic [3:0]         cover_quads,
+    input  logic [15:0]        cover_mask        [0:3],
+    input  logic signed [38:0] cover_base        [0:3],
+
+    // contexts whose last item has left D0
+    output logic [1:0]         queue_release_mask,
+
+    // issue in D0
+    input  logic               issue_allow,
+    output logic               issue_valid,
+    output logic               issue_tile,
+    output logic [5:0]         issue_quad,
+    output logic [15:0]        issue_coverage,
+    output logic               issue_ctx,
+    output logic signed [38:0] issue_base,
+    output logic [23:0]        issue_clear_depth,
+    output logic [15:0]        issue_tile_number
+);
+
+    localparam int ENTRIES = 4;
+
+    // ============================================================
+    // Entries
+    // ============================================================
+
+    // Entry 0 is always the head, so D0 reads it without a pointer mux.
+    logic [2:0]         count_q;
+    logic               entry_tile_q    [0:ENTRIES-1];
+    logic               entry_ctx_q     [0:ENTRIES-1];
+    logic [1:0]         entry_bx_q      [0:ENTRIES-1];
+    logic [1:0]         entry_by_q      [0:ENTRIES-1];
+    logic [3:0]         entry_quads_q   [0:ENTRIES-1];
+    logic [15:0]        entry_mask_q    [0:ENTRIES-1][0:3];
+    logic signed [38:0] entry_base_q    [0:ENTRIES-1][0:3];
+    logic [1:0]         entry_release_q [0:ENTRIES-1];
+
+    // ============================================================
+    // Head quad
+    // ============================================================
+
+    logic       head_valid;
+    logic [1:0] pick;
+    logic [3:0] pick_mask;
+    logic [3:0] head_left;
+    logic       head_last;
+    logic       pop;
+
+    assign head_valid = (count_q != 3'd0);
+    assign pick       = entry_quads_q[0][0] ? 2'd0 : entry_quads_q[0][1] ? 2'd1 : entry_quads_q[0][2] ? 2'd2 : 2'd3;
+    assign pick_mask  = 4'b0001 << pick;
+    assign head_left  = entry_quads_q[0] & ~pick_mask;
+    assign head_last  = entry_tile_q[0] | (head_left == 4'd0);
+    assign pop        = issue_valid & head_last;
+
+    assign issue_valid       = head_valid & issue_allow;
+    assign issue_tile        = entry_tile_q[0];
+    assign issue_quad        = {entry_by_q[0], pick[0], entry_bx_q[0], pick[1]};
+    assign issue_coverage    = entry_mask_q[0][pick];
+    assign issue_ctx         = entry_ctx_q[0];
+    assign issue_base        = entry_base_q[0][pick];
+    assign issue_clear_depth = entry_base_q[0][0][23:0];
+    assign issue_tile_number = entry_base_q[0][1][15:0];
+
+    // ============================================================
+    // Write and release
+    // ============================================================
+
+    logic       write;
+    logic       release_only;
+    logic [2:0] kept;
+    logic [2:0] write_index;
+    logic [1:0] cover_release_mask;
+
+    assign write              = cover_valid & (cover_tile | (cover_block & (|cover_quads)));
+    assign release_only       = cover_valid & cover_release & ~write;
+    assign kept               = count_q - {2'd0, pop};
+    assign write_index        = kept;
+    assign cover_release_mask = {cover_ctx, ~cover_ctx};
+
+    // A context whose last item carries no quad is released with the
+    // youngest queued item, or at once when nothing is left queued.
+    assign queue_release_mask = (pop ? entry_release_q[0] : 2'b00) | ((release_only && kept == 3'd0) ? cover_release_mask : 2'b00);
+
+    always_ff @(posedge clk) begin
+        if (reset_q) begin
+            count_q <= 3'd0;
+        end else begin
+            count_q <= kept + {2'd0, write};
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int e = 0; e < ENTRIES; e++) begin
+            if (write && write_index == 3'(e)) begin
+                entry_tile_q[e]    <= cover_tile;
+                entry_ctx_q[e]     <= cover_ctx;
+                entry_bx_q[e]      <= cover_bx;
+                entry_by_q[e]      <= cover_by;
+                entry_quads_q[e]   <= cover_tile ? 4'd0 : cover_quads;
+                for (int q = 0; q < 4; q++) begin
+                    entry_mask_q[e][q] <= cover_tile ? 16'd0 : cover_mask[q];
+                end
+                entry_base_q[e]    <= cover_base;
+                entry_release_q[e] <= cover_release ? cover_release_mask : 2'b00;
+            end else if (pop) begin
+                if (e < ENTRIES - 1) begin
+                    entry_tile_q[e]    <= entry_tile_q[e + 1];
+                    entry_ctx_q[e]     <= entry_ctx_q[e + 1];
+                    entry_bx_q[e]      <= entry_bx_q[e + 1];
+                    entry_by_q[e]      <= entry_by_q[e + 1];
+                    entry_quads_q[e]   <= entry_quads_q[e + 1];
+                    entry_mask_q[e]    <= entry_mask_q[e + 1];
+                    entry_base_q[e]    <= entry_base_q[e + 1];
+                    entry_release_q[e] <= entry_release_q[e + 1] | ((release_only && kept == 3'(e + 1)) ? cover_release_mask : 2'b00);
+                end
+            end else begin
+                if (e == 0 && issue_valid) begin
+                    entry_quads_q[e] <= head_left;
+                end
+                if (release_only && kept == 3'(e + 1)) begin
+                    entry_release_q[e] <= entry_release_q[e] | cover_release_mask;
+                end
+            end
+        end
+    end
+
+    // ============================================================
+    // Scanner credit
+    // ============================================================
+
+    // Every item in CV1 or CV2 may still take an entry.
+    logic [2:0] in_flight;
+
+    assign in_flight  = {2'd0, scan_valid_q & (scan_block_q | scan_tile_q)} + {2'd0, cover_valid & (cover_block | cover_tile)};
+    assign scan_allow = (count_q + in_flight) < 3'(ENTRIES);
+
+endmodule
