@@ -27,4 +27,202 @@ module hiz (
     output logic               reject_allow
 );
 
+    // ============================================================
+    // W: pixel maxima of the new row words
+    // ============================================================
+
+    logic [23:0] pixel_far [0:3];
+
+    always_comb begin
+        for (int p = 0; p < 4; p++) begin
+            logic [23:0] pair_low;
+            logic [23:0] pair_high;
+            pair_low     = (update_depth[4*p]     > update_depth[4*p + 1]) ? update_depth[4*p]     : update_depth[4*p + 1];
+            pair_high    = (update_depth[4*p + 2] > update_depth[4*p + 3]) ? update_depth[4*p + 2] : update_depth[4*p + 3];
+            pixel_far[p] = (pair_low > pair_high) ? pair_low : pair_high;
+        end
+    end
+
+    // ============================================================
+    // H1 stage registers
+    // ============================================================
+
+    logic        h1_valid_q;
+    logic        h1_tile_q;
+    logic [5:0]  h1_quad_q;
+    logic [1:0]  h1_known_q;
+    logic        h1_raising_q;
+    logic        h1_epoch_q;
+    logic [23:0] h1_pixel_far_q [0:3];
+
+    always_ff @(posedge clk) begin
+        if (reset_q) begin
+            h1_valid_q <= 1'b0;
+        end else begin
+            h1_valid_q <= update_valid;
+        end
+    end
+
+    // A TILE carries its clear depth in the first pixel maximum.
+    always_ff @(posedge clk) begin
+        h1_tile_q    <= update_tile;
+        h1_quad_q    <= update_quad;
+        h1_known_q   <= update_known;
+        h1_raising_q <= update_raising;
+        h1_epoch_q   <= update_epoch;
+        for (int p = 0; p < 4; p++) begin
+            h1_pixel_far_q[p] <= pixel_far[p];
+        end
+        if (update_tile) begin
+            h1_pixel_far_q[0] <= update_clear_depth;
+        end
+    end
+
+    // ============================================================
+    // H1: quad farthest depth
+    // ============================================================
+
+    logic [23:0] quad_far_q [0:63];
+    logic [23:0] quad_old;
+    logic [23:0] row_far [0:1];
+    logic [23:0] row_or_old [0:1];
+    logic [23:0] quad_new;
+    logic [23:0] quad_load;
+    logic        h1_tile_valid;
+    logic        h1_update;
+
+    assign h1_tile_valid = h1_valid_q & h1_tile_q;
+    assign h1_update     = h1_valid_q & ~h1_tile_q & (h1_epoch_q == epoch);
+    assign quad_old      = quad_far_q[h1_quad_q];
+
+    // A row that was neither read nor written keeps the old value's bound.
+    always_comb begin
+        for (int r = 0; r < 2; r++) begin
+            row_far[r]    = (h1_pixel_far_q[2*r] > h1_pixel_far_q[2*r + 1]) ? h1_pixel_far_q[2*r] : h1_pixel_far_q[2*r + 1];
+            row_or_old[r] = h1_known_q[r] ? row_far[r] : quad_old;
+        end
+        quad_new = (row_or_old[0] > row_or_old[1]) ? row_or_old[0] : row_or_old[1];
+    end
+
+    always_comb begin
+        if (reset_q) begin
+            quad_load = 24'hFFFFFF;
+        end else if (h1_tile_q) begin
+            quad_load = h1_pixel_far_q[0];
+        end else begin
+            quad_load = quad_new;
+        end
+    end
+
+    for (genvar q = 0; q < 64; q++) begin : g_quad
+        logic        quad_clk;
+        logic [23:0] far_q;
+
+        clock_gate u_quad_gate (
+            .clk         (clk),
+            .enable      (reset_q | h1_tile_valid | (h1_update & (h1_quad_q == 6'(q)))),
+            .test_enable (scan_en),
+            .gated_clk   (quad_clk)
+        );
+
+        always_ff @(posedge quad_clk) begin
+            far_q <= quad_load;
+        end
+
+        assign quad_far_q[q] = far_q;
+    end
+
+    // ============================================================
+    // H2 stage registers
+    // ============================================================
+
+    logic       h2_valid_q;
+    logic       h2_tile_q;
+    logic       h2_update_q;
+    logic [3:0] h2_block_q;
+    logic       h2_raising_q;
+
+    always_ff @(posedge clk) begin
+        if (reset_q) begin
+            h2_valid_q <= 1'b0;
+        end else begin
+            h2_valid_q <= h1_valid_q;
+        end
+    end
+
+    // block index by*4 + bx of quad qy*8 + qx
+    always_ff @(posedge clk) begin
+        h2_tile_q    <= h1_tile_q;
+        h2_update_q  <= h1_update;
+        h2_block_q   <= {h1_quad_q[5:4], h1_quad_q[2:1]};
+        h2_raising_q <= h1_raising_q;
+    end
+
+    // ============================================================
+    // H2: block farthest depth
+    // ============================================================
+
+    logic [23:0] block_far_q [0:15];
+    logic [23:0] member_far [0:3];
+    logic [23:0] column_far [0:1];
+    logic [23:0] block_new;
+    logic [23:0] block_load;
+    logic        h2_tile_valid;
+    logic        h2_update;
+
+    assign h2_tile_valid = h2_valid_q & h2_tile_q;
+    assign h2_update     = h2_valid_q & h2_update_q;
+
+    always_comb begin
+        for (int m = 0; m < 4; m++) begin
+            member_far[m] = quad_far_q[{h2_block_q[3:2], m[1], h2_block_q[1:0], m[0]}];
+        end
+        column_far[0] = (member_far[0] > member_far[1]) ? member_far[0] : member_far[1];
+        column_far[1] = (member_far[2] > member_far[3]) ? member_far[2] : member_far[3];
+        block_new     = (column_far[0] > column_far[1]) ? column_far[0] : column_far[1];
+    end
+
+    // A TILE in H2 finds every quad register at its clear depth, so the
+    // maximum of any block is the clear depth.
+    assign block_load = reset_q ? 24'hFFFFFF : block_new;
+
+    for (genvar b = 0; b < 16; b++) begin : g_block
+        logic        block_clk;
+        logic [23:0] far_q;
+
+        clock_gate u_block_gate (
+            .clk         (clk),
+            .enable      (reset_q | h2_tile_valid | (h2_update & (h2_block_q == 4'(b)))),
+            .test_enable (scan_en),
+            .gated_clk   (block_clk)
+        );
+
+        always_ff @(posedge block_clk) begin
+            far_q <= block_load;
+        end
+
+        assign block_far_q[b] = far_q;
+    end
+
+    assign block_far_depth = block_far_q;
+
+    // ============================================================
+    // Rejection counters
+    // ============================================================
+
+    logic [5:0] raise_count_q;
+    logic [3:0] tile_count_q;
+
+    always_ff @(posedge clk) begin
+        if (reset_q) begin
+            raise_count_q <= 6'd0;
+            tile_count_q  <= 4'd0;
+        end else begin
+            raise_count_q <= raise_count_q + scan_raise_delta - {5'd0, h2_valid_q & h2_raising_q};
+            tile_count_q  <= tile_count_q + {3'd0, scan_tile_issue} - {3'd0, h2_tile_valid};
+        end
+    end
+
+    assign reject_allow = (raise_count_q == 6'd0) & (tile_count_q == 4'd0);
+
 endmodule
