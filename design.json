@@ -1,7 +1,6 @@
 {
   "top": "milos_rast",
   "files": [
-    "rtl/milos_rast_pkg.sv",
     "rtl/clock_gate.sv",
     "rtl/rast_ctrl.sv",
     "rtl/tri_in.sv",
@@ -18,8 +17,18 @@
     "rtl/milos_rast.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.8888, "target_ns": 0.8888}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.8888,
+      "target_ns": 0.8888
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "tb_milos_rast",
     "files": [],
@@ -43,12 +52,25 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/milos_rast_model_pkg.sv",
-  "macros": ["fakeregfile_64x64"],
+  "macros": [
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/setup.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_quad_rate_pct", "claimed": null},
-  "lineage": {"kind": "own", "documents": [
-    "A Streaming Processing Unit for a CELL Processor, ISSCC 2005, paper 7.4",
-    "Design and Implementation of Low-Power Embedded 3D Graphics Rendering Engine for Mobile Applications using the Embedded Memory Logic Technology, KAIST"
-  ]}
+  "flow": {
+    "config": "flow/setup.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_quad_rate_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "A Streaming Processing Unit for a CELL Processor, ISSCC 2005, paper 7.4",
+      "Design and Implementation of Low-Power Embedded 3D Graphics Rendering Engine for Mobile Applications using the Embedded Memory Logic Technology, KAIST"
+    ]
+  }
 }
