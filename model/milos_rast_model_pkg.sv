@@ -2,6 +2,9 @@
 // milos_rast_model_pkg.sv   reference model of the rasterizer
 // ============================================================
 
+// Fields are cut from wider int arguments on purpose
+/* verilator lint_off UNUSEDSIGNAL */
+
 package milos_rast_model_pkg;
 
   // Functions that callers run in loops carry no_inline_task. Inlined into
@@ -276,41 +279,41 @@ package milos_rast_model_pkg;
   // Coverage and depth
   // ==========================================================
 
-  function automatic longint edge_value(triangle_t t, int index, int px, int py, int sample);
-    /*verilator no_inline_task*/
-    triangle_t f;
-    f = triangle_fields(t);
-    return f.a[index] * longint'(32 * sample_x8(px, sample))
-         + f.b[index] * longint'(32 * sample_y8(py, sample))
-         + f.c[index];
-  endfunction
+  // wrapped_* functions take a triangle already wrapped to its fields
 
   function automatic bit top_left_edge(longint a, longint b);
     return a > 0 || (a == 0 && b > 0);
   endfunction
 
-  function automatic bit sample_covered(triangle_t t, int px, int py, int sample);
+  function automatic longint wrapped_edge(triangle_t f, int index, int px, int py, int sample);
+    return f.a[index] * longint'(32 * sample_x8(px, sample))
+         + f.b[index] * longint'(32 * sample_y8(py, sample))
+         + f.c[index];
+  endfunction
+
+  function automatic bit wrapped_covered(triangle_t f, int px, int py, int sample);
     /*verilator no_inline_task*/
-    triangle_t f;
-    longint    value;
-    f = triangle_fields(t);
+    longint value;
     if (px < f.x_min || px > f.x_max || py < f.y_min || py > f.y_max)
       return 0;
     for (int i = 0; i < 3; i++) begin
-      value = edge_value(f, i, px, py, sample);
-      if (value < 0)
-        return 0;
-      if (value == 0 && !top_left_edge(f.a[i], f.b[i]))
+      value = wrapped_edge(f, i, px, py, sample);
+      if (value < 0 || (value == 0 && !top_left_edge(f.a[i], f.b[i])))
         return 0;
     end
     return 1;
   endfunction
 
-  // depth numerator, 2048 per depth unit
-  function automatic longint depth_numerator(triangle_t t, int px, int py, int sample);
+  function automatic bit [15:0] wrapped_quad_coverage(triangle_t f, int quad);
     /*verilator no_inline_task*/
-    triangle_t f;
-    f = triangle_fields(t);
+    bit [15:0] covered;
+    for (int s = 0; s < 16; s++)
+      covered[s] = wrapped_covered(f, quad_sample_px(quad, s), quad_sample_py(quad, s), s % 4);
+    return covered;
+  endfunction
+
+  // depth numerator, 2048 per depth unit
+  function automatic longint wrapped_numerator(triangle_t f, int px, int py, int sample);
     return 8 * f.z0
          + f.dzdx * longint'(sample_x8(px, sample))
          + f.dzdy * longint'(sample_y8(py, sample));
@@ -321,10 +324,7 @@ package milos_rast_model_pkg;
     return (numerator + 1024) >>> 11;
   endfunction
 
-  function automatic int sample_depth(triangle_t t, int px, int py, int sample);
-    /*verilator no_inline_task*/
-    longint rounded;
-    rounded = depth_round(depth_numerator(t, px, py, sample));
+  function automatic int depth_clamp(longint rounded);
     if (rounded < 0)
       return 0;
     if (rounded > longint'(DEPTH_MAX))
@@ -332,21 +332,46 @@ package milos_rast_model_pkg;
     return int'(rounded);
   endfunction
 
+  function automatic int wrapped_depth(triangle_t f, int px, int py, int sample);
+    /*verilator no_inline_task*/
+    return depth_clamp(depth_round(wrapped_numerator(f, px, py, sample)));
+  endfunction
+
+  function automatic longint edge_value(triangle_t t, int index, int px, int py, int sample);
+    /*verilator no_inline_task*/
+    return wrapped_edge(triangle_fields(t), index, px, py, sample);
+  endfunction
+
+  function automatic bit sample_covered(triangle_t t, int px, int py, int sample);
+    /*verilator no_inline_task*/
+    return wrapped_covered(triangle_fields(t), px, py, sample);
+  endfunction
+
+  function automatic longint depth_numerator(triangle_t t, int px, int py, int sample);
+    /*verilator no_inline_task*/
+    return wrapped_numerator(triangle_fields(t), px, py, sample);
+  endfunction
+
+  function automatic int sample_depth(triangle_t t, int px, int py, int sample);
+    /*verilator no_inline_task*/
+    return wrapped_depth(triangle_fields(t), px, py, sample);
+  endfunction
+
   function automatic bit [15:0] quad_coverage(triangle_t t, int quad);
     /*verilator no_inline_task*/
-    bit [15:0] covered;
-    for (int s = 0; s < 16; s++)
-      covered[s] = sample_covered(t, quad_sample_px(quad, s), quad_sample_py(quad, s), s % 4);
-    return covered;
+    return wrapped_quad_coverage(triangle_fields(t), quad);
   endfunction
 
   function automatic int covered_quad_count(triangle_t t);
     /*verilator no_inline_task*/
-    int count;
+    triangle_t f;
+    int        count;
+    f     = triangle_fields(t);
     count = 0;
-    for (int quad = 0; quad < 64; quad++)
-      if (quad_coverage(t, quad) != 0)
-        count++;
+    for (int qy = f.y_min / 2; qy <= f.y_max / 2; qy++)
+      for (int qx = f.x_min / 2; qx <= f.x_max / 2; qx++)
+        if (wrapped_quad_coverage(f, 8*qy + qx) != 0)
+          count++;
     return count;
   endfunction
 
@@ -369,7 +394,8 @@ package milos_rast_model_pkg;
       COMPARE_GREATER:  return new_depth >  stored_depth;
       COMPARE_NOTEQUAL: return new_depth != stored_depth;
       COMPARE_GEQUAL:   return new_depth >= stored_depth;
-      default:          return 1;
+      COMPARE_ALWAYS:   return 1;
+      default:          return 0;
     endcase
   endfunction
 
@@ -562,8 +588,10 @@ package milos_rast_model_pkg;
         tags[p] = t.tag;
 
       for (int position = 0; position < 64; position++) begin
-        quad    = quad_in_order(position);
-        covered = quad_coverage(t, quad);
+        quad = quad_in_order(position);
+        if (quad % 8 < t.x_min / 2 || quad % 8 > t.x_max / 2 || quad / 8 < t.y_min / 2 || quad / 8 > t.y_max / 2)
+          continue;
+        covered = wrapped_quad_coverage(t, quad);
         if (covered == 0)
           continue;
         covered_quads++;
@@ -573,7 +601,7 @@ package milos_rast_model_pkg;
         for (int s = 0; s < 16; s++) begin
           if (!covered[s])
             continue;
-          new_depth[s] = sample_depth(t, quad_sample_px(quad, s), quad_sample_py(quad, s), s % 4);
+          new_depth[s] = wrapped_depth(t, quad_sample_px(quad, s), quad_sample_py(quad, s), s % 4);
           passed[s]    = depth_passes(compare, new_depth[s], depth_buffer[quad][s]);
         end
         if (write_enable)
@@ -611,3 +639,5 @@ package milos_rast_model_pkg;
   endclass
 
 endpackage
+
+/* verilator lint_on UNUSEDSIGNAL */
