@@ -29,6 +29,9 @@ module block_scan #(
     input  logic signed [20:0] ctx_edge_a        [0:1][0:2],
     input  logic signed [22:0] ctx_edge_a3       [0:1][0:2],
     input  logic signed [20:0] ctx_edge_b        [0:1][0:2],
+    input  logic signed [22:0] ctx_edge_b3       [0:1][0:2],
+    input  logic signed [26:0] ctx_edge_corner   [0:1][0:2],
+    input  logic signed [24:0] ctx_row_offset    [0:1][0:2][0:3],
     input  logic signed [43:0] ctx_depth_reject  [0:1],
     input  logic signed [32:0] ctx_dzdx          [0:1],
     input  logic signed [32:0] ctx_dzdy          [0:1],
@@ -57,7 +60,14 @@ module block_scan #(
     output logic               scan_half_q,
     output logic               scan_raising_q,
     output logic signed [34:0] scan_edge_q       [0:2],
-    output logic signed [43:0] scan_depth_q
+    output logic signed [43:0] scan_depth_q,
+
+    // edge terms of the item's triangle, so that CV1 needs no context select
+    output logic signed [20:0] scan_edge_a_q     [0:2],
+    output logic signed [22:0] scan_edge_a3_q    [0:2],
+    output logic signed [20:0] scan_edge_b_q     [0:2],
+    output logic signed [22:0] scan_edge_b3_q    [0:2],
+    output logic signed [24:0] scan_row_offset_q [0:2][0:3]
 );
 
     localparam logic [2:0] COMPARE_NEVER  = 3'd0;
@@ -370,16 +380,20 @@ module block_scan #(
     assign scan_tile_issue   = is_tile & step;
     assign scan_release_mask = {is_tile & step & current_q, is_tile & step & ~current_q};
 
-    // Saturate the row value to 35 bits. Every term that coverage adds
-    // stays below 2^33, and the sign test saturates at 2^30, so a value
-    // beyond 2^34 decides the same way as the saturated one.
+    // The issued value is the edge at the block row's origin, the tested
+    // corner taken back out. It is saturated to 35 bits: every term that
+    // coverage adds stays below 2^33 and the sign tests saturate at 2^30, so
+    // a value beyond 2^34 decides the same way as the saturated one.
     for (genvar i = 0; i < 3; i++) begin : g_edge_out
         logic signed [41:0] edge_value;
+        logic signed [41:0] corner;
+
+        assign corner = 42'(ctx_edge_corner[current_q][i]) <<< 5;
 
         if (COVERAGE_WIDTH == 2) begin : g_east
-            assign edge_value = 42'(edge_row_q[i]) + (issue_half ? (42'(edge_a[i]) <<< 9) : 42'sd0);
+            assign edge_value = 42'(edge_row_q[i]) - corner + (issue_half ? (42'(edge_a[i]) <<< 9) : 42'sd0);
         end else begin : g_whole_value
-            assign edge_value = 42'(edge_row_q[i]);
+            assign edge_value = 42'(edge_row_q[i]) - corner;
         end
 
         always_comb begin
@@ -403,15 +417,20 @@ module block_scan #(
 
     always_ff @(posedge clk) begin
         if (emit) begin
-            scan_block_q   <= issue;
-            scan_tile_q    <= is_tile;
-            scan_release_q <= ~is_tile & finish;
-            scan_ctx_q     <= current_q;
-            scan_bx_q      <= issue_bx;
-            scan_by_q      <= row_q;
-            scan_half_q    <= issue_half;
-            scan_raising_q <= raising;
-            scan_edge_q    <= edge_out;
+            scan_block_q      <= issue;
+            scan_tile_q       <= is_tile;
+            scan_release_q    <= ~is_tile & finish;
+            scan_ctx_q        <= current_q;
+            scan_bx_q         <= issue_bx;
+            scan_by_q         <= row_q;
+            scan_half_q       <= issue_half;
+            scan_raising_q    <= raising;
+            scan_edge_q       <= edge_out;
+            scan_edge_a_q     <= edge_a;
+            scan_edge_a3_q    <= edge_a3;
+            scan_edge_b_q     <= edge_b;
+            scan_edge_b3_q    <= ctx_edge_b3[current_q];
+            scan_row_offset_q <= ctx_row_offset[current_q];
             if (is_tile) begin
                 scan_depth_q <= 44'({ctx_tile_number[current_q], ctx_clear_depth[current_q]});
             end else begin

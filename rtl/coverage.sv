@@ -21,17 +21,17 @@ module coverage #(
     input  logic               scan_raising_q,
     input  logic signed [34:0] scan_edge_q       [0:2],
     input  logic signed [43:0] scan_depth_q,
+    input  logic signed [20:0] scan_edge_a_q     [0:2],
+    input  logic signed [22:0] scan_edge_a3_q    [0:2],
+    input  logic signed [20:0] scan_edge_b_q     [0:2],
+    input  logic signed [22:0] scan_edge_b3_q    [0:2],
+    input  logic signed [24:0] scan_row_offset_q [0:2][0:3],
 
     // context registers
     input  logic [3:0]         ctx_x_min         [0:1],
     input  logic [3:0]         ctx_x_max         [0:1],
     input  logic [3:0]         ctx_y_min         [0:1],
     input  logic [3:0]         ctx_y_max         [0:1],
-    input  logic signed [20:0] ctx_edge_a        [0:1][0:2],
-    input  logic signed [22:0] ctx_edge_a3       [0:1][0:2],
-    input  logic signed [20:0] ctx_edge_b        [0:1][0:2],
-    input  logic signed [22:0] ctx_edge_b3       [0:1][0:2],
-    input  logic signed [26:0] ctx_row_offset    [0:1][0:2][0:3],
     input  logic signed [32:0] ctx_dzdx          [0:1],
     input  logic signed [34:0] ctx_dzdx3         [0:1],
     input  logic signed [39:0] ctx_quad_offset   [0:1][0:3],
@@ -73,22 +73,22 @@ module coverage #(
         always_comb begin
             case (scan_bx_q)
                 2'd0:    column_term = '0;
-                2'd1:    column_term = 37'(ctx_edge_a[scan_ctx_q][i]) <<< 10;
-                2'd2:    column_term = 37'(ctx_edge_a[scan_ctx_q][i]) <<< 11;
-                default: column_term = 37'(ctx_edge_a3[scan_ctx_q][i]) <<< 10;
+                2'd1:    column_term = 37'(scan_edge_a_q[i]) <<< 10;
+                2'd2:    column_term = 37'(scan_edge_a_q[i]) <<< 11;
+                default: column_term = 37'(scan_edge_a3_q[i]) <<< 10;
             endcase
         end
 
         assign row_term[0] = '0;
-        assign row_term[1] = 37'(ctx_edge_b[scan_ctx_q][i]) <<< 8;
-        assign row_term[2] = 37'(ctx_edge_b[scan_ctx_q][i]) <<< 9;
-        assign row_term[3] = 37'(ctx_edge_b3[scan_ctx_q][i]) <<< 8;
+        assign row_term[1] = 37'(scan_edge_b_q[i]) <<< 8;
+        assign row_term[2] = 37'(scan_edge_b_q[i]) <<< 9;
+        assign row_term[3] = 37'(scan_edge_b3_q[i]) <<< 8;
 
         for (genvar r = 0; r < 16; r++) begin : g_row
             logic signed [36:0] total;
             logic signed [28:0] scaled;
 
-            assign total  = 37'(scan_edge_q[i]) + column_term + row_term[r / 4] + (37'(ctx_row_offset[scan_ctx_q][i][r % 4]) <<< 5);
+            assign total  = 37'(scan_edge_q[i]) + column_term + row_term[r / 4] + (37'(scan_row_offset_q[i][r % 4]) <<< 5);
             assign scaled = 29'(total >>> 8);
 
             always_comb begin
@@ -166,6 +166,7 @@ module coverage #(
     logic [1:0]         cv2_bx_q;
     logic [1:0]         cv2_by_q;
     logic               cv2_raising_q;
+    logic signed [20:0] cv2_edge_a_q  [0:2];
     logic               sums_clk;
 
     clock_gate u_sums_gate (
@@ -195,6 +196,7 @@ module coverage #(
         cv2_bx_q      <= scan_bx_q;
         cv2_by_q      <= scan_by_q;
         cv2_raising_q <= scan_raising_q;
+        cv2_edge_a_q  <= scan_edge_a_q;
         if (scan_tile_q) begin
             quad_base_q[0] <= 39'({15'd0, scan_depth_q[23:0]});
             quad_base_q[1] <= 39'({23'd0, scan_depth_q[39:24]});
@@ -202,6 +204,15 @@ module coverage #(
             quad_base_q[3] <= quad_base[3];
         end else begin
             quad_base_q <= quad_base;
+        end
+    end
+
+    // three times a for the east column of a whole block
+    if (COVERAGE_WIDTH == 4) begin : g_step_three
+        logic signed [22:0] cv2_edge_a3_q [0:2];
+
+        always_ff @(posedge sums_clk) begin
+            cv2_edge_a3_q <= scan_edge_a3_q;
         end
     end
 
@@ -222,9 +233,9 @@ module coverage #(
                 if (c == 0) begin : g_zero
                     assign step = '0;
                 end else if (c == 3) begin : g_three
-                    assign step = 24'(ctx_edge_a3[cv2_ctx_q][i]);
+                    assign step = 24'(g_step_three.cv2_edge_a3_q[i]);
                 end else begin : g_shift
-                    assign step = 24'(ctx_edge_a[cv2_ctx_q][i]) <<< (c - 1);
+                    assign step = 24'(cv2_edge_a_q[i]) <<< (c - 1);
                 end
 
                 assign edge_inside[i] = (24'(row_sum_q[r][i]) + step) >= 24'sd0;
@@ -297,7 +308,18 @@ module coverage #(
         end
     end
 
-    assign cover_raise_sub = (cv2_valid_q & cv2_block_q & cv2_raising_q) ? 3'(COVERAGE_WIDTH) - covered_count : 3'd0;
+    // The empty quads of a raising block leave the raise count one cycle
+    // after CV2. A late decrement only keeps rejection off a cycle longer,
+    // and it takes the sign tests off the counter's path.
+    always_ff @(posedge clk) begin
+        if (reset_q) begin
+            cover_raise_sub <= 3'd0;
+        end else if (cv2_valid_q && cv2_block_q && cv2_raising_q) begin
+            cover_raise_sub <= 3'(COVERAGE_WIDTH) - covered_count;
+        end else begin
+            cover_raise_sub <= 3'd0;
+        end
+    end
 
     assign cover_valid   = cv2_valid_q;
     assign cover_block   = cv2_block_q;

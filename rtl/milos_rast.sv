@@ -109,7 +109,8 @@ module milos_rast #(
     logic signed [22:0] ctx_edge_a3       [0:1][0:2];
     logic signed [20:0] ctx_edge_b        [0:1][0:2];
     logic signed [22:0] ctx_edge_b3       [0:1][0:2];
-    logic signed [26:0] ctx_row_offset    [0:1][0:2][0:3];
+    logic signed [26:0] ctx_edge_corner   [0:1][0:2];
+    logic signed [24:0] ctx_row_offset    [0:1][0:2][0:3];
     logic signed [43:0] ctx_depth_reject  [0:1];
     logic signed [32:0] ctx_dzdx          [0:1];
     logic signed [32:0] ctx_dzdy          [0:1];
@@ -153,6 +154,7 @@ module milos_rast #(
         .ctx_edge_a3        (ctx_edge_a3),
         .ctx_edge_b         (ctx_edge_b),
         .ctx_edge_b3        (ctx_edge_b3),
+        .ctx_edge_corner    (ctx_edge_corner),
         .ctx_row_offset     (ctx_row_offset),
         .ctx_depth_reject   (ctx_depth_reject),
         .ctx_dzdx           (ctx_dzdx),
@@ -184,6 +186,11 @@ module milos_rast #(
     logic               scan_raising_q;
     logic signed [34:0] scan_edge_q       [0:2];
     logic signed [43:0] scan_depth_q;
+    logic signed [20:0] scan_edge_a_q     [0:2];
+    logic signed [22:0] scan_edge_a3_q    [0:2];
+    logic signed [20:0] scan_edge_b_q     [0:2];
+    logic signed [22:0] scan_edge_b3_q    [0:2];
+    logic signed [24:0] scan_row_offset_q [0:2][0:3];
 
     block_scan #(
         .COVERAGE_WIDTH (COVERAGE_WIDTH)
@@ -208,6 +215,9 @@ module milos_rast #(
         .ctx_edge_a         (ctx_edge_a),
         .ctx_edge_a3        (ctx_edge_a3),
         .ctx_edge_b         (ctx_edge_b),
+        .ctx_edge_b3        (ctx_edge_b3),
+        .ctx_edge_corner    (ctx_edge_corner),
+        .ctx_row_offset     (ctx_row_offset),
         .ctx_depth_reject   (ctx_depth_reject),
         .ctx_dzdx           (ctx_dzdx),
         .ctx_dzdy           (ctx_dzdy),
@@ -228,7 +238,12 @@ module milos_rast #(
         .scan_half_q        (scan_half_q),
         .scan_raising_q     (scan_raising_q),
         .scan_edge_q        (scan_edge_q),
-        .scan_depth_q       (scan_depth_q)
+        .scan_depth_q       (scan_depth_q),
+        .scan_edge_a_q      (scan_edge_a_q),
+        .scan_edge_a3_q     (scan_edge_a3_q),
+        .scan_edge_b_q      (scan_edge_b_q),
+        .scan_edge_b3_q     (scan_edge_b3_q),
+        .scan_row_offset_q  (scan_row_offset_q)
     );
 
     // ============================================================
@@ -250,43 +265,43 @@ module milos_rast #(
     coverage #(
         .COVERAGE_WIDTH (COVERAGE_WIDTH)
     ) u_coverage (
-        .clk             (clk),
-        .reset_q         (reset_q),
-        .scan_en         (scan_en),
-        .scan_valid_q    (scan_valid_q),
-        .scan_block_q    (scan_block_q),
-        .scan_tile_q     (scan_tile_q),
-        .scan_release_q  (scan_release_q),
-        .scan_ctx_q      (scan_ctx_q),
-        .scan_bx_q       (scan_bx_q),
-        .scan_by_q       (scan_by_q),
-        .scan_half_q     (scan_half_q),
-        .scan_raising_q  (scan_raising_q),
-        .scan_edge_q     (scan_edge_q),
-        .scan_depth_q    (scan_depth_q),
-        .ctx_x_min       (ctx_x_min),
-        .ctx_x_max       (ctx_x_max),
-        .ctx_y_min       (ctx_y_min),
-        .ctx_y_max       (ctx_y_max),
-        .ctx_edge_a      (ctx_edge_a),
-        .ctx_edge_a3     (ctx_edge_a3),
-        .ctx_edge_b      (ctx_edge_b),
-        .ctx_edge_b3     (ctx_edge_b3),
-        .ctx_row_offset  (ctx_row_offset),
-        .ctx_dzdx        (ctx_dzdx),
-        .ctx_dzdx3       (ctx_dzdx3),
-        .ctx_quad_offset (ctx_quad_offset),
-        .cover_valid     (cover_valid),
-        .cover_block     (cover_block),
-        .cover_tile      (cover_tile),
-        .cover_release   (cover_release),
-        .cover_ctx       (cover_ctx),
-        .cover_bx        (cover_bx),
-        .cover_by        (cover_by),
-        .cover_quads     (cover_quads),
-        .cover_mask      (cover_mask),
-        .cover_base      (cover_base),
-        .cover_raise_sub (cover_raise_sub)
+        .clk               (clk),
+        .reset_q           (reset_q),
+        .scan_en           (scan_en),
+        .scan_valid_q      (scan_valid_q),
+        .scan_block_q      (scan_block_q),
+        .scan_tile_q       (scan_tile_q),
+        .scan_release_q    (scan_release_q),
+        .scan_ctx_q        (scan_ctx_q),
+        .scan_bx_q         (scan_bx_q),
+        .scan_by_q         (scan_by_q),
+        .scan_half_q       (scan_half_q),
+        .scan_raising_q    (scan_raising_q),
+        .scan_edge_q       (scan_edge_q),
+        .scan_depth_q      (scan_depth_q),
+        .scan_edge_a_q     (scan_edge_a_q),
+        .scan_edge_a3_q    (scan_edge_a3_q),
+        .scan_edge_b_q     (scan_edge_b_q),
+        .scan_edge_b3_q    (scan_edge_b3_q),
+        .scan_row_offset_q (scan_row_offset_q),
+        .ctx_x_min         (ctx_x_min),
+        .ctx_x_max         (ctx_x_max),
+        .ctx_y_min         (ctx_y_min),
+        .ctx_y_max         (ctx_y_max),
+        .ctx_dzdx          (ctx_dzdx),
+        .ctx_dzdx3         (ctx_dzdx3),
+        .ctx_quad_offset   (ctx_quad_offset),
+        .cover_valid       (cover_valid),
+        .cover_block       (cover_block),
+        .cover_tile        (cover_tile),
+        .cover_release     (cover_release),
+        .cover_ctx         (cover_ctx),
+        .cover_bx          (cover_bx),
+        .cover_by          (cover_by),
+        .cover_quads       (cover_quads),
+        .cover_mask        (cover_mask),
+        .cover_base        (cover_base),
+        .cover_raise_sub   (cover_raise_sub)
     );
 
     // ============================================================

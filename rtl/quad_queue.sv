@@ -99,6 +99,10 @@ module quad_queue (
     assign write_index        = kept;
     assign cover_release_mask = {cover_ctx, ~cover_ctx};
 
+    // Every item in CV2 is loaded into the first free entry, and only the
+    // count depends on its coverage. This keeps the sign tests off the
+    // enables of the entries.
+
     // A context whose last item carries no quad is released with the
     // youngest queued item, or at once when nothing is left queued.
     assign queue_release_mask = (pop ? entry_release_q[0] : 2'b00) | ((release_only && kept == 3'd0) ? cover_release_mask : 2'b00);
@@ -113,7 +117,7 @@ module quad_queue (
 
     always_ff @(posedge clk) begin
         for (int e = 0; e < ENTRIES; e++) begin
-            if (write && write_index == 3'(e)) begin
+            if (cover_valid && write_index == 3'(e)) begin
                 entry_tile_q[e]    <= cover_tile;
                 entry_ctx_q[e]     <= cover_ctx;
                 entry_bx_q[e]      <= cover_bx;

@@ -47,7 +47,8 @@ module tri_setup (
     output logic signed [22:0]  ctx_edge_a3          [0:1][0:2],
     output logic signed [20:0]  ctx_edge_b           [0:1][0:2],
     output logic signed [22:0]  ctx_edge_b3          [0:1][0:2],
-    output logic signed [26:0]  ctx_row_offset       [0:1][0:2][0:3],
+    output logic signed [26:0]  ctx_edge_corner      [0:1][0:2],
+    output logic signed [24:0]  ctx_row_offset       [0:1][0:2][0:3],
     output logic signed [43:0]  ctx_depth_reject     [0:1],
     output logic signed [32:0]  ctx_dzdx             [0:1],
     output logic signed [32:0]  ctx_dzdy             [0:1],
@@ -137,10 +138,13 @@ module tri_setup (
 
     // The row values are taken at the corner of the block's sample extent
     // (1/8 to 31/8 pixel) where the edge is largest, so a block is rejected
-    // by a sign test alone. The row offsets take that corner back out.
+    // by a sign test alone. The corner is kept to take it back out for the
+    // coverage array. Multiples of 31 are written as 32x + ~x + 1 so that
+    // every sum is one carry-save tree.
 
     logic signed [40:0] edge_reject [0:2];
-    logic signed [26:0] row_offset  [0:2][0:3];
+    logic signed [26:0] edge_corner [0:2];
+    logic signed [24:0] row_offset  [0:2][0:3];
     logic signed [22:0] edge_a3     [0:2];
     logic signed [22:0] edge_b3     [0:2];
 
@@ -148,35 +152,42 @@ module tri_setup (
         logic               a_positive;
         logic               b_positive;
         logic               top_left;
-        logic [6:0]         reject_y;
-        logic signed [26:0] a_corner;
-        logic signed [28:0] b_corner;
+        logic signed [40:0] a_wide;
+        logic signed [40:0] b_wide;
+        logic signed [40:0] a_high;
+        logic signed [40:0] a_low;
+        logic signed [40:0] b_high;
+        logic signed [40:0] b_low;
+        logic signed [40:0] b_row;
+        logic signed [40:0] carries;
 
         assign a_positive = ~field_a[i][20] & (|field_a[i]);
         assign b_positive = ~field_b[i][20] & (|field_b[i]);
         assign top_left   = a_positive | ((field_a[i] == '0) & b_positive);
-        assign reject_y   = {first_row, 5'd0} + (b_positive ? 7'd31 : 7'd1);
+        assign a_wide     = 41'(field_a[i]);
+        assign b_wide     = 41'(field_b[i]);
 
-        // a * 31 or a * 1, and b * reject_y
-        assign a_corner = a_positive ? (27'(field_a[i]) <<< 5) - 27'(field_a[i]) : 27'(field_a[i]);
-        assign b_corner = field_b[i] * $signed({1'b0, reject_y});
+        // a * (31 or 1) = a_high + a_low (+ a_positive), likewise b
+        assign a_high  = a_positive ? (a_wide <<< 5) : 41'sd0;
+        assign a_low   = a_positive ? ~a_wide : a_wide;
+        assign b_high  = b_positive ? (b_wide <<< 5) : 41'sd0;
+        assign b_low   = b_positive ? ~b_wide : b_wide;
+        assign b_row   = (first_row[0] ? (b_wide <<< 5) : 41'sd0) + (first_row[1] ? (b_wide <<< 6) : 41'sd0);
+        assign carries = 41'({39'd0, a_positive} + {39'd0, b_positive});
 
         // fill rule bias: inside when the biased value is not negative
         assign edge_reject[i] = 41'(field_c[i])
                               - 41'({40'd0, ~top_left})
-                              + (41'(a_corner) <<< 5)
-                              + (41'(b_corner) <<< 5);
+                              + ((a_high + a_low + b_high + b_low + b_row + carries) <<< 5);
+
+        assign edge_corner[i] = 27'(a_high) + 27'(a_low) + 27'(b_high) + 27'(b_low) + 27'(carries);
 
         assign edge_a3[i] = 23'(field_a[i]) + (23'(field_a[i]) <<< 1);
         assign edge_b3[i] = 23'(field_b[i]) + (23'(field_b[i]) <<< 1);
 
         for (genvar s = 0; s < 4; s++) begin : g_row
-            logic signed [26:0] a_term;
-            logic signed [26:0] b_term;
-
-            assign a_term = a_positive ? 27'(field_a[i]) * 27'(SAMPLE_X[s] - 31) : 27'(field_a[i]) * 27'(SAMPLE_X[s] - 1);
-            assign b_term = b_positive ? 27'(field_b[i]) * 27'(SAMPLE_Y[s] - 31) : 27'(field_b[i]) * 27'(SAMPLE_Y[s] - 1);
-            assign row_offset[i][s] = a_term + b_term;
+            assign row_offset[i][s] = 25'(field_a[i]) * 25'(SAMPLE_X[s])
+                                    + 25'(field_b[i]) * 25'(SAMPLE_Y[s]);
         end
     end
 
@@ -192,10 +203,6 @@ module tri_setup (
     logic               raising;
     logic               dzdx_negative;
     logic               dzdy_negative;
-    logic [6:0]         depth_reject_y;
-    logic signed [37:0] dzdx_corner;
-    logic signed [37:0] dzdy_corner;
-    logic signed [40:0] dzdy_reject;
     logic signed [43:0] depth_bias;
     logic signed [43:0] depth_reject;
     logic signed [39:0] quad_offset   [0:3];
@@ -207,24 +214,41 @@ module tri_setup (
     assign raising        = write_enable_q & compare_q[2];
     assign dzdx_negative  = field_dzdx[32];
     assign dzdy_negative  = field_dzdy[32];
-    assign depth_reject_y = {first_row, 5'd0} + (dzdy_negative ? 7'd31 : 7'd1);
     assign depth_bias     = strict ? 44'sd1024 : 44'sd3072;
 
-    // dzdx * 31 or dzdx * 1, likewise dzdy, and dzdy * depth_reject_y
-    assign dzdx_corner = dzdx_negative ? (38'(field_dzdx) <<< 5) - 38'(field_dzdx) : 38'(field_dzdx);
-    assign dzdy_corner = dzdy_negative ? (38'(field_dzdy) <<< 5) - 38'(field_dzdy) : 38'(field_dzdy);
-    assign dzdy_reject = field_dzdy * $signed({1'b0, depth_reject_y});
+    // dzdx * (31 or 1) = dzdx_high + dzdx_low + dzdx_negative, likewise dzdy
+    logic signed [43:0] dzdx_wide;
+    logic signed [43:0] dzdy_wide;
+    logic signed [43:0] dzdx_high;
+    logic signed [43:0] dzdx_low;
+    logic signed [43:0] dzdy_high;
+    logic signed [43:0] dzdy_low;
+    logic signed [43:0] dzdy_row;
+    logic signed [43:0] depth_carries;
+
+    assign dzdx_wide     = 44'(field_dzdx);
+    assign dzdy_wide     = 44'(field_dzdy);
+    assign dzdx_high     = dzdx_negative ? (dzdx_wide <<< 5) : 44'sd0;
+    assign dzdx_low      = dzdx_negative ? ~dzdx_wide : dzdx_wide;
+    assign dzdy_high     = dzdy_negative ? (dzdy_wide <<< 5) : 44'sd0;
+    assign dzdy_low      = dzdy_negative ? ~dzdy_wide : dzdy_wide;
+    assign dzdy_row      = (first_row[0] ? (dzdy_wide <<< 5) : 44'sd0) + (first_row[1] ? (dzdy_wide <<< 6) : 44'sd0);
+    assign depth_carries = 44'({42'd0, dzdx_negative} + {42'd0, dzdy_negative});
 
     assign depth_reject = (44'(field_z0) <<< 3)
                         + depth_bias
-                        + 44'(dzdx_corner)
-                        + 44'(dzdy_reject);
+                        + dzdx_high + dzdx_low
+                        + dzdy_high + dzdy_low
+                        + dzdy_row
+                        + depth_carries;
 
+    // minus the corner is ~high + ~low + 2 - carries
     for (genvar q = 0; q < 4; q++) begin : g_quad
         assign quad_offset[q] = (q / 2 == 1 ? (40'(field_dzdx) <<< 4) : 40'sd0)
                               + (q % 2 == 1 ? (40'(field_dzdy) <<< 4) : 40'sd0)
-                              - 40'(dzdx_corner)
-                              - 40'(dzdy_corner)
+                              + ~40'(dzdx_high) + ~40'(dzdx_low)
+                              + ~40'(dzdy_high) + ~40'(dzdy_low)
+                              + 40'sd4 - 40'(depth_carries)
                               - (strict ? 40'sd0 : 40'sd2048);
     end
 
@@ -275,7 +299,8 @@ module tri_setup (
         logic signed [22:0] held_edge_a3_q [0:2];
         logic signed [20:0] held_edge_b_q [0:2];
         logic signed [22:0] held_edge_b3_q [0:2];
-        logic signed [26:0] held_row_offset_q [0:2][0:3];
+        logic signed [26:0] held_edge_corner_q [0:2];
+        logic signed [24:0] held_row_offset_q [0:2][0:3];
         logic signed [43:0] held_depth_reject_q;
         logic signed [32:0] held_dzdx_q;
         logic signed [32:0] held_dzdy_q;
@@ -308,6 +333,7 @@ module tri_setup (
                 held_edge_a3_q[i]     <= edge_a3[i];
                 held_edge_b_q[i]      <= field_b[i];
                 held_edge_b3_q[i]     <= edge_b3[i];
+                held_edge_corner_q[i] <= edge_corner[i];
                 for (int s = 0; s < 4; s++) begin
                     held_row_offset_q[i][s] <= row_offset[i][s];
                 end
@@ -335,6 +361,7 @@ module tri_setup (
         assign ctx_edge_a3[k]       = held_edge_a3_q;
         assign ctx_edge_b[k]        = held_edge_b_q;
         assign ctx_edge_b3[k]       = held_edge_b3_q;
+        assign ctx_edge_corner[k]   = held_edge_corner_q;
         assign ctx_row_offset[k]    = held_row_offset_q;
         assign ctx_depth_reject[k]  = held_depth_reject_q;
         assign ctx_dzdx[k]          = held_dzdx_q;
