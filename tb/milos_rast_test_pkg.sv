@@ -1,0 +1,1658 @@
+// ============================================================
+// milos_rast_test_pkg.sv   testbench environment and tests
+// ============================================================
+
+package milos_rast_test_pkg;
+
+  import milos_rast_model_pkg::*;
+  import milos_rast_bench_pkg::*;
+
+  localparam int LATENCY_LIMIT   = 16;
+  localparam int LATENCY_NOMINAL = 12;
+  localparam int RATE_LIMIT_PCT  = 95;
+
+  class bench_env;
+
+    string       test_name;
+    int          seed;
+    int          cycle_limit;
+    bench_random random;
+    rast_model   model;
+    east_checker scoreboard;
+
+    // the top triggers this at every rising edge, after the monitor
+    event        tick;
+
+    // port values for the cycle that starts at the edge
+    bit           drive_rst = 1'b0;
+    bit           drive_tri_valid = 1'b0;
+    logic [191:0] drive_tri_data = '0;
+    bit           drive_quad_ready = 1'b0;
+
+    function new(string test_name, int seed);
+      this.test_name = test_name;
+      this.seed      = seed;
+      cycle_limit    = 40000;
+      random         = new(longint'(seed));
+      model          = new();
+      scoreboard     = new(model);
+    endfunction
+
+    // ==========================================================
+    // West driver
+    // ==========================================================
+
+    typedef struct {
+      logic [191:0] data;
+      int           gap;
+      string        label;
+    } beat_t;
+
+    beat_t beats [$];
+    bit    offering = 0;
+    bit    junk_data = 0;
+
+    function void send(logic [191:0] data, int gap = 0, string label = "");
+      beat_t b;
+      b.data  = data;
+      b.gap   = gap;
+      b.label = label;
+      beats.push_back(b);
+    endfunction
+
+    function void send_triangle(triangle_t t, int gap = 0, int gap_second = 0, string label = "");
+      send(stimulus::first_beat(t), gap, label);
+      send(stimulus::second_beat(t), gap_second, label);
+    endfunction
+
+    function void send_tile(int clear_depth, int number, int gap = 0);
+      send(stimulus::tile(clear_depth, number), gap, "tile");
+    endfunction
+
+    function void send_state(int compare, bit write_enable, bit merge_enable, int gap = 0);
+      send(stimulus::state(compare, write_enable, merge_enable), gap, "state");
+    endfunction
+
+    // ==========================================================
+    // East ready
+    // ==========================================================
+
+    typedef enum int {READY_HIGH, READY_LOW, READY_RANDOM, READY_BURSTS} ready_mode_t;
+
+    ready_mode_t ready_mode = READY_HIGH;
+    int          ready_percent = 100;
+    int          burst_low_max = 8;
+    int          burst_high_max = 8;
+    int          burst_left = 0;
+    bit          burst_high = 0;
+
+    function bit next_ready();
+      case (ready_mode)
+        READY_HIGH:   return 1'b1;
+        READY_LOW:    return 1'b0;
+        READY_RANDOM: return random.chance(ready_percent);
+        default: begin
+          if (burst_left == 0) begin
+            burst_high = !burst_high;
+            burst_left = burst_high ? random.range(1, burst_high_max) : random.range(1, burst_low_max);
+          end
+          burst_left--;
+          return burst_high;
+        end
+      endcase
+    endfunction
+
+    // ==========================================================
+    // Monitor state
+    // ==========================================================
+
+    int          cycle = -1;
+    int          reset_start = -1;
+    int          reset_end = -1;
+    bit          running = 0;
+    bit          ending = 0;
+    bit          previous_rst = 1;
+    bit          previous_tri_valid = 0;
+    bit          previous_tri_ready = 0;
+    bit          previous_quad_valid = 0;
+    bit          previous_quad_ready = 0;
+    logic [63:0] previous_quad_data = '0;
+    int          offer_start = 0;
+    int          first_east = -1;
+    int          last_east = -1;
+    int          east_words = 0;
+    int          west_beats = 0;
+    int          beat_at_release = -1;
+
+    // triangles by index since reset
+    string       triangle_label [int];
+
+    // independent checks on the east stream
+    bit          forbidden_tag [256];
+    bit          old_tag [256];
+    bit          collect = 0;
+    int          sample_hits [1024];
+    bit          box_check [256];
+    int          box_x_min [256];
+    int          box_x_max [256];
+    int          box_y_min [256];
+    int          box_y_max [256];
+
+    function void clear_tag_checks();
+      for (int i = 0; i < 256; i++) begin
+        forbidden_tag[i] = 0;
+        box_check[i]     = 0;
+      end
+    endfunction
+
+    function void collect_start();
+      for (int i = 0; i < 1024; i++)
+        sample_hits[i] = 0;
+      collect = 1;
+    endfunction
+
+    function void check_box(triangle_t t);
+      box_check[t.tag & 255] = 1;
+      box_x_min[t.tag & 255] = t.x_min;
+      box_x_max[t.tag & 255] = t.x_max;
+      box_y_min[t.tag & 255] = t.y_min;
+      box_y_max[t.tag & 255] = t.y_max;
+    endfunction
+
+    // direct checks of one east quad word
+    function void inspect_word(logic [63:0] word, int c);
+      int quad, tag, px, py;
+      if (word[63])
+        return;
+      quad = word_quad(word);
+      for (int p = 0; p < 4; p++) begin
+        if (word[6 + 4*p +: 4] == 0)
+          continue;
+        tag = int'(word[22 + 8*p +: 8]);
+        px  = 2 * (quad % 8) + p % 2;
+        py  = 2 * (quad / 8) + p / 2;
+        if (forbidden_tag[tag])
+          bench_fail(c, $sformatf("tag %0d of a dropped packet at the east port: %s", tag, word_text(word)));
+        if (old_tag[tag])
+          bench_fail(c, $sformatf("tag %0d from before the reset at the east port: %s", tag, word_text(word)));
+        if (box_check[tag] && (px < box_x_min[tag] || px > box_x_max[tag] ||
+                               py < box_y_min[tag] || py > box_y_max[tag]))
+          bench_fail(c, $sformatf("pixel (%0d,%0d) outside the bounding box of tag %0d: %s", px, py, tag, word_text(word)));
+        if (collect)
+          for (int s = 0; s < 4; s++)
+            if (word[6 + 4*p + s])
+              sample_hits[16*quad + 4*p + s]++;
+      end
+    endfunction
+
+    // one transferred beat into the model
+    function void feed(logic [191:0] data, string label, int c);
+      int index;
+      index = model.triangles;
+      model.beat(data);
+      west_beats++;
+      if (model.triangles != index) begin
+        scoreboard.note_triangle(index, c);
+        triangle_label[index] = label;
+      end
+    endfunction
+
+    // ==========================================================
+    // Monitor and driver, one process per edge
+    // ==========================================================
+
+    function void monitor(int c, logic rst, logic tv, logic tr, logic [191:0] td,
+                          logic qv, logic qr, logic [63:0] qd);
+      bit window;
+
+      // reset sequence
+      if (!rst && previous_rst) begin
+        reset_start = c;
+        reset_end   = -1;
+      end
+      if (rst && !previous_rst)
+        reset_end = c;
+      window = reset_start >= 0 && c > reset_start && (reset_end < 0 || c <= reset_end + 1);
+      if (window) begin
+        if (tr !== 1'b0)
+          bench_fail(c, $sformatf("tri_ready high in reset (rst_n low from cycle %0d)", reset_start));
+        if (qv !== 1'b0)
+          bench_fail(c, $sformatf("quad_valid high in reset (rst_n low from cycle %0d)", reset_start));
+      end
+      if (reset_end >= 0 && c == reset_end + 2) begin
+        if (tr !== 1'b1)
+          bench_fail(c, $sformatf("tri_ready low in cycle B+2 after reset (B = %0d)", reset_end));
+        if (qv !== 1'b0)
+          bench_fail(c, $sformatf("quad_valid high in cycle B+2 after reset (B = %0d)", reset_end));
+        beat_at_release = tv ? c : -1;
+        running = 1;
+      end
+
+      // handshake rules
+      if (running && !window && c > reset_end + 2 && previous_rst) begin
+        if (previous_quad_valid && !previous_quad_ready) begin
+          if (qv !== 1'b1)
+            bench_fail(c, $sformatf("quad_valid fell without a transfer, word %s", word_text(previous_quad_data)));
+          else if (qd !== previous_quad_data)
+            bench_fail(c, $sformatf("quad_data changed without a transfer: %s then %s",
+                                    word_text(previous_quad_data), word_text(qd)));
+        end
+        if (previous_tri_ready && !previous_tri_valid && tr !== 1'b1)
+          bench_fail(c, "tri_ready fell without a transfer");
+      end
+
+      // east transfer
+      if (qv && (!previous_quad_valid || previous_quad_ready || !previous_rst))
+        offer_start = c;
+      if (qv === 1'b1 && qr && !window) begin
+        if (!running)
+          bench_fail(c, "east transfer before reset ended");
+        else begin
+          if (first_east < 0)
+            first_east = c;
+          last_east = c;
+          east_words++;
+          inspect_word(qd, c);
+          scoreboard.observe(qd, c, offer_start);
+        end
+      end
+      if (running)
+        scoreboard.note_ready(c, qr);
+
+      // west transfer
+      if (tv && tr === 1'b1) begin
+        if (!running || window)
+          bench_fail(c, "beat taken in reset");
+        else if (!offering || beats.size() == 0)
+          bench_fail(c, "transfer without an offered beat");
+        else begin
+          feed(td, beats[0].label, c);
+          void'(beats.pop_front());
+          offering = 0;
+        end
+      end
+
+      // the reset drops everything from before cycle A
+      if (!rst && previous_rst) begin
+        scoreboard.finish(c, 0);
+        for (int i = 0; i < model.fragments.size(); i++)
+          old_tag[model.fragments[i].tag & 255] = 1;
+        model.reset();
+        scoreboard.reset();
+        triangle_label.delete();
+        first_east = -1;
+        last_east  = -1;
+      end
+
+      previous_rst        = rst;
+      previous_tri_valid  = tv;
+      previous_tri_ready  = tr;
+      previous_quad_valid = qv;
+      previous_quad_ready = qr;
+      previous_quad_data  = qd;
+    endfunction
+
+    // values for the cycle that starts at this edge
+    function void drive();
+      if (!offering && beats.size() > 0) begin
+        if (beats[0].gap > 0)
+          beats[0].gap--;
+        else
+          offering = 1;
+      end
+      drive_tri_valid = offering;
+      if (offering)
+        drive_tri_data = beats[0].data;
+      else if (junk_data)
+        drive_tri_data = random.bits192();
+      else
+        drive_tri_data = '0;
+      drive_quad_ready = next_ready();
+    endfunction
+
+    // one rising edge: the cycle that ended, then the next one
+    function void edge_of_clock(logic rst, logic tv, logic tr, logic [191:0] td,
+                                logic qv, logic qr, logic [63:0] qd);
+      int c;
+      c     = cycle;
+      cycle = cycle + 1;
+      if (ending)
+        return;
+      if (c >= 0)
+        monitor(c, rst, tv, tr, td, qv, qr, qd);
+      drive();
+      if (bench_errors >= bench_error_limit) begin
+        $display("BENCH FAIL error limit reached at cycle %0d", c);
+        end_run(0);
+      end
+      else if (cycle > cycle_limit) begin
+        bench_fail(c, $sformatf("watchdog: run passed %0d cycles", cycle_limit));
+        end_run(0);
+      end
+    endfunction
+
+    // ==========================================================
+    // Run control
+    // ==========================================================
+
+    function void end_run(bit drained);
+      if (ending)
+        return;
+      ending = 1;
+      if (drained)
+        scoreboard.finish(cycle, 1);
+      $display("RUN %s seed %0d: %0d cycles, %0d west beats, %0d east words, %0d merged since the last reset, %0d errors",
+               test_name, seed, cycle, west_beats, east_words, scoreboard.merged_words, bench_errors);
+      if (bench_errors == 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL %0d errors", bench_errors);
+      $finish;
+    endfunction
+
+    function void test(string name);
+      $display("TEST %s (cycle %0d)", name, cycle);
+    endfunction
+
+    task wait_cycles(int count);
+      repeat (count) @(tick);
+    endtask
+
+    task wait_sent(int limit = 6000);
+      int start;
+      start = cycle;
+      while ((beats.size() > 0 || offering) && !ending) begin
+        @(tick);
+        if (cycle - start > limit) begin
+          bench_fail(cycle, $sformatf("west port stalled for %0d cycles with %0d beats waiting", limit, beats.size()));
+          end_run(0);
+        end
+      end
+    endtask
+
+    task drain(int quiet = 24, int limit = 6000);
+      int start;
+      wait_sent(limit);
+      start = cycle;
+      while (scoreboard.pending_words() > 0 && !ending) begin
+        @(tick);
+        if (cycle - start > limit) begin
+          bench_fail(cycle, $sformatf("%0d model words never reached the east port, first %s",
+                                      scoreboard.pending_words(), scoreboard.record_text(scoreboard.next_word)));
+          end_run(0);
+        end
+      end
+      wait_cycles(quiet);
+    endtask
+
+    // rst_n low for a number of cycles from the next edge
+    task apply_reset(int length);
+      drive_rst = 1'b0;
+      repeat (length) @(tick);
+      drive_rst = 1'b1;
+    endtask
+
+    int tag_counter = 0;
+
+    // tags wrap, so a reused tag leaves the checks of its earlier triangle
+    function int next_tag();
+      tag_counter = tag_counter % 255 + 1;
+      forbidden_tag[tag_counter] = 0;
+      old_tag[tag_counter]       = 0;
+      box_check[tag_counter]     = 0;
+      return tag_counter;
+    endfunction
+
+    // ==========================================================
+    // Shared stimulus
+    // ==========================================================
+
+    // one random item of mixed traffic
+    function void random_item(int triangle_pct, int tile_pct, int state_pct, int pair_pct,
+                              int burst_pct, int malformed_pct, int gap_pct, int gap_max);
+      int        pick, gap, size;
+      triangle_t t, u;
+      logic [191:0] unknown;
+      pick = random.range(0, 99);
+      gap  = random.chance(gap_pct) ? random.range(1, gap_max) : 0;
+      if (pick < triangle_pct) begin
+        size = random.range(0, 9);
+        if (size < 3)
+          t = stimulus::random_triangle(random, 1, 2, 0, 'hFFFFFF, next_tag());
+        else if (size < 6)
+          t = stimulus::random_triangle(random, 1, 8, 0, 'hFFFFFF, next_tag());
+        else if (size < 9)
+          t = stimulus::random_triangle(random, 8, 24, 0, 'hFFFFFF, next_tag());
+        else
+          t = stimulus::random_triangle(random, 24, 64, 0, 'hFFFFFF, next_tag());
+        send_triangle(t, gap, random.chance(80) ? 0 : random.range(1, gap_max));
+      end
+      else if (pick < triangle_pct + tile_pct) begin
+        send_tile(random.chance(50) ? 'hFFFFFF : random.range(0, 'hFFFFFF), random.range(0, 65535), gap);
+        if (random.chance(25))
+          send_tile(random.range(0, 'hFFFFFF), random.range(0, 65535), 0);
+      end
+      else if (pick < triangle_pct + tile_pct + state_pct) begin
+        send_state(random.chance(40) ? COMPARE_LESS : random.range(0, 7), random.chance(75), random.chance(70), gap);
+      end
+      else if (pick < triangle_pct + tile_pct + state_pct + pair_pct) begin
+        // two triangles meeting along one edge, close in time
+        longint x0, y0, x1, y1;
+        int     depth;
+        int     bx, by;
+        x0    = random.range(0, 16 * 256);
+        y0    = random.range(0, 16 * 256);
+        x1    = x0 + random.range(-6 * 256, 6 * 256);
+        y1    = y0 + random.range(-6 * 256, 6 * 256);
+        if (x1 == x0 && y1 == y0)
+          x1 = x0 + 300;
+        bx    = random.range(0, 12);
+        by    = random.range(0, 12);
+        depth = random.range(0, 'hFFFFFF);
+        t = stimulus::half_plane(x0, y0, x1, y1, bx, bx + random.range(0, 3), by, by + random.range(0, 3), depth, next_tag());
+        u = stimulus::half_plane(x1, y1, x0, y0, t.x_min, t.x_max, t.y_min, t.y_max,
+                                 random.chance(50) ? depth : random.range(0, 'hFFFFFF), next_tag());
+        send_triangle(t, gap);
+        send_triangle(u, random.chance(70) ? 0 : random.range(1, 3));
+      end
+      else if (pick < triangle_pct + tile_pct + state_pct + pair_pct + burst_pct) begin
+        quad_burst(gap_max, 0);
+      end
+      else if (pick < triangle_pct + tile_pct + state_pct + pair_pct + burst_pct + malformed_pct) begin
+        t = stimulus::random_triangle(random, 1, 8, 0, 'hFFFFFF, next_tag());
+        case (random.range(0, 3))
+          0: send(stimulus::second_beat(t), gap);
+          1: send(stimulus::first_beat(t), gap);
+          2: begin
+            unknown = random.bits192();
+            unknown[191:189] = 3'(random.chance(25) ? 0 : random.range(5, 7));
+            send(unknown, gap);
+          end
+          default: begin
+            send(stimulus::first_beat(t), gap);
+            send(stimulus::first_beat(stimulus::random_triangle(random, 1, 8, 0, 'hFFFFFF, next_tag())), 0);
+            send(stimulus::second_beat(t), 0);
+          end
+        endcase
+      end
+      else begin
+        // the same triangle again, equal depths
+        t = stimulus::random_triangle(random, 1, 16, 0, 'hFFFFFF, next_tag());
+        send_triangle(t, gap);
+        t.tag = next_tag();
+        send_triangle(t, random.chance(50) ? 0 : random.range(1, 4));
+      end
+    endfunction
+
+    // Small triangles on one quad in quick succession, each covering one
+    // pixel, a pixel pair, the whole quad or one side of an edge.
+    function void quad_burst(int gap_max, bit toggle_merge);
+      int        qx, qy, count, px, py, cut, column, row;
+      triangle_t t;
+      qx    = random.range(0, 7);
+      qy    = random.range(0, 7);
+      px    = 2 * qx;
+      py    = 2 * qy;
+      count = random.range(2, 5);
+      for (int k = 0; k < count; k++) begin
+        column = px + random.range(0, 1);
+        row    = py + random.range(0, 1);
+        case (random.range(0, 4))
+          0: t = stimulus::cover_box(column, column, row, row, 0, next_tag());
+          1: t = stimulus::cover_box(px, px + 1, row, row, 0, next_tag());
+          2: t = stimulus::cover_box(column, column, py, py + 1, 0, next_tag());
+          3: t = stimulus::cover_box(px, px + 1, py, py + 1, 0, next_tag());
+          default: begin
+            cut = random.range(1, 511);
+            if (random.chance(50))
+              t = stimulus::half_plane(px * 256 + cut, py * 256, px * 256 + 512 - cut, py * 256 + 512,
+                                       px, px + 1, py, py + 1, 0, next_tag());
+            else
+              t = stimulus::half_plane(px * 256 + 512 - cut, py * 256 + 512, px * 256 + cut, py * 256,
+                                       px, px + 1, py, py + 1, 0, next_tag());
+          end
+        endcase
+        t = stimulus::with_flat_depth(t, 'h300000 - k * 'h10000 - random.range(0, 'hFFFF));
+        if (toggle_merge && random.chance(25))
+          send_state(COMPARE_LESS, 1, random.chance(70));
+        send_triangle(t, random.chance(70) ? 0 : random.range(1, gap_max));
+      end
+    endfunction
+
+    // ==========================================================
+    // workload
+    // ==========================================================
+
+    task run_workload();
+      int        count, far_depth, spread;
+      triangle_t t;
+      longint    rate_scaled;
+      int        span;
+      test("workload_stream");
+      ready_mode = READY_HIGH;
+      send_state(COMPARE_LESS, 1, 1);
+      count = 240;
+      for (int i = 0; i < count; i++) begin
+        // depths drift towards the viewer so that a share of every triangle passes
+        far_depth = 'hF00000 - i * ('hC00000 / count);
+        spread    = 'h100000;
+        t = stimulus::random_triangle(random, 8, 24, far_depth - spread, far_depth, next_tag());
+        send_triangle(t);
+      end
+      drain();
+      span = last_east - first_east + 1;
+      if (first_east < 0 || span <= 0) begin
+        bench_fail(cycle, "workload produced no east words");
+        return;
+      end
+      rate_scaled = longint'(model.covered_quads) * 100 / span;
+      $display("workload: %0d triangles, %0d covered quads, east words from cycle %0d to %0d",
+               model.triangles, model.covered_quads, first_east, last_east);
+      $display("FIGURE quad_rate_pct %0d", rate_scaled);
+      $display("FIGURE cycles %0d", cycle);
+      if (longint'(model.covered_quads) * 100 < longint'(RATE_LIMIT_PCT) * span)
+        bench_fail(cycle, $sformatf("quad rate %0d%% below %0d%%", rate_scaled, RATE_LIMIT_PCT));
+    endtask
+
+    // ==========================================================
+    // latency
+    // ==========================================================
+
+    int worst_latency = 0;
+
+    // one isolated triangle, latency checked once it has drained
+    task isolated(triangle_t t, string label);
+      int index, latency, bx, by;
+      bit nominal;
+      // a flat depth that passes everywhere, so that the first covered quad is sent
+      t = stimulus::with_flat_depth(t, 'h400000);
+      if (stimulus::quads(t) == 0)
+        return;
+      index = model.triangles;
+      send_triangle(t, 0, 0, label);
+      drain(6);
+      if (!scoreboard.first_offer.exists(index)) begin
+        bench_fail(cycle, $sformatf("triangle %0d (%s) gave no quad", index, label));
+        return;
+      end
+      latency = scoreboard.first_offer[index] - scoreboard.tri1_cycle[index];
+      if (latency > worst_latency)
+        worst_latency = latency;
+      if (latency > LATENCY_LIMIT)
+        bench_fail(cycle, $sformatf("latency %0d over %0d: triangle %0d, %s, box x %0d..%0d y %0d..%0d",
+                                    latency, LATENCY_LIMIT, index, label, t.x_min, t.x_max, t.y_min, t.y_max));
+      if (latency < LATENCY_NOMINAL)
+        bench_fail(cycle, $sformatf("latency %0d under the schedule's %0d: triangle %0d, %s",
+                                    latency, LATENCY_NOMINAL, index, label));
+
+      // first block of the box holds a covered sample: the schedule's 12 cycles
+      bx = t.x_min / 4;
+      by = t.y_min / 4;
+      nominal = 0;
+      for (int py = 4*by; py < 4*by + 4; py++)
+        for (int px = 4*bx; px < 4*bx + 4; px++)
+          for (int s = 0; s < 4; s++)
+            if (stimulus::covered(t, px, py, s))
+              nominal = 1;
+      if (nominal && latency != LATENCY_NOMINAL)
+        bench_fail(cycle, $sformatf("latency %0d, not %0d, with a covered sample in the first block: triangle %0d, %s",
+                                    latency, LATENCY_NOMINAL, index, label));
+    endtask
+
+    task run_latency();
+      triangle_t t;
+      int        edge_at_px, offset, low, high, thick, slope;
+      longint    x0, y0, x1, y1, x2, y2;
+
+      ready_mode = READY_HIGH;
+      // LESS with writes off keeps the tile at the clear depth, so every covered sample passes
+      send_state(COMPARE_LESS, 0, 1);
+      drain(4);
+
+      test("latency_random");
+      for (int i = 0; i < 16; i++)
+        isolated(stimulus::random_triangle(random, 1, 24, 0, 'hFFFFFE, next_tag()), "random triangle");
+
+      test("latency_strips_rows");
+      for (int boundary = 0; boundary <= 16; boundary += 4)
+        for (int side = 0; side < 2; side++) begin
+          thick  = random.range(8, 256);
+          offset = random.range(-40, 40);
+          low    = random.range(0, 6) * 256;
+          high   = random.range(10, 16) * 256;
+          y0     = boundary * 256 + offset;
+          y1     = side ? y0 + thick : y0 - thick;
+          t = stimulus::vertices(low, y0, high, y0, side ? high : low, y1, 'h400000 << 8, 'h400000 << 8,
+                                 'h400000 << 8, next_tag());
+          isolated(t, $sformatf("strip along row boundary y=%0d, %s, %0d/256 px thick", boundary,
+                                side ? "north side" : "south side", thick));
+        end
+
+      test("latency_strips_columns");
+      for (int boundary = 0; boundary <= 16; boundary += 4)
+        for (int side = 0; side < 2; side++) begin
+          thick  = random.range(8, 256);
+          offset = random.range(-40, 40);
+          low    = random.range(0, 6) * 256;
+          high   = random.range(10, 16) * 256;
+          x0     = boundary * 256 + offset;
+          x1     = side ? x0 + thick : x0 - thick;
+          t = stimulus::vertices(x0, low, x0, high, x1, side ? high : low, 'h400000 << 8, 'h400000 << 8,
+                                 'h400000 << 8, next_tag());
+          isolated(t, $sformatf("strip along column boundary x=%0d, %s, %0d/256 px thick", boundary,
+                                side ? "east side" : "west side", thick));
+        end
+
+      test("latency_needles");
+      for (int i = 0; i < 24; i++) begin
+        // long thin triangles close to a block edge, slightly sloped
+        edge_at_px = random.range(0, 4) * 4;
+        slope      = random.range(-256, 256);
+        thick      = random.range(4, 64);
+        offset     = random.range(-24, 24);
+        if (i % 2 == 0) begin
+          x0 = random.range(-2, 4) * 256;
+          x1 = random.range(12, 18) * 256;
+          y0 = edge_at_px * 256 + offset;
+          y1 = y0 + slope;
+          t = stimulus::vertices(x0, y0, x1, y1, x1, y1 + thick, 'h300000 << 8, 'h500000 << 8,
+                                 'h400000 << 8, next_tag());
+          isolated(t, $sformatf("needle along row boundary y=%0d, rise %0d/256, %0d/256 thick", edge_at_px,
+                                slope, thick));
+        end
+        else begin
+          y0 = random.range(-2, 4) * 256;
+          y1 = random.range(12, 18) * 256;
+          x0 = edge_at_px * 256 + offset;
+          x1 = x0 + slope;
+          t = stimulus::vertices(x0, y0, x1, y1, x1 + thick, y1, 'h300000 << 8, 'h500000 << 8,
+                                 'h400000 << 8, next_tag());
+          isolated(t, $sformatf("needle along column boundary x=%0d, run %0d/256, %0d/256 thick", edge_at_px,
+                                slope, thick));
+        end
+      end
+
+      test("latency_diagonal_needles");
+      for (int i = 0; i < 16; i++) begin
+        thick = random.range(4, 96);
+        x0    = random.range(-1, 3) * 256 + random.range(-64, 64);
+        y0    = random.range(-1, 3) * 256 + random.range(-64, 64);
+        x1    = x0 + random.range(8, 16) * 256;
+        y1    = i % 2 ? y0 + (x1 - x0) : y0 + random.range(2, 16) * 256;
+        if (i % 4 >= 2) begin
+          y0 = 16 * 256 - y0;
+          y1 = 16 * 256 - y1;
+        end
+        t = stimulus::vertices(x0, y0, x1, y1, x1 + thick, y1 - thick, 'h200000 << 8, 'h200000 << 8,
+                               'h200000 << 8, next_tag());
+        isolated(t, $sformatf("diagonal needle from (%0d,%0d) to (%0d,%0d) in 1/256 px, %0d/256 thick",
+                              x0, y0, x1, y1, thick));
+      end
+
+      test("latency_corner_slivers");
+      for (int i = 0; i < 16; i++) begin
+        // small triangle near a block corner, often holding one sample
+        x0 = random.range(0, 4) * 4 * 256 + random.range(-200, 200);
+        y0 = random.range(0, 4) * 4 * 256 + random.range(-200, 200);
+        x1 = x0 + random.range(40, 300);
+        y1 = y0 + random.range(-60, 60);
+        x2 = x0 + random.range(-60, 60);
+        y2 = y0 + random.range(40, 300);
+        t = stimulus::vertices(x0, y0, x1, y1, x2, y2, 'h100000 << 8, 'h100000 << 8, 'h100000 << 8, next_tag());
+        isolated(t, $sformatf("sliver at block corner (%0d,%0d) in 1/256 px", x0, y0));
+      end
+
+      test("latency_tile_edges");
+      for (int i = 0; i < 8; i++) begin
+        // strips along the tile border, half outside the tile
+        thick = random.range(16, 200);
+        case (i % 4)
+          0: t = stimulus::vertices(-512, -thick, 17 * 256, -thick, 17 * 256, thick, 'h400000 << 8,
+                                    'h400000 << 8, 'h400000 << 8, next_tag());
+          1: t = stimulus::vertices(-512, 16 * 256 - thick, 17 * 256, 16 * 256 + thick, -512, 16 * 256 + thick,
+                                    'h400000 << 8, 'h400000 << 8, 'h400000 << 8, next_tag());
+          2: t = stimulus::vertices(-thick, -512, thick, -512, thick, 17 * 256, 'h400000 << 8,
+                                    'h400000 << 8, 'h400000 << 8, next_tag());
+          default: t = stimulus::vertices(16 * 256 - thick, -512, 16 * 256 + thick, 17 * 256,
+                                          16 * 256 - thick, 17 * 256, 'h400000 << 8, 'h400000 << 8,
+                                          'h400000 << 8, next_tag());
+        endcase
+        isolated(t, $sformatf("strip on tile border %0d, %0d/256 px", i % 4, thick));
+      end
+
+      $display("FIGURE first_quad_latency %0d", worst_latency);
+    endtask
+
+    // ==========================================================
+    // random and stalls
+    // ==========================================================
+
+    task run_random();
+      test($sformatf("random_traffic_seed_%0d", seed));
+      junk_data     = 1;
+      ready_mode    = READY_RANDOM;
+      ready_percent = random.range(55, 90);
+      for (int i = 0; i < 260; i++)
+        random_item(56, 7, 10, 10, 8, 4, 40, 4);
+      drain();
+    endtask
+
+    task run_stalls();
+      test($sformatf("stalls_seed_%0d", seed));
+      junk_data      = 1;
+      ready_mode     = READY_BURSTS;
+      burst_low_max  = 24;
+      burst_high_max = 10;
+      for (int i = 0; i < 200; i++)
+        random_item(44, 6, 10, 14, 24, 2, 50, 6);
+      drain(40);
+    endtask
+
+    // ==========================================================
+    // reset
+    // ==========================================================
+
+    // traffic that leaves the tile and the state far from their reset values
+    task skew_state();
+      send_tile('h000100, 9);
+      send_state(COMPARE_GREATER, 0, 0);
+      send_triangle(stimulus::cover_box(0, 15, 0, 15, 'h000200, next_tag()));
+      drain(8);
+    endtask
+
+    // triangles whose output shows the reset values
+    task probe_reset_state();
+      triangle_t t, u;
+      // the clear depth 0xFFFFFF: only 0xFFFFFE passes LESS
+      t = stimulus::cover_box(0, 3, 0, 3, 'hFFFFFE, next_tag());
+      send_triangle(t);
+      // write enabled: the same depth fails now
+      t.tag = next_tag();
+      send_triangle(t);
+      // merge enabled: two halves of one quad back to back
+      t = stimulus::half_plane(4 * 256 + 100, 4 * 256, 6 * 256 - 100, 6 * 256, 4, 5, 4, 5, 'h400000, next_tag());
+      u = stimulus::half_plane(6 * 256 - 100, 6 * 256, 4 * 256 + 100, 4 * 256, 4, 5, 4, 5, 'h400000, next_tag());
+      send_triangle(t);
+      send_triangle(u);
+      drain();
+    endtask
+
+    task run_reset();
+      triangle_t t;
+
+      ready_mode = READY_HIGH;
+
+      test("reset_idle");
+      for (int i = 0; i < 3; i++) begin
+        skew_state();
+        apply_reset(i == 0 ? 1 : i == 1 ? 2 : 5);
+        wait_cycles(4);
+        probe_reset_state();
+      end
+
+      test("reset_mid_traffic");
+      for (int i = 0; i < 6; i++) begin
+        clear_old_tags();
+        ready_mode    = i % 2 ? READY_RANDOM : READY_HIGH;
+        ready_percent = 60;
+        for (int k = 0; k < 30; k++)
+          send_triangle(stimulus::random_triangle(random, 4, 24, 0, 'hFFFFFE, next_tag()), random.chance(30) ? 1 : 0);
+        wait_cycles(random.range(10, 140));
+        apply_reset(random.range(1, 4));
+        drain();
+        ready_mode = READY_HIGH;
+        clear_old_tags();
+      end
+
+      test("reset_with_east_stalled");
+      ready_mode = READY_LOW;
+      for (int k = 0; k < 6; k++)
+        send_triangle(stimulus::random_triangle(random, 4, 12, 0, 'hFFFFFE, next_tag()));
+      wait_cycles(60);
+      apply_reset(2);
+      ready_mode = READY_HIGH;
+      drain();
+      clear_old_tags();
+
+      test("r11_beats_around_reset");
+      // beats offered in every cycle across assertion and release
+      for (int i = 0; i < 4; i++) begin
+        for (int k = 0; k < 40; k++)
+          send_triangle(stimulus::random_triangle(random, 1, 8, 0, 'hFFFFFE, next_tag()));
+        wait_cycles(random.range(3, 20));
+        apply_reset(i + 1);
+        wait_cycles(4);
+        if (beat_at_release < 0 || beat_at_release != reset_end + 2)
+          bench_fail(cycle, "no beat transferred in cycle B+2 although one was offered");
+        drain();
+        clear_old_tags();
+      end
+
+      test("r11_first_beat_after_reset");
+      // a TILE, a TRI0 or a STATE offered from inside the reset is taken in B+2
+      for (int i = 0; i < 3; i++) begin
+        drain(4);
+        drive_rst = 1'b0;
+        @(tick);
+        case (i)
+          0: send_tile('h123456, 'h0ABC);
+          1: send_triangle(stimulus::cover_box(2, 9, 2, 9, 'h345678, next_tag()));
+          default: begin
+            send_state(COMPARE_ALWAYS, 1, 0);
+            send_triangle(stimulus::cover_box(0, 7, 0, 7, 'hFFFFFF, next_tag()));
+            send_triangle(stimulus::cover_box(0, 7, 0, 7, 'hFFFFFF, next_tag()));
+          end
+        endcase
+        repeat (i + 1) @(tick);
+        drive_rst = 1'b1;
+        wait_cycles(4);
+        if (beat_at_release != reset_end + 2)
+          bench_fail(cycle, "the beat offered in cycle B+2 was not taken");
+        drain();
+      end
+
+      test("reset_drops_held_tri0");
+      t = stimulus::cover_box(0, 15, 0, 15, 'h100000, next_tag());
+      send(stimulus::first_beat(t));
+      drain(4);
+      forbidden_tag[t.tag] = 1;
+      apply_reset(2);
+      send(stimulus::second_beat(t));
+      send_triangle(stimulus::cover_box(8, 11, 8, 11, 'h200000, next_tag()));
+      drain();
+      forbidden_tag[t.tag] = 0;
+
+      test("r6_farthest_depth_reset");
+      for (int i = 0; i < 2; i++) begin
+        // near writes over block 0, reset, then a farther triangle with no TILE
+        send_tile('hFFFFFF, 1);
+        send_triangle(stimulus::cover_box(0, 3, 0, 3, 'h100000, next_tag()));
+        send_triangle(stimulus::cover_box(0, 7, 0, 7, 'h080000, next_tag()));
+        if (i == 0)
+          drain(4);
+        else
+          wait_sent();
+        apply_reset(3);
+        send_triangle(stimulus::cover_box(0, 7, 0, 7, 'h800000, next_tag()));
+        drain();
+        clear_old_tags();
+      end
+    endtask
+
+    function void clear_old_tags();
+      for (int i = 0; i < 256; i++)
+        old_tag[i] = 0;
+    endfunction
+
+    // ==========================================================
+    // tile_state
+    // ==========================================================
+
+    task run_tile_state();
+      triangle_t t, u;
+      int        cut;
+
+      ready_mode = READY_HIGH;
+
+      test("tile_mid_traffic");
+      for (int i = 0; i < 60; i++) begin
+        send_triangle(stimulus::random_triangle(random, 2, 16, 0, 'hFFFFFF, next_tag()));
+        if (random.chance(30))
+          send_tile(random.chance(50) ? 'hFFFFFF : random.range(0, 'hFFFFFF), random.range(0, 65535));
+      end
+      drain();
+
+      test("state_mid_traffic");
+      for (int i = 0; i < 60; i++) begin
+        send_triangle(stimulus::random_triangle(random, 2, 16, 0, 'hFFFFFF, next_tag()));
+        if (random.chance(45))
+          send_state(random.range(0, 7), random.chance(60), random.chance(60));
+      end
+      drain();
+
+      test("empty_tiles");
+      send_tile('hFFFFFF, 100);
+      send_tile('h800000, 101);
+      send_tile('h400000, 102);
+      send_triangle(stimulus::cover_box(0, 15, 0, 15, 'h300000, next_tag()));
+      send_tile('hFFFFFF, 103);
+      send_tile('hFFFFFF, 104);
+      send_triangle(stimulus::random_triangle(random, 4, 20, 0, 'hFFFFFF, next_tag()));
+      send_tile(0, 105);
+      send_tile('hFFFFFF, 106);
+      drain();
+
+      test("merge_enable_pairs");
+      // complementary halves of one quad under each pair of merge settings
+      send_state(COMPARE_LESS, 1, 1);
+      send_tile('hFFFFFF, 200);
+      for (int i = 0; i < 16; i++) begin
+        int qx, qy;
+        qx  = random.range(0, 7);
+        qy  = random.range(0, 7);
+        cut = random.range(40, 470);
+        t = stimulus::half_plane(2 * qx * 256 + cut, 2 * qy * 256, 2 * qx * 256 + 512 - cut, 2 * qy * 256 + 512,
+                                 2 * qx, 2 * qx + 1, 2 * qy, 2 * qy + 1, 'h400000 - i, next_tag());
+        u = stimulus::half_plane(2 * qx * 256 + 512 - cut, 2 * qy * 256 + 512, 2 * qx * 256 + cut, 2 * qy * 256,
+                                 2 * qx, 2 * qx + 1, 2 * qy, 2 * qy + 1, 'h400000 - i, next_tag());
+        send_state(COMPARE_LESS, 1, i % 2);
+        send_triangle(t);
+        send_state(COMPARE_LESS, 1, (i / 2) % 2);
+        send_triangle(u);
+      end
+      drain();
+
+      test("merge_window_rules");
+      // bursts on one quad: oldest slot, younger-slot conflicts, merge enable
+      for (int i = 0; i < 60; i++) begin
+        send_tile('hFFFFFF, 210 + i);
+        send_state(COMPARE_LESS, 1, 1);
+        quad_burst(2, 1);
+      end
+      drain();
+
+      test("tile_and_state_back_to_back");
+      for (int i = 0; i < 40; i++)
+        random_item(40, 20, 25, 10, 5, 0, 20, 2);
+      drain();
+    endtask
+
+    // ==========================================================
+    // forwarding
+    // ==========================================================
+
+    // quad order inside a block: (0,0), (0,1), (1,0), (1,1)
+    task forwarding_pair(int bx, int by, int corner, int overlap, int extent, int gap, int chain);
+      int        cx, cy, qpx, qpy, corner_x, corner_y, sx, sy, cut, shift;
+      int        x_min, x_max, y_min, y_max;
+      longint    p1x, p1y, p2x, p2y;
+      edge_t     e;
+      triangle_t first, second, third;
+      bit        corner_left;
+
+      cx  = corner / 2;
+      cy  = corner % 2;
+      qpx = 4 * bx + 2 * cx;
+      qpy = 4 * by + 2 * cy;
+      corner_x = (4 * bx + 4 * cx) * 256;
+      corner_y = (4 * by + 4 * cy) * 256;
+      sx  = cx ? -1 : 1;
+      sy  = cy ? -1 : 1;
+      cut = random.range(80, 440);
+      p1x = corner_x + sx * cut;
+      p1y = corner_y;
+      p2x = corner_x;
+      p2y = corner_y + sy * cut;
+      e   = stimulus::edge_through(p1x, p1y, p2x, p2y);
+      corner_left = e.a * corner_x + e.b * corner_y + e.c > 0;
+
+      // first triangle: the block or part of it, without the corner of quad Q
+      case (extent)
+        0: begin x_min = 4 * bx; x_max = 4 * bx + 3; y_min = 4 * by; y_max = 4 * by + 3; end
+        1: begin x_min = qpx;    x_max = qpx + 1;    y_min = 4 * by; y_max = 4 * by + 3; end
+        default: begin x_min = qpx; x_max = qpx + 1; y_min = qpy;    y_max = qpy + 1;    end
+      endcase
+      if (corner_left)
+        first = stimulus::half_plane(p2x, p2y, p1x, p1y, x_min, x_max, y_min, y_max, 0, next_tag());
+      else
+        first = stimulus::half_plane(p1x, p1y, p2x, p2y, x_min, x_max, y_min, y_max, 0, next_tag());
+      first = stimulus::with_plane_at(first, qpx, qpy, random.range('h3F0000, 'h410000),
+                                      random.range(-'h40000, 'h40000), random.range(-'h40000, 'h40000));
+
+      // second triangle: quad Q only, the complement, a wider corner or the same samples
+      shift = overlap == 0 ? 0 : overlap == 1 ? random.range(40, 200) : -random.range(20, cut - 20);
+      p1x   = corner_x + sx * (cut + shift);
+      p2y   = corner_y + sy * (cut + shift);
+      if (overlap == 3) begin
+        second     = first;
+        second.tag = next_tag();
+      end
+      else if (corner_left)
+        second = stimulus::half_plane(p1x, p1y, p2x, p2y, qpx, qpx + 1, qpy, qpy + 1, 0, next_tag());
+      else
+        second = stimulus::half_plane(p2x, p2y, p1x, p1y, qpx, qpx + 1, qpy, qpy + 1, 0, next_tag());
+      second = stimulus::with_box(second, qpx, qpx + 1, qpy, qpy + 1);
+      second = stimulus::with_plane_at(second, qpx, qpy, random.range('h3F0000, 'h410000),
+                                       random.range(-'h40000, 'h40000), random.range(-'h40000, 'h40000));
+
+      send_triangle(first);
+      send_triangle(second, gap);
+      if (chain) begin
+        third = stimulus::cover_box(qpx, qpx + 1, qpy, qpy + 1, random.range('h3F0000, 'h410000), next_tag());
+        send_triangle(third);
+      end
+    endtask
+
+    task run_forwarding();
+      int compare;
+      int histogram [5];
+      ready_mode = READY_HIGH;
+
+      test("r4_forwarding_distance");
+      for (int tile = 0; tile < 8; tile++) begin
+        // a background of varied depths in every sample
+        send_tile(random.range('hC00000, 'hFFFFFF), tile);
+        send_state(COMPARE_ALWAYS, 1, 0);
+        for (int layer = 0; layer < 2; layer++)
+          send_triangle(stimulus::with_plane_at(stimulus::cover_box(0, 15, 0, 15, 0, next_tag()), 8, 8, 'h400000,
+                                                random.range(-'h300000, 'h300000), random.range(-'h300000, 'h300000)));
+        compare = tile % 4 == 3 ? COMPARE_GEQUAL : tile % 4 == 2 ? COMPARE_LEQUAL : COMPARE_LESS;
+        send_state(compare, 1, tile % 2);
+        for (int block = 0; block < 16; block++)
+          forwarding_pair(block % 4, block / 4, random.range(0, 3), random.range(0, 3),
+                          random.range(0, 2), random.chance(60) ? 0 : random.range(1, 3), random.chance(25));
+        drain(8);
+      end
+
+      test("forwarding_complementary_quads");
+      // every corner of every block at distances 1 to 4
+      send_tile('hFFFFFF, 50);
+      send_state(COMPARE_ALWAYS, 1, 0);
+      send_triangle(stimulus::with_plane_at(stimulus::cover_box(0, 15, 0, 15, 0, next_tag()), 8, 8, 'h400000, 'h2345, -'h1234));
+      send_state(COMPARE_LESS, 1, 1);
+      for (int block = 0; block < 16; block++)
+        for (int corner = 0; corner < 4; corner++)
+          forwarding_pair(block % 4, block / 4, corner, 0, 0, 0, 0);
+      drain();
+
+      // the runs must have met every forwarding source
+      histogram = '{0, 0, 0, 0, 0};
+      scoreboard.count_distances(histogram);
+      $display("forwarding: sent quads at one address at issue distance 1: %0d, 2: %0d, 3: %0d, 4: %0d",
+               histogram[1], histogram[2], histogram[3], histogram[4]);
+      for (int distance = 1; distance <= 3; distance++)
+        if (histogram[distance] == 0)
+          bench_fail(cycle, $sformatf("no sent quads at one address at issue distance %0d", distance));
+    endtask
+
+    // ==========================================================
+    // compare
+    // ==========================================================
+
+    task run_compare();
+      triangle_t base, crossing, equal, probe;
+      int        rx, ry, combo;
+      longint    gx, gy;
+
+      ready_mode = READY_HIGH;
+      test("compare_functions");
+      combo = 0;
+      for (int compare = 0; compare < 8; compare++)
+        for (int write = 0; write < 2; write++) begin
+          rx = (combo % 2) * 8;
+          ry = ((combo / 2) % 2) * 8;
+          if (combo % 4 == 0)
+            send_tile('h800000, combo);
+          gx = random.range('h4000, 'h20000);
+          gy = random.range(-'h20000, 'h20000);
+
+          // stored depths: a sloped plane over the region
+          send_state(COMPARE_ALWAYS, 1, 0);
+          base = stimulus::with_plane_at(stimulus::cover_box(rx, rx + 7, ry, ry + 7, 0, next_tag()), rx + 4, ry + 4, 'h800000, gx, gy);
+          send_triangle(base);
+
+          // crossing plane, equal plane and a flat depth under test
+          send_state(compare, write, combo % 3 == 0);
+          crossing = stimulus::with_plane_at(stimulus::cover_box(rx, rx + 7, ry, ry + 7, 0, next_tag()), rx + 4, ry + 4, 'h800000,
+                                             -gx, gy + 'h1000);
+          send_triangle(crossing);
+          equal = base;
+          equal.tag = next_tag();
+          equal = stimulus::with_box(equal, rx + 2, rx + 5, ry, ry + 7);
+          send_triangle(equal);
+          send_triangle(stimulus::cover_box(rx, rx + 7, ry + 3, ry + 4, 'h800000, next_tag()));
+
+          // stored depths read back through EQUAL and LESS
+          send_state(COMPARE_EQUAL, 0, 0);
+          probe = base;
+          probe.tag = next_tag();
+          send_triangle(probe);
+          probe = crossing;
+          probe.tag = next_tag();
+          send_triangle(probe);
+          send_state(COMPARE_LESS, 0, 0);
+          send_triangle(stimulus::cover_box(rx, rx + 7, ry, ry + 7, 'h800000, next_tag()));
+          combo++;
+        end
+      drain();
+
+      test("compare_flat_boundaries");
+      // one stored depth, new depths one below, equal and one above
+      for (int compare = 0; compare < 8; compare++) begin
+        send_tile('h654321, 300 + compare);
+        send_state(compare, compare % 2, 0);
+        send_triangle(stimulus::cover_box(0, 3, 0, 3, 'h654320, next_tag()));
+        send_triangle(stimulus::cover_box(4, 7, 0, 3, 'h654321, next_tag()));
+        send_triangle(stimulus::cover_box(8, 11, 0, 3, 'h654322, next_tag()));
+        send_triangle(stimulus::cover_box(0, 11, 0, 3, 'h654321, next_tag()));
+      end
+      drain();
+    endtask
+
+    // ==========================================================
+    // edges
+    // ==========================================================
+
+    // both sides of one edge inside a box: every sample exactly once
+    task exactly_once(longint x0, longint y0, longint x1, longint y1,
+                      int x_min, int x_max, int y_min, int y_max, string label);
+      triangle_t t, u;
+      int        quad, hits, px, py;
+      bit        in_box;
+      t = stimulus::half_plane(x0, y0, x1, y1, x_min, x_max, y_min, y_max, 'h400000, next_tag());
+      u = stimulus::half_plane(x1, y1, x0, y0, x_min, x_max, y_min, y_max, 'h400000, next_tag());
+      check_box(t);
+      check_box(u);
+      collect_start();
+      send_triangle(t);
+      send_triangle(u);
+      drain(4);
+      collect = 0;
+      // one loop over all 1024 samples, too long to be unrolled
+      for (int index = 0; index < 1024; index++) begin
+        quad = index / 16;
+        px   = 2 * (quad % 8) + (index / 4) % 2;
+        py   = 2 * (quad / 8) + (index / 8) % 2;
+        hits = sample_hits[index];
+        in_box = px >= x_min && px <= x_max && py >= y_min && py <= y_max;
+        if (in_box ? hits != 1 : hits != 0)
+          bench_fail(cycle, $sformatf("%s: sample %0d of pixel (%0d,%0d) covered %0d times, %s the box",
+                                      label, index % 4, px, py, hits, in_box ? "inside" : "outside"));
+      end
+    endtask
+
+    task run_edges();
+      triangle_t t, u;
+      edge_t     e, far1, far2;
+      longint    x, y, dx, dy;
+      int        px, py, s, depth;
+
+      ready_mode = READY_HIGH;
+      send_state(COMPARE_ALWAYS, 0, 0);
+
+      test("fill_rule_axis_edges");
+      for (int i = 0; i < 16; i++) begin
+        px = random.range(1, 14);
+        py = random.range(1, 14);
+        s  = random.range(0, 3);
+        x  = stimulus::sample_x(px, s);
+        y  = stimulus::sample_y(py, s);
+        // vertical and horizontal edges through a sample column or row, both directions
+        exactly_once(x, 0, x, 4096, px - 1, px + 1, py - 1, py + 1, "vertical edge through samples, upward");
+        exactly_once(x, 4096, x, 0, px - 1, px + 1, py - 1, py + 1, "vertical edge through samples, downward");
+        exactly_once(0, y, 4096, y, px - 1, px + 1, py - 1, py + 1, "horizontal edge through samples, eastward");
+        exactly_once(4096, y, 0, y, px - 1, px + 1, py - 1, py + 1, "horizontal edge through samples, westward");
+      end
+
+      test("fill_rule_sloped_edges");
+      for (int i = 0; i < 24; i++) begin
+        px = random.range(2, 13);
+        py = random.range(2, 13);
+        s  = random.range(0, 3);
+        x  = stimulus::sample_x(px, s);
+        y  = stimulus::sample_y(py, s);
+        // slopes that pass through further sample points
+        case (i % 6)
+          0: begin dx = 32;  dy = 32;  end
+          1: begin dx = 32;  dy = -32; end
+          2: begin dx = 64;  dy = 32;  end
+          3: begin dx = 32;  dy = 96;  end
+          4: begin dx = -96; dy = 64;  end
+          default: begin dx = random.range(-300, 300); dy = random.range(1, 300); end
+        endcase
+        exactly_once(x - 4 * dx, y - 4 * dy, x + 4 * dx, y + 4 * dy, px - 2, px + 2, py - 2, py + 2,
+                     "sloped edge through a sample");
+      end
+
+      test("shared_edges_random");
+      for (int i = 0; i < 12; i++) begin
+        x = random.range(0, 4096);
+        y = random.range(0, 4096);
+        dx = random.range(-2048, 2048);
+        dy = random.range(-2048, 2048);
+        if (dx == 0 && dy == 0)
+          dy = 1;
+        px = random.range(0, 11);
+        py = random.range(0, 11);
+        exactly_once(x, y, x + dx, y + dy, px, px + random.range(0, 4), py, py + random.range(0, 4),
+                     "shared edge at random");
+      end
+
+      test("shared_edges_mesh");
+      // two triangles of one quadrilateral with vertices on sample points
+      for (int i = 0; i < 12; i++) begin
+        int x0, y0, x1, y1, x2, y2, x3, y3, quad, hits;
+        x0 = int'(stimulus::sample_x(random.range(0, 3), random.range(0, 3)));
+        y0 = int'(stimulus::sample_y(random.range(0, 3), random.range(0, 3)));
+        x1 = int'(stimulus::sample_x(random.range(10, 15), random.range(0, 3)));
+        y1 = int'(stimulus::sample_y(random.range(0, 5), random.range(0, 3)));
+        x2 = int'(stimulus::sample_x(random.range(10, 15), random.range(0, 3)));
+        y2 = int'(stimulus::sample_y(random.range(10, 15), random.range(0, 3)));
+        x3 = int'(stimulus::sample_x(random.range(0, 5), random.range(0, 3)));
+        y3 = int'(stimulus::sample_y(random.range(10, 15), random.range(0, 3)));
+        t = stimulus::vertices(x0, y0, x1, y1, x2, y2, 'h200000 << 8, 'h300000 << 8, 'h400000 << 8, next_tag());
+        u = stimulus::vertices(x0, y0, x2, y2, x3, y3, 'h200000 << 8, 'h400000 << 8, 'h500000 << 8, next_tag());
+        collect_start();
+        send_triangle(t);
+        send_triangle(u);
+        drain(4);
+        collect = 0;
+        for (int index = 0; index < 1024; index++)
+          if (sample_hits[index] > 1)
+            bench_fail(cycle, $sformatf("shared mesh edge: sample %0d of quad %0d covered twice", index % 16, index / 16));
+      end
+
+      test("box_clipping");
+      for (int i = 0; i < 24; i++) begin
+        int x_min, x_max, y_min, y_max;
+        t = stimulus::random_triangle(random, 4, 40, 0, 'hFFFFFF, next_tag());
+        x_min = random.range(0, 15);
+        y_min = random.range(0, 15);
+        x_max = i % 6 == 0 ? x_min - random.range(1, x_min + 1) : random.range(x_min, 15);
+        y_max = i % 6 == 3 ? y_min - random.range(1, y_min + 1) : random.range(y_min, 15);
+        if (x_max < 0) x_max = 0;
+        if (y_max < 0) y_max = 0;
+        t = stimulus::with_box(t, x_min, x_max, y_min, y_max);
+        check_box(t);
+        send_triangle(t);
+      end
+      drain();
+
+      test("r12_field_extremes");
+      // vertices at both ends of their range
+      send_triangle(stimulus::vertices(-262144, -262144, 262143, -262144, -262144, 262143,
+                                       'h100000 << 8, 'hF00000 << 8, 'h800000 << 8, next_tag()));
+      send_triangle(stimulus::vertices(262143, 262143, -262144, 262143, 262143, -262144,
+                                       0, 'hFFFFFF << 8, 'h800000 << 8, next_tag()));
+      send_triangle(stimulus::vertices(-262144, 1000, 262143, 1200, 262143, 1100,
+                                       'h400000 << 8, 'h400000 << 8, 'h400000 << 8, next_tag()));
+      // edge coefficients at both ends of their fields, through the tile
+      for (int i = 0; i < 8; i++) begin
+        longint a, b;
+        a = i % 2 ? (64'sd1 <<< 20) - 1 : -(64'sd1 <<< 20);
+        b = i % 4 >= 2 ? (64'sd1 <<< 20) - 1 : random.range(-1000, 1000);
+        if (i >= 4) begin
+          longint swap;
+          swap = a;
+          a    = b;
+          b    = swap;
+        end
+        e.a  = a;
+        e.b  = b;
+        e.c  = -(a * stimulus::sample_x(random.range(2, 13), random.range(0, 3)) + b * stimulus::sample_y(random.range(2, 13), random.range(0, 3)));
+        far1.a = 0;  far1.b = 1;  far1.c = 64'sd1 <<< 37;
+        far2.a = 1;  far2.b = 0;  far2.c = 64'sd1 <<< 37;
+        t = stimulus::from_edges(e, far1, far2, 0, 15, 0, 15, next_tag());
+        t = stimulus::with_flat_depth(t, 'h300000 + i);
+        send_triangle(t);
+        send_triangle(stimulus::from_edges(stimulus::edge_flip(e), far1, far2, 0, 15, 0, 15, next_tag()));
+      end
+      // c at both ends: everything inside, nothing inside
+      far1.a = 0;  far1.b = 0;  far1.c = (64'sd1 <<< 38) - 1;
+      far2.a = 0;  far2.b = 0;  far2.c = -(64'sd1 <<< 38);
+      send_triangle(stimulus::from_edges(far1, far1, far1, 0, 15, 0, 15, next_tag()));
+      send_triangle(stimulus::from_edges(far1, far2, far1, 0, 15, 0, 15, next_tag()));
+      drain();
+
+      // gradients and z0 at both ends, probed against clear depths at both ends
+      for (int i = 0; i < 8; i++) begin
+        longint gx, gy, z0;
+        gx = i % 2 ? (64'sd1 <<< 32) - 1 : -(64'sd1 <<< 32);
+        gy = i % 4 >= 2 ? (64'sd1 <<< 32) - 1 : -(64'sd1 <<< 32);
+        z0 = i >= 4 ? (64'sd1 <<< 38) - 1 : -(64'sd1 <<< 38);
+        if (i == 6) z0 = -(gx * 8 + gy * 8);
+        if (i == 7) z0 = -(gx * 3 + gy * 11) + 'h800000 * 256;
+        t = stimulus::with_plane(stimulus::cover_box(0, 15, 0, 15, 0, next_tag()), z0, gx, gy);
+        send_tile(i % 2 ? 0 : 'hFFFFFF, 400 + i);
+        send_state(COMPARE_EQUAL, 0, 0);
+        send_triangle(t);
+        send_state(COMPARE_LESS, 0, 0);
+        t.tag = next_tag();
+        send_triangle(t);
+        send_state(COMPARE_GREATER, 0, 0);
+        t.tag = next_tag();
+        send_triangle(t);
+      end
+      drain();
+
+      test("depth_rounding_ties");
+      for (int i = 0; i < 12; i++) begin
+        longint z0, gx, gy;
+        int     target;
+        // an exact tie at sample 0 of pixel (4,4), X8 = 35 and Y8 = 33
+        target = random.range(1, 'hFFFFFE);
+        gx = i % 3 == 0 ? 0 : 8 * random.range(-4000, 4000);
+        gy = i % 2 == 0 ? 0 : 8 * random.range(-4000, 4000);
+        z0 = (2048 * longint'(target) - 1024 - gx * 35 - gy * 33) / 8;
+        t = stimulus::with_plane(stimulus::cover_box(4, 5, 4, 5, 0, next_tag()), z0, gx, gy);
+        for (int k = -1; k <= 1; k++) begin
+          send_tile(target + k, 500 + i);
+          send_state(COMPARE_EQUAL, 0, 0);
+          t.tag = next_tag();
+          send_triangle(t);
+        end
+      end
+      drain();
+
+      test("depth_clamping");
+      for (int i = 0; i < 8; i++) begin
+        longint gx;
+        gx = longint'(random.range('h100000, 'h800000)) <<< 8;
+        // depth from below 0 to above 0xFFFFFF across the tile
+        t = stimulus::with_plane_at(stimulus::cover_box(0, 15, 0, 15, 0, next_tag()), 8, 8, random.range(0, 'hFFFFFF),
+                                    i % 2 ? gx : -gx, random.range(-'h1000, 'h1000));
+        send_tile(i % 4 < 2 ? 0 : 'hFFFFFF, 600 + i);
+        send_state(COMPARE_EQUAL, 0, 0);
+        send_triangle(t);
+        send_tile(i % 4 < 2 ? 1 : 'hFFFFFE, 600 + i);
+        send_state(i % 4 < 2 ? COMPARE_LESS : COMPARE_GREATER, 0, 0);
+        t.tag = next_tag();
+        send_triangle(t);
+      end
+      drain();
+    endtask
+
+    // ==========================================================
+    // malformed
+    // ==========================================================
+
+    // a triangle whose tag must never reach the east port
+    function triangle_t doomed(int low, int high);
+      triangle_t t;
+      t = stimulus::random_triangle(random, low, high, 0, 'hFFFFFE, next_tag());
+      forbidden_tag[t.tag] = 1;
+      return t;
+    endfunction
+
+    function logic [191:0] unknown_beat(int kind);
+      logic [191:0] data;
+      data = random.bits192();
+      data[191:189] = 3'(kind);
+      return data;
+    endfunction
+
+    task run_malformed();
+      triangle_t    t, u;
+      logic [191:0] data, noise;
+      int           kinds [4] = '{0, 5, 6, 7};
+
+      ready_mode = READY_HIGH;
+      clear_tag_checks();
+
+      test("tri1_without_tri0");
+      for (int i = 0; i < 4; i++) begin
+        t = doomed(2, 16);
+        send(stimulus::second_beat(t), i);
+        send_triangle(stimulus::random_triangle(random, 2, 16, 0, 'hFFFFFE, next_tag()));
+      end
+      drain();
+
+      test("tri0_then_tri0");
+      for (int i = 0; i < 4; i++) begin
+        t = doomed(2, 16);
+        u = stimulus::random_triangle(random, 2, 16, 0, 'hFFFFFE, next_tag());
+        send(stimulus::first_beat(t), 0);
+        send(stimulus::first_beat(u), i);
+        send(stimulus::second_beat(i % 2 ? u : t), 0);
+      end
+      drain();
+
+      test("tri0_then_tile");
+      for (int i = 0; i < 3; i++) begin
+        t = doomed(2, 16);
+        send(stimulus::first_beat(t), 0);
+        send_tile('hFFFFFF - i, 700 + i, i);
+        send(stimulus::second_beat(t), 0);
+        send_triangle(stimulus::random_triangle(random, 2, 16, 0, 'hFFFFFE, next_tag()));
+      end
+      drain();
+
+      test("tri0_then_state");
+      for (int i = 0; i < 3; i++) begin
+        t = doomed(2, 16);
+        send(stimulus::first_beat(t), 0);
+        send_state(i == 0 ? COMPARE_ALWAYS : COMPARE_LESS, i % 2, i % 2, i);
+        send(stimulus::second_beat(t), 0);
+        send_triangle(stimulus::random_triangle(random, 2, 16, 0, 'hFFFFFE, next_tag()));
+      end
+      send_state(COMPARE_LESS, 1, 1);
+      drain();
+
+      test("tri0_then_unknown");
+      for (int i = 0; i < 4; i++) begin
+        t = doomed(2, 16);
+        send(stimulus::first_beat(t), 0);
+        send(unknown_beat(kinds[i]), i);
+        send(stimulus::second_beat(t), 0);
+        send_triangle(stimulus::random_triangle(random, 2, 16, 0, 'hFFFFFE, next_tag()));
+      end
+      drain();
+
+      test("unknown_alone");
+      for (int i = 0; i < 16; i++) begin
+        data = unknown_beat(kinds[i % 4]);
+        // payloads that would be valid TILE or TRI fields
+        if (i % 3 == 0) begin
+          noise = stimulus::tile(random.range(0, 'hFFFFFF), random.range(0, 65535));
+          data[188:0] = noise[188:0];
+        end
+        if (i % 3 == 1) begin
+          noise = stimulus::first_beat(stimulus::random_triangle(random, 2, 16, 0, 'hFFFFFE, 0));
+          data[188:0] = noise[188:0];
+        end
+        send(data, random.range(0, 2));
+        if (i % 4 == 3)
+          send_triangle(stimulus::random_triangle(random, 2, 16, 0, 'hFFFFFE, next_tag()));
+      end
+      drain();
+
+      test("reserved_bits_set");
+      for (int i = 0; i < 8; i++) begin
+        t = stimulus::random_triangle(random, 2, 16, 0, 'hFFFFFE, next_tag());
+        data = stimulus::first_beat(t);
+        data[188:186] = 3'(random.range(1, 7));
+        send(data);
+        data = stimulus::second_beat(t);
+        data[188:186] = 3'(random.range(1, 7));
+        send(data);
+        noise = random.bits192();
+        data = stimulus::tile(random.range('h800000, 'hFFFFFF), 800 + i);
+        data[188:40] = noise[148:0];
+        send(data);
+        noise = random.bits192();
+        data = stimulus::state(COMPARE_LEQUAL, 1, i % 2);
+        data[188:5] = noise[183:0];
+        send(data);
+        send_triangle(stimulus::random_triangle(random, 2, 16, 0, 'hFFFFFE, next_tag()));
+      end
+      send_state(COMPARE_LESS, 1, 1);
+      drain();
+
+      test("tri0_idle_tri1");
+      for (int i = 0; i < 4; i++)
+        send_triangle(stimulus::random_triangle(random, 2, 16, 0, 'hFFFFFE, next_tag()), 0, random.range(3, 20));
+      drain();
+
+      test("malformed_mix_back_to_back");
+      for (int i = 0; i < 60; i++)
+        random_item(50, 5, 10, 5, 0, 30, 20, 2);
+      drain();
+    endtask
+
+    // ==========================================================
+    // review
+    // ==========================================================
+
+    task run_review();
+      triangle_t t, u;
+      int        depth, qx, qy;
+
+      ready_mode = READY_HIGH;
+
+      test("r1_tile_behind_full_queue");
+      for (int i = 0; i < 4; i++) begin
+        send_state(COMPARE_LESS, 1, 1);
+        send_tile('hFFFFFF, 900 + 2 * i);
+        send_triangle(stimulus::cover_box(0, 15, 0, 15 - 4 * i, 'h400000, next_tag()));
+        send_tile('hFFFFFF, 901 + 2 * i);
+        send_triangle(stimulus::cover_box(0, 15, 0, 15, 'h600000, next_tag()));
+        drain(8);
+      end
+
+      test("r2_half_quad_farthest_depth");
+      for (int i = 0; i < 4; i++) begin
+        int row;
+        row = 4 * i;
+        send_tile('hFFFFFF, 910 + i);
+        send_state(COMPARE_LESS, 1, 1);
+        send_triangle(stimulus::cover_box(0, 15, row, row + 3, 'h800000, next_tag()));
+        // the lower pixel row of every quad nearer, then the upper row between both depths
+        send_triangle(stimulus::cover_box(0, 15, row, row, 'h400000, next_tag()));
+        send_triangle(stimulus::cover_box(0, 15, row + 2, row + 2, 'h400000, next_tag()));
+        send_triangle(stimulus::cover_box(0, 15, row + 1, row + 1, 'h600000, next_tag()));
+        send_triangle(stimulus::cover_box(0, 15, row, row + 3, 'h600000, next_tag()));
+        drain(8);
+      end
+
+      test("r3_merge_across_empty_tile");
+      send_state(COMPARE_LESS, 1, 1);
+      for (int i = 0; i < 12; i++) begin
+        qx = random.range(0, 7);
+        qy = random.range(0, 7);
+        // first half of quad Q at the end of a tile, the other half after an empty tile
+        t = stimulus::half_plane(2 * qx * 256 + 256, 2 * qy * 256, 2 * qx * 256 + 256, 2 * qy * 256 + 512,
+                                 i % 3 == 0 ? 0 : 2 * qx, 2 * qx + 1, i % 3 == 0 ? 0 : 2 * qy, 2 * qy + 1, 'h300000, next_tag());
+        u = stimulus::half_plane(2 * qx * 256 + 256, 2 * qy * 256 + 512, 2 * qx * 256 + 256, 2 * qy * 256,
+                                 2 * qx, 2 * qx + 1, 2 * qy, 2 * qy + 1, 'h300000, next_tag());
+        send_tile('hFFFFFF, 920);
+        send_triangle(t);
+        send_tile('hFFFFFF, 921);
+        if (i % 2 == 0)
+          send_tile('hFFFFFF, 922);
+        send_triangle(u);
+        drain(8);
+      end
+
+      test("r5_equal_after_prepass");
+      send_tile('h800000, 930);
+      send_state(COMPARE_LESS, 1, 1);
+      for (int i = 0; i < 6; i++)
+        send_triangle(stimulus::with_plane_at(stimulus::random_triangle(random, 6, 24, 0, 'hFFFFFF, next_tag()), 8, 8, 'h600000 - i * 'h10000,
+                                              random.range(-'h20000, 'h20000), random.range(-'h20000, 'h20000)));
+      drain(8);
+      // the same planes under EQUAL, with the tile cleared to a depth on the slope
+      send_tile('h800000, 931);
+      send_state(COMPARE_EQUAL, 0, 1);
+      for (int i = 0; i < 6; i++) begin
+        t = stimulus::with_plane_at(stimulus::cover_box(0, 15, 0, 15, 0, next_tag()), 8, 8, 'h800000,
+                                    random.range(-'h8000, 'h8000), random.range(-'h8000, 'h8000));
+        send_triangle(t);
+      end
+      send_state(COMPARE_LESS, 1, 1);
+      send_tile('h800000, 932);
+      for (int i = 0; i < 6; i++) begin
+        t = stimulus::with_plane_at(stimulus::random_triangle(random, 6, 24, 0, 'hFFFFFF, next_tag()), 8, 8, 'h700000,
+                                    random.range(-'h20000, 'h20000), random.range(-'h20000, 'h20000));
+        send_state(COMPARE_LESS, 1, 1);
+        send_triangle(t);
+        send_state(i % 2 ? COMPARE_EQUAL : COMPARE_LEQUAL, 0, 1);
+        t.tag = next_tag();
+        send_triangle(t);
+      end
+      send_state(COMPARE_LESS, 1, 1);
+      drain();
+
+      test("r7_macro_byte_lanes");
+      // every byte of every sample row read back through EQUAL, one flipped bit at a time
+      for (int row = 0; row < 2; row++) begin
+        depth = row ? 'h3C5A96 : 'hA5C36E;
+        send_tile('hFFFFFF, 940 + row);
+        send_state(COMPARE_ALWAYS, 1, 0);
+        send_triangle(stimulus::cover_box(2, 3, 2 + row, 2 + row, depth, next_tag()));
+        send_triangle(stimulus::cover_box(10, 11, 10, 11, depth ^ 'h010101, next_tag()));
+        send_state(COMPARE_EQUAL, 0, 0);
+        for (int lane = 0; lane < 3; lane++)
+          for (int bit_index = 0; bit_index < 8; bit_index += 3) begin
+            send_triangle(stimulus::cover_box(2, 3, 2, 3, depth ^ (1 << (8 * lane + bit_index)), next_tag()));
+            send_triangle(stimulus::cover_box(10, 11, 10, 11, depth ^ 'h010101 ^ (1 << (8 * lane + bit_index)), next_tag()));
+          end
+        send_triangle(stimulus::cover_box(2, 3, 2, 3, depth, next_tag()));
+        send_triangle(stimulus::cover_box(10, 11, 10, 11, depth ^ 'h010101, next_tag()));
+      end
+      send_state(COMPARE_LESS, 1, 1);
+      drain();
+
+      test("r9_sample_depth_terms");
+      // each sample's depth probed alone: clear to the model's depth, then EQUAL
+      for (int plane = 0; plane < 4; plane++) begin
+        longint gx, gy;
+        qx = random.range(0, 7);
+        qy = random.range(0, 7);
+        case (plane)
+          0: begin gx = 'h7FFFF3; gy = -'h654329; end
+          1: begin gx = -(64'sd1 <<< 27) + 5; gy = (64'sd1 <<< 26) + 77; end
+          2: begin gx = (64'sd1 <<< 32) - 1; gy = 3; end
+          default: begin gx = random.range(-'h1000000, 'h1000000); gy = random.range(-'h1000000, 'h1000000); end
+        endcase
+        t = stimulus::with_plane_at(stimulus::cover_box(2 * qx, 2 * qx + 1, 2 * qy, 2 * qy + 1, 0, 0), 2 * qx + 1, 2 * qy + 1,
+                                    'h800000, gx, gy);
+        for (int s = 0; s < 16; s++) begin
+          send_tile(stimulus::depth(t, 2 * qx + (s / 4) % 2, 2 * qy + s / 8, s % 4), 950 + s);
+          send_state(COMPARE_EQUAL, 0, 0);
+          t.tag = next_tag();
+          send_triangle(t);
+        end
+      end
+      send_state(COMPARE_LESS, 1, 1);
+      drain();
+
+      test("r10_tile_behind_cleared_write");
+      for (int i = 0; i < 12; i++) begin
+        qx = random.range(0, 7);
+        qy = random.range(0, 7);
+        send_tile('hFFFFFF, 960);
+        send_state(COMPARE_LESS, 1, i % 2);
+        drain(4);
+        // write into a cleared quad, TILE right behind, then the new tile's first quad there
+        send_triangle(stimulus::cover_box(i % 3 == 0 ? 0 : 2 * qx, 2 * qx + 1, 2 * qy, 2 * qy + 1, 'h200000, next_tag()));
+        send_tile('h300000, 961, 0);
+        send_triangle(stimulus::cover_box(2 * qx, 2 * qx + 1, 2 * qy, 2 * qy + 1, 'h250000, next_tag()), i % 4 == 1 ? 1 : 0);
+        send_triangle(stimulus::cover_box(2 * qx, 2 * qx + 1, 2 * qy, 2 * qy + 1, 'h240000, next_tag()));
+        drain(8);
+      end
+    endtask
+
+    // ==========================================================
+    // Main sequence
+    // ==========================================================
+
+    task run();
+      clear_tag_checks();
+      clear_old_tags();
+
+      // first reset, held from time zero
+      repeat (6) @(tick);
+      drive_rst = 1'b1;
+      wait_cycles(4);
+
+      case (test_name)
+        "workload":   run_workload();
+        "latency":    run_latency();
+        "random":     run_random();
+        "stalls":     run_stalls();
+        "reset":      run_reset();
+        "tile_state": run_tile_state();
+        "forwarding": run_forwarding();
+        "compare":    run_compare();
+        "edges":      run_edges();
+        "malformed":  run_malformed();
+        "review":     run_review();
+        default:      bench_fail(cycle, $sformatf("unknown test '%s'", test_name));
+      endcase
+      drain();
+      end_run(1);
+    endtask
+
+  endclass
+
+endpackage
