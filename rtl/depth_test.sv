@@ -84,8 +84,6 @@ module depth_test (
     logic [23:0] write_depth_q [0:15];
 
     logic [1:0]  forward_row_q;
-    logic [5:0]  forward_quad_q;
-    logic        forward_epoch_q;
     logic [23:0] forward_depth_q [0:15];
 
     // ============================================================
@@ -104,34 +102,52 @@ module depth_test (
     assign ram_read_addr = issue_quad;
 
     // ============================================================
+    // D0: source matches for D1
+    // ============================================================
+
+    // Address and epoch matches and the clear bits are registered here, so
+    // that D1 selects its sources from flops and only the macro data leg
+    // remains late. A TILE now in D1 toggles the epoch and sets every clear
+    // bit at the end of this cycle. A bit that the write now in W clears at
+    // that edge is still seen set, but that write is then the forwarding
+    // source, which takes priority over the clear depth.
+    logic       d1_tile_valid;
+    logic       write_to_issue;
+    logic       match_write_q;
+    logic       match_forward_q;
+    logic [1:0] clear_seen_q;
+
+    assign d1_tile_valid  = d1_valid & d1_tile;
+    assign write_to_issue = (write_quad_q == issue_quad);
+
+    always_ff @(posedge clk) begin
+        match_write_q   <= (d1_quad == issue_quad) & ~d1_tile_valid;
+        match_forward_q <= write_to_issue & (write_epoch_q == (epoch_q ^ d1_tile_valid));
+        for (int r = 0; r < 2; r++) begin
+            clear_seen_q[r] <= d1_tile_valid | clear_bit_q[issue_quad][r];
+        end
+    end
+
+    // ============================================================
     // D1: source select
     // ============================================================
 
     logic        d1_quad_valid;
-    logic        d1_tile_valid;
     logic [1:0]  d1_row_covered;
-    logic        write_matches;
-    logic        forward_matches;
     logic [1:0]  from_write;
     logic [1:0]  from_forward;
     logic [1:0]  from_clear;
     logic [1:0]  from_macro;
 
     assign d1_quad_valid = d1_valid & ~d1_tile;
-    assign d1_tile_valid = d1_valid & d1_tile;
-
-    // Every select term comes from flops, so it settles during the macro
-    // access and only the data leg is late.
-    assign write_matches   = (write_quad_q == d1_quad) & (write_epoch_q == epoch_q);
-    assign forward_matches = (forward_quad_q == d1_quad) & (forward_epoch_q == epoch_q);
 
     always_comb begin
         for (int r = 0; r < 2; r++) begin
             d1_row_covered[r] = |d1_coverage[8*r +: 8];
-            from_write[r]     = write_row_q[r] & write_matches;
-            from_forward[r]   = forward_row_q[r] & forward_matches & ~from_write[r];
-            from_clear[r]     = clear_bit_q[d1_quad][r] & ~from_write[r] & ~from_forward[r];
-            from_macro[r]     = ~from_write[r] & ~from_forward[r] & ~clear_bit_q[d1_quad][r];
+            from_write[r]     = write_row_q[r] & match_write_q;
+            from_forward[r]   = forward_row_q[r] & match_forward_q & ~from_write[r];
+            from_clear[r]     = clear_seen_q[r] & ~from_write[r] & ~from_forward[r];
+            from_macro[r]     = ~from_write[r] & ~from_forward[r] & ~clear_seen_q[r];
         end
     end
 
@@ -255,11 +271,6 @@ module depth_test (
         end else begin
             forward_row_q <= write_row_q & {2{write_current}};
         end
-    end
-
-    always_ff @(posedge clk) begin
-        forward_quad_q  <= write_quad_q;
-        forward_epoch_q <= write_epoch_q;
     end
 
     logic forward_word_clk;

@@ -54,6 +54,7 @@ module hiz (
     logic        h1_raising_q;
     logic        h1_epoch_q;
     logic [23:0] h1_pixel_far_q [0:3];
+    logic [15:0] h1_block_select_q;
 
     always_ff @(posedge clk) begin
         if (reset_q) begin
@@ -70,6 +71,7 @@ module hiz (
         h1_known_q   <= update_known;
         h1_raising_q <= update_raising;
         h1_epoch_q   <= update_epoch;
+        h1_block_select_q <= 16'd1 << {update_quad[5:4], update_quad[2:1]};
         for (int p = 0; p < 4; p++) begin
             h1_pixel_far_q[p] <= pixel_far[p];
         end
@@ -93,7 +95,6 @@ module hiz (
 
     assign h1_tile_valid = h1_valid_q & h1_tile_q;
     assign h1_update     = h1_valid_q & ~h1_tile_q & (h1_epoch_q == epoch);
-    assign quad_old      = quad_far_q[h1_quad_q];
 
     // A row that was neither read nor written keeps the old value's bound.
     always_comb begin
@@ -133,14 +134,51 @@ module hiz (
     end
 
     // ============================================================
+    // H1: the block's four quads
+    // ============================================================
+
+    // The block is read through a one-hot select decoded in W. The other
+    // quads of the block do not change at the end of H1, so H2 needs only
+    // one more compare.
+    logic [23:0] member_read [0:3];
+    logic [23:0] member_far  [0:3];
+    logic [23:0] column_far  [0:1];
+    logic [23:0] others_far;
+    logic [1:0]  own_member;
+
+    assign own_member = {h1_quad_q[3], h1_quad_q[0]};
+
+    always_comb begin
+        for (int m = 0; m < 4; m++) begin
+            member_read[m] = 24'd0;
+            for (int b = 0; b < 16; b++) begin
+                member_read[m] = member_read[m] | ({24{h1_block_select_q[b]}} & quad_far_q[{b[3:2], m[1], b[1:0], m[0]}]);
+            end
+        end
+    end
+
+    assign quad_old = member_read[own_member];
+
+    always_comb begin
+        for (int m = 0; m < 4; m++) begin
+            member_far[m] = (2'(m) == own_member) ? 24'd0 : member_read[m];
+        end
+        column_far[0] = (member_far[0] > member_far[1]) ? member_far[0] : member_far[1];
+        column_far[1] = (member_far[2] > member_far[3]) ? member_far[2] : member_far[3];
+        others_far    = (column_far[0] > column_far[1]) ? column_far[0] : column_far[1];
+    end
+
+    // ============================================================
     // H2 stage registers
     // ============================================================
 
-    logic       h2_valid_q;
-    logic       h2_tile_q;
-    logic       h2_update_q;
-    logic [3:0] h2_block_q;
-    logic       h2_raising_q;
+    logic        h2_valid_q;
+    logic        h2_tile_q;
+    logic        h2_update_q;
+    logic [3:0]  h2_block_q;
+    logic        h2_raising_q;
+    logic [23:0] h2_quad_far_q;
+    logic [23:0] h2_others_far_q;
 
     always_ff @(posedge clk) begin
         if (reset_q) begin
@@ -152,10 +190,12 @@ module hiz (
 
     // block index by*4 + bx of quad qy*8 + qx
     always_ff @(posedge clk) begin
-        h2_tile_q    <= h1_tile_q;
-        h2_update_q  <= h1_update;
-        h2_block_q   <= {h1_quad_q[5:4], h1_quad_q[2:1]};
-        h2_raising_q <= h1_raising_q;
+        h2_tile_q       <= h1_tile_q;
+        h2_update_q     <= h1_update;
+        h2_block_q      <= {h1_quad_q[5:4], h1_quad_q[2:1]};
+        h2_raising_q    <= h1_raising_q;
+        h2_quad_far_q   <= quad_load;
+        h2_others_far_q <= others_far;
     end
 
     // ============================================================
@@ -163,9 +203,6 @@ module hiz (
     // ============================================================
 
     logic [23:0] block_far_q [0:15];
-    logic [23:0] member_far [0:3];
-    logic [23:0] column_far [0:1];
-    logic [23:0] block_new;
     logic [23:0] block_load;
     logic        h2_tile_valid;
     logic        h2_update;
@@ -173,18 +210,16 @@ module hiz (
     assign h2_tile_valid = h2_valid_q & h2_tile_q;
     assign h2_update     = h2_valid_q & h2_update_q;
 
+    // A TILE carries its clear depth as the quad value.
     always_comb begin
-        for (int m = 0; m < 4; m++) begin
-            member_far[m] = quad_far_q[{h2_block_q[3:2], m[1], h2_block_q[1:0], m[0]}];
+        if (reset_q) begin
+            block_load = 24'hFFFFFF;
+        end else if (h2_tile_q || h2_quad_far_q > h2_others_far_q) begin
+            block_load = h2_quad_far_q;
+        end else begin
+            block_load = h2_others_far_q;
         end
-        column_far[0] = (member_far[0] > member_far[1]) ? member_far[0] : member_far[1];
-        column_far[1] = (member_far[2] > member_far[3]) ? member_far[2] : member_far[3];
-        block_new     = (column_far[0] > column_far[1]) ? column_far[0] : column_far[1];
     end
-
-    // A TILE in H2 finds every quad register at its clear depth, so the
-    // maximum of any block is the clear depth.
-    assign block_load = reset_q ? 24'hFFFFFF : block_new;
 
     for (genvar b = 0; b < 16; b++) begin : g_block
         logic        block_clk;
