@@ -769,11 +769,9 @@ package milos_rast_test_pkg;
       // write enabled: the same depth fails now
       t.tag = next_tag();
       send_triangle(t);
-      // merge enabled: two halves of one quad back to back
-      t = stimulus::half_plane(4 * 256 + 100, 4 * 256, 6 * 256 - 100, 6 * 256, 4, 5, 4, 5, 'h400000, next_tag());
-      u = stimulus::half_plane(6 * 256 - 100, 6 * 256, 4 * 256 + 100, 4 * 256, 4, 5, 4, 5, 'h400000, next_tag());
-      send_triangle(t);
-      send_triangle(u);
+      // merge enabled: the two pixel columns of one quad back to back
+      send_triangle(stimulus::cover_box(4, 4, 4, 5, 'h400000, next_tag()));
+      send_triangle(stimulus::cover_box(5, 5, 4, 5, 'h400000, next_tag()));
       drain();
     endtask
 
@@ -890,7 +888,6 @@ package milos_rast_test_pkg;
 
     task run_tile_state();
       triangle_t t, u;
-      int        cut;
 
       ready_mode = READY_HIGH;
 
@@ -923,18 +920,21 @@ package milos_rast_test_pkg;
       drain();
 
       test("merge_enable_pairs");
-      // complementary halves of one quad under each pair of merge settings
+      // the two pixel rows or columns of one quad under each pair of merge settings
       send_state(COMPARE_LESS, 1, 1);
       send_tile('hFFFFFF, 200);
       for (int i = 0; i < 16; i++) begin
         int qx, qy;
-        qx  = random.range(0, 7);
-        qy  = random.range(0, 7);
-        cut = random.range(40, 470);
-        t = stimulus::half_plane(2 * qx * 256 + cut, 2 * qy * 256, 2 * qx * 256 + 512 - cut, 2 * qy * 256 + 512,
-                                 2 * qx, 2 * qx + 1, 2 * qy, 2 * qy + 1, 'h400000 - i, next_tag());
-        u = stimulus::half_plane(2 * qx * 256 + 512 - cut, 2 * qy * 256 + 512, 2 * qx * 256 + cut, 2 * qy * 256,
-                                 2 * qx, 2 * qx + 1, 2 * qy, 2 * qy + 1, 'h400000 - i, next_tag());
+        qx = random.range(0, 7);
+        qy = random.range(0, 7);
+        if (random.chance(50)) begin
+          t = stimulus::cover_box(2 * qx, 2 * qx, 2 * qy, 2 * qy + 1, 'h400000 - i, next_tag());
+          u = stimulus::cover_box(2 * qx + 1, 2 * qx + 1, 2 * qy, 2 * qy + 1, 'h400000 - i, next_tag());
+        end
+        else begin
+          t = stimulus::cover_box(2 * qx, 2 * qx + 1, 2 * qy, 2 * qy, 'h400000 - i, next_tag());
+          u = stimulus::cover_box(2 * qx, 2 * qx + 1, 2 * qy + 1, 2 * qy + 1, 'h400000 - i, next_tag());
+        end
         send_state(COMPARE_LESS, 1, i % 2);
         send_triangle(t);
         send_state(COMPARE_LESS, 1, (i / 2) % 2);
