@@ -174,9 +174,9 @@ module block_scan #(
             assign depth_column = 46'(dzdx) <<< (4 + bx);
         end
 
-        assign far_depth    = block_far_depth[{row_q, 2'(bx)}];
-        assign far_zero     = (far_depth == 24'd0);
-        assign far_max      = (far_depth == DEPTH_MAX);
+        assign far_depth       = block_far_depth[{row_q, 2'(bx)}];
+        assign far_zero        = (far_depth == 24'd0);
+        assign far_max         = (far_depth == DEPTH_MAX);
         assign margin_positive = (46'(depth_row_q) + depth_column + $signed({11'h7FF, ~far_depth, 11'd0})) >= 46'sd0;
 
         assign depth_reject[bx] = reject_allow & ((compare == COMPARE_NEVER) | (depth_test_on & (strict ? (~far_max & margin_positive) : (far_zero | margin_positive))));
@@ -363,8 +363,10 @@ module block_scan #(
             if (loaded_q) begin
                 fresh_q <= 1'b0;
             end
+            // Every block up to the issued one counts as passed, so that a
+            // block whose rejection lifts later is never issued out of order.
             if (block_done) begin
-                issued_q <= issued_q | (4'b0001 << issue_bx);
+                issued_q <= issued_q | ((4'b0010 << issue_bx) - 4'd1);
             end
         end
     end

@@ -197,7 +197,8 @@ module tri_setup (
 
     // The reject row value sits at the nearest corner of the sample extent
     // and carries the bias of the block test, (1 - strict) * 2048 on top of
-    // the rounding half. The quad offsets remove both again.
+    // the rounding half. The quad offsets take the corner and the test bias
+    // out again and keep the rounding half.
 
     logic               strict;
     logic               raising;
