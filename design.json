@@ -31,7 +31,14 @@
   },
   "bench": {
     "top": "tb_milos_rast",
-    "files": [],
+    "files": [
+      "model/milos_rast_model_pkg.sv",
+      "tb/models/fakeregfile_64x64.sv",
+      "tb/models/ICGx1_ASAP7_75t_R.sv",
+      "tb/milos_rast_bench_pkg.sv",
+      "tb/milos_rast_test_pkg.sv",
+      "tb/tb_milos_rast.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
