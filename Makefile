@@ -247,6 +247,36 @@ fault-equivalence: $(PLACE_DEF)
 	    status=$$?; tail -1 $(FAULTS)/equivalence.log | cut -c1-200; test $$status -eq 1
 
 # ============================================================
+# Verification and sign-off
+# ============================================================
+
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_OUT    := build/signoff
+
+.PHONY: model-selftest bench early ci
+
+# Hand-worked cases of the reference model, built without the design.
+MODEL_SELFTEST := build/model_selftest
+model-selftest:
+	@mkdir -p $(MODEL_SELFTEST)
+	@verilator --binary --timing --build-jobs $(THREADS) -Wno-fatal -Wno-WIDTH -Mdir $(MODEL_SELFTEST) \
+	    --top-module model_selftest model/milos_rast_model_pkg.sv tests/cases/model_selftest.sv \
+	    > $(MODEL_SELFTEST)/build.log 2>&1 || $(call show_log,$(MODEL_SELFTEST)/build.log)
+	@$(MODEL_SELFTEST)/Vmodel_selftest > $(MODEL_SELFTEST)/run.log 2>&1 || $(call show_log,$(MODEL_SELFTEST)/run.log)
+	@grep "^model self-test:" $(MODEL_SELFTEST)/run.log
+
+# Lock, design description, every bench run and the mutants.
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/bench
+
+# Constraints and taps on the placed design, every mode and corner.
+early: $(PLACE_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) -j $(THREADS) --out $(SIGNOFF_OUT)/early
+
+# The test command of the README, run by CI on every landing.
+ci: model-selftest bench place check-floorplan eqcheck early
+
+# ============================================================
 # Housekeeping
 # ============================================================
 
