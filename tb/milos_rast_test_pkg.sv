@@ -561,11 +561,12 @@ package milos_rast_test_pkg;
     int worst_latency = 0;
 
     // one isolated triangle, latency checked once it has drained
-    task isolated(triangle_t t, string label);
+    task isolated(triangle_t t, string label, bit occluded = 0);
       int index, latency, bx, by;
       bit nominal;
       // a flat depth that passes everywhere, so that the first covered quad is sent
-      t = stimulus::with_flat_depth(t, 'h400000);
+      if (!occluded)
+        t = stimulus::with_flat_depth(t, 'h400000);
       if (stimulus::quads(t) == 0)
         return;
       index = model.triangles;
@@ -576,6 +577,8 @@ package milos_rast_test_pkg;
         return;
       end
       latency = scoreboard.first_offer[index] - scoreboard.tri1_cycle[index];
+      if (scoreboard.verbose)
+        $display("latency %0d: triangle %0d, %s", latency, index, label);
       if (latency > worst_latency)
         worst_latency = latency;
       if (latency > LATENCY_LIMIT)
@@ -586,6 +589,8 @@ package milos_rast_test_pkg;
                                     latency, LATENCY_NOMINAL, index, label));
 
       // first block of the box holds a covered sample: the schedule's 12 cycles
+      if (occluded)
+        return;
       bx = t.x_min / 4;
       by = t.y_min / 4;
       nominal = 0;
@@ -600,9 +605,12 @@ package milos_rast_test_pkg;
     endtask
 
     task run_latency();
+      int        diagonal_count = 32;
       triangle_t t;
       int        edge_at_px, offset, low, high, thick, slope;
       longint    x0, y0, x1, y1, x2, y2;
+
+      void'($value$plusargs("needles=%d", diagonal_count));
 
       ready_mode = READY_HIGH;
       // LESS with writes off keeps the tile at the clear depth, so every covered sample passes
@@ -673,7 +681,7 @@ package milos_rast_test_pkg;
       end
 
       test("latency_diagonal_needles");
-      for (int i = 0; i < 16; i++) begin
+      for (int i = 0; i < diagonal_count; i++) begin
         thick = random.range(4, 96);
         x0    = random.range(-1, 3) * 256 + random.range(-64, 64);
         y0    = random.range(-1, 3) * 256 + random.range(-64, 64);
@@ -688,6 +696,18 @@ package milos_rast_test_pkg;
         isolated(t, $sformatf("diagonal needle from (%0d,%0d) to (%0d,%0d) in 1/256 px, %0d/256 thick",
                               x0, y0, x1, y1, thick));
       end
+
+      test("latency_diagonal_needles_fixed");
+      // thin needles at 45 degrees across the tile, the slowest shapes found
+      // in longer random searches
+      isolated(stimulus::vertices(562, 486, 4658, 4582, 4697, 4543, 0, 0, 0, next_tag()),
+               "diagonal needle from (562,486) to (4658,4582) in 1/256 px, 39/256 thick");
+      isolated(stimulus::vertices(774, 541, 4870, 4637, 4932, 4575, 0, 0, 0, next_tag()),
+               "diagonal needle from (774,541) to (4870,4637) in 1/256 px, 62/256 thick");
+      isolated(stimulus::vertices(43, 819, 3115, 3891, 3165, 3841, 0, 0, 0, next_tag()),
+               "diagonal needle from (43,819) to (3115,3891) in 1/256 px, 50/256 thick");
+      isolated(stimulus::vertices(-249, 493, 2823, 3821, 2827, 3817, 0, 0, 0, next_tag()),
+               "diagonal needle from (-249,493) to (2823,3821) in 1/256 px, 4/256 thick");
 
       test("latency_corner_slivers");
       for (int i = 0; i < 16; i++) begin
@@ -718,6 +738,26 @@ package milos_rast_test_pkg;
                                           'h400000 << 8, next_tag());
         endcase
         isolated(t, $sformatf("strip on tile border %0d, %0d/256 px", i % 4, thick));
+      end
+
+      test("latency_behind_occluder");
+      // Block rows or columns hidden behind near depths must be rejected by
+      // the scanner, or their quads would delay the first visible one.
+      for (int i = 0; i < 8; i++) begin
+        int rows, columns;
+        rows    = i < 4 ? i % 4 : 0;
+        columns = i < 4 ? 0 : i % 4;
+        if (rows == 0 && columns == 0)
+          rows = 3;
+        send_tile('hFFFFFF, 20 + i);
+        send_state(COMPARE_ALWAYS, 1, 1);
+        send_triangle(stimulus::cover_box(0, columns ? 4 * columns - 1 : 15, 0, rows ? 4 * rows - 1 : 15,
+                                          'h100000, next_tag()));
+        send_state(COMPARE_LESS, 0, 1);
+        drain(8);
+        t = i % 2 ? stimulus::cover_box(0, 15, 0, 15, 'h800000, next_tag())
+                  : stimulus::with_flat_depth(stimulus::random_triangle(random, 40, 64, 0, 0, next_tag()), 'h800000);
+        isolated(t, $sformatf("behind near depths over %0d block rows and %0d block columns", rows, columns), 1);
       end
 
       $display("FIGURE first_quad_latency %0d", worst_latency);
@@ -1115,6 +1155,22 @@ package milos_rast_test_pkg;
           combo++;
         end
       drain();
+
+      test("raise_then_less");
+      // a raising triangle, then LESS over the same block before the farthest
+      // depths are updated: rejection must be off in between
+      for (int i = 0; i < 8; i++) begin
+        int raising;
+        raising = i % 4 == 0 ? COMPARE_GREATER : i % 4 == 1 ? COMPARE_GEQUAL : i % 4 == 2 ? COMPARE_NOTEQUAL
+                                                                                            : COMPARE_ALWAYS;
+        send_tile('h100000, 320 + i);
+        send_state(raising, 1, 0);
+        send_triangle(stimulus::cover_box(0, 7, 0, 7, 'h900000, next_tag()));
+        send_state(COMPARE_LESS, i / 4, 0);
+        send_triangle(stimulus::cover_box(0, 7, 0, 7, 'h500000, next_tag()), i / 4);
+        send_triangle(stimulus::cover_box(0, 15, 0, 15, 'h480000, next_tag()));
+        drain(8);
+      end
 
       test("compare_flat_boundaries");
       // one stored depth, new depths one below, equal and one above
