@@ -45,32 +45,30 @@ package milos_rast_test_pkg;
     typedef struct {
       logic [191:0] data;
       int           gap;
-      string        label;
     } beat_t;
 
     beat_t beats [$];
     bit    offering = 0;
     bit    junk_data = 0;
 
-    function void send(logic [191:0] data, int gap = 0, string label = "");
+    function void send(logic [191:0] data, int gap = 0);
       beat_t b;
-      b.data  = data;
-      b.gap   = gap;
-      b.label = label;
+      b.data = data;
+      b.gap  = gap;
       beats.push_back(b);
     endfunction
 
-    function void send_triangle(triangle_t t, int gap = 0, int gap_second = 0, string label = "");
-      send(stimulus::first_beat(t), gap, label);
-      send(stimulus::second_beat(t), gap_second, label);
+    function void send_triangle(triangle_t t, int gap = 0, int gap_second = 0);
+      send(stimulus::first_beat(t), gap);
+      send(stimulus::second_beat(t), gap_second);
     endfunction
 
     function void send_tile(int clear_depth, int number, int gap = 0);
-      send(stimulus::tile(clear_depth, number), gap, "tile");
+      send(stimulus::tile(clear_depth, number), gap);
     endfunction
 
     function void send_state(int compare, bit write_enable, bit merge_enable, int gap = 0);
-      send(stimulus::state(compare, write_enable, merge_enable), gap, "state");
+      send(stimulus::state(compare, write_enable, merge_enable), gap);
     endfunction
 
     // ==========================================================
@@ -123,9 +121,6 @@ package milos_rast_test_pkg;
     int          east_words = 0;
     int          west_beats = 0;
     int          beat_at_release = -1;
-
-    // triangles by index since reset
-    string       triangle_label [int];
 
     // independent checks on the east stream
     bit          forbidden_tag [256];
@@ -186,15 +181,13 @@ package milos_rast_test_pkg;
     endfunction
 
     // one transferred beat into the model
-    function void feed(logic [191:0] data, string label, int c);
+    function void feed(logic [191:0] data, int c);
       int index;
       index = model.triangles;
       model.beat(data);
       west_beats++;
-      if (model.triangles != index) begin
+      if (model.triangles != index)
         scoreboard.note_triangle(index, c);
-        triangle_label[index] = label;
-      end
     endfunction
 
     // ==========================================================
@@ -266,7 +259,7 @@ package milos_rast_test_pkg;
         else if (!offering || beats.size() == 0)
           bench_fail(c, "transfer without an offered beat");
         else begin
-          feed(td, beats[0].label, c);
+          feed(td, c);
           void'(beats.pop_front());
           offering = 0;
         end
@@ -279,7 +272,6 @@ package milos_rast_test_pkg;
           old_tag[model.fragments[i].tag & 255] = 1;
         model.reset();
         scoreboard.reset();
-        triangle_label.delete();
         first_east = -1;
         last_east  = -1;
       end
@@ -570,7 +562,7 @@ package milos_rast_test_pkg;
       if (stimulus::quads(t) == 0)
         return;
       index = model.triangles;
-      send_triangle(t, 0, 0, label);
+      send_triangle(t);
       drain(6);
       if (!scoreboard.first_offer.exists(index)) begin
         bench_fail(cycle, $sformatf("triangle %0d (%s) gave no quad", index, label));
