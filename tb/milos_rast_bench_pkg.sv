@@ -253,6 +253,40 @@ package milos_rast_bench_pkg;
       bench_fail(-1, $sformatf("no triangle of %0d to %0d quads found", min_quads, max_quads));
       return t;
     endfunction
+
+    // edge 0 replaced, for edges placed to the exact unit
+    static function triangle_t with_edge(triangle_t t, edge_t e);
+      t.a[0] = e.a;
+      t.b[0] = e.b;
+      t.c[0] = e.c;
+      return t;
+    endfunction
+
+    // Vertices far outside the tile, so that the edge coefficients and
+    // values use their high bits.
+    static function triangle_t large_triangle(bench_random r, int depth_low, int depth_high, int tag);
+      triangle_t t;
+      int        vx [3];
+      int        vy [3];
+      longint    vz [3];
+      for (int attempt = 0; attempt < 4000; attempt++) begin
+        for (int i = 0; i < 3; i++) begin
+          vx[i] = r.range(-262144, 262143);
+          vy[i] = r.range(-262144, 262143);
+          vz[i] = longint'(r.range(depth_low, depth_high)) <<< 8;
+        end
+        // a long needle through the tile now and then
+        if (attempt % 2 == 1) begin
+          vx[2] = r.range(-4 * 256, 20 * 256);
+          vy[2] = r.range(-4 * 256, 20 * 256);
+        end
+        t = triangle_from_vertices(vx, vy, vz, tag);
+        if (covered_quad_count(t) > 0)
+          return t;
+      end
+      bench_fail(-1, "no large triangle over the tile found");
+      return t;
+    endfunction
   endclass
 
   // ==========================================================

@@ -413,10 +413,12 @@ package milos_rast_test_pkg;
           t = stimulus::random_triangle(random, 1, 2, 0, 'hFFFFFF, next_tag());
         else if (size < 6)
           t = stimulus::random_triangle(random, 1, 8, 0, 'hFFFFFF, next_tag());
-        else if (size < 9)
+        else if (size < 8)
           t = stimulus::random_triangle(random, 8, 24, 0, 'hFFFFFF, next_tag());
-        else
+        else if (size < 9)
           t = stimulus::random_triangle(random, 24, 64, 0, 'hFFFFFF, next_tag());
+        else
+          t = stimulus::large_triangle(random, 0, 'hFFFFFF, next_tag());
         send_triangle(t, gap, random.chance(80) ? 0 : random.range(1, gap_max));
       end
       else if (pick < triangle_pct + tile_pct) begin
@@ -733,23 +735,40 @@ package milos_rast_test_pkg;
       end
 
       test("latency_behind_occluder");
-      // Block rows or columns hidden behind near depths must be rejected by
-      // the scanner, or their quads would delay the first visible one.
-      for (int i = 0; i < 8; i++) begin
-        int rows, columns;
-        rows    = i < 4 ? i % 4 : 0;
-        columns = i < 4 ? 0 : i % 4;
-        if (rows == 0 && columns == 0)
-          rows = 3;
+      // Block rows or columns hidden behind nearer depths must be rejected by
+      // the scanner, or their quads would delay the first visible one. The
+      // new depth equals the farthest stored depth or lies one beyond it, so
+      // a farthest depth that is off by any amount shows.
+      for (int i = 0; i < 12; i++) begin
+        int        rows, columns, x_max, y_max, depth, farthest;
+        longint    gx, gy;
+        triangle_t occluder;
+        rows     = i % 2 ? random.range(1, 3) : 0;
+        columns  = rows ? 0 : random.range(1, 3);
+        x_max    = columns ? 4 * columns - 1 : 15;
+        y_max    = rows ? 4 * rows - 1 : 15;
+        depth    = random.range('h100000, 'hE00000);
+        gx       = i % 3 == 0 ? 0 : random.range(-'h80000, 'h80000);
+        gy       = i % 3 == 0 ? 0 : random.range(-'h80000, 'h80000);
+        occluder = stimulus::with_plane_at(stimulus::cover_box(0, x_max, 0, y_max, 0, next_tag()), 0, 0, depth, gx, gy);
+        farthest = 0;
+        for (int index = 0; index < 1024; index++)
+          if (index % 16 <= x_max && index / 64 <= y_max &&
+              stimulus::depth(occluder, index % 16, index / 64, (index / 16) % 4) > farthest)
+            farthest = stimulus::depth(occluder, index % 16, index / 64, (index / 16) % 4);
         send_tile('hFFFFFF, 20 + i);
         send_state(COMPARE_ALWAYS, 1, 1);
-        send_triangle(stimulus::cover_box(0, columns ? 4 * columns - 1 : 15, 0, rows ? 4 * rows - 1 : 15,
-                                          'h100000, next_tag()));
+        send_triangle(occluder);
         send_state(COMPARE_LESS, 0, 1);
         drain(8);
-        t = i % 2 ? stimulus::cover_box(0, 15, 0, 15, 'h800000, next_tag())
-                  : stimulus::with_flat_depth(stimulus::random_triangle(random, 40, 64, 0, 0, next_tag()), 'h800000);
-        isolated(t, $sformatf("behind near depths over %0d block rows and %0d block columns", rows, columns), 1);
+        t = stimulus::cover_box(0, 15, 0, 15, farthest + i % 2, next_tag());
+        if (i % 4 >= 2)
+          t = stimulus::with_flat_depth(stimulus::random_triangle(random, 40, 64, 0, 0, t.tag), farthest + i % 2);
+        isolated(t, $sformatf("behind depths up to 0x%06h over %0d block rows and %0d block columns",
+                              farthest, rows, columns), 1);
+        // one nearer than the farthest: the block holding it must not be rejected
+        send_triangle(stimulus::cover_box(0, 15, 0, 15, farthest - 1, next_tag()));
+        drain(8);
       end
 
       $display("FIGURE first_quad_latency %0d", worst_latency);
@@ -994,7 +1013,11 @@ package milos_rast_test_pkg;
     // ==========================================================
 
     // quad order inside a block: (0,0), (0,1), (1,0), (1,1)
-    task forwarding_pair(int bx, int by, int corner, int overlap, int extent, int gap, int chain);
+    // With a background given, the first triangle is written under ALWAYS and
+    // quad Q is read back through EQUAL with the first plane and with the
+    // background plane, so every forwarded sample must be exact.
+    task forwarding_pair(int bx, int by, int corner, int overlap, int extent, int gap, int chain,
+                         bit exact = 0, triangle_t background = '{default: 0}, bit merge = 0);
       int        cx, cy, qpx, qpy, corner_x, corner_y, sx, sy, cut, shift;
       int        x_min, x_max, y_min, y_max;
       longint    p1x, p1y, p2x, p2y;
@@ -1047,6 +1070,18 @@ package milos_rast_test_pkg;
       second = stimulus::with_plane_at(second, qpx, qpy, random.range('h3F0000, 'h410000),
                                        random.range(-'h40000, 'h40000), random.range(-'h40000, 'h40000));
 
+      if (exact) begin
+        send_state(COMPARE_ALWAYS, 1, merge);
+        send_triangle(first);
+        send_state(COMPARE_EQUAL, 0, merge, gap);
+        second     = stimulus::with_box(first, qpx, qpx + 1, qpy, qpy + 1);
+        second.tag = next_tag();
+        third      = stimulus::with_box(background, qpx, qpx + 1, qpy, qpy + 1);
+        third.tag  = next_tag();
+        send_triangle(second);
+        send_triangle(third);
+        return;
+      end
       send_triangle(first);
       send_triangle(second, gap);
       if (chain) begin
@@ -1073,6 +1108,21 @@ package milos_rast_test_pkg;
         for (int block = 0; block < 16; block++)
           forwarding_pair(block % 4, block / 4, random.range(0, 3), random.range(0, 3),
                           random.range(0, 2), random.chance(60) ? 0 : random.range(1, 3), random.chance(25));
+        drain(8);
+      end
+
+      test("forwarding_exact");
+      for (int tile = 0; tile < 4; tile++) begin
+        triangle_t background;
+        send_tile('hFFFFFF, 60 + tile);
+        send_state(COMPARE_ALWAYS, 1, 0);
+        background = stimulus::with_plane_at(stimulus::cover_box(0, 15, 0, 15, 0, next_tag()), 8, 8,
+                                             random.range('h200000, 'hE00000),
+                                             random.range(-'h300000, 'h300000), random.range(-'h300000, 'h300000));
+        send_triangle(background);
+        for (int block = 0; block < 16; block++)
+          forwarding_pair(block % 4, block / 4, random.range(0, 3), 0, random.range(0, 2),
+                          random.chance(60) ? 0 : random.range(1, 2), 0, 1, background, tile % 2);
         drain(8);
       end
 
@@ -1149,18 +1199,22 @@ package milos_rast_test_pkg;
       drain();
 
       test("raise_then_less");
-      // a raising triangle, then LESS over the same block before the farthest
-      // depths are updated: rejection must be off in between
-      for (int i = 0; i < 8; i++) begin
-        int raising;
+      // A raising triangle over the whole tile, then LESS over its last
+      // blocks while their quads are still in flight. Stale farthest depths
+      // would reject the second triangle, so rejection must be off.
+      for (int i = 0; i < 12; i++) begin
+        int raising, x_min, y_min;
         raising = i % 4 == 0 ? COMPARE_GREATER : i % 4 == 1 ? COMPARE_GEQUAL : i % 4 == 2 ? COMPARE_NOTEQUAL
                                                                                             : COMPARE_ALWAYS;
+        x_min = i < 4 ? 12 : i < 8 ? 0 : 4 * random.range(0, 3);
+        y_min = i < 8 ? 12 : 4 * random.range(0, 3);
         send_tile('h100000, 320 + i);
+        send_state(COMPARE_LESS, 1, 0);
+        drain(8);
         send_state(raising, 1, 0);
-        send_triangle(stimulus::cover_box(0, 7, 0, 7, 'h900000, next_tag()));
-        send_state(COMPARE_LESS, i / 4, 0);
-        send_triangle(stimulus::cover_box(0, 7, 0, 7, 'h500000, next_tag()), i / 4);
-        send_triangle(stimulus::cover_box(0, 15, 0, 15, 'h480000, next_tag()));
+        send_triangle(stimulus::cover_box(0, 15, 0, 15, 'h900000, next_tag()));
+        send_state(COMPARE_LESS, i % 3 == 0 ? 0 : 1, 0);
+        send_triangle(stimulus::cover_box(x_min, 15, y_min, 15, 'h500000, next_tag()));
         drain(8);
       end
 
@@ -1184,11 +1238,26 @@ package milos_rast_test_pkg;
     // both sides of one edge inside a box: every sample exactly once
     task exactly_once(longint x0, longint y0, longint x1, longint y1,
                       int x_min, int x_max, int y_min, int y_max, string label);
+      exactly_once_edge(stimulus::edge_through(x0, y0, x1, y1), x_min, x_max, y_min, y_max, label);
+    endtask
+
+    // both sides of one edge inside a box: every sample exactly once
+    task exactly_once_edge(edge_t e, int x_min, int x_max, int y_min, int y_max, string label);
       triangle_t t, u;
       int        quad, hits, px, py;
       bit        in_box;
-      t = stimulus::half_plane(x0, y0, x1, y1, x_min, x_max, y_min, y_max, 'h400000, next_tag());
-      u = stimulus::half_plane(x1, y1, x0, y0, x_min, x_max, y_min, y_max, 'h400000, next_tag());
+      longint    cx, cy, dx, dy, largest;
+
+      // far edges from a line through the box centre in the edge's direction
+      cx      = longint'(x_min + x_max + 1) * 128;
+      cy      = longint'(y_min + y_max + 1) * 128;
+      largest = (e.a < 0 ? -e.a : e.a) > (e.b < 0 ? -e.b : e.b) ? (e.a < 0 ? -e.a : e.a) : (e.b < 0 ? -e.b : e.b);
+      dx      = e.b * 2048 / largest;
+      dy      = -e.a * 2048 / largest;
+      t = stimulus::with_edge(stimulus::half_plane(cx - dx, cy - dy, cx + dx, cy + dy, x_min, x_max, y_min, y_max,
+                                                   'h400000, next_tag()), e);
+      u = stimulus::with_edge(stimulus::half_plane(cx + dx, cy + dy, cx - dx, cy - dy, x_min, x_max, y_min, y_max,
+                                                   'h400000, next_tag()), stimulus::edge_flip(e));
       check_box(t);
       check_box(u);
       collect_start();
@@ -1198,10 +1267,10 @@ package milos_rast_test_pkg;
       collect = 0;
       // one loop over all 1024 samples, too long to be unrolled
       for (int index = 0; index < 1024; index++) begin
-        quad = index / 16;
-        px   = 2 * (quad % 8) + (index / 4) % 2;
-        py   = 2 * (quad / 8) + (index / 8) % 2;
-        hits = sample_hits[index];
+        quad   = index / 16;
+        px     = 2 * (quad % 8) + (index / 4) % 2;
+        py     = 2 * (quad / 8) + (index / 8) % 2;
+        hits   = sample_hits[index];
         in_box = px >= x_min && px <= x_max && py >= y_min && py <= y_max;
         if (in_box ? hits != 1 : hits != 0)
           bench_fail(cycle, $sformatf("%s: sample %0d of pixel (%0d,%0d) covered %0d times, %s the box",
@@ -1251,6 +1320,58 @@ package milos_rast_test_pkg;
         exactly_once(x - 4 * dx, y - 4 * dy, x + 4 * dx, y + 4 * dy, px - 2, px + 2, py - 2, py + 2,
                      "sloped edge through a sample");
       end
+
+      test("fill_rule_near_misses");
+      // edges within a few units of the edge value from a sample, with small
+      // and large coefficients, so that every bit near the sign decides
+      for (int i = 0; i < 60; i++) begin
+        edge_t  near;
+        longint delta;
+        int     kind;
+        px    = random.range(1, 14);
+        py    = random.range(1, 14);
+        s     = random.range(0, 3);
+        kind  = i % 3;
+        near.a = kind == 0 ? 0 : random.chance(30) ? random.range(1, 64) : random.range(1, (1 << 20) - 1);
+        near.b = kind == 1 ? 0 : random.chance(30) ? random.range(1, 64) : random.range(1, (1 << 20) - 1);
+        if (random.chance(50)) near.a = -near.a;
+        if (random.chance(50)) near.b = -near.b;
+        case (random.range(0, 5))
+          0: delta = 0;
+          1: delta = random.chance(50) ? 1 : -1;
+          2: delta = (64'sd1 <<< random.range(0, 12)) * (random.chance(50) ? 1 : -1);
+          default: delta = random.range(-1024, 1024);
+        endcase
+        near.c = -(near.a * stimulus::sample_x(px, s) + near.b * stimulus::sample_y(py, s)) + delta;
+        if (kind == 0)
+          exactly_once_edge(near, 0, 15, py - 1, py + 1, "horizontal edge near a sample row");
+        else if (kind == 1)
+          exactly_once_edge(near, px - 1, px + 1, 0, 15, "vertical edge near a sample column");
+        else
+          exactly_once_edge(near, px - 1, px + 1, py - 1, py + 1, "sloped edge near a sample");
+      end
+
+      test("shared_edges_large");
+      // lines from far outside the tile, with coefficients near their range
+      for (int i = 0; i < 12; i++) begin
+        longint far_x, far_y;
+        x     = random.range(0, 4096);
+        y     = random.range(0, 4096);
+        far_x = random.range(-200000, 200000);
+        far_y = random.range(-200000, 200000);
+        px    = random.range(0, 12);
+        py    = random.range(0, 12);
+        exactly_once_edge(stimulus::edge_through(far_x, far_y, 2 * x - far_x, 2 * y - far_y),
+                          px, px + 3, py, py + 3, "shared edge from far outside the tile");
+      end
+
+      test("large_triangles");
+      for (int i = 0; i < 24; i++) begin
+        t = stimulus::large_triangle(random, 0, 'hFFFFFF, next_tag());
+        check_box(t);
+        send_triangle(t);
+      end
+      drain();
 
       test("shared_edges_random");
       for (int i = 0; i < 12; i++) begin
