@@ -12,7 +12,7 @@ module block_scan #(
     input  logic               setup_write,
     input  logic               setup_ctx,
     input  logic [1:0]         setup_row,
-    input  logic signed [40:0] setup_edge_reject [0:2],
+    input  logic signed [40:0] setup_edge_origin [0:2],
     input  logic signed [43:0] setup_depth_reject,
 
     // context registers
@@ -25,7 +25,7 @@ module block_scan #(
     input  logic [3:0]         ctx_y_max         [0:1],
     input  logic [2:0]         ctx_compare       [0:1],
     input  logic               ctx_raising       [0:1],
-    input  logic signed [40:0] ctx_edge_reject   [0:1][0:2],
+    input  logic signed [40:0] ctx_edge_origin   [0:1][0:2],
     input  logic signed [20:0] ctx_edge_a        [0:1][0:2],
     input  logic signed [22:0] ctx_edge_a3       [0:1][0:2],
     input  logic signed [20:0] ctx_edge_b        [0:1][0:2],
@@ -104,6 +104,7 @@ module block_scan #(
     logic signed [20:0] edge_a  [0:2];
     logic signed [22:0] edge_a3 [0:2];
     logic signed [20:0] edge_b  [0:2];
+    logic signed [26:0] edge_corner [0:2];
     logic signed [32:0] dzdx;
     logic signed [32:0] dzdy;
     logic signed [34:0] dzdx3;
@@ -119,6 +120,7 @@ module block_scan #(
     assign edge_a      = ctx_edge_a[current_q];
     assign edge_a3     = ctx_edge_a3[current_q];
     assign edge_b      = ctx_edge_b[current_q];
+    assign edge_corner = ctx_edge_corner[current_q];
     assign dzdx        = ctx_dzdx[current_q];
     assign dzdy        = ctx_dzdy[current_q];
     assign dzdx3       = ctx_dzdx3[current_q];
@@ -159,7 +161,7 @@ module block_scan #(
                 assign column_term = 42'(edge_a[i]) <<< (9 + bx);
             end
 
-            assign edge_inside[i] = (42'(edge_row_q[i]) + column_term) >= 42'sd0;
+            assign edge_inside[i] = (42'(edge_row_q[i]) + (42'(edge_corner[i]) <<< 5) + column_term) >= 42'sd0;
         end
 
         assign edge_pass[bx] = &edge_inside;
@@ -348,7 +350,7 @@ module block_scan #(
             fresh_q  <= 1'b1;
             issued_q <= 4'd0;
             for (int i = 0; i < 3; i++) begin
-                edge_row_q[i] <= load_direct ? setup_edge_reject[i] : ctx_edge_reject[next_ctx][i];
+                edge_row_q[i] <= load_direct ? setup_edge_origin[i] : ctx_edge_origin[next_ctx][i];
             end
             depth_row_q <= load_direct ? setup_depth_reject : ctx_depth_reject[next_ctx];
         end else if (advance) begin
@@ -382,32 +384,69 @@ module block_scan #(
     assign scan_tile_issue   = is_tile & step;
     assign scan_release_mask = {is_tile & step & current_q, is_tile & step & ~current_q};
 
-    // The issued value is the edge at the block row's origin, the tested
-    // corner taken back out. It is saturated to 35 bits: every term that
-    // coverage adds stays below 2^33 and the sign tests saturate at 2^30, so
-    // a value beyond 2^34 decides the same way as the saturated one.
-    for (genvar i = 0; i < 3; i++) begin : g_edge_out
-        logic signed [41:0] edge_value;
-        logic signed [41:0] corner;
+    // The issued values are the edges at the west origin of the block and
+    // the depth at its first quad, formed for every block of the row beside
+    // the row test so that the choice only selects one. An edge value is
+    // saturated to 35 bits: every term that coverage adds stays below 2^33
+    // and the sign tests saturate at 2^30, so a value beyond 2^34 decides
+    // the same way as the saturated one.
+    localparam int REGIONS = (COVERAGE_WIDTH == 2) ? 8 : 4;
 
-        assign corner = 42'(ctx_edge_corner[current_q][i]) <<< 5;
+    logic [$clog2(REGIONS)-1:0] region;
+    logic signed [34:0] edge_region [0:REGIONS-1][0:2];
+    logic signed [43:0] depth_block [0:3];
 
-        if (COVERAGE_WIDTH == 2) begin : g_east
-            assign edge_value = 42'(edge_row_q[i]) - corner + (issue_half ? (42'(edge_a[i]) <<< 9) : 42'sd0);
-        end else begin : g_whole_value
-            assign edge_value = 42'(edge_row_q[i]) - corner;
-        end
+    if (COVERAGE_WIDTH == 2) begin : g_region_half
+        assign region = {issue_bx, issue_half};
+    end else begin : g_region_whole
+        assign region = issue_bx;
+    end
 
-        always_comb begin
-            if (edge_value > 42'sh3_FFFF_FFFF) begin
-                edge_out[i] = 35'sh3_FFFF_FFFF;
-            end else if (edge_value < -42'sh4_0000_0000) begin
-                edge_out[i] = -35'sh4_0000_0000;
-            end else begin
-                edge_out[i] = 35'(edge_value);
+    for (genvar n = 0; n < REGIONS; n++) begin : g_region
+        localparam int BX   = (COVERAGE_WIDTH == 2) ? n / 2 : n;
+        localparam int EAST = (COVERAGE_WIDTH == 2) ? n % 2 : 0;
+
+        for (genvar i = 0; i < 3; i++) begin : g_edge_out
+            logic signed [41:0] column_term;
+            logic signed [41:0] edge_value;
+
+            if (BX == 0) begin : g_first
+                assign column_term = '0;
+            end else if (BX == 3) begin : g_last
+                assign column_term = 42'(edge_a3[i]) <<< 10;
+            end else begin : g_middle
+                assign column_term = 42'(edge_a[i]) <<< (9 + BX);
+            end
+
+            if (EAST == 1) begin : g_east
+                assign edge_value = 42'(edge_row_q[i]) + column_term + (42'(edge_a[i]) <<< 9);
+            end else begin : g_west
+                assign edge_value = 42'(edge_row_q[i]) + column_term;
+            end
+
+            always_comb begin
+                if (edge_value > 42'sh3_FFFF_FFFF) begin
+                    edge_region[n][i] = 35'sh3_FFFF_FFFF;
+                end else if (edge_value < -42'sh4_0000_0000) begin
+                    edge_region[n][i] = -35'sh4_0000_0000;
+                end else begin
+                    edge_region[n][i] = 35'(edge_value);
+                end
             end
         end
     end
+
+    for (genvar bx = 0; bx < 4; bx++) begin : g_depth_out
+        if (bx == 0) begin : g_first
+            assign depth_block[bx] = depth_row_q;
+        end else if (bx == 3) begin : g_last
+            assign depth_block[bx] = depth_row_q + (44'(dzdx3) <<< 5);
+        end else begin : g_middle
+            assign depth_block[bx] = depth_row_q + (44'(dzdx) <<< (4 + bx));
+        end
+    end
+
+    assign edge_out = edge_region[region];
 
     always_ff @(posedge clk) begin
         if (reset_q) begin
@@ -417,8 +456,11 @@ module block_scan #(
         end
     end
 
+    // The item fields load in every scanning cycle, not only on an issue,
+    // so that the choice of the block drives no register enables. CV1 reads
+    // them only behind scan_valid_q.
     always_ff @(posedge clk) begin
-        if (emit) begin
+        if (loaded_q) begin
             scan_block_q      <= issue;
             scan_tile_q       <= is_tile;
             scan_release_q    <= ~is_tile & finish;
@@ -436,7 +478,7 @@ module block_scan #(
             if (is_tile) begin
                 scan_depth_q <= 44'({ctx_tile_number[current_q], ctx_clear_depth[current_q]});
             end else begin
-                scan_depth_q <= depth_row_q;
+                scan_depth_q <= depth_block[issue_bx];
             end
         end
     end

@@ -32,8 +32,6 @@ module coverage #(
     input  logic [3:0]         ctx_x_max         [0:1],
     input  logic [3:0]         ctx_y_min         [0:1],
     input  logic [3:0]         ctx_y_max         [0:1],
-    input  logic signed [32:0] ctx_dzdx          [0:1],
-    input  logic signed [34:0] ctx_dzdx3         [0:1],
     input  logic signed [39:0] ctx_quad_offset   [0:1][0:3],
 
     // item in CV2, to the quad queue
@@ -67,17 +65,7 @@ module coverage #(
     logic [3:0]         row_mask;
 
     for (genvar i = 0; i < 3; i++) begin : g_edge
-        logic signed [36:0] column_term;
         logic signed [36:0] row_term [0:3];
-
-        always_comb begin
-            case (scan_bx_q)
-                2'd0:    column_term = '0;
-                2'd1:    column_term = 37'(scan_edge_a_q[i]) <<< 10;
-                2'd2:    column_term = 37'(scan_edge_a_q[i]) <<< 11;
-                default: column_term = 37'(scan_edge_a3_q[i]) <<< 10;
-            endcase
-        end
 
         assign row_term[0] = '0;
         assign row_term[1] = 37'(scan_edge_b_q[i]) <<< 8;
@@ -88,7 +76,7 @@ module coverage #(
             logic signed [36:0] total;
             logic signed [28:0] scaled;
 
-            assign total  = 37'(scan_edge_q[i]) + column_term + row_term[r / 4] + (37'(scan_row_offset_q[i][r % 4]) <<< 5);
+            assign total  = 37'(scan_edge_q[i]) + row_term[r / 4] + (37'(scan_row_offset_q[i][r % 4]) <<< 5);
             assign scaled = 29'(total >>> 8);
 
             always_comb begin
@@ -125,19 +113,9 @@ module coverage #(
 
     // quad base depths, saturated to 39 bits
     for (genvar q = 0; q < 4; q++) begin : g_quad_base
-        logic signed [44:0] column_depth;
         logic signed [44:0] base;
 
-        always_comb begin
-            case (scan_bx_q)
-                2'd0:    column_depth = '0;
-                2'd1:    column_depth = 45'(ctx_dzdx[scan_ctx_q]) <<< 5;
-                2'd2:    column_depth = 45'(ctx_dzdx[scan_ctx_q]) <<< 6;
-                default: column_depth = 45'(ctx_dzdx3[scan_ctx_q]) <<< 5;
-            endcase
-        end
-
-        assign base = 45'(scan_depth_q) + column_depth + 45'(ctx_quad_offset[scan_ctx_q][q]);
+        assign base = 45'(scan_depth_q) + 45'(ctx_quad_offset[scan_ctx_q][q]);
 
         always_comb begin
             if (base > 45'sh3F_FFFF_FFFF) begin
@@ -214,6 +192,13 @@ module coverage #(
         always_ff @(posedge sums_clk) begin
             cv2_edge_a3_q <= scan_edge_a3_q;
         end
+    end else begin : g_no_step_three
+        // half blocks test two columns only
+        /* verilator lint_off UNUSEDSIGNAL */
+        logic signed [22:0] unused_a3 [0:2];
+        /* verilator lint_on UNUSEDSIGNAL */
+
+        assign unused_a3 = scan_edge_a3_q;
     end
 
     // ============================================================

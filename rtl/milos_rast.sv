@@ -89,7 +89,7 @@ module milos_rast #(
     logic               setup_write;
     logic               setup_ctx;
     logic [1:0]         setup_row;
-    logic signed [40:0] setup_edge_reject [0:2];
+    logic signed [40:0] setup_edge_origin [0:2];
     logic signed [43:0] setup_depth_reject;
 
     logic               ctx_tile          [0:1];
@@ -104,7 +104,7 @@ module milos_rast #(
     logic               ctx_write_enable  [0:1];
     logic               ctx_merge_enable  [0:1];
     logic               ctx_raising       [0:1];
-    logic signed [40:0] ctx_edge_reject   [0:1][0:2];
+    logic signed [40:0] ctx_edge_origin   [0:1][0:2];
     logic signed [20:0] ctx_edge_a        [0:1][0:2];
     logic signed [22:0] ctx_edge_a3       [0:1][0:2];
     logic signed [20:0] ctx_edge_b        [0:1][0:2];
@@ -135,7 +135,7 @@ module milos_rast #(
         .setup_write        (setup_write),
         .setup_ctx          (setup_ctx),
         .setup_row          (setup_row),
-        .setup_edge_reject  (setup_edge_reject),
+        .setup_edge_origin  (setup_edge_origin),
         .setup_depth_reject (setup_depth_reject),
         .ctx_tile           (ctx_tile),
         .ctx_clear_depth    (ctx_clear_depth),
@@ -149,7 +149,7 @@ module milos_rast #(
         .ctx_write_enable   (ctx_write_enable),
         .ctx_merge_enable   (ctx_merge_enable),
         .ctx_raising        (ctx_raising),
-        .ctx_edge_reject    (ctx_edge_reject),
+        .ctx_edge_origin    (ctx_edge_origin),
         .ctx_edge_a         (ctx_edge_a),
         .ctx_edge_a3        (ctx_edge_a3),
         .ctx_edge_b         (ctx_edge_b),
@@ -200,7 +200,7 @@ module milos_rast #(
         .setup_write        (setup_write),
         .setup_ctx          (setup_ctx),
         .setup_row          (setup_row),
-        .setup_edge_reject  (setup_edge_reject),
+        .setup_edge_origin  (setup_edge_origin),
         .setup_depth_reject (setup_depth_reject),
         .ctx_tile           (ctx_tile),
         .ctx_clear_depth    (ctx_clear_depth),
@@ -211,7 +211,7 @@ module milos_rast #(
         .ctx_y_max          (ctx_y_max),
         .ctx_compare        (ctx_compare),
         .ctx_raising        (ctx_raising),
-        .ctx_edge_reject    (ctx_edge_reject),
+        .ctx_edge_origin    (ctx_edge_origin),
         .ctx_edge_a         (ctx_edge_a),
         .ctx_edge_a3        (ctx_edge_a3),
         .ctx_edge_b         (ctx_edge_b),
@@ -288,8 +288,6 @@ module milos_rast #(
         .ctx_x_max         (ctx_x_max),
         .ctx_y_min         (ctx_y_min),
         .ctx_y_max         (ctx_y_max),
-        .ctx_dzdx          (ctx_dzdx),
-        .ctx_dzdx3         (ctx_dzdx3),
         .ctx_quad_offset   (ctx_quad_offset),
         .cover_valid       (cover_valid),
         .cover_block       (cover_block),

@@ -26,7 +26,7 @@ module tri_setup (
     output logic                setup_write,
     output logic                setup_ctx,
     output logic [1:0]          setup_row,
-    output logic signed [40:0]  setup_edge_reject [0:2],
+    output logic signed [40:0]  setup_edge_origin [0:2],
     output logic signed [43:0]  setup_depth_reject,
 
     // context registers
@@ -42,7 +42,7 @@ module tri_setup (
     output logic                ctx_write_enable     [0:1],
     output logic                ctx_merge_enable     [0:1],
     output logic                ctx_raising          [0:1],
-    output logic signed [40:0]  ctx_edge_reject      [0:1][0:2],
+    output logic signed [40:0]  ctx_edge_origin      [0:1][0:2],
     output logic signed [20:0]  ctx_edge_a           [0:1][0:2],
     output logic signed [22:0]  ctx_edge_a3          [0:1][0:2],
     output logic signed [20:0]  ctx_edge_b           [0:1][0:2],
@@ -136,13 +136,14 @@ module tri_setup (
     // Edge setup
     // ============================================================
 
-    // The row values are taken at the corner of the block's sample extent
-    // (1/8 to 31/8 pixel) where the edge is largest, so a block is rejected
-    // by a sign test alone. The corner is kept to take it back out for the
-    // coverage array. Multiples of 31 are written as 32x + ~x + 1 so that
-    // every sum is one carry-save tree.
+    // The scanner walks each edge's value at the origin of the block row
+    // and tests it at the corner of the block's sample extent (1/8 to 31/8
+    // pixel) where the edge is largest. The corner depends on the signs of
+    // a and b and is kept apart, so the first row's value is a short sum.
+    // Multiples of 31 are written as 32x + ~x + 1 so that every sum is one
+    // carry-save tree.
 
-    logic signed [40:0] edge_reject [0:2];
+    logic signed [40:0] edge_origin [0:2];
     logic signed [26:0] edge_corner [0:2];
     logic signed [24:0] row_offset  [0:2][0:3];
     logic signed [22:0] edge_a3     [0:2];
@@ -152,35 +153,35 @@ module tri_setup (
         logic               a_positive;
         logic               b_positive;
         logic               top_left;
-        logic signed [40:0] a_wide;
-        logic signed [40:0] b_wide;
-        logic signed [40:0] a_high;
-        logic signed [40:0] a_low;
-        logic signed [40:0] b_high;
-        logic signed [40:0] b_low;
+        logic signed [26:0] a_wide;
+        logic signed [26:0] b_wide;
+        logic signed [26:0] a_high;
+        logic signed [26:0] a_low;
+        logic signed [26:0] b_high;
+        logic signed [26:0] b_low;
         logic signed [40:0] b_row;
-        logic signed [40:0] carries;
+        logic signed [26:0] carries;
 
         assign a_positive = ~field_a[i][20] & (|field_a[i]);
         assign b_positive = ~field_b[i][20] & (|field_b[i]);
         assign top_left   = a_positive | ((field_a[i] == '0) & b_positive);
-        assign a_wide     = 41'(field_a[i]);
-        assign b_wide     = 41'(field_b[i]);
+        assign a_wide     = 27'(field_a[i]);
+        assign b_wide     = 27'(field_b[i]);
 
         // a * (31 or 1) = a_high + a_low (+ a_positive), likewise b
-        assign a_high  = a_positive ? (a_wide <<< 5) : 41'sd0;
+        assign a_high  = a_positive ? (a_wide <<< 5) : 27'sd0;
         assign a_low   = a_positive ? ~a_wide : a_wide;
-        assign b_high  = b_positive ? (b_wide <<< 5) : 41'sd0;
+        assign b_high  = b_positive ? (b_wide <<< 5) : 27'sd0;
         assign b_low   = b_positive ? ~b_wide : b_wide;
-        assign b_row   = (first_row[0] ? (b_wide <<< 5) : 41'sd0) + (first_row[1] ? (b_wide <<< 6) : 41'sd0);
-        assign carries = 41'({39'd0, a_positive} + {39'd0, b_positive});
+        assign b_row   = (first_row[0] ? (41'(field_b[i]) <<< 5) : 41'sd0) + (first_row[1] ? (41'(field_b[i]) <<< 6) : 41'sd0);
+        assign carries = 27'({25'd0, a_positive} + {25'd0, b_positive});
 
         // fill rule bias: inside when the biased value is not negative
-        assign edge_reject[i] = 41'(field_c[i])
+        assign edge_origin[i] = 41'(field_c[i])
                               - 41'({40'd0, ~top_left})
-                              + ((a_high + a_low + b_high + b_low + b_row + carries) <<< 5);
+                              + (b_row <<< 5);
 
-        assign edge_corner[i] = 27'(a_high) + 27'(a_low) + 27'(b_high) + 27'(b_low) + 27'(carries);
+        assign edge_corner[i] = a_high + a_low + b_high + b_low + carries;
 
         assign edge_a3[i] = 23'(field_a[i]) + (23'(field_a[i]) <<< 1);
         assign edge_b3[i] = 23'(field_b[i]) + (23'(field_b[i]) <<< 1);
@@ -266,7 +267,7 @@ module tri_setup (
     // ============================================================
 
     assign setup_row          = first_row;
-    assign setup_edge_reject  = edge_reject;
+    assign setup_edge_origin  = edge_origin;
     assign setup_depth_reject = depth_reject;
 
     // ============================================================
@@ -295,7 +296,7 @@ module tri_setup (
         logic               held_write_enable_q;
         logic               held_merge_enable_q;
         logic               held_raising_q;
-        logic signed [40:0] held_edge_reject_q [0:2];
+        logic signed [40:0] held_edge_origin_q [0:2];
         logic signed [20:0] held_edge_a_q [0:2];
         logic signed [22:0] held_edge_a3_q [0:2];
         logic signed [20:0] held_edge_b_q [0:2];
@@ -329,7 +330,7 @@ module tri_setup (
             held_dzdx3_q         <= dzdx3;
             held_dzdsum_q        <= dzdsum;
             for (int i = 0; i < 3; i++) begin
-                held_edge_reject_q[i] <= edge_reject[i];
+                held_edge_origin_q[i] <= edge_origin[i];
                 held_edge_a_q[i]      <= field_a[i];
                 held_edge_a3_q[i]     <= edge_a3[i];
                 held_edge_b_q[i]      <= field_b[i];
@@ -357,7 +358,7 @@ module tri_setup (
         assign ctx_write_enable[k]  = held_write_enable_q;
         assign ctx_merge_enable[k]  = held_merge_enable_q;
         assign ctx_raising[k]       = held_raising_q;
-        assign ctx_edge_reject[k]   = held_edge_reject_q;
+        assign ctx_edge_origin[k]   = held_edge_origin_q;
         assign ctx_edge_a[k]        = held_edge_a_q;
         assign ctx_edge_a3[k]       = held_edge_a3_q;
         assign ctx_edge_b[k]        = held_edge_b_q;
