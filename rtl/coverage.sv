@@ -234,7 +234,7 @@ module coverage #(
     // CV2 quad masks
     // ============================================================
 
-    // Quad slot q = 2 * column + row sample_in the block, so the west column
+    // Quad slot q = 2 * column + row inside the block, so the west column
     // comes first. Sample 4 * pixel + s of a quad sits in block row
     // 4 * (2 * quad row + pixel / 2) + s.
     logic [15:0] mask [0:3];
