@@ -74,8 +74,9 @@ models were written, and the RTL follows them.
 
 8. D0 takes the next quad or TILE in cycle t only when the free entries of
    the post-depth buffer at the start of t outnumber the items in D0, D1 and
-   W in t. With four entries the depth test then issues in every cycle while
-   the window advances in every cycle.
+   W in t, so that the issued item has an entry too. Every item counts,
+   including a quad in which no sample passes. With four entries the depth
+   test then issues in every cycle while the window advances in every cycle.
 
 9. Reset clears the valid bits of the queue and of D0, D1, W and H, sets every
    clear bit, loads the clear depth and every farthest-depth register with
@@ -95,3 +96,281 @@ models were written, and the RTL follows them.
 2. Reset empties the input register, the skid entry and the holding
    register. A triangle, TILE or STATE passed to ``tri_setup`` before the
    reset is discarded there by the same reset.
+
+3. Packet protocol model
+=======================
+
+The packet model runs ``tri_in`` cycle by cycle. In every cycle the source
+offers nothing or one of TRI0, TRI1, TILE, STATE and an unknown type,
+``tri_setup`` is ready or not, and ``rst_n`` is high or low. The model holds
+the reset flops, the ``tri_ready`` flop, the input register and skid entry,
+and the TRI0 holding register. Every transferred beat carries a sequence
+number and the reset generation in which it was taken.
+
+A reference decode applies the rules of the specification to each
+transferred beat in transfer order and lists the items owed to
+``tri_setup``. The checks are listed below.
+
+.. list-table:: Packet model checks
+   :header-rows: 1
+
+   * - Check
+     - Fails when
+   * - delivery
+     - an item reaches ``tri_setup`` that is not the oldest owed, or comes
+       from the wrong beats or from before a reset
+   * - held items
+     - the beats in ``tri_in`` would not give exactly the items still owed
+       (a beat lost, repeated or wrongly dropped)
+   * - overflow
+     - a beat taken while ``tri_ready`` was high finds no free entry
+   * - reset
+     - a beat is taken while ``reset_q`` is set, or ``tri_ready`` is high
+       while either reset flop is set
+   * - port rule
+     - ``tri_ready`` falls without a transfer and without reset
+   * - decode
+     - the holding register or a beat is in a state that the decode does not
+       expect
+
+Deadlock is the checker's own stuttering test. It cannot occur while the
+held items check passes, because the beat in the input register always
+leaves when ``tri_setup`` is ready.
+
+The model leaves out the beat contents other than the type, and the output
+of ``tri_setup`` onwards. The source changes its offer freely, which covers
+a source that keeps to the valid rule of the specification.
+
+4. Depth pipeline model
+=======================
+
+The depth model runs D0, D1, W and H cycle by cycle, with the macro array,
+the same-edge rule, the clear bits, the clear depth, the epoch, the
+farthest-depth registers, both counters and the fill of the post-depth
+buffer. The sizes below are the smallest at which requests collide on one
+address and one macro row.
+
+.. list-table:: Depth model sizes
+   :header-rows: 1
+
+   * - Item
+     - Block
+     - Model
+   * - quads
+     - 64, in 16 blocks of 4
+     - 2, in one block
+   * - macro rows per quad
+     - 2
+     - 2
+   * - samples per macro row
+     - 8
+     - 2
+   * - depth values
+     - 2^24
+     - 2 (0 and 1, clear depth 1)
+   * - compare functions
+     - 8
+     - LESS writing 0, GREATER writing 1
+   * - coverage of a quad
+     - any of 16 samples
+     - sample 0 of row 0, sample 1 of row 0, or all (LESS); all (GREATER)
+   * - post-depth buffer
+     - 4 entries
+     - 4 entries
+
+In each cycle the scanner issues nothing, a TILE, or a block that covers one
+quad, and the window advances or not. A block of a LESS triangle is
+rejected when both counters are zero and its depth is at or beyond the block
+register. A macro read captured at the edge of a write to the same address
+and row returns undefined data, and the macro starts with undefined data.
+Words under set clear bits are also made undefined in the model, so that
+any use of a previous tile's data fails the check. Reset may occur in any
+cycle.
+
+The sequential reference is the depth buffer updated one quad at a time in
+issue order. It is kept twice: updated at D1, for the data check, and
+updated at the scanner, for the rejection check. The checks are listed
+below.
+
+.. list-table:: Depth model checks
+   :header-rows: 1
+
+   * - Check
+     - Fails when
+   * - data
+     - a row word that D1 takes for a covered row differs from the
+       reference, in any of its samples
+   * - rejection
+     - a rejected block holds a sample that passes against the reference
+       after every earlier quad
+   * - order
+     - a quad reaches D1 in a tile other than the one it was issued in, or
+       a TILE reaches D1 out of order
+   * - counters
+     - a counter underflows
+   * - buffer
+     - an item leaving W finds the post-depth buffer full
+   * - progress
+     - issue is blocked while D0, D1, W and the buffer are empty
+
+The model leaves out the quad queue and the coverage stages, so a block
+reaches D0 in the cycle after the scanner decides on it and the scanner
+stalls while issue is blocked. Returning the count of uncovered quads in CV2
+is safe at any time, because such a quad never writes. Also left out are
+blocks of more than one quad per triangle, rows of more than one block, the
+clear depth carried by a TILE (always the farthest value here), the
+compare functions other than LESS and GREATER, depth writes disabled, the
+merge decision and the interpolated depth values. An earlier version with a
+one-entry quad queue between the scanner and D0, three coverage shapes for
+GREATER and two clear depths did not finish within ten minutes (more than
+134 million states) and was cut down to this one.
+
+5. Results
+==========
+
+Both models were run on 15 threads with rumur 2025.02.02, with the generated
+C compiled by ``cc -std=c11 -O2 -mcx16``.
+
+.. list-table:: Model runs
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Rules fired
+     - Time
+     - Result
+   * - packet protocol
+     - 800
+     - 19,200
+     - below 1 s
+     - no error
+   * - depth pipeline
+     - 2,723,824
+     - 34,675,184
+     - 68 s
+     - no error
+
+With the decisions of section 2 neither model finds an error. The model
+runs found the following.
+
+1. The post-depth buffer needs one free entry more than the items in D0, D1
+   and W. Counting only those items lets a fifth item reach a full buffer
+   while the window stands still (case 10). Decision 8 states the rule, and
+   the specification's wording "a free entry for every item in the depth
+   test" must be read that way.
+
+2. The epoch check on macro writes and on farthest-depth updates never takes
+   effect. The TILE takes a slot in W, so no quad of the previous tile is in
+   W after the TILE's D1 cycle, and a quad of the previous tile that reaches
+   H after the toggle is followed by the TILE's own load one cycle later.
+   The depth model with either check removed passes with the same 2,723,824 states. The check on the forwarding
+   sources is needed (case 4).
+
+3. A ``tri_ready`` cleared from ``reset_early_q`` alone is high in cycle A+1
+   and takes one more beat, which the reset then discards. Clearing it from
+   ``rst_n`` directly, as the specification does, takes no beat after cycle
+   A. A ``tri_ready`` cleared from ``reset_q``, or set again at release
+   without waiting for ``reset_early_q``, takes a beat while the state is in
+   reset (cases 13 and 14).
+
+4. A first version of the depth model let the scanner fill the quad queue
+   only when it was empty at the start of the cycle, so two quads never
+   issued in consecutive cycles and forwarding from W was never used. The
+   model now issues in any cycle, and a model without forwarding from W
+   fails (case 1).
+
+Each rule of section 2 was also removed from a copy of the model, one at a
+time, and each copy fails. The failing traces are the cases below.
+
+6. Counterexample cases
+=======================
+
+Each case below is a failing trace of a model with one rule removed. The
+testbench turns every case into a test at full size, with the cycle
+distances of the real pipeline, and sweeps the distances around them where
+the case says so. Cycle n is the cycle in which a quad leaves the scanner in
+the model. In the block, the same quads must reach D0 at the same distances.
+
+.. list-table:: Depth pipeline cases
+   :header-rows: 1
+
+   * - Case
+     - Rule removed
+     - Sequence
+   * - 1
+     - forwarding from W
+     - After a TILE, triangle A writes a whole quad under LESS. Triangle B
+       covers one sample of the same quad and issues in the next cycle, so it
+       is in D1 while A is in W.
+   * - 2
+     - forwarding from the word that left W
+     - As case 1 with B issued two cycles after A, so B's read is captured
+       at the edge of A's write and returns undefined data. The testbench's
+       macro model returns random data on such a read.
+   * - 3
+     - the TILE's set wins over a write's clear
+     - A writes a quad, a TILE follows in the next cycle, and the new tile's
+       first quad at the same position follows the TILE directly. A is in W
+       while the TILE is in D1.
+   * - 4
+     - the epoch match of a forwarding source
+     - A writes sample 1 of a row, a TILE follows directly, and the new
+       tile's quad at the same position covers sample 0 of that row two
+       cycles after A. It must see the clear depth, never A's word.
+   * - 5
+     - the clear bit taken in D1 rather than in D0
+     - A writes a quad, one idle cycle, a TILE, then the new tile's quad at
+       the same position directly behind the TILE. Its read is enabled in D0
+       because A has cleared the bit, and the TILE sets the bit before D1.
+   * - 6
+     - the old farthest depth kept for a row that was not covered
+     - After a TILE, LESS writes the other quad of the block, then sample 0
+       and sample 1 of row 0 of this quad in two triangles. A LESS triangle
+       over the whole quad at a depth between the new and the clear depth
+       must not be rejected, because row 1 still holds the clear depth.
+   * - 7
+     - the TILE counter
+     - Both quads of a block are written under LESS, then a TILE and
+       directly behind it a LESS triangle over the block at a depth between
+       the old tile's depth and the clear depth. It must not be rejected.
+   * - 8
+     - the raise counter
+     - A block is lowered under LESS, then a GREATER triangle raises one
+       quad, and a LESS triangle behind it in the next cycle lies between
+       the old and the raised depth. It must not be rejected.
+   * - 9
+     - the raise counter held until the end of H
+     - As case 8 with the LESS triangle four cycles behind the GREATER one,
+       so that the GREATER quad is in H. The test sweeps the distance from 0
+       to 12 cycles.
+   * - 10
+     - the issued item counted in the issue condition
+     - With ``quad_ready`` held low, a quad and four TILEs issue in
+       consecutive cycles. The fifth item must wait, and none may be lost.
+
+.. list-table:: Packet protocol cases
+   :header-rows: 1
+
+   * - Case
+     - Rule removed
+     - Sequence
+   * - 11
+     - the skid entry
+     - With ``tri_setup`` not ready, TRI0, TRI1, TRI0 and TRI0 are offered
+       in consecutive cycles. The triangle waits in the input register, the
+       third beat takes the skid entry and ``tri_ready`` falls, so the fourth
+       is taken only after ``tri_setup`` takes the triangle. The triangle and
+       the last TRI0 are kept and nothing is lost.
+   * - 12
+     - a TILE or an unknown type drops a held TRI0
+     - TRI0, then TILE (or an unknown type), then TRI1. The TILE is
+       delivered and no triangle is formed.
+   * - 13
+     - ``tri_ready`` held low by ``reset_early_q`` at release
+     - ``rst_n`` low for one cycle, a beat offered in every cycle after it.
+       No beat may be taken in cycle B+1, and the beat of cycle B+2 must be
+       delivered.
+   * - 14
+     - ``tri_ready`` cleared from ``rst_n`` directly
+     - ``rst_n`` low for three cycles with a TRI0 offered in cycle A+2. No
+       beat may be taken from cycle A+1 to B+1.
