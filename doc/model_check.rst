@@ -263,8 +263,8 @@ runs found the following.
    effect. The TILE takes a slot in W, so no quad of the previous tile is in
    W after the TILE's D1 cycle, and a quad of the previous tile that reaches
    H after the toggle is followed by the TILE's own load one cycle later.
-   The depth model with either check removed passes with the same 2,723,824 states. The check on the forwarding
-   sources is needed (case 4).
+   The depth model with either check removed passes with the same
+   2,723,824 states. The check on the forwarding sources is needed (case 4).
 
 3. A ``tri_ready`` cleared from ``reset_early_q`` alone is high in cycle A+1
    and takes one more beat, which the reset then discards. Clearing it from
