@@ -1,6 +1,6 @@
-==============
-Model checking
-==============
+=================================
+Milos-RAST protocol model check
+=================================
 
 1. Design
 =========
