@@ -771,6 +771,26 @@ package milos_rast_test_pkg;
         drain(8);
       end
 
+      test("latency_behind_half_quads");
+      // Rows 0 to 11 cleared to one depth and then written nearer in one
+      // pixel row of every quad only: each quad's farthest depth stays the
+      // clear depth, so a new triangle at that depth is rejected there.
+      for (int i = 0; i < 4; i++) begin
+        int    depth;
+        string parity;
+        depth = random.range('h200000, 'hE00000);
+        send_tile(depth, 40 + i);
+        send_state(COMPARE_ALWAYS, 1, 1);
+        send_triangle(stimulus::cover_box(0, 15, 12, 15, 'hFFFFFF, next_tag()));
+        for (int row = i % 2; row < 12; row += 2)
+          send_triangle(stimulus::cover_box(0, 15, row, row, depth - random.range(1, 'h10000), next_tag()));
+        send_state(COMPARE_LESS, 0, 1);
+        drain(8);
+        parity = i % 2 ? "odd" : "even";
+        isolated(stimulus::cover_box(0, 15, 0, 15, depth + i / 2, next_tag()),
+                 $sformatf("behind %s pixel rows written nearer than the clear depth 0x%06h", parity, depth), 1);
+      end
+
       $display("FIGURE first_quad_latency %0d", worst_latency);
     endtask
 
@@ -1199,22 +1219,24 @@ package milos_rast_test_pkg;
       drain();
 
       test("raise_then_less");
-      // A raising triangle over the whole tile, then LESS over its last
-      // blocks while their quads are still in flight. Stale farthest depths
-      // would reject the second triangle, so rejection must be off.
-      for (int i = 0; i < 12; i++) begin
-        int raising, x_min, y_min;
+      // A raising triangle over one to four block columns, then LESS over
+      // its last blocks while their quads are still in flight. Stale
+      // farthest depths would reject the second triangle, so rejection must
+      // be off until the raising quads are through.
+      for (int i = 0; i < 16; i++) begin
+        int raising, width, x_min, y_min;
         raising = i % 4 == 0 ? COMPARE_GREATER : i % 4 == 1 ? COMPARE_GEQUAL : i % 4 == 2 ? COMPARE_NOTEQUAL
                                                                                             : COMPARE_ALWAYS;
-        x_min = i < 4 ? 12 : i < 8 ? 0 : 4 * random.range(0, 3);
-        y_min = i < 8 ? 12 : 4 * random.range(0, 3);
+        width = i / 4 + 1;
+        x_min = random.chance(50) ? 4 * width - 4 : 0;
+        y_min = 4 * random.range(2, 3);
         send_tile('h100000, 320 + i);
         send_state(COMPARE_LESS, 1, 0);
         drain(8);
         send_state(raising, 1, 0);
-        send_triangle(stimulus::cover_box(0, 15, 0, 15, 'h900000, next_tag()));
+        send_triangle(stimulus::cover_box(0, 4 * width - 1, 0, 15, 'h900000, next_tag()));
         send_state(COMPARE_LESS, i % 3 == 0 ? 0 : 1, 0);
-        send_triangle(stimulus::cover_box(x_min, 15, y_min, 15, 'h500000, next_tag()));
+        send_triangle(stimulus::cover_box(x_min, 4 * width - 1, y_min, 15, 'h500000, next_tag()));
         drain(8);
       end
 
@@ -1350,6 +1372,43 @@ package milos_rast_test_pkg;
         else
           exactly_once_edge(near, px - 1, px + 1, py - 1, py + 1, "sloped edge near a sample");
       end
+
+      test("coverage_sign_sweep");
+      // Every sample position of a block once per pass, each with an edge
+      // whose value there is a signed power of two plus a random part, so
+      // that each bit of the sign test decides at some position.
+      for (int pass = 0; pass < 4; pass++)
+        for (int position = 0; position < 64; position++) begin
+          edge_t  near;
+          longint delta, cx, cy, dx, dy, largest;
+          int     bx, by, exponent;
+          bx       = random.range(0, 3);
+          by       = random.range(0, 3);
+          px       = 4 * bx + position % 4;
+          py       = 4 * by + (position / 4) / 4;
+          s        = (position / 4) % 4;
+          exponent = random.range(0, 22);
+          delta    = (64'sd1 <<< exponent) + random.range(0, (1 << exponent) - 1);
+          if (random.chance(50))
+            delta = -delta;
+          case (random.range(0, 2))
+            0: begin near.a = 0; near.b = random.range(1, (1 << 20) - 1); end
+            1: begin near.a = random.range(1, (1 << 20) - 1); near.b = 0; end
+            default: begin near.a = random.range(1, (1 << 20) - 1); near.b = random.range(1, (1 << 20) - 1); end
+          endcase
+          if (random.chance(50)) near.a = -near.a;
+          if (random.chance(50)) near.b = -near.b;
+          near.c  = -(near.a * stimulus::sample_x(px, s) + near.b * stimulus::sample_y(py, s)) + delta;
+          cx      = longint'(px) * 256 + 128;
+          cy      = longint'(py) * 256 + 128;
+          largest = (near.a < 0 ? -near.a : near.a) > (near.b < 0 ? -near.b : near.b) ? (near.a < 0 ? -near.a : near.a)
+                                                                                      : (near.b < 0 ? -near.b : near.b);
+          dx      = near.b * 2048 / largest;
+          dy      = -near.a * 2048 / largest;
+          send_triangle(stimulus::with_edge(stimulus::half_plane(cx - dx, cy - dy, cx + dx, cy + dy, px, px, py, py,
+                                                                 'h400000, next_tag()), near));
+        end
+      drain();
 
       test("shared_edges_large");
       // lines from far outside the tile, with coefficients near their range
