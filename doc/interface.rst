@@ -84,7 +84,7 @@ budget against the 10 ns shift clock.
      - in
      - 1
      - east
-     - dispatch can take a word, captured in a flop
+     - dispatch can take a word, used only by the output registers
      - input 445 ps
    * - ``scan_en``
      - in
@@ -518,14 +518,17 @@ follows.
 
 Quads leave the depth test one per cycle at most and enter a window of four
 slots, numbered 0 (youngest) to 3 (oldest). The window advances in every cycle
-in which the output register can take the content of slot 3. When it
+in which the second entry of the output buffer (section 6.4) is empty, whether
+or not slot 3 holds an item. When it
 advances, slot 3 moves to the output register, every other slot moves up by
 one, and slot 0 takes the candidate or is left empty. The candidate is the
 oldest item in the post-depth buffer, or the item leaving the depth test when
 that buffer is empty. When the window does not advance, the item leaving the
-depth test is put in the post-depth buffer, which has four entries. The depth
-test issues a quad only while the post-depth buffer has a free entry for every
-item in the depth test.
+depth test is put in the post-depth buffer, which has four entries. A quad or
+TILE is issued to the depth test in a cycle only when the free entries of the
+post-depth buffer at the start of that cycle outnumber the items then in D1
+and W, so the issued item has an entry too. With four entries and the window
+advancing every cycle this never stops the issue.
 
 A candidate quad Q merges into slot k, in place of entering slot 0, when slot
 k is the oldest slot for which all of the following hold:
@@ -552,8 +555,10 @@ to t-1 without contention.
 6.4 Output buffer
 -----------------
 
-The output register and a second entry form a two-entry skid buffer, because
-``quad_ready`` is taken through a flop. ``quad_valid`` and ``quad_data`` come
+The output register and a second entry form a two-entry skid buffer.
+``quad_ready`` drives only the next-state select of these two registers, one
+multiplexer level, so the window and the rest of the block see back-pressure
+through the second entry's valid flop. ``quad_valid`` and ``quad_data`` come
 straight from flops.
 
 7. Latency and throughput

@@ -95,7 +95,7 @@ and the first synthesis checks them.
      - 1,500
    * - ``quad_out``
      - two-entry output skid buffer, ``quad_valid``, ``quad_data``,
-       ``quad_ready`` flop
+       ``quad_ready`` select
      - 400
    * - ``rast_ctrl``
      - reset flops, configuration state
@@ -159,7 +159,8 @@ samples. In a macro word the row's sample j (0 to 7) takes bits 8j+7 to 8j.
 
 A macro captures its read address, write address, data and mask on the rising
 edge. A write driven in cycle t is in the array after the edge that ends t. A
-read captured at that same edge returns undefined data for the whole macro.
+read of the same address captured at that same edge returns undefined data
+for the whole macro word, not only for the written bits.
 The read of a macro row is enabled only when the quad covers a sample of that
 row and the row is not cleared, and a write only when one of its samples
 passes. A write carries the whole row word, with the new depth in passing
@@ -188,6 +189,14 @@ were read or written, and of its old value when a macro row was neither read
 nor written. The block's register then becomes the maximum of its four quads.
 A TILE packet loads every register with its clear depth when it reaches the
 update stage, and reset loads 0xFFFFFF.
+
+The update runs over three cycles behind the depth test, because a 16-input
+maximum does not fit in W. In W the maximum of each pixel's four samples is
+formed from the new row words. In the next cycle (H1) the quad register is
+updated, and in the one after (H2) the block register. A TILE loads the quad
+registers in H1 and the block registers in H2, and both counters are
+decremented in H2. Every quad updates its register, whether or not it wrote,
+which gives the same value as the rule above when nothing was written.
 
 The scanner rejects a block when the triangle's nearest depth over the block's
 sample extent is at or beyond the block's farthest depth for LESS, and beyond
@@ -487,7 +496,7 @@ output is taken as 69 ps and setup as 15 ps for a ``DFFHQNx1`` at SS.
      - 445 ps
      - 416.8 ps
      - 347.8 ps
-   * - ``quad_ready`` to its flop
+   * - ``quad_ready`` to the output registers
      - 445 ps
      - 416.8 ps
      - 401.8 ps
