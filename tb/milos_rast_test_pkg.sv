@@ -555,7 +555,9 @@ package milos_rast_test_pkg;
     int worst_latency = 0;
 
     // one isolated triangle, latency checked once it has drained
-    task isolated(triangle_t t, string label, bit occluded = 0);
+    // With ready_low, quad_ready stays low until well after the first word is
+    // due: an empty output register can still take the oldest slot.
+    task isolated(triangle_t t, string label, bit occluded = 0, bit ready_low = 0);
       int index, latency, bx, by;
       bit nominal;
       // a flat depth that passes everywhere, so that the first covered quad is sent
@@ -564,7 +566,16 @@ package milos_rast_test_pkg;
       if (stimulus::quads(t) == 0)
         return;
       index = model.triangles;
+      if (ready_low) begin
+        ready_mode = READY_LOW;
+        wait_cycles(8);
+      end
       send_triangle(t);
+      if (ready_low) begin
+        wait_sent();
+        wait_cycles(LATENCY_LIMIT + 8);
+        ready_mode = READY_HIGH;
+      end
       drain(6);
       if (!scoreboard.first_offer.exists(index)) begin
         bench_fail(cycle, $sformatf("triangle %0d (%s) gave no quad", index, label));
@@ -573,7 +584,7 @@ package milos_rast_test_pkg;
       latency = scoreboard.first_offer[index] - scoreboard.tri1_cycle[index];
       if (scoreboard.verbose)
         $display("latency %0d: triangle %0d, %s", latency, index, label);
-      if (latency > worst_latency)
+      if (latency > worst_latency && !ready_low)
         worst_latency = latency;
       if (latency > LATENCY_LIMIT)
         bench_fail(cycle, $sformatf("latency %0d over %0d: triangle %0d, %s, box x %0d..%0d y %0d..%0d",
@@ -733,6 +744,11 @@ package milos_rast_test_pkg;
         endcase
         isolated(t, $sformatf("strip on tile border %0d, %0d/256 px", i % 4, thick));
       end
+
+      test("latency_with_ready_low");
+      for (int i = 0; i < 6; i++)
+        isolated(stimulus::random_triangle(random, 1, 24, 0, 'hFFFFFE, next_tag()),
+                 "random triangle, quad_ready low", 0, 1);
 
       test("latency_behind_occluder");
       // Block rows or columns hidden behind nearer depths must be rejected by
@@ -1375,9 +1391,10 @@ package milos_rast_test_pkg;
 
       test("coverage_sign_sweep");
       // Every sample position of a block once per pass, each with an edge
-      // whose value there is a signed power of two plus a random part, so
-      // that each bit of the sign test decides at some position.
-      for (int pass = 0; pass < 4; pass++)
+      // whose value there is within a few units of zero, or a signed power
+      // of two plus a random part, with random coefficients. The box is the
+      // sample's pixel row across its block.
+      for (int pass = 0; pass < 8; pass++)
         for (int position = 0; position < 64; position++) begin
           edge_t  near;
           longint delta, cx, cy, dx, dy, largest;
@@ -1391,6 +1408,8 @@ package milos_rast_test_pkg;
           delta    = (64'sd1 <<< exponent) + random.range(0, (1 << exponent) - 1);
           if (random.chance(50))
             delta = -delta;
+          if (random.chance(75))
+            delta = random.range(-3, 3);
           case (random.range(0, 2))
             0: begin near.a = 0; near.b = random.range(1, (1 << 20) - 1); end
             1: begin near.a = random.range(1, (1 << 20) - 1); near.b = 0; end
@@ -1405,8 +1424,8 @@ package milos_rast_test_pkg;
                                                                                       : (near.b < 0 ? -near.b : near.b);
           dx      = near.b * 2048 / largest;
           dy      = -near.a * 2048 / largest;
-          send_triangle(stimulus::with_edge(stimulus::half_plane(cx - dx, cy - dy, cx + dx, cy + dy, px, px, py, py,
-                                                                 'h400000, next_tag()), near));
+          send_triangle(stimulus::with_edge(stimulus::half_plane(cx - dx, cy - dy, cx + dx, cy + dy, 4 * bx, 4 * bx + 3,
+                                                                 py, py, 'h400000, next_tag()), near));
         end
       drain();
 
