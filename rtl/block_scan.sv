@@ -8,17 +8,13 @@ module block_scan #(
     input  logic               clk,
     input  logic               reset_q,
 
-    // setup writes and first-row values
+    // setup writes and first row
     input  logic               setup_write,
     input  logic               setup_ctx,
     input  logic [1:0]         setup_row,
-    input  logic signed [40:0] setup_edge_origin [0:2],
-    input  logic signed [43:0] setup_depth_reject,
 
     // context registers
     input  logic               ctx_tile          [0:1],
-    input  logic [23:0]        ctx_clear_depth   [0:1],
-    input  logic [15:0]        ctx_tile_number   [0:1],
     input  logic [3:0]         ctx_x_min         [0:1],
     input  logic [3:0]         ctx_x_max         [0:1],
     input  logic [3:0]         ctx_y_min         [0:1],
@@ -29,9 +25,7 @@ module block_scan #(
     input  logic signed [20:0] ctx_edge_a        [0:1][0:2],
     input  logic signed [22:0] ctx_edge_a3       [0:1][0:2],
     input  logic signed [20:0] ctx_edge_b        [0:1][0:2],
-    input  logic signed [22:0] ctx_edge_b3       [0:1][0:2],
     input  logic signed [26:0] ctx_edge_corner   [0:1][0:2],
-    input  logic signed [24:0] ctx_row_offset    [0:1][0:2][0:3],
     input  logic signed [43:0] ctx_depth_reject  [0:1],
     input  logic signed [32:0] ctx_dzdx          [0:1],
     input  logic signed [32:0] ctx_dzdy          [0:1],
@@ -76,6 +70,10 @@ module block_scan #(
     localparam logic [2:0] COMPARE_LEQUAL = 3'd3;
     localparam logic [23:0] DEPTH_MAX     = 24'hFFFFFF;
 
+    // sample offsets in eighths of a pixel
+    localparam int SAMPLE_X [0:3] = '{3, 7, 1, 5};
+    localparam int SAMPLE_Y [0:3] = '{1, 3, 5, 7};
+
     // ============================================================
     // Scanner state
     // ============================================================
@@ -84,6 +82,7 @@ module block_scan #(
     logic               current_q;
     logic [1:0]         pending_q;
     logic [1:0]         row_q;
+    logic               first_q;
     logic               fresh_q;
     logic [3:0]         issued_q;
     logic signed [40:0] edge_row_q [0:2];
@@ -125,6 +124,18 @@ module block_scan #(
     assign dzdy        = ctx_dzdy[current_q];
     assign dzdx3       = ctx_dzdx3[current_q];
 
+    // The first row of a triangle is read from its context, which setup
+    // writes at the edge that loads the scanner. Later rows come from the
+    // row registers, which take the row step only.
+    logic signed [40:0] edge_now [0:2];
+    logic signed [43:0] depth_now;
+
+    for (genvar i = 0; i < 3; i++) begin : g_edge_now
+        assign edge_now[i] = first_q ? ctx_edge_origin[current_q][i] : edge_row_q[i];
+    end
+
+    assign depth_now = first_q ? ctx_depth_reject[current_q] : depth_row_q;
+
     // ============================================================
     // Row test
     // ============================================================
@@ -161,7 +172,7 @@ module block_scan #(
                 assign column_term = 42'(edge_a[i]) <<< (9 + bx);
             end
 
-            assign edge_inside[i] = (42'(edge_row_q[i]) + (42'(edge_corner[i]) <<< 5) + column_term) >= 42'sd0;
+            assign edge_inside[i] = (42'(edge_now[i]) + (42'(edge_corner[i]) <<< 5) + column_term) >= 42'sd0;
         end
 
         assign edge_pass[bx] = &edge_inside;
@@ -179,7 +190,7 @@ module block_scan #(
         assign far_depth       = block_far_depth[{row_q, 2'(bx)}];
         assign far_zero        = (far_depth == 24'd0);
         assign far_max         = (far_depth == DEPTH_MAX);
-        assign margin_positive = (46'(depth_row_q) + depth_column + $signed({11'h7FF, ~far_depth, 11'd0})) >= 46'sd0;
+        assign margin_positive = (46'(depth_now) + depth_column + $signed({11'h7FF, ~far_depth, 11'd0})) >= 46'sd0;
 
         assign depth_reject[bx] = reject_allow & ((compare == COMPARE_NEVER) | (depth_test_on & (strict ? (~far_max & margin_positive) : (far_zero | margin_positive))));
     end
@@ -347,20 +358,14 @@ module block_scan #(
     always_ff @(posedge clk) begin
         if (load) begin
             row_q    <= load_direct ? setup_row : ctx_y_min[next_ctx][3:2];
+            first_q  <= 1'b1;
             fresh_q  <= 1'b1;
             issued_q <= 4'd0;
-            for (int i = 0; i < 3; i++) begin
-                edge_row_q[i] <= load_direct ? setup_edge_origin[i] : ctx_edge_origin[next_ctx][i];
-            end
-            depth_row_q <= load_direct ? setup_depth_reject : ctx_depth_reject[next_ctx];
         end else if (advance) begin
             row_q    <= row_q + 2'd1;
+            first_q  <= 1'b0;
             fresh_q  <= 1'b1;
             issued_q <= 4'd0;
-            for (int i = 0; i < 3; i++) begin
-                edge_row_q[i] <= edge_row_q[i] + (41'(edge_b[i]) <<< 10);
-            end
-            depth_row_q <= depth_row_q + (44'(dzdy) <<< 5);
         end else begin
             if (loaded_q) begin
                 fresh_q <= 1'b0;
@@ -370,6 +375,15 @@ module block_scan #(
             if (block_done) begin
                 issued_q <= issued_q | ((4'b0010 << issue_bx) - 4'd1);
             end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (advance) begin
+            for (int i = 0; i < 3; i++) begin
+                edge_row_q[i] <= edge_now[i] + (41'(edge_b[i]) <<< 10);
+            end
+            depth_row_q <= depth_now + (44'(dzdy) <<< 5);
         end
     end
 
@@ -419,9 +433,9 @@ module block_scan #(
             end
 
             if (EAST == 1) begin : g_east
-                assign edge_value = 42'(edge_row_q[i]) + column_term + (42'(edge_a[i]) <<< 9);
+                assign edge_value = 42'(edge_now[i]) + column_term + (42'(edge_a[i]) <<< 9);
             end else begin : g_west
-                assign edge_value = 42'(edge_row_q[i]) + column_term;
+                assign edge_value = 42'(edge_now[i]) + column_term;
             end
 
             always_comb begin
@@ -438,15 +452,28 @@ module block_scan #(
 
     for (genvar bx = 0; bx < 4; bx++) begin : g_depth_out
         if (bx == 0) begin : g_first
-            assign depth_block[bx] = depth_row_q;
+            assign depth_block[bx] = depth_now;
         end else if (bx == 3) begin : g_last
-            assign depth_block[bx] = depth_row_q + (44'(dzdx3) <<< 5);
+            assign depth_block[bx] = depth_now + (44'(dzdx3) <<< 5);
         end else begin : g_middle
-            assign depth_block[bx] = depth_row_q + (44'(dzdx) <<< (4 + bx));
+            assign depth_block[bx] = depth_now + (44'(dzdx) <<< (4 + bx));
         end
     end
 
     assign edge_out = edge_region[region];
+
+    // row terms of coverage, formed once per item from the current context
+    logic signed [22:0] edge_b3    [0:2];
+    logic signed [24:0] row_offset [0:2][0:3];
+
+    for (genvar i = 0; i < 3; i++) begin : g_row_terms
+        assign edge_b3[i] = 23'(edge_b[i]) + (23'(edge_b[i]) <<< 1);
+
+        for (genvar s = 0; s < 4; s++) begin : g_row_offset
+            assign row_offset[i][s] = 25'(edge_a[i]) * 25'(SAMPLE_X[s])
+                                    + 25'(edge_b[i]) * 25'(SAMPLE_Y[s]);
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (reset_q) begin
@@ -473,10 +500,11 @@ module block_scan #(
             scan_edge_a_q     <= edge_a;
             scan_edge_a3_q    <= edge_a3;
             scan_edge_b_q     <= edge_b;
-            scan_edge_b3_q    <= ctx_edge_b3[current_q];
-            scan_row_offset_q <= ctx_row_offset[current_q];
+            scan_edge_b3_q    <= edge_b3;
+            scan_row_offset_q <= row_offset;
+            // a TILE's context holds its tile number and clear depth here
             if (is_tile) begin
-                scan_depth_q <= 44'({ctx_tile_number[current_q], ctx_clear_depth[current_q]});
+                scan_depth_q <= ctx_depth_reject[current_q];
             end else begin
                 scan_depth_q <= depth_block[issue_bx];
             end

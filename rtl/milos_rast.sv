@@ -89,12 +89,8 @@ module milos_rast #(
     logic               setup_write;
     logic               setup_ctx;
     logic [1:0]         setup_row;
-    logic signed [40:0] setup_edge_origin [0:2];
-    logic signed [43:0] setup_depth_reject;
 
     logic               ctx_tile          [0:1];
-    logic [23:0]        ctx_clear_depth   [0:1];
-    logic [15:0]        ctx_tile_number   [0:1];
     logic [3:0]         ctx_x_min         [0:1];
     logic [3:0]         ctx_x_max         [0:1];
     logic [3:0]         ctx_y_min         [0:1];
@@ -108,9 +104,7 @@ module milos_rast #(
     logic signed [20:0] ctx_edge_a        [0:1][0:2];
     logic signed [22:0] ctx_edge_a3       [0:1][0:2];
     logic signed [20:0] ctx_edge_b        [0:1][0:2];
-    logic signed [22:0] ctx_edge_b3       [0:1][0:2];
     logic signed [26:0] ctx_edge_corner   [0:1][0:2];
-    logic signed [24:0] ctx_row_offset    [0:1][0:2][0:3];
     logic signed [43:0] ctx_depth_reject  [0:1];
     logic signed [32:0] ctx_dzdx          [0:1];
     logic signed [32:0] ctx_dzdy          [0:1];
@@ -135,11 +129,7 @@ module milos_rast #(
         .setup_write        (setup_write),
         .setup_ctx          (setup_ctx),
         .setup_row          (setup_row),
-        .setup_edge_origin  (setup_edge_origin),
-        .setup_depth_reject (setup_depth_reject),
         .ctx_tile           (ctx_tile),
-        .ctx_clear_depth    (ctx_clear_depth),
-        .ctx_tile_number    (ctx_tile_number),
         .ctx_x_min          (ctx_x_min),
         .ctx_x_max          (ctx_x_max),
         .ctx_y_min          (ctx_y_min),
@@ -153,9 +143,7 @@ module milos_rast #(
         .ctx_edge_a         (ctx_edge_a),
         .ctx_edge_a3        (ctx_edge_a3),
         .ctx_edge_b         (ctx_edge_b),
-        .ctx_edge_b3        (ctx_edge_b3),
         .ctx_edge_corner    (ctx_edge_corner),
-        .ctx_row_offset     (ctx_row_offset),
         .ctx_depth_reject   (ctx_depth_reject),
         .ctx_dzdx           (ctx_dzdx),
         .ctx_dzdy           (ctx_dzdy),
@@ -200,11 +188,7 @@ module milos_rast #(
         .setup_write        (setup_write),
         .setup_ctx          (setup_ctx),
         .setup_row          (setup_row),
-        .setup_edge_origin  (setup_edge_origin),
-        .setup_depth_reject (setup_depth_reject),
         .ctx_tile           (ctx_tile),
-        .ctx_clear_depth    (ctx_clear_depth),
-        .ctx_tile_number    (ctx_tile_number),
         .ctx_x_min          (ctx_x_min),
         .ctx_x_max          (ctx_x_max),
         .ctx_y_min          (ctx_y_min),
@@ -215,9 +199,7 @@ module milos_rast #(
         .ctx_edge_a         (ctx_edge_a),
         .ctx_edge_a3        (ctx_edge_a3),
         .ctx_edge_b         (ctx_edge_b),
-        .ctx_edge_b3        (ctx_edge_b3),
         .ctx_edge_corner    (ctx_edge_corner),
-        .ctx_row_offset     (ctx_row_offset),
         .ctx_depth_reject   (ctx_depth_reject),
         .ctx_dzdx           (ctx_dzdx),
         .ctx_dzdy           (ctx_dzdy),

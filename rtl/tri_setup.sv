@@ -22,17 +22,13 @@ module tri_setup (
     // contexts released behind D0 or by the scanner
     input  logic [1:0]          release_mask,
 
-    // written context and its first-row values, to the scanner
+    // written context and its first row, to the scanner
     output logic                setup_write,
     output logic                setup_ctx,
     output logic [1:0]          setup_row,
-    output logic signed [40:0]  setup_edge_origin [0:2],
-    output logic signed [43:0]  setup_depth_reject,
 
     // context registers
     output logic                ctx_tile             [0:1],
-    output logic [23:0]         ctx_clear_depth      [0:1],
-    output logic [15:0]         ctx_tile_number      [0:1],
     output logic [3:0]          ctx_x_min            [0:1],
     output logic [3:0]          ctx_x_max            [0:1],
     output logic [3:0]          ctx_y_min            [0:1],
@@ -46,9 +42,7 @@ module tri_setup (
     output logic signed [20:0]  ctx_edge_a           [0:1][0:2],
     output logic signed [22:0]  ctx_edge_a3          [0:1][0:2],
     output logic signed [20:0]  ctx_edge_b           [0:1][0:2],
-    output logic signed [22:0]  ctx_edge_b3          [0:1][0:2],
     output logic signed [26:0]  ctx_edge_corner      [0:1][0:2],
-    output logic signed [24:0]  ctx_row_offset       [0:1][0:2][0:3],
     output logic signed [43:0]  ctx_depth_reject     [0:1],
     output logic signed [32:0]  ctx_dzdx             [0:1],
     output logic signed [32:0]  ctx_dzdy             [0:1],
@@ -145,9 +139,7 @@ module tri_setup (
 
     logic signed [40:0] edge_origin [0:2];
     logic signed [26:0] edge_corner [0:2];
-    logic signed [24:0] row_offset  [0:2][0:3];
     logic signed [22:0] edge_a3     [0:2];
-    logic signed [22:0] edge_b3     [0:2];
 
     for (genvar i = 0; i < 3; i++) begin : g_edge
         logic               a_positive;
@@ -184,12 +176,6 @@ module tri_setup (
         assign edge_corner[i] = a_high + a_low + b_high + b_low + carries;
 
         assign edge_a3[i] = 23'(field_a[i]) + (23'(field_a[i]) <<< 1);
-        assign edge_b3[i] = 23'(field_b[i]) + (23'(field_b[i]) <<< 1);
-
-        for (genvar s = 0; s < 4; s++) begin : g_row
-            assign row_offset[i][s] = 25'(field_a[i]) * 25'(SAMPLE_X[s])
-                                    + 25'(field_b[i]) * 25'(SAMPLE_Y[s]);
-        end
     end
 
     // ============================================================
@@ -198,8 +184,8 @@ module tri_setup (
 
     // The reject row value sits at the nearest corner of the sample extent
     // and carries the bias of the block test, (1 - strict) * 2048 on top of
-    // the rounding half. The quad offsets take the corner and the test bias
-    // out again and keep the rounding half.
+    // the rounding half. A TILE keeps its tile number and clear depth in
+    // the same register, since it has no depth plane.
 
     logic               strict;
     logic               raising;
@@ -207,10 +193,8 @@ module tri_setup (
     logic               dzdy_negative;
     logic signed [43:0] depth_bias;
     logic signed [43:0] depth_reject;
-    logic signed [39:0] quad_offset   [0:3];
-    logic signed [36:0] sample_offset [0:3];
+    logic signed [43:0] depth_row;
     logic signed [34:0] dzdx3;
-    logic signed [33:0] dzdsum;
 
     assign strict         = (compare_q == COMPARE_EQUAL) | (compare_q == COMPARE_LEQUAL);
     assign raising        = write_enable_q & compare_q[2];
@@ -237,38 +221,18 @@ module tri_setup (
     assign dzdy_row      = (first_row[0] ? (dzdy_wide <<< 5) : 44'sd0) + (first_row[1] ? (dzdy_wide <<< 6) : 44'sd0);
     assign depth_carries = 44'({42'd0, dzdx_negative} + {42'd0, dzdy_negative});
 
-    assign depth_reject = (44'(field_z0) <<< 3)
-                        + depth_bias
-                        + dzdx_high + dzdx_low
-                        + dzdy_high + dzdy_low
-                        + dzdy_row
-                        + depth_carries;
+    assign depth_row = (44'(field_z0) <<< 3)
+                     + depth_bias
+                     + dzdx_high + dzdx_low
+                     + dzdy_high + dzdy_low
+                     + dzdy_row
+                     + depth_carries;
 
-    // minus the corner is ~high + ~low + 2 - carries
-    for (genvar q = 0; q < 4; q++) begin : g_quad
-        assign quad_offset[q] = (q / 2 == 1 ? (40'(field_dzdx) <<< 4) : 40'sd0)
-                              + (q % 2 == 1 ? (40'(field_dzdy) <<< 4) : 40'sd0)
-                              + ~40'(dzdx_high) + ~40'(dzdx_low)
-                              + ~40'(dzdy_high) + ~40'(dzdy_low)
-                              + 40'sd4 - 40'(depth_carries)
-                              - (strict ? 40'sd0 : 40'sd2048);
-    end
+    assign depth_reject = offer_tile ? 44'({head_data[39:24], head_data[23:0]}) : depth_row;
 
-    for (genvar s = 0; s < 4; s++) begin : g_sample
-        assign sample_offset[s] = 37'(field_dzdx) * 37'(SAMPLE_X[s])
-                                + 37'(field_dzdy) * 37'(SAMPLE_Y[s]);
-    end
+    assign dzdx3 = 35'(field_dzdx) + (35'(field_dzdx) <<< 1);
 
-    assign dzdx3  = 35'(field_dzdx) + (35'(field_dzdx) <<< 1);
-    assign dzdsum = 34'(field_dzdx) + 34'(field_dzdy);
-
-    // ============================================================
-    // Scanner first row
-    // ============================================================
-
-    assign setup_row          = first_row;
-    assign setup_edge_origin  = edge_origin;
-    assign setup_depth_reject = depth_reject;
+    assign setup_row = first_row;
 
     // ============================================================
     // Contexts
@@ -285,8 +249,6 @@ module tri_setup (
         );
 
         logic               held_tile_q;
-        logic [23:0]        held_clear_depth_q;
-        logic [15:0]        held_tile_number_q;
         logic [3:0]         held_x_min_q;
         logic [3:0]         held_x_max_q;
         logic [3:0]         held_y_min_q;
@@ -300,21 +262,14 @@ module tri_setup (
         logic signed [20:0] held_edge_a_q [0:2];
         logic signed [22:0] held_edge_a3_q [0:2];
         logic signed [20:0] held_edge_b_q [0:2];
-        logic signed [22:0] held_edge_b3_q [0:2];
         logic signed [26:0] held_edge_corner_q [0:2];
-        logic signed [24:0] held_row_offset_q [0:2][0:3];
         logic signed [43:0] held_depth_reject_q;
         logic signed [32:0] held_dzdx_q;
         logic signed [32:0] held_dzdy_q;
         logic signed [34:0] held_dzdx3_q;
-        logic signed [33:0] held_dzdsum_q;
-        logic signed [39:0] held_quad_offset_q [0:3];
-        logic signed [36:0] held_sample_offset_q [0:3];
 
         always_ff @(posedge ctx_clk[k]) begin
             held_tile_q          <= offer_tile;
-            held_clear_depth_q   <= head_data[23:0];
-            held_tile_number_q   <= head_data[39:24];
             held_x_min_q         <= field_x_min;
             held_x_max_q         <= field_x_max;
             held_y_min_q         <= field_y_min;
@@ -328,27 +283,16 @@ module tri_setup (
             held_dzdx_q          <= field_dzdx;
             held_dzdy_q          <= field_dzdy;
             held_dzdx3_q         <= dzdx3;
-            held_dzdsum_q        <= dzdsum;
             for (int i = 0; i < 3; i++) begin
                 held_edge_origin_q[i] <= edge_origin[i];
                 held_edge_a_q[i]      <= field_a[i];
                 held_edge_a3_q[i]     <= edge_a3[i];
                 held_edge_b_q[i]      <= field_b[i];
-                held_edge_b3_q[i]     <= edge_b3[i];
                 held_edge_corner_q[i] <= edge_corner[i];
-                for (int s = 0; s < 4; s++) begin
-                    held_row_offset_q[i][s] <= row_offset[i][s];
-                end
-            end
-            for (int q = 0; q < 4; q++) begin
-                held_quad_offset_q[q]   <= quad_offset[q];
-                held_sample_offset_q[q] <= sample_offset[q];
             end
         end
 
         assign ctx_tile[k]          = held_tile_q;
-        assign ctx_clear_depth[k]   = held_clear_depth_q;
-        assign ctx_tile_number[k]   = held_tile_number_q;
         assign ctx_x_min[k]         = held_x_min_q;
         assign ctx_x_max[k]         = held_x_max_q;
         assign ctx_y_min[k]         = held_y_min_q;
@@ -362,13 +306,100 @@ module tri_setup (
         assign ctx_edge_a[k]        = held_edge_a_q;
         assign ctx_edge_a3[k]       = held_edge_a3_q;
         assign ctx_edge_b[k]        = held_edge_b_q;
-        assign ctx_edge_b3[k]       = held_edge_b3_q;
         assign ctx_edge_corner[k]   = held_edge_corner_q;
-        assign ctx_row_offset[k]    = held_row_offset_q;
         assign ctx_depth_reject[k]  = held_depth_reject_q;
         assign ctx_dzdx[k]          = held_dzdx_q;
         assign ctx_dzdy[k]          = held_dzdy_q;
         assign ctx_dzdx3[k]         = held_dzdx3_q;
+    end
+
+    // ============================================================
+    // Quad and sample terms
+    // ============================================================
+
+    // These are first read in CV1 and D0, so they are formed in the cycle
+    // after the context is written, from its held slopes. The context
+    // written last is the one that write_ctx_q has just left.
+
+    logic               derive_q;
+    logic               derive_ctx;
+    logic [1:0]         derive_load;
+    logic [1:0]         derive_clk;
+    logic signed [32:0] derive_dzdx;
+    logic signed [32:0] derive_dzdy;
+    logic               derive_strict;
+
+    always_ff @(posedge clk) begin
+        if (reset_q) begin
+            derive_q <= 1'b0;
+        end else begin
+            derive_q <= setup_take;
+        end
+    end
+
+    assign derive_ctx    = ~write_ctx_q;
+    assign derive_dzdx   = ctx_dzdx[derive_ctx];
+    assign derive_dzdy   = ctx_dzdy[derive_ctx];
+    assign derive_strict = (ctx_compare[derive_ctx] == COMPARE_EQUAL) | (ctx_compare[derive_ctx] == COMPARE_LEQUAL);
+
+    // The quad offsets take the nearest corner and the test bias out of the
+    // reject value again and keep the rounding half. Minus the corner is
+    // ~high + ~low + 2 - carries.
+    logic               derive_dzdx_negative;
+    logic               derive_dzdy_negative;
+    logic signed [39:0] derive_dzdx_high;
+    logic signed [39:0] derive_dzdx_low;
+    logic signed [39:0] derive_dzdy_high;
+    logic signed [39:0] derive_dzdy_low;
+    logic signed [39:0] derive_carries;
+    logic signed [39:0] quad_offset   [0:3];
+    logic signed [36:0] sample_offset [0:3];
+    logic signed [33:0] dzdsum;
+
+    assign derive_dzdx_negative = derive_dzdx[32];
+    assign derive_dzdy_negative = derive_dzdy[32];
+    assign derive_dzdx_high     = derive_dzdx_negative ? (40'(derive_dzdx) <<< 5) : 40'sd0;
+    assign derive_dzdx_low      = derive_dzdx_negative ? ~40'(derive_dzdx) : 40'(derive_dzdx);
+    assign derive_dzdy_high     = derive_dzdy_negative ? (40'(derive_dzdy) <<< 5) : 40'sd0;
+    assign derive_dzdy_low      = derive_dzdy_negative ? ~40'(derive_dzdy) : 40'(derive_dzdy);
+    assign derive_carries       = 40'({38'd0, derive_dzdx_negative} + {38'd0, derive_dzdy_negative});
+
+    for (genvar q = 0; q < 4; q++) begin : g_quad
+        assign quad_offset[q] = (q / 2 == 1 ? (40'(derive_dzdx) <<< 4) : 40'sd0)
+                              + (q % 2 == 1 ? (40'(derive_dzdy) <<< 4) : 40'sd0)
+                              + ~derive_dzdx_high + ~derive_dzdx_low
+                              + ~derive_dzdy_high + ~derive_dzdy_low
+                              + 40'sd4 - derive_carries
+                              - (derive_strict ? 40'sd0 : 40'sd2048);
+    end
+
+    for (genvar s = 0; s < 4; s++) begin : g_sample
+        assign sample_offset[s] = 37'(derive_dzdx) * 37'(SAMPLE_X[s])
+                                + 37'(derive_dzdy) * 37'(SAMPLE_Y[s]);
+    end
+
+    assign dzdsum = 34'(derive_dzdx) + 34'(derive_dzdy);
+
+    for (genvar k = 0; k < 2; k++) begin : g_terms
+        assign derive_load[k] = derive_q & (derive_ctx == 1'(k));
+
+        clock_gate u_terms_gate (
+            .clk         (clk),
+            .enable      (derive_load[k]),
+            .test_enable (scan_en),
+            .gated_clk   (derive_clk[k])
+        );
+
+        logic signed [33:0] held_dzdsum_q;
+        logic signed [39:0] held_quad_offset_q [0:3];
+        logic signed [36:0] held_sample_offset_q [0:3];
+
+        always_ff @(posedge derive_clk[k]) begin
+            held_dzdsum_q        <= dzdsum;
+            held_quad_offset_q   <= quad_offset;
+            held_sample_offset_q <= sample_offset;
+        end
+
         assign ctx_dzdsum[k]        = held_dzdsum_q;
         assign ctx_quad_offset[k]   = held_quad_offset_q;
         assign ctx_sample_offset[k] = held_sample_offset_q;
