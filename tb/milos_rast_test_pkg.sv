@@ -120,6 +120,7 @@ package milos_rast_test_pkg;
     int          last_east = -1;
     int          east_words = 0;
     int          west_beats = 0;
+    int          west_stalls = 0;
     int          beat_at_release = -1;
 
     // independent checks on the east stream
@@ -253,6 +254,8 @@ package milos_rast_test_pkg;
         scoreboard.note_ready(c, qr);
 
       // west transfer
+      if (tv && tr !== 1'b1 && running && !window)
+        west_stalls++;
       if (tv && tr === 1'b1) begin
         if (!running || window)
           bench_fail(c, "beat taken in reset");
@@ -962,6 +965,8 @@ package milos_rast_test_pkg;
         drain();
         clear_old_tags();
       end
+
+      run_model_cases_reset();
     endtask
 
     function void clear_old_tags();
@@ -1042,6 +1047,8 @@ package milos_rast_test_pkg;
       for (int i = 0; i < 40; i++)
         random_item(40, 20, 25, 10, 5, 0, 20, 2);
       drain();
+
+      run_model_case_issue();
     endtask
 
     // ==========================================================
@@ -1181,6 +1188,8 @@ package milos_rast_test_pkg;
       for (int distance = 1; distance <= 3; distance++)
         if (histogram[distance] == 0)
           bench_fail(cycle, $sformatf("no sent quads at one address at issue distance %0d", distance));
+
+      run_model_cases_depth();
     endtask
 
     // ==========================================================
@@ -1267,6 +1276,8 @@ package milos_rast_test_pkg;
         send_triangle(stimulus::cover_box(0, 11, 0, 3, 'h654321, next_tag()));
       end
       drain();
+
+      run_model_cases_rejection();
     endtask
 
     // ==========================================================
@@ -1724,6 +1735,8 @@ package milos_rast_test_pkg;
       for (int i = 0; i < 60; i++)
         random_item(50, 5, 10, 5, 0, 30, 20, 2);
       drain();
+
+      run_model_cases_packet();
     endtask
 
     // ==========================================================
@@ -1865,6 +1878,283 @@ package milos_rast_test_pkg;
         send_tile('h300000, 961, 0);
         send_triangle(stimulus::cover_box(2 * qx, 2 * qx + 1, 2 * qy, 2 * qy + 1, 'h250000, next_tag()), i % 4 == 1 ? 1 : 0);
         send_triangle(stimulus::cover_box(2 * qx, 2 * qx + 1, 2 * qy, 2 * qy + 1, 'h240000, next_tag()));
+        drain(8);
+      end
+    endtask
+
+    // ==========================================================
+    // Model-check cases
+    // ==========================================================
+
+    // tiny triangle around one sample point, covering that sample only
+    function triangle_t one_sample(int px, int py, int sample, int depth, int tag);
+      longint x, y;
+      x = stimulus::sample_x(px, sample);
+      y = stimulus::sample_y(py, sample);
+      return stimulus::with_flat_depth(stimulus::vertices(int'(x) - 8, int'(y) - 8, int'(x) + 8, int'(y) - 8,
+                                                          int'(x), int'(y) + 8, 0, 0, 0, tag), depth);
+    endfunction
+
+    // cycle of the last sent word at a quad that carries a tag, or -1
+    function int word_cycle(int tag, int quad);
+      for (int o = scoreboard.outputs.size() - 1; o >= 0; o--) begin
+        if (scoreboard.outputs[o].word[63] || word_quad(scoreboard.outputs[o].word) != quad)
+          continue;
+        for (int p = 0; p < 4; p++)
+          if (scoreboard.outputs[o].word[6 + 4*p +: 4] != 0 && scoreboard.outputs[o].word[22 + 8*p +: 8] == tag)
+            return scoreboard.outputs[o].cycle;
+      end
+      return -1;
+    endfunction
+
+    // box of the last one, two or four quads of block (bx, by), quad (1,1) last
+    function void extent_box(int bx, int by, int extent, output int x_min, output int x_max,
+                             output int y_min, output int y_max);
+      x_min = extent == 4 ? 4 * bx : 4 * bx + 2;
+      x_max = 4 * bx + 3;
+      y_min = extent == 1 ? 4 * by + 2 : 4 * by;
+      y_max = 4 * by + 3;
+    endfunction
+
+    // Cases 1 and 2: A writes quad Q as its last quad, B reads one sample of
+    // it right behind. Under NOTEQUAL B sits at the clear depth and is sent
+    // only when it sees A's depth; under LESS B lies behind A and must fail.
+    // The NOTEQUAL words give the issue distance of every pair.
+    task model_case_forwarding(string name, int wanted);
+      int        x_min, x_max, y_min, y_max, bx, by, quad, first, second, depth;
+      bit        seen;
+      triangle_t a, b;
+      test(name);
+      seen = 0;
+      for (int extent = 1; extent <= 4; extent *= 2)
+        for (int gap = 0; gap <= 3; gap++)
+          for (int variant = 0; variant < 2; variant++) begin
+            bx    = random.range(0, 3);
+            by    = random.range(0, 3);
+            quad  = 8 * (2 * by + 1) + 2 * bx + 1;
+            depth = random.range('h100000, 'hE00000);
+            extent_box(bx, by, extent, x_min, x_max, y_min, y_max);
+            send_tile('hFFFFFF, 70);
+            send_state(variant ? COMPARE_NOTEQUAL : COMPARE_LESS, 1, 0);
+            drain(4);
+            a = stimulus::cover_box(x_min, x_max, y_min, y_max, depth, next_tag());
+            b = one_sample(4 * bx + 2 + random.range(0, 1), 4 * by + 2 + random.range(0, 1), random.range(0, 3),
+                           variant ? 'hFFFFFF : depth + 1, next_tag());
+            send_triangle(a);
+            send_triangle(b, gap);
+            drain(8);
+            if (variant) begin
+              first  = word_cycle(a.tag, quad);
+              second = word_cycle(b.tag, quad);
+              if (scoreboard.verbose)
+                $display("%s: extent %0d, gap %0d, issue distance %0d", name, extent, gap, second - first);
+              if (first >= 0 && second >= 0 && second - first == wanted)
+                seen = 1;
+            end
+          end
+      if (!seen)
+        bench_fail(cycle, $sformatf("%s: no pair reached issue distance %0d", name, wanted));
+    endtask
+
+    // Cases 3 to 5: A writes quad Q, a TILE follows, and the new tile's first
+    // quad at Q must see the new clear depth. B lies between A's depth and
+    // the new clear depth, so any stale source makes it fail.
+    task model_case_tile(string name, int idle, bit one_sample_each);
+      int        x_min, x_max, y_min, y_max, bx, by, old_clear, depth, clear;
+      triangle_t a, b;
+      test(name);
+      for (int extent = 1; extent <= 4; extent *= 2)
+        for (int gap = idle; gap <= idle + 2; gap++) begin
+          bx        = random.range(0, 3);
+          by        = random.range(0, 3);
+          old_clear = random.range('h100000, 'h300000);
+          depth     = random.range('h080000, old_clear - 1);
+          clear     = random.range('h600000, 'hFFFFFF);
+          extent_box(bx, by, extent, x_min, x_max, y_min, y_max);
+          send_tile(old_clear, 80);
+          send_state(COMPARE_LESS, 1, 0);
+          drain(4);
+          if (one_sample_each) begin
+            // A writes sample 1 of row 0, B reads sample 0 of that row
+            a = one_sample(4 * bx + 2, 4 * by + 2, 1, depth, next_tag());
+            b = one_sample(4 * bx + 2, 4 * by + 2, 0, random.range(old_clear, clear - 1), next_tag());
+          end
+          else begin
+            a = stimulus::cover_box(x_min, x_max, y_min, y_max, depth, next_tag());
+            b = stimulus::cover_box(4 * bx + 2, 4 * bx + 3, 4 * by + 2, 4 * by + 3,
+                                    random.range(depth + 1, clear - 1), next_tag());
+          end
+          send_triangle(a);
+          send_tile(clear, 81, gap);
+          send_triangle(b);
+          drain(8);
+        end
+    endtask
+
+    task run_model_cases_depth();
+      model_case_forwarding("mc1_forward_from_w", 1);
+      model_case_forwarding("mc2_forward_word_that_left_w", 2);
+      model_case_tile("mc3_tile_set_wins_over_clear", 0, 0);
+      model_case_tile("mc4_epoch_of_forwarding_source", 0, 1);
+      model_case_tile("mc5_clear_bit_taken_in_d1", 1, 0);
+    endtask
+
+    task run_model_cases_rejection();
+      int bx, by, qx, qy, low, high, middle;
+
+      test("mc6_uncovered_row_keeps_old_farthest");
+      for (int i = 0; i < 8; i++) begin
+        bx  = random.range(0, 3);
+        by  = random.range(0, 3);
+        qx  = 2 * bx + random.range(0, 1);
+        qy  = 2 * by + random.range(0, 1);
+        low = random.range('h100000, 'h800000);
+        send_tile('hFFFFFF, 90);
+        send_state(COMPARE_LESS, 1, 0);
+        // the other quads of the block, then samples 0 and 1 of row 0 of this one
+        for (int other = 0; other < 4; other++)
+          if (2 * bx + other % 2 != qx || 2 * by + other / 2 != qy)
+            send_triangle(stimulus::cover_box(4 * bx + 2 * (other % 2), 4 * bx + 2 * (other % 2) + 1,
+                                              4 * by + 2 * (other / 2), 4 * by + 2 * (other / 2) + 1,
+                                              low, next_tag()));
+        send_triangle(one_sample(2 * qx, 2 * qy, 0, low, next_tag()));
+        send_triangle(one_sample(2 * qx, 2 * qy, 1, low, next_tag()), i % 3);
+        send_triangle(stimulus::cover_box(2 * qx, 2 * qx + 1, 2 * qy, 2 * qy + 1,
+                                          random.range(low + 1, 'hFFFFFE), next_tag()), i % 4);
+        drain(8);
+      end
+
+      test("mc7_tile_counter");
+      for (int gap = 0; gap < 8; gap++) begin
+        bx  = random.range(0, 3);
+        by  = random.range(0, 3);
+        low = random.range('h100000, 'h800000);
+        send_tile('hFFFFFF, 91);
+        send_state(COMPARE_LESS, 1, 0);
+        send_triangle(stimulus::cover_box(4 * bx, 4 * bx + 3, 4 * by, 4 * by + 3, low, next_tag()));
+        send_tile('hFFFFFF, 92, gap % 4);
+        send_triangle(stimulus::cover_box(4 * bx, 4 * bx + 3, 4 * by, 4 * by + 3,
+                                          random.range(low + 1, 'hFFFFFE), next_tag()), gap / 4);
+        drain(8);
+      end
+
+      // cases 8 and 9: GREATER raises one quad of a lowered block, and LESS
+      // between the old and the raised depth follows at 0 to 12 idle cycles
+      for (int gap = 0; gap <= 12; gap++) begin
+        if (gap == 0)
+          test("mc8_raise_counter");
+        if (gap == 1)
+          test("mc9_raise_counter_until_update");
+        bx     = random.range(0, 3);
+        by     = random.range(0, 3);
+        qx     = 2 * bx + random.range(0, 1);
+        qy     = 2 * by + random.range(0, 1);
+        low    = random.range('h100000, 'h400000);
+        high   = random.range('hA00000, 'hF00000);
+        middle = random.range(low + 1, high - 1);
+        send_tile('hFFFFFF, 93);
+        send_state(COMPARE_LESS, 1, 0);
+        send_triangle(stimulus::cover_box(4 * bx, 4 * bx + 3, 4 * by, 4 * by + 3, low, next_tag()));
+        drain(8);
+        send_state(COMPARE_GREATER, 1, 0);
+        send_triangle(stimulus::cover_box(2 * qx, 2 * qx + 1, 2 * qy, 2 * qy + 1, high, next_tag()));
+        send_state(COMPARE_LESS, gap % 2, 0);
+        send_triangle(stimulus::cover_box(2 * qx, 2 * qx + 1, 2 * qy, 2 * qy + 1, middle, next_tag()), gap);
+        drain(8);
+      end
+    endtask
+
+    // case 10: a quad and TILEs back to back with the east port stalled
+    task run_model_case_issue();
+      test("mc10_issue_counts_the_issued_item");
+      for (int i = 0; i < 6; i++) begin
+        ready_mode = READY_LOW;
+        send_tile('hFFFFFF, 100);
+        send_state(COMPARE_LESS, 1, 1);
+        wait_sent();
+        wait_cycles(i * 3);
+        send_triangle(stimulus::cover_box(2 * i, 2 * i + 1, 2 * i, 2 * i + 1, 'h400000, next_tag()));
+        for (int k = 0; k < 4 + i; k++)
+          send_tile('hFFFFFF - k, 101 + k);
+        send_triangle(stimulus::cover_box(0, 15, 2 * i, 2 * i + 1, 'h300000, next_tag()));
+        wait_sent();
+        wait_cycles(40);
+        ready_mode = READY_HIGH;
+        drain(8);
+      end
+    endtask
+
+    // cases 11 and 12: back-pressure at the west port with malformed pairs
+    task run_model_cases_packet();
+      triangle_t a, x, y;
+      int        stalls_before;
+
+      test("mc11_skid_entry");
+      for (int i = 0; i < 4; i++) begin
+        // whole-tile triangles fill the stages behind the input
+        for (int k = 0; k < 3; k++)
+          send_triangle(stimulus::cover_box(0, 15, 0, 15, 'h100000 + k, next_tag()));
+        a = stimulus::random_triangle(random, 1, 8, 0, 'hFFFFFE, next_tag());
+        x = doomed(1, 8);
+        y = stimulus::random_triangle(random, 1, 8, 0, 'hFFFFFE, next_tag());
+        stalls_before = west_stalls;
+        send_triangle(a);
+        send(stimulus::first_beat(x));
+        send(stimulus::first_beat(y), i % 2);
+        send(stimulus::second_beat(y));
+        drain(8);
+        if (west_stalls == stalls_before)
+          bench_fail(cycle, "mc11_skid_entry: tri_ready never fell, the case was not reached");
+      end
+
+      test("mc12_tile_or_unknown_drops_tri0");
+      for (int i = 0; i < 6; i++) begin
+        if (i >= 3)
+          for (int k = 0; k < 2; k++)
+            send_triangle(stimulus::cover_box(0, 15, 0, 15, 'h100000 + k, next_tag()));
+        x = doomed(1, 8);
+        send(stimulus::first_beat(x));
+        if (i % 3 == 0)
+          send_tile('hFFFFFF, 110 + i);
+        else
+          send(unknown_beat(i % 3 == 1 ? 0 : 6));
+        send(stimulus::second_beat(x));
+        send_triangle(stimulus::random_triangle(random, 1, 8, 0, 'hFFFFFE, next_tag()));
+        drain(8);
+      end
+    endtask
+
+    // cases 13 and 14: beats offered across short resets
+    task run_model_cases_reset();
+      triangle_t t;
+
+      test("mc13_ready_held_low_at_release");
+      for (int i = 0; i < 3; i++) begin
+        for (int k = 0; k < 30; k++)
+          send_triangle(stimulus::random_triangle(random, 1, 4, 0, 'hFFFFFE, next_tag()));
+        wait_cycles(random.range(2, 12));
+        apply_reset(1);
+        wait_cycles(4);
+        if (beat_at_release != reset_end + 2)
+          bench_fail(cycle, "mc13: the beat offered in cycle B+2 was not taken");
+        drain(8);
+        clear_old_tags();
+      end
+
+      test("mc14_ready_cleared_from_rst_n");
+      for (int i = 0; i < 3; i++) begin
+        drain(4);
+        t = stimulus::cover_box(4 * i, 4 * i + 3, 0, 3, 'h200000, next_tag());
+        // rst_n low in cycles A to A+2, the TRI0 offered from A+2 on
+        drive_rst = 1'b0;
+        wait_cycles(2);
+        send(stimulus::first_beat(t));
+        wait_cycles(1);
+        drive_rst = 1'b1;
+        wait_cycles(4);
+        if (beat_at_release != reset_end + 2)
+          bench_fail(cycle, "mc14: the TRI0 offered from inside the reset was not taken in cycle B+2");
+        send(stimulus::second_beat(t));
         drain(8);
       end
     endtask
