@@ -27,6 +27,7 @@ module block_scan #(
     input  logic signed [20:0] ctx_edge_b        [0:1][0:2],
     input  logic signed [26:0] ctx_edge_corner   [0:1][0:2],
     input  logic signed [43:0] ctx_depth_reject  [0:1],
+    input  logic signed [43:0] ctx_depth_origin  [0:1],
     input  logic signed [32:0] ctx_dzdx          [0:1],
     input  logic signed [32:0] ctx_dzdy          [0:1],
     input  logic signed [34:0] ctx_dzdx3         [0:1],
@@ -53,7 +54,7 @@ module block_scan #(
     output logic [1:0]         scan_by_q,
     output logic               scan_half_q,
     output logic               scan_raising_q,
-    output logic signed [34:0] scan_edge_q       [0:2],
+    output logic signed [31:0] scan_edge_q       [0:2],
     output logic signed [43:0] scan_depth_q,
 
     // edge terms of the item's triangle, so that CV1 needs no context select
@@ -87,6 +88,7 @@ module block_scan #(
     logic [3:0]         issued_q;
     logic signed [40:0] edge_row_q [0:2];
     logic signed [43:0] depth_row_q;
+    logic signed [43:0] origin_row_q;
 
     // ============================================================
     // Current context
@@ -129,12 +131,14 @@ module block_scan #(
     // row registers, which take the row step only.
     logic signed [40:0] edge_now [0:2];
     logic signed [43:0] depth_now;
+    logic signed [43:0] origin_now;
 
     for (genvar i = 0; i < 3; i++) begin : g_edge_now
         assign edge_now[i] = first_q ? ctx_edge_origin[current_q][i] : edge_row_q[i];
     end
 
-    assign depth_now = first_q ? ctx_depth_reject[current_q] : depth_row_q;
+    assign depth_now  = first_q ? ctx_depth_reject[current_q] : depth_row_q;
+    assign origin_now = first_q ? ctx_depth_origin[current_q] : origin_row_q;
 
     // ============================================================
     // Row test
@@ -383,7 +387,8 @@ module block_scan #(
             for (int i = 0; i < 3; i++) begin
                 edge_row_q[i] <= edge_now[i] + (41'(edge_b[i]) <<< 10);
             end
-            depth_row_q <= depth_now + (44'(dzdy) <<< 5);
+            depth_row_q  <= depth_now + (44'(dzdy) <<< 5);
+            origin_row_q <= origin_now + (44'(dzdy) <<< 5);
         end
     end
 
@@ -392,22 +397,22 @@ module block_scan #(
     // ============================================================
 
     logic               emit;
-    logic signed [34:0] edge_out [0:2];
+    logic signed [31:0] edge_out [0:2];
 
     assign emit              = (is_tile & step) | issue | (row_done & last_row);
     assign scan_tile_issue   = is_tile & step;
     assign scan_release_mask = {is_tile & step & current_q, is_tile & step & ~current_q};
 
     // The issued values are the edges at the west origin of the block and
-    // the depth at its first quad, formed for every block of the row beside
-    // the row test so that the choice only selects one. An edge value is
-    // saturated to 35 bits: every term that coverage adds stays below 2^33
-    // and the sign tests saturate at 2^30, so a value beyond 2^34 decides
-    // the same way as the saturated one.
+    // the depth at the block origin, formed for every block of the row
+    // beside the row test so that the choice only selects one. An edge value
+    // is saturated to 32 bits: over the block's sample extent an edge moves
+    // by less than 2^31, so a value beyond it decides every sample the same
+    // way as the saturated one.
     localparam int REGIONS = (COVERAGE_WIDTH == 2) ? 8 : 4;
 
     logic [$clog2(REGIONS)-1:0] region;
-    logic signed [34:0] edge_region [0:REGIONS-1][0:2];
+    logic signed [31:0] edge_region [0:REGIONS-1][0:2];
     logic signed [43:0] depth_block [0:3];
 
     if (COVERAGE_WIDTH == 2) begin : g_region_half
@@ -439,12 +444,12 @@ module block_scan #(
             end
 
             always_comb begin
-                if (edge_value > 42'sh3_FFFF_FFFF) begin
-                    edge_region[n][i] = 35'sh3_FFFF_FFFF;
-                end else if (edge_value < -42'sh4_0000_0000) begin
-                    edge_region[n][i] = -35'sh4_0000_0000;
+                if (edge_value > 42'sh7FFF_FFFF) begin
+                    edge_region[n][i] = 32'sh7FFF_FFFF;
+                end else if (edge_value < -42'sh8000_0000) begin
+                    edge_region[n][i] = -32'sh8000_0000;
                 end else begin
-                    edge_region[n][i] = 35'(edge_value);
+                    edge_region[n][i] = 32'(edge_value);
                 end
             end
         end
@@ -452,11 +457,11 @@ module block_scan #(
 
     for (genvar bx = 0; bx < 4; bx++) begin : g_depth_out
         if (bx == 0) begin : g_first
-            assign depth_block[bx] = depth_now;
+            assign depth_block[bx] = origin_now;
         end else if (bx == 3) begin : g_last
-            assign depth_block[bx] = depth_now + (44'(dzdx3) <<< 5);
+            assign depth_block[bx] = origin_now + (44'(dzdx3) <<< 5);
         end else begin : g_middle
-            assign depth_block[bx] = depth_now + (44'(dzdx) <<< (4 + bx));
+            assign depth_block[bx] = origin_now + (44'(dzdx) <<< (4 + bx));
         end
     end
 

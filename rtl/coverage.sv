@@ -19,7 +19,7 @@ module coverage #(
     input  logic [1:0]         scan_by_q,
     input  logic               scan_half_q,
     input  logic               scan_raising_q,
-    input  logic signed [34:0] scan_edge_q       [0:2],
+    input  logic signed [31:0] scan_edge_q       [0:2],
     input  logic signed [43:0] scan_depth_q,
     input  logic signed [20:0] scan_edge_a_q     [0:2],
     input  logic signed [22:0] scan_edge_a3_q    [0:2],
@@ -32,7 +32,9 @@ module coverage #(
     input  logic [3:0]         ctx_x_max         [0:1],
     input  logic [3:0]         ctx_y_min         [0:1],
     input  logic [3:0]         ctx_y_max         [0:1],
-    input  logic signed [39:0] ctx_quad_offset   [0:1][0:3],
+    input  logic signed [32:0] ctx_dzdx          [0:1],
+    input  logic signed [32:0] ctx_dzdy          [0:1],
+    input  logic signed [33:0] ctx_dzdsum        [0:1],
 
     // item in CV2, to the quad queue
     output logic               cover_valid,
@@ -55,39 +57,28 @@ module coverage #(
     // ============================================================
 
     // Row r of the block is sample s = r % 4 of pixel row r / 4. Its sum is
-    // the edge value at the block's west sample of that row divided by 256
-    // and saturated to 23 bits, which keeps every sign test exact because
-    // a sample further east adds at most 3 * 2^20.
+    // the edge value at the block's west sample of that row divided by 256.
+    // The scanner bounds the block's edge value to 32 bits and the row terms
+    // stay below 2^31, so the sum fits 25 bits and needs no saturation.
 
-    logic signed [22:0] row_sum    [0:15][0:2];
+    logic signed [24:0] row_sum    [0:15][0:2];
     logic signed [38:0] quad_base  [0:3];
     logic [COVERAGE_WIDTH-1:0] column_mask;
     logic [3:0]         row_mask;
 
     for (genvar i = 0; i < 3; i++) begin : g_edge
-        logic signed [36:0] row_term [0:3];
+        logic signed [31:0] row_term [0:3];
 
         assign row_term[0] = '0;
-        assign row_term[1] = 37'(scan_edge_b_q[i]) <<< 8;
-        assign row_term[2] = 37'(scan_edge_b_q[i]) <<< 9;
-        assign row_term[3] = 37'(scan_edge_b3_q[i]) <<< 8;
+        assign row_term[1] = 32'(scan_edge_b_q[i]) <<< 8;
+        assign row_term[2] = 32'(scan_edge_b_q[i]) <<< 9;
+        assign row_term[3] = 32'(scan_edge_b3_q[i]) <<< 8;
 
         for (genvar r = 0; r < 16; r++) begin : g_row
-            logic signed [36:0] total;
-            logic signed [28:0] scaled;
+            logic signed [32:0] total;
 
-            assign total  = 37'(scan_edge_q[i]) + row_term[r / 4] + (37'(scan_row_offset_q[i][r % 4]) <<< 5);
-            assign scaled = 29'(total >>> 8);
-
-            always_comb begin
-                if (scaled > 29'sh3F_FFFF) begin
-                    row_sum[r][i] = 23'sh3F_FFFF;
-                end else if (scaled < -29'sh40_0000) begin
-                    row_sum[r][i] = -23'sh40_0000;
-                end else begin
-                    row_sum[r][i] = 23'(scaled);
-                end
-            end
+            assign total         = 33'(scan_edge_q[i]) + 33'(row_term[r / 4]) + (33'(scan_row_offset_q[i][r % 4]) <<< 5);
+            assign row_sum[r][i] = 25'(total >>> 8);
         end
     end
 
@@ -111,11 +102,20 @@ module coverage #(
         assign row_mask[p] = (pixel_y >= ctx_y_min[scan_ctx_q]) & (pixel_y <= ctx_y_max[scan_ctx_q]);
     end
 
-    // quad base depths, saturated to 39 bits
+    // Quad base depths, saturated to 39 bits. The scanner's value is the
+    // block origin with the rounding half, and quad slot q = 2 * column + row
+    // adds two pixels per quad column and row.
+    logic signed [37:0] quad_step [0:3];
+
+    assign quad_step[0] = '0;
+    assign quad_step[1] = 38'(ctx_dzdy[scan_ctx_q]) <<< 4;
+    assign quad_step[2] = 38'(ctx_dzdx[scan_ctx_q]) <<< 4;
+    assign quad_step[3] = 38'(ctx_dzdsum[scan_ctx_q]) <<< 4;
+
     for (genvar q = 0; q < 4; q++) begin : g_quad_base
         logic signed [44:0] base;
 
-        assign base = 45'(scan_depth_q) + 45'(ctx_quad_offset[scan_ctx_q][q]);
+        assign base = 45'(scan_depth_q) + 45'(quad_step[q]);
 
         always_comb begin
             if (base > 45'sh3F_FFFF_FFFF) begin
@@ -132,7 +132,7 @@ module coverage #(
     // CV1 registers
     // ============================================================
 
-    logic signed [22:0] row_sum_q     [0:15][0:2];
+    logic signed [24:0] row_sum_q     [0:15][0:2];
     logic signed [38:0] quad_base_q   [0:3];
     logic [COVERAGE_WIDTH-1:0] column_mask_q;
     logic [3:0]         row_mask_q;
@@ -213,17 +213,17 @@ module coverage #(
             logic [2:0] edge_inside;
 
             for (genvar i = 0; i < 3; i++) begin : g_test_edge
-                logic signed [23:0] step;
+                logic signed [25:0] step;
 
                 if (c == 0) begin : g_zero
                     assign step = '0;
                 end else if (c == 3) begin : g_three
-                    assign step = 24'(g_step_three.cv2_edge_a3_q[i]);
+                    assign step = 26'(g_step_three.cv2_edge_a3_q[i]);
                 end else begin : g_shift
-                    assign step = 24'(cv2_edge_a_q[i]) <<< (c - 1);
+                    assign step = 26'(cv2_edge_a_q[i]) <<< (c - 1);
                 end
 
-                assign edge_inside[i] = (24'(row_sum_q[r][i]) + step) >= 24'sd0;
+                assign edge_inside[i] = (26'(row_sum_q[r][i]) + step) >= 26'sd0;
             end
 
             assign sample_in[r][c] = (&edge_inside) & column_mask_q[c] & row_mask_q[r / 4];

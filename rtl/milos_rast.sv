@@ -106,11 +106,11 @@ module milos_rast #(
     logic signed [20:0] ctx_edge_b        [0:1][0:2];
     logic signed [26:0] ctx_edge_corner   [0:1][0:2];
     logic signed [43:0] ctx_depth_reject  [0:1];
+    logic signed [43:0] ctx_depth_origin  [0:1];
     logic signed [32:0] ctx_dzdx          [0:1];
     logic signed [32:0] ctx_dzdy          [0:1];
     logic signed [34:0] ctx_dzdx3         [0:1];
     logic signed [33:0] ctx_dzdsum        [0:1];
-    logic signed [39:0] ctx_quad_offset   [0:1][0:3];
     logic signed [36:0] ctx_sample_offset [0:1][0:3];
 
     tri_setup u_tri_setup (
@@ -145,11 +145,11 @@ module milos_rast #(
         .ctx_edge_b         (ctx_edge_b),
         .ctx_edge_corner    (ctx_edge_corner),
         .ctx_depth_reject   (ctx_depth_reject),
+        .ctx_depth_origin   (ctx_depth_origin),
         .ctx_dzdx           (ctx_dzdx),
         .ctx_dzdy           (ctx_dzdy),
         .ctx_dzdx3          (ctx_dzdx3),
         .ctx_dzdsum         (ctx_dzdsum),
-        .ctx_quad_offset    (ctx_quad_offset),
         .ctx_sample_offset  (ctx_sample_offset)
     );
 
@@ -172,7 +172,7 @@ module milos_rast #(
     logic [1:0]         scan_by_q;
     logic               scan_half_q;
     logic               scan_raising_q;
-    logic signed [34:0] scan_edge_q       [0:2];
+    logic signed [31:0] scan_edge_q       [0:2];
     logic signed [43:0] scan_depth_q;
     logic signed [20:0] scan_edge_a_q     [0:2];
     logic signed [22:0] scan_edge_a3_q    [0:2];
@@ -201,6 +201,7 @@ module milos_rast #(
         .ctx_edge_b         (ctx_edge_b),
         .ctx_edge_corner    (ctx_edge_corner),
         .ctx_depth_reject   (ctx_depth_reject),
+        .ctx_depth_origin   (ctx_depth_origin),
         .ctx_dzdx           (ctx_dzdx),
         .ctx_dzdy           (ctx_dzdy),
         .ctx_dzdx3          (ctx_dzdx3),
@@ -270,7 +271,9 @@ module milos_rast #(
         .ctx_x_max         (ctx_x_max),
         .ctx_y_min         (ctx_y_min),
         .ctx_y_max         (ctx_y_max),
-        .ctx_quad_offset   (ctx_quad_offset),
+        .ctx_dzdx          (ctx_dzdx),
+        .ctx_dzdy          (ctx_dzdy),
+        .ctx_dzdsum        (ctx_dzdsum),
         .cover_valid       (cover_valid),
         .cover_block       (cover_block),
         .cover_tile        (cover_tile),

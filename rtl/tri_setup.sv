@@ -44,11 +44,11 @@ module tri_setup (
     output logic signed [20:0]  ctx_edge_b           [0:1][0:2],
     output logic signed [26:0]  ctx_edge_corner      [0:1][0:2],
     output logic signed [43:0]  ctx_depth_reject     [0:1],
+    output logic signed [43:0]  ctx_depth_origin     [0:1],
     output logic signed [32:0]  ctx_dzdx             [0:1],
     output logic signed [32:0]  ctx_dzdy             [0:1],
     output logic signed [34:0]  ctx_dzdx3            [0:1],
     output logic signed [33:0]  ctx_dzdsum           [0:1],
-    output logic signed [39:0]  ctx_quad_offset      [0:1][0:3],
     output logic signed [36:0]  ctx_sample_offset    [0:1][0:3]
 );
 
@@ -184,8 +184,10 @@ module tri_setup (
 
     // The reject row value sits at the nearest corner of the sample extent
     // and carries the bias of the block test, (1 - strict) * 2048 on top of
-    // the rounding half. A TILE keeps its tile number and clear depth in
-    // the same register, since it has no depth plane.
+    // the rounding half. The origin row value is the first row's origin with
+    // the rounding half, from which the quads of an issued block are formed.
+    // A TILE keeps its tile number and clear depth in the reject register,
+    // since it has no depth plane.
 
     logic               strict;
     logic               raising;
@@ -194,6 +196,7 @@ module tri_setup (
     logic signed [43:0] depth_bias;
     logic signed [43:0] depth_reject;
     logic signed [43:0] depth_row;
+    logic signed [43:0] depth_origin;
     logic signed [34:0] dzdx3;
 
     assign strict         = (compare_q == COMPARE_EQUAL) | (compare_q == COMPARE_LEQUAL);
@@ -227,6 +230,8 @@ module tri_setup (
                      + dzdy_high + dzdy_low
                      + dzdy_row
                      + depth_carries;
+
+    assign depth_origin = (44'(field_z0) <<< 3) + 44'sd1024 + dzdy_row;
 
     assign depth_reject = offer_tile ? 44'({head_data[39:24], head_data[23:0]}) : depth_row;
 
@@ -264,6 +269,7 @@ module tri_setup (
         logic signed [20:0] held_edge_b_q [0:2];
         logic signed [26:0] held_edge_corner_q [0:2];
         logic signed [43:0] held_depth_reject_q;
+        logic signed [43:0] held_depth_origin_q;
         logic signed [32:0] held_dzdx_q;
         logic signed [32:0] held_dzdy_q;
         logic signed [34:0] held_dzdx3_q;
@@ -280,6 +286,7 @@ module tri_setup (
             held_merge_enable_q  <= merge_enable_q;
             held_raising_q       <= raising;
             held_depth_reject_q  <= depth_reject;
+            held_depth_origin_q  <= depth_origin;
             held_dzdx_q          <= field_dzdx;
             held_dzdy_q          <= field_dzdy;
             held_dzdx3_q         <= dzdx3;
@@ -308,13 +315,14 @@ module tri_setup (
         assign ctx_edge_b[k]        = held_edge_b_q;
         assign ctx_edge_corner[k]   = held_edge_corner_q;
         assign ctx_depth_reject[k]  = held_depth_reject_q;
+        assign ctx_depth_origin[k]  = held_depth_origin_q;
         assign ctx_dzdx[k]          = held_dzdx_q;
         assign ctx_dzdy[k]          = held_dzdy_q;
         assign ctx_dzdx3[k]         = held_dzdx3_q;
     end
 
     // ============================================================
-    // Quad and sample terms
+    // Sample terms
     // ============================================================
 
     // These are first read in CV1 and D0, so they are formed in the cycle
@@ -327,7 +335,8 @@ module tri_setup (
     logic [1:0]         derive_clk;
     logic signed [32:0] derive_dzdx;
     logic signed [32:0] derive_dzdy;
-    logic               derive_strict;
+    logic signed [36:0] sample_offset [0:3];
+    logic signed [33:0] dzdsum;
 
     always_ff @(posedge clk) begin
         if (reset_q) begin
@@ -337,41 +346,9 @@ module tri_setup (
         end
     end
 
-    assign derive_ctx    = ~write_ctx_q;
-    assign derive_dzdx   = ctx_dzdx[derive_ctx];
-    assign derive_dzdy   = ctx_dzdy[derive_ctx];
-    assign derive_strict = (ctx_compare[derive_ctx] == COMPARE_EQUAL) | (ctx_compare[derive_ctx] == COMPARE_LEQUAL);
-
-    // The quad offsets take the nearest corner and the test bias out of the
-    // reject value again and keep the rounding half. Minus the corner is
-    // ~high + ~low + 2 - carries.
-    logic               derive_dzdx_negative;
-    logic               derive_dzdy_negative;
-    logic signed [39:0] derive_dzdx_high;
-    logic signed [39:0] derive_dzdx_low;
-    logic signed [39:0] derive_dzdy_high;
-    logic signed [39:0] derive_dzdy_low;
-    logic signed [39:0] derive_carries;
-    logic signed [39:0] quad_offset   [0:3];
-    logic signed [36:0] sample_offset [0:3];
-    logic signed [33:0] dzdsum;
-
-    assign derive_dzdx_negative = derive_dzdx[32];
-    assign derive_dzdy_negative = derive_dzdy[32];
-    assign derive_dzdx_high     = derive_dzdx_negative ? (40'(derive_dzdx) <<< 5) : 40'sd0;
-    assign derive_dzdx_low      = derive_dzdx_negative ? ~40'(derive_dzdx) : 40'(derive_dzdx);
-    assign derive_dzdy_high     = derive_dzdy_negative ? (40'(derive_dzdy) <<< 5) : 40'sd0;
-    assign derive_dzdy_low      = derive_dzdy_negative ? ~40'(derive_dzdy) : 40'(derive_dzdy);
-    assign derive_carries       = 40'({38'd0, derive_dzdx_negative} + {38'd0, derive_dzdy_negative});
-
-    for (genvar q = 0; q < 4; q++) begin : g_quad
-        assign quad_offset[q] = (q / 2 == 1 ? (40'(derive_dzdx) <<< 4) : 40'sd0)
-                              + (q % 2 == 1 ? (40'(derive_dzdy) <<< 4) : 40'sd0)
-                              + ~derive_dzdx_high + ~derive_dzdx_low
-                              + ~derive_dzdy_high + ~derive_dzdy_low
-                              + 40'sd4 - derive_carries
-                              - (derive_strict ? 40'sd0 : 40'sd2048);
-    end
+    assign derive_ctx  = ~write_ctx_q;
+    assign derive_dzdx = ctx_dzdx[derive_ctx];
+    assign derive_dzdy = ctx_dzdy[derive_ctx];
 
     for (genvar s = 0; s < 4; s++) begin : g_sample
         assign sample_offset[s] = 37'(derive_dzdx) * 37'(SAMPLE_X[s])
@@ -391,17 +368,14 @@ module tri_setup (
         );
 
         logic signed [33:0] held_dzdsum_q;
-        logic signed [39:0] held_quad_offset_q [0:3];
         logic signed [36:0] held_sample_offset_q [0:3];
 
         always_ff @(posedge derive_clk[k]) begin
             held_dzdsum_q        <= dzdsum;
-            held_quad_offset_q   <= quad_offset;
             held_sample_offset_q <= sample_offset;
         end
 
         assign ctx_dzdsum[k]        = held_dzdsum_q;
-        assign ctx_quad_offset[k]   = held_quad_offset_q;
         assign ctx_sample_offset[k] = held_sample_offset_q;
     end
 
