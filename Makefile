@@ -28,7 +28,7 @@ comma := ,
 all: place check-floorplan eqcheck picture
 
 # ============================================================
-# Technology: ASAP7, slow corner (SS, 0.63 V, 100 C)
+# Technology: ASAP7, slow (SS, 0.63 V, 100 C) and fast (FF) corners
 # ============================================================
 
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -46,6 +46,14 @@ export LIB_SLOW  := $(foreach vt,$(VT_FLAVOURS), \
     $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
     $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
     $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+
+# Fast corner (FF, 0.77 V, 25 C) for hold from the clock tree on.
+export LIB_FAST  := $(foreach vt,$(VT_FLAVOURS), \
+    $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib)
 
 # Smallest sizes crowd the pins; DFFHQx4 has no scan twin; scan flops and
 # clock gates come only from the scan swap and the RTL.
@@ -150,10 +158,35 @@ $(PLACE_DEF): $(PLACE_STAMP)
 	@python3 scripts/vt_mix.py $(PLACE_NETLIST) > $(PLACE)/vt_mix.txt; status=$$?; cat $(PLACE)/vt_mix.txt; exit $$status
 
 # ============================================================
+# Layout: clock tree, repair and routing
+# ============================================================
+
+# Each stage reads the database of the one before it and times setup at SS
+# and hold at FF.
+CTS              := $(BUILD)/cts
+CTS_STAMP        := $(CTS)/inputs.sha
+CTS_DB           := $(CTS)/$(TOP).odb
+CTS_SCRIPTS      := flow/settings.tcl flow/setup.tcl flow/checks.tcl flow/clock.tcl
+
+.PHONY: cts
+cts: $(CTS_DB) measure-clock
+
+$(CTS_STAMP): $(PLACE_DEF) FORCE
+	$(call stamp,$(PLACE_DB) $(CTS_SCRIPTS) constraints/func.sdc $(wildcard tools/hooks/clock_reports.tcl), \
+	    $(LAYOUT_VERSION) $(DONT_USE) $(LIB_FAST))
+
+$(CTS_DB): $(CTS_STAMP)
+	@echo "clock tree"
+	@STAGE_DIR=$(abspath $(CTS)) STAGE_INPUT_DB=$(abspath $(PLACE_DB)) \
+	    $(call run_layout,flow/clock.tcl,$(CTS)/clock.log) || $(call show_log,$(CTS)/clock.log)
+	@grep -h "^clock:\|^check_\|CTS-0901" $(CTS)/clock.log
+	@cat $(CTS)/setup_worst.txt $(CTS)/hold_worst.txt
+
+# ============================================================
 # Project checks
 # ============================================================
 
-.PHONY: measure-slices check-floorplan eqcheck picture
+.PHONY: measure-slices measure-clock check-floorplan eqcheck picture
 
 # Every scripted register within 2 um of its site, each sample's 24 depth
 # bits inside its slice.
@@ -161,6 +194,13 @@ measure-slices: $(PLACE_DEF)
 	@STAGE_DEF=$(abspath $(PLACE_DEF)) SLICE_DIR=$(abspath $(PLACE)) \
 	    $(call run_layout,scripts/measure_slices.tcl,$(PLACE)/measure_slices.log) || $(call show_log,$(PLACE)/measure_slices.log)
 	@grep "^measure_slices:" $(PLACE)/measure_slices.log
+
+# Clock latency and skew at the registers, port registers and macro clock
+# pins, at SS and FF.
+measure-clock: $(CTS_DB)
+	@STAGE_DIR=$(abspath $(CTS))/skew STAGE_INPUT_DB=$(abspath $(CTS_DB)) \
+	    $(call run_layout,scripts/clock_skew.tcl,$(CTS)/clock_skew.log) || $(call show_log,$(CTS)/clock_skew.log)
+	@grep "^clock_skew:" $(CTS)/clock_skew.log
 
 # Utilization, halos, pin sides, macro orientation, routing layers, chains.
 check-floorplan: $(PLACE_DEF)
@@ -198,8 +238,8 @@ $(PICTURE): $(PLACE_DEF) flow/picture.tcl
 FAULTS      := $(BUILD)/faults
 FLOW_FAULTS := unmatched unconstrained macro_off_grid macro_overlap supply chain
 
-.PHONY: check-faults $(addprefix fault-,$(FLOW_FAULTS)) fault-floorplan fault-slices fault-equivalence
-check-faults: $(addprefix fault-,$(FLOW_FAULTS)) fault-floorplan fault-slices fault-equivalence
+.PHONY: check-faults $(addprefix fault-,$(FLOW_FAULTS)) fault-floorplan fault-slices fault-equivalence fault-clock
+check-faults: $(addprefix fault-,$(FLOW_FAULTS)) fault-floorplan fault-slices fault-equivalence fault-clock
 
 $(FAULTS)/unmatched.sdc: constraints/func.sdc
 	@mkdir -p $(@D)
@@ -238,6 +278,13 @@ fault-slices: $(PLACE_DEF)
 	! STAGE_DEF=$(abspath $(PLACE_DEF)) SLICE_DIR=$(abspath $(PLACE)) DISPLACE="$$register 0 3.0" \
 	    $(call run_layout,scripts/measure_slices.tcl,$(FAULTS)/slices.log)
 	@grep "^measure_slices:" $(FAULTS)/slices.log
+
+# A skew limit of 1 ps, below any built tree, must fail the clock measurement.
+fault-clock: $(CTS_DB)
+	@mkdir -p $(FAULTS)
+	@! STAGE_DIR=$(abspath $(FAULTS))/clock STAGE_INPUT_DB=$(abspath $(CTS_DB)) SKEW_LIMIT=1 \
+	    $(call run_layout,scripts/clock_skew.tcl,$(FAULTS)/clock.log)
+	@grep "^clock_skew: FAULT" $(FAULTS)/clock.log
 
 # One gate of the layout netlist changed must fail equivalence (exit 1).
 fault-equivalence: $(PLACE_DEF)

@@ -87,3 +87,19 @@ set scan(twins)        {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
 set place(density)      0.68
 set place(seed)         1
+
+# ------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------
+
+set cts(wire_layer)       M5
+set cts(root_buffer)      BUFx12f_ASAP7_75t_L
+set cts(buffers)          {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts(max_skew)         30
+set cts(ndr)              root_only
+set cts(macro_pins)       {rclk wclk}
+set cts(macro_buffer)     BUFx6f_ASAP7_75t_L
+set cts(macro_level)      2
+set cts(skew_limit)       60
+set cts(port_limit)       30
+set cts(macro_limit)      40

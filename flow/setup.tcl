@@ -19,15 +19,29 @@ set build $::env(STAGE_DIR)
 file mkdir $build
 
 # ------------------------------------------------------------
-# Libraries, slow corner
+# Libraries, slow corner or both corners
 # ------------------------------------------------------------
 
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEF)] {
     read_lef $lef
 }
-foreach lib [concat $::env(LIB_SLOW) $::env(MACRO_LIB)] {
-    read_liberty $lib
+
+# Stages behind the clock tree time setup at SS and hold at FF. The macro
+# has a typical view only, so both corners read it.
+if {[info exists timing_corners]} {
+    lassign $timing_corners slow fast
+    define_corners $slow $fast
+    foreach lib [concat $::env(LIB_SLOW) $::env(MACRO_LIB)] {
+        read_liberty -corner $slow $lib
+    }
+    foreach lib [concat $::env(LIB_FAST) $::env(MACRO_LIB)] {
+        read_liberty -corner $fast $lib
+    }
+} else {
+    foreach lib [concat $::env(LIB_SLOW) $::env(MACRO_LIB)] {
+        read_liberty $lib
+    }
 }
 
 # ------------------------------------------------------------
