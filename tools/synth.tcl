@@ -26,7 +26,10 @@ foreach lef [concat $env(CELL_LEFS) $env(MACRO_LEF)] {
 }
 
 set_dont_use $env(DONT_USE)
-set_layout_estimate -figures [list leak_price $env(LEAK_PRICE)]
+
+# Placement loses 20 to 50 ps of the estimate on the wide datapaths, so
+# paths between registers are built 5% longer than the constraints say.
+set_layout_estimate -figures [list leak_price $env(LEAK_PRICE) derate 0.05]
 
 # ------------------------------------------------------------
 # Registers and hierarchy
