@@ -71,9 +71,9 @@ module depth_test (
     // ============================================================
 
     logic        write_valid_q;
+    logic        write_update_q;
     logic        write_tile_q;
     logic [5:0]  write_quad_q;
-    logic [1:0]  write_row_q;
     logic [1:0]  write_known_q;
     logic        write_epoch_q;
     logic [15:0] write_pass_q;
@@ -83,8 +83,10 @@ module depth_test (
     logic [15:0] write_tile_number_q;
     logic [23:0] write_depth_q [0:15];
 
-    logic [1:0]  forward_row_q;
     logic [23:0] forward_depth_q [0:15];
+
+    logic [1:0]  row_write;
+    logic        write_current;
 
     // ============================================================
     // D0: macro reads
@@ -102,52 +104,49 @@ module depth_test (
     assign ram_read_addr = issue_quad;
 
     // ============================================================
-    // D0: source matches for D1
+    // D0: source of each macro row in D1
     // ============================================================
 
-    // Address and epoch matches and the clear bits are registered here, so
-    // that D1 selects its sources from flops and only the macro data leg
-    // remains late. A TILE now in D1 toggles the epoch and sets every clear
-    // bit at the end of this cycle. A bit that the write now in W clears at
-    // that edge is still seen set, but that write is then the forwarding
-    // source, which takes priority over the clear depth.
+    // The source is chosen here and registered once per byte column, so that
+    // D1 selects from flops in each channel and only the macro data is late.
+    // The word in W serves every row that its quad covered, because a
+    // covered row that it did not write holds the depth it read, which is
+    // what the younger quad would read otherwise. A TILE now in D1 toggles
+    // the epoch and sets every clear bit at the end of this cycle, and a
+    // bit that the write now in W clears at that edge is still seen set,
+    // but that write is then the forwarding source.
     logic       d1_tile_valid;
-    logic       write_to_issue;
-    logic       match_write_q;
-    logic       match_forward_q;
-    logic [1:0] clear_seen_q;
+    logic       d1_quad_valid;
+    logic [1:0] d1_row_covered;
+    logic       same_as_d1;
+    logic       same_as_write;
+    logic [3:0] next_source [0:1];
+    logic [3:0] source_q    [0:1][0:2];
 
-    assign d1_tile_valid  = d1_valid & d1_tile;
-    assign write_to_issue = (write_quad_q == issue_quad);
+    assign d1_tile_valid = d1_valid & d1_tile;
+    assign d1_quad_valid = d1_valid & ~d1_tile;
+    assign same_as_d1    = d1_quad_valid & (d1_quad == issue_quad);
+    assign same_as_write = (write_quad_q == issue_quad) & (write_epoch_q == (epoch_q ^ d1_tile_valid));
 
-    always_ff @(posedge clk) begin
-        match_write_q   <= (d1_quad == issue_quad) & ~d1_tile_valid;
-        match_forward_q <= write_to_issue & (write_epoch_q == (epoch_q ^ d1_tile_valid));
+    // source bits: macro, clear, forward, write
+    always_comb begin
         for (int r = 0; r < 2; r++) begin
-            clear_seen_q[r] <= d1_tile_valid | clear_bit_q[issue_quad][r];
+            logic take_write;
+            logic take_forward;
+            logic cleared;
+            d1_row_covered[r] = |d1_coverage[8*r +: 8];
+            take_write        = same_as_d1 & d1_row_covered[r];
+            take_forward      = ~take_write & same_as_write & row_write[r] & write_current;
+            cleared           = d1_tile_valid | clear_bit_q[issue_quad][r];
+            next_source[r]    = {~take_write & ~take_forward & ~cleared, ~take_write & ~take_forward & cleared, take_forward, take_write};
         end
     end
 
-    // ============================================================
-    // D1: source select
-    // ============================================================
-
-    logic        d1_quad_valid;
-    logic [1:0]  d1_row_covered;
-    logic [1:0]  from_write;
-    logic [1:0]  from_forward;
-    logic [1:0]  from_clear;
-    logic [1:0]  from_macro;
-
-    assign d1_quad_valid = d1_valid & ~d1_tile;
-
-    always_comb begin
+    always_ff @(posedge clk) begin
         for (int r = 0; r < 2; r++) begin
-            d1_row_covered[r] = |d1_coverage[8*r +: 8];
-            from_write[r]     = write_row_q[r] & match_write_q;
-            from_forward[r]   = forward_row_q[r] & match_forward_q & ~from_write[r];
-            from_clear[r]     = clear_seen_q[r] & ~from_write[r] & ~from_forward[r];
-            from_macro[r]     = ~from_write[r] & ~from_forward[r] & ~clear_seen_q[r];
+            for (int c = 0; c < 3; c++) begin
+                source_q[r][c] <= next_source[r];
+            end
         end
     end
 
@@ -159,7 +158,6 @@ module depth_test (
     logic [23:0] macro_depth  [0:15];
     logic [23:0] new_depth    [0:15];
     logic [15:0] sample_pass;
-    logic [1:0]  row_write;
 
     always_comb begin
         for (int s = 0; s < 16; s++) begin
@@ -171,10 +169,14 @@ module depth_test (
 
     always_comb begin
         for (int s = 0; s < 16; s++) begin
-            stored_depth[s] = ({24{from_write[s/8]}}   & write_depth_q[s])
-                            | ({24{from_forward[s/8]}} & forward_depth_q[s])
-                            | ({24{from_clear[s/8]}}   & clear_depth_q)
-                            | ({24{from_macro[s/8]}}   & macro_depth[s]);
+            for (int c = 0; c < 3; c++) begin
+                logic [3:0] source;
+                source = source_q[s/8][c];
+                stored_depth[s][8*c +: 8] = ({8{source[0]}} & write_depth_q[s][8*c +: 8])
+                                          | ({8{source[1]}} & forward_depth_q[s][8*c +: 8])
+                                          | ({8{source[2]}} & clear_depth_q[8*c +: 8])
+                                          | ({8{source[3]}} & macro_depth[s][8*c +: 8]);
+            end
         end
     end
 
@@ -190,23 +192,17 @@ module depth_test (
         end
     end
 
-    always_comb begin
-        for (int r = 0; r < 2; r++) begin
-            row_write[r] = d1_quad_valid & d1_write_enable & |sample_pass[8*r +: 8];
-        end
-    end
-
     // ============================================================
     // W stage registers
     // ============================================================
 
     always_ff @(posedge clk) begin
         if (reset_q) begin
-            write_valid_q <= 1'b0;
-            write_row_q   <= 2'b00;
+            write_valid_q  <= 1'b0;
+            write_update_q <= 1'b0;
         end else begin
-            write_valid_q <= d1_valid;
-            write_row_q   <= row_write;
+            write_valid_q  <= d1_valid;
+            write_update_q <= d1_quad_valid & d1_write_enable;
         end
     end
 
@@ -245,14 +241,15 @@ module depth_test (
     // W: macro writes
     // ============================================================
 
-    logic write_current;
-
-    assign write_current    = (write_epoch_q == epoch_q);
-    assign ram_write_addr   = write_quad_q;
+    // The rows written are formed here from the pass bits, which takes the
+    // row OR off the end of D1.
+    assign write_current  = (write_epoch_q == epoch_q);
+    assign ram_write_addr = write_quad_q;
 
     always_comb begin
         for (int r = 0; r < 2; r++) begin
-            ram_write_enable[r] = write_row_q[r] & write_current;
+            row_write[r]        = write_update_q & |write_pass_q[8*r +: 8];
+            ram_write_enable[r] = row_write[r] & write_current;
             for (int c = 0; c < 3; c++) begin
                 for (int j = 0; j < 8; j++) begin
                     ram_write_data[r][c][8*j +: 8] = write_depth_q[8*r + j][8*c +: 8];
@@ -265,19 +262,11 @@ module depth_test (
     // Forwarding copy of the word leaving W
     // ============================================================
 
-    always_ff @(posedge clk) begin
-        if (reset_q) begin
-            forward_row_q <= 2'b00;
-        end else begin
-            forward_row_q <= write_row_q & {2{write_current}};
-        end
-    end
-
     logic forward_word_clk;
 
     clock_gate u_forward_gate (
         .clk         (clk),
-        .enable      (|write_row_q),
+        .enable      (|row_write),
         .test_enable (scan_en),
         .gated_clk   (forward_word_clk)
     );
