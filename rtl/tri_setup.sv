@@ -326,15 +326,16 @@ module tri_setup (
     // ============================================================
 
     // These are first read in CV1 and D0, so they are formed in the cycle
-    // after the context is written, from its held slopes. The context
-    // written last is the one that write_ctx_q has just left.
+    // after the context is written. The slopes are held once more for this
+    // stage alone, which keeps it off the context registers' wide fan-out.
 
     logic               derive_q;
-    logic               derive_ctx;
+    logic               derive_ctx_q;
+    logic               slope_clk;
+    logic signed [32:0] derive_dzdx_q;
+    logic signed [32:0] derive_dzdy_q;
     logic [1:0]         derive_load;
     logic [1:0]         derive_clk;
-    logic signed [32:0] derive_dzdx;
-    logic signed [32:0] derive_dzdy;
     logic signed [36:0] sample_offset [0:3];
     logic signed [33:0] dzdsum;
 
@@ -346,19 +347,28 @@ module tri_setup (
         end
     end
 
-    assign derive_ctx  = ~write_ctx_q;
-    assign derive_dzdx = ctx_dzdx[derive_ctx];
-    assign derive_dzdy = ctx_dzdy[derive_ctx];
+    clock_gate u_slope_gate (
+        .clk         (clk),
+        .enable      (setup_take),
+        .test_enable (scan_en),
+        .gated_clk   (slope_clk)
+    );
 
-    for (genvar s = 0; s < 4; s++) begin : g_sample
-        assign sample_offset[s] = 37'(derive_dzdx) * 37'(SAMPLE_X[s])
-                                + 37'(derive_dzdy) * 37'(SAMPLE_Y[s]);
+    always_ff @(posedge slope_clk) begin
+        derive_ctx_q  <= write_ctx_q;
+        derive_dzdx_q <= field_dzdx;
+        derive_dzdy_q <= field_dzdy;
     end
 
-    assign dzdsum = 34'(derive_dzdx) + 34'(derive_dzdy);
+    for (genvar s = 0; s < 4; s++) begin : g_sample
+        assign sample_offset[s] = 37'(derive_dzdx_q) * 37'(SAMPLE_X[s])
+                                + 37'(derive_dzdy_q) * 37'(SAMPLE_Y[s]);
+    end
+
+    assign dzdsum = 34'(derive_dzdx_q) + 34'(derive_dzdy_q);
 
     for (genvar k = 0; k < 2; k++) begin : g_terms
-        assign derive_load[k] = derive_q & (derive_ctx == 1'(k));
+        assign derive_load[k] = derive_q & (derive_ctx_q == 1'(k));
 
         clock_gate u_terms_gate (
             .clk         (clk),
