@@ -1415,13 +1415,16 @@ package milos_rast_test_pkg;
           px       = 4 * bx + position % 4;
           py       = 4 * by + (position / 4) / 4;
           s        = (position / 4) % 4;
-          exponent = random.range(0, 22);
-          delta    = (64'sd1 <<< exponent) + random.range(0, (1 << exponent) - 1);
+          // the unit of the sign test is not known here, so every scale is tried
+          exponent = random.range(0, 26);
+          case (random.range(0, 3))
+            0:       delta = random.range(-3, 3);
+            1:       delta = (64'sd1 <<< exponent) + random.range(0, (1 << (exponent > 20 ? 20 : exponent)) - 1);
+            default: delta = random.range(0, (1 << (exponent > 30 ? 30 : exponent)) - 1);
+          endcase
           if (random.chance(50))
             delta = -delta;
-          if (random.chance(75))
-            delta = random.range(-3, 3);
-          case (random.range(0, 2))
+          case (random.chance(20) ? 0 : random.range(1, 2))
             0: begin near.a = 0; near.b = random.range(1, (1 << 20) - 1); end
             1: begin near.a = random.range(1, (1 << 20) - 1); near.b = 0; end
             default: begin near.a = random.range(1, (1 << 20) - 1); near.b = random.range(1, (1 << 20) - 1); end
@@ -1589,6 +1592,27 @@ package milos_rast_test_pkg;
           t.tag = next_tag();
           send_triangle(t);
         end
+      end
+      drain();
+
+      test("depth_exact_sweep");
+      // Planes that stay within a few depth units over the tile, probed with
+      // LESS and GREATER against a clear depth in their middle: every sample
+      // shows on which side of it its rounded depth lies.
+      for (int i = 0; i < 6; i++) begin
+        longint gx, gy;
+        int     middle;
+        gx = random.range(-4096, 4096);
+        gy = random.range(-4096, 4096);
+        t  = stimulus::with_plane(stimulus::cover_box(0, 15, 0, 15, 0, next_tag()),
+                                  (longint'(random.range('h100000, 'hE00000)) <<< 8) + random.range(0, 255), gx, gy);
+        middle = stimulus::depth(t, 8, 8, i % 4);
+        send_tile(middle, 650 + i);
+        send_state(COMPARE_LESS, 0, 0);
+        send_triangle(t);
+        send_state(COMPARE_GREATER, 0, 0);
+        t.tag = next_tag();
+        send_triangle(t);
       end
       drain();
 
