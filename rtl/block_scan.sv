@@ -7,6 +7,7 @@ module block_scan #(
 ) (
     input  logic               clk,
     input  logic               reset_q,
+    input  logic               scan_en,
 
     // setup writes and first row
     input  logic               setup_write,
@@ -491,28 +492,35 @@ module block_scan #(
     // The item fields load in every scanning cycle, not only on an issue,
     // so that the choice of the block drives no register enables. CV1 reads
     // them only behind scan_valid_q.
-    always_ff @(posedge clk) begin
-        if (loaded_q) begin
-            scan_block_q      <= issue;
-            scan_tile_q       <= is_tile;
-            scan_release_q    <= ~is_tile & finish;
-            scan_ctx_q        <= current_q;
-            scan_bx_q         <= issue_bx;
-            scan_by_q         <= row_q;
-            scan_half_q       <= issue_half;
-            scan_raising_q    <= raising;
-            scan_edge_q       <= edge_out;
-            scan_edge_a_q     <= edge_a;
-            scan_edge_a3_q    <= edge_a3;
-            scan_edge_b_q     <= edge_b;
-            scan_edge_b3_q    <= edge_b3;
-            scan_row_offset_q <= row_offset;
-            // a TILE's context holds its tile number and clear depth here
-            if (is_tile) begin
-                scan_depth_q <= ctx_depth_reject[current_q];
-            end else begin
-                scan_depth_q <= depth_block[issue_bx];
-            end
+    logic item_clk;
+
+    clock_gate u_item_gate (
+        .clk         (clk),
+        .enable      (loaded_q),
+        .test_enable (scan_en),
+        .gated_clk   (item_clk)
+    );
+
+    always_ff @(posedge item_clk) begin
+        scan_block_q      <= issue;
+        scan_tile_q       <= is_tile;
+        scan_release_q    <= ~is_tile & finish;
+        scan_ctx_q        <= current_q;
+        scan_bx_q         <= issue_bx;
+        scan_by_q         <= row_q;
+        scan_half_q       <= issue_half;
+        scan_raising_q    <= raising;
+        scan_edge_q       <= edge_out;
+        scan_edge_a_q     <= edge_a;
+        scan_edge_a3_q    <= edge_a3;
+        scan_edge_b_q     <= edge_b;
+        scan_edge_b3_q    <= edge_b3;
+        scan_row_offset_q <= row_offset;
+        // a TILE's context holds its tile number and clear depth here
+        if (is_tile) begin
+            scan_depth_q <= ctx_depth_reject[current_q];
+        end else begin
+            scan_depth_q <= depth_block[issue_bx];
         end
     end
 

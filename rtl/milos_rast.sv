@@ -65,6 +65,7 @@ module milos_rast #(
     tri_in u_tri_in (
         .clk                (clk),
         .rst_n              (rst_n),
+        .scan_en            (scan_en),
         .reset_early_q      (reset_early_q),
         .reset_q            (reset_q),
         .tri_valid          (tri_valid),
@@ -185,6 +186,7 @@ module milos_rast #(
     ) u_block_scan (
         .clk                (clk),
         .reset_q            (reset_q),
+        .scan_en            (scan_en),
         .setup_write        (setup_write),
         .setup_ctx          (setup_ctx),
         .setup_row          (setup_row),

@@ -5,6 +5,7 @@
 module tri_in (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         scan_en,
     input  logic         reset_early_q,
     input  logic         reset_q,
 
@@ -95,10 +96,17 @@ module tri_in (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (head_tri0) begin
-            tri0_q <= main_q[185:0];
-        end
+    logic tri0_clk;
+
+    clock_gate u_tri0_gate (
+        .clk         (clk),
+        .enable      (head_tri0),
+        .test_enable (scan_en),
+        .gated_clk   (tri0_clk)
+    );
+
+    always_ff @(posedge tri0_clk) begin
+        tri0_q <= main_q[185:0];
     end
 
     // ------------------------------------------------------------
@@ -135,10 +143,17 @@ module tri_in (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (push && main_valid_q && (skid_valid_q || !pop)) begin
-            skid_q <= beat;
-        end
+    logic skid_clk;
+
+    clock_gate u_skid_gate (
+        .clk         (clk),
+        .enable      (push & main_valid_q & (skid_valid_q | ~pop)),
+        .test_enable (scan_en),
+        .gated_clk   (skid_clk)
+    );
+
+    always_ff @(posedge skid_clk) begin
+        skid_q <= beat;
     end
 
     // ------------------------------------------------------------
