@@ -53,6 +53,24 @@ figure of a stage that the run did not reach.
      - \-
      - \-
      - 8,624
+   * - r02_back_half_timing, before
+     - 80489c8
+     - global placement
+     - -177.8
+     - -149.9
+     - \-
+     - \-
+     - \-
+     - 9,041
+   * - r02_back_half_timing, after
+     - 066e8e7
+     - global placement
+     - -50.6
+     - -2.3
+     - -9.5
+     - \-
+     - \-
+     - 8,615
 
 2. Records
 ==========
@@ -70,3 +88,6 @@ and the figures before and after.
    * - r01_first_full_synthesis.rst
      - cell counts by unit for the choice of ``COVERAGE_WIDTH``, first
        placed paths by unit for the RTL
+   * - r02_back_half_timing.rst
+     - one-compare maxima in the farthest-depth update, D1 sources chosen
+       in D0, row writes formed in W
