@@ -629,7 +629,10 @@ section 6.1, as if every quad were tested and written one at a time.
        sources that applies: the word in W, the word that left W at the edge
        that began the cycle, the clear depth when the row's clear bit is set,
        and the macro. A forwarding source applies only when it has the same
-       address and tile and wrote that row.
+       address and tile and holds that row, which the word that left W does
+       when it wrote the row and the word in W does when its quad covered the
+       row. Either way the value is the depth that the sequential order
+       gives.
    * - Older quad that did not write a row (no passing sample in that row, or
        write enable clear)
      - That row is taken from the next source in the order above.

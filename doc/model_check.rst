@@ -97,6 +97,29 @@ models were written, and the RTL follows them.
    register. A triangle, TILE or STATE passed to ``tri_setup`` before the
    reset is discarded there by the same reset.
 
+2.3 Differences in the RTL
+--------------------------
+
+The RTL departs from three of the decisions above for timing. None of them
+changes a result, but the model checks the decisions as written, not these
+forms.
+
+1. The word in W is forwarded for every row that its quad covered, not only
+   for the rows that it wrote (decision 2a). A covered row that was not
+   written holds the depth that was read, so the value is the same.
+
+2. The farthest-depth update runs over three cycles, W, H1 and H2, in place
+   of the single stage H (decision 4). W forms the maximum of each pixel's
+   samples and reads the old quad value and the block's other quad values,
+   taking over values that H1 and H2 are about to write. The quad and block
+   registers are both written at the end of H2, so the scanner sees the
+   block register change in the same cycle as with a single stage H.
+
+3. The raise counter takes the scanner's count one cycle late, and a flag
+   holds rejection off in that cycle, so the CV2 decrement also lands one
+   cycle later (decisions 5 and 7). Rejection stays off a cycle longer, which
+   is conservative.
+
 3. Packet protocol model
 =======================
 

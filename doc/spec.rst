@@ -176,8 +176,12 @@ clear at the same edge stays set.
 A quad in D1 takes each macro row from the youngest of three sources: the row
 word in W in the same cycle, the row word that left W at the edge that began
 the cycle, and the macro (or the clear depth for a cleared row). Each
-forwarding source must match the quad address, the epoch and the row, and must
-have written that row. No other write can be in flight, because the depth test
+forwarding source must match the quad address and the epoch. The word that
+left W serves only the rows that it wrote. The word in W serves every row
+that its quad covered, because a covered row that it did not write holds the
+depth that it read, which is the value the younger quad would read anyway.
+The source of each row is chosen in D0 and registered in each byte column, so
+that in D1 only the macro data arrives late. No other write can be in flight, because the depth test
 issues at most one quad per cycle and never stalls an issued quad.
 
 4. Block rejection
