@@ -121,7 +121,7 @@ forms.
    is conservative.
 
 3. Packet protocol model
-=======================
+========================
 
 The packet model runs ``tri_in`` cycle by cycle. In every cycle the source
 offers nothing or one of TRI0, TRI1, TILE, STATE and an unknown type,
