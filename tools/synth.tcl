@@ -28,8 +28,8 @@ foreach lef [concat $env(CELL_LEFS) $env(MACRO_LEF)] {
 set_dont_use $env(DONT_USE)
 
 # Placement loses 20 to 50 ps of the estimate on the wide datapaths, so
-# paths between registers are built 5% longer than the constraints say.
-set_layout_estimate -figures [list leak_price $env(LEAK_PRICE) derate 0.05]
+# paths between registers are built 10% longer than the constraints say.
+set_layout_estimate -figures [list leak_price $env(LEAK_PRICE) derate 0.10]
 
 # ------------------------------------------------------------
 # Registers and hierarchy
@@ -62,7 +62,9 @@ read_sdc -read_dir $env(SDC_HELPER_DIR) $env(SYNTH_SDC)
 # Synthesis
 # ------------------------------------------------------------
 
-synthesize -stages $out/stages
+# High effort finds smaller sums and selects that the derate then keeps
+# fast, for about twice the run time.
+synthesize -effort high -stages $out/stages
 
 write_netlist -flat -paths $out/$env(TOP).v
 write_register_record -flat $out/registers.tsv
