@@ -748,6 +748,10 @@ package milos_rast_test_pkg;
         isolated(t, $sformatf("strip on tile border %0d, %0d/256 px", i % 4, thick));
       end
 
+      test("latency_large_triangles");
+      for (int i = 0; i < 12; i++)
+        isolated(stimulus::large_triangle(random, 0, 'hFFFFFE, next_tag()), "large triangle");
+
       test("latency_with_ready_low");
       for (int i = 0; i < 6; i++)
         isolated(stimulus::random_triangle(random, 1, 24, 0, 'hFFFFFE, next_tag()),
@@ -862,6 +866,12 @@ package milos_rast_test_pkg;
       // merge enabled: the two pixel columns of one quad back to back
       send_triangle(stimulus::cover_box(4, 4, 4, 5, 'h400000, next_tag()));
       send_triangle(stimulus::cover_box(5, 5, 4, 5, 'h400000, next_tag()));
+      drain(8);
+      // farthest depths 0xFFFFFF: after one quad of a block is written near,
+      // the block's farthest depth still comes from its three other quads
+      send_triangle(stimulus::cover_box(8, 9, 8, 9, 'h100000, next_tag()));
+      drain(8);
+      send_triangle(stimulus::cover_box(8, 11, 8, 11, 'hFFFFFE, next_tag()));
       drain();
     endtask
 
@@ -1889,6 +1899,28 @@ package milos_rast_test_pkg;
       end
       send_state(COMPARE_LESS, 1, 1);
       drain();
+
+      test("farthest_depth_per_quad");
+      // Three quads of every block written near and one left at the clear
+      // depth, then a farther triangle over the tile: only the untouched
+      // quads pass, and their blocks must not be rejected. Each quad of a
+      // block is the untouched one in one of the four rounds.
+      for (int round = 0; round < 4; round++) begin
+        int ux, uy;
+        ux = round % 2;
+        uy = round / 2;
+        send_tile('hFFFFFF, 970 + round);
+        send_state(COMPARE_LESS, 1, 0);
+        for (int by = 0; by < 4; by++) begin
+          send_triangle(stimulus::cover_box(0, 15, 4 * by + 2 * (1 - uy), 4 * by + 2 * (1 - uy) + 1,
+                                            'h100000 + by, next_tag()));
+          for (int bx = 0; bx < 4; bx++)
+            send_triangle(stimulus::cover_box(4 * bx + 2 * (1 - ux), 4 * bx + 2 * (1 - ux) + 1,
+                                              4 * by + 2 * uy, 4 * by + 2 * uy + 1, 'h100000 + bx, next_tag()));
+        end
+        send_triangle(stimulus::cover_box(0, 15, 0, 15, 'h800000, next_tag()));
+        drain(8);
+      end
 
       test("r10_tile_behind_cleared_write");
       for (int i = 0; i < 12; i++) begin
