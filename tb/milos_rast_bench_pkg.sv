@@ -49,14 +49,6 @@ package milos_rast_bench_pkg;
       return low + int'(next() % span);
     endfunction
 
-    function longint wide_range(longint low, longint high);
-      longint unsigned span;
-      span = 64'(high - low) + 1;
-      if (span == 0)
-        return longint'(next());
-      return low + longint'(next() % span);
-    endfunction
-
     function bit chance(int percent);
       return range(0, 99) < percent;
     endfunction
@@ -357,12 +349,10 @@ package milos_rast_bench_pkg;
 
     // quad_ready history
     int        last_ready_low;
-    bit        timing_checks;
 
     function new(rast_model model);
       this.model = model;
-      timing_checks = 1;
-      verbose = $test$plusargs("verbose");
+      verbose    = $test$plusargs("verbose");
       reset();
     endfunction
 
@@ -632,8 +622,6 @@ package milos_rast_bench_pkg;
 
     function void check_merges();
       int oj, og, h, y, upper, lower, next_head, previous_head;
-      if (!timing_checks)
-        return;
 
       for (oj = 0; oj < outputs.size(); oj++) begin
         if (outputs[oj].marker || outputs[oj].head < 0)

@@ -446,7 +446,8 @@ package milos_rast_test_pkg;
         bx    = random.range(0, 12);
         by    = random.range(0, 12);
         depth = random.range(0, 'hFFFFFF);
-        t = stimulus::half_plane(x0, y0, x1, y1, bx, bx + random.range(0, 3), by, by + random.range(0, 3), depth, next_tag());
+        t = stimulus::half_plane(x0, y0, x1, y1, bx, bx + random.range(0, 3), by, by + random.range(0, 3),
+                                 depth, next_tag());
         u = stimulus::half_plane(x1, y1, x0, y0, t.x_min, t.x_max, t.y_min, t.y_max,
                                  random.chance(50) ? depth : random.range(0, 'hFFFFFF), next_tag());
         send_triangle(t, gap);
@@ -1183,7 +1184,8 @@ package milos_rast_test_pkg;
       // every corner of every block at distances 1 to 4
       send_tile('hFFFFFF, 50);
       send_state(COMPARE_ALWAYS, 1, 0);
-      send_triangle(stimulus::with_plane_at(stimulus::cover_box(0, 15, 0, 15, 0, next_tag()), 8, 8, 'h400000, 'h2345, -'h1234));
+      send_triangle(stimulus::with_plane_at(stimulus::cover_box(0, 15, 0, 15, 0, next_tag()), 8, 8, 'h400000,
+                                            'h2345, -'h1234));
       send_state(COMPARE_LESS, 1, 1);
       for (int block = 0; block < 16; block++)
         for (int corner = 0; corner < 4; corner++)
@@ -1225,13 +1227,14 @@ package milos_rast_test_pkg;
 
           // stored depths: a sloped plane over the region
           send_state(COMPARE_ALWAYS, 1, 0);
-          base = stimulus::with_plane_at(stimulus::cover_box(rx, rx + 7, ry, ry + 7, 0, next_tag()), rx + 4, ry + 4, 'h800000, gx, gy);
+          base = stimulus::with_plane_at(stimulus::cover_box(rx, rx + 7, ry, ry + 7, 0, next_tag()), rx + 4, ry + 4,
+                                         'h800000, gx, gy);
           send_triangle(base);
 
           // crossing plane, equal plane and a flat depth under test
           send_state(compare, write, combo % 3 == 0);
-          crossing = stimulus::with_plane_at(stimulus::cover_box(rx, rx + 7, ry, ry + 7, 0, next_tag()), rx + 4, ry + 4, 'h800000,
-                                             -gx, gy + 'h1000);
+          crossing = stimulus::with_plane_at(stimulus::cover_box(rx, rx + 7, ry, ry + 7, 0, next_tag()), rx + 4, ry + 4,
+                                             'h800000, -gx, gy + 'h1000);
           send_triangle(crossing);
           equal = base;
           equal.tag = next_tag();
@@ -1550,7 +1553,8 @@ package milos_rast_test_pkg;
         end
         e.a  = a;
         e.b  = b;
-        e.c  = -(a * stimulus::sample_x(random.range(2, 13), random.range(0, 3)) + b * stimulus::sample_y(random.range(2, 13), random.range(0, 3)));
+        e.c  = -(a * stimulus::sample_x(random.range(2, 13), random.range(0, 3))
+                 + b * stimulus::sample_y(random.range(2, 13), random.range(0, 3)));
         far1.a = 0;  far1.b = 1;  far1.c = 64'sd1 <<< 37;
         far2.a = 1;  far2.b = 0;  far2.c = 64'sd1 <<< 37;
         t = stimulus::from_edges(e, far1, far2, 0, 15, 0, 15, next_tag());
@@ -1815,7 +1819,8 @@ package milos_rast_test_pkg;
         qy = random.range(0, 7);
         // first half of quad Q at the end of a tile, the other half after an empty tile
         t = stimulus::half_plane(2 * qx * 256 + 256, 2 * qy * 256, 2 * qx * 256 + 256, 2 * qy * 256 + 512,
-                                 i % 3 == 0 ? 0 : 2 * qx, 2 * qx + 1, i % 3 == 0 ? 0 : 2 * qy, 2 * qy + 1, 'h300000, next_tag());
+                                 i % 3 == 0 ? 0 : 2 * qx, 2 * qx + 1, i % 3 == 0 ? 0 : 2 * qy, 2 * qy + 1,
+                                 'h300000, next_tag());
         u = stimulus::half_plane(2 * qx * 256 + 256, 2 * qy * 256 + 512, 2 * qx * 256 + 256, 2 * qy * 256,
                                  2 * qx, 2 * qx + 1, 2 * qy, 2 * qy + 1, 'h300000, next_tag());
         send_tile('hFFFFFF, 920);
@@ -1831,8 +1836,9 @@ package milos_rast_test_pkg;
       send_tile('h800000, 930);
       send_state(COMPARE_LESS, 1, 1);
       for (int i = 0; i < 6; i++)
-        send_triangle(stimulus::with_plane_at(stimulus::random_triangle(random, 6, 24, 0, 'hFFFFFF, next_tag()), 8, 8, 'h600000 - i * 'h10000,
-                                              random.range(-'h20000, 'h20000), random.range(-'h20000, 'h20000)));
+        send_triangle(stimulus::with_plane_at(stimulus::random_triangle(random, 6, 24, 0, 'hFFFFFF, next_tag()), 8, 8,
+                                              'h600000 - i * 'h10000, random.range(-'h20000, 'h20000),
+                                              random.range(-'h20000, 'h20000)));
       drain(8);
       // the same planes under EQUAL, with the tile cleared to a depth on the slope
       send_tile('h800000, 931);
@@ -1888,8 +1894,8 @@ package milos_rast_test_pkg;
           2: begin gx = (64'sd1 <<< 32) - 1; gy = 3; end
           default: begin gx = random.range(-'h1000000, 'h1000000); gy = random.range(-'h1000000, 'h1000000); end
         endcase
-        t = stimulus::with_plane_at(stimulus::cover_box(2 * qx, 2 * qx + 1, 2 * qy, 2 * qy + 1, 0, 0), 2 * qx + 1, 2 * qy + 1,
-                                    'h800000, gx, gy);
+        t = stimulus::with_plane_at(stimulus::cover_box(2 * qx, 2 * qx + 1, 2 * qy, 2 * qy + 1, 0, 0),
+                                    2 * qx + 1, 2 * qy + 1, 'h800000, gx, gy);
         for (int s = 0; s < 16; s++) begin
           send_tile(stimulus::depth(t, 2 * qx + (s / 4) % 2, 2 * qy + s / 8, s % 4), 950 + s);
           send_state(COMPARE_EQUAL, 0, 0);
