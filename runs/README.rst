@@ -71,6 +71,15 @@ figure of a stage that the run did not reach.
      - \-
      - \-
      - 8,615
+   * - r03_front_half_timing, committed
+     - 6f753b8
+     - global placement
+     - -29.3
+     - -0.4
+     - -10.0
+     - \-
+     - \-
+     - 8,065
 
 2. Records
 ==========
@@ -91,3 +100,7 @@ and the figures before and after.
    * - r02_back_half_timing.rst
      - one-compare maxima in the farthest-depth update, D1 sources chosen
        in D0, row writes formed in W
+   * - r03_front_half_timing.rst
+     - first row read from the context, CV1 and D0 terms formed a cycle
+       after setup, 32-bit block edge bound, clock gates on the scanner and
+       input registers, synthesis at high effort with a 10% derate
