@@ -561,7 +561,7 @@ package milos_rast_test_pkg;
     // one isolated triangle, latency checked once it has drained
     // With ready_low, quad_ready stays low until well after the first word is
     // due: an empty output register can still take the oldest slot.
-    task isolated(triangle_t t, string label, bit occluded = 0, bit ready_low = 0);
+    task isolated(triangle_t t, string label, bit occluded = 0, bit ready_low = 0, bit first_block_visible = 0);
       int index, latency, bx, by;
       bit nominal;
       // a flat depth that passes everywhere, so that the first covered quad is sent
@@ -598,6 +598,9 @@ package milos_rast_test_pkg;
                                     latency, LATENCY_NOMINAL, index, label));
 
       // first block of the box holds a covered sample: the schedule's 12 cycles
+      if (first_block_visible && latency != LATENCY_NOMINAL)
+        bench_fail(cycle, $sformatf("latency %0d, not %0d, with a covered sample in the first block issued: triangle %0d, %s",
+                                    latency, LATENCY_NOMINAL, index, label));
       if (occluded)
         return;
       bx = t.x_min / 4;
@@ -788,8 +791,10 @@ package milos_rast_test_pkg;
         t = stimulus::cover_box(0, 15, 0, 15, farthest + i % 2, next_tag());
         if (i % 4 >= 2)
           t = stimulus::with_flat_depth(stimulus::random_triangle(random, 40, 64, 0, 0, t.tag), farthest + i % 2);
+        // hidden columns are rejected in the row test of the first row, so
+        // the first block issued is the first visible one
         isolated(t, $sformatf("behind depths up to 0x%06h over %0d block rows and %0d block columns",
-                              farthest, rows, columns), 1);
+                              farthest, rows, columns), 1, 0, columns > 0 && i % 4 < 2);
         // one nearer than the farthest: the block holding it must not be rejected
         send_triangle(stimulus::cover_box(0, 15, 0, 15, farthest - 1, next_tag()));
         drain(8);
@@ -1908,14 +1913,15 @@ package milos_rast_test_pkg;
 
       test("farthest_depth_per_quad");
       // Three quads of every block written near and one left at the clear
-      // depth, then a farther triangle over the tile: only the untouched
-      // quads pass, and their blocks must not be rejected. Each quad of a
-      // block is the untouched one in one of the four rounds.
+      // depth, then a triangle over the tile just in front of the clear
+      // depth: only the untouched quads pass, and their blocks must not be
+      // rejected. Each quad of a block is the untouched one in one round.
       for (int round = 0; round < 4; round++) begin
-        int ux, uy;
-        ux = round % 2;
-        uy = round / 2;
-        send_tile('hFFFFFF, 970 + round);
+        int ux, uy, clear;
+        ux    = round % 2;
+        uy    = round / 2;
+        clear = round == 0 ? 'hFFFFFF : random.range('h900000, 'hFFFFFF);
+        send_tile(clear, 970 + round);
         send_state(COMPARE_LESS, 1, 0);
         for (int by = 0; by < 4; by++) begin
           send_triangle(stimulus::cover_box(0, 15, 4 * by + 2 * (1 - uy), 4 * by + 2 * (1 - uy) + 1,
@@ -1924,7 +1930,8 @@ package milos_rast_test_pkg;
             send_triangle(stimulus::cover_box(4 * bx + 2 * (1 - ux), 4 * bx + 2 * (1 - ux) + 1,
                                               4 * by + 2 * uy, 4 * by + 2 * uy + 1, 'h100000 + bx, next_tag()));
         end
-        send_triangle(stimulus::cover_box(0, 15, 0, 15, 'h800000, next_tag()));
+        // one below the clear depth, so a farthest depth off by any amount rejects
+        send_triangle(stimulus::cover_box(0, 15, 0, 15, clear - 1, next_tag()));
         drain(8);
       end
 
