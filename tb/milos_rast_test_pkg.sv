@@ -770,8 +770,8 @@ package milos_rast_test_pkg;
         int        rows, columns, x_max, y_max, depth, farthest;
         longint    gx, gy;
         triangle_t occluder;
-        rows     = i % 2 ? random.range(1, 3) : 0;
-        columns  = rows ? 0 : random.range(1, 3);
+        rows     = i % 2 ? (i % 4 == 1 ? i / 4 + 1 : random.range(1, 3)) : 0;
+        columns  = rows ? 0 : (i % 4 == 0 ? i / 4 + 1 : random.range(1, 3));
         x_max    = columns ? 4 * columns - 1 : 15;
         y_max    = rows ? 4 * rows - 1 : 15;
         depth    = random.range('h100000, 'hE00000);
@@ -1915,12 +1915,13 @@ package milos_rast_test_pkg;
       // Three quads of every block written near and one left at the clear
       // depth, then a triangle over the tile just in front of the clear
       // depth: only the untouched quads pass, and their blocks must not be
-      // rejected. Each quad of a block is the untouched one in one round.
-      for (int round = 0; round < 4; round++) begin
+      // rejected. Each quad of a block is the untouched one in one round with
+      // the clear depth 0xFFFFFF and in one with a random clear depth.
+      for (int round = 0; round < 8; round++) begin
         int ux, uy, clear;
         ux    = round % 2;
-        uy    = round / 2;
-        clear = round == 0 ? 'hFFFFFF : random.range('h900000, 'hFFFFFF);
+        uy    = (round / 2) % 2;
+        clear = round < 4 ? 'hFFFFFF : random.range('h900000, 'hFFFFFF);
         send_tile(clear, 970 + round);
         send_state(COMPARE_LESS, 1, 0);
         for (int by = 0; by < 4; by++) begin
