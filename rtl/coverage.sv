@@ -46,7 +46,7 @@ module coverage #(
     output logic [1:0]         cover_by,
     output logic [3:0]         cover_quads,
     output logic [15:0]        cover_mask        [0:3],
-    output logic signed [38:0] cover_base        [0:3],
+    output logic signed [39:0] cover_base        [0:3],
 
     // raising quads that turned out empty
     output logic [2:0]         cover_raise_sub
@@ -62,7 +62,7 @@ module coverage #(
     // stay below 2^31, so the sum fits 25 bits and needs no saturation.
 
     logic signed [24:0] row_sum    [0:15][0:2];
-    logic signed [38:0] quad_base  [0:3];
+    logic signed [39:0] quad_base  [0:3];
     logic [COVERAGE_WIDTH-1:0] column_mask;
     logic [3:0]         row_mask;
 
@@ -102,9 +102,11 @@ module coverage #(
         assign row_mask[p] = (pixel_y >= ctx_y_min[scan_ctx_q]) & (pixel_y <= ctx_y_max[scan_ctx_q]);
     end
 
-    // Quad base depths, saturated to 39 bits. The scanner's value is the
+    // Quad base depths, saturated to 40 bits. The scanner's value is the
     // block origin with the rounding half, and quad slot q = 2 * column + row
-    // adds two pixels per quad column and row.
+    // adds two pixels per quad column and row. The queue adds a quad step of
+    // up to 2^37 to the origin, and D0 adds less than 2^37 to a base, so a
+    // saturated value still clamps the same way.
     logic signed [37:0] quad_step [0:3];
 
     assign quad_step[0] = '0;
@@ -118,12 +120,12 @@ module coverage #(
         assign base = 45'(scan_depth_q) + 45'(quad_step[q]);
 
         always_comb begin
-            if (base > 45'sh3F_FFFF_FFFF) begin
-                quad_base[q] = 39'sh3F_FFFF_FFFF;
-            end else if (base < -45'sh40_0000_0000) begin
-                quad_base[q] = -39'sh40_0000_0000;
+            if (base > 45'sh7F_FFFF_FFFF) begin
+                quad_base[q] = 40'sh7F_FFFF_FFFF;
+            end else if (base < -45'sh80_0000_0000) begin
+                quad_base[q] = -40'sh80_0000_0000;
             end else begin
-                quad_base[q] = 39'(base);
+                quad_base[q] = 40'(base);
             end
         end
     end
@@ -133,7 +135,7 @@ module coverage #(
     // ============================================================
 
     logic signed [24:0] row_sum_q     [0:15][0:2];
-    logic signed [38:0] quad_base_q   [0:3];
+    logic signed [39:0] quad_base_q   [0:3];
     logic [COVERAGE_WIDTH-1:0] column_mask_q;
     logic [3:0]         row_mask_q;
     logic               cv2_valid_q;
@@ -162,7 +164,7 @@ module coverage #(
         end
     end
 
-    // TILE data rides in the quad base fields
+    // A TILE's tile number and clear depth ride in the origin field
     always_ff @(posedge sums_clk) begin
         row_sum_q     <= row_sum;
         column_mask_q <= column_mask;
@@ -176,8 +178,8 @@ module coverage #(
         cv2_raising_q <= scan_raising_q;
         cv2_edge_a_q  <= scan_edge_a_q;
         if (scan_tile_q) begin
-            quad_base_q[0] <= 39'({15'd0, scan_depth_q[23:0]});
-            quad_base_q[1] <= 39'({23'd0, scan_depth_q[39:24]});
+            quad_base_q[0] <= scan_depth_q[39:0];
+            quad_base_q[1] <= quad_base[1];
             quad_base_q[2] <= quad_base[2];
             quad_base_q[3] <= quad_base[3];
         end else begin

@@ -13,7 +13,11 @@ module depth_interp (
     input  logic [5:0]         issue_quad,
     input  logic [15:0]        issue_coverage,
     input  logic               issue_ctx,
-    input  logic signed [38:0] issue_base,
+    input  logic signed [40:0] issue_base,
+    input  logic signed [32:0] issue_dzdx,
+    input  logic signed [32:0] issue_dzdy,
+    input  logic signed [33:0] issue_dzdsum,
+    input  logic signed [36:0] issue_sample_offset [0:3],
     input  logic [23:0]        issue_clear_depth,
     input  logic [15:0]        issue_tile_number,
 
@@ -23,10 +27,6 @@ module depth_interp (
     input  logic               ctx_write_enable  [0:1],
     input  logic               ctx_merge_enable  [0:1],
     input  logic               ctx_raising       [0:1],
-    input  logic signed [32:0] ctx_dzdx          [0:1],
-    input  logic signed [32:0] ctx_dzdy          [0:1],
-    input  logic signed [33:0] ctx_dzdsum        [0:1],
-    input  logic signed [36:0] ctx_sample_offset [0:1][0:3],
 
     // D1 stage registers
     output logic               d1_valid,
@@ -48,28 +48,29 @@ module depth_interp (
     // ============================================================
 
     // Sample 4p + s is the quad base, the step to pixel p and the offset of
-    // sample s. The quad base holds the rounding half, so the depth is the
-    // sum shifted right by 11 and clamped.
+    // sample s, all held in the queue's head registers. The quad base holds
+    // the rounding half, so the depth is the sum shifted right by 11 and
+    // clamped. The sum stays below 2^40 in magnitude.
 
-    logic signed [39:0] pixel_step [0:3];
+    logic signed [40:0] pixel_step [0:3];
     logic [23:0]        depth      [0:15];
 
     assign pixel_step[0] = '0;
-    assign pixel_step[1] = 40'(ctx_dzdx[issue_ctx]) <<< 3;
-    assign pixel_step[2] = 40'(ctx_dzdy[issue_ctx]) <<< 3;
-    assign pixel_step[3] = 40'(ctx_dzdsum[issue_ctx]) <<< 3;
+    assign pixel_step[1] = 41'(issue_dzdx) <<< 3;
+    assign pixel_step[2] = 41'(issue_dzdy) <<< 3;
+    assign pixel_step[3] = 41'(issue_dzdsum) <<< 3;
 
     for (genvar t = 0; t < 16; t++) begin : g_sample
-        logic signed [39:0] numerator;
-        logic signed [28:0] rounded;
+        logic signed [40:0] numerator;
+        logic signed [29:0] rounded;
 
-        assign numerator = 40'(issue_base) + pixel_step[t / 4] + 40'(ctx_sample_offset[issue_ctx][t % 4]);
-        assign rounded   = 29'(numerator >>> 11);
+        assign numerator = issue_base + pixel_step[t / 4] + 41'(issue_sample_offset[t % 4]);
+        assign rounded   = 30'(numerator >>> 11);
 
         always_comb begin
-            if (rounded[28]) begin
+            if (rounded[29]) begin
                 depth[t] = 24'd0;
-            end else if (rounded[27:24] != 4'd0) begin
+            end else if (rounded[28:24] != 5'd0) begin
                 depth[t] = 24'hFFFFFF;
             end else begin
                 depth[t] = rounded[23:0];

@@ -244,7 +244,7 @@ module milos_rast #(
     logic [1:0]         cover_by;
     logic [3:0]         cover_quads;
     logic [15:0]        cover_mask        [0:3];
-    logic signed [38:0] cover_base        [0:3];
+    logic signed [39:0] cover_base        [0:3];
     logic [2:0]         cover_raise_sub;
 
     coverage #(
@@ -300,37 +300,50 @@ module milos_rast #(
     logic [5:0]         issue_quad;
     logic [15:0]        issue_coverage;
     logic               issue_ctx;
-    logic signed [38:0] issue_base;
+    logic signed [40:0] issue_base;
+    logic signed [32:0] issue_dzdx;
+    logic signed [32:0] issue_dzdy;
+    logic signed [33:0] issue_dzdsum;
+    logic signed [36:0] issue_sample_offset [0:3];
     logic [23:0]        issue_clear_depth;
     logic [15:0]        issue_tile_number;
 
     quad_queue u_quad_queue (
-        .clk                (clk),
-        .reset_q            (reset_q),
-        .scan_valid_q       (scan_valid_q),
-        .scan_block_q       (scan_block_q),
-        .scan_tile_q        (scan_tile_q),
-        .scan_allow         (scan_allow),
-        .cover_valid        (cover_valid),
-        .cover_block        (cover_block),
-        .cover_tile         (cover_tile),
-        .cover_release      (cover_release),
-        .cover_ctx          (cover_ctx),
-        .cover_bx           (cover_bx),
-        .cover_by           (cover_by),
-        .cover_quads        (cover_quads),
-        .cover_mask         (cover_mask),
-        .cover_base         (cover_base),
-        .queue_release_mask (queue_release_mask),
-        .issue_allow        (issue_allow),
-        .issue_valid        (issue_valid),
-        .issue_tile         (issue_tile),
-        .issue_quad         (issue_quad),
-        .issue_coverage     (issue_coverage),
-        .issue_ctx          (issue_ctx),
-        .issue_base         (issue_base),
-        .issue_clear_depth  (issue_clear_depth),
-        .issue_tile_number  (issue_tile_number)
+        .clk                 (clk),
+        .reset_q             (reset_q),
+        .scan_en             (scan_en),
+        .scan_valid_q        (scan_valid_q),
+        .scan_block_q        (scan_block_q),
+        .scan_tile_q         (scan_tile_q),
+        .scan_allow          (scan_allow),
+        .cover_valid         (cover_valid),
+        .cover_block         (cover_block),
+        .cover_tile          (cover_tile),
+        .cover_release       (cover_release),
+        .cover_ctx           (cover_ctx),
+        .cover_bx            (cover_bx),
+        .cover_by            (cover_by),
+        .cover_quads         (cover_quads),
+        .cover_mask          (cover_mask),
+        .cover_base          (cover_base),
+        .ctx_dzdx            (ctx_dzdx),
+        .ctx_dzdy            (ctx_dzdy),
+        .ctx_dzdsum          (ctx_dzdsum),
+        .ctx_sample_offset   (ctx_sample_offset),
+        .queue_release_mask  (queue_release_mask),
+        .issue_allow         (issue_allow),
+        .issue_valid         (issue_valid),
+        .issue_tile          (issue_tile),
+        .issue_quad          (issue_quad),
+        .issue_coverage      (issue_coverage),
+        .issue_ctx           (issue_ctx),
+        .issue_base          (issue_base),
+        .issue_dzdx          (issue_dzdx),
+        .issue_dzdy          (issue_dzdy),
+        .issue_dzdsum        (issue_dzdsum),
+        .issue_sample_offset (issue_sample_offset),
+        .issue_clear_depth   (issue_clear_depth),
+        .issue_tile_number   (issue_tile_number)
     );
 
     assign release_mask = scan_release_mask | queue_release_mask;
@@ -349,38 +362,38 @@ module milos_rast #(
     logic [23:0]        sample_depth      [0:15];
 
     depth_interp u_depth_interp (
-        .clk               (clk),
-        .reset_q           (reset_q),
-        .scan_en           (scan_en),
-        .issue_valid       (issue_valid),
-        .issue_tile        (issue_tile),
-        .issue_quad        (issue_quad),
-        .issue_coverage    (issue_coverage),
-        .issue_ctx         (issue_ctx),
-        .issue_base        (issue_base),
-        .issue_clear_depth (issue_clear_depth),
-        .issue_tile_number (issue_tile_number),
-        .ctx_tag           (ctx_tag),
-        .ctx_compare       (ctx_compare),
-        .ctx_write_enable  (ctx_write_enable),
-        .ctx_merge_enable  (ctx_merge_enable),
-        .ctx_raising       (ctx_raising),
-        .ctx_dzdx          (ctx_dzdx),
-        .ctx_dzdy          (ctx_dzdy),
-        .ctx_dzdsum        (ctx_dzdsum),
-        .ctx_sample_offset (ctx_sample_offset),
-        .d1_valid          (d1_valid),
-        .d1_tile           (d1_tile),
-        .d1_quad           (d1_quad),
-        .d1_coverage       (d1_coverage),
-        .d1_tag            (d1_tag),
-        .d1_compare        (d1_compare),
-        .d1_write_enable   (d1_write_enable),
-        .d1_merge_enable   (d1_merge_enable),
-        .d1_raising        (d1_raising),
-        .d1_clear_depth    (d1_clear_depth),
-        .d1_tile_number    (d1_tile_number),
-        .sample_depth      (sample_depth)
+        .clk                 (clk),
+        .reset_q             (reset_q),
+        .scan_en             (scan_en),
+        .issue_valid         (issue_valid),
+        .issue_tile          (issue_tile),
+        .issue_quad          (issue_quad),
+        .issue_coverage      (issue_coverage),
+        .issue_ctx           (issue_ctx),
+        .issue_base          (issue_base),
+        .issue_dzdx          (issue_dzdx),
+        .issue_dzdy          (issue_dzdy),
+        .issue_dzdsum        (issue_dzdsum),
+        .issue_sample_offset (issue_sample_offset),
+        .issue_clear_depth   (issue_clear_depth),
+        .issue_tile_number   (issue_tile_number),
+        .ctx_tag             (ctx_tag),
+        .ctx_compare         (ctx_compare),
+        .ctx_write_enable    (ctx_write_enable),
+        .ctx_merge_enable    (ctx_merge_enable),
+        .ctx_raising         (ctx_raising),
+        .d1_valid            (d1_valid),
+        .d1_tile             (d1_tile),
+        .d1_quad             (d1_quad),
+        .d1_coverage         (d1_coverage),
+        .d1_tag              (d1_tag),
+        .d1_compare          (d1_compare),
+        .d1_write_enable     (d1_write_enable),
+        .d1_merge_enable     (d1_merge_enable),
+        .d1_raising          (d1_raising),
+        .d1_clear_depth      (d1_clear_depth),
+        .d1_tile_number      (d1_tile_number),
+        .sample_depth        (sample_depth)
     );
 
     // ============================================================

@@ -5,6 +5,7 @@
 module quad_queue (
     input  logic               clk,
     input  logic               reset_q,
+    input  logic               scan_en,
 
     // items in CV1 and CV2, for the scanner's credit
     input  logic               scan_valid_q,
@@ -22,7 +23,13 @@ module quad_queue (
     input  logic [1:0]         cover_by,
     input  logic [3:0]         cover_quads,
     input  logic [15:0]        cover_mask        [0:3],
-    input  logic signed [38:0] cover_base        [0:3],
+    input  logic signed [39:0] cover_base        [0:3],
+
+    // context registers
+    input  logic signed [32:0] ctx_dzdx          [0:1],
+    input  logic signed [32:0] ctx_dzdy          [0:1],
+    input  logic signed [33:0] ctx_dzdsum        [0:1],
+    input  logic signed [36:0] ctx_sample_offset [0:1][0:3],
 
     // contexts whose last item has left D0
     output logic [1:0]         queue_release_mask,
@@ -34,7 +41,11 @@ module quad_queue (
     output logic [5:0]         issue_quad,
     output logic [15:0]        issue_coverage,
     output logic               issue_ctx,
-    output logic signed [38:0] issue_base,
+    output logic signed [40:0] issue_base,
+    output logic signed [32:0] issue_dzdx,
+    output logic signed [32:0] issue_dzdy,
+    output logic signed [33:0] issue_dzdsum,
+    output logic signed [36:0] issue_sample_offset [0:3],
     output logic [23:0]        issue_clear_depth,
     output logic [15:0]        issue_tile_number
 );
@@ -45,7 +56,10 @@ module quad_queue (
     // Entries
     // ============================================================
 
-    // Entry 0 is always the head, so D0 reads it without a pointer mux.
+    // Entry 0 is always the head, so D0 reads it without a pointer mux. An
+    // entry holds the block origin depth, from which the head registers
+    // form each quad's base. A TILE holds its tile number and clear depth
+    // in the origin field.
     logic [2:0]         count_q;
     logic               entry_tile_q    [0:ENTRIES-1];
     logic               entry_ctx_q     [0:ENTRIES-1];
@@ -53,7 +67,7 @@ module quad_queue (
     logic [1:0]         entry_by_q      [0:ENTRIES-1];
     logic [3:0]         entry_quads_q   [0:ENTRIES-1];
     logic [15:0]        entry_mask_q    [0:ENTRIES-1][0:3];
-    logic signed [38:0] entry_base_q    [0:ENTRIES-1][0:3];
+    logic signed [39:0] entry_origin_q  [0:ENTRIES-1];
     logic [1:0]         entry_release_q [0:ENTRIES-1];
 
     // ============================================================
@@ -79,9 +93,8 @@ module quad_queue (
     assign issue_quad        = {entry_by_q[0], pick[0], entry_bx_q[0], pick[1]};
     assign issue_coverage    = entry_mask_q[0][pick];
     assign issue_ctx         = entry_ctx_q[0];
-    assign issue_base        = entry_base_q[0][pick];
-    assign issue_clear_depth = entry_base_q[0][0][23:0];
-    assign issue_tile_number = entry_base_q[0][1][15:0];
+    assign issue_clear_depth = entry_origin_q[0][23:0];
+    assign issue_tile_number = entry_origin_q[0][39:24];
 
     // ============================================================
     // Write and release
@@ -126,7 +139,7 @@ module quad_queue (
                 for (int q = 0; q < 4; q++) begin
                     entry_mask_q[e][q] <= cover_tile ? 16'd0 : cover_mask[q];
                 end
-                entry_base_q[e]    <= cover_base;
+                entry_origin_q[e]  <= cover_base[0];
                 entry_release_q[e] <= cover_release ? cover_release_mask : 2'b00;
             end else if (pop) begin
                 if (e < ENTRIES - 1) begin
@@ -136,7 +149,7 @@ module quad_queue (
                     entry_by_q[e]      <= entry_by_q[e + 1];
                     entry_quads_q[e]   <= entry_quads_q[e + 1];
                     entry_mask_q[e]    <= entry_mask_q[e + 1];
-                    entry_base_q[e]    <= entry_base_q[e + 1];
+                    entry_origin_q[e]  <= entry_origin_q[e + 1];
                     entry_release_q[e] <= entry_release_q[e + 1] | ((release_only && kept == 3'(e + 1)) ? cover_release_mask : 2'b00);
                 end
             end else begin
@@ -149,6 +162,98 @@ module quad_queue (
             end
         end
     end
+
+    // ============================================================
+    // Head registers
+    // ============================================================
+
+    // D0 reads the base of the quad that it issues and the depth terms of
+    // its context from registers, which take them in the cycle before: from
+    // the item in CV2 when it becomes the head, from entry 1 at a pop, and
+    // from the head itself for its next quad. The context of a queued item
+    // is not written again before the item has left D0.
+    logic               load_cover;
+    logic               load_next;
+    logic               base_load;
+    logic               terms_load;
+    logic               terms_ctx;
+    logic [1:0]         cover_pick;
+    logic [1:0]         next_pick;
+    logic [1:0]         left_pick;
+    logic [1:0]         step_slot;
+    logic signed [39:0] step_origin;
+    logic signed [32:0] step_dzdx;
+    logic signed [32:0] step_dzdy;
+    logic signed [33:0] step_dzdsum;
+    logic signed [37:0] quad_step;
+    logic signed [40:0] next_base;
+
+    logic signed [40:0] head_base_q;
+    logic signed [32:0] head_dzdx_q;
+    logic signed [32:0] head_dzdy_q;
+    logic signed [33:0] head_dzdsum_q;
+    logic signed [36:0] head_offset_q [0:3];
+    logic               base_clk;
+    logic               terms_clk;
+
+    assign load_cover = cover_valid & (write_index == 3'd0);
+    assign load_next  = pop & ~load_cover;
+    assign base_load  = load_cover | issue_valid;
+    assign terms_load = load_cover | load_next;
+    assign terms_ctx  = load_cover ? cover_ctx : entry_ctx_q[1];
+
+    assign cover_pick = cover_quads[0] ? 2'd0 : cover_quads[1] ? 2'd1 : cover_quads[2] ? 2'd2 : 2'd3;
+    assign next_pick  = entry_quads_q[1][0] ? 2'd0 : entry_quads_q[1][1] ? 2'd1 : entry_quads_q[1][2] ? 2'd2 : 2'd3;
+    assign left_pick  = head_left[1] ? 2'd1 : head_left[2] ? 2'd2 : 2'd3;
+
+    // quad slot q = 2 * column + row, two pixels per quad column and row
+    assign step_origin = load_next ? entry_origin_q[1] : entry_origin_q[0];
+    assign step_dzdx   = load_next ? ctx_dzdx[entry_ctx_q[1]] : head_dzdx_q;
+    assign step_dzdy   = load_next ? ctx_dzdy[entry_ctx_q[1]] : head_dzdy_q;
+    assign step_dzdsum = load_next ? ctx_dzdsum[entry_ctx_q[1]] : head_dzdsum_q;
+    assign step_slot   = load_next ? next_pick : left_pick;
+
+    always_comb begin
+        case (step_slot)
+            2'd0:    quad_step = '0;
+            2'd1:    quad_step = 38'(step_dzdy) <<< 4;
+            2'd2:    quad_step = 38'(step_dzdx) <<< 4;
+            default: quad_step = 38'(step_dzdsum) <<< 4;
+        endcase
+    end
+
+    assign next_base = load_cover ? 41'(cover_base[cover_pick]) : 41'(step_origin) + 41'(quad_step);
+
+    clock_gate u_base_gate (
+        .clk         (clk),
+        .enable      (base_load),
+        .test_enable (scan_en),
+        .gated_clk   (base_clk)
+    );
+
+    clock_gate u_terms_gate (
+        .clk         (clk),
+        .enable      (terms_load),
+        .test_enable (scan_en),
+        .gated_clk   (terms_clk)
+    );
+
+    always_ff @(posedge base_clk) begin
+        head_base_q <= next_base;
+    end
+
+    always_ff @(posedge terms_clk) begin
+        head_dzdx_q   <= ctx_dzdx[terms_ctx];
+        head_dzdy_q   <= ctx_dzdy[terms_ctx];
+        head_dzdsum_q <= ctx_dzdsum[terms_ctx];
+        head_offset_q <= ctx_sample_offset[terms_ctx];
+    end
+
+    assign issue_base          = head_base_q;
+    assign issue_dzdx          = head_dzdx_q;
+    assign issue_dzdy          = head_dzdy_q;
+    assign issue_dzdsum        = head_dzdsum_q;
+    assign issue_sample_offset = head_offset_q;
 
     // ============================================================
     // Scanner credit
