@@ -558,9 +558,9 @@ package milos_rast_test_pkg;
 
     int worst_latency = 0;
 
-    // one isolated triangle, latency checked once it has drained
-    // With ready_low, quad_ready stays low until well after the first word is
-    // due: an empty output register can still take the oldest slot.
+    // One isolated triangle, its latency checked once it has drained. With
+    // ready_low, quad_ready stays low until well after the first word is due,
+    // because an empty output register can still take the oldest slot.
     task isolated(triangle_t t, string label, bit occluded = 0, bit ready_low = 0, bit first_block_visible = 0);
       int index, latency, bx, by;
       bit nominal;
@@ -1071,10 +1071,10 @@ package milos_rast_test_pkg;
     // forwarding
     // ==========================================================
 
-    // quad order inside a block: (0,0), (0,1), (1,0), (1,1)
-    // With a background given, the first triangle is written under ALWAYS and
-    // quad Q is read back through EQUAL with the first plane and with the
-    // background plane, so every forwarded sample must be exact.
+    // Quad order inside a block is (0,0), (0,1), (1,0), (1,1). With a
+    // background given, the first triangle is written under ALWAYS and quad Q
+    // is read back through EQUAL with the first plane and with the background
+    // plane, so every forwarded sample must be exact.
     task forwarding_pair(int bx, int by, int corner, int overlap, int extent, int gap, int chain,
                          bit exact = 0, triangle_t background = '{default: 0}, bit merge = 0);
       int        cx, cy, qpx, qpy, corner_x, corner_y, sx, sy, cut, shift;
@@ -1302,7 +1302,6 @@ package milos_rast_test_pkg;
     // edges
     // ==========================================================
 
-    // both sides of one edge inside a box: every sample exactly once
     task exactly_once(longint x0, longint y0, longint x1, longint y1,
                       int x_min, int x_max, int y_min, int y_max, string label);
       exactly_once_edge(stimulus::edge_through(x0, y0, x1, y1), x_min, x_max, y_min, y_max, label);
