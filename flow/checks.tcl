@@ -127,9 +127,9 @@ proc driven_by_port {net} {
         }
         set next NULL
         foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal] && [regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName] -> kind]} {
+            if {[$iterm isOutputSignal] && [regexp {^(BUF|HB|INV|CKINV)} [[[$iterm getInst] getMaster] getName] -> kind]} {
                 set next [[[$iterm getInst] findITerm A] getNet]
-                if {$kind eq "INV"} {
+                if {$kind in {INV CKINV}} {
                     incr inversions
                 }
             }
@@ -145,6 +145,37 @@ proc driven_by_port {net} {
     return $found
 }
 
+# SI pins and ports that a net reaches, directly or through buffers and
+# pairs of inverters, which timing repair puts into the chains.
+proc chain_reach {net} {
+    set flops {}
+    set ports {}
+    set nets [list $net 0]
+    while {[llength $nets]} {
+        set nets [lassign $nets net parity]
+        if {!$parity} {
+            lappend ports {*}[lmap bterm [$net getBTerms] {$bterm getName}]
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SI"} {
+                if {!$parity} {
+                    lappend flops $inst
+                }
+            } elseif {[regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName] -> kind]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} {
+                    lappend nets $output [expr {$kind in {INV CKINV} ? !$parity : $parity}]
+                }
+            }
+        }
+    }
+    list $flops $ports
+}
+
 # Every scan flop sits in exactly one chain, each chain runs from its
 # scan_in through SI and QN to its scan_out, and the chains are balanced.
 proc check_chains {listing} {
@@ -157,12 +188,7 @@ proc check_chains {listing} {
         set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
         set length 0
         while 1 {
-            set next {}
-            foreach iterm [$net getITerms] {
-                if {[[$iterm getMTerm] getName] eq "SI"} {
-                    lappend next [$iterm getInst]
-                }
-            }
+            lassign [chain_reach $net] next ends
             if {[llength $next] == 0} {
                 break
             }
@@ -179,7 +205,6 @@ proc check_chains {listing} {
             incr length
             set net [[$inst findITerm QN] getNet]
         }
-        set ends [lmap bterm [$net getBTerms] {$bterm getName}]
         if {"scan_out\[$chain\]" ni $ends} {
             lappend faults "chain $chain ends at net [$net getName], not at scan_out\[$chain\]"
         }

@@ -13,6 +13,12 @@ gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
 
+# Congestion or DRC markers in the router's report format, when given.
+if {[info exists ::env(PICTURE_MARKERS)] && $::env(PICTURE_MARKERS) ne ""} {
+    set markers [odb::dbMarkerCategory_fromTR [[ord::get_db] getChip] markers $::env(PICTURE_MARKERS)]
+    gui::select_marker_category $markers
+}
+
 # The view has no extent of its own offscreen, so the die is named.
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]

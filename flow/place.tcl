@@ -11,8 +11,31 @@ source [file join [file dirname [info script]] checks.tcl]
 
 source [file join [file dirname [info script]] slices.tcl]
 
+# The channel in front of each macro's pin edge keeps room for pin access
+# and the hold buffers of the macro inputs, which placement otherwise fills
+# with other logic. The blockages hold for global placement alone, since
+# the legalizer takes any cell under one for a fault.
+set channel_blockages {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $tech(macro_master)} {
+        continue
+    }
+    set box [$inst getBBox]
+    set x1 [expr {[$box xMin] / double($dbu) - $floorplan(macro_halo)}]
+    lappend channel_blockages [create_blockage -region [list [expr {$x1 - $floorplan(channel)}] [expr {[$box yMin] / double($dbu)}] \
+        $x1 [expr {[$box yMax] / double($dbu)}]] -max_density $floorplan(channel_density)]
+}
+
+# The adders of the coverage sums crowd around their register columns,
+# whose flops block M2, and the global route overflowed along them.
+lappend channel_blockages [create_blockage -region [lmap value $coverage_stripe {expr {$value / double($dbu)}}] \
+    -max_density $floorplan(coverage_density)]
+
 # Ports and clocks are ideal until the tree is built.
 global_placement -timing_driven -density $place(density) -random_seed $place(seed)
+foreach blockage $channel_blockages {
+    odb::dbBlockage_destroy $blockage
+}
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
 

@@ -39,9 +39,13 @@ set floorplan(regions) {
 }
 
 # Depth macros: three columns, pins west, each facing its own channel.
-set floorplan(macro_halo)     2.0
-set floorplan(channel)        10.0
-set floorplan(macro_orient)   R0
+set floorplan(macro_halo)        2.0
+set floorplan(channel)           10.0
+set floorplan(macro_orient)      R0
+
+# Placement density held in the channels and over the coverage columns.
+set floorplan(channel_density)   60
+set floorplan(coverage_density)  55
 
 # ------------------------------------------------------------
 # Pins
@@ -100,6 +104,25 @@ set cts(ndr)              root_only
 set cts(macro_pins)       {rclk wclk}
 set cts(macro_buffer)     BUFx6f_ASAP7_75t_L
 set cts(macro_level)      2
+
+# Limits of the clock measurement (ps): register skew, and the distance of
+# port registers and macro clock pins from the registers' mean latency.
 set cts(skew_limit)       60
 set cts(port_limit)       30
 set cts(macro_limit)      40
+
+# ------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------
+
+set repair(setup_margin)         0
+set repair(hold_margin)          10
+set repair(hold_buffer_percent)  10
+
+# ------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------
+
+# M6 holds no cell pins, only straps and the west and east port pins, so
+# it keeps a smaller reserve for detailed routing than the layers below.
+set route(adjustments)  {M2-M5 0.25 M6 0.15 M7 0.25}

@@ -158,6 +158,13 @@ foreach {register pattern share} $depth_registers {
 # sums stand west to east, each in columns of bits stacked south to north,
 # a third of the way into the coverage region so that the sign tests fill
 # the rest of it to the east.
+#
+# A sum's bits fill its columns evenly from the band's lowest row up, so the
+# upper rows of every band stay free of registers. A first column filled to
+# the top of every band made a wall over the core height, and the global
+# route overflowed at its west edge where the west-to-east nets crossed it.
+# Columns stand three flops apart, so that each column's adders fit between
+# it and the column to its west instead of crossing that column.
 set found [find_registers {^u_coverage\.row_sum_q\[([0-9]+)\]\[([0-9]+)\]\[([0-9]+)\]}]
 set sum_bits 0
 dict for {key inst} $found {
@@ -177,7 +184,8 @@ while {[gets $regions line] >= 0} {
 close $regions
 set slice_rows [expr {int(([$core yMax] - [$core yMin]) / 16 / $row_height)}]
 set columns_per_sum [expr {($sum_bits + $slice_rows - 1) / $slice_rows}]
-set column_pitch [expr {2 * [[[lindex [dict values $found] 0] getMaster] getWidth]}]
+set column_rows [expr {($sum_bits + $columns_per_sum - 1) / $columns_per_sum}]
+set column_pitch [expr {3 * [[[lindex [dict values $found] 0] getMaster] getWidth]}]
 set first_x [expr {$coverage_x0 + ($coverage_x1 - $coverage_x0) / 3}]
 
 for {set slice 0} {$slice < 16} {incr slice} {
@@ -188,11 +196,16 @@ for {set slice 0} {$slice < 16} {incr slice} {
 dict for {key inst} $found {
     lassign $key slice edge bit
     set band_y [row_floor [expr {[$core yMin] + $slice * ([$core yMax] - [$core yMin]) / 16}]]
-    set column [expr {$edge * $columns_per_sum + $bit / $slice_rows}]
+    set column [expr {$edge * $columns_per_sum + $bit / $column_rows}]
     set x [expr {$first_x + $column * $column_pitch}]
-    set y [expr {$band_y + ($bit % $slice_rows) * $row_height}]
+    set y [expr {$band_y + ($bit % $column_rows) * $row_height}]
     record $inst coverage $slice "row_sum_q\[$edge\]" $bit [place_register $inst $x $y]
 }
+
+# The stripe of the coverage columns, which global placement keeps below
+# full density.
+set coverage_stripe [list [expr {$first_x - $column_pitch}] [$core yMin] \
+    [expr {$first_x + (3 * $columns_per_sum + 1) * $column_pitch}] [$core yMax]]
 
 close $sites
 close $bands
