@@ -7,6 +7,9 @@ module hiz (
     input  logic               reset_q,
     input  logic               scan_en,
 
+    // quad in D1, for the W read selects
+    input  logic [5:0]         next_quad,
+
     // depth test item in W
     input  logic               update_valid,
     input  logic               update_tile,
@@ -90,15 +93,49 @@ module hiz (
 
     // The quad registers are written at the end of H2, so a value that H1
     // or H2 is about to write is taken from there. Member m of the block is
-    // quad {by, m[1], bx, m[0]}.
+    // quad {by, m[1], bx, m[0]}. The read takes one-hot selects that are
+    // registered from the quad in D1, beside the depth test's own address
+    // register, so W decodes no address. Each member keeps its own copy of
+    // the block select, which then drives one word.
+    logic [15:0] read_block_q  [0:3];
+    logic [3:0]  read_member_q [0:3];
+    logic [1:0]  next_member;
+
+    assign next_member = {next_quad[3], next_quad[0]};
+
+    always_ff @(posedge clk) begin
+        for (int m = 0; m < 4; m++) begin
+            read_block_q[m] <= 16'd1 << {next_quad[5:4], next_quad[2:1]};
+        end
+        for (int k = 0; k < 4; k++) begin
+            if (k == 3) begin
+                read_member_q[k] <= 4'd1 << next_member;
+            end else if (2'(k) < next_member) begin
+                read_member_q[k] <= 4'd1 << k;
+            end else begin
+                read_member_q[k] <= 4'd1 << (k + 1);
+            end
+        end
+    end
+
     logic [1:0]  own_member;
     logic [23:0] member_read [0:3];
+    logic [23:0] slot_read   [0:3];
 
     assign own_member = {update_quad[3], update_quad[0]};
 
     always_comb begin
         for (int m = 0; m < 4; m++) begin
-            member_read[m] = quad_far_q[{update_quad[5:4], 1'(m >> 1), update_quad[2:1], 1'(m)}];
+            member_read[m] = 24'd0;
+            for (int b = 0; b < 16; b++) begin
+                member_read[m] = member_read[m] | ({24{read_block_q[m][b]}} & quad_far_q[{b[3:2], 1'(m >> 1), b[1:0], 1'(m)}]);
+            end
+        end
+        for (int k = 0; k < 4; k++) begin
+            slot_read[k] = 24'd0;
+            for (int m = 0; m < 4; m++) begin
+                slot_read[k] = slot_read[k] | ({24{read_member_q[k][m]}} & member_read[m]);
+            end
         end
     end
 
@@ -140,7 +177,7 @@ module hiz (
             end else if (from_h2) begin
                 early = h2_quad_far_q;
             end else begin
-                early = member_read[member];
+                early = slot_read[k];
             end
             if (k == 3) begin
                 quad_candidate[4] = ({24{from_h1}} & quad_new) | early;

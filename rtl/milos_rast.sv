@@ -545,6 +545,7 @@ module milos_rast #(
         .clk                (clk),
         .reset_q            (reset_q),
         .scan_en            (scan_en),
+        .next_quad          (d1_quad),
         .update_valid       (update_valid),
         .update_tile        (update_tile),
         .update_quad        (update_quad),
