@@ -300,7 +300,7 @@ fault-equivalence: $(PLACE_DEF)
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_OUT    := build/signoff
 
-.PHONY: model-selftest bench early ci
+.PHONY: model-selftest bench early latency-strict ci
 
 # Hand-worked cases of the reference model, built without the design.
 MODEL_SELFTEST := build/model_selftest
@@ -319,6 +319,19 @@ bench:
 # Constraints and taps on the placed design, every mode and corner.
 early: $(PLACE_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) -j $(THREADS) --out $(SIGNOFF_OUT)/early
+
+# The latency run with the specification's 16-cycle bound enforced per
+# triangle. Thin diagonal needles miss it, so this stands in the sign-off's
+# open items and runs outside CI.
+LATENCY_STRICT := build/latency_strict
+BENCH_FILES    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))' 2>/dev/null)
+latency-strict:
+	@mkdir -p $(LATENCY_STRICT)
+	@verilator --binary --timing --build-jobs $(THREADS) -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	    -Mdir $(LATENCY_STRICT) --top-module tb_milos_rast $(RTL_FILES) $(BENCH_FILES) \
+	    > $(LATENCY_STRICT)/build.log 2>&1 || $(call show_log,$(LATENCY_STRICT)/build.log)
+	@$(LATENCY_STRICT)/Vtb_milos_rast +test=latency +strict_latency +period_ns=0.8888 > $(LATENCY_STRICT)/run.log 2>&1; \
+	    grep -h "BENCH\|FIGURE" $(LATENCY_STRICT)/run.log | head -5; tail -1 $(LATENCY_STRICT)/run.log | grep -qx "BENCH PASS"
 
 # The test command of the README, run by CI on every landing.
 ci: model-selftest bench place check-floorplan eqcheck early
