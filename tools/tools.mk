@@ -69,4 +69,22 @@ run_equivalence = \
 	( cd $$(readlink -f $(1)) && $(EQUIVALENCE) --config job.yaml > $(3) 2>&1 )
 
 EQUIVALENCE_VERSION = $(shell $(EQUIVALENCE) --version 2>/dev/null)
+
+# ------------------------------------------------------------
+# Simulation
+# ------------------------------------------------------------
+
+SIMULATION_THREADS ?= 4
+SIMULATION_SECONDS ?= 300
+
+# $(call simulate,FILELIST,TOP,LOG,ARGUMENTS) compiles and runs a testbench
+# in four states, every register and net starting at X. It exits 1 on
+# $error or a failed assertion, and 124 past the time limit.
+simulate = timeout $(SIMULATION_SECONDS) $(SIMULATOR) sim -f $(1) --top $(2) --seed 1 \
+	--threads $(SIMULATION_THREADS) $(4) > $(3) 2>&1
+
+# A layout netlist runs on the kit's cell models in zero delay, with their
+# specify blocks and timing checks off.
+simulate_netlist = $(call simulate,$(1),$(2),$(3),-nospecify $(4))
+
 SIMULATOR_VERSION = $(shell $(SIMULATOR) --version 2>/dev/null)
