@@ -294,6 +294,77 @@ fault-equivalence: $(PLACE_DEF)
 	    status=$$?; tail -1 $(FAULTS)/equivalence.log | cut -c1-200; test $$status -eq 1
 
 # ============================================================
+# Project checks after layout
+# ============================================================
+
+# Scan shift through every chain, on the placed netlist unless
+# LAYOUT_NETLIST names a later one. NETLIST given on the command line is
+# taken as LAYOUT_NETLIST, and the flow is then not rebuilt. The chains keep
+# the order that the stitch step wrote.
+OWN_CHECKS     := build/own_checks
+ifeq ($(origin NETLIST),command line)
+LAYOUT_NETLIST := $(NETLIST)
+endif
+LAYOUT_NETLIST ?= $(PLACE_NETLIST)
+SCAN_CHAINS    ?= $(PLACE)/scan_chains.tsv
+LAYOUT_BUILD   := $(if $(filter $(PLACE_NETLIST),$(LAYOUT_NETLIST)),$(PLACE_DEF))
+MACRO_MODELS   := tb/models/fakeregfile_64x64.sv
+
+.PHONY: scan-shift fault-scan-shift
+
+# Cell models
+CELL_MODELS      := $(OWN_CHECKS)/cells
+CELL_MODEL_FILES := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
+
+# The kit models the R flavour alone. Run-time copies renamed to L and SL
+# stand in for the other flavours, whose functions are the same.
+$(CELL_MODELS)/cells.f: $(CELL_MODEL_FILES)
+	@test -n "$(CELL_MODEL_FILES)" || { echo "no cell models in $(PLATFORM_DIR)/verilog/stdcell"; exit 1; }
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@for model in $(CELL_MODEL_FILES); do \
+	    name=$$(basename $$model .v); \
+	    cp $$model $(@D)/$$name.v; \
+	    for flavour in L SL; do \
+	        sed 's/_ASAP7_75t_R\b/_ASAP7_75t_'$$flavour'/g' $$model > $(@D)/$${name}_$$flavour.v; \
+	    done; \
+	done
+	@ls $(abspath $(@D))/*.v > $@
+
+# Scan shift
+SCAN_SHIFT  := $(OWN_CHECKS)/scan_shift
+SHIFT_BENCH := tests/scan_shift/tb_scan_shift.sv
+
+# $(call shift_setup,NETLIST,FOLDER) writes the chain table and file list.
+define shift_setup
+@rm -rf $(2) && mkdir -p $(2)
+@python3 tests/scan_shift/chain_table.py $(1) $(SCAN_CHAINS) $(2)/chains.svh > $(2)/chains.txt
+@{ cat $(CELL_MODELS)/cells.f; printf '%s\n' $(abspath $(MACRO_MODELS) $(1) $(SHIFT_BENCH)); } > $(2)/files.f
+endef
+
+shift_chains = $(call simulate_netlist,$(1)/files.f,tb_scan_shift,$(1)/shift.log,+incdir+$(abspath $(1)))
+
+scan-shift: $(CELL_MODELS)/cells.f $(LAYOUT_BUILD)
+	@echo "scan shift: $(LAYOUT_NETLIST)"
+	$(call shift_setup,$(LAYOUT_NETLIST),$(SCAN_SHIFT))
+	@$(call shift_chains,$(SCAN_SHIFT)) || $(call show_log,$(SCAN_SHIFT)/shift.log)
+	@grep "^scan_shift:" $(SCAN_SHIFT)/shift.log
+	@grep -q "^scan_shift: PASS" $(SCAN_SHIFT)/shift.log
+
+# Faults
+OWN_FAULTS := $(OWN_CHECKS)/faults
+
+# Stages 100 and 401 of chain 3 exchange their SI nets, which cuts the chain
+# short, and the shift must fail on that chain.
+fault-scan-shift: $(CELL_MODELS)/cells.f $(LAYOUT_BUILD)
+	@mkdir -p $(OWN_FAULTS)
+	@python3 tests/scan_shift/swap_scan_input.py $(SCAN_CHAINS) 3 100 401 \
+	    < $(LAYOUT_NETLIST) > $(OWN_FAULTS)/swapped_scan_input.v
+	$(call shift_setup,$(OWN_FAULTS)/swapped_scan_input.v,$(OWN_FAULTS)/scan_shift)
+	@$(call shift_chains,$(OWN_FAULTS)/scan_shift); status=$$?; \
+	    grep "scan_shift: \(FAIL\|chain 3 \)" $(OWN_FAULTS)/scan_shift/shift.log; test $$status -eq 1
+	@grep -q "^ERROR.*scan_shift: chain 3 .* wrong" $(OWN_FAULTS)/scan_shift/shift.log
+
+# ============================================================
 # Verification and sign-off
 # ============================================================
 
