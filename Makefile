@@ -297,10 +297,10 @@ fault-equivalence: $(PLACE_DEF)
 # Project checks after layout
 # ============================================================
 
-# Scan shift through every chain, on the placed netlist unless
-# LAYOUT_NETLIST names a later one. NETLIST given on the command line is
-# taken as LAYOUT_NETLIST, and the flow is then not rebuilt. The chains keep
-# the order that the stitch step wrote.
+# Scan shift through every chain and the four-state reset check, on the
+# placed netlist unless LAYOUT_NETLIST names a later one. NETLIST given on
+# the command line is taken as LAYOUT_NETLIST, and the flow is then not
+# rebuilt. The chains keep the order that the stitch step wrote.
 OWN_CHECKS     := build/own_checks
 ifeq ($(origin NETLIST),command line)
 LAYOUT_NETLIST := $(NETLIST)
@@ -310,7 +310,7 @@ SCAN_CHAINS    ?= $(PLACE)/scan_chains.tsv
 LAYOUT_BUILD   := $(if $(filter $(PLACE_NETLIST),$(LAYOUT_NETLIST)),$(PLACE_DEF))
 MACRO_MODELS   := tb/models/fakeregfile_64x64.sv
 
-.PHONY: scan-shift fault-scan-shift
+.PHONY: scan-shift reset-x fault-scan-shift fault-reset-x
 
 # Cell models
 CELL_MODELS      := $(OWN_CHECKS)/cells
@@ -350,6 +350,40 @@ scan-shift: $(CELL_MODELS)/cells.f $(LAYOUT_BUILD)
 	@grep "^scan_shift:" $(SCAN_SHIFT)/shift.log
 	@grep -q "^scan_shift: PASS" $(SCAN_SHIFT)/shift.log
 
+# Reset from X
+RESET_X       := $(OWN_CHECKS)/reset_x
+RESET_BENCH   := tests/reset_x/tb_reset_x.sv
+RESET_LENGTHS := 1 4
+
+# $(call reset_setup,NETLIST,FOLDER) writes the file lists of the RTL and
+# of the netlist.
+define reset_setup
+@rm -rf $(2) && mkdir -p $(2)
+@printf '%s\n' $(abspath $(RTL_FILES) $(MACRO_MODELS) tb/models/ICGx1_ASAP7_75t_R.sv $(RESET_BENCH)) > $(2)/rtl.f
+@{ cat $(CELL_MODELS)/cells.f; printf '%s\n' $(abspath $(MACRO_MODELS) $(1) $(RESET_BENCH)); } > $(2)/netlist.f
+endef
+
+# $(call reset_runs,FOLDER) runs both for every reset length, prints the
+# results and fails unless every run passes.
+reset_runs = \
+	status=0; \
+	for cycles in $(RESET_LENGTHS); do \
+	    $(call simulate,$(1)/rtl.f,tb_reset_x,$(1)/rtl_$$cycles.log,+reset_cycles=$$cycles); \
+	    $(call simulate_netlist,$(1)/netlist.f,tb_reset_x,$(1)/netlist_$$cycles.log,+reset_cycles=$$cycles); \
+	done; \
+	for log in $(1)/rtl_*.log $(1)/netlist_*.log; do \
+	    grep -q "^reset_x: PASS" $$log || status=1; \
+	    grep -q "^reset_x: \(PASS\|FAIL\)" $$log || { echo "$$log: no result"; tail -20 $$log; }; \
+	    grep -h "^ERROR\|^reset_x:" $$log | sed "s|^|$$(basename $$log .log): |"; \
+	done; \
+	test $$status -eq 0
+
+# quad_data is not checked, since it may be unknown while quad_valid is low.
+reset-x: $(CELL_MODELS)/cells.f $(LAYOUT_BUILD)
+	@echo "reset from X: the RTL and $(LAYOUT_NETLIST)"
+	$(call reset_setup,$(LAYOUT_NETLIST),$(RESET_X))
+	@$(call reset_runs,$(RESET_X))
+
 # Faults
 OWN_FAULTS := $(OWN_CHECKS)/faults
 
@@ -363,6 +397,18 @@ fault-scan-shift: $(CELL_MODELS)/cells.f $(LAYOUT_BUILD)
 	@$(call shift_chains,$(OWN_FAULTS)/scan_shift); status=$$?; \
 	    grep "scan_shift: \(FAIL\|chain 3 \)" $(OWN_FAULTS)/scan_shift/shift.log; test $$status -eq 1
 	@grep -q "^ERROR.*scan_shift: chain 3 .* wrong" $(OWN_FAULTS)/scan_shift/shift.log
+
+# The flop behind quad_valid loses its reset, and the netlist runs must
+# fail on quad_valid.
+fault-reset-x: $(CELL_MODELS)/cells.f $(LAYOUT_BUILD)
+	@mkdir -p $(OWN_FAULTS)
+	@python3 tests/reset_x/drop_reset.py u_quad_out.out_valid_q rst_n u_rast_ctrl.reset_q u_rast_ctrl.reset_early_q \
+	    < $(LAYOUT_NETLIST) > $(OWN_FAULTS)/dropped_reset.v
+	$(call reset_setup,$(OWN_FAULTS)/dropped_reset.v,$(OWN_FAULTS)/reset_x)
+	@! { $(call reset_runs,$(OWN_FAULTS)/reset_x); }
+	@for cycles in $(RESET_LENGTHS); do \
+	    grep -q "^reset_x: quad_valid wrong" $(OWN_FAULTS)/reset_x/netlist_$$cycles.log || exit 1; \
+	done
 
 # ============================================================
 # Verification and sign-off
