@@ -160,8 +160,10 @@ module tri_setup (
         assign a_wide     = 27'(field_a[i]);
         assign b_wide     = 27'(field_b[i]);
 
-        // a * (31 or 1) = a_high + a_low (+ a_positive), likewise b
-        assign a_high  = a_positive ? (a_wide <<< 5) : 27'sd0;
+        // a * (31 or 1) = a_high + a_low (+ a_positive), likewise b. The
+        // carries fill the five zero bits at the bottom of a_high, so the
+        // corner is a sum of four terms.
+        assign a_high  = (a_positive ? (a_wide <<< 5) : 27'sd0) | carries;
         assign a_low   = a_positive ? ~a_wide : a_wide;
         assign b_high  = b_positive ? (b_wide <<< 5) : 27'sd0;
         assign b_low   = b_positive ? ~b_wide : b_wide;
@@ -173,7 +175,7 @@ module tri_setup (
                               - 41'({40'd0, ~top_left})
                               + (b_row <<< 5);
 
-        assign edge_corner[i] = a_high + a_low + b_high + b_low + carries;
+        assign edge_corner[i] = a_high + a_low + b_high + b_low;
 
         assign edge_a3[i] = 23'(field_a[i]) + (23'(field_a[i]) <<< 1);
     end
@@ -205,31 +207,36 @@ module tri_setup (
     assign dzdy_negative  = field_dzdy[32];
     assign depth_bias     = strict ? 44'sd1024 : 44'sd3072;
 
-    // dzdx * (31 or 1) = dzdx_high + dzdx_low + dzdx_negative, likewise dzdy
+    // dzdx * (31 or 1) = dzdx_high + dzdx_low + dzdx_negative, likewise
+    // dzdy. The carries fill the zero bits at the bottom of dzdx_high. The
+    // first row and the high part of dzdy * 31 come to dzdy * 32 times
+    // (row + negative), at most 4, which takes two terms.
     logic signed [43:0] dzdx_wide;
     logic signed [43:0] dzdy_wide;
     logic signed [43:0] dzdx_high;
     logic signed [43:0] dzdx_low;
-    logic signed [43:0] dzdy_high;
     logic signed [43:0] dzdy_low;
     logic signed [43:0] dzdy_row;
-    logic signed [43:0] depth_carries;
+    logic signed [43:0] dzdy_single;
+    logic signed [43:0] dzdy_double;
+    logic [2:0]         dzdy_steps;
+    logic [1:0]         depth_carries;
 
     assign dzdx_wide     = 44'(field_dzdx);
     assign dzdy_wide     = 44'(field_dzdy);
-    assign dzdx_high     = dzdx_negative ? (dzdx_wide <<< 5) : 44'sd0;
+    assign depth_carries = {1'b0, dzdx_negative} + {1'b0, dzdy_negative};
+    assign dzdx_high     = (dzdx_negative ? (dzdx_wide <<< 5) : 44'sd0) | 44'(depth_carries);
     assign dzdx_low      = dzdx_negative ? ~dzdx_wide : dzdx_wide;
-    assign dzdy_high     = dzdy_negative ? (dzdy_wide <<< 5) : 44'sd0;
     assign dzdy_low      = dzdy_negative ? ~dzdy_wide : dzdy_wide;
     assign dzdy_row      = (first_row[0] ? (dzdy_wide <<< 5) : 44'sd0) + (first_row[1] ? (dzdy_wide <<< 6) : 44'sd0);
-    assign depth_carries = 44'({42'd0, dzdx_negative} + {42'd0, dzdy_negative});
+    assign dzdy_steps    = {1'b0, first_row} + {2'd0, dzdy_negative};
+    assign dzdy_single   = dzdy_steps[0] ? (dzdy_wide <<< 5) : 44'sd0;
+    assign dzdy_double   = dzdy_steps[2] ? (dzdy_wide <<< 7) : dzdy_steps[1] ? (dzdy_wide <<< 6) : 44'sd0;
 
     assign depth_row = (44'(field_z0) <<< 3)
                      + depth_bias
                      + dzdx_high + dzdx_low
-                     + dzdy_high + dzdy_low
-                     + dzdy_row
-                     + depth_carries;
+                     + dzdy_single + dzdy_double + dzdy_low;
 
     assign depth_origin = (44'(field_z0) <<< 3) + 44'sd1024 + dzdy_row;
 
