@@ -46,7 +46,7 @@ module coverage #(
     output logic [1:0]         cover_by,
     output logic [3:0]         cover_quads,
     output logic [15:0]        cover_mask        [0:3],
-    output logic signed [39:0] cover_base        [0:3],
+    output logic signed [40:0] cover_base        [0:3],
 
     // raising quads that turned out empty
     output logic [2:0]         cover_raise_sub
@@ -62,7 +62,7 @@ module coverage #(
     // stay below 2^31, so the sum fits 25 bits and needs no saturation.
 
     logic signed [24:0] row_sum    [0:15][0:2];
-    logic signed [39:0] quad_base  [0:3];
+    logic signed [40:0] quad_base  [0:3];
     logic [COVERAGE_WIDTH-1:0] column_mask;
     logic [3:0]         row_mask;
 
@@ -102,12 +102,24 @@ module coverage #(
         assign row_mask[p] = (pixel_y >= ctx_y_min[scan_ctx_q]) & (pixel_y <= ctx_y_max[scan_ctx_q]);
     end
 
-    // Quad base depths, saturated to 40 bits. The scanner's value is the
-    // block origin with the rounding half, and quad slot q = 2 * column + row
-    // adds two pixels per quad column and row. The queue adds a quad step of
-    // up to 2^37 to the origin, and D0 adds less than 2^37 to a base, so a
-    // saturated value still clamps the same way.
+    // Quad base depths. The scanner's value is the block origin with the
+    // rounding half, saturated to 40 bits, and quad slot q = 2 * column + row
+    // adds two pixels per quad column and row. A quad step is below 2^37 and
+    // D0 adds less than 2^37 to a base, so a saturated origin still clamps
+    // the same way. The origin is saturated ahead of the steps, which keeps
+    // the saturation off the end of the sums.
+    logic signed [39:0] origin;
     logic signed [37:0] quad_step [0:3];
+
+    always_comb begin
+        if (scan_depth_q > 44'sh7F_FFFF_FFFF) begin
+            origin = 40'sh7F_FFFF_FFFF;
+        end else if (scan_depth_q < -44'sh80_0000_0000) begin
+            origin = -40'sh80_0000_0000;
+        end else begin
+            origin = 40'(scan_depth_q);
+        end
+    end
 
     assign quad_step[0] = '0;
     assign quad_step[1] = 38'(ctx_dzdy[scan_ctx_q]) <<< 4;
@@ -115,19 +127,7 @@ module coverage #(
     assign quad_step[3] = 38'(ctx_dzdsum[scan_ctx_q]) <<< 4;
 
     for (genvar q = 0; q < 4; q++) begin : g_quad_base
-        logic signed [44:0] base;
-
-        assign base = 45'(scan_depth_q) + 45'(quad_step[q]);
-
-        always_comb begin
-            if (base > 45'sh7F_FFFF_FFFF) begin
-                quad_base[q] = 40'sh7F_FFFF_FFFF;
-            end else if (base < -45'sh80_0000_0000) begin
-                quad_base[q] = -40'sh80_0000_0000;
-            end else begin
-                quad_base[q] = 40'(base);
-            end
-        end
+        assign quad_base[q] = 41'(origin) + 41'(quad_step[q]);
     end
 
     // ============================================================
@@ -135,7 +135,7 @@ module coverage #(
     // ============================================================
 
     logic signed [24:0] row_sum_q     [0:15][0:2];
-    logic signed [39:0] quad_base_q   [0:3];
+    logic signed [40:0] quad_base_q   [0:3];
     logic [COVERAGE_WIDTH-1:0] column_mask_q;
     logic [3:0]         row_mask_q;
     logic               cv2_valid_q;
@@ -178,7 +178,7 @@ module coverage #(
         cv2_raising_q <= scan_raising_q;
         cv2_edge_a_q  <= scan_edge_a_q;
         if (scan_tile_q) begin
-            quad_base_q[0] <= scan_depth_q[39:0];
+            quad_base_q[0] <= {1'b0, scan_depth_q[39:0]};
             quad_base_q[1] <= quad_base[1];
             quad_base_q[2] <= quad_base[2];
             quad_base_q[3] <= quad_base[3];

@@ -244,7 +244,7 @@ module milos_rast #(
     logic [1:0]         cover_by;
     logic [3:0]         cover_quads;
     logic [15:0]        cover_mask        [0:3];
-    logic signed [39:0] cover_base        [0:3];
+    logic signed [40:0] cover_base        [0:3];
     logic [2:0]         cover_raise_sub;
 
     coverage #(

@@ -23,7 +23,7 @@ module quad_queue (
     input  logic [1:0]         cover_by,
     input  logic [3:0]         cover_quads,
     input  logic [15:0]        cover_mask        [0:3],
-    input  logic signed [39:0] cover_base        [0:3],
+    input  logic signed [40:0] cover_base        [0:3],
 
     // context registers
     input  logic signed [32:0] ctx_dzdx          [0:1],
@@ -139,7 +139,7 @@ module quad_queue (
                 for (int q = 0; q < 4; q++) begin
                     entry_mask_q[e][q] <= cover_tile ? 16'd0 : cover_mask[q];
                 end
-                entry_origin_q[e]  <= cover_base[0];
+                entry_origin_q[e]  <= cover_base[0][39:0];
                 entry_release_q[e] <= cover_release ? cover_release_mask : 2'b00;
             end else if (pop) begin
                 if (e < ENTRIES - 1) begin
@@ -222,7 +222,7 @@ module quad_queue (
         endcase
     end
 
-    assign next_base = load_cover ? 41'(cover_base[cover_pick]) : 41'(step_origin) + 41'(quad_step);
+    assign next_base = load_cover ? cover_base[cover_pick] : 41'(step_origin) + 41'(quad_step);
 
     clock_gate u_base_gate (
         .clk         (clk),
