@@ -80,6 +80,24 @@ figure of a stage that the run did not reach.
      - \-
      - \-
      - 8,065
+   * - r04_depth_issue_timing, before
+     - 6e11f7c
+     - global placement
+     - -29.3
+     - -0.42
+     - -10.0
+     - \-
+     - \-
+     - 8,065
+   * - r04_depth_issue_timing, after
+     - 789101c
+     - global placement
+     - -8.0
+     - -0.018
+     - -9.3
+     - \-
+     - \-
+     - 7,925
 
 2. Records
 ==========
@@ -104,3 +122,7 @@ and the figures before and after.
      - first row read from the context, CV1 and D0 terms formed a cycle
        after setup, 32-bit block edge bound, clock gates on the scanner and
        input registers, synthesis at high effort with a 10% derate
+   * - r04_depth_issue_timing.rst
+     - D0 terms from queue head registers loaded a cycle ahead, block
+       origin alone per queue entry, registered W read selects in hiz,
+       fewer setup terms, origin saturated ahead of the quad steps
