@@ -9,7 +9,9 @@ Each run that decided something is recorded beside this file, failed runs
 too. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% derates and
 27 ps of setup uncertainty. Until the clock tree is built the clock is
 ideal, and hold is then read at SS only as a sanity figure, since it is
-signed off at FF.
+signed off at FF. From the clock tree on, hold is read at FF (0.77 V) with
+8 ps of uncertainty. Overflow counts the gcell edges over the global
+router's reduced capacity, and cell area leaves out the macros.
 
 The table below gives the figures of each recorded run. A dash marks a
 figure of a stage that the run did not reach.
@@ -53,6 +55,33 @@ figure of a stage that the run did not reach.
      - \-
      - \-
      - 8,624
+   * - r02_clock_tree
+     - aaa9aff (working tree)
+     - clock tree
+     - -63.6
+     - -1.2
+     - -68.6 (FF)
+     - \-
+     - \-
+     - 7,969 (placed)
+   * - r03_global_route, first netlist
+     - 9b454fc (working tree)
+     - global route
+     - +11.5
+     - 0.0
+     - +10.5 (FF)
+     - 58
+     - \-
+     - 8,562
+   * - r03_global_route, last netlist
+     - aaa9aff (working tree)
+     - global route (stopped)
+     - +16.5
+     - 0.0
+     - +10.3 (FF)
+     - 6
+     - \-
+     - 8,578
    * - r02_back_half_timing, before
      - 80489c8
      - global placement
@@ -115,6 +144,13 @@ and the figures before and after.
    * - r01_first_full_synthesis.rst
      - cell counts by unit for the choice of ``COVERAGE_WIDTH``, first
        placed paths by unit for the RTL
+   * - r02_clock_tree.rst
+     - register tree from the south pin, macro clock pins on buffers of
+       their own two levels above an ungated leaf
+   * - r03_global_route.rst
+     - repair at SS and FF, density limits and half-height coverage columns
+       three flops apart, 15% reserve on M6; stopped at global route on
+       6 overflowing edges
    * - r02_back_half_timing.rst
      - one-compare maxima in the farthest-depth update, D1 sources chosen
        in D0, row writes formed in W
