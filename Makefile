@@ -182,11 +182,54 @@ $(CTS_DB): $(CTS_STAMP)
 	@grep -h "^clock:\|^check_\|CTS-0901" $(CTS)/clock.log
 	@cat $(CTS)/setup_worst.txt $(CTS)/hold_worst.txt
 
+REPAIR           := $(BUILD)/repair
+REPAIR_STAMP     := $(REPAIR)/inputs.sha
+REPAIR_DB        := $(REPAIR)/$(TOP).odb
+REPAIR_SCRIPTS   := flow/settings.tcl flow/setup.tcl flow/checks.tcl flow/repair.tcl
+
+.PHONY: repair
+repair: $(REPAIR_DB)
+
+$(REPAIR_STAMP): $(CTS_DB) FORCE
+	$(call stamp,$(CTS_DB) $(REPAIR_SCRIPTS) constraints/func.sdc $(wildcard tools/hooks/repair_reports.tcl), \
+	    $(LAYOUT_VERSION) $(DONT_USE) $(LIB_FAST))
+
+$(REPAIR_DB): $(REPAIR_STAMP)
+	@echo "timing repair, setup at SS and hold at FF"
+	@STAGE_DIR=$(abspath $(REPAIR)) STAGE_INPUT_DB=$(abspath $(CTS_DB)) \
+	    $(call run_layout,flow/repair.tcl,$(REPAIR)/repair.log) || $(call show_log,$(REPAIR)/repair.log)
+	@grep -h "^check_\|RSZ-0032\|RSZ-0064" $(REPAIR)/repair.log
+	@cat $(REPAIR)/setup_worst.txt $(REPAIR)/setup_tns.txt $(REPAIR)/hold_worst.txt $(REPAIR)/area.txt
+	@python3 scripts/vt_mix.py $(REPAIR)/$(TOP).v > $(REPAIR)/vt_mix.txt; status=$$?; cat $(REPAIR)/vt_mix.txt; exit $$status
+
+GROUTE           := $(BUILD)/groute
+GROUTE_STAMP     := $(GROUTE)/inputs.sha
+GROUTE_DB        := $(GROUTE)/$(TOP).odb
+GROUTE_SCRIPTS   := flow/settings.tcl flow/setup.tcl flow/checks.tcl flow/capacity.tcl flow/global_route.tcl
+
+.PHONY: groute
+groute: $(GROUTE_DB)
+
+$(GROUTE_STAMP): $(REPAIR_DB) FORCE
+	$(call stamp,$(REPAIR_DB) $(GROUTE_SCRIPTS) constraints/func.sdc $(wildcard tools/hooks/global_route_reports.tcl), \
+	    $(LAYOUT_VERSION) $(DONT_USE) $(LIB_FAST))
+
+$(GROUTE_DB): $(GROUTE_STAMP)
+	@echo "global route"
+	@STAGE_DIR=$(abspath $(GROUTE)) STAGE_INPUT_DB=$(abspath $(REPAIR_DB)) \
+	    $(call run_layout,flow/global_route.tcl,$(GROUTE)/global_route.log) || $(call show_log,$(GROUTE)/global_route.log)
+	@grep -h "^check_\|^overflow:\|GRT-9011" $(GROUTE)/global_route.log
+	@STAGE_DEF=$(abspath $(GROUTE)/$(TOP).def) SLICE_DIR=$(abspath $(PLACE)) \
+	    $(call run_layout,scripts/measure_slices.tcl,$(GROUTE)/measure_slices.log) || $(call show_log,$(GROUTE)/measure_slices.log)
+	@grep "^measure_slices:" $(GROUTE)/measure_slices.log
+	@cat $(GROUTE)/setup_worst.txt $(GROUTE)/setup_tns.txt $(GROUTE)/hold_worst.txt $(GROUTE)/area.txt
+	@python3 scripts/vt_mix.py $(GROUTE)/$(TOP).v > $(GROUTE)/vt_mix.txt; status=$$?; cat $(GROUTE)/vt_mix.txt; exit $$status
+
 # ============================================================
 # Project checks
 # ============================================================
 
-.PHONY: measure-slices measure-clock check-floorplan eqcheck picture
+.PHONY: measure-slices measure-clock check-floorplan eqcheck picture congestion-picture
 
 # Every scripted register within 2 um of its site, each sample's 24 depth
 # bits inside its slice.
@@ -226,6 +269,17 @@ $(PICTURE): $(PLACE_DEF) flow/picture.tcl
 	@PICTURE_DEF=$(abspath $(PLACE_DEF)) PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -gui flow/picture.tcl > $(@D)/picture.log 2>&1 || $(call show_log,$(@D)/picture.log)
 	@test -s $@ || $(call show_log,$(@D)/picture.log)
+	@echo "picture: $@"
+
+# Global routes with the overflowing gcell edges of the congestion report.
+CONGESTION_PICTURE := $(BUILD)/picture/$(TOP)_congestion.png
+congestion-picture: $(CONGESTION_PICTURE)
+$(CONGESTION_PICTURE): $(GROUTE_DB) flow/picture.tcl
+	@mkdir -p $(@D)
+	@PICTURE_DEF=$(abspath $(GROUTE)/$(TOP).def) PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=800 \
+	    PICTURE_MARKERS=$(abspath $(GROUTE)/congestion.rpt) QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -gui flow/picture.tcl > $(@D)/congestion.log 2>&1 || $(call show_log,$(@D)/congestion.log)
+	@test -s $@ || $(call show_log,$(@D)/congestion.log)
 	@echo "picture: $@"
 
 # ============================================================
@@ -459,4 +513,5 @@ ci: model-selftest bench place check-floorplan eqcheck early
 
 .PHONY: clean-flow
 clean-flow:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/equivalence $(BUILD)/picture $(BUILD)/faults
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/repair $(BUILD)/groute \
+	    $(BUILD)/equivalence $(BUILD)/picture $(BUILD)/faults
