@@ -7,6 +7,7 @@
 # channels, pin sides, routing layers and scan chains. Any fault fails it.
 
 source [file join [file dirname [info script]] .. flow settings.tcl]
+source [file join [file dirname [info script]] .. flow checks.tcl]
 
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEF)] {
@@ -322,13 +323,9 @@ if {$stitched} {
         }
         set net [$port getNet]
         set length 0
+        set ends {}
         while {$net ne "NULL"} {
-            set next {}
-            foreach iterm [$net getITerms] {
-                if {[[$iterm getMTerm] getName] eq "SI"} {
-                    lappend next [$iterm getInst]
-                }
-            }
+            lassign [chain_reach $net] next ends
             if {[llength $next] != 1} {
                 if {[llength $next] > 1} {
                     fault "chain $chain forks at [$net getName]"
@@ -344,7 +341,7 @@ if {$stitched} {
             incr length
             set net [[$inst findITerm QN] getNet]
         }
-        if {$net eq "NULL" || "scan_out\[$chain\]" ni [lmap bterm [$net getBTerms] {$bterm getName}]} {
+        if {$net eq "NULL" || "scan_out\[$chain\]" ni $ends} {
             fault "chain $chain does not end at scan_out\[$chain\]"
         }
         lappend lengths $length
