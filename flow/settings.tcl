@@ -26,7 +26,10 @@ set tech(top_supply)     M9
 set floorplan(utilization)   0.54
 set floorplan(aspect)        2.0
 set floorplan(core_margin)   1.08
-set floorplan(die)           {}
+
+# The die is fixed at RTL freeze. It was sized from 7,038.1 um2 of cells
+# and 1,404.5 um2 of macros, which fill 53.8% of the 178.200 x 88.020 um core.
+set floorplan(die)           {180.360 90.180}
 
 # Regions west to east in data-flow order, each a list of top-level instances.
 set floorplan(regions) {
