@@ -25,7 +25,7 @@ empty :=
 space := $(empty) $(empty)
 comma := ,
 
-all: place check-floorplan eqcheck picture
+all: place check-floorplan equivalence picture
 
 # ============================================================
 # Technology: ASAP7, slow (SS, 0.63 V, 100 C) and fast (FF) corners
@@ -226,10 +226,51 @@ $(GROUTE_DB): $(GROUTE_STAMP)
 	@python3 scripts/vt_mix.py $(GROUTE)/$(TOP).v > $(GROUTE)/vt_mix.txt; status=$$?; cat $(GROUTE)/vt_mix.txt; exit $$status
 
 # ============================================================
+# Layout: detailed route, fill and GDS
+# ============================================================
+
+# The final views stand at the paths that the sign-off configuration names.
+ROUTE            := $(BUILD)/route
+ROUTE_STAMP      := $(ROUTE)/inputs.sha
+ROUTE_DB         := $(ROUTE)/$(TOP).odb
+ROUTE_SCRIPTS    := flow/settings.tcl flow/setup.tcl flow/checks.tcl flow/route.tcl
+FINAL            := $(BUILD)/final
+FINAL_DEF        := $(FINAL)/$(TOP).def
+FINAL_NETLIST    := $(FINAL)/$(TOP).v
+FINAL_GDS        := $(FINAL)/$(TOP).gds
+
+.PHONY: route gds
+route: $(FINAL_DEF)
+gds: $(FINAL_GDS)
+
+$(ROUTE_STAMP): $(GROUTE_DB) FORCE
+	$(call stamp,$(GROUTE_DB) $(ROUTE_SCRIPTS) constraints/func.sdc $(wildcard tools/hooks/route_reports.tcl), \
+	    $(LAYOUT_VERSION) $(DONT_USE) $(LIB_FAST))
+
+$(FINAL_DEF): $(ROUTE_STAMP)
+	@echo "detailed route, antennas and fill"
+	@STAGE_DIR=$(abspath $(ROUTE)) STAGE_INPUT_DB=$(abspath $(GROUTE_DB)) GROUTE_DIR=$(abspath $(GROUTE)) \
+	    FINAL_DIR=$(abspath $(FINAL)) \
+	    $(call run_layout,flow/route.tcl,$(ROUTE)/route.log) || $(call show_log,$(ROUTE)/route.log)
+	@grep -h "^check_\|^route:" $(ROUTE)/route.log
+	@cat $(ROUTE)/setup_worst.txt $(ROUTE)/setup_tns.txt $(ROUTE)/hold_worst.txt $(ROUTE)/area.txt
+	@python3 scripts/vt_mix.py $(FINAL_NETLIST) > $(ROUTE)/vt_mix.txt; status=$$?; cat $(ROUTE)/vt_mix.txt; exit $$status
+
+# The layout of every cell is merged from the kit's GDS. The macro has an
+# abstract view only, so its cell stays empty.
+GDS_CELLS := $(foreach flavour,$(LEF_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+$(FINAL_GDS): $(FINAL_DEF) flow/gds.py
+	@echo "GDS: $@"
+	@$(PYTHON_EXE) flow/gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lefs $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF) \
+	    --cells $(GDS_CELLS) --allow-empty 'fake.*' --def $(FINAL_DEF) --out $@ \
+	    > $(ROUTE)/gds.log 2>&1 || { rm -f $@; $(call show_log,$(ROUTE)/gds.log); }
+	@grep "^gds:" $(ROUTE)/gds.log
+
+# ============================================================
 # Project checks
 # ============================================================
 
-.PHONY: measure-slices measure-clock check-floorplan eqcheck picture congestion-picture
+.PHONY: measure-slices measure-clock check-floorplan equivalence picture congestion-picture
 
 # Every scripted register within 2 um of its site, each sample's 24 depth
 # bits inside its slice.
@@ -255,7 +296,7 @@ check-floorplan: $(PLACE_DEF)
 # The last netlist of the flow against the RTL, scan_en held low.
 EQUIVALENCE_BUDGET ?= 900
 EQUIVALENCE_DIR    := $(BUILD)/equivalence
-eqcheck: $(PLACE_DEF)
+equivalence: $(PLACE_DEF)
 	@echo "equivalence: $(PLACE_NETLIST) against the RTL"
 	@$(call run_equivalence,$(EQUIVALENCE_DIR),$(PLACE_NETLIST),$(abspath $(EQUIVALENCE_DIR))/equivalence.log) \
 	    || $(call show_log,$(EQUIVALENCE_DIR)/equivalence.log)
@@ -505,7 +546,7 @@ latency-strict:
 	    grep -h "BENCH\|FIGURE" $(LATENCY_STRICT)/run.log | head -5; tail -1 $(LATENCY_STRICT)/run.log | grep -qx "BENCH PASS"
 
 # The test command of the README, run by CI on every landing.
-ci: model-selftest bench place check-floorplan eqcheck early
+ci: model-selftest bench place check-floorplan equivalence early
 
 # ============================================================
 # Housekeeping
