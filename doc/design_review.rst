@@ -31,20 +31,21 @@ the test or run that covers it.
      - high
      - The TILE loads the registers at the update stage, behind every earlier
        write, and a TILE counter turns rejection off until then.
-     - ``test=tile_state``
+     - ``test=review``, ``r1_tile_behind_full_queue``
    * - R2
      - A quad that reads only one macro row takes the maximum over unknown
        data for the other row, so a later visible triangle is rejected.
      - high
      - The new farthest depth is the maximum of the known new depths, and of
        the old value when a row was neither read nor written.
-     - ``test=review``
+     - ``test=review``, ``r2_half_quad_farthest_depth`` and
+       ``farthest_depth_per_quad``
    * - R3
      - An empty tile puts two markers in the window, and a quad two tiles
        later with the same one-bit epoch merges into a quad of the first tile.
      - high
      - Tile markers are merge barriers.
-     - ``test=tile_state``
+     - ``test=review``, ``r3_merge_across_empty_tile``
    * - R4
      - A write leaves W at the edge that captures a later read of the same
        quad, and forwarding of only the written samples leaves the others
@@ -52,8 +53,8 @@ the test or run that covers it.
      - high
      - Forwarding takes the writer's whole row word, which is complete
        because the writer read or cleared that row.
-     - ``test=forwarding``, with the macro model returning random data on a
-       same-edge collision
+     - ``test=forwarding``, ``r4_forwarding_distance``, with the macro model
+       returning random data on a same-edge collision
    * - R5
      - Under EQUAL with a sloped plane through the stored depth, a block
        whose nearest depth differs from its farthest is rejected although
@@ -61,7 +62,8 @@ the test or run that covers it.
      - high
      - LESS rejects at or beyond the farthest depth, LEQUAL and EQUAL only
        beyond it.
-     - ``test=compare``, a depth pre-pass followed by an EQUAL pass
+     - ``test=review``, ``r5_equal_after_prepass``, a depth pre-pass followed
+       by an EQUAL pass
    * - R6
      - After a reset in mid-traffic the farthest-depth registers keep the old
        tile's values, so a triangle sent before any TILE is rejected, and at
@@ -69,7 +71,7 @@ the test or run that covers it.
      - high
      - Reset loads every farthest-depth register with 0xFFFFFF, as a TILE
        would.
-     - ``test=reset``
+     - ``test=reset``, ``r6_farthest_depth_reset``
    * - R7
      - Three macro columns all facing east put two pin edges 3 um from the
        back of the next column, and about 280 nets per row would have to
@@ -77,7 +79,8 @@ the test or run that covers it.
      - high
      - Every pin edge faces its own channel of about 10 um with that column's
        registers and hold buffers, and the word is sliced by byte.
-     - Global route of the floorplan around the macros without overflow
+     - Global route around the macros (run record r03), and
+       ``test=review``, ``r7_macro_byte_lanes``, for the byte-sliced word
    * - R8
      - A triangle along a block row boundary keeps six empty blocks alive
        under a corner-based reject, and its first quad reaches the east port
@@ -86,8 +89,9 @@ the test or run that covers it.
      - The scanner tests the blocks' sample extents. Needles along a diagonal
        of the sample pattern can still exceed the bound (Milos-RAST block
        specification, section 9.7).
-     - ``test=latency``, with strip and needle triangles along block edges
-       and every miss listed
+     - ``test=latency``, with strip and needle triangles along block edges.
+       The sign-off goal on its figure fails at 18 cycles and stands as a
+       listed miss.
    * - R9
      - Interpolating 16 sample depths in D0 adds up to eight operands, about
        1,030 ps at SS against 888.8 ps.
@@ -95,32 +99,35 @@ the test or run that covers it.
      - Setup computes the in-pixel sample offsets and pixel steps, and the
        scanner gives each block its four quad base depths, so D0 adds at
        most three terms.
-     - Placed timing of D0 at SS within the period
+     - Placed timing of D0 at SS (run records r03 and r04), and
+       ``test=review``, ``r9_sample_depth_terms``
    * - R10
      - A TILE in D1 sets every clear bit while a previous-tile write in W
        clears one, and the new tile's quad reads undefined data.
      - medium
      - The TILE's set wins.
-     - ``test=tile_state``, a TILE directly behind a write to a cleared quad
+     - ``test=review``, ``r10_tile_behind_cleared_write``, a TILE directly
+       behind a write to a cleared quad
    * - R11
      - With both reset flops ahead of the port flops, ``tri_ready`` stays high
        for a cycle after the logic starts resetting, and a beat is lost.
      - medium
      - ``tri_ready`` and ``quad_valid`` are cleared from the first reset
        stage, and the port behaviour is specified cycle by cycle.
-     - ``test=reset``, beats offered in every cycle around reset and an access
-       in the first cycle after it
+     - ``test=reset``, ``r11_beats_around_reset`` and
+       ``r11_first_beat_after_reset``
    * - R12
      - Vertices at the ends of their range give A = 2^19, too wide for 20
        bits, and z0 extrapolated from 33-bit gradients needs 39 bits.
      - medium
      - Vertices are in [-1024, 1024), A and B are 21 bits, z0 is 39 bits,
        and both triangle beats use 189 bits.
-     - ``test=review``, vertices and gradients at both ends of their ranges
+     - ``test=edges``, ``r12_field_extremes``, vertices and gradients at both
+       ends of their ranges
    * - R13
      - The coverage array needs 144 sign adders of 22 bits, 48 row sums and
        about 2,000 flops, 16,400 to 20,200 cells against 14,000 planned.
      - low
      - Coverage is re-estimated at 19,000 cells and the outline at about
        170 x 85 um.
-     - Cell count by unit at the first synthesis
+     - Cell count by unit at the first synthesis (run record r01)
