@@ -285,6 +285,11 @@ The outline is a rectangle twice as wide west to east as it is tall, sized for
 plan's estimate of about 6,300 um2 of cells and 1,405 um2 of macros gives a
 core of about 170 x 85 um (section 9.2). The outline is fixed at RTL freeze.
 
+At RTL freeze the synthesized netlist held 7,038.1 um2 of cells, and with the
+1,404.5 um2 of the six macros this fills 53.8% of a core of 178.200 x
+88.020 um (15,685 um2). The die is 180.360 x 90.180 um (16,265 um2), with four
+rows of margin (1.08 um) on every side. This outline is fixed.
+
 8.2 Regions
 -----------
 
@@ -441,6 +446,7 @@ The depth section is set by its macro columns, 3 x 22.4 = 67 um wide, and
 holds about 1,280 um2 of cells besides the macros, so it fills about 47%. The
 other 103 um hold about 5,020 um2 of cells at about 57%. These figures are
 the plan's estimate, and the first synthesis and placement measure them.
+The outline fixed at RTL freeze is given in section 8.1.
 
 9.3 Macro read in D1
 --------------------
