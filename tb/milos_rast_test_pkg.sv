@@ -828,7 +828,60 @@ package milos_rast_test_pkg;
                  $sformatf("behind %s pixel rows written nearer than the clear depth 0x%06h", parity, depth), 1);
       end
 
+      test("latency_after_late_quad_update");
+      // The whole tile written at one depth, then one member of every block
+      // rewritten nearer long after the others were written. Every block's
+      // farthest depth must still hold its other members, so a probe over
+      // the block at the first depth is rejected whole and the depth test
+      // is idle for the visible quad sent right behind it.
+      for (int member = 0; member < 4; member++) begin
+        int        depth, qx, qy;
+        triangle_t hidden, visible;
+        depth = random.range('h200000, 'hE00000);
+        send_tile('hFFFFFF, 60 + member);
+        send_state(COMPARE_ALWAYS, 1, 1);
+        send_triangle(stimulus::cover_box(0, 15, 0, 15, depth, next_tag()));
+        drain(8);
+        send_state(COMPARE_LESS, 1, 1);
+        for (int block = 0; block < 16; block++) begin
+          qx = 2 * (block % 4) + member / 2;
+          qy = 2 * (block / 4) + member % 2;
+          send_triangle(stimulus::cover_box(2 * qx, 2 * qx + 1, 2 * qy, 2 * qy + 1, depth - 'h1000, next_tag()));
+        end
+        send_state(COMPARE_LESS, 0, 1);
+        drain(8);
+        for (int block = 0; block < 16; block++) begin
+          qx      = 2 * ((block + 2) % 4) + (member + 1) / 2 % 2;
+          qy      = 2 * ((block / 4 + 1) % 4) + (member + 1) % 2;
+          hidden  = stimulus::cover_box(4 * (block % 4), 4 * (block % 4) + 3, 4 * (block / 4), 4 * (block / 4) + 3,
+                                        depth, next_tag());
+          visible = stimulus::cover_box(2 * qx, 2 * qx + 1, 2 * qy, 2 * qy + 1, depth - 'h2000, next_tag());
+          behind_rejected(hidden, visible, $sformatf("block %0d at 0x%06h after a late write to member %0d",
+                                                     block, depth, member));
+        end
+      end
+
       $display("FIGURE first_quad_latency %0d", worst_latency);
+    endtask
+
+    // A triangle that block rejection removes whole, then a visible one-quad
+    // triangle right behind it, which must take the schedule's 12 cycles.
+    task behind_rejected(triangle_t hidden, triangle_t visible, string label);
+      int index, latency;
+      index = model.triangles + 1;
+      send_triangle(hidden);
+      send_triangle(visible);
+      drain(6);
+      if (!scoreboard.first_offer.exists(index)) begin
+        bench_fail(cycle, $sformatf("visible triangle %0d behind %s gave no quad", index, label));
+        return;
+      end
+      latency = scoreboard.first_offer[index] - scoreboard.tri1_cycle[index];
+      if (scoreboard.verbose)
+        $display("latency %0d: triangle %0d behind %s", latency, index, label);
+      if (latency != LATENCY_NOMINAL)
+        bench_fail(cycle, $sformatf("latency %0d, not %0d, for a one-quad triangle behind %s",
+                                    latency, LATENCY_NOMINAL, label));
     endtask
 
     // ==========================================================
@@ -1601,6 +1654,42 @@ package milos_rast_test_pkg;
         send_triangle(t);
       end
       drain();
+
+      test("edge_saturation_limits");
+      // Edges with the largest coefficients whose value at one block's
+      // origin lies near 2^31 or -2^31, just inside, on or beyond it. Over a
+      // block's samples such an edge moves by less than 2^31 - 2^26, so blocks
+      // past the limit lie wholly on one side and blocks short of it reach
+      // the edge. Both sides of every edge must cover each sample once.
+      send_state(COMPARE_ALWAYS, 0, 0);
+      for (int i = 0; i < 24; i++) begin
+        longint limit, delta, reach;
+        int     bx, by;
+        bit     high;
+        bx    = random.range(0, 3);
+        by    = random.range(0, 3);
+        high  = i % 2;
+        // one below the field's end in magnitude, so that the flipped edge fits too
+        e.a   = high ? 1 - (64'sd1 <<< 20) : (64'sd1 <<< 20) - 1;
+        e.b   = e.a;
+        if (i % 6 >= 4) begin
+          if (i % 12 < 6)
+            e.a = e.a / 2 + random.range(-1000, 1000);
+          else
+            e.b = e.b / 2 + random.range(-1000, 1000);
+        end
+        limit = 64'sd1 <<< 31;
+        reach = 992 * ((e.a < 0 ? -e.a : e.a) + (e.b < 0 ? -e.b : e.b));
+        case (i % 4)
+          0:       delta = random.range(-2, 2);
+          1:       delta = random.range(1, 1 << 26);
+          2:       delta = -random.range(1, 1 << 26);
+          default: delta = reach - limit + random.range(-4096, 4096);
+        endcase
+        e.c = (high ? limit + delta : -(limit + delta)) - e.a * 1024 * bx - e.b * 1024 * by;
+        exactly_once_edge(e, 0, 15, 0, 15, $sformatf("edge %0d at block (%0d,%0d), %0d from %s2^31 at its origin",
+                                                      i, bx, by, delta, high ? "" : "-"));
+      end
 
       test("depth_rounding_ties");
       for (int i = 0; i < 12; i++) begin
