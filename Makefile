@@ -524,9 +524,9 @@ model-selftest:
 	@$(MODEL_SELFTEST)/Vmodel_selftest > $(MODEL_SELFTEST)/run.log 2>&1 || $(call show_log,$(MODEL_SELFTEST)/run.log)
 	@grep "^model self-test:" $(MODEL_SELFTEST)/run.log
 
-# Lock, design description, every bench run and the mutants.
+# Lock, design description, every bench run, the mutants and coverage.
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(SIGNOFF_OUT)/bench
 
 # Constraints and taps on the placed design, every mode and corner.
 early: $(PLACE_DEF)
