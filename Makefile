@@ -256,6 +256,8 @@ $(FINAL_DEF): $(ROUTE_STAMP)
 	@cat $(ROUTE)/setup_worst.txt $(ROUTE)/setup_tns.txt $(ROUTE)/hold_worst.txt $(ROUTE)/area.txt
 	@python3 scripts/vt_mix.py $(FINAL_NETLIST) > $(ROUTE)/vt_mix.txt; status=$$?; cat $(ROUTE)/vt_mix.txt; exit $$status
 
+$(ROUTE_DB): $(FINAL_DEF) ;
+
 # The layout of every cell is merged from the kit's GDS. The macro has an
 # abstract view only, so its cell stays empty.
 GDS_CELLS := $(foreach flavour,$(LEF_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
@@ -270,28 +272,35 @@ $(FINAL_GDS): $(FINAL_DEF) flow/gds.py
 # Project checks
 # ============================================================
 
-.PHONY: measure-slices measure-clock check-floorplan equivalence picture congestion-picture
+.PHONY: measure-slices measure-clock check-floorplan vt-mix equivalence picture congestion-picture route-picture
+
+# The checks read the placed layout and the tree unless LAYOUT_DEF and
+# CLOCK_DB name later ones, and log beside the stage that they read.
+LAYOUT_DEF ?= $(PLACE_DEF)
+CLOCK_DB   ?= $(CTS_DB)
+CHECK_DIR  := $(if $(filter $(FINAL_DEF),$(LAYOUT_DEF)),$(ROUTE),$(PLACE))
+CLOCK_DIR  := $(patsubst %/,%,$(dir $(CLOCK_DB)))
 
 # Every scripted register within 2 um of its site, each sample's 24 depth
 # bits inside its slice.
-measure-slices: $(PLACE_DEF)
-	@STAGE_DEF=$(abspath $(PLACE_DEF)) SLICE_DIR=$(abspath $(PLACE)) \
-	    $(call run_layout,scripts/measure_slices.tcl,$(PLACE)/measure_slices.log) || $(call show_log,$(PLACE)/measure_slices.log)
-	@grep "^measure_slices:" $(PLACE)/measure_slices.log
+measure-slices: $(LAYOUT_DEF)
+	@STAGE_DEF=$(abspath $(LAYOUT_DEF)) SLICE_DIR=$(abspath $(PLACE)) \
+	    $(call run_layout,scripts/measure_slices.tcl,$(CHECK_DIR)/measure_slices.log) || $(call show_log,$(CHECK_DIR)/measure_slices.log)
+	@grep "^measure_slices:" $(CHECK_DIR)/measure_slices.log
 
 # Clock latency and skew at the registers, port registers and macro clock
 # pins, at SS and FF.
-measure-clock: $(CTS_DB)
-	@STAGE_DIR=$(abspath $(CTS))/skew STAGE_INPUT_DB=$(abspath $(CTS_DB)) \
-	    $(call run_layout,scripts/clock_skew.tcl,$(CTS)/clock_skew.log) || $(call show_log,$(CTS)/clock_skew.log)
-	@grep "^clock_skew:" $(CTS)/clock_skew.log
+measure-clock: $(CLOCK_DB)
+	@STAGE_DIR=$(abspath $(CLOCK_DIR))/skew STAGE_INPUT_DB=$(abspath $(CLOCK_DB)) \
+	    $(call run_layout,scripts/clock_skew.tcl,$(CLOCK_DIR)/clock_skew.log) || $(call show_log,$(CLOCK_DIR)/clock_skew.log)
+	@grep "^clock_skew:" $(CLOCK_DIR)/clock_skew.log
 
 # Utilization, halos, pin sides, macro orientation, routing layers, chains.
-check-floorplan: $(PLACE_DEF)
-	@STAGE_DEF=$(abspath $(PLACE_DEF)) STAGE_DIR=$(abspath $(PLACE)) FLOORPLAN_DIR=$(abspath $(FLOORPLAN)) \
+check-floorplan: $(LAYOUT_DEF)
+	@STAGE_DEF=$(abspath $(LAYOUT_DEF)) STAGE_DIR=$(abspath $(PLACE)) FLOORPLAN_DIR=$(abspath $(FLOORPLAN)) \
 	    SYNTH_DIR=$(abspath $(SYNTH)) LIMITS=$(abspath signoff/$(TOP).limits.toml) \
-	    $(call run_layout,scripts/check_floorplan.tcl,$(PLACE)/check_floorplan.log) || $(call show_log,$(PLACE)/check_floorplan.log)
-	@grep "^check_floorplan:" $(PLACE)/check_floorplan.log
+	    $(call run_layout,scripts/check_floorplan.tcl,$(CHECK_DIR)/check_floorplan.log) || $(call show_log,$(CHECK_DIR)/check_floorplan.log)
+	@grep "^check_floorplan:" $(CHECK_DIR)/check_floorplan.log
 
 # The last netlist of the flow against the RTL, scan_en held low.
 EQUIVALENCE_BUDGET ?= 900
@@ -322,6 +331,20 @@ $(CONGESTION_PICTURE): $(GROUTE_DB) flow/picture.tcl
 	    openroad -no_init -gui flow/picture.tcl > $(@D)/congestion.log 2>&1 || $(call show_log,$(@D)/congestion.log)
 	@test -s $@ || $(call show_log,$(@D)/congestion.log)
 	@echo "picture: $@"
+
+# Routed layout, about 800 pixels wide.
+ROUTE_PICTURE := $(BUILD)/picture/$(TOP)_routed.png
+route-picture: $(ROUTE_PICTURE)
+$(ROUTE_PICTURE): $(FINAL_DEF) flow/picture.tcl
+	@mkdir -p $(@D)
+	@PICTURE_DEF=$(abspath $(FINAL_DEF)) PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -gui flow/picture.tcl > $(@D)/routed.log 2>&1 || $(call show_log,$(@D)/routed.log)
+	@test -s $@ || $(call show_log,$(@D)/routed.log)
+	@echo "picture: $@"
+
+# Cells by threshold flavour, SLVT at most 28% of them.
+vt-mix:
+	@python3 scripts/vt_mix.py $(LAYOUT_NETLIST)
 
 # ============================================================
 # Checks seen to fail on bad inputs
@@ -512,7 +535,7 @@ fault-reset-x: $(CELL_MODELS)/cells.f $(LAYOUT_BUILD)
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_OUT    := build/signoff
 
-.PHONY: model-selftest bench early latency-strict ci
+.PHONY: model-selftest bench early latency-strict ci signoff
 
 # Hand-worked cases of the reference model, built without the design.
 MODEL_SELFTEST := build/model_selftest
@@ -548,6 +571,21 @@ latency-strict:
 # The test command of the README, run by CI on every landing.
 ci: model-selftest bench place check-floorplan equivalence early
 
+# The whole sign-off on the final views, then the project's own checks on
+# the final netlist and database. Every check runs, and the target fails
+# when any of them fails.
+SIGNOFF_JOBS := 8
+FINAL_CHECKS := scan-shift reset-x measure-slices measure-clock check-floorplan latency-strict vt-mix
+signoff: $(FINAL_GDS)
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	for check in $(FINAL_CHECKS); do \
+	    echo "signoff: $$check on the final views"; \
+	    $(MAKE) --no-print-directory $$check LAYOUT_NETLIST=$(FINAL_NETLIST) \
+	        LAYOUT_DEF=$(FINAL_DEF) CLOCK_DB=$(ROUTE_DB) || { echo "signoff: $$check FAIL"; status=1; }; \
+	done; \
+	exit $$status
+
 # ============================================================
 # Housekeeping
 # ============================================================
@@ -555,4 +593,4 @@ ci: model-selftest bench place check-floorplan equivalence early
 .PHONY: clean-flow
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/repair $(BUILD)/groute \
-	    $(BUILD)/equivalence $(BUILD)/picture $(BUILD)/faults
+	    $(BUILD)/route $(BUILD)/final $(BUILD)/equivalence $(BUILD)/picture $(BUILD)/faults

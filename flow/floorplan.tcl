@@ -130,6 +130,50 @@ close $regions_file
 # Depth macros
 # ------------------------------------------------------------
 
+# The macro's pins stand on the west edge, one layer across the edge. Rows
+# and that layer's tracks meet only every few rows, and the router reaches
+# no pin off its tracks, so a macro moves to the nearest row where the pins
+# are on track.
+proc pin_tracks {master} {
+    set block [ord::get_db_block]
+    set offsets {}
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL"} {
+            continue
+        }
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                set grid [$block findTrackGrid [$box getTechLayer]]
+                set lines [$grid getGridY]
+                dict set offsets [expr {([$box yMin] + [$box yMax]) / 2}] \
+                    [list [lindex $lines 0] [expr {[lindex $lines 1] - [lindex $lines 0]}]]
+            }
+        }
+    }
+    return $offsets
+}
+set macro_pin_tracks [pin_tracks $macro_master]
+proc on_pin_tracks {y} {
+    global macro_pin_tracks tech dbu
+    set row [expr {round($tech(row_height) * $dbu)}]
+    for {set step 0} {$step < 64} {incr step} {
+        foreach candidate [list [expr {$y + $step * $row}] [expr {$y - $step * $row}]] {
+            set aligned 1
+            dict for {offset grid} $macro_pin_tracks {
+                lassign $grid origin pitch
+                if {($candidate + $offset - $origin) % $pitch} {
+                    set aligned 0
+                    break
+                }
+            }
+            if {$aligned} {
+                return $candidate
+            }
+        }
+    }
+    error "floorplan: no row within 64 of y $y puts the macro pins on their tracks"
+}
+
 # Column c sits behind its channel, so every pin edge (west, M4) faces rows
 # of its own; row 0 (samples 0 to 7) is centred on the south half of the
 # core and row 1 on the north half.
@@ -144,6 +188,7 @@ foreach inst $macros {
     set y [expr {$core_ly + (2 * $row + 1) * $core_height / 4.0 - $macro_height / 2.0}]
     set x [snap $x $tech(site_width) $core_lx]
     set y [snap $y $tech(row_height) $core_ly]
+    set y [expr {[on_pin_tracks [expr {round($y * $dbu)}]] / double($dbu)}]
     $inst setOrient $floorplan(macro_orient)
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus FIRM
@@ -179,7 +224,9 @@ proc place_edge_pins {names edge layers from to} {
             east  { lassign [track_grid $layer y] origin pitch; set location [list $die_width [snap $along $pitch $origin]] }
             south { lassign [track_grid $layer x] origin pitch; set location [list [snap $along $pitch $origin] 0] }
         }
-        place_pin -pin_name $name -layer $layer -location $location -pin_size $pins(size) -force_to_die_boundary
+        set width [expr {[[[ord::get_db_tech] findLayer $layer] getWidth] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+        set size [expr {$edge eq "south" ? [list $width $pins(length)] : [list $pins(length) $width]}]
+        place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
         incr index
     }
 }

@@ -32,13 +32,19 @@ repair_design
 repair_timing -setup -setup_margin $repair(setup_margin)
 repair_timing -hold -hold_margin $repair(hold_margin) -max_buffer_percent $repair(hold_buffer_percent)
 detailed_placement
+file delete $build/congestion.rpt
 global_route -end_incremental -congestion_report_file $build/congestion.rpt
 check_placement -verbose
 
-# Overflow is every gcell edge of the congestion report, all layers.
-set report [open $build/congestion.rpt]
-set overflow [regexp -all -line {^violation type:} [read $report]]
-close $report
+# Overflow is every gcell edge of the congestion report, all layers. The
+# router writes the report only for a route with overflow, so the stale one
+# goes first and a route without it leaves none.
+set overflow 0
+if {[file exists $build/congestion.rpt]} {
+    set report [open $build/congestion.rpt]
+    set overflow [regexp -all -line {^violation type:} [read $report]]
+    close $report
+}
 set channel [open $build/overflow.txt w]
 puts $channel $overflow
 close $channel

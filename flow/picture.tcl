@@ -14,7 +14,7 @@ gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
 
 # Congestion or DRC markers in the router's report format, when given.
-if {[info exists ::env(PICTURE_MARKERS)] && $::env(PICTURE_MARKERS) ne ""} {
+if {[info exists ::env(PICTURE_MARKERS)] && [file exists $::env(PICTURE_MARKERS)]} {
     set markers [odb::dbMarkerCategory_fromTR [[ord::get_db] getChip] markers $::env(PICTURE_MARKERS)]
     gui::select_marker_category $markers
 }

@@ -28,11 +28,15 @@ foreach inst [$block getInsts] {
 
 # The adders of the coverage sums crowd around their register columns,
 # whose flops block M2, and the global route overflowed along them.
-lappend channel_blockages [create_blockage -region [lmap value $coverage_stripe {expr {$value / double($dbu)}}] \
-    -max_density $floorplan(coverage_density)]
+lassign [lmap value $coverage_stripe {expr {$value / double($dbu)}}] stripe_x0 stripe_y0 stripe_x1 stripe_y1
+set slice_height [expr {($stripe_y1 - $stripe_y0) / 16.0}]
+foreach {first last density} $floorplan(coverage_density) {
+    lappend channel_blockages [create_blockage -region [list $stripe_x0 [expr {$stripe_y0 + $first * $slice_height}] \
+        $stripe_x1 [expr {$stripe_y0 + ($last + 1) * $slice_height}]] -max_density $density]
+}
 
 # Ports and clocks are ideal until the tree is built.
-global_placement -timing_driven -density $place(density) -random_seed $place(seed)
+global_placement {*}$place(options) -density $place(density) -random_seed $place(seed)
 foreach blockage $channel_blockages {
     odb::dbBlockage_destroy $blockage
 }

@@ -46,9 +46,13 @@ set floorplan(macro_halo)        2.0
 set floorplan(channel)           10.0
 set floorplan(macro_orient)      R0
 
-# Placement density held in the channels and over the coverage columns.
+# Placement density held in the channels, and over the coverage columns
+# by bands of sample-row slices (first, last, percent).
 set floorplan(channel_density)   60
-set floorplan(coverage_density)  55
+set floorplan(coverage_density)  {0 15 55}
+
+# Pitch of the coverage register columns, in flop widths.
+set floorplan(column_spacing)    3
 
 # ------------------------------------------------------------
 # Pins
@@ -58,7 +62,10 @@ set pins(west_layers)   {M4 M6}
 set pins(east_layers)   {M4 M6}
 set pins(south_layers)  {M5 M7}
 set pins(pitch)         0.384
-set pins(size)          {0.048 0.048}
+
+# A pin is as wide as its layer's wire, since the width table allows no
+# other width near it, and long enough for the layer's minimum area.
+set pins(length)        0.096
 
 # ------------------------------------------------------------
 # Taps and end caps
@@ -93,7 +100,8 @@ set scan(twins)        {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 # ------------------------------------------------------------
 
 set place(density)      0.68
-set place(seed)         1
+set place(seed)         2
+set place(options)      {-timing_driven -routability_driven}
 
 # ------------------------------------------------------------
 # Clock tree
@@ -126,6 +134,13 @@ set repair(hold_buffer_percent)  10
 # Routing
 # ------------------------------------------------------------
 
-# M6 holds no cell pins, only straps and the west and east port pins, so
-# it keeps a smaller reserve for detailed routing than the layers below.
-set route(adjustments)  {M2-M5 0.25 M6 0.15 M7 0.25}
+# M6 holds no cell pins, only straps and the west and east port pins, and
+# M4 none over the coverage register columns, where every west-to-east net
+# crosses on those two. Both keep a smaller reserve for detailed routing
+# than the layers below, since the global router stops with overflow that
+# lies within the reserve.
+set route(adjustments)     {M2-M3 0.25 M4 0.20 M5 0.25 M6 0.10 M7 0.25}
+set route(end_iteration)   64
+set route(time_limit)      5400
+set route(fillers)         {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+                           FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

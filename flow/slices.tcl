@@ -163,8 +163,9 @@ foreach {register pattern share} $depth_registers {
 # upper rows of every band stay free of registers. A first column filled to
 # the top of every band made a wall over the core height, and the global
 # route overflowed at its west edge where the west-to-east nets crossed it.
-# Columns stand three flops apart, so that each column's adders fit between
-# it and the column to its west instead of crossing that column.
+# Columns stand floorplan(column_spacing) flops apart, so that each
+# column's adders fit between it and the column to its west instead of
+# crossing that column.
 set found [find_registers {^u_coverage\.row_sum_q\[([0-9]+)\]\[([0-9]+)\]\[([0-9]+)\]}]
 set sum_bits 0
 dict for {key inst} $found {
@@ -185,7 +186,7 @@ close $regions
 set slice_rows [expr {int(([$core yMax] - [$core yMin]) / 16 / $row_height)}]
 set columns_per_sum [expr {($sum_bits + $slice_rows - 1) / $slice_rows}]
 set column_rows [expr {($sum_bits + $columns_per_sum - 1) / $columns_per_sum}]
-set column_pitch [expr {3 * [[[lindex [dict values $found] 0] getMaster] getWidth]}]
+set column_pitch [expr {$floorplan(column_spacing) * [[[lindex [dict values $found] 0] getMaster] getWidth]}]
 set first_x [expr {$coverage_x0 + ($coverage_x1 - $coverage_x0) / 3}]
 
 for {set slice 0} {$slice < 16} {incr slice} {
