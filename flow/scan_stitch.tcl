@@ -6,6 +6,16 @@
 # chain climbs the west half of its strip and comes down the east half, so
 # it starts and ends at the south edge beside its pins. The scan flop has
 # only QN, so every stage inverts the shifted data.
+#
+# Each half is walked in bands a few rows high, west to east and back in
+# turn, so that a stage's neighbours in the chain are its neighbours on the
+# die and most often share its clock leaf. A link between two leaves can
+# see the full register skew, which on a link of a few microns costs a
+# hold buffer.
+#
+# Every chain ends on a flop that the reset clears, so that scan_out is
+# known once the reset has run with scan_en low. Datapath flops hold their
+# value through a reset.
 
 proc centre_of {inst} {
     set box [$inst getBBox]
@@ -56,7 +66,60 @@ set total [llength $scan_flops]
 if {$total < $scan(chains)} {
     error "scan: only $total scan flops"
 }
+
+# Chain ends: the listed reset-cleared flop nearest to each scan_out pin
+set ends {}
+for {set chain 0} {$chain < $scan(chains)} {incr chain} {
+    set pin [[$block findBTerm "scan_out\[$chain\]"] getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set best -1
+    set best_distance 0
+    set index 0
+    foreach entry $scan_flops {
+        lassign $entry x y inst
+        set name [string map {\\ {}} [$inst getName]]
+        set listed 0
+        foreach pattern $scan(chain_ends) {
+            if {[string match $pattern $name]} {
+                set listed 1
+                break
+            }
+        }
+        if {$listed} {
+            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$best < 0 || $distance < $best_distance} {
+                set best $index
+                set best_distance $distance
+            }
+        }
+        incr index
+    }
+    if {$best < 0} {
+        error "scan: no flop of scan(chain_ends) is left to end chain $chain"
+    }
+    lappend ends [lindex $scan_flops $best]
+    set scan_flops [lreplace $scan_flops $best $best]
+}
+set total [llength $scan_flops]
 set scan_flops [lsort -integer -index 0 $scan_flops]
+
+# Bands of rows, walked west to east and back in turn
+proc walk {entries descending} {
+    global scan
+    set band_height [expr {round($scan(band_rows) * $::tech(row_height) * [[ord::get_db_block] getDbUnitsPerMicron])}]
+    set bands [dict create]
+    foreach entry $entries {
+        dict lappend bands [expr {[lindex $entry 1] / $band_height}] $entry
+    }
+    set order {}
+    set direction increasing
+    foreach band [lsort -integer {*}[expr {$descending ? "-decreasing" : ""}] [dict keys $bands]] {
+        lappend order {*}[lsort -integer -$direction -index 0 [dict get $bands $band]]
+        set direction [expr {$direction eq "increasing" ? "decreasing" : "increasing"}]
+    }
+    return $order
+}
 
 set chain_file [open $build/scan_chains.tsv w]
 puts $chain_file "chain\tposition\tinstance"
@@ -65,13 +128,13 @@ for {set chain 0} {$chain < $scan(chains)} {incr chain} {
     set last  [expr {($chain + 1) * $total / $scan(chains) - 1}]
     set strip [lrange $scan_flops $first $last]
     set half [expr {[llength $strip] / 2}]
-    set rising  [lsort -integer -index 1 [lrange $strip 0 [expr {$half - 1}]]]
-    set falling [lsort -integer -decreasing -index 1 [lrange $strip $half end]]
+    set rising  [walk [lrange $strip 0 [expr {$half - 1}]] 0]
+    set falling [walk [lrange $strip $half end] 1]
 
     # scan_in drives the first SI; each QN drives the next SI
     set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set position 0
-    foreach entry [concat $rising $falling] {
+    foreach entry [concat $rising $falling [list [lindex $ends $chain]]] {
         set inst [lindex $entry 2]
         set si [$inst findITerm SI]
         if {[$si getNet] ne "NULL"} {
@@ -93,4 +156,5 @@ for {set chain 0} {$chain < $scan(chains)} {incr chain} {
     }
 }
 close $chain_file
+incr total $scan(chains)
 puts "scan: $total flops in $scan(chains) chains of [expr {$total / $scan(chains)}] to [expr {($total + $scan(chains) - 1) / $scan(chains)}]"
