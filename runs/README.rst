@@ -82,6 +82,33 @@ figure of a stage that the run did not reach.
      - 6
      - \-
      - 8,578
+   * - r05_outline_freeze
+     - 789101c (frozen)
+     - floorplan
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 7,038 (synthesized, scan swapped)
+   * - r06_route_to_gds, global route
+     - 789101c (frozen)
+     - global route
+     - +13.4
+     - 0.0
+     - +10.4 (FF)
+     - 0
+     - \-
+     - 8,496
+   * - r06_route_to_gds, routed
+     - 789101c (frozen)
+     - detailed route, fill, GDS
+     - +28.1 (extracted)
+     - 0.0
+     - +8.7 (FF, extracted)
+     - \-
+     - 0
+     - 8,496
    * - r02_back_half_timing, before
      - 80489c8
      - global placement
@@ -151,6 +178,12 @@ and the figures before and after.
      - repair at SS and FF, density limits and half-height coverage columns
        three flops apart, 15% reserve on M6; stopped at global route on
        6 overflowing edges
+   * - r05_outline_freeze.rst
+     - die fixed at 180.360 x 90.180 um at RTL freeze
+   * - r06_route_to_gds.rst
+     - macros and port pins on their tracks, routability-driven placement,
+       reserves of 20% on M4 and 10% on M6, chains ending on reset-cleared
+       flops; no overflow, a clean detailed route, fill and GDS
    * - r02_back_half_timing.rst
      - one-compare maxima in the farthest-depth update, D1 sources chosen
        in D0, row writes formed in W
