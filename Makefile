@@ -218,7 +218,7 @@ $(GROUTE_DB): $(GROUTE_STAMP)
 	@echo "global route"
 	@STAGE_DIR=$(abspath $(GROUTE)) STAGE_INPUT_DB=$(abspath $(REPAIR_DB)) \
 	    $(call run_layout,flow/global_route.tcl,$(GROUTE)/global_route.log) || $(call show_log,$(GROUTE)/global_route.log)
-	@grep -h "^check_\|^overflow:\|GRT-9011" $(GROUTE)/global_route.log
+	@grep -h "^check_\|^overflow:\|^ports:\|GRT-9011" $(GROUTE)/global_route.log
 	@STAGE_DEF=$(abspath $(GROUTE)/$(TOP).def) SLICE_DIR=$(abspath $(PLACE)) \
 	    $(call run_layout,scripts/measure_slices.tcl,$(GROUTE)/measure_slices.log) || $(call show_log,$(GROUTE)/measure_slices.log)
 	@grep "^measure_slices:" $(GROUTE)/measure_slices.log
@@ -573,12 +573,13 @@ ci: model-selftest bench place check-floorplan equivalence early
 
 # The whole sign-off on the final views, then the project's own checks on
 # the final netlist and database. Every check runs, and the target fails
-# when any of them fails.
-SIGNOFF_JOBS := 8
+# when any of them fails. SIGNOFF_OPTIONS=--record renews runs/signoff.csv.
+SIGNOFF_JOBS    := 8
+SIGNOFF_OPTIONS ?=
 FINAL_CHECKS := scan-shift reset-x measure-slices measure-clock check-floorplan latency-strict vt-mix
 signoff: $(FINAL_GDS)
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) || status=1; \
 	for check in $(FINAL_CHECKS); do \
 	    echo "signoff: $$check on the final views"; \
 	    $(MAKE) --no-print-directory $$check LAYOUT_NETLIST=$(FINAL_NETLIST) \

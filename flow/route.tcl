@@ -75,7 +75,10 @@ if {[file exists $build/route_drc.rpt]} {
 set channel [open $build/drc_count.txt w]
 puts $channel $violations
 close $channel
-puts "route: $violations routing violations"
+if {$violations > 0} {
+    error "route: $violations routing violations"
+}
+puts "route: no routing violations"
 
 # A gap in a row breaks the wells and the rails, so every row must be full.
 set cells_at [dict create]
@@ -141,5 +144,6 @@ report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
     -fields {slew cap fanout} -digits 1 > $build/setup_paths.txt
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 1 > $build/hold_paths.txt
 report_clock_skew -digits 1 > $build/clock_skew.txt
+report_check_types -max_slew -max_capacitance -violators -digits 3 > $build/electrical.txt
 report_design_area > $build/area.txt
 run_hook route_reports

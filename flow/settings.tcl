@@ -136,6 +136,12 @@ set repair(setup_margin)         0
 set repair(hold_margin)          10
 set repair(hold_buffer_percent)  10
 
+# Slews on extracted routes came out up to 20% over the estimates on global
+# routes, so repair keeps a margin under Liberty's limit.
+set repair(slew_margin)          25
+set repair(port_buffer)          BUFx2_ASAP7_75t_L
+set repair(unbuffered_ports)     {clk}
+
 # ------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------

@@ -270,9 +270,12 @@ foreach net [$block getNets] {
     }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-        foreach layer [lmap shape [$wire getShapes] {expr {[$shape isVia] ? [continue] : [[$shape getTechLayer] getName]}}] {
-            if {[[$tech_db findLayer $layer] getRoutingLevel] > $top_level} {
-                fault "signal net [$net getName] is routed on $layer"
+        set decoder [odb::dbWireDecoder]
+        $decoder begin $wire
+        while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+            set layer [$decoder getLayer]
+            if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+                fault "signal net [$net getName] is routed on [$layer getName]"
                 break
             }
         }
