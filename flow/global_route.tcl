@@ -35,7 +35,8 @@ repair_timing -hold -hold_margin $repair(hold_margin) -max_buffer_percent $repai
 # Every port that switches meets a buffer of its own, so that the block's
 # neighbours see the same load and drive whatever logic lies behind a port.
 # A buffer is put in where an input reaches anything but buffers, or an
-# output is driven by anything but a buffer.
+# output is driven by anything but a buffer. The port keeps its net, which
+# carries its name, and the logic moves to the new net.
 proc only_buffers {iterms} {
     foreach iterm $iterms {
         if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
@@ -78,10 +79,12 @@ foreach bterm [$block getBTerms] {
         [$buffer findITerm A] connect $net
         [$buffer findITerm Y] connect $inner
     } else {
-        $bterm disconnect
-        $bterm connect $inner
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $inner
+        foreach iterm [concat $drivers $loads] {
+            $iterm disconnect
+            $iterm connect $inner
+        }
+        [$buffer findITerm A] connect $inner
+        [$buffer findITerm Y] connect $net
     }
     set pin [$bterm getBBox]
     $buffer setLocation [expr {min(max([$pin xMin], [[$block getCoreArea] xMin]), [[$block getCoreArea] xMax] - [$port_buffer getWidth])}] \

@@ -29,6 +29,8 @@ foreach net [$block getNets] {
 }
 if {$routed} {
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $build/extracted.spef
+    read_spef $build/extracted.spef
     set parasitics extracted
 } else {
     set_wire_rc -clock -layer $cts(wire_layer)
