@@ -41,3 +41,12 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and chained after global placement"
+
+# --------------------------------------------------------------
+# Netlist structure
+# --------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["tri_data[186]", "tri_data[187]", "tri_data[188]"]
+reason = "bits 188:186 of every input beat are reserved and ignored by the interface specification, section 4"
