@@ -109,6 +109,24 @@ figure of a stage that the run did not reach.
      - \-
      - 0
      - 8,496
+   * - r07_first_signoff, first run
+     - 789101c (frozen)
+     - sign-off (be5de56)
+     - +32.4
+     - 0.0
+     - +8.1 (FF)
+     - \-
+     - 0
+     - 8,412
+   * - r07_first_signoff, second run
+     - 789101c (frozen)
+     - sign-off (f918954)
+     - +27.8
+     - 0.0
+     - +8.3 (FF)
+     - \-
+     - 0
+     - 8,417
    * - r02_back_half_timing, before
      - 80489c8
      - global placement
@@ -184,6 +202,10 @@ and the figures before and after.
      - macros and port pins on their tracks, routability-driven placement,
        reserves of 20% on M4 and 10% on M6, chains ending on reset-cleared
        flops; no overflow, a clean detailed route, fill and GDS
+   * - r07_first_signoff.rst
+     - sign-off on the routed block: slews, bare ports, static drop at the
+       macros and unread reserved inputs fail; port buffers and a slew margin
+       added
    * - r02_back_half_timing.rst
      - one-compare maxima in the farthest-depth update, D1 sources chosen
        in D0, row writes formed in W
