@@ -79,7 +79,7 @@ the test or run that covers it.
      - high
      - Every pin edge faces its own channel of about 10 um with that column's
        registers and hold buffers, and the word is sliced by byte.
-     - Global route around the macros (run record r03), and
+     - Global route around the macros (run record r03b), and
        ``test=review``, ``r7_macro_byte_lanes``, for the byte-sliced word
    * - R8
      - A triangle along a block row boundary keeps six empty blocks alive

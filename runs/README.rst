@@ -55,7 +55,7 @@ figure of a stage that the run did not reach.
      - \-
      - \-
      - 8,624
-   * - r02_clock_tree
+   * - r02b_clock_tree
      - aaa9aff (working tree)
      - clock tree
      - -63.6
@@ -64,7 +64,7 @@ figure of a stage that the run did not reach.
      - \-
      - \-
      - 7,969 (placed)
-   * - r03_global_route, first netlist
+   * - r03b_global_route, first netlist
      - 9b454fc (working tree)
      - global route
      - +11.5
@@ -73,7 +73,7 @@ figure of a stage that the run did not reach.
      - 58
      - \-
      - 8,562
-   * - r03_global_route, last netlist
+   * - r03b_global_route, last netlist
      - aaa9aff (working tree)
      - global route (stopped)
      - +16.5
@@ -189,10 +189,10 @@ and the figures before and after.
    * - r01_first_full_synthesis.rst
      - cell counts by unit for the choice of ``COVERAGE_WIDTH``, first
        placed paths by unit for the RTL
-   * - r02_clock_tree.rst
+   * - r02b_clock_tree.rst
      - register tree from the south pin, macro clock pins on buffers of
        their own two levels above an ungated leaf
-   * - r03_global_route.rst
+   * - r03b_global_route.rst
      - repair at SS and FF, density limits and half-height coverage columns
        three flops apart, 15% reserve on M6; stopped at global route on
        6 overflowing edges

@@ -52,13 +52,13 @@ last trial and in the committed run. The committed route is shown below.
 3. Overflow
 ===========
 
-The six edges of r03 lay at the west edges of the coverage register
+The six edges of r03b lay at the west edges of the coverage register
 columns in the middle of the core, one track over the reserve. The column
 flops block M2, so each west-to-east net crosses a column on M4 or M6, and
 the middle slices also carry the traffic into the gap between the two macro
 rows. The density limit over the middle slices alone was tried first. The
 table below gives the runs that followed, in order. Each row states its
-change against the flow of r03 (stripe at 55%, columns three flops apart,
+change against the flow of r03b (stripe at 55%, columns three flops apart,
 seed 1, reserve 25% with 15% on M6).
 
 .. list-table:: Overflowing gcell edges by change
@@ -147,13 +147,13 @@ of the committed settings gave the same count as the 8-thread run.
 4. Results
 ==========
 
-The figures of the committed run are given below beside those of r03.
+The figures of the committed run are given below beside those of r03b.
 
-.. list-table:: Global route of r03 and routed layout
+.. list-table:: Global route of r03b and routed layout
    :header-rows: 1
 
    * - Figure
-     - r03, global route
+     - r03b, global route
      - Committed, global route
      - Committed, routed
    * - Worst setup slack, SS

@@ -1,6 +1,6 @@
-===========================================
-r03: timing repair and global route
-===========================================
+====================================
+r03b: timing repair and global route
+====================================
 
 1. Runs
 =======
@@ -208,7 +208,7 @@ On the netlist of f9b2e47 the 20 edges lay in two places:
 On the last netlist (aaa9aff) the 6 edges lie at the west edges of the first
 two coverage columns (x 79.8 and 83.8 um) in the middle of the core (y 41.6
 to 47.9 um), each one track over a capacity of 17, as the picture
-``r03_global_route.png`` shows (crosses). The first route, before repair on
+``r03b_global_route.png`` shows (crosses). The first route, before repair on
 routes, had 13. No area is above what detailed routing can fill.
 
 4. Next changes

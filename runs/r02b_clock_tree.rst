@@ -1,6 +1,6 @@
-==================================
-r02: clock tree and macro clocks
-==================================
+=================================
+r02b: clock tree and macro clocks
+=================================
 
 1. Runs
 =======
