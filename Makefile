@@ -588,6 +588,24 @@ signoff: $(FINAL_GDS)
 	exit $$status
 
 # ============================================================
+# Hand-off views
+# ============================================================
+
+# Abstract, timing model and parasitics of each corner, each corner in a
+# session of its own, beside the GDS, netlist and constraints.
+VIEWS := $(BUILD)/views
+.PHONY: views
+views: $(FINAL_GDS)
+	@mkdir -p $(VIEWS)
+	@for corner in SS FF; do \
+	    VIEWS_DIR=$(abspath $(VIEWS)) VIEW_CORNER=$$corner FINAL_DEF=$(abspath $(FINAL_DEF)) \
+	        $(call run_layout,flow/views.tcl,$(VIEWS)/views_$$corner.log) || $(call show_log,$(VIEWS)/views_$$corner.log); \
+	    grep "^views:" $(VIEWS)/views_$$corner.log; \
+	done
+	@cp $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_DEF) constraints/func.sdc constraints/shift.sdc $(VIEWS)/
+	@ls $(VIEWS)
+
+# ============================================================
 # Housekeeping
 # ============================================================
 
