@@ -163,8 +163,11 @@ The figures below rest on these abstract views and are estimates.
 =================
 
 The Makefile builds the hand-off views. ``make views`` writes them under
-``build/views/``, and ``make signoff`` rebuilds the block from a clean
+``build/flow/views/``, and ``make signoff`` rebuilds the block from a clean
 checkout to GDS and runs sign-off. Nothing under ``build/`` is committed.
+The timing models and parasitics are written for SS and FF, each corner in
+a session of its own, from the functional constraints without the port
+driving cell, which the model would otherwise count into every arc.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -176,10 +179,11 @@ checkout to GDS and runs sign-off. Nothing under ``build/`` is committed.
    * - LEF
      - abstract of the block with its pins and obstructions
    * - Liberty
-     - timing model of the block at SS and FF
+     - timing model of the block at SS and at FF (``milos_rast_SS.lib``,
+       ``milos_rast_FF.lib``)
    * - Netlist
      - final Verilog netlist with the scan chains
    * - SPEF
-     - extracted parasitics of the routed block
+     - extracted parasitics of the routed block, one file a corner
    * - SDC
      - constraints of ``func`` and ``shift``
