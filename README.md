@@ -79,6 +79,7 @@ RTL, and the early sign-off of the placed design. Other targets:
 |---|---|
 | `make place` | synthesis, floorplan, scan swap, slice placement, global placement |
 | `make gds` | clock tree, repair, global and detailed route, fill and the GDS |
+| `make views` | the hand-off views: GDS, LEF, Liberty and SPEF at SS and FF, netlist, DEF and SDC |
 | `make signoff` | everything from a clean checkout to GDS, the whole sign-off run and the project's own checks |
 | `make scan-shift`, `make reset-x` | a pattern through every scan chain, and known control outputs after reset from X |
 | `make measure-clock` | skew and insertion delay at the registers, port registers and macro clock pins |
