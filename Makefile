@@ -234,29 +234,63 @@ ROUTE            := $(BUILD)/route
 ROUTE_STAMP      := $(ROUTE)/inputs.sha
 ROUTE_DB         := $(ROUTE)/$(TOP).odb
 ROUTE_SCRIPTS    := flow/settings.tcl flow/setup.tcl flow/checks.tcl flow/route.tcl
+ROUTE_DEF        := $(ROUTE)/$(TOP).def
+ROUTE_NETLIST    := $(ROUTE)/$(TOP).v
 FINAL            := $(BUILD)/final
 FINAL_DEF        := $(FINAL)/$(TOP).def
 FINAL_NETLIST    := $(FINAL)/$(TOP).v
 FINAL_GDS        := $(FINAL)/$(TOP).gds
 
-.PHONY: route gds
-route: $(FINAL_DEF)
+.PHONY: route eco gds
+route: $(ROUTE_DEF)
+eco: $(FINAL_DEF)
 gds: $(FINAL_GDS)
 
 $(ROUTE_STAMP): $(GROUTE_DB) FORCE
 	$(call stamp,$(GROUTE_DB) $(ROUTE_SCRIPTS) constraints/func.sdc $(wildcard tools/hooks/route_reports.tcl), \
 	    $(LAYOUT_VERSION) $(DONT_USE) $(LIB_FAST))
 
-$(FINAL_DEF): $(ROUTE_STAMP)
+$(ROUTE_DEF): $(ROUTE_STAMP)
 	@echo "detailed route, antennas and fill"
 	@STAGE_DIR=$(abspath $(ROUTE)) STAGE_INPUT_DB=$(abspath $(GROUTE_DB)) GROUTE_DIR=$(abspath $(GROUTE)) \
-	    FINAL_DIR=$(abspath $(FINAL)) \
+	    FINAL_DIR=$(abspath $(ROUTE)) \
 	    $(call run_layout,flow/route.tcl,$(ROUTE)/route.log) || $(call show_log,$(ROUTE)/route.log)
 	@grep -h "^check_\|^route:" $(ROUTE)/route.log
 	@cat $(ROUTE)/setup_worst.txt $(ROUTE)/setup_tns.txt $(ROUTE)/hold_worst.txt $(ROUTE)/area.txt
-	@python3 scripts/vt_mix.py $(FINAL_NETLIST) > $(ROUTE)/vt_mix.txt; status=$$?; cat $(ROUTE)/vt_mix.txt; exit $$status
+	@python3 scripts/vt_mix.py $(ROUTE_NETLIST) > $(ROUTE)/vt_mix.txt; status=$$?; cat $(ROUTE)/vt_mix.txt; exit $$status
 
-$(ROUTE_DB): $(FINAL_DEF) ;
+$(ROUTE_DB): $(ROUTE_DEF) ;
+
+# The ECO sizes up every driver whose net misses the slew limit in the
+# sign-off's own parasitics at SS, and routes its nets again. Those
+# parasitics must come from a sign-off run on the routed views, which the
+# run's record of the DEF it read is checked against. The stamp leaves them
+# out, because a sign-off run on the ECO's own views writes them again.
+ECO              := $(BUILD)/eco
+ECO_STAMP        := $(ECO)/inputs.sha
+ECO_DB           := $(ECO)/$(TOP).odb
+ECO_SCRIPTS      := flow/settings.tcl flow/setup.tcl flow/checks.tcl flow/capacity.tcl flow/eco.tcl
+ECO_SIGNOFF      ?= $(SIGNOFF_OUT)/$(TOP)
+
+$(ECO_STAMP): $(ROUTE_DEF) FORCE
+	$(call stamp,$(ROUTE_DB) $(ECO_SCRIPTS) constraints/func.sdc, \
+	    $(LAYOUT_VERSION) $(DONT_USE) $(LIB_FAST))
+
+$(FINAL_DEF): $(ECO_STAMP)
+	@echo "slew ECO on the sign-off parasitics of $(ECO_SIGNOFF)"
+	@python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["inputs"].get(sys.argv[2]) != sys.argv[3])' \
+	    $(ECO_SIGNOFF)/report.json $(FINAL_DEF) $$(sha256sum < $(ROUTE_DEF) | cut -d" " -f1) \
+	    || { echo "$(ECO_SIGNOFF) holds no sign-off run on $(ROUTE_DEF)"; exit 1; }
+	@STAGE_DIR=$(abspath $(ECO)) STAGE_INPUT_DB=$(abspath $(ROUTE_DB)) FINAL_DIR=$(abspath $(FINAL)) \
+	    ECO_PARASITICS=$(abspath $(ECO_SIGNOFF))/parasitics \
+	    $(call run_layout,flow/eco.tcl,$(ECO)/eco.log) || $(call show_log,$(ECO)/eco.log)
+	@grep -h "^check_\|^eco:" $(ECO)/eco.log
+	@cat $(ECO)/setup_worst.txt $(ECO)/setup_tns.txt $(ECO)/hold_worst.txt $(ECO)/area.txt
+	@STAGE_DEF=$(abspath $(FINAL_DEF)) SLICE_DIR=$(abspath $(PLACE)) \
+	    $(call run_layout,scripts/measure_slices.tcl,$(ECO)/measure_slices.log) || $(call show_log,$(ECO)/measure_slices.log)
+	@grep "^measure_slices:" $(ECO)/measure_slices.log
+
+$(ECO_DB): $(FINAL_DEF) ;
 
 # The layout of every cell is merged from the kit's GDS. The macro has an
 # abstract view only, so its cell stays empty.
@@ -583,7 +617,7 @@ signoff: $(FINAL_GDS)
 	for check in $(FINAL_CHECKS); do \
 	    echo "signoff: $$check on the final views"; \
 	    $(MAKE) --no-print-directory $$check LAYOUT_NETLIST=$(FINAL_NETLIST) \
-	        LAYOUT_DEF=$(FINAL_DEF) CLOCK_DB=$(ROUTE_DB) || { echo "signoff: $$check FAIL"; status=1; }; \
+	        LAYOUT_DEF=$(FINAL_DEF) CLOCK_DB=$(ECO_DB) || { echo "signoff: $$check FAIL"; status=1; }; \
 	done; \
 	exit $$status
 
@@ -612,4 +646,4 @@ views: $(FINAL_GDS)
 .PHONY: clean-flow
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/repair $(BUILD)/groute \
-	    $(BUILD)/route $(BUILD)/final $(BUILD)/equivalence $(BUILD)/picture $(BUILD)/faults
+	    $(BUILD)/route $(BUILD)/eco $(BUILD)/final $(BUILD)/equivalence $(BUILD)/picture $(BUILD)/faults

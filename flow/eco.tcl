@@ -1,0 +1,239 @@
+# ============================================================
+# eco.tcl   slew ECO on the routed database
+# ============================================================
+
+set timing_corners {ss ff}
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] checks.tcl]
+
+# ------------------------------------------------------------
+# Sign-off parasitics
+# ------------------------------------------------------------
+
+set parasitics $::env(ECO_PARASITICS)
+read_spef -corner ss $parasitics/SS.spef
+read_spef -corner ff $parasitics/FF.spef
+
+# Electrical limits hold on every net in every mode, so the scan enable
+# loses its constant here. Otherwise its repeater tree carries no slew and
+# its misses stay hidden, as they did from the repair stages.
+unset_case_analysis [get_ports $scan(enable)]
+
+# ------------------------------------------------------------
+# Slew misses at SS
+# ------------------------------------------------------------
+
+# Pins over their slew limit at SS, each with its limit (ps)
+proc slew_violators {report} {
+    report_check_types -max_slew -violators -digits 3 -corner ss > $report
+    set channel [open $report]
+    set violators {}
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> pin limit slew]} {
+            lappend violators $pin $limit
+        }
+    }
+    close $channel
+    return $violators
+}
+
+set violators [slew_violators $build/slew_before.txt]
+puts "eco: [expr {[llength $violators] / 2}] pins over the slew limit at SS"
+if {[llength $violators] == 0} {
+    error "eco: the parasitics in $parasitics show no slew miss, so they are not those of the routed views"
+}
+
+# Drivers of the nets that hold a miss
+set drivers [dict create]
+foreach {pin limit} $violators {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} {
+        error "eco: $pin is no cell pin"
+    }
+    set net [$iterm getNet]
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            dict set drivers [[$term getInst] getName] $limit
+        }
+    }
+}
+
+# ------------------------------------------------------------
+# Incremental edit
+# ------------------------------------------------------------
+
+remove_fillers
+source [file join [file dirname [info script]] capacity.tcl]
+global_route -start_incremental
+
+# Each driver steps up through the inverters of its flavour until every pin
+# of its net lies inside the repair stages' slew margin under the limit.
+set sizes {2 3 4 5 6}
+set touched_nets {}
+foreach name [dict keys $drivers] {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^INVx[0-9p]+(_ASAP7_75t_[A-Z]+)$} $master -> flavour]} {
+        error "eco: $name is a $master, which sizing cannot mend"
+    }
+    set net [[$inst findITerm Y] getNet]
+    set net_pins [get_pins -of_objects [get_nets [$net getName]]]
+    set target [expr {[dict get $drivers $name] * (1.0 - $repair(slew_margin) / 100.0)}]
+    set worst 0
+    foreach size $sizes {
+        set stronger [[ord::get_db] findMaster INVx$size$flavour]
+        if {$stronger eq "NULL"} {
+            continue
+        }
+        $inst swapMaster $stronger
+        set worst 0
+        foreach pin $net_pins {
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+        if {$worst <= $target} {
+            break
+        }
+    }
+    if {$worst > $target} {
+        error [format "eco: %s still gives %.1f ps as %s" $name $worst [[$inst getMaster] getName]]
+    }
+    puts [format "eco: %s %s to %s, worst slew %.1f ps" $name $master [[$inst getMaster] getName] $worst]
+    foreach iterm [$inst getITerms] {
+        set pin_net [$iterm getNet]
+        if {$pin_net ne "NULL" && [$pin_net getSigType] eq "SIGNAL"} {
+            lappend touched_nets $pin_net
+        }
+    }
+}
+
+# The larger input pins load the nets ahead, so every pin is read again.
+set left [slew_violators $build/slew_after.txt]
+if {[llength $left]} {
+    error "eco: [expr {[llength $left] / 2}] pins still over the slew limit at SS"
+}
+puts "eco: no pins over the slew limit at SS"
+
+# Only the resized cells may move.
+set locked {}
+foreach inst [$block getInsts] {
+    if {![dict exists $drivers [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+foreach net [lsort -unique $touched_nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: [llength [lsort -unique $touched_nets]] nets routed again"
+global_route -end_incremental
+
+# ------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------
+
+lassign [split $tech(signal_layers) -] bottom_layer top_layer
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -droute_end_iter $route(end_iteration) -droute_time_limit $route(time_limit) \
+    -output_drc $build/route_drc.rpt -verbose 1
+
+set antennas [check_antennas -report_file $build/antenna.rpt]
+if {$antennas > 0} {
+    error "eco: $antennas antenna violations"
+}
+puts "eco: no antenna violations"
+
+# ------------------------------------------------------------
+# Fill
+# ------------------------------------------------------------
+
+filler_placement $route(fillers)
+global_connect
+check_placement -verbose
+
+# ------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------
+
+check_macros
+check_supplies 1
+check_constraints $build/check_setup.txt
+check_chains $build/scan_chains.tsv
+
+set violations 0
+if {[file exists $build/route_drc.rpt]} {
+    set channel [open $build/route_drc.rpt]
+    set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+}
+if {$violations > 0} {
+    error "eco: $violations routing violations"
+}
+puts "eco: no routing violations"
+
+# Rows filled
+set cells_at [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    dict lappend cells_at [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set gaps 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set x [$box xMin]
+    set spans [expr {[dict exists $cells_at [$box yMin]] ? [dict get $cells_at [$box yMin]] : {}}]
+    foreach span [lsort -integer -index 0 $spans] {
+        lassign $span lx ux
+        if {$ux <= $x || $lx >= [$box xMax]} {
+            continue
+        }
+        if {$lx > $x} {
+            break
+        }
+        set x $ux
+    }
+    if {$x < [$box xMax]} {
+        incr gaps
+    }
+}
+if {$gaps} {
+    error "eco: $gaps rows are not filled"
+}
+puts "eco: every row filled"
+
+# ------------------------------------------------------------
+# Final views
+# ------------------------------------------------------------
+
+# Written before extraction, which drops the router's patches.
+set final $::env(FINAL_DIR)
+file mkdir $final
+write_db  $build/$::env(TOP).odb
+write_def $final/$::env(TOP).def
+write_verilog -remove_cells [concat $tech(tap_master) $route(fillers)] $final/$::env(TOP).v
+write_sdc $final/$::env(TOP).sdc
+
+# ------------------------------------------------------------
+# Timing on extracted parasitics
+# ------------------------------------------------------------
+
+set_case_analysis 0 [get_ports $scan(enable)]
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $build/$::env(TOP).spef
+read_spef $build/$::env(TOP).spef
+report_worst_slack -max -digits 1 > $build/setup_worst.txt
+report_tns -digits 1 > $build/setup_tns.txt
+report_worst_slack -min -digits 1 > $build/hold_worst.txt
+report_tns -min -digits 1 > $build/hold_tns.txt
+report_design_area > $build/area.txt
