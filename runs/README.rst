@@ -127,6 +127,15 @@ figure of a stage that the run did not reach.
      - \-
      - 0
      - 8,417
+   * - r08_slew_eco
+     - 789101c (frozen)
+     - slew ECO, sign-off without drop and simulation
+     - +28.1
+     - 0.0
+     - +8.3 (FF)
+     - \-
+     - 0
+     - 8,417
    * - r02_back_half_timing, before
      - 80489c8
      - global placement
@@ -206,6 +215,9 @@ and the figures before and after.
      - sign-off on the routed block: slews, bare ports, static drop at the
        macros and unread reserved inputs fail; port buffers and a slew margin
        added
+   * - r08_slew_eco.rst
+     - the two scan-enable repeaters behind the slew misses sized up to
+       INVx2 on the routed block; no pin over the slew limit
    * - r02_back_half_timing.rst
      - one-compare maxima in the farthest-depth update, D1 sources chosen
        in D0, row writes formed in W
