@@ -15,8 +15,8 @@ slices by script.
 
 The design is **not signed off**. It is routed to GDS at full size on its
 designed floorplan, and the whole sign-off run passes every check but the
-static drop at the depth macros, 18 slews over the Liberty limit, and the
-first-quad latency of thin diagonal needles. The RTL and the outline are
+static drop at the depth macros and the first-quad latency of thin diagonal
+needles. A scripted ECO on the routed database cleared its slew misses. The RTL and the outline are
 frozen (die 180.360 x 90.180 um, core 178.200 x 88.020 um, sized from
 7,038 um2 of cells and 1,404 um2 of macros at 53.8% starting utilization).
 
@@ -41,7 +41,7 @@ of 70345a7 (RTL frozen at 789101c).
 | SLVT share | <= 28% of cells | 15.6% | be5de56, r07 |
 | Signal layers | M1 to M7, M8 and M9 power only | signals on M2 to M7, no wire on M8 or M9 | 70345a7, r07 |
 | Static IR drop, macros at 1.5 mW | <= 3% per rail | 3.64% on VDD (open), computed at 7.7 mW a macro | 70345a7, r07 |
-| Slew, capacitance, fanout | Liberty limits | 18 pins over 0.32 ns, worst 0.373 ns (open) | 70345a7, r07 |
+| Slew, capacitance, fanout | Liberty limits | met after the slew ECO, worst slew 0.258 ns against 0.32 ns | 7a6cba6, r08 |
 | Routing, DRC, LVS | clean | 0 router violations, 0 DRC beyond a stock block, LVS pass | 70345a7, r07 |
 | Slice placement | every scripted register within 2 um, 24 depth bits in one slice | 2,352 registers, worst 0.000 um | be5de56, r07 |
 | Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100%, 100%; 28 of 30, 19 of 20 | 70345a7, r07 |
@@ -56,9 +56,6 @@ Every miss stands in `signoff/pending` with its figure and cause:
   from its abstract view), so the drop is computed at 7.7 mW a macro where
   the requirements take 1.5 mW. Straps on M6 and M7 in the macro grid,
   joined to M8, are the next change.
-* 18 pins exceed the 0.32 ns slew limit after extraction, each behind a
-  small inverter that repair put ahead of nine larger ones. An ECO on the
-  routed database is the next change.
 * Thin needles at 45 degrees give their first quad after 17 or 18 cycles,
   because blocks whose sample extent meets the needle but that hold no
   covered sample are issued first. No sample-extent block test can reject
