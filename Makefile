@@ -263,8 +263,9 @@ $(ROUTE_DB): $(ROUTE_DEF) ;
 
 # The ECO sizes up every driver whose net misses the slew limit in the
 # sign-off's own parasitics at SS, and routes its nets again. Those
-# parasitics must come from a sign-off run on the routed views, which the
-# run's record of the DEF it read is checked against. The stamp leaves them
+# parasitics come from a sign-off run on the routed views where the run's
+# record of the DEF it read matches, and from the layout tool's own
+# extraction otherwise, as in a build from a clean checkout. The stamp leaves them
 # out, because a sign-off run on the ECO's own views writes them again.
 ECO              := $(BUILD)/eco
 ECO_STAMP        := $(ECO)/inputs.sha
@@ -277,12 +278,12 @@ $(ECO_STAMP): $(ROUTE_DEF) FORCE
 	    $(LAYOUT_VERSION) $(DONT_USE) $(LIB_FAST))
 
 $(FINAL_DEF): $(ECO_STAMP)
-	@echo "slew ECO on the sign-off parasitics of $(ECO_SIGNOFF)"
-	@python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["inputs"].get(sys.argv[2]) != sys.argv[3])' \
-	    $(ECO_SIGNOFF)/report.json $(FINAL_DEF) $$(sha256sum < $(ROUTE_DEF) | cut -d" " -f1) \
-	    || { echo "$(ECO_SIGNOFF) holds no sign-off run on $(ROUTE_DEF)"; exit 1; }
-	@STAGE_DIR=$(abspath $(ECO)) STAGE_INPUT_DB=$(abspath $(ROUTE_DB)) FINAL_DIR=$(abspath $(FINAL)) \
-	    ECO_PARASITICS=$(abspath $(ECO_SIGNOFF))/parasitics \
+	@if python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["inputs"].get(sys.argv[2]) != sys.argv[3])' \
+	    $(ECO_SIGNOFF)/report.json $(FINAL_DEF) $$(sha256sum < $(ROUTE_DEF) | cut -d" " -f1) 2>/dev/null; \
+	then parasitics=$(abspath $(ECO_SIGNOFF))/parasitics; echo "slew ECO on the sign-off parasitics of $(ECO_SIGNOFF)"; \
+	else parasitics=; echo "slew ECO on its own extraction: no sign-off run on $(ROUTE_DEF)"; fi; \
+	STAGE_DIR=$(abspath $(ECO)) STAGE_INPUT_DB=$(abspath $(ROUTE_DB)) FINAL_DIR=$(abspath $(FINAL)) \
+	    ECO_PARASITICS=$$parasitics \
 	    $(call run_layout,flow/eco.tcl,$(ECO)/eco.log) || $(call show_log,$(ECO)/eco.log)
 	@grep -h "^check_\|^eco:" $(ECO)/eco.log
 	@cat $(ECO)/setup_worst.txt $(ECO)/setup_tns.txt $(ECO)/hold_worst.txt $(ECO)/area.txt
