@@ -95,5 +95,9 @@ fails under them any more. Both rows must leave the list of open items.
 The whole sign-off run and the project's checks on the final views were
 not run on the ECO's views, so static drop, power, the bench and gate-level
 simulation keep the results of r07. Slack at the macros rests on their
-typical-only Liberty and is an estimate. The ECO needs a sign-off run on
-the routed views first, so a build from scratch signs off in two runs.
+typical-only Liberty and is an estimate.
+
+In a build from a clean checkout no sign-off run on the routed views exists,
+so the stage extracts its own parasitics. On the same routed database that
+path found the same 18 pins and sized the same two drivers (worst slews
+217.8 and 198.7 ps after sizing), so ``make signoff`` needs one run.
