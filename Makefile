@@ -391,8 +391,8 @@ vt-mix:
 FAULTS      := $(BUILD)/faults
 FLOW_FAULTS := unmatched unconstrained macro_off_grid macro_overlap supply chain
 
-.PHONY: check-faults $(addprefix fault-,$(FLOW_FAULTS)) fault-floorplan fault-slices fault-equivalence fault-clock
-check-faults: $(addprefix fault-,$(FLOW_FAULTS)) fault-floorplan fault-slices fault-equivalence fault-clock
+.PHONY: check-faults $(addprefix fault-,$(FLOW_FAULTS)) fault-floorplan fault-slices fault-equivalence fault-clock fault-vt-mix
+check-faults: $(addprefix fault-,$(FLOW_FAULTS)) fault-floorplan fault-slices fault-equivalence fault-clock fault-vt-mix
 
 $(FAULTS)/unmatched.sdc: constraints/func.sdc
 	@mkdir -p $(@D)
@@ -421,6 +421,13 @@ fault-floorplan: $(PLACE_DEF)
 	    SYNTH_DIR=$(abspath $(SYNTH)) LIMITS=$(abspath signoff/$(TOP).limits.toml) \
 	    $(call run_layout,scripts/check_floorplan.tcl,$(FAULTS)/floorplan.log)
 	@grep "FAULT.*orientation" $(FAULTS)/floorplan.log
+
+# A netlist with every cell turned to SLVT must fail the flavour count.
+fault-vt-mix: $(PLACE_DEF)
+	@mkdir -p $(FAULTS)
+	@sed -E 's/_ASAP7_75t_(L|R) /_ASAP7_75t_SL /' $(PLACE_NETLIST) > $(FAULTS)/all_slvt.v
+	@! python3 scripts/vt_mix.py $(FAULTS)/all_slvt.v > $(FAULTS)/vt_mix.log 2>&1
+	@tail -1 $(FAULTS)/vt_mix.log
 
 # A depth register 3 um off its site must fail the slice measurement.
 SLICE_FAULT_REGISTER := u_depth_test.write_depth_q[5][12]
