@@ -95,3 +95,11 @@ min    = 95.0
 [[goal]]
 figure = "bench_first_quad_latency"  # FIGURE first_quad_latency, cycles
 max    = 16.0
+
+# --------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# --------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"              # 194.400 x 97.200 um, 2:1 at 54%
+max    = 18895.7
