@@ -97,6 +97,13 @@ puts "ports: $buffered port buffers inserted"
 
 repair_design -slew_margin $repair(slew_margin)
 detailed_placement
+
+# The router keeps the first route's congestion markers when a later route
+# ends clean, and writes them into the new report, so they go first.
+set markers [$block findMarkerCategory "Global route"]
+if {$markers ne "NULL"} {
+    odb::dbMarkerCategory_destroy $markers
+}
 file delete $build/congestion.rpt
 global_route -end_incremental -congestion_report_file $build/congestion.rpt
 check_placement -verbose
