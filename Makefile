@@ -129,7 +129,7 @@ PLACE_DB         := $(PLACE)/$(TOP).odb
 PLACE_DEF        := $(PLACE)/$(TOP).def
 PLACE_NETLIST    := $(PLACE)/$(TOP).v
 PLACE_SCRIPTS    := flow/settings.tcl flow/setup.tcl flow/checks.tcl flow/place.tcl \
-                    flow/slices.tcl flow/scan_stitch.tcl
+                    flow/slices.tcl flow/scan_stitch.tcl flow/spares.tcl
 
 .PHONY: floorplan place
 floorplan: $(FLOORPLAN_DB)

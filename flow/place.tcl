@@ -41,6 +41,7 @@ foreach blockage $channel_blockages {
     odb::dbBlockage_destroy $blockage
 }
 
+source [file join [file dirname [info script]] spares.tcl]
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # ------------------------------------------------------------

@@ -116,6 +116,16 @@ set place(density)      0.68
 set place(seed)         2
 set place(options)      {-timing_driven -routability_driven}
 
+# Spare cells for metal-only changes, about 1% of the logic cells in
+# clusters of nine with a tie cell each. The flop is a scan flop on the
+# root clock and in a chain, so a change that uses it needs no clock or
+# scan wiring.
+set spare(share)        0.01
+set spare(cluster)      {INVx2_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 2 NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2
+                         SDFHx1_ASAP7_75t_R 1}
+set spare(tie)          TIELOx1_ASAP7_75t_R
+set spare(clock)        clk
+
 # ------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------
