@@ -598,17 +598,47 @@ early: $(PLACE_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) -j $(THREADS) --out $(SIGNOFF_OUT)/early
 
 # The latency run with the specification's 16-cycle bound enforced per
-# triangle, rather than judged on the printed figure. It runs outside CI.
+# triangle, rather than judged on the printed figure, and with the queue
+# credit checker bound into the RTL. The checker names signals inside the
+# design, so it stays out of design.json, whose bench files also build on a
+# netlist. The run passes when its last BENCH line is BENCH PASS and the
+# checker has reported. It runs outside CI.
 LATENCY_STRICT := build/latency_strict
 BENCH_FILES    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))' 2>/dev/null)
+CREDIT_CHECKER := tb/milos_rast_credit_checker.sv
 latency-strict:
 	@mkdir -p $(LATENCY_STRICT)
 	@verilator --binary --timing --build-jobs $(THREADS) -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-	    -Mdir $(LATENCY_STRICT) --top-module tb_milos_rast $(RTL_FILES) $(BENCH_FILES) \
+	    -Mdir $(LATENCY_STRICT) --top-module tb_milos_rast $(RTL_FILES) $(BENCH_FILES) $(CREDIT_CHECKER) \
 	    > $(LATENCY_STRICT)/build.log 2>&1 || $(call show_log,$(LATENCY_STRICT)/build.log)
 	@$(LATENCY_STRICT)/Vtb_milos_rast +test=latency +strict_latency +period_ns=0.8888 > $(LATENCY_STRICT)/run.log 2>&1; \
 	    grep -h "BENCH\|FIGURE" $(LATENCY_STRICT)/run.log | head -5; \
+	    grep -h "^CHECK queue_credit" $(LATENCY_STRICT)/run.log; \
+	    grep -q "^CHECK queue_credit" $(LATENCY_STRICT)/run.log && \
 	    grep "^BENCH" $(LATENCY_STRICT)/run.log | tail -1 | grep -qx "BENCH PASS"
+
+# The same run on a copy of the queue whose credit frees an empty block or
+# pair one cycle after CV2 (an extra registered term for the item that has
+# just left CV2). Needles with empty pairs in three cycles in a row then wait
+# a cycle for credit. The target passes only when the run fails, exits
+# non-zero and prints the credit checker's message. It runs outside CI.
+FAULT_QUEUE_CREDIT := build/fault_queue_credit
+fault-queue-credit:
+	@mkdir -p $(FAULT_QUEUE_CREDIT)
+	@sed "s/^\( *+ ((scan_valid_q & (scan_block_q | scan_tile_q)) ? 4'd1 + {3'd0, scan_pair_q} : 4'd0)\);$$/\1\n                       + ((cover_valid \& cover_block) ? 4'd1 + {3'd0, cover_pair} - {3'd0, write} - {3'd0, write_pair} : 4'd0);/" \
+	    rtl/quad_queue.sv > $(FAULT_QUEUE_CREDIT)/quad_queue.sv
+	@grep -q "(cover_valid & cover_block) ? 4'd1" $(FAULT_QUEUE_CREDIT)/quad_queue.sv || \
+	    { echo "fault-queue-credit: the credit sum of rtl/quad_queue.sv was not found"; exit 1; }
+	@verilator --binary --timing --build-jobs $(THREADS) -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	    -Mdir $(FAULT_QUEUE_CREDIT) --top-module tb_milos_rast \
+	    $(patsubst rtl/quad_queue.sv,$(FAULT_QUEUE_CREDIT)/quad_queue.sv,$(RTL_FILES)) $(BENCH_FILES) $(CREDIT_CHECKER) \
+	    > $(FAULT_QUEUE_CREDIT)/build.log 2>&1 || $(call show_log,$(FAULT_QUEUE_CREDIT)/build.log)
+	@$(FAULT_QUEUE_CREDIT)/Vtb_milos_rast +test=latency +strict_latency +period_ns=0.8888 > $(FAULT_QUEUE_CREDIT)/run.log 2>&1; \
+	    status=$$?; \
+	    grep -h "queue credit held\|^latency 17\|^BENCH" $(FAULT_QUEUE_CREDIT)/run.log | head -8; \
+	    echo "fault-queue-credit: run exit status $$status"; \
+	    test $$status -ne 0 && grep -q "queue credit held the scanner" $(FAULT_QUEUE_CREDIT)/run.log && \
+	    grep "^BENCH" $(FAULT_QUEUE_CREDIT)/run.log | tail -1 | grep -q "^BENCH FAIL"
 
 # Search for the thin triangles that keep the scanner longest ahead of their
 # first covered block, with and without pairs, for the latency bound of the

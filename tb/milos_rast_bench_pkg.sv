@@ -20,6 +20,18 @@ package milos_rast_bench_pkg;
   endfunction
 
   // ==========================================================
+  // Probes for checkers bound into the design
+  // ==========================================================
+
+  // The number of the cycle in progress, as the environment counts it, and
+  // the isolated latency triangle in flight (-1 when none). The bench itself
+  // reads neither; tb/milos_rast_credit_checker.sv, which is compiled only
+  // outside the sign-off's file list, does.
+  int    bench_cycle = -1;
+  int    latency_probe_triangle = -1;
+  string latency_probe_label = "";
+
+  // ==========================================================
   // Pseudo-random numbers
   // ==========================================================
 

@@ -315,6 +315,7 @@ package milos_rast_test_pkg;
       int c;
       c     = cycle;
       cycle = cycle + 1;
+      bench_cycle = cycle;
       if (ending)
         return;
       if (c >= 0)
@@ -342,11 +343,15 @@ package milos_rast_test_pkg;
         scoreboard.finish(cycle, 1);
       $display("RUN %s seed %0d: %0d cycles, %0d west beats, %0d east words, %0d merged since the last reset, %0d errors",
                test_name, seed, cycle, west_beats, east_words, scoreboard.merged_words, bench_errors);
-      if (bench_errors == 0)
+      // A failing run also exits non-zero, after its BENCH FAIL line.
+      if (bench_errors == 0) begin
         $display("BENCH PASS");
-      else
+        $finish;
+      end
+      else begin
         $display("BENCH FAIL %0d errors", bench_errors);
-      $finish;
+        $fatal(1, "run failed with %0d errors", bench_errors);
+      end
     endfunction
 
     function void test(string name);
@@ -580,6 +585,8 @@ package milos_rast_test_pkg;
         ready_mode = READY_LOW;
         wait_cycles(8);
       end
+      latency_probe_triangle = index;
+      latency_probe_label    = label;
       send_triangle(t);
       if (ready_low) begin
         wait_sent();
@@ -587,6 +594,7 @@ package milos_rast_test_pkg;
         ready_mode = READY_HIGH;
       end
       drain(6);
+      latency_probe_triangle = -1;
       if (!scoreboard.first_offer.exists(index)) begin
         bench_fail(cycle, $sformatf("triangle %0d (%s) gave no quad", index, label));
         return;
@@ -884,6 +892,18 @@ package milos_rast_test_pkg;
       review_needle(993, 638, 4823, 6330, 4727, 6234);
       review_needle(3118, 687, 608, 3311, 723, 3066);
 
+      test("latency_flat_needle_fixed");
+      // A long, nearly flat needle from 600 pixels west of the tile, behind
+      // the review needles' TILE and STATE. Its box covers block rows 0 to
+      // 3, and it enters the tile in block row 3 between the sample rows at
+      // y = 12.125 and 12.625 px: the upper edge lies at y = 12.16 px at
+      // x = 0 and the lower edge crosses the sample row y = 12.375 px at
+      // x = 12.48 px, so rows 0 to 2 keep no block, all four blocks of row 3
+      // survive, and the first covered sample, (12.875, 12.375), lies in the
+      // fourth. The scanner takes three rows and one pair ahead of it
+      // (k = 4), so it must take 16 cycles.
+      flat_needle(-153600, 1000, 4352, 3172, 4352, 3184);
+
       $display("FIGURE first_quad_latency %0d", worst_latency);
     endtask
 
@@ -945,6 +965,30 @@ package milos_rast_test_pkg;
       label = $sformatf("needle (%0d,%0d) (%0d,%0d) (%0d,%0d) in 1/256 px", x0, y0, x1, y1, x2, y2);
       if (stimulus::quads(t) == 0) begin
         bench_fail(cycle, $sformatf("%s covers no quad", label));
+        return;
+      end
+      isolated(t, label);
+      if (last_latency >= 0)
+        $display("latency %0d: %s, %0d empty blocks ahead of the first covered block",
+                 last_latency, label, empty_blocks_ahead(t));
+    endtask
+
+    // A fixed needle whose box covers block rows 0 to 3, with no block kept
+    // in rows 0 to 2 and its first covered block the fourth kept block of
+    // row 3, its latency always printed. Vertices in 1/256 pixel.
+    task flat_needle(int x0, int y0, int x1, int y1, int x2, int y2);
+      triangle_t t;
+      string     label;
+      int        blocks [$];
+      t     = stimulus::vertices(x0, y0, x1, y1, x2, y2, 0, 0, 0, next_tag());
+      label = $sformatf("flat needle (%0d,%0d) (%0d,%0d) (%0d,%0d) in 1/256 px, entering in block row 3",
+                        x0, y0, x1, y1, x2, y2);
+      surviving_blocks(t, blocks);
+      if (t.y_min / 4 != 0 || t.y_max / 4 != 3 || blocks.size() != 4 || blocks[0] != 12 ||
+          blocks[3] != 15 || empty_blocks_ahead(t) != 3) begin
+        bench_fail(cycle, $sformatf("%s: box rows %0d..%0d, %0d kept blocks from %0d, %0d empty blocks ahead, not the intended shape",
+                                    label, t.y_min / 4, t.y_max / 4, blocks.size(),
+                                    blocks.size() > 0 ? blocks[0] : -1, empty_blocks_ahead(t)));
         return;
       end
       isolated(t, label);
