@@ -307,7 +307,7 @@ $(FINAL_GDS): $(FINAL_DEF) flow/gds.py
 # Project checks
 # ============================================================
 
-.PHONY: measure-slices measure-clock check-floorplan vt-mix equivalence picture congestion-picture route-picture
+.PHONY: measure-slices measure-clock check-floorplan vt-mix equivalence picture layout-picture congestion-picture route-picture
 
 # The checks read the placed layout and the tree unless LAYOUT_DEF and
 # CLOCK_DB name later ones, and log beside the stage that they read.
@@ -354,6 +354,18 @@ $(PICTURE): $(PLACE_DEF) flow/picture.tcl
 	@PICTURE_DEF=$(abspath $(PLACE_DEF)) PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -gui flow/picture.tcl > $(@D)/picture.log 2>&1 || $(call show_log,$(@D)/picture.log)
 	@test -s $@ || $(call show_log,$(@D)/picture.log)
+	@echo "picture: $@"
+
+# Final placement with wires hidden, slice registers, spares and regions.
+LAYOUT_PICTURE := $(BUILD)/picture/$(TOP)_layout.png
+layout-picture: $(LAYOUT_PICTURE)
+$(LAYOUT_PICTURE): $(FINAL_DEF) flow/picture.tcl
+	@mkdir -p $(@D)
+	@PICTURE_DEF=$(abspath $(FINAL_DEF)) PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=800 \
+	    PICTURE_SLICES=$(abspath $(PLACE)/slice_sites.tsv) PICTURE_REGIONS=$(abspath $(FLOORPLAN)/regions.tsv) \
+	    QT_QPA_PLATFORM=offscreen timeout 600 openroad -no_init -gui flow/picture.tcl > $(@D)/layout.log 2>&1 || $(call show_log,$(@D)/layout.log)
+	@! grep -q "^\[ERROR" $(@D)/layout.log || $(call show_log,$(@D)/layout.log)
+	@test -s $@ || $(call show_log,$(@D)/layout.log)
 	@echo "picture: $@"
 
 # Global routes with the overflowing gcell edges of the congestion report.

@@ -13,6 +13,37 @@ gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
 
+# Placement view: wires hidden, the scripted registers coloured by slice
+# group, the spares in a colour of their own and a line at each region's
+# east edge.
+if {[info exists ::env(PICTURE_SLICES)]} {
+    gui::set_display_controls "Nets/*" visible false
+    set by_name [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set by_name [string map {\\ {}} [$inst getName]] [$inst getName]
+        if {[string match spare_* [$inst getName]]} {
+            gui::highlight_inst [$inst getName] 3
+        }
+    }
+    set colours [dict create depth 0 coverage 1]
+    set sites [open $::env(PICTURE_SLICES)]
+    gets $sites
+    while {[gets $sites line] >= 0} {
+        lassign [split $line \t] name group
+        gui::highlight_inst [dict get $by_name $name] [dict get $colours $group]
+    }
+    close $sites
+
+    set height [expr {[[[ord::get_db_block] getDieArea] yMax] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    set regions [open $::env(PICTURE_REGIONS)]
+    gets $regions
+    while {[gets $regions line] >= 0} {
+        lassign [split $line \t] name x0 x1
+        gui::add_ruler $x1 0 $x1 $height $name $name 0
+    }
+    close $regions
+}
+
 # Congestion or DRC markers in the router's report format, when given.
 if {[info exists ::env(PICTURE_MARKERS)] && [file exists $::env(PICTURE_MARKERS)]} {
     set markers [odb::dbMarkerCategory_fromTR [[ord::get_db] getChip] markers $::env(PICTURE_MARKERS)]
