@@ -180,3 +180,54 @@ The table below lists the three findings in the same form.
        farthest-depth registers.
      - ``test=review``, ``review_raise_counted_at_issue`` and
        ``review_tile_counted_at_issue``
+
+3. Review of the scanner's pairs
+================================
+
+The design with the scanner's pairs was reviewed again against its
+specification. The findings are minor, and the table below lists them in the
+same form.
+
+.. list-table:: Findings of the review of the scanner's pairs
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R18
+     - The latency derivation gives the needle from (1, 0) to (17, 16) and
+       (17, 15.6875) pixels an x - y from 1 to about 1.02. Its x - y runs
+       from 1 to 1 + 0.3125(x - 1)/16, which reaches 1.3125 at x = 17.
+     - low
+     - The derivation gives the correct range and notes that the needle
+       covers samples only for x above 13.8. Its first covered sample, the
+       blocks that it crosses and its k are unchanged.
+     - ``test=latency``, ``latency_review_needles``, whose first needle is
+       this one, and the Milos-RAST block specification, section 9.7
+   * - R19
+     - The throughput derivation gives up to four quads per cycle where the
+       units section gives eight, the units table keeps the coverage and
+       queue estimates from before the pairs (19,000 and 800 cells), and the
+       outline and pin derivations use the plan's 170 x 85 um core.
+     - low
+     - The units table gives the synthesized and placed cells of each unit,
+       and the outline, utilization, pin and reset-wire derivations use the
+       fixed core of 192.240 x 95.040 um, with the figures of run r09.
+     - Milos-RAST block specification, sections 2.1, 8.1, 9.2, 9.4, 9.5 and
+       9.8
+   * - R20
+     - The outline section gives the second outline without the first die,
+       without the latency limit that made the pairs necessary and without
+       the die area that each instance gains. The integration notes give the
+       chip no area to plan for its ten instances.
+     - low
+     - The outline section gives the first die of 180.360 x 90.180 um, why
+       the pairs needed a new outline at 54%, both starting utilizations and
+       the die area of an instance against the first outline (+16.2%). The
+       integration notes give the area to plan for the ten instances and
+       state that the outline is fixed.
+     - The locked die-area goal, judged by every whole sign-off run, and the
+       Milos-RAST block specification, section 8.1

@@ -11,11 +11,18 @@ flat ASAP7 block of 194.400 x 97.200 um with six depth macros inside. Triangle
 setup abuts its west edge, quad dispatch is reached from its east edge across
 the core, and clock, reset and scan enter on its south edge.
 
+The chip must plan 18,895.7 um2 for each of the ten instances (the die of
+194.400 x 97.200 um of run r09), or 188,957 um2 for the ten. The outline is
+fixed. It was derived again when the scanner's pairs were added, and every
+whole sign-off run holds the die area to that figure as a locked goal. Each
+instance is 2,630.8 um2 (16.2%) larger than on the first outline of
+180.360 x 90.180 um (Milos-RAST block specification, section 8.1).
+
 The function at the ports is specified in the Milos-RAST interface
 specification, and the block's structure, floorplan and sizes in the
-Milos-RAST block specification. The outline is the one fixed at RTL freeze,
-the budgets and layers are the plan's, and the measured figures are added
-from the runs.
+Milos-RAST block specification. The outline is the one fixed at the freeze
+of the RTL with the scanner's pairs, the budgets and layers are the plan's,
+and the measured figures are added from the runs.
 
 2. Ports and budgets
 ====================

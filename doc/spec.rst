@@ -41,67 +41,85 @@ measured it.
 ---------
 
 The units are listed below from west to east. Each is one module under
-``rtl/``. The cell counts are the plan's estimate for ``COVERAGE_WIDTH`` = 4,
-and the first synthesis checks them.
+``rtl/``. The cell counts are those of the current RTL at
+``COVERAGE_WIDTH`` = 4 after synthesis and after global placement in run r09.
 
 .. list-table:: Units
    :header-rows: 1
-   :widths: 18 62 20
+   :widths: 16 54 15 15
 
    * - Unit
      - Function
-     - Cells (estimate)
+     - Cells, synthesized
+     - Cells, placed
    * - ``tri_in``
      - input flop stage, packet decode, TRI0 holding register, ``tri_ready``
-     - 900
+     - 1,358
+     - 1,326
    * - ``tri_setup``
      - fill-rule bias, edge values at the first block row, column terms, the
        four in-pixel sample depth offsets and the pixel depth steps, in two
        triangle contexts so that setup of the next triangle overlaps the
        current one
-     - 6,000
+     - 6,700
+     - 6,629
    * - ``block_scan``
      - walks the block rows of the bounding box, tests a row of up to four
        blocks per cycle against the extent of their samples for edge and
        depth reject, issues the first surviving block of the row each cycle
        with its four quad base depths, together with its east neighbour when
        that survives too
-     - 3,500
+     - 8,419
+     - 8,016
    * - ``hiz``
      - 64 quad and 16 block farthest-depth registers, maximum of each written
        quad
-     - 4,500
+     - 5,954
+     - 5,916
    * - ``coverage``
      - registered per-edge partial sums for the 16 sample rows of the block,
        64 x 3 sign tests with the fill rule, four quad masks, and the same
        sign tests and masks for the east neighbour of an issued pair
-     - 19,000
+     - 21,718
+     - 21,403
    * - ``quad_queue``
      - six block entries between coverage (up to eight quads per cycle) and
        the depth test (one quad per cycle), bypassed when empty
-     - 800
+     - 4,671
+     - 4,595
    * - ``depth_interp``
      - 16 sample depths of the issued quad, each the sum of at most three
        terms (quad base, pixel step, sample offset), rounded and clamped
-     - 4,000
+     - 4,097
+     - 3,839
    * - ``depth_test``
      - clear bits, forwarding, compare, write word, issue credits toward the
        merge window
-     - 5,500
+     - 4,637
+     - 4,533
    * - ``depth_ram`` (six)
      - wrapper around ``fakeregfile_64x64``
      - macro
+     - macro, 63 or 64 tie cells
    * - ``merge_window``
      - post-depth buffer, four slots, one-cycle merge decision, fixed
        four-cycle residency
-     - 1,500
+     - 1,189
+     - 1,185
    * - ``quad_out``
      - two-entry output skid buffer, ``quad_valid``, ``quad_data``,
        ``quad_ready`` select
-     - 400
+     - 453
+     - 450
    * - ``rast_ctrl``
      - reset flops, configuration state
-     - 500
+     - 23
+     - 23
+
+Synthesis leaves 133 cells at the top level and counts each macro as one
+cell, for 59,358 cells in all. Global placement adds buffers and inverters
+between the units, which stand at the top level (7,503 cells), and the
+placed netlist holds 65,801 cells besides the taps and macros.
 
 2.2 Schedule
 ------------
@@ -162,6 +180,16 @@ CV2. Its east block's sign tests reuse the row sums of the west block with
 column steps of 4a to 7a, so the pair costs no second set of row sums. The
 queue takes the pair's blocks in order, and a block that the sign tests find
 empty takes no entry. The pair is built at ``COVERAGE_WIDTH`` = 4 only.
+
+The queue's credit toward the scanner is a registered count. In every cycle
+it is taken from the queue entries of the next cycle and the items that will
+be in CV1 and CV2 in the next cycle, and a pair counts two. The scanner may
+issue one block while the count is below 6 and a pair while it is below 5.
+An item in CV2 that covers nothing is not written to the queue, so it drops
+out of the count taken during its CV2 cycle rather than a cycle later.
+A triangle that enters an idle block therefore never waits for queue space.
+The empty pairs of a needle with k = 4 (section 9.7) put two blocks in each
+of CV1 and CV2, the count is at most 4 and a pair may issue in every cycle.
 
 3. Depth buffer
 ===============
@@ -309,23 +337,56 @@ takes its scan input and every clock gate is open.
 8.1 Outline
 -----------
 
-The outline is a rectangle twice as wide west to east as it is tall, sized for
-54% utilization of standard cells and macros at the first synthesis. The
-plan's estimate of about 6,300 um2 of cells and 1,405 um2 of macros gives a
-core of about 170 x 85 um (section 9.2). The outline is fixed at RTL freeze.
+The die is 194.400 x 97.200 um, twice as wide west to east as it is tall,
+with four rows (1.08 um) of margin on every side. Its core of
+192.240 x 95.040 um is sized for 54% utilization of the synthesized standard
+cells and the six macros (section 9.2). The outline is fixed, and every whole
+sign-off run holds the die area to at most 18,895.7 um2 as a locked goal.
 
-At the first RTL freeze the synthesized netlist held 7,038.1 um2 of cells,
-and with the 1,404.5 um2 of the six macros this filled 53.8% of a core of
-178.200 x 88.020 um.
+The outline has been fixed twice. The first RTL freeze fixed a die of
+180.360 x 90.180 um (run r05). The scanner's pairs (section 2.2), which the
+second review of the design added because the latency limit needs them
+(section 9.7), grew the coverage array by about 9,800 cells and the quad
+queue by about 1,600, and the synthesized cells by about 1,369 um2 in all.
+With the macros, the grown netlist would have filled 62.6% of the first
+core, so the outline was derived again at 54% at the freeze of the pairs'
+RTL (commit 6dc23bc, run r09). The new core starts at 53.7% by the plan's
+count of cells and macros, and at 53.5% by the floorplan check of the
+layout, which takes each macro at the 229.3 um2 of its Liberty view instead
+of the 234.1 um2 of its abstract.
 
-The scanner's pairs (section 2.2), which the second review of the design
-added, grew the coverage array by about 9,800 cells and the quad queue by
-about 1,600. That would have filled 62.6% of the first core, so the outline
-was derived again at the freeze of the changed RTL. Its synthesized netlist
-holds 8,407.3 um2 of cells (59,358 cells), which with the macros fills 53.7%
-of a core of 192.240 x 95.040 um (18,270 um2). The die is 194.400 x 97.200 um
-(18,896 um2), with four rows of margin (1.08 um) on every side. This outline
-is fixed.
+The two outlines are compared below.
+
+.. list-table:: Outlines at the two RTL freezes
+   :header-rows: 1
+
+   * - Figure
+     - First freeze (run r05)
+     - Freeze of the pairs (run r09)
+   * - Synthesized cells
+     - 48,450 cells, 7,038.1 um2
+     - 59,358 cells, 8,407.3 um2
+   * - Depth macros
+     - 1,404.5 um2
+     - 1,404.5 um2
+   * - Core
+     - 178.200 x 88.020 um (15,685.2 um2)
+     - 192.240 x 95.040 um (18,270.5 um2)
+   * - Starting utilization, plan's count
+     - 53.8%
+     - 53.7%
+   * - Starting utilization, floorplan check
+     - 53.6%
+     - 53.5%
+   * - Die
+     - 180.360 x 90.180 um
+     - 194.400 x 97.200 um
+   * - Die area of one instance
+     - 16,264.9 um2
+     - 18,895.7 um2
+
+Each instance therefore takes 2,630.8 um2 (16.2%) more die area than on the
+first outline.
 
 8.2 Regions
 -----------
@@ -545,18 +606,46 @@ The macro's 208 signal pins are listed below from the macro's abstract.
 9.2 Outline and utilization
 ---------------------------
 
-The unit estimates of section 2.1 add up to 46,600 cells. About 15% more for
-scan, the clock tree and repair gives about 53,600 placed cells, which the
-plan takes as 6,300 um2 (0.118 um2 per cell on average). The six macros take
-6 x 8.36 x 28 = 1,405 um2. At 54% utilization the core needs
-(6,300 + 1,405) / 0.54 = 14,270 um2, which at 2:1 gives 169 x 84.5 um. The
-plan rounds this to 170 x 85 um (14,450 um2, 53.3%).
+The synthesized netlist of the current RTL holds 59,358 cells with
+8,407.3 um2 of standard cells (run r09). The six macros take
+6 x 8.36 x 28 = 1,404.5 um2. At 54% utilization the core needs
+(8,407.3 + 1,404.5) / 0.54 = 18,170 um2. A die twice as wide as it is tall
+with 1.08 um of margin on every side then needs a height of 96.94 um, which
+is rounded up to a pair of rows (0.54 um). This gives the die of
+194.400 x 97.200 um and the core of 192.240 x 95.040 um (352 rows of 3,560
+sites, 18,270.5 um2), which the cells and macros fill to 53.7%.
 
-The depth section is set by its macro columns, 3 x 22.4 = 67 um wide, and
-holds about 1,280 um2 of cells besides the macros, so it fills about 47%. The
-other 103 um hold about 5,020 um2 of cells at about 57%. These figures are
-the plan's estimate, and the first synthesis and placement measure them.
-The outline fixed at RTL freeze is given in section 8.1.
+The depth section is set by its macro columns, 3 x 22.36 = 67.1 um wide, and
+holds 2,239.9 um2 of synthesized cells (``depth_interp``, ``depth_test`` and
+``hiz``) besides the macros, so it fills 57.2% of its 6,375.3 um2. The other
+125.2 um hold 6,167.4 um2 of cells at 51.8%.
+
+The layout adds buffers, the clock tree, hold repair, port buffers and taps.
+The utilization of the core, macros included, is given below for each stage
+of run r09.
+
+.. list-table:: Cells and utilization by stage (run r09)
+   :header-rows: 1
+
+   * - Stage
+     - Cells
+     - Cell area
+     - Utilization
+   * - Synthesis
+     - 59,358
+     - 8,407.3 um2
+     - 53.7%
+   * - Global placement
+     - 65,801
+     - 9,641.2 um2
+     - 60.5%
+   * - Detailed route
+     - 72,370
+     - 10,415 um2
+     - 64.7%
+
+The cell counts leave out taps and fill. The routed area includes the 3,157
+taps (92 um2), which the placed area leaves out.
 
 9.3 Macro read in D1
 --------------------
@@ -632,16 +721,17 @@ which holds only the wire from the pin and a buffer, so the input flops sit
 within a few microns of the west edge and have most of the cycle in reserve.
 The east outputs leave about 350 ps after the output flops for a buffer and
 the wire to the pins. ``rst_n`` runs from the south edge to the flops at both
-the west and the east edge, up to about 130 um, which needs buffering but
-fits. Because the budgets count from the mean clock arrival, the skew of the
-port flops against that mean comes out of these shares.
+the west and the east edge, up to about 150 um (149 um to the ``tri_ready``
+flop in run r09), which needs buffering but fits. Because the budgets count
+from the mean clock arrival, the skew of the port flops against that mean
+comes out of these shares.
 
 9.5 Pins against edges
 ----------------------
 
-The pin counts are compared with the edges of the 170 x 85 um core below. The
-track counts are the edge length over the layer pitch (M4 and M5 48 nm, M6
-and M7 64 nm).
+The pin counts are compared with the edges of the 192.240 x 95.040 um core
+below. The track counts are the edge length over the layer pitch (M4 and M5
+48 nm, M6 and M7 64 nm).
 
 .. list-table:: Pins and tracks by edge
    :header-rows: 1
@@ -653,27 +743,29 @@ and M7 64 nm).
      - Tracks
      - Pin pitch per layer
    * - West
-     - 85 um
+     - 95.04 um
      - 194
      - M4, M6
-     - 1,770 and 1,328
-     - 0.88 um (97 per layer)
+     - 1,980 and 1,485
+     - 0.98 um (97 per layer)
    * - East
-     - 85 um
+     - 95.04 um
      - 66
      - M4, M6
-     - 1,770 and 1,328
-     - 2.6 um (33 per layer)
+     - 1,980 and 1,485
+     - 2.9 um (33 per layer)
    * - South
-     - 170 um
+     - 192.24 um
      - 19
      - M5, M7
-     - 3,541 and 2,656
+     - 4,005 and 3,003
      - placed by function
 
-The west edge is the densest. Its 194 pins use one M4 track in 18 and one M6
-track in 14 when spread over the whole edge, so the edge does not limit the
-outline.
+The west edge is the densest. Its 194 pins use one M4 track in 20 and one M6
+track in 15 when spread over the whole edge, so the edge does not limit the
+outline. In run r09 they stand in bit order between y = 11.5 and 85.7 um and
+alternate between M4 and M6, 0.77 um apart on each layer, which is still one
+M4 track in 16 and one M6 track in 12.
 
 9.6 Channel width
 -----------------
@@ -712,12 +804,14 @@ reaches the east port in cycle 12 + k, so k must not exceed four.
 A thin triangle can cross the sample extents of blocks that hold no covered
 sample, because no test on a block's extent sees that the triangle passes
 between the samples. The needle with vertices (1, 0), (17, 16) and
-(17, 15.6875) pixels holds x - y between 1 and about 1.02, while every sample
-lies a quarter, a half or three quarters past an integer in x - y. Its first
-covered sample is (14.375, 13.125) in block (3, 3), and it first crosses the
-blocks (0, 0), (1, 0), (1, 1), (2, 1), (2, 2) and (3, 2). Issued one block per
-cycle, these give k = 6 and a latency of 18 cycles. In pairs each block row
-takes one cycle, so k = 3 and the latency is 15 cycles.
+(17, 15.6875) pixels holds x - y between 1 and 1 + 0.3125(x - 1)/16, which
+rises from 1 at its west vertex to 1.3125 at x = 17. Every sample lies a
+quarter, a half or three quarters past an integer in x - y, so the needle can
+cover only samples with x - y = 1.25, and these only for x above 13.8. Its
+first covered sample is (14.375, 13.125) in block (3, 3), and it first
+crosses the blocks (0, 0), (1, 0), (1, 1), (2, 1), (2, 2) and (3, 2). Issued
+one block per cycle, these give k = 6 and a latency of 18 cycles. In pairs
+each block row takes one cycle, so k = 3 and the latency is 15 cycles.
 
 The bound is not derived in closed form. The latency search of the Makefile
 (``make latency-search``) models the row test, the box and every sample
@@ -756,12 +850,13 @@ the requirements.
 --------------
 
 The depth test takes one quad per cycle, and the coverage array delivers up
-to four quads per cycle (two at ``COVERAGE_WIDTH`` = 2), so coverage keeps
-ahead of the depth test while the issued blocks hold covered quads. The west
-port needs two cycles per triangle, which a triangle of eight or more quads
-covers. The five cycles from TRI1 to the queue write (IN to CV2) are hidden
-by the second triangle context and the quad queue, whose six block entries
-hold up to 24 quads. The next triangle is set up and scanned while the
+to eight quads per cycle when the scanner issues a pair (four for a single
+block, two at ``COVERAGE_WIDTH`` = 2), so coverage keeps ahead of the depth
+test while the issued blocks hold covered quads. The west port needs two
+cycles per triangle, which a triangle of eight or more quads covers. The
+five cycles from TRI1 to the queue write (IN to CV2) are hidden by the second
+triangle context and the quad queue, whose six block entries hold up to 24
+quads. The next triangle is set up and scanned while the
 current one drains, so no cycle is lost between triangles that keep the depth
 test busy for five cycles. A single idle cycle per triangle would already
 miss the rate target, because at a mean of 16 quads it gives 16 / 17 = 94%.
@@ -874,12 +969,14 @@ M6 and M7 tracks on which nets cross the macro columns.
 9.10 Cell estimate
 ------------------
 
-The plan's estimate by unit is given in section 2.1. The coverage array is the
+The plan estimated the cells unit by unit before the first synthesis, and
+section 2.1 gives the measured counts instead. The coverage array is the
 largest unit, with 144 sign adders of 22 bits, 48 row sums and about 2,000
-partial-sum flops, 16,400 to 20,200 cells, planned at 19,000. The sum of
-46,600 cells gives about 53,600 placed cells with the 15% for scan, the clock
-tree and repair. At ``COVERAGE_WIDTH`` = 2 the coverage array halves to about
-9,500 cells and the block falls to about 37,100 cells, or about 42,700 placed.
+partial-sum flops, 16,400 to 20,200 cells, planned at 19,000. The plan's sum
+of 46,600 cells gives about 53,600 placed cells with the 15% for scan, the
+clock tree and repair. At ``COVERAGE_WIDTH`` = 2 the coverage array halves
+to about 9,500 cells and the block falls to about 37,100 cells, or about
+42,700 placed.
 The first synthesis decides the width and replaces these figures with its own
 count by unit.
 
