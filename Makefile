@@ -307,7 +307,8 @@ $(FINAL_GDS): $(FINAL_DEF) flow/gds.py
 # Project checks
 # ============================================================
 
-.PHONY: measure-slices measure-clock check-floorplan vt-mix equivalence picture layout-picture congestion-picture route-picture
+.PHONY: measure-slices measure-clock check-floorplan vt-mix cell-kinds fault-cell-kinds equivalence picture layout-picture \
+        congestion-picture route-picture
 
 # The checks read the placed layout and the tree unless LAYOUT_DEF and
 # CLOCK_DB name later ones, and log beside the stage that they read.
@@ -388,6 +389,22 @@ $(ROUTE_PICTURE): $(FINAL_DEF) flow/picture.tcl
 	    openroad -no_init -gui flow/picture.tcl > $(@D)/routed.log 2>&1 || $(call show_log,$(@D)/routed.log)
 	@test -s $@ || $(call show_log,$(@D)/routed.log)
 	@echo "picture: $@"
+
+# Final cells by the step that made them, and the hold cells on scan links.
+# A cell of no known kind fails the count.
+CELL_KINDS := $(ROUTE)/cell_kinds.txt
+cell-kinds: $(FINAL_DEF)
+	@python3 scripts/cell_kinds.py --synth $(NETLIST) --place $(PLACE_NETLIST) --final $(FINAL_NETLIST) \
+	    > $(CELL_KINDS); status=$$?; cat $(CELL_KINDS); exit $$status
+
+# A hold cell renamed to a name of no kind must fail the count.
+fault-cell-kinds: $(FINAL_DEF)
+	@mkdir -p $(FAULTS)
+	@sed '0,/ hold[0-9]* (/s// unknown_cell (/' $(FINAL_NETLIST) > $(FAULTS)/unknown_cell.v
+	@! cmp -s $(FINAL_NETLIST) $(FAULTS)/unknown_cell.v
+	@! python3 scripts/cell_kinds.py --synth $(NETLIST) --place $(PLACE_NETLIST) --final $(FAULTS)/unknown_cell.v \
+	    > $(FAULTS)/cell_kinds.log 2>&1
+	@grep "of no known kind" $(FAULTS)/cell_kinds.log
 
 # Cells by threshold flavour, SLVT at most 28% of them.
 vt-mix:
@@ -589,7 +606,7 @@ fault-reset-x: $(CELL_MODELS)/cells.f $(LAYOUT_BUILD)
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_OUT    := build/signoff
 
-.PHONY: model-selftest bench early latency-strict latency-search ci signoff
+.PHONY: model-selftest bench early latency-strict fault-queue-credit latency-search ci signoff
 
 # Hand-worked cases of the reference model, built without the design.
 MODEL_SELFTEST := build/model_selftest
