@@ -686,11 +686,12 @@ latency-search:
 ci: model-selftest bench place check-floorplan equivalence early
 
 # The whole sign-off on the final views, then the project's own checks on
-# the final netlist and database. Every check runs, and the target fails
-# when any of them fails. SIGNOFF_OPTIONS=--record renews runs/signoff.csv.
+# the final netlist and database, then the hand-off views with their
+# read-back. Every check runs, and the target fails when any of them fails.
+# SIGNOFF_OPTIONS=--record renews runs/signoff.csv.
 SIGNOFF_JOBS    := 8
 SIGNOFF_OPTIONS ?=
-FINAL_CHECKS := scan-shift reset-x measure-slices measure-clock check-floorplan latency-strict vt-mix
+FINAL_CHECKS := scan-shift reset-x measure-slices measure-clock check-floorplan latency-strict vt-mix cell-kinds
 signoff: $(FINAL_GDS)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) || status=1; \
@@ -699,25 +700,147 @@ signoff: $(FINAL_GDS)
 	    $(MAKE) --no-print-directory $$check LAYOUT_NETLIST=$(FINAL_NETLIST) \
 	        LAYOUT_DEF=$(FINAL_DEF) CLOCK_DB=$(ECO_DB) || { echo "signoff: $$check FAIL"; status=1; }; \
 	done; \
+	echo "signoff: hand-off views from the final database"; \
+	$(MAKE) --no-print-directory views || { echo "signoff: views FAIL"; status=1; }; \
 	exit $$status
 
 # ============================================================
 # Hand-off views
 # ============================================================
 
-# Abstract, timing model and parasitics of each corner, each corner in a
-# session of its own, beside the GDS, netlist and constraints.
-VIEWS := $(BUILD)/views
-.PHONY: views
-views: $(FINAL_GDS)
-	@mkdir -p $(VIEWS)
-	@for corner in SS FF; do \
-	    VIEWS_DIR=$(abspath $(VIEWS)) VIEW_CORNER=$$corner FINAL_DEF=$(abspath $(FINAL_DEF)) \
-	        $(call run_layout,flow/views.tcl,$(VIEWS)/views_$$corner.log) || $(call show_log,$(VIEWS)/views_$$corner.log); \
-	    grep "^views:" $(VIEWS)/views_$$corner.log; \
-	done
-	@cp $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_DEF) constraints/func.sdc constraints/shift.sdc $(VIEWS)/
+# Every view comes from the final database: parasitics, timing model and
+# abstract, each corner in a session of its own, the hand-off constraints of
+# each mode, and the GDS, netlist and DEF. The views are written into a work
+# folder and replace the last ones only once every view has been written and
+# read back, so a failed build leaves none.
+VIEWS         := $(BUILD)/views
+VIEWS_WORK    := $(BUILD)/views_work
+VIEWS_NEW     := $(VIEWS_WORK)/views
+VIEWS_STAMP   := $(VIEWS_WORK)/inputs.sha
+VIEWS_TABLE   := $(VIEWS)/port_slacks.txt
+VIEWS_SCRIPTS := flow/settings.tcl flow/views.tcl flow/port_timing.tcl scripts/handoff.py \
+                 scripts/lef_readback.tcl scripts/model_readback.tcl
+VIEW_CORNERS  := SS FF
+VIEW_MODES    := func shift
+TIMER_VERSION  = $(shell sta -version 2>/dev/null)
+
+# Read-back tolerances (ps). The hand-off constraints must give every port
+# group the slack that the block's own give. The timing model may differ
+# from flat timing by its lumped clock pin and by the interpolation of its
+# tables at the 4 fF load, as the Milos-RAST integration notes derive in
+# section 7.3.
+SDC_TOLERANCE   := 1
+MODEL_TOLERANCE := 4
+
+# $(call view_step,NAME,COMMAND) runs one step of the views. A failed step
+# fails the views, and the steps after it still run.
+view_step = { $(2) || { echo "views: $(1) FAIL"; status=1; }; }
+
+# $(call log_tail,LOG) shows the end of a failed step's log.
+log_tail = { echo "see $(1)"; tail -20 $(1); false; }
+
+# $(call view_corner,CORNER) writes the parasitics and timing model of one
+# corner, and at SS the abstract.
+view_corner = VIEWS_DIR=$(abspath $(VIEWS_NEW)) VIEWS_WORK=$(abspath $(VIEWS_WORK)) VIEW_CORNER=$(1) \
+	FINAL_DEF=$(abspath $(FINAL_DEF)) $(call run_layout,flow/views.tcl,$(VIEWS_WORK)/views_$(1).log) \
+	&& grep -h "^views:" $(VIEWS_WORK)/views_$(1).log || $(call log_tail,$(VIEWS_WORK)/views_$(1).log)
+
+# $(call port_timing,SDC,CORNER,TABLE,SPEF_DIR) times the ports of the
+# routed block and resolves the budgets of the constraints.
+port_timing = PORT_SDC=$(abspath $(1)) PORT_CORNER=$(2) PORT_TABLE=$(abspath $(3)) \
+	PORT_SPEF=$(abspath $(4))/$(TOP)_$(2).spef FINAL_DEF=$(abspath $(FINAL_DEF)) \
+	$(call run_layout,flow/port_timing.tcl,$(basename $(3)).log) \
+	&& grep -h "^port_timing:" $(basename $(3)).log || $(call log_tail,$(basename $(3)).log)
+
+# $(call lef_readback,LEF,LOG) reads the abstract back into the layout tool.
+lef_readback = ABSTRACT_LEF=$(abspath $(1)) ABSTRACT_PORTS=$(abspath $(VIEWS_WORK))/ports.tsv \
+	$(call run_layout,scripts/lef_readback.tcl,$(2)); status_lef=$$?; grep -h "^lef_readback:" $(2); \
+	test $$status_lef -eq 0
+
+# $(call model_readback,LIB,CORNER,SDC,TABLE) times a timing model on a top
+# that holds the block, in OpenROAD's timer.
+model_readback = MODEL_LIB=$(abspath $(1)) MODEL_CORNER=$(2) MODEL_SDC=$(abspath $(3)) PORT_TABLE=$(abspath $(4)) \
+	MODEL_PORTS=$(abspath $(VIEWS_WORK))/ports.tsv \
+	MODEL_TOP=$(abspath $(VIEWS_WORK))/top.v sta -no_init -no_splash -threads $(THREADS) -exit scripts/model_readback.tcl \
+	> $(basename $(4)).log 2>&1; status_model=$$?; grep -h "^model_readback:" $(basename $(4)).log; \
+	test $$status_model -eq 0
+
+.PHONY: views fault-views
+views: $(VIEWS_TABLE)
+	@cat $(VIEWS_TABLE)
+
+$(VIEWS_STAMP): $(FINAL_GDS) FORCE
+	$(call stamp,$(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS) constraints/func.sdc constraints/shift.sdc \
+	    $(SDC_HELPER_DIR)/sdc.tcl $(VIEWS_SCRIPTS), \
+	    $(LAYOUT_VERSION) $(TIMER_VERSION) $(TECH_LEF) $(MACRO_LEF) $(LIB_SLOW) $(LIB_FAST) $(MACRO_LIB) \
+	    $(SDC_TOLERANCE) $(MODEL_TOLERANCE))
+
+$(VIEWS_TABLE): $(VIEWS_STAMP)
+	@echo "hand-off views: $(VIEWS)"
+	@rm -rf $(VIEWS) $(VIEWS_NEW) && mkdir -p $(VIEWS_NEW)
+	@status=0; \
+	for corner in $(VIEW_CORNERS); do \
+	    $(call view_step,model and parasitics $$corner,$(call view_corner,$$corner)); \
+	done; \
+	$(call view_step,port table,python3 scripts/handoff.py top --netlist $(FINAL_NETLIST) --top $(TOP) \
+	    --ports $(VIEWS_WORK)/ports.tsv --verilog $(VIEWS_WORK)/top.v); \
+	for mode in $(VIEW_MODES); do \
+	    for corner in $(VIEW_CORNERS); do \
+	        $(call view_step,$$mode budgets $$corner,$(call port_timing,constraints/$$mode.sdc,$$corner,$(VIEWS_WORK)/block_$${mode}_$$corner.tsv,$(VIEWS_NEW))); \
+	    done; \
+	    $(call view_step,$$mode hand-off SDC,python3 scripts/handoff.py sdc --sdc constraints/$$mode.sdc --mode $$mode \
+	        --netlist $(FINAL_NETLIST) --top $(TOP) --slow $(VIEWS_WORK)/block_$${mode}_SS.tsv \
+	        --fast $(VIEWS_WORK)/block_$${mode}_FF.tsv --out $(VIEWS_NEW)/$$mode.sdc); \
+	    for corner in $(VIEW_CORNERS); do \
+	        $(call view_step,$$mode hand-off timing $$corner,$(call port_timing,$(VIEWS_NEW)/$$mode.sdc,$$corner,$(VIEWS_WORK)/handoff_$${mode}_$$corner.tsv,$(VIEWS_NEW))); \
+	    done; \
+	    echo "views: $$mode hand-off SDC against the block's, setup at SS and hold at FF"; \
+	    $(call view_step,$$mode hand-off SDC check,python3 scripts/handoff.py compare --name sdc_check \
+	        --setup $(VIEWS_WORK)/block_$${mode}_SS.tsv $(VIEWS_WORK)/handoff_$${mode}_SS.tsv \
+	        --hold $(VIEWS_WORK)/block_$${mode}_FF.tsv $(VIEWS_WORK)/handoff_$${mode}_FF.tsv \
+	        --tolerance $(SDC_TOLERANCE) --labels block$(comma)hand-off --out $(VIEWS_WORK)/sdc_check_$$mode.txt); \
+	done; \
+	$(call view_step,abstract read-back,$(call lef_readback,$(VIEWS_NEW)/$(TOP).lef,$(VIEWS_WORK)/lef_readback.log)); \
+	for corner in $(VIEW_CORNERS); do \
+	    $(call view_step,model read-back $$corner,$(call model_readback,$(VIEWS_NEW)/$(TOP)_$$corner.lib,$$corner,$(VIEWS_NEW)/func.sdc,$(VIEWS_WORK)/model_$$corner.tsv)); \
+	done; \
+	echo "views: timing model against flat timing, func, setup at SS and hold at FF"; \
+	$(call view_step,model slack check,python3 scripts/handoff.py compare --name model_check \
+	    --setup $(VIEWS_WORK)/block_func_SS.tsv $(VIEWS_WORK)/model_SS.tsv \
+	    --hold $(VIEWS_WORK)/block_func_FF.tsv $(VIEWS_WORK)/model_FF.tsv \
+	    --tolerance $(MODEL_TOLERANCE) --labels flat$(comma)model --out $(VIEWS_NEW)/port_slacks.txt \
+	    --title "Port slacks (ps) of $(TOP) in func$(comma) worst setup at SS and worst hold at FF"); \
+	$(call view_step,copies,cp $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_DEF) $(VIEWS_NEW)/); \
+	if [ $$status -ne 0 ]; then rm -rf $(VIEWS_NEW); echo "views: FAIL, no views written"; exit 1; fi
+	@mv $(VIEWS_NEW) $(VIEWS)
 	@ls $(VIEWS)
+
+# A model without the quad_ready pin, an abstract without tri_ready, a
+# hand-off SDC with the tri_ready setup budget 2 ps off and the FF model
+# timed as the SS one must each fail the read-back.
+VIEW_FAULTS := $(FAULTS)/views
+fault-views: $(VIEWS_TABLE)
+	@rm -rf $(VIEW_FAULTS) && mkdir -p $(VIEW_FAULTS)
+	@awk '/^    pin\("quad_ready"\)/ {skip = 1} !skip {print} skip && /^    }$$/ {skip = 0}' \
+	    $(VIEWS)/$(TOP)_SS.lib > $(VIEW_FAULTS)/no_quad_ready_SS.lib
+	@! cmp -s $(VIEWS)/$(TOP)_SS.lib $(VIEW_FAULTS)/no_quad_ready_SS.lib
+	@! { $(call model_readback,$(VIEW_FAULTS)/no_quad_ready_SS.lib,SS,$(VIEWS)/func.sdc,$(VIEW_FAULTS)/model_SS.tsv); }
+	@grep -q "^model_readback: FAIL pin quad_ready missing" $(VIEW_FAULTS)/model_SS.log
+	@sed '/^  PIN tri_ready$$/,/^  END tri_ready$$/d' $(VIEWS)/$(TOP).lef > $(VIEW_FAULTS)/no_tri_ready.lef
+	@! cmp -s $(VIEWS)/$(TOP).lef $(VIEW_FAULTS)/no_tri_ready.lef
+	@! { $(call lef_readback,$(VIEW_FAULTS)/no_tri_ready.lef,$(VIEW_FAULTS)/lef_readback.log); }
+	@grep -q "^lef_readback: FAIL pin tri_ready missing" $(VIEW_FAULTS)/lef_readback.log
+	@awk '/^set_output_delay .* -max .*tri_ready\]$$/ {$$5 = sprintf("%.3f", $$5 + 2)} {print}' \
+	    $(VIEWS)/func.sdc > $(VIEW_FAULTS)/tri_ready_moved.sdc
+	@! cmp -s $(VIEWS)/func.sdc $(VIEW_FAULTS)/tri_ready_moved.sdc
+	@$(call port_timing,$(VIEW_FAULTS)/tri_ready_moved.sdc,SS,$(VIEW_FAULTS)/handoff_func_SS.tsv,$(VIEWS))
+	@! python3 scripts/handoff.py compare --name sdc_check --tolerance $(SDC_TOLERANCE) --labels block,hand-off \
+	    --setup $(VIEWS_WORK)/block_func_SS.tsv $(VIEW_FAULTS)/handoff_func_SS.tsv > $(VIEW_FAULTS)/sdc_check.log
+	@grep "^sdc_check: FAIL" $(VIEW_FAULTS)/sdc_check.log
+	@$(call model_readback,$(VIEWS)/$(TOP)_FF.lib,SS,$(VIEWS)/func.sdc,$(VIEW_FAULTS)/model_FF_as_SS.tsv)
+	@! python3 scripts/handoff.py compare --name model_check --tolerance $(MODEL_TOLERANCE) --labels flat,model \
+	    --setup $(VIEWS_WORK)/block_func_SS.tsv $(VIEW_FAULTS)/model_FF_as_SS.tsv > $(VIEW_FAULTS)/model_check.log
+	@grep "^model_check: FAIL" $(VIEW_FAULTS)/model_check.log | tail -2
 
 # ============================================================
 # Housekeeping
@@ -726,4 +849,5 @@ views: $(FINAL_GDS)
 .PHONY: clean-flow
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/repair $(BUILD)/groute \
-	    $(BUILD)/route $(BUILD)/eco $(BUILD)/final $(BUILD)/equivalence $(BUILD)/picture $(BUILD)/faults
+	    $(BUILD)/route $(BUILD)/eco $(BUILD)/final $(BUILD)/equivalence $(BUILD)/picture $(BUILD)/faults \
+	    $(BUILD)/views $(BUILD)/views_work

@@ -172,28 +172,241 @@ The figures below rest on these abstract views and are estimates.
 7. Hand-off views
 =================
 
-The Makefile builds the hand-off views. ``make views`` writes them under
-``build/flow/views/``, and ``make signoff`` rebuilds the block from a clean
-checkout to GDS and runs sign-off. Nothing under ``build/`` is committed.
-The timing models and parasitics are written for SS and FF, each corner in
-a session of its own, from the functional constraints without the port
-driving cell, which the model would otherwise count into every arc.
+7.1 Views
+---------
+
+Every hand-off view is written from the final database of the block, and
+``make views`` places them in ``build/flow/views/``. The timing models and
+parasitics are written for SS and FF, each corner in a layout-tool session of
+its own, from the functional constraints without the port driving cell,
+which the model would otherwise count into every arc. The views replace the
+previous ones only after every view has been written and read back, so a
+failed build leaves the folder empty. Nothing under ``build/`` is committed.
+
+The views are listed below. The last column tells whether a view rests on
+the depth macros' abstract, typical-only view and is therefore an estimate.
 
 .. list-table:: Hand-off views
    :header-rows: 1
 
-   * - View
-     - Content
-   * - GDS
-     - routed layout with the standard cells merged, without macro layout
-   * - LEF
-     - abstract of the block with its pins and obstructions
-   * - Liberty
-     - timing model of the block at SS and at FF (``milos_rast_SS.lib``,
-       ``milos_rast_FF.lib``)
-   * - Netlist
-     - final Verilog netlist with the scan chains
-   * - SPEF
-     - extracted parasitics of the routed block, one file a corner
-   * - SDC
-     - constraints of ``func`` and ``shift``
+   * - File
+     - Corner
+     - Written by
+     - Estimate
+   * - ``milos_rast.gds``
+     - any
+     - GDS merge of the final DEF (``make gds``)
+     - yes, the macro cells are empty
+   * - ``milos_rast.lef``
+     - any
+     - abstract, in the SS session of ``make views``
+     - no
+   * - ``milos_rast_SS.lib``
+     - SS
+     - timing model, in the SS session of ``make views``
+     - the minimum period, which covers the macro paths
+   * - ``milos_rast_FF.lib``
+     - FF
+     - timing model, in the FF session of ``make views``
+     - the minimum period, which covers the macro paths
+   * - ``milos_rast_SS.spef``
+     - SS
+     - extraction, in the SS session of ``make views``
+     - no
+   * - ``milos_rast_FF.spef``
+     - FF
+     - extraction, in the FF session of ``make views``
+     - no
+   * - ``milos_rast.v``, ``milos_rast.def``
+     - any
+     - slew ECO on the routed database (``make eco``)
+     - no
+   * - ``func.sdc``, ``shift.sdc``
+     - maximum delays SS, minimum delays FF
+     - port budgets resolved in ``make views``
+     - no
+   * - ``port_slacks.txt``
+     - setup SS, hold FF
+     - read-back of the timing models in ``make views``
+     - no
+
+ASAP7 has a single set of extraction rules, so the two SPEF files hold the
+same parasitics. The port arcs of the timing models start and end at flops,
+and only the minimum period of a model includes paths through the macros.
+
+7.2 Hand-off constraints
+------------------------
+
+The block's own constraints count each port budget from the mean clock
+arrival at its registers, through a sign-off helper that names a register
+clock pin as the reference of every port delay. The chip team does not have
+that helper, so the hand-off SDC gives every delay against ``clk`` at the
+block's pin instead. The delays are resolved by the timer on the routed
+design with the routed parasitics, in one session for each mode and corner
+with the parasitics read before the constraints, as sign-off reads them.
+Maximum delays are taken from SS and minimum delays from FF.
+
+An input delay grows by the reference register's clock arrival, late for the
+maximum and early for the minimum. An output delay shrinks by the arrival on
+the capture side, early for the maximum and late for the minimum, and by the
+reconvergence credit that the timer gives between the launch register and
+the reference register (5.9 to 15.2 ps at SS, 3.0 to 5.3 ps at FF). Outputs
+with different credit get lines of their own. The mean insertion delays
+stand in a comment of each file, and are given below with the resulting
+``func`` figures.
+
+.. list-table:: Mean insertion delay at the registers
+   :header-rows: 1
+
+   * - Corner
+     - Early (ps)
+     - Late (ps)
+   * - SS
+     - 214.1
+     - 254.8
+   * - FF
+     - 123.7
+     - 144.7
+
+.. list-table:: Port budgets in ``func``, block SDC against hand-off SDC
+   :header-rows: 1
+
+   * - Port group
+     - Block, max / min (ps)
+     - Hand-off, max at SS (ps)
+     - Hand-off, min at FF (ps)
+   * - west inputs
+     - 355 / 0
+     - 609.8
+     - 123.7
+   * - ``tri_ready``
+     - 355 / 0
+     - 135.1
+     - -139.4
+   * - east outputs
+     - 445 / 0
+     - 220.6
+     - -141.7
+   * - ``quad_ready``
+     - 445 / 0
+     - 699.8
+     - 123.7
+   * - south inputs
+     - 445 / 0
+     - 699.8
+     - 123.7
+   * - ``scan_out[7:0]``
+     - 445 / 0
+     - 215.7 to 220.6
+     - -141.7
+
+The hand-off SDC names only ports, the clock and library cells. It also sets
+``set_propagated_clock``, which the block's own SDC leaves to the helper. All
+other lines (clock, uncertainty, derates, case analysis, driver and load) are
+those of the block's SDC. The figures are exact for setup at SS and hold at
+FF, the checks that bind the ports. Timed at the other corner, a figure is
+off by the change of insertion delay between the corners (90.4 ps early,
+110.1 ps late).
+
+``make views`` times the routed design once with the block's SDC and once
+with the hand-off SDC, setup at SS and hold at FF, in both modes. The worst
+slack of every port group must agree within 1 ps, and every group agreed to
+0.0 ps.
+
+7.3 Read-back
+-------------
+
+Every view is read back once in ``make views``. The abstract is read into the
+layout tool, which must find the macro ``milos_rast`` of class BLOCK, 194.4 x
+97.2 um, with every port of the netlist as a pin of its direction and with at
+least one shape, the two supply pins and its obstructions. The abstract has
+281 pins and obstructions on every layer from M1 to M9 and on the threshold
+layers.
+
+Each timing model is read into OpenROAD's timer on a small top that holds the
+block as a macro. The top's ports carry the block's port names, so the
+hand-off ``func`` SDC applies to them unchanged, less the macro derate, which
+names a cell inside the block. The top keeps the 5% cell derate on the block
+instance, because the model's clock-to-output arcs hold nominal delays while
+its check arcs already hold the derates. Without it, the outputs read 19 to
+23 ps better than flat timing. The read-back fails when a view cannot be
+read, when a Liberty file lacks the cell ``milos_rast`` or a pin of the
+netlist, or when a port group's slack differs from flat timing by more than
+4 ps.
+
+The tolerance is derived from the two ways in which the model departs from
+flat timing. The top's clock driver sees the model's clock pin as a lumped
+8.4 fF, where flat timing sees the routed clock net, and the clock reaches
+the model 1.2 ps later at SS. The clock-to-output tables are interpolated
+linearly at the 4 fF load between index points up to 20 fF apart, and the
+curvature of the tables bounds that error at 2.1 ps at SS and 1.3 ps at FF.
+The sum of 3.3 ps is rounded up to 4 ps. A missing derate or a model of the
+wrong corner moves the slacks by 19 ps or more.
+
+The worst port slacks of the models are listed below beside flat timing of
+the routed block with the block's own SDC. The figures come from the layout
+routed by the flow at c0c7218, without a sign-off run, and will be renewed
+with the final run.
+
+.. list-table:: Port slacks in ``func``, model against flat timing
+   :header-rows: 1
+
+   * - Port group
+     - Setup at SS, flat (ps)
+     - Setup at SS, model (ps)
+     - Hold at FF, flat (ps)
+     - Hold at FF, model (ps)
+   * - west inputs
+     - 46.9
+     - 47.5
+     - 9.3
+     - 8.6
+   * - ``tri_ready``
+     - 268.1
+     - 266.8
+     - 64.6
+     - 64.9
+   * - east outputs
+     - 150.7
+     - 149.5
+     - 44.2
+     - 44.7
+   * - ``quad_ready``
+     - 56.0
+     - 56.3
+     - 30.6
+     - 30.1
+   * - south inputs
+     - 128.4
+     - 129.0
+     - 15.7
+     - 15.1
+   * - ``scan_out[7:0]``
+     - 147.6
+     - 146.4
+     - 36.2
+     - 36.7
+
+7.4 Rebuilding the views
+------------------------
+
+The views are rebuilt by the make targets below. ``make views`` redoes itself
+whenever the content of the final database, the constraints, the view
+scripts, the libraries or a tool version changes.
+
+.. list-table:: Make targets of the views
+   :header-rows: 1
+
+   * - Target
+     - Builds
+   * - ``make gds``
+     - final netlist, DEF and GDS of the routed block
+   * - ``make views``
+     - every view of section 7.1 with its read-back, after ``make gds``
+   * - ``make signoff``
+     - the whole sign-off, the project's own checks and then ``make views``,
+       failing when any of them fails
+   * - ``make fault-views``
+     - the read-back on a model without ``quad_ready``, an abstract without
+       ``tri_ready``, a hand-off SDC with the ``tri_ready`` budget 2 ps off
+       and the FF model timed as SS, each of which must fail

@@ -6,8 +6,9 @@ source [file join [file dirname [info script]] settings.tcl]
 
 set_thread_count $::env(THREADS)
 set views $::env(VIEWS_DIR)
+set work $::env(VIEWS_WORK)
 set corner $::env(VIEW_CORNER)
-file mkdir $views
+file mkdir $views $work
 
 # ------------------------------------------------------------
 # Libraries of one corner
@@ -25,17 +26,25 @@ foreach lib [concat $libs $::env(MACRO_LIB)] {
 }
 
 # ------------------------------------------------------------
-# Routed design and constraints
+# Routed design and parasitics
 # ------------------------------------------------------------
 
 read_def $::env(FINAL_DEF)
+source $::env(PLATFORM_DIR)/setRC.tcl
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef [file join $views $::env(TOP)_$corner.spef]
+read_spef [file join $views $::env(TOP)_$corner.spef]
+
+# ------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------
 
 # The port driver of the constraints would be counted into every arc of the
 # timing model, so the model is written from a copy without it.
 set sdc_in [open $::env(SDC_FUNC)]
 set sdc_text [read $sdc_in]
 close $sdc_in
-set model_sdc [file join $views func_model_$corner.sdc]
+set model_sdc [file join $work func_model_$corner.sdc]
 set sdc_out [open $model_sdc w]
 foreach line [split $sdc_text "\n"] {
     if {![string match "set_driving_cell*" $line]} {
@@ -43,16 +52,11 @@ foreach line [split $sdc_text "\n"] {
     }
 }
 close $sdc_out
+
+# The tree is built, so the clock is propagated and the model carries its
+# insertion delay. Without this flag the model would see an ideal clock.
+set ::clock_tree_built 1
 read_sdc $model_sdc
-
-# ------------------------------------------------------------
-# Parasitics
-# ------------------------------------------------------------
-
-source $::env(PLATFORM_DIR)/setRC.tcl
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef [file join $views $::env(TOP)_$corner.spef]
-read_spef [file join $views $::env(TOP)_$corner.spef]
 
 # ------------------------------------------------------------
 # Timing model and abstract
