@@ -184,9 +184,9 @@ The table below lists the three findings in the same form.
 3. Review of the scanner's pairs
 ================================
 
-The design with the scanner's pairs was reviewed again against its
-specification. The findings are minor, and the table below lists them in the
-same form.
+The design with the scanner's pairs was reviewed again against the
+requirements and its specification. No serious fault was shown. The table
+below lists the four findings in the same form.
 
 .. list-table:: Findings of the review of the scanner's pairs
    :header-rows: 1
@@ -197,6 +197,25 @@ same form.
      - Severity
      - Fix
      - Covered by
+   * - R17
+     - A needle with k = 4 issues empty pairs for several cycles, so CV1 and
+       CV2 hold two blocks each and two of the six queue entries are free.
+       If the registered credit freed an empty block one cycle after CV2, the
+       count would reach 6, a pair would wait, and the latency would become
+       17 cycles.
+     - low (high had the RTL freed empty blocks late)
+     - None in the RTL, which already takes the empty flags of CV2 into the
+       credit in the same cycle. The credit's timing is stated in the
+       Milos-RAST block specification, section 2.2. With the credit made one
+       cycle late, the checker fails five latency needles, each held once
+       and taking 16 cycles instead of 15. No needle reached 17 cycles with
+       that fault, in the bench or in a search of 1.2 million needles, so
+       the 16-cycle bound alone would not show it and only the checker does.
+     - ``make latency-strict`` with the queue-credit checker bound into the
+       RTL (128 latency triangles, none held), its trial
+       ``make fault-queue-credit``, and the fixed case
+       ``latency_flat_needle_fixed`` of ``test=latency`` (a flat needle from
+       600 pixels west of the tile entering in block row 3, 16 cycles)
    * - R18
      - The latency derivation gives the needle from (1, 0) to (17, 16) and
        (17, 15.6875) pixels an x - y from 1 to about 1.02. Its x - y runs

@@ -564,6 +564,87 @@ pitch of 0.078 um, and those between M8 and M9 one of 0.114 um, because the
 default arrays break the V6 spacing rule and the wide-via rules of M8 and
 M9.
 
+8.7 Spare cells
+---------------
+
+A functional fix after release must be possible in metal alone, so the
+layout carries spare cells. They are grouped in clusters, and each cluster
+holds the cells listed below.
+
+.. list-table:: One spare cluster
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Inputs
+   * - ``INVx2``
+     - 2
+     - tied low
+   * - ``BUFx2``
+     - 2
+     - tied low
+   * - ``NAND2x1``
+     - 2
+     - tied low
+   * - ``NOR2x1``
+     - 2
+     - tied low
+   * - ``SDFHx1``
+     - 1
+     - D tied low, clock on ``clk``, SE on ``scan_en``, SI and QN in a chain
+   * - ``TIELOx1``
+     - 1
+     - the cluster's tie cell
+
+NAND2 and NOR2 each build any small function, and the inverters and buffers
+fix polarity and drive. The flop is the design's own scan flop on the root
+clock, and it sits in a scan chain like every other flop, so a change that
+uses it needs no clock wiring and keeps the block fully scanned. Every
+other spare input is held low by the cluster's tie cell, whose net and the
+spare gates are kept out of timing repair. The spare flops are left free,
+because the clock tree builder must place their clock pins on its leaves.
+
+The set is sized at about 1% of the logic cells, the usual share for a
+block of this size: a fix after release touches a few to a few tens of
+gates, and 1% leaves enough for several such fixes in any region. The
+placement script counts 61,711 logic cells (buffers, ties, taps and macros
+aside) and asks for 69 clusters. It lays a square grid over each floorplan
+region of section 8.2 and puts one cluster in each depth channel at its
+macro's mid-height. A grid point that falls on a macro, its halo or its
+channel moves north or south off it, and one that lands within half a pitch
+of another is dropped. The pitch grows from the free core area over the
+clusters asked for until the grid holds no more than that, which gives a
+pitch of 17.5 um and the clusters below (run r10).
+
+.. list-table:: Spare clusters by region (run r10)
+   :header-rows: 1
+
+   * - Region
+     - Clusters
+   * - input
+     - 5
+   * - scanner
+     - 10
+   * - coverage
+     - 15
+   * - queue
+     - 5
+   * - depth, between the macro rows and at the core edges
+     - 16
+   * - depth channels
+     - 6
+   * - output
+     - 5
+   * - Total
+     - 62 clusters, 558 spare cells (0.90%) and 62 tie cells
+
+At a pitch of 17.5 um no cell is more than about 12 um from a cluster. The
+set takes 63.3 um2, 0.35% of the core. The clusters are created after global
+placement and before the scan chains are stitched, and legalization leaves
+every spare within 1 um of its grid point. Equivalence, the floorplan and
+scan check, the slice measurement, LVS and the netlist structure check pass
+with the spares in place, and they need no allowance.
+
 9. Sizes and margins
 ====================
 
@@ -969,28 +1050,74 @@ M6 and M7 tracks on which nets cross the macro columns.
 9.10 Cell estimate
 ------------------
 
-The plan estimated the cells unit by unit before the first synthesis, and
-section 2.1 gives the measured counts instead. The coverage array is the
-largest unit, with 144 sign adders of 22 bits, 48 row sums and about 2,000
-partial-sum flops, 16,400 to 20,200 cells, planned at 19,000. The plan's sum
-of 46,600 cells gives about 53,600 placed cells with the 15% for scan, the
-clock tree and repair. At ``COVERAGE_WIDTH`` = 2 the coverage array halves
-to about 9,500 cells and the block falls to about 37,100 cells, or about
-42,700 placed.
-The first synthesis decides the width and replaces these figures with its own
-count by unit.
+The plan estimated 46,600 cells unit by unit before the first synthesis,
+with the coverage array, 144 sign adders of 22 bits, 48 row sums and about
+2,000 partial-sum flops, planned at 19,000. The first synthesis of the frozen
+RTL gave 48,450 cells. The scanner's pairs added a second set of 192 sign
+tests of 27 bits with their masks, about 9,800 cells, and two queue entries
+with the pair's write path, about 1,600, so the synthesized netlist holds
+59,358 cells (section 2.1). This is above the requirements' estimate of about
+48,000 and well inside the ceiling of 96,000.
 
-The first synthesis of the frozen RTL gave 48,450 cells. The scanner's pairs
-added a second set of 192 sign tests of 27 bits with their masks, about 9,800
-cells, and two queue entries with the pair's write path, about 1,600, so the
-synthesized netlist holds 59,358 cells (coverage array 21,718, quad queue
-4,671). This is above the plan's estimate of about 48,000 and well inside the
-ceiling.
+The layout adds cells at every stage. The final netlist of run r10 holds the
+cells below, sorted by the step that made them (``make cell-kinds``). Taps,
+fill and the macros are left out.
 
-One unit may exceed its estimate. ``tri_in`` holds the input register, a
-skid entry and the TRI0 holding register, about 570 flops, which is more than
-its 900 cells allow once the selects are added. The figure for the whole
-block stays well inside the sign-off ceiling of 96,000 cells.
+.. list-table:: Placed cells by kind (run r10)
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+     - Made by
+   * - Logic from synthesis
+     - 56,145
+     - synthesis, 3,205 of its 59,350 cells (ties aside) removed or replaced
+       by repair
+   * - Electrical repair at placement
+     - 5,740
+     - buffers of timing-driven global placement and of ``repair_design``
+   * - Clock tree
+     - 547
+     - clock tree buffers, the macros' own included
+   * - Setup repair, restructured gates
+     - 3,104
+     - gates that setup repair put in place of synthesized ones
+   * - Setup and slew repair, buffers
+     - 2,106
+     - buffers of repair after the clock tree and on global routes
+   * - Hold cells
+     - 4,180
+     - hold repair at FF
+   * - Port buffers
+     - 76
+     - one buffer at each port that switches
+   * - Tie cells
+     - 405
+     - ties of synthesis, one for each load after placement
+   * - Spare cells
+     - 558
+     - section 8.7
+   * - Spare tie cells
+     - 62
+     - section 8.7
+   * - Total
+     - 72,923
+     -
+
+Of the 4,180 hold cells, 2,364 sit on scan links (2,134 of the 10,466 links
+between flops) and 1,816 on functional paths. A scan link is a flop's QN
+wired straight to the next flop's SI, so its data path is a few picoseconds
+long, and it must still cover the hold uncertainty of 8 ps, the repair's hold
+margin of 10 ps and the skew between the two flops' clock arrivals at FF.
+The chain order decides the skew. The chains are stitched by location after
+global placement, before the clock tree exists, and the tree builder then
+groups the flops into leaves of its own. Of the 5,338 links whose two flops
+share a clock leaf, 17 need a hold cell. Of the 5,128 links that cross from
+one leaf to another, 2,117 do. Stitching each band again after the clock
+tree, so that consecutive flops share a leaf wherever the band allows, would
+remove most of these cells, and a chain order that crosses leaves only where
+the leaves are close in latency would remove most of the rest. That change
+to the scan stitch is planned work after release.
 
 10. Protocol model check
 ========================
