@@ -688,9 +688,10 @@ ci: model-selftest bench place check-floorplan equivalence early
 # The whole sign-off on the final views, then the project's own checks on
 # the final netlist and database, then the hand-off views with their
 # read-back. Every check runs, and the target fails when any of them fails.
-# SIGNOFF_OPTIONS=--record renews runs/signoff.csv.
+# The sign-off runs with the release bars, under which nothing may be open;
+# SIGNOFF_OPTIONS="--release --record" also renews runs/signoff.csv.
 SIGNOFF_JOBS    := 8
-SIGNOFF_OPTIONS ?=
+SIGNOFF_OPTIONS ?= --release
 FINAL_CHECKS := scan-shift reset-x measure-slices measure-clock check-floorplan latency-strict vt-mix cell-kinds
 signoff: $(FINAL_GDS)
 	@status=0; \
