@@ -86,6 +86,8 @@ The block has one clock, ``clk``, at 1.125 GHz in ``func`` and 100 MHz in
 middle, and the block's tree starts at that pin. The clock gates are inside
 the block. Setup uncertainty is 27 ps and hold uncertainty 8 ps in both modes.
 
+The tree's insertion delay and the port skew are given in section 7.5.
+
 ``rst_n`` is synchronous and active low. The top level drives it from logic
 on ``clk`` within its 445 ps budget. When ``rst_n`` is sampled low
 at the end of cycle A, ``tri_ready`` and ``quad_valid`` are low from cycle A+1,
@@ -136,9 +138,12 @@ signal over the block.
 The block is signed off for a static drop of 3% of the supply on each rail,
 measured from its M9 straps. The sign-off adds the specified 1.5 mW to each
 depth macro's own Liberty power, so the drop is computed at about 7.7 mW a
-macro, and the block gives 1.65% on VDD and 1.32% on VSS at that load. The
-drop of the shader core's grid adds to the block's own, so the top level must
-keep its share within what remains of the chip's limit.
+macro, and the block gives 1.65% (11.5 mV) on VDD at the north-east macro
+and 1.32% (9.2 mV) on VSS at that load (run r10). The drop of the shader
+core's grid adds to the block's own, so the top level must keep its share
+within what remains of the chip's limit.
+
+The power and supply current of the block are given in section 7.5.
 
 6. Abstract SRAM model
 ======================
@@ -161,8 +166,11 @@ The figures below rest on these abstract views and are estimates.
        derated 10% at SS and FF
    * - Hold at the macro inputs
      - Same typical view
-   * - Macro power and the static IR drop
-     - Each macro is taken at 1.5 mW
+   * - Macro power, the block's total power and its supply current
+     - The Liberty view gives the macro's power at the typical corner only,
+       and the sign-off adds the specified 1.5 mW to it
+   * - The static IR drop at the macros
+     - Each macro is taken at its Liberty power plus 1.5 mW
    * - The GDS, its DRC and LVS
      - The macros have no layout, so the GDS holds none for them and the
        checks do not see inside them
@@ -344,9 +352,8 @@ The sum of 3.3 ps is rounded up to 4 ps. A missing derate or a model of the
 wrong corner moves the slacks by 19 ps or more.
 
 The worst port slacks of the models are listed below beside flat timing of
-the routed block with the block's own SDC. The figures come from the layout
-routed by the flow at c0c7218, without a sign-off run, and will be renewed
-with the final run.
+the routed block with the block's own SDC. The figures come from
+the views of run r10.
 
 .. list-table:: Port slacks in ``func``, model against flat timing
    :header-rows: 1
@@ -410,3 +417,75 @@ scripts, the libraries or a tool version changes.
      - the read-back on a model without ``quad_ready``, an abstract without
        ``tri_ready``, a hand-off SDC with the ``tri_ready`` budget 2 ps off
        and the FF model timed as SS, each of which must fail
+
+7.5 Clock, power and slices
+---------------------------
+
+The tree's insertion delay and skew at the registers are given below from
+the whole sign-off of run r10 and the clock measurement of ``make
+measure-clock`` on the same views. Port skew is the distance of the 526 port
+registers from the mean arrival at all registers, against which the port
+budgets count.
+
+.. list-table:: Clock insertion delay and skew (run r10)
+   :header-rows: 1
+
+   * - Corner
+     - Mean insertion delay
+     - Register skew
+     - Port skew
+   * - SS
+     - 237.6 ps
+     - 20.8 ps
+     - 5.1 ps
+   * - TT
+     - 172.5 ps
+     - \-
+     - 9.7 ps
+   * - FF
+     - 136.0 ps
+     - 18.1 ps
+     - 12.3 ps
+
+The sign-off gives 19.3 ps of skew over its corners and a worst clock slew
+of 30.8 ps at the registers. The chip's tree must deliver ``clk`` at the pin
+with the insertion delay above in view, because the hand-off constraints of
+section 7.2 state the budgets against the clock at the pin.
+
+The power and supply current in the sign-off's workload, the bench's
+sustained run at 1.125 GHz with the activity of its simulation, are given
+below at the typical corner (0.7 V, 25 C). The macro figures rest on the
+abstract view and are estimates, and so is the total.
+
+.. list-table:: Power and supply current in the workload (run r10)
+   :header-rows: 1
+
+   * - Part
+     - Power
+     - Current at 0.7 V
+   * - Six depth macros (estimate)
+     - 46.3 mW
+     - 66.1 mA
+   * - Standard cells
+     - 25.2 mW
+     - 35.9 mA
+   * - of which the clock tree
+     - 4.0 mW
+     - 5.7 mA
+   * - of which leakage
+     - 0.9 mW
+     - 1.3 mA
+   * - Block (estimate)
+     - 71.5 mW
+     - 102.1 mA
+
+The datapath registers are placed in bit slices by ``flow/slices.tcl``
+before global placement: the 1,152 registers of the per-sample depth
+pipeline from the macro read through interpolation, compare and the write
+word, and the 1,248 per-edge partial-sum registers of the coverage array.
+Slices stack in sample order from south to north, and stages run west to
+east. ``scripts/measure_slices.tcl`` (``make measure-slices``) measures the
+final DEF against the sites that the script recorded. Every scripted register
+must lie within 2 um of its site, and each sample's 24 depth bits within its
+slice. In run r10 all 2,400 registers lie on their sites (worst distance
+0.000 um), and all 48 depth words of 24 bits lie in their slices.
