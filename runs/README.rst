@@ -163,6 +163,15 @@ figure of a stage that the run did not reach.
      - 0
      - 0
      - 10,415
+   * - r10_spares_signoff, routed with spares
+     - 6dc23bc
+     - detailed route, fill, GDS, whole sign-off
+     - +15.9 (sign-off)
+     - 0.0
+     - +8.7 (FF, sign-off)
+     - 0
+     - 0
+     - 10,355 (sign-off count)
    * - r02_back_half_timing, before
      - 80489c8
      - global placement
@@ -250,6 +259,10 @@ and the figures before and after.
        derived again at 54% for the grown RTL, coverage columns at half a
        band's rows, regions where placement puts the units, M8 straps at a
        5.4 um pitch; routed clean and signed off
+   * - r10_spares_signoff.rst
+     - spare-cell clusters after global placement, the global route's
+       overflow counted from its last route only, hand-off views in
+       ``make signoff``; routed clean and signed off again
    * - r02_back_half_timing.rst
      - one-compare maxima in the farthest-depth update, D1 sources chosen
        in D0, row writes formed in W
