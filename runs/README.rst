@@ -172,6 +172,15 @@ figure of a stage that the run did not reach.
      - 0
      - 0
      - 10,355 (sign-off count)
+   * - r11_release, make signoff at 4c9ed5b
+     - 6dc23bc
+     - detailed route, fill, GDS, sign-off with the release bars, views
+     - +15.9 (sign-off)
+     - 0.0
+     - +8.7 (FF, sign-off)
+     - 0
+     - 0
+     - 10,355 (sign-off count)
    * - r02_back_half_timing, before
      - 80489c8
      - global placement
@@ -263,6 +272,9 @@ and the figures before and after.
      - spare-cell clusters after global placement, the global route's
        overflow counted from its last route only, hand-off views in
        ``make signoff``; routed clean and signed off again
+   * - r11_release.rst
+     - ``make signoff`` from a clean clone with the release bars, the own
+       checks and the view read-back; release 1.0
    * - r02_back_half_timing.rst
      - one-compare maxima in the farthest-depth update, D1 sources chosen
        in D0, row writes formed in W

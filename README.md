@@ -11,45 +11,56 @@ sends 64-bit quads east. It is one flat ASAP7 block, `milos_rast`, with one
 clock at 1.125 GHz, and its depth and coverage registers are placed in bit
 slices by script.
 
-![Routed layout](runs/layout.png)
+![Placement: depth slice registers green, coverage partial-sum registers yellow, spare cells magenta, the six depth macros outlined, region edges in cyan](runs/placement.png)
 
-The block is **signed off**: the whole sign-off run r09 gives SIGNOFF PASS,
-and the project's own checks pass on the same views. It is routed to GDS at
-full size on its designed floorplan. The RTL and the outline are frozen at
-6dc23bc (die 194.400 x 97.200 um, core 192.240 x 95.040 um, sized from
-8,407 um2 of cells and 1,404 um2 of macros at 53.7% starting utilization).
-The outline was derived again after the second design review added the
-scanner's pairs, which the latency target needed (runs/r09_scanner_pairs.rst).
+The picture shows the final placement with wires hidden: the six depth
+macros, the scripted registers of the depth slices (green) and of the
+coverage partial sums (yellow), the spare-cell clusters (magenta) and a line
+at the east edge of each floorplan region. The routed layout is in
+[runs/layout.png](runs/layout.png).
+
+The block is **signed off**: the whole sign-off run r10 gives SIGNOFF PASS
+with the locked die-area goal, and the project's own checks and the
+read-back of the hand-off views pass on the same views. The RTL and the
+outline are frozen at 6dc23bc (die 194.400 x 97.200 um, core 192.240 x
+95.040 um, 53.5% starting utilization by the floorplan check). The layout
+holds 62 clusters of spare cells for metal-only changes.
 
 ## Targets and results
 
+**Release 1.0** is commit 4c9ed5b, whose `make signoff` from a clean
+checkout rebuilt the block, passed the sign-off with the release bars (run
+r11), the project's own checks and the view read-back. Its contents are in
+[doc/release.rst](doc/release.rst).
+
 Each figure names the commit and the run that produced it. Runs are recorded
-in [runs/README.rst](runs/README.rst). Timing through the depth macros and
-the macros' power rest on their abstract, typical-only views, so those
-figures are estimates. Run r09 is the whole sign-off run (`signoff run
-signoff/milos_rast.toml --record`) of the views routed with the flow of
-8549893 from the RTL of 6dc23bc, at 3e64362. `make signoff` on a clean
-clone at 74e92c2 rebuilt the same routed DEF and passed again, with the
-project's own checks.
+in [runs/README.rst](runs/README.rst). Run r10 is the whole sign-off run
+(`signoff run signoff/milos_rast.toml --record`) in a clean clone of 218ee08
+after `make signoff` had built its layout there.
+
+Figures that rest on the depth macros' abstract, typical-only views are
+estimates: timing through the macros, the macros' power, the block's total
+power and supply current, and the static drop at the macros.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Setup, SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | 888.8 ps, slack >= 0 | +18.2 ps (func), +5.52 ns (shift) | 3e64362, r09 |
-| Hold, FF, 8 ps uncertainty | slack >= 0 | +8.2 ps (func and shift) | 3e64362, r09 |
-| Clock skew, port registers from the mean | ASAP7 5% or 30 ps | 18.3 ps skew, 5.9 ps port skew, 225 ps insertion at SS | 3e64362, r09 |
-| West input / east output budgets | 355 ps / 445 ps | met within the setup slack above | 3e64362, r09 |
-| First-quad latency | <= 16 cycles | 16 cycles worst, 12 with a covered sample in the first block | 3e64362, r09 (bench test=latency) |
-| Quad throughput, 8 to 24 quads per triangle | >= 95% | 100% | 3e64362, r09 (bench test=workload) |
-| Outline | 2:1, 54% starting utilization | 194.400 x 97.200 um die, 53.5% by the floorplan check | 6f3443c, r09 |
-| Cells (estimate 48,000, ceiling 96,000) | about 48,000 | 59,072 logic cells, 72,370 placed with clock, repair and port buffers, taps and fill excluded | 3e64362, r09 |
-| SLVT share | <= 28% of cells | 25.2% | 3e64362, r09 (make vt-mix) |
-| Signal layers | M1 to M7, M8 and M9 power only | signals on M2 to M7, no wire on M8 or M9 | 3e64362, r09 |
-| Static IR drop, macros at 1.5 mW | <= 3% per rail | 1.65% on VDD, 1.32% on VSS, computed at 7.7 mW a macro | 3e64362, r09 |
-| Slew, capacitance, fanout | Liberty limits | met, worst slew 0.291 ns against 0.32 ns | 3e64362, r09 |
-| Routing, DRC, LVS | clean | 0 router violations, 0 DRC beyond a stock block, LVS pass | 3e64362, r09 |
-| Slice placement | every scripted register within 2 um, 24 depth bits in one slice | 2,400 registers, worst 0.000 um | 3e64362, r09 (make measure-slices) |
-| Coverage, mutants | 90% lines and branches; 85% and 70% caught | 100%, 100%; 30 of 30, 20 of 20 | 3e64362, r09 |
-| Power, workload at 1.125 GHz | reported | 71.9 mW, of which 46.3 mW in the six macros (estimate) | 3e64362, r09 |
+| Setup, SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | 888.8 ps, slack >= 0 | +15.9 ps (func), +5.52 ns (shift) | 218ee08, r10 |
+| Hold, FF, 8 ps uncertainty | slack >= 0 | +8.7 ps (func and shift) | 218ee08, r10 |
+| Clock skew, port registers from the mean | ASAP7 5% or 30 ps | 19.3 ps skew; port skew 5.1 ps at SS, 12.3 ps at FF; 238 ps insertion at SS | 218ee08, r10 |
+| West input / east output budgets | 355 ps / 445 ps | met within the setup slack above | 218ee08, r10 |
+| First-quad latency | <= 16 cycles | 16 cycles worst, 12 with a covered sample in the first block | 218ee08, r10 (bench test=latency) |
+| Quad throughput, 8 to 24 quads per triangle | >= 95% | 100% | 218ee08, r10 (bench test=workload) |
+| Outline | 2:1, 54% starting utilization; die at most 18,895.7 um2 | 194.400 x 97.200 um die (18,895.7 um2), 53.5% by the floorplan check | 218ee08, r10 |
+| Cells (estimate 48,000, ceiling 96,000) | about 48,000 | 59,072 logic cells; 72,923 placed, of which 4,180 hold cells and 620 spare cells (taps and fill excluded) | 218ee08, r10 (make cell-kinds) |
+| SLVT share | <= 28% of cells | 22.3% | 218ee08, r10 (make vt-mix) |
+| Signal layers | M1 to M7, M8 and M9 power only | signals on M2 to M7, no wire on M8 or M9 | 218ee08, r10 |
+| Static IR drop, macros at 1.5 mW | <= 3% per rail | 1.65% on VDD, 1.32% on VSS, computed at 7.7 mW a macro (estimate) | 218ee08, r10 |
+| Slew, capacitance, fanout | Liberty limits | met, worst slew 0.296 ns against 0.32 ns | 218ee08, r10 |
+| Routing, DRC, LVS | clean | 0 router violations, 0 DRC beyond a stock block, LVS pass | 218ee08, r10 |
+| Slice placement | every scripted register within 2 um, 24 depth bits in one slice | 2,400 registers, worst 0.000 um | 218ee08, r10 (make measure-slices) |
+| Coverage, mutants | 90% lines and branches; 85% and 70% caught | 100%, 100%; 30 of 30, 20 of 20 | 218ee08, r10 |
+| Power, workload at 1.125 GHz | reported | 71.5 mW, of which 46.3 mW in the six macros (estimate) | 218ee08, r10 |
+| Hand-off views | built from the final database | GDS, LEF, Liberty and SPEF at SS and FF, netlist, SDC per mode; read back, model slacks within 1.2 ps of flat timing | 218ee08, r10 (make views) |
 
 ## Notes on the results
 
@@ -63,10 +74,13 @@ project's own checks.
   needles found as fixed cases.
 * The pairs grew the block to 59,000 logic cells, above the estimate of
   about 48,000 and well inside the ceiling.
+* 2,364 of the 4,180 hold cells sit on scan links whose two flops lie on
+  different clock leaves. Stitching the chains again after the clock tree is
+  planned after release (Milos-RAST block specification, section 9.10).
 * The kit's LEFs state no antenna rules, so the antenna check has nothing to
   judge. The DRC deck ran on 40 of the die's 200 windows.
-* No hand-off view is committed or held by a rebuilt check; `make views`
-  writes them into the build.
+* No hand-off view is committed or held by a rebuilt check. `make views`
+  builds them from the final database and reads each back.
 
 ## Build and test
 
@@ -83,18 +97,19 @@ RTL, and the early sign-off of the placed design. Other targets:
 |---|---|
 | `make place` | synthesis, floorplan, scan swap, slice placement, global placement |
 | `make gds` | clock tree, repair, global and detailed route, fill and the GDS |
-| `make views` | the hand-off views: GDS, LEF, Liberty and SPEF at SS and FF, netlist, DEF and SDC |
-| `make signoff` | everything from a clean checkout to GDS, the whole sign-off run and the project's own checks |
+| `make views` | the hand-off views: GDS, LEF, Liberty and SPEF at SS and FF, netlist, DEF and stand-alone SDC, with their read-back |
+| `make signoff` | everything from a clean checkout to GDS, the whole sign-off with the release bars, the project's own checks and the hand-off views |
 | `make scan-shift`, `make reset-x` | a pattern through every scan chain, and known control outputs after reset from X |
 | `make measure-clock` | skew and insertion delay at the registers, port registers and macro clock pins |
-| `make latency-strict` | the latency run with the 16-cycle bound enforced per triangle |
+| `make latency-strict` | the latency run with the 16-cycle bound enforced per triangle and the queue-credit checker bound in |
+| `make cell-kinds` | the final cells by the step that made them, and the hold cells on scan links |
 | `make latency-search` | the search for the slowest thin triangles behind the latency bound (outside CI) |
 | `make check-floorplan` | utilization, halos, pin sides, macro orientation, layers, chains |
 | `make measure-slices` | every scripted register against its recorded site |
 | `make equivalence` | the placed netlist against the RTL |
-| `make check-faults` | each of the project's own checks failing on a damaged input |
+| `make check-faults` | each of the project's own checks failing on a damaged input (with `make fault-scan-shift`, `fault-reset-x`, `fault-views`, `fault-cell-kinds` and `fault-queue-credit`) |
 | `make model` | the Murphi models of the packet protocol and the depth pipeline (outside CI) |
-| `make picture` | the layout picture |
+| `make picture`, `make layout-picture` | the placed layout, and the final placement with slices, spares and regions marked |
 
 ## Tools
 
@@ -111,7 +126,7 @@ package `rumur`. Which program runs each step, and their versions, is in
 | `rtl/` | the block's RTL, one module per file |
 | `tb/` | the self-checking top-level testbench and the macro and cell models |
 | `model/` | the reference model package and the Murphi models |
-| `doc/` | specification, interface specification, integration notes, design review, model check |
+| `doc/` | specification, interface specification, integration notes, design review, model check, release notes |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | floorplan, power grid, scan, slice placement and placement scripts |
 | `scripts/` | the project's own checks |
