@@ -112,6 +112,43 @@ The figures against r09 are given below.
      - not counted
      - 4,180, 2,364
 
+The final netlist holds the cells below by the step that made them
+(``make cell-kinds`` on the views of r10). Taps, fill and the macros are left
+out.
+
+.. list-table:: Placed cells by kind, run r10
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+   * - Logic from synthesis (3,205 of 59,350 removed or replaced by repair)
+     - 56,145
+   * - Electrical repair at placement
+     - 5,740
+   * - Clock tree buffers
+     - 547
+   * - Setup repair, restructured gates
+     - 3,104
+   * - Setup and slew repair, buffers
+     - 2,106
+   * - Hold cells
+     - 4,180
+   * - Port buffers
+     - 76
+   * - Tie cells
+     - 405
+   * - Spare cells and their tie cells
+     - 558 and 62
+   * - Total
+     - 72,923
+
+Of the hold cells, 2,364 sit on scan links and 1,816 on functional paths.
+Only 17 of the 5,338 links within one clock leaf need a hold cell, against
+2,117 of the 5,128 links between leaves, because the chains are stitched
+before the clock tree groups the flops into leaves. The chain order at FF,
+with 8 ps of uncertainty and the repair's 10 ps margin, sets the count, and
+stitching the chains again after the tree would remove most of these cells.
+
 4. Not checked
 ==============
 
