@@ -62,6 +62,10 @@ The runs below signed the release off.
        ``signoff run signoff/milos_rast.toml --release``, own checks, views
      - SIGNOFF PASS, 29 passed with the record compared, own checks and view read-back pass
 
+The CI entry point (``.ci/run``, which runs ``make ci``) passed on a clean
+clone of d1e5a7d with an empty HOME in 5 minutes 50 seconds. Later commits
+change documents only.
+
 The main figures of run r10 are setup +15.9 ps at SS, hold +8.7 ps at FF,
 19.3 ps of clock skew, 1.65% static drop on VDD and 1.32% on VSS, 0 router
 and DRC violations, LVS pass, 100% line and branch coverage, 30 of 30 and
