@@ -246,9 +246,9 @@ and only the minimum period of a model includes paths through the macros.
 ------------------------
 
 The block's own constraints count each port budget from the mean clock
-arrival at its registers, through a sign-off helper that names a register
-clock pin as the reference of every port delay. The chip team does not have
-that helper, so the hand-off SDC gives every delay against ``clk`` at the
+arrival at its registers, through an SDC procedure of the sign-off tool
+that names a register clock pin as the reference of every port delay. The
+chip team does not have that procedure, so the hand-off SDC gives every delay against ``clk`` at the
 block's pin instead. The delays are resolved by the timer on the routed
 design with the routed parasitics, in one session for each mode and corner
 with the parasitics read before the constraints, as sign-off reads them.
@@ -309,7 +309,7 @@ stand in a comment of each file, and are given below with the resulting
      - -141.7
 
 The hand-off SDC names only ports, the clock and library cells. It also sets
-``set_propagated_clock``, which the block's own SDC leaves to the helper. All
+``set_propagated_clock``, which the block's own SDC leaves to that procedure. All
 other lines (clock, uncertainty, derates, case analysis, driver and load) are
 those of the block's SDC. The figures are exact for setup at SS and hold at
 FF, the checks that bind the ports. Timed at the other corner, a figure is
