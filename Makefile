@@ -166,7 +166,7 @@ $(PLACE_DEF): $(PLACE_STAMP)
 CTS              := $(BUILD)/cts
 CTS_STAMP        := $(CTS)/inputs.sha
 CTS_DB           := $(CTS)/$(TOP).odb
-CTS_SCRIPTS      := flow/settings.tcl flow/setup.tcl flow/checks.tcl flow/clock.tcl
+CTS_SCRIPTS      := flow/settings.tcl flow/setup.tcl flow/checks.tcl flow/clock.tcl flow/scan_restitch.tcl
 
 .PHONY: cts
 cts: $(CTS_DB) measure-clock
@@ -489,13 +489,14 @@ fault-equivalence: $(PLACE_DEF)
 # Scan shift through every chain and the four-state reset check, on the
 # placed netlist unless LAYOUT_NETLIST names a later one. NETLIST given on
 # the command line is taken as LAYOUT_NETLIST, and the flow is then not
-# rebuilt. The chains keep the order that the stitch step wrote.
+# rebuilt. The chains keep the order that the placement stitch wrote, or
+# for a netlist after the clock tree, the order of the stitch along the tree.
 OWN_CHECKS     := build/own_checks
 ifeq ($(origin NETLIST),command line)
 LAYOUT_NETLIST := $(NETLIST)
 endif
 LAYOUT_NETLIST ?= $(PLACE_NETLIST)
-SCAN_CHAINS    ?= $(PLACE)/scan_chains.tsv
+SCAN_CHAINS    ?= $(if $(filter $(PLACE_NETLIST),$(LAYOUT_NETLIST)),$(PLACE),$(CTS))/scan_chains.tsv
 LAYOUT_BUILD   := $(if $(filter $(PLACE_NETLIST),$(LAYOUT_NETLIST)),$(PLACE_DEF))
 MACRO_MODELS   := tb/models/fakeregfile_64x64.sv
 

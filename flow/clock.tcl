@@ -151,12 +151,20 @@ read_sdc $::env(SDC_FUNC)
 estimate_parasitics -placement
 
 # ------------------------------------------------------------
+# Scan chains along the tree
+# ------------------------------------------------------------
+
+source [file join [file dirname [info script]] scan_restitch.tcl]
+estimate_parasitics -placement
+
+# ------------------------------------------------------------
 # Checks and reports
 # ------------------------------------------------------------
 
 check_macros
 check_supplies 1
 check_constraints $build/check_setup.txt
+check_chains $build/scan_chains.tsv
 
 report_clock_skew -digits 1 > $build/clock_skew.txt
 report_worst_slack -max -digits 1 > $build/setup_worst.txt
