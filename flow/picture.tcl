@@ -14,8 +14,11 @@ gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
 
 # Placement view: wires hidden, the scripted registers coloured by slice
-# group, the spares in a colour of their own and a line at each region's
-# east edge.
+# group, the spares in a colour of their own, a line between regions and
+# the region names in a band above the die, staggered so that the narrow
+# regions at either end keep their names readable.
+set side 0.0
+set band 0.0
 if {[info exists ::env(PICTURE_SLICES)]} {
     gui::set_display_controls "Nets/*" visible false
     set by_name [dict create]
@@ -35,11 +38,20 @@ if {[info exists ::env(PICTURE_SLICES)]} {
     close $sites
 
     set height [expr {[[[ord::get_db_block] getDieArea] yMax] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    set core_east [expr {[[[ord::get_db_block] getCoreArea] xMax] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    set side 6.0
+    set band 10.0
+    set row 0
     set regions [open $::env(PICTURE_REGIONS)]
     gets $regions
     while {[gets $regions line] >= 0} {
         lassign [split $line \t] name x0 x1
-        gui::add_ruler $x1 0 $x1 $height $name $name 0
+        if {$x1 < $core_east - 0.5} {
+            gui::add_ruler $x1 0 $x1 $height "" ${name}_edge 0
+        }
+        set y [expr {$height + 2.5 + 5.0 * ($row % 2)}]
+        add_label -position [list [expr {($x0 + $x1) / 2.0}] $y] -anchor center -color white -size 14 $name
+        incr row
     }
     close $regions
 }
@@ -53,6 +65,6 @@ if {[info exists ::env(PICTURE_MARKERS)] && [file exists $::env(PICTURE_MARKERS)
 # The view has no extent of its own offscreen, so the die is named.
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-save_image -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] \
+save_image -area [list [expr {-$side}] 0 [expr {[$die xMax] / double($dbu) + $side}] [expr {[$die yMax] / double($dbu) + $band}]] \
     -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
 exit
