@@ -51,10 +51,13 @@ clock_tree_synthesis -root_buf $cts(root_buffer) -buf_list $cts(buffers) \
 
 # Each macro gets a clock buffer of its own beside its clock pins, driven
 # from the tree cts(macro_level) levels above the nearest leaf that no clock
-# gate feeds. The macro is then clocked with the registers of its channel,
-# and its 50 fF of clock pins stay off the registers' leaf. Driven from the
-# leaf's parent, the buffer into 50 fF left the macros 30 to 37 ps behind
-# the registers at SS.
+# gate feeds, so its 50 fF of clock pins stay off the registers' leaf. The
+# macro leads the registers on purpose. Its inputs ask for 50 ps of hold
+# and its read path is the longest of the block, so a lead of about 25 ps
+# at FF (50 at SS) takes most hold cells off the write and address pins and
+# gives the read path that time. Driven two levels above the leaf, as
+# before, the macros lagged the write registers by up to 25 ps at FF and
+# took 908 hold cells.
 proc ungated {net} {
     while 1 {
         if {[llength [$net getBTerms]]} {

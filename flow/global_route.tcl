@@ -39,7 +39,7 @@ repair_timing -hold -hold_margin $repair(hold_margin) -max_buffer_percent $repai
 # carries its name, and the logic moves to the new net.
 proc only_buffers {iterms} {
     foreach iterm $iterms {
-        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
             return 0
         }
     }

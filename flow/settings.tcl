@@ -136,22 +136,36 @@ set cts(buffers)          {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t
 set cts(max_skew)         30
 set cts(ndr)              root_only
 set cts(macro_pins)       {rclk wclk}
-set cts(macro_buffer)     BUFx6f_ASAP7_75t_L
-set cts(macro_level)      2
+set cts(macro_buffer)     BUFx12f_ASAP7_75t_L
+set cts(macro_level)      3
 
-# Limits of the clock measurement (ps): register skew, and the distance of
-# port registers and macro clock pins from the registers' mean latency.
+# Limits of the clock measurement (ps): register skew, the distance of port
+# registers from the registers' mean latency, and the window of the macro
+# clock pins about that mean. The macros are meant to lead.
 set cts(skew_limit)       60
 set cts(port_limit)       30
-set cts(macro_limit)      40
+set cts(macro_window)     {-60 20}
 
 # ------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------
 
 set repair(setup_margin)         0
-set repair(hold_margin)          10
+
+# Hold repair keeps 7 ps over the 8 ps uncertainty. On run r12 the hold
+# slack at FF of the register inputs that a repair stage left under 20 ps
+# fell by at most 4.5 ps to the routed, extracted database, so the margin
+# covers the worst fall with 2.5 ps to spare (make hold-drift checks it).
+set repair(hold_margin)          7
 set repair(hold_buffer_percent)  10
+
+# Delay cells at the inputs: the kit's FF and SS delays at a light load
+# (ps), and the setup slack that an input keeps at SS after its cells. The
+# cell is one of the sizes that the layout tool may not choose itself.
+set repair(input_delay_cell)     HB4xp67_ASAP7_75t_R
+set repair(input_delay_ff)       34
+set repair(input_delay_ss)       67
+set repair(input_setup_keep)     100
 
 # Slews on extracted routes came out up to 20% over the estimates on global
 # routes, so repair keeps a margin under Liberty's limit.

@@ -48,6 +48,8 @@ def kind_of(name, master, synth, place):
         return "hold cells"
     if name.startswith("port_buffer_"):
         return "port buffers"
+    if re.match(r"input_delay_\d+_\d+$", name):
+        return "input delay cells"
     if re.match(r"(rebuffer|load_slew|split|buffer)\d+$", name) and name in place:
         return "electrical repair at placement"
     if re.match(r"(rebuffer|load_slew|split|buffer)\d+$", name):
@@ -85,7 +87,7 @@ def main():
     kept = counts["logic from synthesis"]
     order = ["logic from synthesis", "electrical repair at placement", "clock tree buffers",
              "setup repair, restructured gates", "setup and slew repair, buffers", "hold cells",
-             "port buffers", "tie cells", "spare cells", "spare tie cells"]
+             "input delay cells", "port buffers", "tie cells", "spare cells", "spare tie cells"]
     total = sum(counts.values())
     if set(counts) - set(order):
         sys.exit(f"cell_kinds: kinds left out of the table: {set(counts) - set(order)}")

@@ -5,7 +5,7 @@
 # Reads a stage database (STAGE_INPUT_DB), times it at SS and FF with the tree propagated
 # and prints the insertion delay and skew at the registers, the port
 # registers and the macro clock pins. SKEW_LIMIT, PORT_LIMIT and
-# MACRO_LIMIT (ps) override the limits of the flow settings.
+# MACRO_WINDOW (ps, "low high") override the limits of the flow settings.
 
 set timing_corners {ss ff}
 set ::clock_tree_built 1
@@ -14,7 +14,7 @@ source [file join [file dirname [info script]] .. flow setup.tcl]
 set limits [dict create \
     registers [expr {[info exists ::env(SKEW_LIMIT)] ? $::env(SKEW_LIMIT) : $cts(skew_limit)}] \
     ports     [expr {[info exists ::env(PORT_LIMIT)] ? $::env(PORT_LIMIT) : $cts(port_limit)}] \
-    macros    [expr {[info exists ::env(MACRO_LIMIT)] ? $::env(MACRO_LIMIT) : $cts(macro_limit)}]]
+    macros    [expr {[info exists ::env(MACRO_WINDOW)] ? $::env(MACRO_WINDOW) : $cts(macro_window)}]]
 
 # ------------------------------------------------------------
 # Parasitics
@@ -136,8 +136,9 @@ foreach corner $timing_corners {
         set time [latency $pin $corner]
         set offset [expr {$time - $mean}]
         puts [format "clock_skew: %-6s %-40s %8.1f ps, %+6.1f ps from the mean" $corner [get_full_name $pin] $time $offset]
-        if {abs($offset) > [dict get $limits macros]} {
-            lappend faults [format "%s: %s is %+.1f ps from the mean, over %s ps" $corner [get_full_name $pin] $offset [dict get $limits macros]]
+        lassign [dict get $limits macros] low high
+        if {$offset < $low || $offset > $high} {
+            lappend faults [format "%s: %s is %+.1f ps from the mean, outside %s to %s ps" $corner [get_full_name $pin] $offset $low $high]
         }
     }
 }
