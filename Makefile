@@ -307,7 +307,8 @@ $(FINAL_GDS): $(FINAL_DEF) flow/gds.py
 # Project checks
 # ============================================================
 
-.PHONY: measure-slices measure-clock check-floorplan vt-mix cell-kinds fault-cell-kinds equivalence picture layout-picture \
+.PHONY: measure-slices measure-clock check-floorplan vt-mix cell-kinds fault-cell-kinds hold-causes hold-drift fault-hold-drift \
+        equivalence picture layout-picture \
         congestion-picture route-picture
 
 # The checks read the placed layout and the tree unless LAYOUT_DEF and
@@ -396,6 +397,53 @@ CELL_KINDS := $(ROUTE)/cell_kinds.txt
 cell-kinds: $(FINAL_DEF)
 	@python3 scripts/cell_kinds.py --synth $(NETLIST) --place $(PLACE_NETLIST) --final $(FINAL_NETLIST) \
 	    > $(CELL_KINDS); status=$$?; cat $(CELL_KINDS); exit $$status
+
+# Functional hold cells of the final netlist by path group and by the term
+# of the hold check that their delay pays for, each path timed at FF on the
+# clock tree database, ahead of hold repair. HOLD_MARGIN defaults to the
+# repair stages' margin.
+HOLD_CAUSES := $(ROUTE)/hold_causes
+HOLD_MARGIN ?= $(shell awk '$$2 == "repair(hold_margin)" {print $$3}' flow/settings.tcl)
+hold-causes: $(FINAL_DEF)
+	@mkdir -p $(HOLD_CAUSES)
+	@python3 scripts/hold_causes.py endpoints --final $(FINAL_NETLIST) --out $(HOLD_CAUSES)/endpoints.txt
+	@HOLD_ENDPOINTS=$(abspath $(HOLD_CAUSES)/endpoints.txt) HOLD_TABLE=$(abspath $(HOLD_CAUSES)/hold_paths.tsv) \
+	    STAGE_DIR=$(abspath $(HOLD_CAUSES)) STAGE_INPUT_DB=$(abspath $(CTS_DB)) \
+	    $(call run_layout,scripts/hold_paths.tcl,$(HOLD_CAUSES)/hold_paths.log) || $(call show_log,$(HOLD_CAUSES)/hold_paths.log)
+	@python3 scripts/hold_causes.py table --final $(FINAL_NETLIST) --paths $(HOLD_CAUSES)/hold_paths.tsv \
+	    --slices $(PLACE)/slice_sites.tsv --margin $(HOLD_MARGIN) | tee $(HOLD_CAUSES)/hold_causes.txt
+
+# Hold slack at FF moved from each repair stage, on the parasitics that its
+# repair used, to the routed and extracted database, for the register
+# inputs that the stage left under HOLD_WINDOW ps. The check fails when the
+# worst fall is larger than the hold margin.
+HOLD_DRIFT  := $(ROUTE)/hold_drift
+HOLD_WINDOW := 20
+
+# $(call hold_slacks,DB,PARASITICS,NAME) writes the hold slack table NAME.tsv.
+hold_slacks = PARASITICS=$(2) SLACK_TABLE=$(abspath $(HOLD_DRIFT))/$(3).tsv STAGE_DIR=$(abspath $(HOLD_DRIFT))/$(3) \
+	STAGE_INPUT_DB=$(abspath $(1)) $(call run_layout,scripts/hold_slacks.tcl,$(HOLD_DRIFT)/$(3).log) \
+	|| $(call show_log,$(HOLD_DRIFT)/$(3).log)
+
+hold-drift: $(FINAL_DEF)
+	@mkdir -p $(HOLD_DRIFT)
+	@$(call hold_slacks,$(REPAIR_DB),placement,repair)
+	@$(call hold_slacks,$(GROUTE_DB),global_route,global_route)
+	@$(call hold_slacks,$(ECO_DB),extracted,routed)
+	@status=0; \
+	for stage in repair global_route; do \
+	    echo "hold_drift: $$stage stage to the routed database"; \
+	    python3 scripts/hold_drift.py --window 30 $(HOLD_DRIFT)/$$stage.tsv $(HOLD_DRIFT)/routed.tsv | grep "move\|under"; \
+	    python3 scripts/hold_drift.py --window $(HOLD_WINDOW) --margin $(HOLD_MARGIN) \
+	        $(HOLD_DRIFT)/$$stage.tsv $(HOLD_DRIFT)/routed.tsv || status=1; \
+	done; exit $$status
+
+# A margin of 1 ps, below any fall seen, must fail the drift check.
+fault-hold-drift: hold-drift
+	@mkdir -p $(FAULTS)
+	@! python3 scripts/hold_drift.py --window $(HOLD_WINDOW) --margin 1 \
+	    $(HOLD_DRIFT)/repair.tsv $(HOLD_DRIFT)/routed.tsv > $(FAULTS)/hold_drift.log 2>&1
+	@grep "FAIL" $(FAULTS)/hold_drift.log
 
 # A hold cell renamed to a name of no kind must fail the count.
 fault-cell-kinds: $(FINAL_DEF)
