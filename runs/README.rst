@@ -181,6 +181,24 @@ figure of a stage that the run did not reach.
      - 0
      - 0
      - 10,355 (sign-off count)
+   * - r12_hold_recovery, trials A to C1
+     - 6dc23bc
+     - detailed route and fill (B3 global route)
+     - -10.7 to +18.9 (extracted)
+     - 0.0 where met
+     - +8.6 to +10.3 (FF, extracted)
+     - 0 (B3 2)
+     - 0
+     - 11,593 to 11,793 (layout tool's count)
+   * - r12_hold_recovery, C0, timing groups of the sign-off
+     - 6dc23bc
+     - detailed route, fill, GDS, sign-off timing groups
+     - +24.7 (sign-off)
+     - 0.0
+     - +8.9 (FF, sign-off)
+     - 0
+     - 0
+     - 11,593 (layout tool's count)
    * - r02_back_half_timing, before
      - 80489c8
      - global placement
@@ -275,6 +293,10 @@ and the figures before and after.
    * - r11_release.rst
      - ``make signoff`` from a clean clone with the release bars, the own
        checks and the view read-back; release 1.0
+   * - r12_hold_recovery.rst
+     - scan chains stitched again along the clock tree, macro clock lead,
+       delay cells at the inputs, hold margin derived from the measured fall;
+       hold cells from 4,180 to 420
    * - r02_back_half_timing.rst
      - one-compare maxima in the farthest-depth update, D1 sources chosen
        in D0, row writes formed in W

@@ -40,7 +40,7 @@ sdc  = ["constraints/shift.sdc"]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and chained after global placement"
+reason = "scan flops are swapped in after the floorplan, chained after global placement and chained again along the clock tree"
 
 # --------------------------------------------------------------
 # Netlist structure
