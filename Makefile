@@ -236,13 +236,20 @@ ROUTE_DB         := $(ROUTE)/$(TOP).odb
 ROUTE_SCRIPTS    := flow/settings.tcl flow/setup.tcl flow/checks.tcl flow/route.tcl
 ROUTE_DEF        := $(ROUTE)/$(TOP).def
 ROUTE_NETLIST    := $(ROUTE)/$(TOP).v
+RECOVER          := $(BUILD)/recover
+RECOVER_STAMP    := $(RECOVER)/inputs.sha
+RECOVER_DB       := $(RECOVER)/$(TOP).odb
+RECOVER_DEF      := $(RECOVER)/$(TOP).def
+RECOVER_NETLIST  := $(RECOVER)/$(TOP).v
+RECOVER_SCRIPTS  := flow/settings.tcl flow/setup.tcl flow/checks.tcl flow/vt_recovery.tcl
 FINAL            := $(BUILD)/final
 FINAL_DEF        := $(FINAL)/$(TOP).def
 FINAL_NETLIST    := $(FINAL)/$(TOP).v
 FINAL_GDS        := $(FINAL)/$(TOP).gds
 
-.PHONY: route eco gds
+.PHONY: route recover eco gds
 route: $(ROUTE_DEF)
+recover: $(RECOVER_DEF)
 eco: $(FINAL_DEF)
 gds: $(FINAL_GDS)
 
@@ -261,10 +268,29 @@ $(ROUTE_DEF): $(ROUTE_STAMP)
 
 $(ROUTE_DB): $(ROUTE_DEF) ;
 
+# Cells with setup slack to spare move to slower flavours, SLVT to LVT and
+# LVT to RVT, on the routed database. The flavours share their footprints,
+# so no wire changes. Only the fault check sets the guard from outside the
+# settings.
+unexport VT_SETUP_GUARD
+
+$(RECOVER_STAMP): $(ROUTE_DEF) FORCE
+	$(call stamp,$(ROUTE_DB) $(RECOVER_SCRIPTS) constraints/func.sdc, \
+	    $(LAYOUT_VERSION) $(DONT_USE) $(LIB_FAST))
+
+$(RECOVER_DEF): $(RECOVER_STAMP)
+	@echo "threshold-voltage recovery"
+	@STAGE_DIR=$(abspath $(RECOVER)) STAGE_INPUT_DB=$(abspath $(ROUTE_DB)) \
+	    $(call run_layout,flow/vt_recovery.tcl,$(RECOVER)/vt_recovery.log) || $(call show_log,$(RECOVER)/vt_recovery.log)
+	@grep -h "^check_\|^vt_recovery:" $(RECOVER)/vt_recovery.log
+	@python3 scripts/vt_mix.py $(RECOVER_NETLIST) > $(RECOVER)/vt_mix.txt; status=$$?; cat $(RECOVER)/vt_mix.txt; exit $$status
+
+$(RECOVER_DB): $(RECOVER_DEF) ;
+
 # The ECO sizes up every driver whose net misses the slew limit in the
 # sign-off's own parasitics at SS, and routes its nets again. Those
-# parasitics come from a sign-off run on the routed views where the run's
-# record of the DEF it read matches, and from the layout tool's own
+# parasitics come from a sign-off run on the recovered views where the
+# run's record of the DEF it read matches, and from the layout tool's own
 # extraction otherwise, as in a build from a clean checkout. The stamp leaves them
 # out, because a sign-off run on the ECO's own views writes them again.
 ECO              := $(BUILD)/eco
@@ -273,16 +299,16 @@ ECO_DB           := $(ECO)/$(TOP).odb
 ECO_SCRIPTS      := flow/settings.tcl flow/setup.tcl flow/checks.tcl flow/capacity.tcl flow/eco.tcl
 ECO_SIGNOFF      ?= $(SIGNOFF_OUT)/$(TOP)
 
-$(ECO_STAMP): $(ROUTE_DEF) FORCE
-	$(call stamp,$(ROUTE_DB) $(ECO_SCRIPTS) constraints/func.sdc, \
+$(ECO_STAMP): $(RECOVER_DEF) FORCE
+	$(call stamp,$(RECOVER_DB) $(ECO_SCRIPTS) constraints/func.sdc, \
 	    $(LAYOUT_VERSION) $(DONT_USE) $(LIB_FAST))
 
 $(FINAL_DEF): $(ECO_STAMP)
 	@if python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["inputs"].get(sys.argv[2]) != sys.argv[3])' \
-	    $(ECO_SIGNOFF)/report.json $(FINAL_DEF) $$(sha256sum < $(ROUTE_DEF) | cut -d" " -f1) 2>/dev/null; \
+	    $(ECO_SIGNOFF)/report.json $(FINAL_DEF) $$(sha256sum < $(RECOVER_DEF) | cut -d" " -f1) 2>/dev/null; \
 	then parasitics=$(abspath $(ECO_SIGNOFF))/parasitics; echo "slew ECO on the sign-off parasitics of $(ECO_SIGNOFF)"; \
-	else parasitics=; echo "slew ECO on its own extraction: no sign-off run on $(ROUTE_DEF)"; fi; \
-	STAGE_DIR=$(abspath $(ECO)) STAGE_INPUT_DB=$(abspath $(ROUTE_DB)) FINAL_DIR=$(abspath $(FINAL)) \
+	else parasitics=; echo "slew ECO on its own extraction: no sign-off run on $(RECOVER_DEF)"; fi; \
+	STAGE_DIR=$(abspath $(ECO)) STAGE_INPUT_DB=$(abspath $(RECOVER_DB)) FINAL_DIR=$(abspath $(FINAL)) \
 	    ECO_PARASITICS=$$parasitics \
 	    $(call run_layout,flow/eco.tcl,$(ECO)/eco.log) || $(call show_log,$(ECO)/eco.log)
 	@grep -h "^check_\|^eco:" $(ECO)/eco.log
@@ -468,8 +494,10 @@ vt-mix:
 FAULTS      := $(BUILD)/faults
 FLOW_FAULTS := unmatched unconstrained macro_off_grid macro_overlap supply chain
 
-.PHONY: check-faults $(addprefix fault-,$(FLOW_FAULTS)) fault-floorplan fault-slices fault-equivalence fault-clock fault-vt-mix
-check-faults: $(addprefix fault-,$(FLOW_FAULTS)) fault-floorplan fault-slices fault-equivalence fault-clock fault-vt-mix
+.PHONY: check-faults $(addprefix fault-,$(FLOW_FAULTS)) fault-floorplan fault-slices fault-equivalence fault-clock fault-vt-mix \
+        fault-vt-recovery
+check-faults: $(addprefix fault-,$(FLOW_FAULTS)) fault-floorplan fault-slices fault-equivalence fault-clock fault-vt-mix \
+              fault-vt-recovery
 
 $(FAULTS)/unmatched.sdc: constraints/func.sdc
 	@mkdir -p $(@D)
@@ -505,6 +533,15 @@ fault-vt-mix: $(PLACE_DEF)
 	@sed -E 's/_ASAP7_75t_(L|R) /_ASAP7_75t_SL /' $(PLACE_NETLIST) > $(FAULTS)/all_slvt.v
 	@! python3 scripts/vt_mix.py $(FAULTS)/all_slvt.v > $(FAULTS)/vt_mix.log 2>&1
 	@tail -1 $(FAULTS)/vt_mix.log
+
+# A setup guard of 1 ns, above any slack of the block, must stop the
+# recovery before it swaps a cell or writes a database.
+fault-vt-recovery: $(ROUTE_DEF)
+	@rm -rf $(FAULTS)/recover && mkdir -p $(FAULTS)/recover
+	@! VT_SETUP_GUARD=1000 STAGE_DIR=$(abspath $(FAULTS))/recover STAGE_INPUT_DB=$(abspath $(ROUTE_DB)) \
+	    $(call run_layout,flow/vt_recovery.tcl,$(FAULTS)/vt_recovery.log)
+	@grep -o "vt_recovery: the routed database misses the guard .*" $(FAULTS)/vt_recovery.log
+	@test ! -e $(FAULTS)/recover/$(TOP).odb
 
 # A depth register 3 um off its site must fail the slice measurement.
 SLICE_FAULT_REGISTER := u_depth_test.write_depth_q[5][12]
@@ -741,7 +778,8 @@ ci: model-selftest bench place check-floorplan equivalence early
 # SIGNOFF_OPTIONS="--release --record" also renews runs/signoff.csv.
 SIGNOFF_JOBS    := 8
 SIGNOFF_OPTIONS ?= --release
-FINAL_CHECKS := scan-shift reset-x measure-slices measure-clock check-floorplan latency-strict vt-mix cell-kinds
+FINAL_CHECKS := scan-shift reset-x measure-slices measure-clock check-floorplan latency-strict vt-mix cell-kinds \
+                hold-causes hold-drift
 signoff: $(FINAL_GDS)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) || status=1; \
@@ -899,5 +937,5 @@ fault-views: $(VIEWS_TABLE)
 .PHONY: clean-flow
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/repair $(BUILD)/groute \
-	    $(BUILD)/route $(BUILD)/eco $(BUILD)/final $(BUILD)/equivalence $(BUILD)/picture $(BUILD)/faults \
+	    $(BUILD)/route $(BUILD)/recover $(BUILD)/eco $(BUILD)/final $(BUILD)/equivalence $(BUILD)/picture $(BUILD)/faults \
 	    $(BUILD)/views $(BUILD)/views_work

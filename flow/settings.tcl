@@ -187,3 +187,14 @@ set route(end_iteration)   64
 set route(time_limit)      5400
 set route(fillers)         {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
                            FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# ------------------------------------------------------------
+# Threshold-voltage recovery
+# ------------------------------------------------------------
+
+# Setup slack at SS that the recovery keeps on the layout tool's own
+# extraction. Sign-off read the routed block 3.8 ps (run r10) and 5.8 ps
+# (run r12, trial C0) above the layout tool, but the recovery brings
+# thousands of paths down to the guard, and their gaps spread both ways.
+set vt(setup_guard)   5
+set vt(batch)         256

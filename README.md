@@ -97,6 +97,7 @@ RTL, and the early sign-off of the placed design. Other targets:
 |---|---|
 | `make place` | synthesis, floorplan, scan swap, slice placement, global placement |
 | `make gds` | clock tree, repair, global and detailed route, fill and the GDS |
+| `make recover` | slower threshold flavours on the routed database where the slack allows, with the flavour counts and leakage before and after |
 | `make views` | the hand-off views: GDS, LEF, Liberty and SPEF at SS and FF, netlist, DEF and stand-alone SDC, with their read-back |
 | `make signoff` | everything from a clean checkout to GDS, the whole sign-off with the release bars, the project's own checks and the hand-off views |
 | `make scan-shift`, `make reset-x` | a pattern through every scan chain, and known control outputs after reset from X |
