@@ -164,7 +164,7 @@ def cause_of(row, margin, port_start):
     slack = float(row["slack"])
     need = margin - slack
     if need <= 0:
-        return "met ahead of repair", need, 0.0, 0.0
+        return "met at the tree", need, 0.0, 0.0
     launch = float(row["launch_clock"])
     capture = float(row["capture_clock"])
     launch_nominal = launch if port_start else launch / LAUNCH_DERATE
@@ -205,7 +205,7 @@ def command_table(options):
         counts[(group, cause)] += 1
         needs[group].append((need, skew, spread, float(worst["hold_time"]), float(worst["data_delay"])))
     groups = sorted({group for group, _ in counts}, key=lambda g: -sum(c for (gr, _), c in counts.items() if gr == g))
-    causes = ["clock skew", "derate spread at FF", "short path", "met ahead of repair"]
+    causes = ["clock skew", "derate spread at FF", "short path", "met at the tree"]
     print(f"hold_causes: {'path group':24s} " + " ".join(f"{cause:>20s}" for cause in causes) + f" {'cells':>6s}")
     for group in groups:
         row = [counts[(group, cause)] for cause in causes]
