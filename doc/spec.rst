@@ -282,7 +282,18 @@ The ``clk`` pin is on the south edge near the middle, below the coverage
 array, which is close to the centre of the register mass. The tree is built
 from that pin northward into the core and branches west and east to the
 clock gates and the flops. The two clock pins of each depth macro (``rclk``
-and ``wclk``) are leaves of the same tree in that macro's channel.
+and ``wclk``) hang on a buffer of their own (BUFx12f) beside the macro, fed
+from the register tree three levels above the nearest leaf that no clock
+gate feeds.
+
+The macros lead the registers on purpose. Their inputs ask for 50 ps of
+hold time, and their read path through D1 is the longest path of the block.
+A lead of 21 to 31 ps at FF (44 to 54 ps at SS) against the registers' mean
+clock arrival takes the hold cells off most write and address pins and gives
+the read path that time. The write and address paths, which hold only a
+register and its wire, pay for it in setup. The project's clock measurement
+holds each macro clock pin between 60 ps ahead of the registers' mean and
+20 ps behind it.
 
 The sign-off modes are listed below.
 
@@ -324,12 +335,31 @@ contents.
 7. Scan
 =======
 
-Every flop is scanned, in eight chains stitched by location after global
-placement. The core is divided from west to east into eight bands that hold
-about the same number of flops, and each chain serves one band. Chain i
-enters at ``scan_in[i]`` and leaves at ``scan_out[i]``, both on the south
-edge below its band. In ``shift`` mode ``scan_en`` is high, every scan flop
-takes its scan input and every clock gate is open.
+Every flop is scanned, in eight chains of 1,309 or 1,310 flops. In
+``shift`` mode ``scan_en`` is high, every scan flop takes its scan input and
+every clock gate is open. Chain i enters at ``scan_in[i]`` and leaves at
+``scan_out[i]``, both on the south edge, and ends on a flop that the reset
+clears (a valid flag of the output, merge, depth or coverage stage nearest
+to its ``scan_out`` pin), so that ``scan_out`` is known once the reset has
+run. The spare flops (section 8.7) are in the chains.
+
+The chains are stitched twice. After global placement they are stitched by
+location, in eight bands from west to east, so that placement, the
+equivalence check and the floorplan check see the final structure. Once the
+clock tree is built they are stitched again from the tree, with no cell
+moved: the tree is walked depth first from the clock pin, the subtree with
+the latest mean arrival at FF first, and a chain takes every flop of a leaf
+in turn, the next each time being the nearest one left. The order is cut
+into eight equal pieces, which go to the chains in the order of their mean x
+position, as their pins stand along the south edge. The chain ends keep the
+flops that the first stitch chose, and buffers that served only the old
+links are removed.
+
+A link between flops of one leaf sees the leaf's small skew and the full
+common-path credit, and is seldom short of hold. A link to another leaf loses
+the credit below the two leaves' divergence, which at FF costs up to about
+13 ps. Of the 10,466 links, 10,024 stay within a leaf, 292 go to a sibling
+leaf under the same parent buffer and 150 to another leaf (run r12).
 
 8. Floorplan
 ============
@@ -807,6 +837,20 @@ flop in run r09), which needs buffering but fits. Because the budgets count
 from the mean clock arrival, the skew of the port flops against that mean
 comes out of these shares.
 
+The minimum delay of every input is 0 from that mean arrival, so an input
+may change as the registers are clocked, and a path from an input needs
+delay for hold at FF: the capture flop's lag behind the mean, the 5% derates
+on its clock, the 8 ps of uncertainty, its hold time and the repair margin,
+less its own wire, which came to a median of 41 ps in run r10. Before the
+repairs, each input whose hold slack at FF is under the margin gets delay
+cells (HB4xp67, 34 ps at FF and 67 ps at SS at a light load) at its pin, as
+many as the missing slack asks for and as its setup slack at SS allows with
+100 ps kept. The delay then slows that input alone. Left to hold repair, it
+stood behind the input muxes of ``tri_in``, on the select path that
+``tri_valid`` shares with every data bit, which cost that path its setup
+slack. In run r12 the inputs took 387 delay cells at 196 pins, and hold
+repair topped up 108 of them.
+
 9.5 Pins against edges
 ----------------------
 
@@ -1059,65 +1103,254 @@ with the pair's write path, about 1,600, so the synthesized netlist holds
 59,358 cells (section 2.1). This is above the requirements' estimate of about
 48,000 and well inside the ceiling of 96,000.
 
-The layout adds cells at every stage. The final netlist of run r10 holds the
-cells below, sorted by the step that made them (``make cell-kinds``). Taps,
-fill and the macros are left out.
+The layout adds cells at every stage. The final netlists of runs r10
+(release 1.0) and r13 (release 1.1) hold the cells below, sorted by the step
+that made them (``make cell-kinds``). Taps, fill and the macros are left out.
 
-.. list-table:: Placed cells by kind (run r10)
+.. list-table:: Placed cells by kind
    :header-rows: 1
 
    * - Kind
-     - Cells
+     - r10
+     - r13
      - Made by
    * - Logic from synthesis
      - 56,145
-     - synthesis, 3,205 of its 59,350 cells (ties aside) removed or replaced
-       by repair
+     - 56,078
+     - synthesis, of its 59,350 cells (ties aside) the rest removed or
+       replaced by repair
    * - Electrical repair at placement
      - 5,740
+     - 5,484
      - buffers of timing-driven global placement and of ``repair_design``
    * - Clock tree
+     - 547
      - 547
      - clock tree buffers, the macros' own included
    * - Setup repair, restructured gates
      - 3,104
+     - 3,155
      - gates that setup repair put in place of synthesized ones
    * - Setup and slew repair, buffers
      - 2,106
+     - 2,417
      - buffers of repair after the clock tree and on global routes
    * - Hold cells
      - 4,180
+     - 420
      - hold repair at FF
+   * - Input delay cells
+     - \-
+     - 387
+     - hold delay at the input pins (section 9.4)
    * - Port buffers
      - 76
-     - one buffer at each port that switches
+     - 73
+     - one buffer at each port that switches and has no delay cell
    * - Tie cells
+     - 405
      - 405
      - ties of synthesis, one for each load after placement
    * - Spare cells
      - 558
+     - 558
      - section 8.7
    * - Spare tie cells
+     - 62
      - 62
      - section 8.7
    * - Total
      - 72,923
+     - 69,586
      -
 
-Of the 4,180 hold cells, 2,364 sit on scan links (2,134 of the 10,466 links
-between flops) and 1,816 on functional paths. A scan link is a flop's QN
-wired straight to the next flop's SI, so its data path is a few picoseconds
-long, and it must still cover the hold uncertainty of 8 ps, the repair's hold
-margin of 10 ps and the skew between the two flops' clock arrivals at FF.
-The chain order decides the skew. The chains are stitched by location after
-global placement, before the clock tree exists, and the tree builder then
-groups the flops into leaves of its own. Of the 5,338 links whose two flops
-share a clock leaf, 17 need a hold cell. Of the 5,128 links that cross from
-one leaf to another, 2,117 do. Stitching each band again after the clock
-tree, so that consecutive flops share a leaf wherever the band allows, would
-remove most of these cells, and a chain order that crosses leaves only where
-the leaves are close in latency would remove most of the rest. That change
-to the scan stitch is planned work after release.
+In r10, 2,364 of the 4,180 hold cells sat on scan links. A scan link is a
+flop's QN wired straight to the next flop's SI, so its data path is a few
+picoseconds long, and it must still cover the hold uncertainty, the repair
+margin and the skew between the two flops' clock arrivals at FF, with the
+derates on the clock paths below their divergence. The chains were stitched
+before the clock tree existed, and 2,117 of the 5,128 links that crossed
+from one leaf to another took a hold cell. With the chains stitched again
+along the tree (section 7) 12 hold cells stand on scan links in r13, and
+408 on functional paths, sorted in section 9.12.
+
+The threshold flavours of the cells and their leakage are given below.
+The swap to slower flavours (section 9.13) changes no cell count.
+
+.. list-table:: Flavours, leakage and power
+   :header-rows: 1
+
+   * - Figure
+     - r10
+     - r13
+   * - SLVT cells
+     - 16,269 (22.3%)
+     - 3,640 (5.2%)
+   * - LVT cells
+     - 18,534 (25.4%)
+     - 16,191 (23.3%)
+   * - RVT cells
+     - 38,120 (52.3%)
+     - 49,755 (71.5%)
+   * - Standard-cell leakage at SS, layout tool
+     - \-
+     - 1.108 mW before the swap, 0.441 mW after
+   * - Leakage at TT in the workload, sign-off
+     - 0.927 mW
+     - 0.830 mW (0.944 mW in r12, C0, before the swap)
+   * - Power in the workload, sign-off (estimate)
+     - 71.5 mW
+     - 70.4 mW (71.1 mW in r12, C0, before the swap)
+
+9.11 Hold margin
+----------------
+
+Hold repair aims each register input at 7 ps of slack at FF over the 8 ps
+of uncertainty and the 5% derates, which stay as they are. The margin must
+cover what the slack loses between the repair, which times on estimated
+parasitics, and the routed and extracted database. ``make hold-drift`` times
+the hold slack of all 21,431 register inputs on the repair stage's database
+with its placement estimate, on the global-route stage's database with its
+global-route estimate, and on the routed database, and compares them input
+by input. The inputs that a repair left near the margin are the ones the
+margin must protect, so the check takes the worst fall of the inputs that a
+stage left under 20 ps and fails when it exceeds the margin.
+
+.. list-table:: Fall of hold slack at FF to the routed database (run r12, trial C0)
+   :header-rows: 1
+
+   * - From
+     - Inputs under 20 ps
+     - Worst fall
+     - Inputs under 30 ps
+     - Worst fall
+     - 0.1% of them fall more than
+   * - Repair stage
+     - 731
+     - 4.5 ps
+     - 8,748
+     - 9.0 ps
+     - 4.2 ps
+   * - Global-route stage
+     - 478
+     - 1.9 ps
+     - 8,475
+     - 4.4 ps
+     - 2.9 ps
+
+The falls do not grow as the slack shrinks. The largest come from long scan
+links, whose wire the placement estimate misjudges most, and such a link
+has tens of picoseconds of slack. The worst fall near the margin, 4.5 ps,
+leaves 2.5 ps of the 7 ps margin in hand. The release run measures the
+drift again on its own databases (section 9.10).
+
+9.12 Hold cells by path group and cause
+---------------------------------------
+
+``make hold-causes`` takes every hold cell of the final netlist that is not
+on a scan link, finds the timing endpoints that it serves, and times the
+worst hold path of each at FF on the clock-tree database, before any hold
+repair. A cell is counted once, at its worst endpoint, by the path group of
+that path and by the term of the hold check that its delay pays for. The
+term is the nominal skew between capture and launch clock when that alone
+exceeds the missing slack, else the derates on the two clock paths below
+their divergence (with the common-path credit taken off) when those with the
+skew exceed it, else the short path itself. A path that met the margin on
+the clock-tree database and missed it after setup repair counts as met at
+the tree.
+
+.. list-table:: Functional hold cells by group and cause
+   :header-rows: 1
+
+   * - Path group
+     - Run r10 (margin 10 ps)
+     - Run r12, C0 (margin 7 ps)
+     - Cause and what was done
+   * - Macro inputs
+     - 908 (238 skew, 227 derate, 407 short, 36 met at the tree)
+     - 149 (20 derate, 129 met at the tree)
+     - The macros were clocked after the write registers and need 50 ps of
+       hold. They now lead the registers (section 5). What is left serves
+       paths that setup repair shortened, and the derates of the longer
+       clock paths below the divergence.
+   * - Port inputs
+     - 814 (10 skew, 5 derate, 798 short, 1 met at the tree)
+     - 108 (5 skew, 20 derate, 72 short, 11 met at the tree), and 387 delay
+       cells at 196 pins
+     - The minimum input delay of 0 asks for the delay, which now stands at
+       the pins (section 9.4). The cells left top up the inputs whose setup
+       slack allowed fewer delay cells than they needed.
+   * - Control
+     - 84 (1 skew, 83 met at the tree)
+     - 120 (met at the tree)
+     - Short paths between control registers that setup repair sped up.
+       They stay, since keeping the repair off those paths would cost setup.
+   * - Coverage partial sums
+     - 9 (met at the tree)
+     - 31 (met at the tree)
+     - As for control.
+   * - Output ports
+     - 1 (met at the tree)
+     - 0
+     -
+
+No hold cell serves a path from slice to slice, since each slice stage
+feeds the next through interpolation or compare logic.
+
+9.13 Threshold-voltage recovery
+-------------------------------
+
+Synthesis maps to LVT, RVT and SLVT, and the repairs up to routing choose
+faster flavours where setup asks for them, so the routed block of r13 has
+26.3% SLVT cells. Many of them sit on paths with slack to spare. After
+routing, ``make recover`` (``flow/vt_recovery.tcl``) swaps cells to the next
+slower flavour where the routed slack allows, first SLVT to LVT, then LVT to
+RVT. The L, R and SL cells of the kit share their size and pin shapes,
+which the stage checks for every pair, so no wire moves and the routing
+stays valid.
+
+Clock tree cells, clock gates, spare and tie cells, the delay cells at the
+inputs and the macros keep their flavour. The candidates are taken largest
+setup slack first, in batches of up to 256 cells. After every batch the
+timer updates the routed parasitics at both corners, and the batch stays only
+if setup slack at SS and FF is still 5 ps or more, hold slack at FF and SS
+is 0 or more, and no pin has come over its capacitance limit or over 75% of
+its slew limit that was not there before. A batch that fails is taken back
+and tried again in halves, down to single cells. The 5 ps guard covers the
+difference between the layout tool's extraction and the sign-off's. Before
+the recovery the sign-off read the routed block 3.8 ps (r10) and 5.8 ps
+(r12) better than the layout tool, but the recovery brings thousands of
+paths down to the guard, and after it the sign-off read 1.6 ps worse
+(+3.4 ps against +5.0 ps in r13).
+
+.. list-table:: Threshold-voltage recovery in run r13
+   :header-rows: 1
+
+   * - Pass
+     - Candidates
+     - Swapped
+     - Kept on setup
+     - Kept on slew
+   * - SLVT to LVT
+     - 18,282
+     - 14,642
+     - 3,639
+     - 1
+   * - LVT to RVT
+     - 30,921
+     - 15,683
+     - 15,231
+     - 7
+   * - LVT to RVT, cells kept on slew
+     - 7
+     - 0
+     - \-
+     - 7
+
+The stage takes setup slack at SS from +18.9 ps to +5.0 ps in the layout
+tool, leaves hold at FF at +9.0 ps, and takes the standard cells' leakage
+at SS from 1.108 mW to 0.441 mW. The slew ECO that follows finds no pin over
+its limit.
 
 10. Protocol model check
 ========================

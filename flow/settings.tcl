@@ -195,6 +195,7 @@ set route(fillers)         {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP
 # Setup slack at SS that the recovery keeps on the layout tool's own
 # extraction. Sign-off read the routed block 3.8 ps (run r10) and 5.8 ps
 # (run r12, trial C0) above the layout tool, but the recovery brings
-# thousands of paths down to the guard, and their gaps spread both ways.
+# thousands of paths down to the guard, and their gaps spread both ways:
+# after the recovery of run r13 sign-off read 1.6 ps below it, +3.4 ps.
 set vt(setup_guard)   5
 set vt(batch)         256
