@@ -138,8 +138,8 @@ signal over the block.
 The block is signed off for a static drop of 3% of the supply on each rail,
 measured from its M9 straps. The sign-off adds the specified 1.5 mW to each
 depth macro's own Liberty power, so the drop is computed at about 7.7 mW a
-macro, and the block gives 1.65% (11.5 mV) on VDD at the north-east macro
-and 1.32% (9.2 mV) on VSS at that load (run r10). The drop of the shader
+macro, and the block gives 1.64% (11.5 mV) on VDD at the south-east macro
+and 1.32% (9.2 mV) on VSS at the north-east macro at that load (run r13). The drop of the shader
 core's grid adds to the block's own, so the top level must keep its share
 within what remains of the chip's limit.
 
@@ -353,7 +353,10 @@ wrong corner moves the slacks by 19 ps or more.
 
 The worst port slacks of the models are listed below beside flat timing of
 the routed block with the block's own SDC. The figures come from
-the views of run r10.
+the views of run r13. The threshold-voltage recovery spends setup slack down
+to its guard on every path that has slack to spare, the port paths too, so
+``quad_ready`` and the west inputs now keep little of it at SS. Their
+budgets hold, and the worst setup slack of the block is +3.4 ps.
 
 .. list-table:: Port slacks in ``func``, model against flat timing
    :header-rows: 1
@@ -364,35 +367,35 @@ the views of run r10.
      - Hold at FF, flat (ps)
      - Hold at FF, model (ps)
    * - west inputs
-     - 46.9
-     - 47.5
-     - 9.3
-     - 8.6
+     - 7.3
+     - 7.9
+     - 30.5
+     - 29.8
    * - ``tri_ready``
-     - 268.1
-     - 266.8
-     - 64.6
-     - 64.9
+     - 270.7
+     - 269.5
+     - 69.6
+     - 70.0
    * - east outputs
-     - 150.7
-     - 149.5
-     - 44.2
-     - 44.7
+     - 149.6
+     - 148.4
+     - 42.7
+     - 43.3
    * - ``quad_ready``
-     - 56.0
-     - 56.3
-     - 30.6
-     - 30.1
+     - 1.2
+     - 1.4
+     - 40.2
+     - 39.7
    * - south inputs
-     - 128.4
-     - 129.0
-     - 15.7
-     - 15.1
-   * - ``scan_out[7:0]``
-     - 147.6
-     - 146.4
+     - 18.2
+     - 18.9
      - 36.2
-     - 36.7
+     - 35.5
+   * - ``scan_out[7:0]``
+     - 134.8
+     - 134.0
+     - 39.8
+     - 40.4
 
 7.4 Rebuilding the views
 ------------------------
@@ -422,12 +425,14 @@ scripts, the libraries or a tool version changes.
 ---------------------------
 
 The tree's insertion delay and skew at the registers are given below from
-the whole sign-off of run r10 and the clock measurement of ``make
-measure-clock`` on the same views. Port skew is the distance of the 526 port
+the whole sign-off of run r13 and the clock measurement of ``make
+measure-clock`` on the same views. Port skew is the distance of the 527 port
 registers from the mean arrival at all registers, against which the port
-budgets count.
+budgets count. The six depth macros lead that mean by 45 to 54 ps at SS and
+22 to 31 ps at FF on purpose (Milos-RAST block specification, section 5).
+They are inside the block and change no port budget.
 
-.. list-table:: Clock insertion delay and skew (run r10)
+.. list-table:: Clock insertion delay and skew (run r13)
    :header-rows: 1
 
    * - Corner
@@ -435,20 +440,20 @@ budgets count.
      - Register skew
      - Port skew
    * - SS
-     - 237.6 ps
-     - 20.8 ps
-     - 5.1 ps
+     - 239.2 ps
+     - 19.4 ps
+     - 8.5 ps
    * - TT
-     - 172.5 ps
+     - 173.8 ps
      - \-
      - 9.7 ps
    * - FF
-     - 136.0 ps
-     - 18.1 ps
-     - 12.3 ps
+     - 137.2 ps
+     - 18.7 ps
+     - 12.2 ps
 
-The sign-off gives 19.3 ps of skew over its corners and a worst clock slew
-of 30.8 ps at the registers. The chip's tree must deliver ``clk`` at the pin
+The sign-off gives 20.1 ps of skew over its corners and a worst clock slew
+of 29.3 ps at the registers. The chip's tree must deliver ``clk`` at the pin
 with the insertion delay above in view, because the hand-off constraints of
 section 7.2 state the budgets against the clock at the pin.
 
@@ -457,7 +462,7 @@ sustained run at 1.125 GHz with the activity of its simulation, are given
 below at the typical corner (0.7 V, 25 C). The macro figures rest on the
 abstract view and are estimates, and so is the total.
 
-.. list-table:: Power and supply current in the workload (run r10)
+.. list-table:: Power and supply current in the workload (run r13)
    :header-rows: 1
 
    * - Part
@@ -467,17 +472,17 @@ abstract view and are estimates, and so is the total.
      - 46.3 mW
      - 66.1 mA
    * - Standard cells
-     - 25.2 mW
-     - 35.9 mA
+     - 24.1 mW
+     - 34.4 mA
    * - of which the clock tree
      - 4.0 mW
      - 5.7 mA
    * - of which leakage
-     - 0.9 mW
-     - 1.3 mA
+     - 0.06 mW
+     - 0.08 mA
    * - Block (estimate)
-     - 71.5 mW
-     - 102.1 mA
+     - 70.4 mW
+     - 100.5 mA
 
 The datapath registers are placed in bit slices by ``flow/slices.tcl``
 before global placement: the 1,152 registers of the per-sample depth
@@ -487,5 +492,5 @@ Slices stack in sample order from south to north, and stages run west to
 east. ``scripts/measure_slices.tcl`` (``make measure-slices``) measures the
 final DEF against the sites that the script recorded. Every scripted register
 must lie within 2 um of its site, and each sample's 24 depth bits within its
-slice. In run r10 all 2,400 registers lie on their sites (worst distance
+slice. In run r13 all 2,400 registers lie on their sites (worst distance
 0.000 um), and all 48 depth words of 24 bits lie in their slices.

@@ -1195,9 +1195,9 @@ The swap to slower flavours (section 9.13) changes no cell count.
    * - Standard-cell leakage at SS, layout tool
      - \-
      - 1.108 mW before the swap, 0.441 mW after
-   * - Leakage at TT in the workload, sign-off
-     - 0.927 mW
-     - 0.830 mW (0.944 mW in r12, C0, before the swap)
+   * - Standard-cell leakage at TT in the workload, sign-off
+     - 0.154 mW
+     - 0.057 mW (0.170 mW in r12, C0, before the swap)
    * - Power in the workload, sign-off (estimate)
      - 71.5 mW
      - 70.4 mW (71.1 mW in r12, C0, before the swap)

@@ -199,6 +199,15 @@ figure of a stage that the run did not reach.
      - 0
      - 0
      - 11,593 (layout tool's count)
+   * - r13_recovery_signoff, make signoff with --record at 38fd370
+     - 6dc23bc
+     - detailed route, threshold-voltage recovery, GDS, whole sign-off, views
+     - +3.4 (sign-off)
+     - 0.0
+     - +8.9 (FF, sign-off)
+     - 0
+     - 0
+     - 10,096 (sign-off count)
    * - r02_back_half_timing, before
      - 80489c8
      - global placement
@@ -297,6 +306,9 @@ and the figures before and after.
      - scan chains stitched again along the clock tree, macro clock lead,
        delay cells at the inputs, hold margin derived from the measured fall;
        hold cells from 4,180 to 420
+   * - r13_recovery_signoff.rst
+     - threshold-voltage recovery after routing (SLVT 26.3% to 5.2%), whole
+       sign-off recorded; 69,586 placed cells, 70.4 mW
    * - r02_back_half_timing.rst
      - one-compare maxima in the farthest-depth update, D1 sources chosen
        in D0, row writes formed in W
