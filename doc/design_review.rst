@@ -250,3 +250,99 @@ below lists the four findings in the same form.
        state that the outline is fixed.
      - The locked die-area goal, judged by every whole sign-off run, and the
        Milos-RAST block specification, section 8.1
+
+4. Review of the changes of release 1.1
+=======================================
+
+The four changes of release 1.1 (the macro clock lead, the scan restitch
+along the tree, the delay cells at the inputs, and the hold margin with the
+threshold-voltage recovery) were reviewed against the requirements and the
+specification on the views of run r13. No fault of high severity was shown,
+and the sign-off of the release passes. The findings below came after the
+release runs, so their fixes are planned for the next release.
+
+.. list-table:: Findings of the review of release 1.1
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R21
+     - The delay cells at the inputs are counted at 67 ps each at SS, the
+       HB4xp67 rise delay at the lightest load. Setup takes the worse edge
+       at the placed load: the two cells on ``tri_data[190]`` cost 246.7 ps
+       at SS where 134 ps were counted, and 37 of 189 ``tri_data`` inputs
+       kept less than the 100 ps planned (53.6 ps the least).
+     - medium
+     - Planned: take the worse edge at the placed load, or time the input
+       again after each cell and take one back below the reserve.
+     - The sign-off's setup check, which the inputs pass (section 9.4)
+   * - R22
+     - The number of delay cells comes from the hold slack on the
+       clock-tree database, before the repairs, and the cells' slower slew
+       lowers the flop's hold time. 191 of 196 inputs took two cells and
+       keep 45.5 to 73.8 ps of hold at FF, where one cell would leave 13 ps
+       or more on every ``tri_data`` input.
+     - medium
+     - Planned: insert one cell at a time and time the input again, with
+       the cell in place.
+     - ``make hold-causes`` and the input delay cells of ``make cell-kinds``
+   * - R23
+     - Hold repair put a BUFx4 at the ``quad_ready`` pin (40.8 ps at SS),
+       on the block's worst setup path to ``u_quad_out.skid_data_q[25]``,
+       while every ``quad_ready`` endpoint keeps 43.4 ps of hold at FF; so
+       does ``tri_valid`` with 34.3 ps. Without the buffers both keep over
+       27 ps of hold.
+     - medium
+     - Planned: take the two buffers out by ECO and add a report of ports
+       whose hold stands far above the margin.
+     - The sign-off's setup and hold checks, which pass
+   * - R24
+     - The recovery spends port paths down to its 5 ps guard in the layout
+       tool's timing, while the sign-off reads ``quad_ready`` at +3.4 ps
+       and flat timing of the views at +1.2 ps. At 1.2 ps the model's
+       read-back tolerance of 4 ps cannot vouch for that port group.
+     - medium
+     - Planned: keep the cones of the ports out of the recovery or give
+       them a guard of 10 ps, and take the sign-off's parasitics where a
+       run on the routed views exists.
+     - The sign-off's setup check and the view read-back, which pass
+   * - R25
+     - The recovery lets hold fall to 0 rather than to the hold margin: on
+       156 inputs near the margin it lowered hold by more than 0.5 ps, by
+       1.74 ps at most, and the worst hold stayed at +8.9 ps.
+     - low
+     - Planned: use the hold margin as the recovery's hold floor.
+     - ``make hold-drift`` and the sign-off's hold check
+   * - R26
+     - The specification said the macros' setup and hold were derated 10%,
+       but the constraints derate their delays only (the checks read a
+       plain 50 ps), and it said only registers and wires pay for the
+       macro lead, while the read enable comes through about eleven gates
+       and keeps 19.4 ps at SS.
+     - low
+     - The block specification (section 5) and the integration notes
+       (section 6) now state that only the delays are derated and give the
+       read enable's slack. Derating the check arcs is planned.
+     - The sign-off's setup check on ``ren_in``
+   * - R27
+     - The clock measurement's window for the macros, -60 to +20 ps at
+       both corners, would pass a macro that lost its lead at FF or lagged
+       by up to 20 ps.
+     - low
+     - Planned: a window for each corner about the designed lead (about
+       -60 to -35 ps at SS and -35 to -12 ps at FF).
+     - ``make measure-clock``
+   * - R28
+     - The restitch lets chains cross the die: the scan links total 27.4 mm
+       against 16.8 mm in the placement order, 56 links exceed 50 um and the
+       longest is 151.8 um. The integration notes still described each
+       chain as a band above its pins.
+     - low
+     - The integration notes (section 4) now describe the chains as they
+       are and name the chain order that a tester must use. Cutting the
+       order by subtree and position is planned.
+     - ``make scan-shift`` on the final netlist

@@ -100,10 +100,13 @@ gives the behaviour cycle by cycle.
 4. Scan
 =======
 
-Every flop is scanned in eight chains, stitched by location after global
-placement. The core is cut from west to east into eight bands of about equal
-flop count, and chain i runs from ``scan_in[i]`` to ``scan_out[i]``, both on
-the south edge below its band. The modes are listed below.
+Every flop is scanned in eight chains of 1,309 or 1,310 flops, and chain i
+runs from ``scan_in[i]`` to ``scan_out[i]``, both on the south edge. The
+chains are stitched along the clock tree after it is built, so that
+consecutive flops share a clock leaf, and a chain may cross the die: its
+longest link is about 150 um. The chain order is written by the flow
+(``build/flow/cts/scan_chains.tsv``) and is the one that a tester must use.
+The modes are listed below.
 
 .. list-table:: Modes
    :header-rows: 1
@@ -162,8 +165,9 @@ The figures below rest on these abstract views and are estimates.
    * - Figure
      - Reason
    * - Every timing path into and out of the macros, at every corner
-     - Typical view only (clock to data 218 ps, setup and hold 50 ps),
-       derated 10% at SS and FF
+     - Typical view only (clock to data 218 ps, setup and hold 50 ps). Its
+       delays are derated 10% at SS and FF, its setup and hold checks are
+       not derated
    * - Hold at the macro inputs
      - Same typical view
    * - Macro power, the block's total power and its supply current

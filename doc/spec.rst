@@ -290,8 +290,10 @@ The macros lead the registers on purpose. Their inputs ask for 50 ps of
 hold time, and their read path through D1 is the longest path of the block.
 A lead of 21 to 31 ps at FF (44 to 54 ps at SS) against the registers' mean
 clock arrival takes the hold cells off most write and address pins and gives
-the read path that time. The write and address paths, which hold only a
-register and its wire, pay for it in setup. The project's clock measurement
+the read path that time. The input paths pay for it in setup. The write
+data and address paths hold only a register and its wire (303 ps or more of
+slack at SS in run r13), but the read enable comes through about eleven
+gates from the quad queue and keeps 19.4 ps. The project's clock measurement
 holds each macro clock pin between 60 ps ahead of the registers' mean and
 20 ps behind it.
 
@@ -314,8 +316,9 @@ The sign-off modes are listed below.
      - 27 ps, 8 ps
 
 Timing is signed off at SS (0.63 V, 100 C) for setup and at FF for hold, with
-5% derates on cells and nets. The depth macros take a 10% derate instead,
-because their timing view is typical only.
+5% derates on cells and nets. The depth macros' delays take a 10% derate
+instead, because their timing view is typical only. Their setup and hold
+checks (50 ps) are not derated.
 
 6. Reset
 ========
