@@ -19,5 +19,6 @@ The documents of the Milos-RAST fine rasterizer are listed below.
      - findings of the plan's review and the runs that cover them
    * - `Milos-RAST protocol model check <model_check.rst>`_
      - packet and depth pipeline models and the rules they fixed
-   * - `Milos-RAST release 1.0 <release.rst>`_
-     - contents, sign-off runs, limits and open items of the release
+   * - `Milos-RAST releases <release.rst>`_
+     - changes, sign-off runs, figures, limits and open items of releases
+       1.1 and 1.0

@@ -1,9 +1,178 @@
 ==========================
-Milos-RAST release 1.0
+Milos-RAST releases
 ==========================
 
-1. Release
-==========
+1. Release 1.1
+==============
+
+Release 1.1 of the Milos-RAST fine rasterizer is commit 22d8068. It has the
+RTL, outline, targets, uncertainty and derates of release 1.0, and takes
+back the area and power that release 1.0 spent on hold repair and on fast
+cells. From a clean checkout of that commit, ``make signoff`` rebuilds the
+block from the RTL to GDS, runs the whole sign-off with the release bars,
+the project's own checks and the hand-off views. Its sign-off is run r14,
+which compares the figures with the record of run r13.
+
+1.1 Changes
+-----------
+
+The changes below are in the layout flow and its checks alone. The
+testbench and the reference model are those of release 1.0, unchanged.
+
+.. list-table:: Changes of release 1.1
+   :header-rows: 1
+
+   * - Change
+     - Effect
+   * - Scan chains stitched again after the clock tree, depth first along
+       the tree (block specification, section 7)
+     - 10,024 of 10,466 links within a leaf; hold cells on scan links from
+       2,364 to 12
+   * - Depth macros clocked ahead of the registers (section 5)
+     - hold cells at the macro inputs from 908 (r10) to 149 (r13, with the
+       other changes), and the read path gains the lead
+   * - Delay cells at the input pins for the hold of the inputs (section
+       9.4)
+     - 387 delay cells at 196 inputs where hold repair had put 814 cells
+       behind the input muxes
+   * - Hold margin of 7 ps from the measured fall of hold slack to the
+       routed database, held by ``make hold-drift`` (section 9.11)
+     - margin from 10 ps to 7 ps, worst fall near it 4.5 ps
+   * - Threshold-voltage recovery after routing (section 9.13)
+     - SLVT from 26.3% to 5.2% of cells, standard-cell leakage at SS from
+       1.108 mW to 0.441 mW
+   * - Functional hold cells sorted by group and cause (``make
+       hold-causes``, section 9.12), region names of the placement picture
+       readable
+     - reports
+
+1.2 Sign-off
+------------
+
+The runs below signed the release off.
+
+.. list-table:: Runs behind release 1.1
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - What ran
+     - Result
+   * - r12
+     - f74de03 with each trial's change in a work tree; trial C0 is
+       4967e2d
+     - trials of the flow to the routed database, and the sign-off's
+       timing groups on the chosen flow
+     - flow chosen, hold margin derived
+   * - r13
+     - 38fd370
+     - ``make signoff SIGNOFF_OPTIONS=--record`` in a clean clone: flow from
+       an empty build, whole sign-off with the record, own checks, views
+     - SIGNOFF PASS, 28 passed, record written; own checks and view
+       read-back pass
+   * - r14
+     - 22d8068
+     - ``make signoff`` in a clean clone: flow from an empty build, whole
+       sign-off with the release bars, own checks, views
+     - SIGNOFF PASS, 29 passed with the record compared; own checks and
+       view read-back pass
+
+The figures of release 1.1 against release 1.0 are given below, from the
+record runs of each.
+
+.. list-table:: Release 1.1 (run r13) against release 1.0 (run r10)
+   :header-rows: 1
+
+   * - Figure
+     - 1.0
+     - 1.1
+   * - Placed cells, taps, fill and macros aside
+     - 72,923
+     - 69,586
+   * - Hold cells, on scan links and on functional paths
+     - 2,364 and 1,816
+     - 12 and 408, with 387 delay cells at the inputs
+   * - Cell area
+     - 10,354.7 um2
+     - 10,096.1 um2
+   * - Wire length
+     - 500,930 um
+     - 498,253 um
+   * - SLVT share
+     - 22.3%
+     - 5.2%
+   * - Standard-cell leakage at TT in the workload
+     - 0.154 mW
+     - 0.057 mW
+   * - Power in the workload (estimate)
+     - 71.5 mW
+     - 70.4 mW
+   * - Setup slack at SS, func and shift
+     - +15.9 ps, +5.52 ns
+     - +3.4 ps, +5.48 ns
+   * - Hold slack at FF, func and shift
+     - +8.7 ps
+     - +8.9 ps
+   * - Clock skew, port skew at FF
+     - 19.3 ps, 12.3 ps
+     - 20.1 ps, 12.2 ps
+   * - Static drop on VDD and VSS (estimate)
+     - 1.65%, 1.32%
+     - 1.64%, 1.32%
+
+The three goals of the release are met: 3,337 fewer placed cells than
+1.0 (at least 2,000 asked), 70.4 mW of workload power (no more than
+71.5 mW), and 12 hold cells on scan links (at most 236). Every target of
+release 1.0 is still met.
+
+1.3 Not run and limits
+----------------------
+
+The limits of section 2.3 hold for release 1.1 as well. In addition:
+
+.. list-table:: Limits of release 1.1
+   :header-rows: 1
+
+   * - Item
+     - Limit
+   * - Setup slack
+     - The recovery spends setup slack down to its guard of 5 ps in the
+       layout tool, and the sign-off read the result 1.6 ps lower. The
+       worst setup slack is +3.4 ps, and in flat timing of the views
+       ``quad_ready`` keeps +1.2 ps at SS and the west inputs +7.3 ps.
+   * - Hold margin
+     - The margin of 7 ps rests on the falls measured on this flow's own
+       databases, which ``make hold-drift`` measures again on every build.
+       A change of the flow that moves the estimates must keep that check
+       passing.
+   * - Recovery
+     - The stage times ``func`` only. ``shift`` has 5.48 ns of setup slack,
+       and a slower flavour adds hold slack.
+   * - Power
+     - The workload's activity window is that of release 1.0, since the
+       sign-off configuration sets none. Leakage is a small part of the
+       workload's power at TT, so most of the 1.1 mW saved comes from fewer
+       and slower cells switching.
+
+1.4 Open items
+--------------
+
+No item of the sign-off is open. ``signoff/pending`` and ``tb/pending`` do
+not exist, and the release bars would fail on any open item.
+
+The review of the release's changes (Milos-RAST design review, section 4)
+found eight faults after the release runs, none of high severity: R21 to
+R25 in the input delay cells, the hold buffers at two ports and the
+recovery's guards, which leave ``quad_ready`` with little setup slack, and
+R26 to R28 in the macro derates, the clock measurement's window and the
+length of the scan links. The documents were corrected where they were
+wrong, and the fixes of the flow are planned for the next release.
+
+2. Release 1.0
+==============
+
+2.1 Release
+-----------
 
 Release 1.0 of the Milos-RAST fine rasterizer is commit 4c9ed5b. From
 a clean checkout of that commit, ``make signoff`` rebuilds the block from the
@@ -38,8 +207,8 @@ The release holds the items below.
        design review (R1 to R20), protocol model check, testbench notes,
        run records r00 to r11
 
-2. Sign-off
-===========
+2.2 Sign-off of release 1.0
+---------------------------
 
 The runs below signed the release off.
 
@@ -79,8 +248,8 @@ registers, port registers and macro clock pins, the floorplan and scan
 targets, the strict latency run with the queue-credit checker, the Vt mix,
 the cell count by kind, and the read-back of the views.
 
-3. Not run and estimates
-========================
+2.3 Not run and estimates
+-------------------------
 
 The figures below rest on estimates or on checks that do not cover
 everything.
@@ -121,14 +290,14 @@ everything.
        the other corner each figure is off by the change of insertion
        delay.
 
-4. Open items
-=============
+2.4 Open items of release 1.0
+-----------------------------
 
 No item is open. ``signoff/pending`` does not exist, and the release bars
 would fail on any open item.
 
-The work below is planned after the release and does not change the
-function.
+The work below was planned after release 1.0. The restitch is done in
+release 1.1, and the testbench's stimulus is open.
 
 .. list-table:: Planned work
    :header-rows: 1

@@ -208,6 +208,16 @@ figure of a stage that the run did not reach.
      - 0
      - 0
      - 10,096 (sign-off count)
+   * - r14_release, make signoff at 22d8068
+     - 6dc23bc
+     - detailed route, threshold-voltage recovery, GDS, sign-off with the
+       release bars, views
+     - +3.4 (sign-off)
+     - 0.0
+     - +8.9 (FF, sign-off)
+     - 0
+     - 0
+     - 10,096 (sign-off count)
    * - r02_back_half_timing, before
      - 80489c8
      - global placement
@@ -309,6 +319,9 @@ and the figures before and after.
    * - r13_recovery_signoff.rst
      - threshold-voltage recovery after routing (SLVT 26.3% to 5.2%), whole
        sign-off recorded; 69,586 placed cells, 70.4 mW
+   * - r14_release.rst
+     - ``make signoff`` from a clean clone with the release bars, the own
+       checks and the view read-back; release 1.1
    * - r02_back_half_timing.rst
      - one-compare maxima in the farthest-depth update, D1 sources chosen
        in D0, row writes formed in W

@@ -11,15 +11,16 @@ sends 64-bit quads east. It is one flat ASAP7 block, `milos_rast`, with one
 clock at 1.125 GHz, and its depth and coverage registers are placed in bit
 slices by script.
 
-![Placement: depth slice registers green, coverage partial-sum registers yellow, spare cells magenta, the six depth macros outlined, region edges in cyan](runs/placement.png)
+![Placement of release 1.1: depth slice registers green, coverage partial-sum registers yellow, spare cells magenta, the six depth macros outlined, lines between regions in cyan, region names above the die](runs/placement.png)
 
-The picture shows the final placement with wires hidden: the six depth
-macros, the scripted registers of the depth slices (green) and of the
-coverage partial sums (yellow), the spare-cell clusters (magenta) and a line
-at the east edge of each floorplan region. The routed layout is in
-[runs/layout.png](runs/layout.png).
+The picture shows the final placement of release 1.1 with wires hidden: the
+six depth macros, the scripted registers of the depth slices (green) and of
+the coverage partial sums (yellow), the spare-cell clusters (magenta), the
+lines between floorplan regions, each labelled with its length (the die's
+height of 97.2 um), and the regions' names above the die. The routed layout
+is in [runs/layout.png](runs/layout.png).
 
-The block is **signed off**: the whole sign-off run r10 gives SIGNOFF PASS
+The block is **signed off**: the whole sign-off run r13 gives SIGNOFF PASS
 with the locked die-area goal, and the project's own checks and the
 read-back of the hand-off views pass on the same views. The RTL and the
 outline are frozen at 6dc23bc (die 194.400 x 97.200 um, core 192.240 x
@@ -28,15 +29,18 @@ holds 62 clusters of spare cells for metal-only changes.
 
 ## Targets and results
 
-**Release 1.0** is commit 4c9ed5b, whose `make signoff` from a clean
+**Release 1.1** is commit 22d8068, whose `make signoff` from a clean
 checkout rebuilt the block, passed the sign-off with the release bars (run
-r11), the project's own checks and the view read-back. Its contents are in
+r14), the project's own checks and the view read-back. It takes back the
+area and power that release 1.0 (commit 4c9ed5b, runs r10 and r11) spent on
+hold repair and fast cells, with the same RTL, outline, targets and margins
+of uncertainty and derate. Both releases are described in
 [doc/release.rst](doc/release.rst).
 
 Each figure names the commit and the run that produced it. Runs are recorded
-in [runs/README.rst](runs/README.rst). Run r10 is the whole sign-off run
-(`signoff run signoff/milos_rast.toml --record`) in a clean clone of 218ee08
-after `make signoff` had built its layout there.
+in [runs/README.rst](runs/README.rst). Run r13 is `make signoff` with
+`--record` in a clean clone of 38fd370, which built the layout from an
+empty folder and ran the whole sign-off, the own checks and the views.
 
 Figures that rest on the depth macros' abstract, typical-only views are
 estimates: timing through the macros, the macros' power, the block's total
@@ -44,23 +48,30 @@ power and supply current, and the static drop at the macros.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Setup, SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | 888.8 ps, slack >= 0 | +15.9 ps (func), +5.52 ns (shift) | 218ee08, r10 |
-| Hold, FF, 8 ps uncertainty | slack >= 0 | +8.7 ps (func and shift) | 218ee08, r10 |
-| Clock skew, port registers from the mean | ASAP7 5% or 30 ps | 19.3 ps skew; port skew 5.1 ps at SS, 12.3 ps at FF; 238 ps insertion at SS | 218ee08, r10 |
-| West input / east output budgets | 355 ps / 445 ps | met within the setup slack above | 218ee08, r10 |
-| First-quad latency | <= 16 cycles | 16 cycles worst, 12 with a covered sample in the first block | 218ee08, r10 (bench test=latency) |
-| Quad throughput, 8 to 24 quads per triangle | >= 95% | 100% | 218ee08, r10 (bench test=workload) |
-| Outline | 2:1, 54% starting utilization; die at most 18,895.7 um2 | 194.400 x 97.200 um die (18,895.7 um2), 53.5% by the floorplan check | 218ee08, r10 |
-| Cells (estimate 48,000, ceiling 96,000) | about 48,000 | 59,072 logic cells; 72,923 placed, of which 4,180 hold cells and 620 spare cells (taps and fill excluded) | 218ee08, r10 (make cell-kinds) |
-| SLVT share | <= 28% of cells | 22.3% | 218ee08, r10 (make vt-mix) |
-| Signal layers | M1 to M7, M8 and M9 power only | signals on M2 to M7, no wire on M8 or M9 | 218ee08, r10 |
-| Static IR drop, macros at 1.5 mW | <= 3% per rail | 1.65% on VDD, 1.32% on VSS, computed at 7.7 mW a macro (estimate) | 218ee08, r10 |
-| Slew, capacitance, fanout | Liberty limits | met, worst slew 0.296 ns against 0.32 ns | 218ee08, r10 |
-| Routing, DRC, LVS | clean | 0 router violations, 0 DRC beyond a stock block, LVS pass | 218ee08, r10 |
-| Slice placement | every scripted register within 2 um, 24 depth bits in one slice | 2,400 registers, worst 0.000 um | 218ee08, r10 (make measure-slices) |
-| Coverage, mutants | 90% lines and branches; 85% and 70% caught | 100%, 100%; 30 of 30, 20 of 20 | 218ee08, r10 |
-| Power, workload at 1.125 GHz | reported | 71.5 mW, of which 46.3 mW in the six macros (estimate) | 218ee08, r10 |
-| Hand-off views | built from the final database | GDS, LEF, Liberty and SPEF at SS and FF, netlist, SDC per mode; read back, model slacks within 1.2 ps of flat timing | 218ee08, r10 (make views) |
+| Setup, SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | 888.8 ps, slack >= 0 | +3.4 ps (func), +5.48 ns (shift) | 38fd370, r13 |
+| Hold, FF, 8 ps uncertainty | slack >= 0 | +8.9 ps (func and shift) | 38fd370, r13 |
+| Clock skew, port registers from the mean | ASAP7 5% or 30 ps | 20.1 ps skew; port skew 8.5 ps at SS, 12.2 ps at FF; 239 ps insertion at SS | 38fd370, r13 |
+| West input / east output budgets | 355 ps / 445 ps | met within the setup slack above | 38fd370, r13 |
+| First-quad latency | <= 16 cycles | 16 cycles worst, 12 with a covered sample in the first block | 38fd370, r13 (bench test=latency) |
+| Quad throughput, 8 to 24 quads per triangle | >= 95% | 100% | 38fd370, r13 (bench test=workload) |
+| Outline | 2:1, 54% starting utilization; die at most 18,895.7 um2 | 194.400 x 97.200 um die (18,895.7 um2), 53.5% by the floorplan check | 38fd370, r13 |
+| Cells (estimate 48,000, ceiling 96,000) | about 48,000 | 59,072 logic cells; 69,586 placed, of which 420 hold cells, 387 input delay cells and 620 spare cells (taps and fill excluded) | 38fd370, r13 (make cell-kinds) |
+| SLVT share | <= 28% of cells | 5.2% | 38fd370, r13 (make vt-mix) |
+| Signal layers | M1 to M7, M8 and M9 power only | signals on M2 to M7, no wire on M8 or M9 | 38fd370, r13 |
+| Static IR drop, macros at 1.5 mW | <= 3% per rail | 1.64% on VDD, 1.32% on VSS, computed at 7.7 mW a macro (estimate) | 38fd370, r13 |
+| Slew, capacitance, fanout | Liberty limits | met, worst slew 0.285 ns against 0.32 ns | 38fd370, r13 |
+| Routing, DRC, LVS | clean | 0 router violations, 0 DRC beyond a stock block, LVS pass | 38fd370, r13 |
+| Slice placement | every scripted register within 2 um, 24 depth bits in one slice | 2,400 registers, worst 0.000 um | 38fd370, r13 (make measure-slices) |
+| Coverage, mutants | 90% lines and branches; 85% and 70% caught | 100%, 100%; 30 of 30, 20 of 20 | 38fd370, r13 |
+| Power, workload at 1.125 GHz | reported | 70.4 mW, of which 46.3 mW in the six macros (estimate) | 38fd370, r13 |
+| Hand-off views | built from the final database | GDS, LEF, Liberty and SPEF at SS and FF, netlist, SDC per mode; read back, model slacks within 1.2 ps of flat timing | 38fd370, r13 (make views) |
+
+Release 1.1 against release 1.0, from the same runs: placed cells 69,586
+against 72,923, hold cells 420 (12 on scan links) against 4,180 (2,364),
+cell area 10,096 um2 against 10,355 um2, wire length 498,253 um against
+500,930 um, SLVT 5.2% against 22.3%, standard-cell leakage in the workload
+0.057 mW against 0.154 mW, power 70.4 mW against 71.5 mW, setup +3.4 ps
+against +15.9 ps and hold +8.9 ps against +8.7 ps.
 
 ## Notes on the results
 
@@ -74,9 +85,13 @@ power and supply current, and the static drop at the macros.
   needles found as fixed cases.
 * The pairs grew the block to 59,000 logic cells, above the estimate of
   about 48,000 and well inside the ceiling.
-* 2,364 of the 4,180 hold cells sit on scan links whose two flops lie on
-  different clock leaves. Stitching the chains again after the clock tree is
-  planned after release (Milos-RAST block specification, section 9.10).
+* The threshold-voltage recovery after routing spends setup slack down to
+  its 5 ps guard wherever a path has slack to spare, so the worst setup
+  slack is +3.4 ps where release 1.0 had +15.9 ps. In flat timing of the
+  views, `quad_ready` keeps +1.2 ps at SS and the west inputs +7.3 ps.
+* The hold margin of 7 ps rests on the measured fall of hold slack from the
+  repair stages to the routed database (worst 4.5 ps near the margin), which
+  `make hold-drift` checks on every build.
 * The kit's LEFs state no antenna rules, so the antenna check has nothing to
   judge. The DRC deck ran on 40 of the die's 200 windows.
 * No hand-off view is committed or held by a rebuilt check. `make views`
@@ -104,11 +119,12 @@ RTL, and the early sign-off of the placed design. Other targets:
 | `make measure-clock` | skew and insertion delay at the registers, port registers and macro clock pins |
 | `make latency-strict` | the latency run with the 16-cycle bound enforced per triangle and the queue-credit checker bound in |
 | `make cell-kinds` | the final cells by the step that made them, and the hold cells on scan links |
+| `make hold-causes`, `make hold-drift` | the functional hold cells by path group and cause, and the fall of hold slack from the repair stages to the routed database against the hold margin |
 | `make latency-search` | the search for the slowest thin triangles behind the latency bound (outside CI) |
 | `make check-floorplan` | utilization, halos, pin sides, macro orientation, layers, chains |
 | `make measure-slices` | every scripted register against its recorded site |
 | `make equivalence` | the placed netlist against the RTL |
-| `make check-faults` | each of the project's own checks failing on a damaged input (with `make fault-scan-shift`, `fault-reset-x`, `fault-views`, `fault-cell-kinds` and `fault-queue-credit`) |
+| `make check-faults` | each of the project's own checks failing on a damaged input (with `make fault-scan-shift`, `fault-reset-x`, `fault-views`, `fault-cell-kinds`, `fault-hold-drift` and `fault-queue-credit`) |
 | `make model` | the Murphi models of the packet protocol and the depth pipeline (outside CI) |
 | `make picture`, `make layout-picture` | the placed layout, and the final placement with slices, spares and regions marked |
 
