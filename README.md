@@ -92,6 +92,11 @@ against +15.9 ps and hold +8.9 ps against +8.7 ps.
 * The hold margin of 7 ps rests on the measured fall of hold slack from the
   repair stages to the routed database (worst 4.5 ps near the margin), which
   `make hold-drift` checks on every build.
+* The review of the release 1.1 changes found eight faults of medium and
+  low severity after the release runs (Milos-RAST design review, section 4,
+  R21 to R28), among them input delay cells counted too fast at SS and a
+  hold buffer at `quad_ready` that its setup path does not need. Their fixes
+  are planned for the next release.
 * The kit's LEFs state no antenna rules, so the antenna check has nothing to
   judge. The DRC deck ran on 40 of the die's 200 windows.
 * No hand-off view is committed or held by a rebuilt check. `make views`
