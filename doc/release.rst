@@ -77,6 +77,10 @@ The runs below signed the release off.
      - SIGNOFF PASS, 29 passed with the record compared; own checks and
        view read-back pass
 
+The CI entry point (``.ci/run``, which runs ``make ci``) passed on a clean
+clone of 2117781 with an empty HOME in 7 minutes 6 seconds. Later commits
+change documents only.
+
 The figures of release 1.1 against release 1.0 are given below, from the
 record runs of each.
 
