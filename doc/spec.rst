@@ -1177,10 +1177,11 @@ from one leaf to another took a hold cell. With the chains stitched again
 along the tree (section 7) 12 hold cells stand on scan links in r13, and
 408 on functional paths, sorted in section 9.12.
 
-The threshold flavours of the cells and their leakage are given below.
-The swap to slower flavours (section 9.13) changes no cell count.
+The threshold flavours of the cells, their leakage, and the area, wire,
+power and slack of the two runs are given below from their sign-off. The
+swap to slower flavours (section 9.13) changes no cell count.
 
-.. list-table:: Flavours, leakage and power
+.. list-table:: Flavours, leakage, area, power and slack
    :header-rows: 1
 
    * - Figure
@@ -1204,6 +1205,18 @@ The swap to slower flavours (section 9.13) changes no cell count.
    * - Power in the workload, sign-off (estimate)
      - 71.5 mW
      - 70.4 mW (71.1 mW in r12, C0, before the swap)
+   * - Cell area, sign-off
+     - 10,354.7 um2
+     - 10,096.1 um2
+   * - Wire length, signal nets
+     - 500,930 um
+     - 498,253 um
+   * - Setup slack at SS, ``func`` and ``shift``
+     - +15.9 ps, +5.52 ns
+     - +3.4 ps, +5.48 ns
+   * - Hold slack at FF, ``func`` and ``shift``
+     - +8.7 ps, +8.7 ps
+     - +8.9 ps, +8.9 ps
 
 9.11 Hold margin
 ----------------
