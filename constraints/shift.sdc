@@ -20,9 +20,13 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The depth macros have a typical view only, so they take twice the cell derate.
+# The depth macros have a typical view only, so they take twice the cell
+# derate, and their setup and hold checks ask 10% more. The timer takes a
+# hold check's derate from the early side, so both sides raise the check.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late  1.10 -cell_check [get_lib_cells */fakeregfile_64x64]
 
 # ------------------------------------------------------------
 # Mode
