@@ -185,7 +185,7 @@ $(CTS_DB): $(CTS_STAMP)
 REPAIR           := $(BUILD)/repair
 REPAIR_STAMP     := $(REPAIR)/inputs.sha
 REPAIR_DB        := $(REPAIR)/$(TOP).odb
-REPAIR_SCRIPTS   := flow/settings.tcl flow/setup.tcl flow/checks.tcl flow/repair.tcl
+REPAIR_SCRIPTS   := flow/settings.tcl flow/setup.tcl flow/checks.tcl flow/repair.tcl flow/port_buffers.tcl
 
 .PHONY: repair
 repair: $(REPAIR_DB)
@@ -205,7 +205,8 @@ $(REPAIR_DB): $(REPAIR_STAMP)
 GROUTE           := $(BUILD)/groute
 GROUTE_STAMP     := $(GROUTE)/inputs.sha
 GROUTE_DB        := $(GROUTE)/$(TOP).odb
-GROUTE_SCRIPTS   := flow/settings.tcl flow/setup.tcl flow/checks.tcl flow/capacity.tcl flow/global_route.tcl
+GROUTE_SCRIPTS   := flow/settings.tcl flow/setup.tcl flow/checks.tcl flow/capacity.tcl flow/global_route.tcl \
+                    flow/port_buffers.tcl
 
 .PHONY: groute
 groute: $(GROUTE_DB)
@@ -334,6 +335,7 @@ $(FINAL_GDS): $(FINAL_DEF) flow/gds.py
 # ============================================================
 
 .PHONY: measure-slices measure-clock check-floorplan vt-mix cell-kinds fault-cell-kinds hold-causes hold-drift fault-hold-drift \
+        port-cells fault-port-cells setup-gap fault-setup-gap \
         equivalence picture layout-picture \
         congestion-picture route-picture
 
@@ -447,8 +449,8 @@ HOLD_DRIFT  := $(ROUTE)/hold_drift
 HOLD_WINDOW := 20
 
 # $(call hold_slacks,DB,PARASITICS,NAME) writes the hold slack table NAME.tsv.
-hold_slacks = PARASITICS=$(2) SLACK_TABLE=$(abspath $(HOLD_DRIFT))/$(3).tsv STAGE_DIR=$(abspath $(HOLD_DRIFT))/$(3) \
-	STAGE_INPUT_DB=$(abspath $(1)) $(call run_layout,scripts/hold_slacks.tcl,$(HOLD_DRIFT)/$(3).log) \
+hold_slacks = SLACK_CHECK=hold PARASITICS=$(2) SLACK_TABLE=$(abspath $(HOLD_DRIFT))/$(3).tsv STAGE_DIR=$(abspath $(HOLD_DRIFT))/$(3) \
+	STAGE_INPUT_DB=$(abspath $(1)) $(call run_layout,scripts/register_slacks.tcl,$(HOLD_DRIFT)/$(3).log) \
 	|| $(call show_log,$(HOLD_DRIFT)/$(3).log)
 
 hold-drift: $(FINAL_DEF)
@@ -463,6 +465,56 @@ hold-drift: $(FINAL_DEF)
 	    python3 scripts/hold_drift.py --window $(HOLD_WINDOW) --margin $(HOLD_MARGIN) \
 	        $(HOLD_DRIFT)/$$stage.tsv $(HOLD_DRIFT)/routed.tsv || status=1; \
 	done; exit $$status
+
+# Delay and hold cells on the port nets of the final database. None may be
+# removable with hold at FF still at the margin, and every input with delay
+# cells keeps the setup reserve at SS.
+PORT_CELLS := $(ROUTE)/port_cells
+SETUP_KEEP ?= $(shell awk '$$2 == "repair(input_setup_keep)" {print $$3}' flow/settings.tcl)
+
+# $(call port_cells,FOLDER,FAULT_CELL) runs the report into FOLDER.
+port_cells = mkdir -p $(1) && HOLD_MARGIN=$(HOLD_MARGIN) SETUP_KEEP=$(SETUP_KEEP) FAULT_CELL=$(2) \
+	PORT_TABLE=$(abspath $(1))/port_cells.tsv STAGE_DIR=$(abspath $(1)) STAGE_INPUT_DB=$(abspath $(ECO_DB)) \
+	$(call run_layout,scripts/port_cells.tcl,$(1)/port_cells.log)
+
+port-cells: $(FINAL_DEF)
+	@$(call port_cells,$(PORT_CELLS),); status=$$?; \
+	    grep "^port_cells:" $(PORT_CELLS)/port_cells.log | head -40; test $$status -eq 0
+
+# A hold buffer put at the quad_ready pin, whose endpoints keep tens of ps
+# of hold, must fail the report.
+fault-port-cells: $(FINAL_DEF)
+	@! $(call port_cells,$(FAULTS)/port_cells,hold_fault)
+	@grep "^port_cells: FAIL quad_ready: hold_fault could go" $(FAULTS)/port_cells/port_cells.log
+
+# Setup slack at SS of the sign-off and of flat timing of the views against
+# the layout tool's, endpoint by endpoint on the final database, for the
+# recovery's guard. It reads the sign-off's table of path ends, so it runs
+# after a sign-off run on the final DEF, and fails when a fall near the
+# guard exceeds the cover that the guard keeps for it.
+SETUP_GAP   := $(ROUTE)/setup_gap
+SETUP_COVER ?= $(shell awk '$$2 == "vt(setup_cover)" {print $$3}' flow/settings.tcl)
+SIGNOFF_SLACKS := $(SIGNOFF_OUT)/$(TOP)/timing/func/SS/sta.tsv
+
+setup-gap: $(FINAL_DEF)
+	@python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["inputs"].get(sys.argv[2]) != sys.argv[3])' \
+	    $(SIGNOFF_OUT)/$(TOP)/report.json $(FINAL_DEF) $$(sha256sum < $(FINAL_DEF) | cut -d" " -f1) \
+	    || { echo "setup-gap: no sign-off run on $(FINAL_DEF)"; exit 1; }
+	@mkdir -p $(SETUP_GAP)
+	@SLACK_CHECK=setup PARASITICS=extracted SLACK_TABLE=$(abspath $(SETUP_GAP))/layout.tsv STAGE_DIR=$(abspath $(SETUP_GAP))/work \
+	    STAGE_INPUT_DB=$(abspath $(ECO_DB)) $(call run_layout,scripts/register_slacks.tcl,$(SETUP_GAP)/layout.log) \
+	    || $(call show_log,$(SETUP_GAP)/layout.log)
+	@python3 scripts/setup_gap.py --layout $(SETUP_GAP)/layout.tsv --signoff $(SIGNOFF_SLACKS) \
+	    --views $(VIEWS_WORK)/block_func_SS.tsv --cover $(SETUP_COVER) > $(SETUP_GAP)/setup_gap.txt; \
+	    status=$$?; cat $(SETUP_GAP)/setup_gap.txt; exit $$status
+
+# A layout tool that reads every endpoint 50 ps better must fail the check.
+fault-setup-gap: setup-gap
+	@mkdir -p $(FAULTS)
+	@awk -F'\t' -v OFS='\t' 'NR > 1 && $$2 ~ /^-?[0-9.]+$$/ {$$2 += 50} {print}' $(SETUP_GAP)/layout.tsv > $(FAULTS)/optimistic_layout.tsv
+	@! python3 scripts/setup_gap.py --layout $(FAULTS)/optimistic_layout.tsv --signoff $(SIGNOFF_SLACKS) \
+	    --cover $(SETUP_COVER) > $(FAULTS)/setup_gap.log 2>&1
+	@grep "^setup_gap: FAIL" $(FAULTS)/setup_gap.log
 
 # A margin of 1 ps, below any fall seen, must fail the drift check.
 fault-hold-drift: hold-drift
@@ -779,7 +831,7 @@ ci: model-selftest bench place check-floorplan equivalence early
 SIGNOFF_JOBS    := 8
 SIGNOFF_OPTIONS ?= --release
 FINAL_CHECKS := scan-shift reset-x measure-slices measure-clock check-floorplan latency-strict vt-mix cell-kinds \
-                hold-causes hold-drift
+                hold-causes hold-drift port-cells
 signoff: $(FINAL_GDS)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) || status=1; \
@@ -790,6 +842,8 @@ signoff: $(FINAL_GDS)
 	done; \
 	echo "signoff: hand-off views from the final database"; \
 	$(MAKE) --no-print-directory views || { echo "signoff: views FAIL"; status=1; }; \
+	echo "signoff: setup-gap on the final views"; \
+	$(MAKE) --no-print-directory setup-gap || { echo "signoff: setup-gap FAIL"; status=1; }; \
 	exit $$status
 
 # ============================================================

@@ -32,68 +32,10 @@ repair_design
 repair_timing -setup -setup_margin $repair(setup_margin)
 repair_timing -hold -hold_margin $repair(hold_margin) -max_buffer_percent $repair(hold_buffer_percent)
 
-# Every port that switches meets a buffer of its own, so that the block's
-# neighbours see the same load and drive whatever logic lies behind a port.
-# A buffer is put in where an input reaches anything but buffers, or an
-# output is driven by anything but a buffer. The port keeps its net, which
-# carries its name, and the logic moves to the new net.
-proc only_buffers {iterms} {
-    foreach iterm $iterms {
-        if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
-            return 0
-        }
-    }
-    return 1
-}
-set port_buffer [[ord::get_db] findMaster $repair(port_buffer)]
-set buffered 0
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $repair(unbuffered_ports)} {
-        continue
-    }
-    set loads {}
-    set drivers {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            lappend drivers $iterm
-        } else {
-            lappend loads $iterm
-        }
-    }
-    if {[$bterm getIoType] eq "INPUT"} {
-        set bare [expr {![only_buffers $loads]}]
-    } else {
-        set bare [expr {![only_buffers $drivers] || [llength $loads] > 0}]
-    }
-    if {!$bare} {
-        continue
-    }
-    set buffer [odb::dbInst_create $block $port_buffer "port_buffer_$buffered"]
-    set inner [odb::dbNet_create $block "port_net_$buffered"]
-    if {[$bterm getIoType] eq "INPUT"} {
-        foreach iterm $loads {
-            $iterm disconnect
-            $iterm connect $inner
-        }
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $inner
-    } else {
-        foreach iterm [concat $drivers $loads] {
-            $iterm disconnect
-            $iterm connect $inner
-        }
-        [$buffer findITerm A] connect $inner
-        [$buffer findITerm Y] connect $net
-    }
-    set pin [$bterm getBBox]
-    $buffer setLocation [expr {min(max([$pin xMin], [[$block getCoreArea] xMin]), [[$block getCoreArea] xMax] - [$port_buffer getWidth])}] \
-        [expr {min(max([$pin yMin], [[$block getCoreArea] yMin]), [[$block getCoreArea] yMax] - [$port_buffer getHeight])}]
-    $buffer setPlacementStatus PLACED
-    incr buffered
-}
-global_connect
-puts "ports: $buffered port buffers inserted"
+# The ports got their buffers ahead of the repairs. One that the repairs
+# left bare gets a buffer here.
+source [file join [file dirname [info script]] port_buffers.tcl]
+puts "ports: [buffer_bare_ports] port buffers inserted"
 
 repair_design -slew_margin $repair(slew_margin)
 detailed_placement

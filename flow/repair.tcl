@@ -22,58 +22,145 @@ report_worst_slack -min -digits 1 > $build/hold_worst_before.txt
 # Hold repair put that delay behind the input muxes, on the path that
 # tri_valid shares with every data bit, which cost that path its setup
 # slack. The delay goes at the pin instead, where it delays that input
-# alone, in as many delay cells as its hold slack asks for and its setup
-# slack allows. Hold repair tops up the rest, and the cells are kept from
-# the repairs, which would take them for removable buffers.
+# alone. The cells go in one at a time, each round timing every input
+# again with its new cell placed and loaded, at the worse edge: an input
+# stops when its hold slack at FF reaches the margin, and a cell that takes
+# its setup slack at SS under the reserve comes out again. Hold repair tops
+# up the rest, and the cells are kept from the repairs, which would take
+# them for removable buffers.
 set delay_master [[ord::get_db] findMaster $repair(input_delay_cell)]
-set delayed_ports 0
-set delay_cells 0
-set kept {}
+
+proc port_slacks {bterm} {
+    set port [get_ports [$bterm getName]]
+    list [get_property $port slack_max] [get_property $port slack_min]
+}
+
+# The new cell goes between the pin and whatever the pin drove.
+proc add_delay_cell {bterm name} {
+    global delay_master
+    set block [ord::get_db_block]
+    set net [$bterm getNet]
+    set cell [odb::dbInst_create $block $delay_master $name]
+    set inner [odb::dbNet_create $block "${name}_net"]
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $inner
+    }
+    [$cell findITerm A] connect $net
+    [$cell findITerm Y] connect $inner
+    set pin [$bterm getBBox]
+    set core [$block getCoreArea]
+    $cell setLocation [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [$delay_master getWidth])}] \
+        [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$delay_master getHeight])}]
+    $cell setPlacementStatus PLACED
+}
+
+proc remove_delay_cell {bterm name} {
+    set block [ord::get_db_block]
+    set cell [$block findInst $name]
+    set inner [[$cell findITerm Y] getNet]
+    foreach iterm [$inner getITerms] {
+        if {[$iterm getInst] ne $cell} {
+            $iterm disconnect
+            $iterm connect [$bterm getNet]
+        }
+    }
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $inner
+}
+
+set open {}
+set delay_cells [dict create]
+set index 0
 foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getBTerms]] {
     set net [$bterm getNet]
     if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"
         || [$bterm getName] in $repair(unbuffered_ports)} {
         continue
     }
-    set port [get_ports [$bterm getName]]
-    set hold [get_property $port slack_min]
-    set setup [get_property $port slack_max]
-    if {![string is double -strict $hold] || ![string is double -strict $setup] || $hold >= $repair(hold_margin)} {
-        continue
+    lassign [port_slacks $bterm] setup hold
+    if {[string is double -strict $hold] && [string is double -strict $setup] && $hold < $repair(hold_margin)} {
+        lappend open [list $bterm $index]
+        dict set delay_cells $index 0
     }
-    set wanted [expr {round(($repair(hold_margin) - $hold) / $repair(input_delay_ff))}]
-    set allowed [expr {int(floor(($setup - $repair(input_setup_keep)) / $repair(input_delay_ss)))}]
-    set count [expr {max(0, min($wanted, $allowed))}]
-    if {$count == 0} {
-        continue
+    incr index
+}
+
+set delay_table [open $build/input_delay.tsv w]
+puts $delay_table "port\tcells\tsetup_ss\thold_ff\tstop"
+set round 0
+while {[llength $open] && $round < $repair(input_delay_rounds)} {
+    incr round
+    foreach entry $open {
+        lassign $entry bterm index
+        add_delay_cell $bterm "input_delay_${index}_[dict get $delay_cells $index]"
+        dict incr delay_cells $index
     }
-    set pin [$bterm getBBox]
-    set x [expr {min(max([$pin xMin], [[$block getCoreArea] xMin]), [[$block getCoreArea] xMax] - [$delay_master getWidth])}]
-    set y [expr {min(max([$pin yMin], [[$block getCoreArea] yMin]), [[$block getCoreArea] yMax] - [$delay_master getHeight])}]
-    for {set index 0} {$index < $count} {incr index} {
-        set name "input_delay_${delayed_ports}_$index"
-        set cell [odb::dbInst_create $block $delay_master $name]
-        set inner [odb::dbNet_create $block "${name}_net"]
-        foreach iterm [$net getITerms] {
-            $iterm disconnect
-            $iterm connect $inner
+    detailed_placement
+    estimate_parasitics -placement
+    set still {}
+    set removed 0
+    foreach entry $open {
+        lassign $entry bterm index
+        lassign [port_slacks $bterm] setup hold
+        set count [dict get $delay_cells $index]
+        if {$setup < $repair(input_setup_keep) + $repair(input_setup_cover)} {
+            remove_delay_cell $bterm "input_delay_${index}_[expr {$count - 1}]"
+            dict incr delay_cells $index -1
+            incr removed
+            puts $delay_table [format "%s\t%d\t%.1f\t%.1f\tsetup" [$bterm getName] [expr {$count - 1}] $setup $hold]
+        } elseif {$hold >= $repair(hold_margin)} {
+            puts $delay_table [format "%s\t%d\t%.1f\t%.1f\thold" [$bterm getName] $count $setup $hold]
+        } else {
+            lappend still $entry
         }
-        [$cell findITerm A] connect $net
-        [$cell findITerm Y] connect $inner
-        $cell setLocation $x $y
-        $cell setPlacementStatus PLACED
-        lappend kept $cell
-        incr delay_cells
     }
-    incr delayed_ports
+    set open $still
+    puts "inputs: round $round, $removed cells taken back on setup, [llength $open] inputs still under the hold margin"
+    if {$removed} {
+        detailed_placement
+        estimate_parasitics -placement
+    }
 }
-foreach cell $kept {
-    $cell setDoNotTouch 1
+foreach entry $open {
+    lassign $entry bterm index
+    lassign [port_slacks $bterm] setup hold
+    puts $delay_table [format "%s\t%d\t%.1f\t%.1f\trounds" [$bterm getName] [dict get $delay_cells $index] $setup $hold]
 }
-global_connect
+close $delay_table
+set total 0
+set delayed 0
+foreach count [dict values $delay_cells] {
+    incr total $count
+    incr delayed [expr {$count > 0}]
+}
+foreach inst [$block getInsts] {
+    if {[regexp {^input_delay_\d+_\d+$} [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+puts "inputs: $total delay cells at $delayed inputs"
+
+# ------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------
+
+# The ports without delay cells get their buffers before the repairs, so
+# that hold repair sees the delay that the buffer will add. Left to the
+# end of global routing, the buffer came after hold repair had already put
+# a hold buffer at quad_ready and tri_valid, on their setup paths. The
+# port nets stay unbuffered by the repairs for the same reason.
+source [file join [file dirname [info script]] port_buffers.tcl]
+set buffered [buffer_bare_ports]
 detailed_placement
 estimate_parasitics -placement
-puts "inputs: $delay_cells delay cells at $delayed_ports inputs"
+puts "ports: $buffered port buffers inserted"
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        $net setDoNotTouch 1
+    }
+}
 
 # ------------------------------------------------------------
 # Electrical limits, setup, hold

@@ -159,13 +159,14 @@ set repair(setup_margin)         0
 set repair(hold_margin)          7
 set repair(hold_buffer_percent)  10
 
-# Delay cells at the inputs: the kit's FF and SS delays at a light load
-# (ps), and the setup slack that an input keeps at SS after its cells. The
-# cell is one of the sizes that the layout tool may not choose itself.
+# Delay cells at the inputs: the cell, one of the sizes that the layout
+# tool may not choose itself, the setup slack at SS that an input keeps
+# after its cells, with a cover for the move from the placement estimate
+# to the sign-off, and the most cells an input takes.
 set repair(input_delay_cell)     HB4xp67_ASAP7_75t_R
-set repair(input_delay_ff)       34
-set repair(input_delay_ss)       67
 set repair(input_setup_keep)     100
+set repair(input_setup_cover)    5
+set repair(input_delay_rounds)   4
 
 # Slews on extracted routes came out up to 20% over the estimates on global
 # routes, so repair keeps a margin under Liberty's limit.
@@ -192,10 +193,14 @@ set route(fillers)         {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP
 # Threshold-voltage recovery
 # ------------------------------------------------------------
 
-# Setup slack at SS that the recovery keeps on the layout tool's own
-# extraction. Sign-off read the routed block 3.8 ps (run r10) and 5.8 ps
-# (run r12, trial C0) above the layout tool, but the recovery brings
-# thousands of paths down to the guard, and their gaps spread both ways:
-# after the recovery of run r13 sign-off read 1.6 ps below it, +3.4 ps.
-set vt(setup_guard)   5
+# Setup slack at SS that the recovery keeps in the layout tool's timing: a
+# cover for the sign-off's and the views' fall below the layout tool, 2.8 ps
+# at the worst endpoint and 4.2 ps at the port groups in run r13 (make
+# setup-gap checks it), and a reserve for later metal-only changes. The
+# port paths keep their flavours, and hold keeps the repairs' margin.
+set vt(setup_cover)   5
+set vt(setup_reserve) 10
+set vt(setup_guard)   [expr {$vt(setup_cover) + $vt(setup_reserve)}]
+set vt(port_inputs)   {tri_valid tri_data[*] quad_ready rst_n}
+set vt(port_outputs)  {tri_ready quad_valid quad_data[*]}
 set vt(batch)         256

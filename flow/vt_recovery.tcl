@@ -170,10 +170,10 @@ proc electrical_fault {slews_before capacitances_before} {
 
 # First failing check
 proc recovery_fault {} {
-    global guard slews_before capacitances_before
+    global guard hold_floor slews_before capacitances_before
     lassign [worst_slacks] setup_ss setup_ff hold_ff hold_ss
     foreach {kind label slack floor} [list setup "setup slack at SS" $setup_ss $guard setup "setup slack at FF" $setup_ff $guard \
-                                          hold "hold slack at FF" $hold_ff 0 hold "hold slack at SS" $hold_ss 0] {
+                                          hold "hold slack at FF" $hold_ff $hold_floor hold "hold slack at SS" $hold_ss $hold_floor] {
         if {$slack < $floor} {
             return [list $kind [format "%s %.1f ps, under %s ps" $label $slack $floor]]
         }
@@ -202,8 +202,11 @@ set counts_before [flavour_counts]
 set leakage_before [leakage $build/power_before.txt]
 set slacks_before [worst_slacks]
 
-# The stage may start only from a database that keeps every check.
+# The stage may start only from a database that keeps every check. Hold
+# may not fall under the repairs' margin, or under the routed slack where
+# routing has already taken a path under it.
 lassign $slacks_before setup_ss setup_ff hold_ff hold_ss
+set hold_floor [expr {min($repair(hold_margin), $hold_ff, $hold_ss)}]
 if {min($setup_ss, $setup_ff) < $guard || min($hold_ff, $hold_ss) < 0} {
     error [format "vt_recovery: the routed database misses the guard of %s ps or has negative hold, with setup %.1f ps (SS) and %.1f ps (FF) and hold %.1f ps (FF) and %.1f ps (SS)" \
         $guard $setup_ss $setup_ff $hold_ff $hold_ss]
@@ -231,6 +234,7 @@ set free_slews_before [slew_margin_pins]
 set free_capacitances_before [capacitance_pins]
 set_case_analysis 0 [get_ports $scan(enable)]
 
+puts [format "vt_recovery: hold floor %.1f ps" $hold_floor]
 puts [format "vt_recovery: guard %s ps, slew margin %s%% under an input limit of %.0f ps, %d pins over it before (%d with the scan enable free)" \
     $guard $repair(slew_margin) $input_limit [dict size $slews_before] [dict size $free_slews_before]]
 
@@ -238,10 +242,29 @@ puts [format "vt_recovery: guard %s ps, slew margin %s%% under an input limit of
 # Candidates
 # ------------------------------------------------------------
 
+# Cells on the port paths keep their flavour. Their slack is part of the
+# budgets that the parent plans with, and the hand-off views read those
+# paths up to 4.2 ps below the layout tool (run r13), more than any other.
+set port_cells [dict create]
+set inputs [get_ports $vt(port_inputs)]
+set outputs [get_ports $vt(port_outputs)]
+foreach cell [concat [get_fanout -from $inputs -flat -only_cells] [get_fanin -to $outputs -flat -only_cells]] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst ne "NULL"} {
+        dict set port_cells [$inst getName] 1
+    }
+}
+if {[dict size $port_cells] == 0} {
+    error "vt_recovery: no cell found on the port paths of $vt(port_inputs) $vt(port_outputs)"
+}
+puts "vt_recovery: [dict size $port_cells] cells on the paths of [llength $inputs] inputs and [llength $outputs] outputs keep their flavour"
+
 # Cells left as they are
 proc excluded {inst} {
+    global port_cells
     set master [$inst getMaster]
-    if {[$master isBlock] || [$inst isDoNotTouch] || [regexp {^(clkbuf|spare)_} [$inst getName]] ||
+    if {[$master isBlock] || [$inst isDoNotTouch] || [dict exists $port_cells [$inst getName]] ||
+        [regexp {^(clkbuf|spare)_} [$inst getName]] ||
         [regexp {^(ICG|TIE|TAPCELL|FILLER|DECAP)} [$master getName]]} {
         return 1
     }
