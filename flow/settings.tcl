@@ -141,10 +141,17 @@ set cts(macro_level)      3
 
 # Limits of the clock measurement (ps): register skew, the distance of port
 # registers from the registers' mean latency, and the window of the macro
-# clock pins about that mean. The macros are meant to lead.
+# clock pins about that mean at each corner.
 set cts(skew_limit)       60
 set cts(port_limit)       30
-set cts(macro_window)     {-60 20}
+
+# The macro windows sit on the designed lead. On the r13 layout the macros
+# lead by 42.2 to 54.2 ps at SS and 20.0 to 31.3 ps at FF, over the clock
+# tree and final databases. Each window reaches 12 ps either side of the
+# middle of that range, rounded to whole ps: 6 ps for the spread between
+# macros and 6 ps of room for routing and later stages, which moved no lead
+# by more than 2.5 ps. A macro that leads by less than 14 ps at FF fails.
+set cts(macro_window)     {ss {-60 -36} ff {-38 -14}}
 
 # ------------------------------------------------------------
 # Timing repair

@@ -2,19 +2,42 @@
 # clock_skew.tcl   clock latency and skew of a layout
 # ============================================================
 
-# Reads a stage database (STAGE_INPUT_DB), times it at SS and FF with the tree propagated
-# and prints the insertion delay and skew at the registers, the port
-# registers and the macro clock pins. SKEW_LIMIT, PORT_LIMIT and
-# MACRO_WINDOW (ps, "low high") override the limits of the flow settings.
-
 set timing_corners {ss ff}
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] .. flow setup.tcl]
 
+# ------------------------------------------------------------
+# Limits
+# ------------------------------------------------------------
+
+# SKEW_LIMIT and PORT_LIMIT (ps) replace the settings' limits for a trial, and
+# MACRO_WINDOW replaces the windows of the corners it names, in the settings'
+# form (for example "ff {-10 20}").
 set limits [dict create \
     registers [expr {[info exists ::env(SKEW_LIMIT)] ? $::env(SKEW_LIMIT) : $cts(skew_limit)}] \
     ports     [expr {[info exists ::env(PORT_LIMIT)] ? $::env(PORT_LIMIT) : $cts(port_limit)}] \
-    macros    [expr {[info exists ::env(MACRO_WINDOW)] ? $::env(MACRO_WINDOW) : $cts(macro_window)}]]
+    macros    $cts(macro_window)]
+if {[info exists ::env(MACRO_WINDOW)]} {
+    if {[catch {dict merge [dict get $limits macros] $::env(MACRO_WINDOW)} windows]} {
+        error "clock_skew: MACRO_WINDOW is no list of corners and windows: $::env(MACRO_WINDOW)"
+    }
+    dict set limits macros $windows
+}
+dict for {corner window} [dict get $limits macros] {
+    if {$corner ni $timing_corners} {
+        error "clock_skew: macro window for $corner, which is no timing corner"
+    }
+}
+foreach corner $timing_corners {
+    if {![dict exists $limits macros $corner]} {
+        error "clock_skew: no macro window for $corner"
+    }
+    set window [dict get $limits macros $corner]
+    lassign $window low high
+    if {[llength $window] != 2 || ![string is double -strict $low] || ![string is double -strict $high] || $low >= $high} {
+        error "clock_skew: the macro window for $corner is not a low and a high offset: $window"
+    }
+}
 
 # ------------------------------------------------------------
 # Parasitics
@@ -132,13 +155,16 @@ foreach corner $timing_corners {
     }
 
     # macro clock pins against the registers' mean
+    lassign [dict get $limits macros $corner] low high
+    set window_name "[string toupper $corner] macro window"
+    puts [format "clock_skew: %-6s macro window %s to %s ps" $corner $low $high]
     foreach pin $macro_pins {
         set time [latency $pin $corner]
         set offset [expr {$time - $mean}]
         puts [format "clock_skew: %-6s %-40s %8.1f ps, %+6.1f ps from the mean" $corner [get_full_name $pin] $time $offset]
-        lassign [dict get $limits macros] low high
         if {$offset < $low || $offset > $high} {
-            lappend faults [format "%s: %s is %+.1f ps from the mean, outside %s to %s ps" $corner [get_full_name $pin] $offset $low $high]
+            lappend faults [format "%s: %s is %+.1f ps from the mean, outside the %s of %s to %s ps" \
+                $corner [get_full_name $pin] $offset $window_name $low $high]
         }
     }
 }
