@@ -546,10 +546,10 @@ vt-mix:
 FAULTS      := $(BUILD)/faults
 FLOW_FAULTS := unmatched unconstrained macro_off_grid macro_overlap supply chain
 
-.PHONY: check-faults $(addprefix fault-,$(FLOW_FAULTS)) fault-floorplan fault-slices fault-equivalence fault-clock fault-vt-mix \
-        fault-vt-recovery
-check-faults: $(addprefix fault-,$(FLOW_FAULTS)) fault-floorplan fault-slices fault-equivalence fault-clock fault-vt-mix \
-              fault-vt-recovery
+.PHONY: check-faults $(addprefix fault-,$(FLOW_FAULTS)) fault-floorplan fault-slices fault-equivalence fault-clock \
+        fault-clock-lead fault-vt-mix fault-vt-recovery
+check-faults: $(addprefix fault-,$(FLOW_FAULTS)) fault-floorplan fault-slices fault-equivalence fault-clock \
+              fault-clock-lead fault-vt-mix fault-vt-recovery
 
 $(FAULTS)/unmatched.sdc: constraints/func.sdc
 	@mkdir -p $(@D)
@@ -611,6 +611,23 @@ fault-clock: $(CTS_DB)
 	@! STAGE_DIR=$(abspath $(FAULTS))/clock STAGE_INPUT_DB=$(abspath $(CTS_DB)) SKEW_LIMIT=1 \
 	    $(call run_layout,scripts/clock_skew.tcl,$(FAULTS)/clock.log)
 	@grep "^clock_skew: FAULT" $(FAULTS)/clock.log
+
+# Macro clock pins moved from their lead buffers onto the nearest register
+# leaves lose their lead. Every one must lie late of the FF macro window, and
+# no limit but the macro windows may fail.
+fault-clock-lead: $(CTS_DB)
+	@rm -rf $(FAULTS)/clock_lead && mkdir -p $(FAULTS)/clock_lead
+	@STAGE_DIR=$(abspath $(FAULTS))/clock_lead STAGE_INPUT_DB=$(abspath $(CTS_DB)) \
+	    $(call run_layout,scripts/drop_macro_lead.tcl,$(FAULTS)/clock_lead.log) || $(call show_log,$(FAULTS)/clock_lead.log)
+	@grep "^drop_macro_lead: [0-9]" $(FAULTS)/clock_lead.log
+	@! STAGE_DIR=$(abspath $(FAULTS))/clock_lead/skew STAGE_INPUT_DB=$(abspath $(FAULTS))/clock_lead/$(TOP).odb \
+	    $(call run_layout,scripts/clock_skew.tcl,$(FAULTS)/clock_lead_skew.log)
+	@grep "^clock_skew: FAULT ff: .* FF macro window" $(FAULTS)/clock_lead_skew.log
+	@! grep "^clock_skew: FAULT" $(FAULTS)/clock_lead_skew.log | grep -v "macro window"
+	@moved=$$(awk '/^drop_macro_lead: [0-9]+ macro clock pins now clocked/ {print $$2}' $(FAULTS)/clock_lead.log); \
+	late=$$(awk '/^clock_skew: FAULT ff: .* FF macro window/ && $$6 + 0 > $$(NF - 1) + 0' $(FAULTS)/clock_lead_skew.log | wc -l); \
+	echo "fault-clock-lead: $$late of $$moved moved macro clock pins late of the FF macro window"; \
+	test -n "$$moved" && test "$$late" -eq "$$moved"
 
 # One gate of the layout netlist changed must fail equivalence (exit 1).
 fault-equivalence: $(PLACE_DEF)
