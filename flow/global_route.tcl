@@ -27,10 +27,14 @@ report_worst_slack -min -digits 1 > $build/hold_worst_before.txt
 # Repair on global routes
 # ------------------------------------------------------------
 
+# Options of the tool's own for hold repair may come from a hook.
+set hold_options {}
+run_hook hold_options
+
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $repair(setup_margin)
-repair_timing -hold -hold_margin $repair(hold_margin) -max_buffer_percent $repair(hold_buffer_percent)
+repair_timing -hold -hold_margin $repair(hold_margin) -max_buffer_percent $repair(hold_buffer_percent) {*}$hold_options
 
 # The ports got their buffers ahead of the repairs. One that the repairs
 # left bare gets a buffer here.

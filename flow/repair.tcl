@@ -172,8 +172,11 @@ set_opt_config -close_reachable 1
 repair_timing -setup -setup_margin $repair(setup_margin)
 
 # Hold buffers beside the macros go into the channels, whose rows were
-# planned with room for them.
-repair_timing -hold -hold_margin $repair(hold_margin) -max_buffer_percent $repair(hold_buffer_percent)
+# planned with room for them. Options of the tool's own for hold repair may
+# come from a hook.
+set hold_options {}
+run_hook hold_options
+repair_timing -hold -hold_margin $repair(hold_margin) -max_buffer_percent $repair(hold_buffer_percent) {*}$hold_options
 
 detailed_placement
 check_placement -verbose
