@@ -285,3 +285,79 @@ puts "scan: [dict size $scan_flops] flops restitched along [llength $leaves] clo
     of [expr {[dict size $scan_flops] / $scan(chains)}] to [expr {([dict size $scan_flops] + $scan(chains) - 1) / $scan(chains)}]"
 puts "scan: links within a leaf [dict get $links same], to a sibling leaf [dict get $links sibling],\
     to another leaf [dict get $links other]; $removed buffers of old links removed"
+
+# ------------------------------------------------------------
+# Link lengths
+# ------------------------------------------------------------
+
+# Every chain is followed from its scan_in pin through the netlist to its
+# scan_out pin, and each link measured between cell centres and pin
+# centres. Links from scan_in and to scan_out are counted apart, as their
+# length is set by the pins.
+proc restitch_link_report {} {
+    global scan
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set long_link 50.0
+    set flop_count 0
+    foreach inst [$block getInsts] {
+        if {[$inst findITerm SI] ne "NULL" && [$inst findITerm SE] ne "NULL"} {
+            incr flop_count
+        }
+    }
+    set total 0.0
+    set at_pins 0.0
+    set long 0
+    set longest 0.0
+    set followed 0
+    for {set chain 0} {$chain < $scan(chains)} {incr chain} {
+        set port [$block findBTerm "scan_in\[$chain\]"]
+        if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+            error "scan: scan_in\[$chain\] is missing or unconnected"
+        }
+        set net [$port getNet]
+        set box [$port getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set from_pin 1
+        while 1 {
+            lassign [chain_reach $net] next ports
+            set ports [lsearch -all -inline -not -exact $ports "scan_in\[$chain\]"]
+            if {[llength $next] == 0 && [llength $ports] == 1 && [lindex $ports 0] eq "scan_out\[$chain\]"} {
+                set box [[$block findBTerm "scan_out\[$chain\]"] getBBox]
+                set length [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)) / double($dbu)}]
+                set total [expr {$total + $length}]
+                set at_pins [expr {$at_pins + $length}]
+                break
+            }
+            if {[llength $next] != 1 || [llength $ports] || $followed > $flop_count} {
+                error "scan: chain $chain cannot be followed past net [$net getName]"
+            }
+            set inst [lindex $next 0]
+            set box [$inst getBBox]
+            set next_x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set next_y [expr {([$box yMin] + [$box yMax]) / 2}]
+            set length [expr {(abs($next_x - $x) + abs($next_y - $y)) / double($dbu)}]
+            set total [expr {$total + $length}]
+            if {$from_pin} {
+                set at_pins [expr {$at_pins + $length}]
+            } else {
+                if {$length > $long_link} {
+                    incr long
+                }
+                set longest [expr {max($longest, $length)}]
+            }
+            set from_pin 0
+            set x $next_x
+            set y $next_y
+            set net [[$inst findITerm QN] getNet]
+            incr followed
+        }
+    }
+    if {$followed != $flop_count} {
+        error "scan: the chains hold $followed of $flop_count scan flops"
+    }
+    puts [format "scan: links %.2f mm in all, %.2f mm of them at the scan pins; %d links between flops over %.0f um, longest %.1f um" \
+        [expr {$total / 1000}] [expr {$at_pins / 1000}] $long $long_link $longest]
+}
+restitch_link_report
