@@ -1,48 +1,84 @@
 # ============================================================
-# scan_restitch.tcl   scan chains stitched again along the clock tree
+# scan_restitch.tcl   scan chains stitched again by region and clock leaf
 # ============================================================
 
 # The chains of global placement cross between clock leaves on half of
 # their links, because the tree builder forms its own leaves later. A link
 # between two leaves loses the common-path credit below their divergence
 # and sees their skew at FF, and at r10 2,117 of 5,128 such links took a
-# hold cell. The chains are therefore stitched again from the built tree.
-# The tree is walked depth first, so a chain takes every flop of a leaf in
-# turn and most often moves on to a sibling leaf under the same parent
-# buffer. Subtrees are visited latest first, so a chain crosses from a leaf
-# to one that the clock reaches no later wherever the tree allows.
+# hold cell. The chains are therefore stitched again from the built tree,
+# so that a chain takes the flops of one leaf in turn, and each chain keeps
+# to a region of the die, so that its links stay short.
 #
 # No cell moves. The flops that end the chains stay the ones that the
-# placement stitch chose beside the scan_out pins, and buffers that served
-# only the old links are removed.
-
-# ------------------------------------------------------------
-# Clock arrival of every register at FF
-# ------------------------------------------------------------
+# placement stitch chose, and buffers that served only the old links are
+# removed.
 
 proc restitch_plain {name} {
     string map {\\ {}} $name
 }
 
-proc restitch_latency {inst} {
-    set pin [get_pins [restitch_plain [$inst getName]]/CLK]
-    with_output_to_variable text [list report_arrival -scene ff -digits 3 $pin]
-    if {![regexp {\(clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
-        error "scan: no rising clock arrival at [restitch_plain [$inst getName]]/CLK at FF"
+# ------------------------------------------------------------
+# Clock arrival at FF
+# ------------------------------------------------------------
+
+# Early and late arrival of the rising clock at a pin (ps)
+proc restitch_arrival {pin_name} {
+    with_output_to_variable text [list report_arrival -scene ff -digits 3 [get_pins $pin_name]]
+    if {![regexp {\(clk \^\) (?:r ---:--- )?[rf] (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+        error "scan: no clock arrival at $pin_name at FF"
     }
-    expr {($early + $late) / 2.0}
+    list $early $late
 }
 
-proc restitch_centre {inst} {
-    set box [$inst getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+# Tree nets, each with its parent and the arrival at its driver
+set tree_parent [dict create]
+set tree_arrival [dict create]
+proc restitch_tree {net} {
+    global tree_parent tree_arrival
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            set output GCLK
+        } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
+            set output Y
+        } else {
+            continue
+        }
+        set child [[$inst findITerm $output] getNet]
+        if {$child eq "NULL"} {
+            continue
+        }
+        dict set tree_parent [$child getName] [$net getName]
+        dict set tree_arrival [$child getName] [restitch_arrival [restitch_plain [$inst getName]]/$output]
+        restitch_tree $child
+    }
 }
+set clock_net [[$block findBTerm clk] getNet]
+dict set tree_parent [$clock_net getName] ""
+dict set tree_arrival [$clock_net getName] {0 0}
+restitch_tree $clock_net
 
-set scan_flops [dict create]
+# Scan flops by centre (dbu), leaf and arrival
+set scan_flops {}
 foreach inst [$block getInsts] {
-    if {[$inst findITerm SI] ne "NULL" && [$inst findITerm SE] ne "NULL"} {
-        dict set scan_flops $inst [restitch_latency $inst]
+    if {[$inst findITerm SI] eq "NULL" || [$inst findITerm SE] eq "NULL"} {
+        continue
     }
+    set leaf [[[$inst findITerm CLK] getNet] getName]
+    if {![dict exists $tree_parent $leaf]} {
+        error "scan: [restitch_plain [$inst getName]] is clocked off the tree by net $leaf"
+    }
+    set box [$inst getBBox]
+    set flop_at($inst,0) [expr {([$box xMin] + [$box xMax]) / 2}]
+    set flop_at($inst,1) [expr {([$box yMin] + [$box yMax]) / 2}]
+    set flop_leaf($inst) $leaf
+    lassign [restitch_arrival [restitch_plain [$inst getName]]/CLK] flop_early($inst) flop_late($inst)
+    lappend scan_flops $inst
 }
 
 # ------------------------------------------------------------
@@ -76,148 +112,533 @@ proc restitch_end {net} {
 set ends {}
 for {set chain 0} {$chain < $scan(chains)} {incr chain} {
     set end [restitch_end [[$block findBTerm "scan_out\[$chain\]"] getNet]]
-    if {$end eq "" || ![dict exists $scan_flops $end]} {
+    if {$end eq "" || ![info exists flop_leaf($end)]} {
         error "scan: scan_out\[$chain\] is not driven by a scan flop"
     }
     lappend ends $end
 }
+set free_flops {}
+foreach inst $scan_flops {
+    if {$inst ni $ends} {
+        lappend free_flops $inst
+    }
+}
+set total [llength $free_flops]
+
+# Flops of each chain between scan_in and its end
+set chain_size [dict create]
+for {set chain 0} {$chain < $scan(chains)} {incr chain} {
+    dict set chain_size $chain [expr {($chain + 1) * $total / $scan(chains) - $chain * $total / $scan(chains)}]
+}
 
 # ------------------------------------------------------------
-# Leaves in depth-first order
+# Regions
 # ------------------------------------------------------------
 
-# Each tree net gives one group of the flops that it clocks directly and one
-# child for each buffer, inverter or clock gate that it drives.
-proc restitch_groups {net} {
-    global scan_flops
-    set flops {}
-    set children {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
+# The chain ends are valid flags of a few units, most of them far from
+# their own scan_out pins, so strips above the pins would leave the
+# westmost strips with no end in reach. The flops are instead cut in two
+# again and again, along x or y, with the chains whose ends lie lower on
+# that axis on the lower side. A cut counts only if every chain keeps a
+# flop within end_reach of its end, which its last link then spans, and of
+# those cuts the one with the squarest parts is taken.
+set end_reach [expr {45 * $dbu}]
+
+# Flops cut at a count along an axis, whole leaves by their mean position
+# and the leaf at the cut by its flops' positions
+proc restitch_split {flops axis count} {
+    global flop_at flop_leaf
+    set groups [dict create]
+    foreach inst $flops {
+        dict lappend groups $flop_leaf($inst) $inst
+    }
+    set leaves {}
+    dict for {leaf members} $groups {
+        set sum 0
+        foreach inst $members {
+            incr sum $flop_at($inst,$axis)
         }
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match ICG* $master]} {
-            lappend children [[$inst findITerm GCLK] getNet]
-        } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
-            lappend children [[$inst findITerm Y] getNet]
-        } elseif {[dict exists $scan_flops $inst]} {
-            lappend flops $inst
+        lappend leaves [list [expr {double($sum) / [llength $members]}] $members]
+    }
+    set low {}
+    set high {}
+    foreach entry [lsort -real -index 0 $leaves] {
+        set members [lindex $entry 1]
+        set room [expr {$count - [llength $low]}]
+        if {$room >= [llength $members]} {
+            lappend low {*}$members
+        } elseif {$room > 0} {
+            set members [lmap entry [lsort -integer -index 0 [lmap inst $members {list $flop_at($inst,$axis) $inst}]] {
+                lindex $entry 1
+            }]
+            lappend low {*}[lrange $members 0 [expr {$room - 1}]]
+            lappend high {*}[lrange $members $room end]
+        } else {
+            lappend high {*}$members
         }
     }
-    set parts {}
-    if {[llength $flops]} {
-        set latencies [lmap inst $flops {dict get $scan_flops $inst}]
-        lappend parts [list [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}] [list $flops]]
+    list $low $high
+}
+
+# Distance from a chain end to the nearest flop of a set
+proc restitch_reach {flops end} {
+    global flop_at
+    set best Inf
+    foreach inst $flops {
+        set distance [expr {abs($flop_at($inst,0) - $flop_at($end,0)) + abs($flop_at($inst,1) - $flop_at($end,1))}]
+        if {$distance < $best} {
+            set best $distance
+        }
     }
-    foreach child $children {
-        set leaves [restitch_groups $child]
-        set sum 0.0
-        set count 0
-        foreach leaf $leaves {
-            foreach inst $leaf {
-                set sum [expr {$sum + [dict get $scan_flops $inst]}]
-                incr count
+    return $best
+}
+
+# Long side over short side of a set's bounding box
+proc restitch_aspect {flops} {
+    global flop_at
+    set xs [lsort -integer [lmap inst $flops {set flop_at($inst,0)}]]
+    set ys [lsort -integer [lmap inst $flops {set flop_at($inst,1)}]]
+    set width [expr {max([lindex $xs end] - [lindex $xs 0], 1)}]
+    set height [expr {max([lindex $ys end] - [lindex $ys 0], 1)}]
+    expr {double(max($width, $height)) / min($width, $height)}
+}
+
+# Chain and flops of each region, or nothing when no cut lets every chain
+# reach its end
+proc restitch_regions {flops chains} {
+    global ends flop_at chain_size end_reach
+    if {[llength $chains] == 1} {
+        return [list [lindex $chains 0] $flops]
+    }
+    set cuts {}
+    foreach axis {0 1} {
+        set order [lmap entry [lsort -integer -index 1 [lmap chain $chains {
+            list $chain $flop_at([lindex $ends $chain],$axis)
+        }]] {lindex $entry 0}]
+        for {set cut 1} {$cut < [llength $chains]} {incr cut} {
+            set low_chains [lrange $order 0 [expr {$cut - 1}]]
+            set high_chains [lrange $order $cut end]
+            set count 0
+            foreach chain $low_chains {
+                incr count [dict get $chain_size $chain]
+            }
+            lassign [restitch_split $flops $axis $count] low high
+            set reached 1
+            foreach chain $low_chains {
+                if {[restitch_reach $low [lindex $ends $chain]] > $end_reach} {
+                    set reached 0
+                }
+            }
+            foreach chain $high_chains {
+                if {[restitch_reach $high [lindex $ends $chain]] > $end_reach} {
+                    set reached 0
+                }
+            }
+            if {$reached} {
+                lappend cuts [list [expr {max([restitch_aspect $low], [restitch_aspect $high])}] \
+                    $low_chains $low $high_chains $high]
             }
         }
-        if {$count} {
-            lappend parts [list [expr {$sum / $count}] $leaves]
+    }
+    foreach cut [lsort -real -index 0 $cuts] {
+        lassign $cut aspect low_chains low high_chains high
+        set low_regions [restitch_regions $low $low_chains]
+        if {[llength $low_regions]} {
+            set high_regions [restitch_regions $high $high_chains]
+            if {[llength $high_regions]} {
+                return [concat $low_regions $high_regions]
+            }
         }
     }
+    return {}
+}
+
+set regions [restitch_regions $free_flops [lsort -integer [dict keys $chain_size]]]
+if {[llength $regions] == 0} {
+    error "scan: no cut of the die into regions lets every chain reach its end"
+}
+
+# ------------------------------------------------------------
+# Pieces of leaves
+# ------------------------------------------------------------
+
+# The flops of a leaf in a region form pieces, each flop lying within
+# piece_gap of another of its piece. A few leaves hold two groups of flops
+# far apart, which then take separate places in the chain.
+set piece_gap [expr {20 * $dbu}]
+
+proc restitch_pieces {flops} {
+    global flop_at flop_leaf piece_gap
+    set groups [dict create]
+    foreach inst $flops {
+        dict lappend groups $flop_leaf($inst) $inst
+    }
+    set pieces {}
+    dict for {leaf left} $groups {
+        while {[llength $left]} {
+            set piece [lrange $left 0 0]
+            set left [lrange $left 1 end]
+            for {set index 0} {$index < [llength $piece]} {incr index} {
+                set inst [lindex $piece $index]
+                set far {}
+                foreach other $left {
+                    if {abs($flop_at($inst,0) - $flop_at($other,0)) + abs($flop_at($inst,1) - $flop_at($other,1)) <= $piece_gap} {
+                        lappend piece $other
+                    } else {
+                        lappend far $other
+                    }
+                }
+                set left $far
+            }
+            lappend pieces $piece
+        }
+    }
+    return $pieces
+}
+
+# ------------------------------------------------------------
+# Order of the pieces
+# ------------------------------------------------------------
+
+# The pieces of a region are ordered along a short path from the scan_in
+# pin to the piece of the flop nearest the chain end. A link is priced by
+# the gap between the two pieces, and a gap beyond link_reach costs five
+# times its excess. The hold check of a link between leaves takes the
+# launch leaf's early arrival at FF against the capture leaf's late one,
+# less the pessimism that their common path removes. Below hold_limit a
+# short link is likely to take a hold cell after routing, so it costs 15 um
+# more and 5 um for every picosecond short, and the path goes from late
+# leaves to early ones where it can.
+set link_reach [expr {30 * $dbu}]
+set hold_limit -10.0
+
+proc restitch_credit {leaf_a leaf_b} {
+    global tree_parent tree_arrival credit_cache
+    if {![info exists credit_cache($leaf_a,$leaf_b)]} {
+        set above [dict create]
+        for {set net $leaf_a} {$net ne ""} {set net [dict get $tree_parent $net]} {
+            dict set above $net 1
+        }
+        for {set net $leaf_b} {![dict exists $above $net]} {set net [dict get $tree_parent $net]} {}
+        lassign [dict get $tree_arrival $net] early late
+        set credit_cache($leaf_a,$leaf_b) [expr {$late - $early}]
+    }
+    return $credit_cache($leaf_a,$leaf_b)
+}
+
+proc restitch_box_gap {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    expr {max(0, $ax0 - $bx1, $bx0 - $ax1) + max(0, $ay0 - $by1, $by0 - $ay1)}
+}
+
+# Cost of each ordered pair of pieces, and of each piece as the first
+proc restitch_costs {pieces start} {
+    global flop_at flop_leaf flop_early flop_late link_reach hold_limit dbu cost
+    array unset cost
+    set count [llength $pieces]
+    for {set index 0} {$index < $count} {incr index} {
+        set piece [lindex $pieces $index]
+        set xs [lsort -integer [lmap inst $piece {set flop_at($inst,0)}]]
+        set ys [lsort -integer [lmap inst $piece {set flop_at($inst,1)}]]
+        set box($index) [list [lindex $xs 0] [lindex $ys 0] [lindex $xs end] [lindex $ys end]]
+        set leaf($index) $flop_leaf([lindex $piece 0])
+        set early 0.0
+        set late 0.0
+        foreach inst $piece {
+            set early [expr {$early + $flop_early($inst)}]
+            set late [expr {$late + $flop_late($inst)}]
+        }
+        set mean_early($index) [expr {$early / [llength $piece]}]
+        set mean_late($index) [expr {$late / [llength $piece]}]
+        set cost(start,$index) [restitch_box_gap [concat $start $start] $box($index)]
+    }
+    for {set a 0} {$a < $count} {incr a} {
+        for {set b 0} {$b < $count} {incr b} {
+            if {$a == $b} {
+                continue
+            }
+            set gap [restitch_box_gap $box($a) $box($b)]
+            set value [expr {$gap + 5 * max(0, $gap - $link_reach)}]
+            if {$leaf($a) ne $leaf($b)} {
+                set slack [expr {$mean_early($a) - $mean_late($b) + [restitch_credit $leaf($a) $leaf($b)]}]
+                if {$slack < $hold_limit} {
+                    set value [expr {$value + (15 + 5 * ($hold_limit - $slack)) * $dbu}]
+                }
+            }
+            set cost($a,$b) $value
+        }
+    }
+}
+
+# Running sums of the path's costs forward and backward
+proc restitch_sums {path} {
+    global cost
+    set forward {0}
+    set backward {0 0}
+    set ahead 0.0
+    set behind 0.0
+    for {set index 0} {$index < [llength $path] - 1} {incr index} {
+        set ahead [expr {$ahead + $cost([lindex $path $index],[lindex $path [expr {$index + 1}]])}]
+        lappend forward $ahead
+        if {$index > 0} {
+            set behind [expr {$behind + $cost([lindex $path [expr {$index + 1}]],[lindex $path $index])}]
+            lappend backward $behind
+        }
+    }
+    list $forward $backward
+}
+
+# The path first takes the cheapest next piece each time. Stretches are
+# then reversed, or moved elsewhere in either direction up to three pieces
+# at a time, until neither helps.
+proc restitch_order {count final} {
+    global cost
+    set left {}
+    for {set piece 0} {$piece < $count} {incr piece} {
+        if {$piece != $final} {
+            lappend left $piece
+        }
+    }
+    set path {start}
+    while {[llength $left]} {
+        set here [lindex $path end]
+        set best [lindex $left 0]
+        foreach piece $left {
+            if {$cost($here,$piece) < $cost($here,$best)} {
+                set best $piece
+            }
+        }
+        lappend path $best
+        set left [lsearch -all -inline -not -exact $left $best]
+    }
+    lappend path $final
+    set last [expr {[llength $path] - 2}]
+
+    set improved 1
+    while {$improved} {
+        set improved 0
+
+        # Reversals
+        lassign [restitch_sums $path] forward backward
+        for {set first 1} {$first < $last} {incr first} {
+            for {set end [expr {$first + 1}]} {$end <= $last} {incr end} {
+                set before [lindex $path [expr {$first - 1}]]
+                set after [lindex $path [expr {$end + 1}]]
+                set head [lindex $path $first]
+                set tail [lindex $path $end]
+                set old [expr {$cost($before,$head) + [lindex $forward $end] - [lindex $forward $first] + $cost($tail,$after)}]
+                set new [expr {$cost($before,$tail) + [lindex $backward $end] - [lindex $backward $first] + $cost($head,$after)}]
+                if {$new < $old - 1e-6} {
+                    set path [lreplace $path $first $end {*}[lreverse [lrange $path $first $end]]]
+                    lassign [restitch_sums $path] forward backward
+                    set improved 1
+                }
+            }
+        }
+
+        # Moves of one to three pieces, either way round
+        foreach length {1 2 3} {
+            for {set first 1} {$first + $length - 1 <= $last} {incr first} {
+                set end [expr {$first + $length - 1}]
+                set stretch [lrange $path $first $end]
+                set before [lindex $path [expr {$first - 1}]]
+                set after [lindex $path [expr {$end + 1}]]
+                set inner_forward 0.0
+                set inner_backward 0.0
+                foreach a [lrange $stretch 0 end-1] b [lrange $stretch 1 end] {
+                    set inner_forward [expr {$inner_forward + $cost($a,$b)}]
+                    set inner_backward [expr {$inner_backward + $cost($b,$a)}]
+                }
+                set gain [expr {$cost($before,[lindex $stretch 0]) + $cost([lindex $stretch end],$after) - $cost($before,$after)}]
+                set rest [lreplace $path $first $end]
+                set best ""
+                for {set at 0} {$at < [llength $rest] - 1} {incr at} {
+                    if {$at == $first - 1} {
+                        continue
+                    }
+                    set a [lindex $rest $at]
+                    set b [lindex $rest [expr {$at + 1}]]
+                    set straight [expr {$cost($a,[lindex $stretch 0]) + $cost([lindex $stretch end],$b) - $cost($a,$b)}]
+                    set turned [expr {$cost($a,[lindex $stretch end]) + $cost([lindex $stretch 0],$b) - $cost($a,$b)
+                                      + $inner_backward - $inner_forward}]
+                    foreach {added order} [list $straight $stretch $turned [lreverse $stretch]] {
+                        if {$added < $gain - 1e-6 && ($best eq "" || $added < [lindex $best 0])} {
+                            set best [list $added $at $order]
+                        }
+                    }
+                }
+                if {$best ne ""} {
+                    lassign $best added at order
+                    set path [linsert $rest [expr {$at + 1}] {*}$order]
+                    set improved 1
+                }
+            }
+        }
+    }
+    lrange $path 1 end
+}
+
+# ------------------------------------------------------------
+# Flops in order
+# ------------------------------------------------------------
+
+# Nearest neighbour through a piece from a point; a given flop goes last
+proc restitch_nearest {flops x y {last ""}} {
+    global flop_at
+    set left [lsearch -all -inline -not -exact $flops $last]
     set order {}
-    foreach part [lsort -real -decreasing -index 0 $parts] {
-        lappend order {*}[lindex $part 1]
+    while {[llength $left]} {
+        set best 0
+        set best_distance Inf
+        set index 0
+        foreach inst $left {
+            set distance [expr {abs($flop_at($inst,0) - $x) + abs($flop_at($inst,1) - $y)}]
+            if {$distance < $best_distance} {
+                set best $index
+                set best_distance $distance
+            }
+            incr index
+        }
+        set inst [lindex $left $best]
+        lappend order $inst
+        set x $flop_at($inst,0)
+        set y $flop_at($inst,1)
+        set left [lreplace $left $best $best]
+    }
+    if {$last ne ""} {
+        lappend order $last
     }
     return $order
 }
 
-set leaves [restitch_groups [[$block findBTerm clk] getNet]]
-
-# The net that feeds the buffer or clock gate of a tree net
-proc restitch_parent {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set inst [$iterm getInst]
-            set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
-            return [[$inst findITerm $input] getNet]
-        }
-    }
-    return NULL
+# Each run of one leaf's flops is shortened by reversing a stretch of it or
+# by moving up to three flops elsewhere in it, either way round, until
+# neither helps. The points before and after the chain and the flop that
+# links to the chain end stay put.
+proc restitch_span {xs ys a b} {
+    expr {abs([lindex $xs $a] - [lindex $xs $b]) + abs([lindex $ys $a] - [lindex $ys $b])}
 }
 
-# Flops of a leaf from the one nearest the previous stage, each next the
-# nearest left
-set order {}
-set last ""
-set leaf_of [dict create]
-foreach leaf $leaves {
-    set left {}
-    foreach inst $leaf {
-        dict set leaf_of $inst [[$inst findITerm CLK] getNet]
-        if {$inst ni $ends} {
-            lappend left [concat [restitch_centre $inst] [list $inst]]
+proc restitch_polish {order start end} {
+    global flop_at flop_leaf
+    set xs [concat [lindex $start 0] [lmap inst $order {set flop_at($inst,0)}] $flop_at($end,0)]
+    set ys [concat [lindex $start 1] [lmap inst $order {set flop_at($inst,1)}] $flop_at($end,1)]
+    set names [concat {""} $order [list $end]]
+    set count [llength $order]
+    set runs {}
+    set first 1
+    for {set index 1} {$index <= $count} {incr index} {
+        if {$index == $count || $flop_leaf([lindex $names $index]) ne $flop_leaf([lindex $names [expr {$index + 1}]])} {
+            lappend runs $first [expr {$index == $count ? $index - 1 : $index}]
+            set first [expr {$index + 1}]
         }
     }
-    while {[llength $left]} {
-        if {$last eq ""} {
-            set best 0
-        } else {
-            lassign $last x0 y0
-            set best -1
-            set best_distance 0
-            set index 0
-            foreach entry $left {
-                set distance [expr {abs([lindex $entry 0] - $x0) + abs([lindex $entry 1] - $y0)}]
-                if {$best < 0 || $distance < $best_distance} {
-                    set best $index
-                    set best_distance $distance
+    foreach {first last} $runs {
+        set improved 1
+        while {$improved} {
+            set improved 0
+
+            # Reversals
+            for {set i $first} {$i < $last} {incr i} {
+                for {set j [expr {$i + 1}]} {$j <= $last} {incr j} {
+                    set before [expr {$i - 1}]
+                    set after [expr {$j + 1}]
+                    set delta [expr {[restitch_span $xs $ys $before $j] + [restitch_span $xs $ys $i $after]
+                                     - [restitch_span $xs $ys $before $i] - [restitch_span $xs $ys $j $after]}]
+                    if {$delta < 0} {
+                        foreach list {xs ys names} {
+                            set $list [lreplace [set $list] $i $j {*}[lreverse [lrange [set $list] $i $j]]]
+                        }
+                        set improved 1
+                    }
                 }
-                incr index
+            }
+
+            # Moves
+            foreach length {1 2 3} {
+                for {set i $first} {$i + $length - 1 <= $last} {incr i} {
+                    set e [expr {$i + $length - 1}]
+                    set gain [expr {[restitch_span $xs $ys [expr {$i - 1}] $i] + [restitch_span $xs $ys $e [expr {$e + 1}]]
+                                    - [restitch_span $xs $ys [expr {$i - 1}] [expr {$e + 1}]]}]
+                    set best ""
+                    for {set k [expr {$first - 1}]} {$k <= $last} {incr k} {
+                        if {$k >= $i - 1 && $k <= $e} {
+                            continue
+                        }
+                        set k_next [expr {$k + 1}]
+                        set open [restitch_span $xs $ys $k $k_next]
+                        set straight [expr {[restitch_span $xs $ys $k $i] + [restitch_span $xs $ys $e $k_next] - $open}]
+                        set turned [expr {[restitch_span $xs $ys $k $e] + [restitch_span $xs $ys $i $k_next] - $open}]
+                        foreach added [list $straight $turned] reverse {0 1} {
+                            if {$added < $gain && ($best eq "" || $added < [lindex $best 0])} {
+                                set best [list $added $k $reverse]
+                            }
+                        }
+                    }
+                    if {$best ne ""} {
+                        lassign $best added k reverse
+                        set at [expr {$k < $i ? $k + 1 : $k - $length + 1}]
+                        foreach list {xs ys names} {
+                            set stretch [lrange [set $list] $i $e]
+                            if {$reverse} {
+                                set stretch [lreverse $stretch]
+                            }
+                            set $list [linsert [lreplace [set $list] $i $e] $at {*}$stretch]
+                        }
+                        set improved 1
+                    }
+                }
             }
         }
-        set last [lindex $left $best]
-        lappend order [lindex $last 2]
-        set left [lreplace $left $best $best]
     }
-}
-set total [llength $order]
-if {$total + $scan(chains) != [dict size $scan_flops]} {
-    error "scan: the tree reaches [expr {$total + $scan(chains)}] of [dict size $scan_flops] scan flops"
+    lrange $names 1 end-1
 }
 
 # ------------------------------------------------------------
 # Chains
 # ------------------------------------------------------------
 
-# The order is cut into equal pieces, which go to the chains in the order
-# of their mean x, as the pins stand along the south edge.
-set pieces {}
-for {set chain 0} {$chain < $scan(chains)} {incr chain} {
-    set piece [lrange $order [expr {$chain * $total / $scan(chains)}] [expr {($chain + 1) * $total / $scan(chains) - 1}]]
-    set sum 0
-    foreach inst $piece {
-        incr sum [lindex [restitch_centre $inst] 0]
+set chain_order [dict create]
+foreach {chain flops} $regions {
+    set end [lindex $ends $chain]
+    set pin [[$block findBTerm "scan_in\[$chain\]"] getBBox]
+    set start [list [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+
+    # The flop nearest the end closes the region, and its piece goes last
+    set last ""
+    set last_distance Inf
+    foreach inst $flops {
+        set distance [expr {abs($flop_at($inst,0) - $flop_at($end,0)) + abs($flop_at($inst,1) - $flop_at($end,1))}]
+        if {$distance < $last_distance} {
+            set last $inst
+            set last_distance $distance
+        }
     }
-    lappend pieces [list [expr {$sum / double([llength $piece])}] $piece]
+    set pieces [restitch_pieces $flops]
+    set final [lsearch [lmap piece $pieces {expr {$last in $piece}}] 1]
+    restitch_costs $pieces $start
+
+    set order {}
+    lassign $start x y
+    foreach piece [restitch_order [llength $pieces] $final] {
+        set members [lindex $pieces $piece]
+        lappend order {*}[restitch_nearest $members $x $y [expr {$piece == $final ? $last : ""}]]
+        set x $flop_at([lindex $order end],0)
+        set y $flop_at([lindex $order end],1)
+    }
+    dict set chain_order $chain [concat [restitch_polish $order $start $end] [list $end]]
 }
-set scan_pins {}
-for {set chain 0} {$chain < $scan(chains)} {incr chain} {
-    lappend scan_pins [list [[[$block findBTerm "scan_in\[$chain\]"] getBBox] xMin] $chain]
-}
-set scan_pins [lsort -integer -index 0 $scan_pins]
-set pieces [lsort -real -index 0 $pieces]
 
 set old_nets {}
 set links [dict create same 0 sibling 0 other 0]
 set chain_file [open $build/scan_chains.tsv w]
 puts $chain_file "chain\tposition\tinstance"
-foreach pin $scan_pins piece $pieces {
-    set chain [lindex $pin 1]
+for {set chain 0} {$chain < $scan(chains)} {incr chain} {
     set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set previous_inst ""
     set position 0
-    foreach inst [concat [lindex $piece 1] [list [lindex $ends $chain]]] {
+    foreach inst [dict get $chain_order $chain] {
         set si [$inst findITerm SI]
         if {[$si getNet] ne "NULL"} {
             lappend old_nets [[$si getNet] getName]
@@ -225,11 +646,11 @@ foreach pin $scan_pins piece $pieces {
         }
         $si connect $previous
         if {$previous_inst ne ""} {
-            set here [dict get $leaf_of $inst]
-            set there [dict get $leaf_of $previous_inst]
+            set here $flop_leaf($inst)
+            set there $flop_leaf($previous_inst)
             if {$here eq $there} {
                 dict incr links same
-            } elseif {[restitch_parent $here] eq [restitch_parent $there]} {
+            } elseif {[dict get $tree_parent $here] eq [dict get $tree_parent $there]} {
                 dict incr links sibling
             } else {
                 dict incr links other
@@ -281,8 +702,10 @@ foreach name [lsort -unique $old_nets] {
     }
 }
 
-puts "scan: [dict size $scan_flops] flops restitched along [llength $leaves] clock leaves in $scan(chains) chains\
-    of [expr {[dict size $scan_flops] / $scan(chains)}] to [expr {([dict size $scan_flops] + $scan(chains) - 1) / $scan(chains)}]"
+set region_count [expr {[llength $regions] / 2}]
+puts "scan: [llength $scan_flops] flops restitched in $region_count regions along\
+    [llength [lsort -unique [lmap {inst leaf} [array get flop_leaf] {set leaf}]]] clock leaves in $scan(chains) chains\
+    of [expr {[llength $scan_flops] / $scan(chains)}] to [expr {([llength $scan_flops] + $scan(chains) - 1) / $scan(chains)}]"
 puts "scan: links within a leaf [dict get $links same], to a sibling leaf [dict get $links sibling],\
     to another leaf [dict get $links other]; $removed buffers of old links removed"
 
