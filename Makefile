@@ -179,7 +179,7 @@ $(CTS_DB): $(CTS_STAMP)
 	@echo "clock tree"
 	@STAGE_DIR=$(abspath $(CTS)) STAGE_INPUT_DB=$(abspath $(PLACE_DB)) \
 	    $(call run_layout,flow/clock.tcl,$(CTS)/clock.log) || $(call show_log,$(CTS)/clock.log)
-	@grep -h "^clock:\|^check_\|CTS-0901" $(CTS)/clock.log
+	@grep -h "^clock:\|^check_\|^scan:\|CTS-0901" $(CTS)/clock.log
 	@cat $(CTS)/setup_worst.txt $(CTS)/hold_worst.txt
 
 REPAIR           := $(BUILD)/repair
