@@ -32,7 +32,9 @@ set hold_options {}
 run_hook hold_options
 
 global_route -start_incremental
+unset_case_analysis [get_ports $scan(enable)]
 repair_design
+set_case_analysis 0 [get_ports $scan(enable)]
 repair_timing -setup -setup_margin $repair(setup_margin)
 repair_timing -hold -hold_margin $repair(hold_margin) -max_buffer_percent $repair(hold_buffer_percent) {*}$hold_options
 
@@ -41,7 +43,10 @@ repair_timing -hold -hold_margin $repair(hold_margin) -max_buffer_percent $repai
 source [file join [file dirname [info script]] port_buffers.tcl]
 puts "ports: [buffer_bare_ports] port buffers inserted"
 
+# The scan enable is free here too, as in the repair stage.
+unset_case_analysis [get_ports $scan(enable)]
 repair_design -slew_margin $repair(slew_margin)
+set_case_analysis 0 [get_ports $scan(enable)]
 detailed_placement
 
 # The router keeps the first route's congestion markers when a later route

@@ -166,7 +166,13 @@ foreach bterm [$block getBTerms] {
 # Electrical limits, setup, hold
 # ------------------------------------------------------------
 
+# Electrical limits hold in every mode, so the scan enable loses its
+# constant while they are repaired. Otherwise its tree carries no slew here
+# and its misses are left to the slew ECO on the routed database, whose new
+# routes also move neighbouring wires on paths near their guard.
+unset_case_analysis [get_ports $scan(enable)]
 repair_design
+set_case_analysis 0 [get_ports $scan(enable)]
 
 set_opt_config -close_reachable 1
 repair_timing -setup -setup_margin $repair(setup_margin)
