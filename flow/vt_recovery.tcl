@@ -202,10 +202,37 @@ set counts_before [flavour_counts]
 set leakage_before [leakage $build/power_before.txt]
 set slacks_before [worst_slacks]
 
-# The stage may start only from a database that keeps every check. Hold
+# Detailed routing moves the worst slack by several ps either way from the
+# global route, so a path that routing left under the guard, by no more
+# than the reserve, first takes faster flavours, which need no new wires,
+# until it reaches the guard.
+set flavours_before [dict create]
+foreach inst [$block getInsts] {
+    dict set flavours_before [$inst getName] [[$inst getMaster] getName]
+}
+set routed_setup [expr {min([lindex $slacks_before 0], [lindex $slacks_before 1])}]
+if {$routed_setup < $guard && $routed_setup >= $guard - $vt(setup_reserve)} {
+    repair_timing -setup -sequence vt_swap -setup_margin $guard -skip_last_gasp
+}
+set raised 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set before [dict get $flavours_before [$inst getName]]
+    if {$master ne $before} {
+        if {[regsub {_ASAP7_75t_[A-Z]+$} $master ""] ne [regsub {_ASAP7_75t_[A-Z]+$} $before ""]} {
+            error "vt_recovery: $before became $master, not a flavour of it"
+        }
+        incr raised
+    }
+}
+set slacks_raised [worst_slacks]
+puts [format "vt_recovery: %d cells took a faster flavour for the guard, setup at SS %.1f to %.1f ps" \
+    $raised [lindex $slacks_before 0] [lindex $slacks_raised 0]]
+
+# The stage may go on only from a database that keeps every check. Hold
 # may not fall under the repairs' margin, or under the routed slack where
 # routing has already taken a path under it.
-lassign $slacks_before setup_ss setup_ff hold_ff hold_ss
+lassign $slacks_raised setup_ss setup_ff hold_ff hold_ss
 set hold_floor [expr {min($repair(hold_margin), $hold_ff, $hold_ss)}]
 if {min($setup_ss, $setup_ff) < $guard || min($hold_ff, $hold_ss) < 0} {
     error [format "vt_recovery: the routed database misses the guard of %s ps or has negative hold, with setup %.1f ps (SS) and %.1f ps (FF) and hold %.1f ps (FF) and %.1f ps (SS)" \
