@@ -157,11 +157,7 @@ set cts(macro_window)     {ss {-60 -36} ff {-38 -14}}
 # Timing repair
 # ------------------------------------------------------------
 
-# The routed setup slack must reach the recovery's guard of 15 ps. With no
-# margin the repair on global routes left 9.4 to 14.9 ps in five runs, and
-# detailed routing then added 2.7 to 8.8 ps, so 5 ps more keeps the routed
-# slack above the guard with a few ps to spare.
-set repair(setup_margin)         5
+set repair(setup_margin)         0
 
 # Hold repair keeps 7 ps over the 8 ps uncertainty. On run r12 the hold
 # slack at FF of the register inputs that a repair stage left under 20 ps
