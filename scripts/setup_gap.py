@@ -56,6 +56,7 @@ def read_layout(path):
 
 def read_signoff(path):
     slacks = {}
+    starts = {}
     with open(path) as table:
         for line in table:
             fields = line.rstrip("\n").split("\t")
@@ -64,9 +65,10 @@ def read_signoff(path):
             if len(fields) != 7 or fields[2] not in ("setup", "output setup"):
                 sys.exit(f"setup_gap: unparsed path end in {path}: {line!r}")
             slacks[fields[5]] = 1000.0 * number(fields[4], path)
+            starts[fields[5]] = fields[6]
     if not slacks:
         sys.exit(f"setup_gap: no setup path ends in {path}")
-    return slacks
+    return slacks, starts
 
 
 def read_views(path):
@@ -94,7 +96,7 @@ def main():
     parser.add_argument("--cover", type=float)
     options = parser.parse_args()
     layout = read_layout(options.layout)
-    signoff = read_signoff(options.signoff)
+    signoff, starts = read_signoff(options.signoff)
 
     # Endpoints
     common = [pin for pin in signoff if pin in layout]
@@ -117,6 +119,18 @@ def main():
     print(f"setup_gap: least slack {min(layout[p] for p in common):.2f} ps in the layout tool, "
           f"{min(signoff[p] for p in common):.2f} ps in the sign-off")
     falls = [(-near[0][0], "sign-off")]
+
+    # Inputs by the sign-off's path ends that start at them
+    inputs = {}
+    for pin, start in starts.items():
+        if port_group(start) in ("west inputs", "quad_ready", "south inputs"):
+            inputs[start] = min(inputs.get(start, float("inf")), signoff[pin])
+    for group in ("west inputs", "quad_ready", "south inputs"):
+        values = sorted((slack, port) for port, slack in inputs.items() if port_group(port) == group)
+        if values:
+            under = sum(1 for slack, _ in values if slack < 100.0)
+            print(f"setup_gap: {group}, sign-off path ends from {len(values)} ports: least {values[0][0]:.2f} ps "
+                  f"at {values[0][1]}, {under} under 100 ps")
 
     # Port groups in flat timing of the views
     if options.views:
