@@ -335,7 +335,7 @@ $(FINAL_GDS): $(FINAL_DEF) flow/gds.py
 # ============================================================
 
 .PHONY: measure-slices measure-clock check-floorplan vt-mix cell-kinds fault-cell-kinds hold-causes hold-drift fault-hold-drift \
-        port-cells fault-port-cells setup-gap fault-setup-gap \
+        port-cells fault-port-cells setup-gap fault-setup-gap spare-table \
         equivalence picture layout-picture \
         congestion-picture route-picture
 
@@ -531,6 +531,11 @@ fault-cell-kinds: $(FINAL_DEF)
 	@! python3 scripts/cell_kinds.py --synth $(NETLIST) --place $(PLACE_NETLIST) --final $(FAULTS)/unknown_cell.v \
 	    > $(FAULTS)/cell_kinds.log 2>&1
 	@grep "of no known kind" $(FAULTS)/cell_kinds.log
+
+# Spare cells of the final layout by kind and by cluster place, as tables
+# for the integration notes.
+spare-table: $(FINAL_DEF)
+	@python3 scripts/spare_table.py --def $(FINAL_DEF) --regions $(FLOORPLAN)/regions.tsv
 
 # Cells by threshold flavour, SLVT at most 28% of them.
 vt-mix:
