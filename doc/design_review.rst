@@ -259,7 +259,7 @@ along the tree, the delay cells at the inputs, and the hold margin with the
 threshold-voltage recovery) were reviewed against the requirements and the
 specification on the views of run r13. No fault of high severity was shown,
 and the sign-off of the release passes. The findings below came after the
-release runs, so their fixes are planned for the next release.
+release runs, and release 1.2 closes them.
 
 .. list-table:: Findings of the review of release 1.1
    :header-rows: 1
@@ -277,9 +277,11 @@ release runs, so their fixes are planned for the next release.
        at SS where 134 ps were counted, and 37 of 189 ``tri_data`` inputs
        kept less than the 100 ps planned (53.6 ps the least).
      - medium
-     - Planned: take the worse edge at the placed load, or time the input
-       again after each cell and take one back below the reserve.
-     - The sign-off's setup check, which the inputs pass (section 9.4)
+     - Closed in release 1.2: the cells go in one at a time, each input is
+       timed again with its cell placed and loaded at the worse edge, and a
+       cell that takes setup at SS under 105 ps comes out (section 9.4).
+     - ``make port-cells`` (an input with delay cells under 100 ps fails)
+       and ``make setup-gap`` on the sign-off, run r16
    * - R22
      - The number of delay cells comes from the hold slack on the
        clock-tree database, before the repairs, and the cells' slower slew
@@ -287,9 +289,10 @@ release runs, so their fixes are planned for the next release.
        keep 45.5 to 73.8 ps of hold at FF, where one cell would leave 13 ps
        or more on every ``tri_data`` input.
      - medium
-     - Planned: insert one cell at a time and time the input again, with
-       the cell in place.
-     - ``make hold-causes`` and the input delay cells of ``make cell-kinds``
+     - Closed in release 1.2: an input stops once its hold at FF reaches
+       the margin with its cells in place; every delayed input now takes
+       one cell (section 9.4).
+     - ``make port-cells`` (a delay cell that could go fails), run r16
    * - R23
      - Hold repair put a BUFx4 at the ``quad_ready`` pin (40.8 ps at SS),
        on the block's worst setup path to ``u_quad_out.skid_data_q[25]``,
@@ -297,26 +300,32 @@ release runs, so their fixes are planned for the next release.
        does ``tri_valid`` with 34.3 ps. Without the buffers both keep over
        27 ps of hold.
      - medium
-     - Planned: take the two buffers out by ECO and add a report of ports
-       whose hold stands far above the margin.
-     - The sign-off's setup and hold checks, which pass
+     - Closed in release 1.2: the buffers came from the layout tool's
+       padding of ends that meet the hold margin narrowly, at the
+       global-route stage, before the ports had their buffers. Hold repair
+       now mends only ends under the margin, the port buffers go in before
+       the repairs, and the port nets are kept from them (section 9.12).
+     - ``make port-cells`` (a hold cell on a port net that could go fails),
+       run r16
    * - R24
      - The recovery spends port paths down to its 5 ps guard in the layout
        tool's timing, while the sign-off reads ``quad_ready`` at +3.4 ps
        and flat timing of the views at +1.2 ps. At 1.2 ps the model's
        read-back tolerance of 4 ps cannot vouch for that port group.
      - medium
-     - Planned: keep the cones of the ports out of the recovery or give
-       them a guard of 10 ps, and take the sign-off's parasitics where a
-       run on the routed views exists.
-     - The sign-off's setup check and the view read-back, which pass
+     - Closed in release 1.2: the cells on the port paths keep their
+       flavour, and the guard is 15 ps, a cover of 5 ps for the measured
+       fall of the sign-off and the views and a reserve of 10 ps for
+       metal-only changes (section 9.13).
+     - ``make setup-gap`` and the view read-back, run r16
    * - R25
      - The recovery lets hold fall to 0 rather than to the hold margin: on
        156 inputs near the margin it lowered hold by more than 0.5 ps, by
        1.74 ps at most, and the worst hold stayed at +8.9 ps.
      - low
-     - Planned: use the hold margin as the recovery's hold floor.
-     - ``make hold-drift`` and the sign-off's hold check
+     - Closed in release 1.2: the floor is the hold margin, or the routed
+       slack where routing left less.
+     - ``make hold-drift`` and the sign-off's hold check, run r16
    * - R26
      - The specification said the macros' setup and hold were derated 10%,
        but the constraints derate their delays only (the checks read a
@@ -324,25 +333,27 @@ release runs, so their fixes are planned for the next release.
        macro lead, while the read enable comes through about eleven gates
        and keeps 19.4 ps at SS.
      - low
-     - The block specification (section 5) and the integration notes
-       (section 6) now state that only the delays are derated and give the
-       read enable's slack. Derating the check arcs is planned.
-     - The sign-off's setup check on ``ren_in``
+     - Closed in release 1.2: the macros' setup and hold checks are derated
+       10% in both modes, and the specification gives the read enable's
+       slack with it (sections 5 and 9.3).
+     - The sign-off's setup and hold checks on the macro inputs, run r16
    * - R27
      - The clock measurement's window for the macros, -60 to +20 ps at
        both corners, would pass a macro that lost its lead at FF or lagged
        by up to 20 ps.
      - low
-     - Planned: a window for each corner about the designed lead (about
-       -60 to -35 ps at SS and -35 to -12 ps at FF).
-     - ``make measure-clock``
+     - Closed in release 1.2: -60 to -36 ps at SS and -38 to -14 ps at FF,
+       12 ps either side of the measured leads (section 5).
+     - ``make measure-clock``, and ``make fault-clock-lead``, which fails it
+       on a copy whose macros are clocked from the register leaves
    * - R28
      - The restitch lets chains cross the die: the scan links total 27.4 mm
        against 16.8 mm in the placement order, 56 links exceed 50 um and the
        longest is 151.8 um. The integration notes still described each
        chain as a band above its pins.
      - low
-     - The integration notes (section 4) now describe the chains as they
-       are and name the chain order that a tester must use. Cutting the
-       order by subtree and position is planned.
-     - ``make scan-shift`` on the final netlist
+     - Closed in release 1.2: the flops are cut into eight regions, one a
+       chain, and each region is walked leaf by leaf along a short path
+       (section 7).
+     - The link report of the clock tree stage, ``make cell-kinds`` and
+       ``make scan-shift`` on the final netlist, run r16

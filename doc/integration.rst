@@ -102,11 +102,11 @@ gives the behaviour cycle by cycle.
 
 Every flop is scanned in eight chains of 1,309 or 1,310 flops, and chain i
 runs from ``scan_in[i]`` to ``scan_out[i]``, both on the south edge. The
-chains are stitched along the clock tree after it is built, so that
-consecutive flops share a clock leaf, and a chain may cross the die: its
-longest link is about 150 um. The chain order is written by the flow
-(``build/flow/cts/scan_chains.tsv``) and is the one that a tester must use.
-The modes are listed below.
+chains are stitched again after the clock tree is built, so that each chain
+keeps to one region of the die and consecutive flops share a clock leaf
+where they can. No link between two flops is longer than 50 um. The chain
+order is written by the flow (``build/flow/cts/scan_chains.tsv``) and is
+the one that a tester must use. The modes are listed below.
 
 .. list-table:: Modes
    :header-rows: 1
@@ -166,8 +166,8 @@ The figures below rest on these abstract views and are estimates.
      - Reason
    * - Every timing path into and out of the macros, at every corner
      - Typical view only (clock to data 218 ps, setup and hold 50 ps). Its
-       delays are derated 10% at SS and FF, its setup and hold checks are
-       not derated
+       delays are derated 10% at SS and FF, and its setup and hold checks
+       ask 10% more (55 ps)
    * - Hold at the macro inputs
      - Same typical view
    * - Macro power, the block's total power and its supply current

@@ -288,14 +288,23 @@ gate feeds.
 
 The macros lead the registers on purpose. Their inputs ask for 50 ps of
 hold time, and their read path through D1 is the longest path of the block.
-A lead of 21 to 31 ps at FF (44 to 54 ps at SS) against the registers' mean
+A lead of 20 to 31 ps at FF (42 to 54 ps at SS) against the registers' mean
 clock arrival takes the hold cells off most write and address pins and gives
 the read path that time. The input paths pay for it in setup. The write
 data and address paths hold only a register and its wire (303 ps or more of
 slack at SS in run r13), but the read enable comes through about eleven
-gates from the quad queue and keeps 19.4 ps. The project's clock measurement
-holds each macro clock pin between 60 ps ahead of the registers' mean and
-20 ps behind it.
+gates from the quad queue and is the one macro input near its limit
+(section 9.3).
+
+The project's clock measurement (``make measure-clock``) holds each macro
+clock pin to a window about the designed lead at each corner, 36 to 60 ps
+ahead of the registers' mean at SS and 14 to 38 ps ahead at FF. Each window
+reaches 12 ps either side of the middle of the leads measured on the clock
+tree and final databases of run r13, 6 ps for the spread between the macros
+and 6 ps for the later stages, which moved no lead by more than 2.5 ps. A
+macro that loses its lead fails at FF, as ``make fault-clock-lead`` shows on
+a copy of the clock tree database whose macros are clocked from the
+register leaves (4 to 10 ps behind the mean at FF).
 
 The sign-off modes are listed below.
 
@@ -316,9 +325,10 @@ The sign-off modes are listed below.
      - 27 ps, 8 ps
 
 Timing is signed off at SS (0.63 V, 100 C) for setup and at FF for hold, with
-5% derates on cells and nets. The depth macros' delays take a 10% derate
-instead, because their timing view is typical only. Their setup and hold
-checks (50 ps) are not derated.
+5% derates on cells and nets. The depth macros take a 10% derate on their
+delays instead, and their setup and hold checks (50 ps in the view) ask 55 ps,
+because their timing view is typical only. The timer takes a hold check's
+derate from the early side, so both sides of the check derate are 1.10.
 
 6. Reset
 ========
@@ -349,20 +359,36 @@ run. The spare flops (section 8.7) are in the chains.
 The chains are stitched twice. After global placement they are stitched by
 location, in eight bands from west to east, so that placement, the
 equivalence check and the floorplan check see the final structure. Once the
-clock tree is built they are stitched again from the tree, with no cell
-moved: the tree is walked depth first from the clock pin, the subtree with
-the latest mean arrival at FF first, and a chain takes every flop of a leaf
-in turn, the next each time being the nearest one left. The order is cut
-into eight equal pieces, which go to the chains in the order of their mean x
-position, as their pins stand along the south edge. The chain ends keep the
-flops that the first stitch chose, and buffers that served only the old
-links are removed.
+clock tree is built they are stitched again, with no cell moved, so that a
+chain takes the flops of one clock leaf in turn and keeps to one part of the
+die. The chain ends keep the flops that the first stitch chose, and buffers
+that served only the old links are removed.
+
+The flops are cut in two again and again, along x or y, into eight regions
+of one chain's share each (1,308 or 1,309 flops besides the end). The chains
+whose ends lie lower on the axis of a cut go to its lower side, and a cut
+counts only if every chain keeps a flop within 45 um of its end. Of those
+cuts the one with the squarest parts is taken. Strips above the pins would
+not serve, because the ends of four chains (valid flags of the depth and
+coverage stages) stand in the middle of the die. Within a region the flops
+of each leaf form pieces, split where they lie more than 20 um apart. The
+pieces follow a short path from the ``scan_in`` pin to the piece of the flop
+nearest the chain end, and inside a piece the flops go by nearest neighbour,
+each leaf's run then shortened by reversing or moving short stretches. A
+link between two leaves whose estimated hold slack at FF (the launch leaf's
+early arrival against the capture leaf's late one, with the common-path
+credit) is under -10 ps is priced 15 um plus 5 um for every picosecond
+short, so that the path runs from late leaves to early ones where it can.
 
 A link between flops of one leaf sees the leaf's small skew and the full
 common-path credit, and is seldom short of hold. A link to another leaf loses
 the credit below the two leaves' divergence, which at FF costs up to about
-13 ps. Of the 10,466 links, 10,024 stay within a leaf, 292 go to a sibling
-leaf under the same parent buffer and 150 to another leaf (run r12).
+13 ps. The clock tree stage prints the links and their length, measured
+between cell centres and from and to the pins. In the trial run r15 of 10,466
+links 10,018 stay within a leaf, 221 go to a sibling leaf under the same
+parent buffer and 227 to another leaf, and the links total 18.18 mm (0.78 mm
+of them at the pins), with none between flops over 50 um and the longest
+41.3 um.
 
 8. Floorplan
 ============
@@ -794,6 +820,16 @@ D1 logic has about 487 ps of nominal SS delay. The compare runs across the
 three macro columns, about 45 um, so the D1 path must be checked in placed
 timing at SS and treated as an estimate until the macro has an SS view.
 
+The inputs of the macros are checked against 55 ps of setup and hold, the
+view's 50 ps with the 10% check derate of section 5. The write data, mask
+and address come straight from registers in the channels and keep hundreds
+of picoseconds of setup. The read enable comes through about eleven gates
+from the quad queue and is the one macro input near its limit: the check
+derate takes 5 ps from it, from 11.1 to 6.1 ps in the layout tool's timing
+of the routed layout of run r13 (19.4 ps in that run's sign-off). The flow
+now repairs against the derated check, and in run r15 the read enable keeps
+TBD ps at SS in the sign-off.
+
 9.4 Port budgets
 ----------------
 
@@ -844,15 +880,54 @@ The minimum delay of every input is 0 from that mean arrival, so an input
 may change as the registers are clocked, and a path from an input needs
 delay for hold at FF: the capture flop's lag behind the mean, the 5% derates
 on its clock, the 8 ps of uncertainty, its hold time and the repair margin,
-less its own wire, which came to a median of 41 ps in run r10. Before the
-repairs, each input whose hold slack at FF is under the margin gets delay
-cells (HB4xp67, 34 ps at FF and 67 ps at SS at a light load) at its pin, as
-many as the missing slack asks for and as its setup slack at SS allows with
-100 ps kept. The delay then slows that input alone. Left to hold repair, it
-stood behind the input muxes of ``tri_in``, on the select path that
-``tri_valid`` shares with every data bit, which cost that path its setup
-slack. In run r12 the inputs took 387 delay cells at 196 pins, and hold
-repair topped up 108 of them.
+less its own wire, which came to a median of 41 ps in run r10. Left to hold
+repair, that delay stood behind the input muxes of ``tri_in``, on the select
+path that ``tri_valid`` shares with every data bit, which cost that path its
+setup slack. It therefore goes at the pin, where it delays that input alone,
+as delay cells (HB4xp67, a size that the repairs may not choose) put in
+after the electrical repair, which buffers long wires from the pins, and
+before the timing repairs.
+
+The cells go in one at a time. In each round every input whose hold slack
+at FF is under the margin takes one more cell at its pin, the cells are
+legalized, and every such input is timed again with its cell placed and
+loaded, at the worse edge. An input stops once its hold slack reaches the
+margin. A cell that takes the input's setup slack at SS under 105 ps comes
+out again, and the input stops there: 100 ps is the reserve planned for an
+input with delay cells, and 5 ps cover the move from the placement estimate
+to the sign-off. Hold repair tops up an input that stops short of the
+margin. The inputs and outputs without delay cells get a port buffer
+(BUFx2) in the same stage, before the repairs, so that hold repair sees
+their delay. The port nets and these cells are then kept from the repairs.
+
+``make port-cells`` checks the final database. It walks each port's buffer
+tree and fails when a delay or hold cell there could go, which is when the
+worst hold slack at FF through the cell, less the cell's own delay, still
+reaches the margin, or when an input with delay cells keeps less than
+100 ps of setup at SS.
+
+.. list-table:: Delay cells at the inputs
+   :header-rows: 1
+
+   * - Figure
+     - Run r13 (release 1.1)
+     - Trial run r15
+   * - Inputs with delay cells
+     - 196
+     - 196
+   * - Delay cells, one a pin / two a pin
+     - 387 (5 / 191)
+     - 196 (196 / 0)
+   * - Inputs whose cells could go (``make port-cells``)
+     - 193
+     - 0
+   * - Hold cells on the port nets
+     - 4 (``quad_ready``, ``tri_valid``, two on ``scan_in[0]``)
+     - 0
+   * - ``tri_data`` inputs under 100 ps of setup at SS in the sign-off,
+       by the path ends that start at them
+     - 4 (36.9 ps least, ``tri_data[190]``)
+     - TBD
 
 9.5 Pins against edges
 ----------------------
@@ -1325,19 +1400,69 @@ RVT. The L, R and SL cells of the kit share their size and pin shapes,
 which the stage checks for every pair, so no wire moves and the routing
 stays valid.
 
-Clock tree cells, clock gates, spare and tie cells, the delay cells at the
-inputs and the macros keep their flavour. The candidates are taken largest
-setup slack first, in batches of up to 256 cells. After every batch the
-timer updates the routed parasitics at both corners, and the batch stays only
-if setup slack at SS and FF is still 5 ps or more, hold slack at FF and SS
-is 0 or more, and no pin has come over its capacitance limit or over 75% of
-its slew limit that was not there before. A batch that fails is taken back
-and tried again in halves, down to single cells. The 5 ps guard covers the
-difference between the layout tool's extraction and the sign-off's. Before
-the recovery the sign-off read the routed block 3.8 ps (r10) and 5.8 ps
-(r12) better than the layout tool, but the recovery brings thousands of
-paths down to the guard, and after it the sign-off read 1.6 ps worse
-(+3.4 ps against +5.0 ps in r13).
+Clock tree cells, clock gates, spare and tie cells, port buffers, the delay
+cells at the inputs and the macros keep their flavour, and so does every
+cell on a port path: the cells in the fan-out of ``tri_valid``,
+``tri_data``, ``quad_ready`` and ``rst_n`` up to their registers, and in the
+fan-in of ``tri_ready``, ``quad_valid`` and ``quad_data`` back to theirs,
+1,571 cells in run r15. Their slack belongs to the budgets that the parent
+plans with, and flat timing of the hand-off views reads the port paths
+lower than the layout tool does, by 4.2 ps at SS in run r13, more than any
+other path. The candidates are taken largest setup slack first, in batches
+of up to 256 cells. After every batch the timer updates the routed
+parasitics at both corners, and the batch stays only if setup slack at SS
+and FF is still at the guard or above, hold slack at FF and SS is at the
+repairs' hold margin of 7 ps or above (or at the routed slack, where routing
+has already left less), and no pin has come over its capacitance limit or
+over 75% of its slew limit that was not there before. A batch that fails is
+taken back and tried again in halves, down to single cells.
+
+Detailed routing moves the worst slack by several picoseconds either way
+from the global route (from -1.3 ps to +8.8 ps over the trials of run r15),
+so the stage first brings a path that routing left under the guard, by no
+more than the reserve, back to it with faster flavours, which need no new
+wires either. Only then does it swap cells to slower ones.
+
+The guard is 15 ps of setup slack in the layout tool's timing: a cover of
+5 ps for the sign-off's fall below the layout tool and a reserve of 10 ps
+for later metal-only changes on the spare cells, each of which costs timing
+on the paths that it touches. The cover is measured endpoint by endpoint on
+the same routed database (``make setup-gap``, which reads the sign-off's
+table of path ends for ``func`` at SS). The recovery brings thousands of
+paths down to the guard, so what matters is the fall of the endpoints near
+it, those under 30 ps in the layout tool. The views' flat timing is
+compared by port group.
+
+.. list-table:: Setup slack at SS of the sign-off and the views against the layout tool
+   :header-rows: 1
+
+   * - Figure
+     - Run r13 (guard 5 ps)
+     - Trial run r15 (guard 15 ps)
+   * - Endpoints under 30 ps in the layout tool
+     - 3,304
+     - TBD
+   * - Largest fall of such an endpoint in the sign-off
+     - 2.8 ps (``quad_ready`` to ``u_quad_out``)
+     - TBD
+   * - 0.1% of them fall more than
+     - 0.4 ps
+     - TBD
+   * - Fall of a port group in flat timing of the views
+     - 4.2 ps (the inputs), the outputs 2.4 ps better
+     - TBD
+   * - Worst setup slack, layout tool and sign-off
+     - +5.0 ps, +3.4 ps
+     - TBD
+
+The inputs fall by the same 4.2 ps in the views, and the outputs rise by
+2.4 ps, because the views time each corner in a session of its own, as the
+sign-off does, and the reference register of the port budgets is then the
+one nearest the mean at SS alone, not at both corners. The cover of 5 ps
+holds both falls, and ``make setup-gap`` fails when a fall near the guard
+exceeds it. The goal of the guard is a worst ``func`` setup slack at SS of
+10 ps or more in the sign-off, with every port group at 5 ps or more in
+flat timing of the views.
 
 .. list-table:: Threshold-voltage recovery in run r13
    :header-rows: 1
