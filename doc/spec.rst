@@ -1417,11 +1417,12 @@ has already left less), and no pin has come over its capacitance limit or
 over 75% of its slew limit that was not there before. A batch that fails is
 taken back and tried again in halves, down to single cells.
 
-Detailed routing moves the worst slack by several picoseconds either way
-from the global route (from -1.3 ps to +8.8 ps over the trials of run r15),
-so the stage first brings a path that routing left under the guard, by no
-more than the reserve, back to it with faster flavours, which need no new
-wires either. Only then does it swap cells to slower ones.
+Detailed routing raised the worst slack over the global route by 2.7 to
+8.8 ps in the trials of run r15, and two of them still routed under the
+guard (13.1 and 11.8 ps). The stage therefore first brings a path that
+routing left under the guard, by no more than the reserve, back to it with
+faster flavours, which need no new wires either. Only then does it swap
+cells to slower ones.
 
 The guard is 15 ps of setup slack in the layout tool's timing: a cover of
 5 ps for the sign-off's fall below the layout tool and a reserve of 10 ps
