@@ -14,22 +14,6 @@ report_worst_slack -max -digits 1 > $build/setup_worst_before.txt
 report_worst_slack -min -digits 1 > $build/hold_worst_before.txt
 
 # ------------------------------------------------------------
-# Electrical limits
-# ------------------------------------------------------------
-
-# Electrical limits hold in every mode, so the scan enable loses its
-# constant while they are repaired. Otherwise its tree carries no slew here
-# and its misses are left to the slew ECO on the routed database, whose new
-# routes also move neighbouring wires on paths near their guard. They are
-# repaired ahead of the delay cells, so that a long wire from a pin is
-# buffered before its input is timed.
-unset_case_analysis [get_ports $scan(enable)]
-repair_design
-set_case_analysis 0 [get_ports $scan(enable)]
-detailed_placement
-estimate_parasitics -placement
-
-# ------------------------------------------------------------
 # Delay cells at the inputs
 # ------------------------------------------------------------
 
@@ -179,8 +163,16 @@ foreach bterm [$block getBTerms] {
 }
 
 # ------------------------------------------------------------
-# Setup and hold
+# Electrical limits, setup, hold
 # ------------------------------------------------------------
+
+# Electrical limits hold in every mode, so the scan enable loses its
+# constant while they are repaired. Otherwise its tree carries no slew here
+# and its misses are left to the slew ECO on the routed database, whose new
+# routes also move neighbouring wires on paths near their guard.
+unset_case_analysis [get_ports $scan(enable)]
+repair_design
+set_case_analysis 0 [get_ports $scan(enable)]
 
 set_opt_config -close_reachable 1
 repair_timing -setup -setup_margin $repair(setup_margin)
