@@ -16,8 +16,7 @@ source [file join [file dirname [info script]] capacity.tcl]
 # The route is kept with its overflow, so that the congestion report and
 # the timing on routes can be read. Detailed routing waits for a count of
 # none in overflow.txt.
-global_route -congestion_report_file $build/congestion.rpt -allow_congestion -verbose \
-    -critical_nets_percentage $route(critical_nets)
+global_route -congestion_report_file $build/congestion.rpt -allow_congestion -verbose
 
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1 > $build/setup_worst_before.txt

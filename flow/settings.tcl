@@ -191,13 +191,6 @@ set repair(unbuffered_ports)     {clk}
 # than the layers below, since the global router stops with overflow that
 # lies within the reserve.
 set route(adjustments)     {M2-M3 0.25 M4 0.20 M5 0.25 M6 0.10 M7 0.25}
-
-# Global routing without the timing-driven share of critical nets, which
-# take their layers first. With it, the west-to-east nets crossing the
-# coverage register column at x = 71 um overflowed its gcells by one or two
-# tracks in two trials, while the same placement routed without overflow
-# once the nets were taken in the router's own order.
-set route(critical_nets)   0
 set route(end_iteration)   64
 set route(time_limit)      5400
 set route(fillers)         {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
