@@ -35,38 +35,23 @@ proc port_slacks {bterm} {
     list [get_property $port slack_max] [get_property $port slack_min]
 }
 
-# The new cell goes between the pin and whatever the pin drove, placed at
-# the middle of what it drives. Most inputs drive flops a few um from their
-# pin, but the first link of a scan chain may run 100 um, which the weak
-# delay cell would drive slowly from the pin.
+# The new cell goes between the pin and whatever the pin drove.
 proc add_delay_cell {bterm name} {
     global delay_master
     set block [ord::get_db_block]
     set net [$bterm getNet]
     set cell [odb::dbInst_create $block $delay_master $name]
     set inner [odb::dbNet_create $block "${name}_net"]
-    set xs {}
-    set ys {}
     foreach iterm [$net getITerms] {
-        set box [[$iterm getInst] getBBox]
-        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
         $iterm disconnect
         $iterm connect $inner
     }
     [$cell findITerm A] connect $net
     [$cell findITerm Y] connect $inner
-    if {[llength $xs]} {
-        set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-        set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-    } else {
-        set pin [$bterm getBBox]
-        set x [$pin xMin]
-        set y [$pin yMin]
-    }
+    set pin [$bterm getBBox]
     set core [$block getCoreArea]
-    $cell setLocation [expr {min(max($x, [$core xMin]), [$core xMax] - [$delay_master getWidth])}] \
-        [expr {min(max($y, [$core yMin]), [$core yMax] - [$delay_master getHeight])}]
+    $cell setLocation [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [$delay_master getWidth])}] \
+        [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$delay_master getHeight])}]
     $cell setPlacementStatus PLACED
 }
 
