@@ -887,7 +887,7 @@ repair, that delay stood behind the input muxes of ``tri_in``, on the select
 path that ``tri_valid`` shares with every data bit, which cost that path its
 setup slack. It therefore goes at the pin, where it delays that input alone,
 as delay cells (HB4xp67, a size that the repairs may not choose) put in
-before the repairs, each at the middle of what it drives.
+at the pin before the repairs.
 
 The cells go in one at a time. In each round every input whose hold slack
 at FF is under the margin takes one more cell at its pin, the cells are
