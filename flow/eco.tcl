@@ -52,8 +52,75 @@ proc slew_violators {report} {
 set violators [slew_violators $build/slew_before.txt]
 puts "eco: [expr {[llength $violators] / 2}] pins over the slew limit at SS"
 
+# ------------------------------------------------------------
+# Hold cells on the port nets
+# ------------------------------------------------------------
+
+# Hold repair times an input on estimated wires. Where the routed wires
+# give more hold, a hold cell on an input's buffer tree can go with every
+# end still at the hold margin at FF: the worst hold slack through the
+# cell, less the cell's own delay, reaches the margin. One such cell goes
+# from each input, the one that leaves the most slack.
+set_case_analysis 0 [get_ports $scan(enable)]
+
+proc early_arrival {pin} {
+    with_output_to_variable text [list report_arrival -scene ff -digits 3 $pin]
+    set times {}
+    foreach {all value} [regexp -all -inline {[rf] (-?[0-9.]+):-?[0-9.]+} $text] {
+        lappend times $value
+    }
+    if {![llength $times]} {
+        error "eco: no arrival at [get_full_name $pin] at FF"
+    }
+    tcl::mathfunc::min {*}$times
+}
+
+proc input_tree {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            lappend found $inst
+            set next [[$inst findITerm Y] getNet]
+            if {$next ne "NULL"} {
+                lappend found {*}[input_tree $next]
+            }
+        }
+    }
+    return $found
+}
+
+set removable {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set best ""
+    foreach inst [input_tree $net] {
+        if {![regexp {^hold[0-9]+$} [$inst getName]]} {
+            continue
+        }
+        set name [string map {\\ {}} [$inst getName]]
+        set through [get_property [get_pins $name/Y] slack_min]
+        if {![string is double -strict $through] || $through > 1e6} {
+            continue
+        }
+        set left [expr {$through - ([early_arrival [get_pins $name/Y]] - [early_arrival [get_pins $name/A]])}]
+        if {$left >= $repair(hold_margin) && ($best eq "" || $left > [lindex $best 1])} {
+            set best [list $inst $left]
+        }
+    }
+    if {$best ne ""} {
+        lappend removable $best
+        puts [format "eco: %s on %s can go, %.1f ps of hold left at FF" [[lindex $best 0] getName] [$bterm getName] [lindex $best 1]]
+    }
+}
+puts "eco: [llength $removable] hold cells on the port nets can go"
+unset_case_analysis [get_ports $scan(enable)]
+
 # Without a miss the routed views pass on unchanged, through the same checks.
-if {[llength $violators]} {
+if {[llength $violators] || [llength $removable]} {
 
 # Drivers of the nets that hold a miss
 set drivers [dict create]
@@ -78,10 +145,26 @@ remove_fillers
 source [file join [file dirname [info script]] capacity.tcl]
 global_route -start_incremental
 
+# The hold cells go, their loads moving to their input nets.
+set touched_nets {}
+foreach entry $removable {
+    set inst [lindex $entry 0]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    lappend touched_nets $input
+}
+
 # Each driver steps up through the inverters of its flavour until every pin
 # of its net lies inside the repair stages' slew margin under the limit.
 set sizes {2 3 4 5 6}
-set touched_nets {}
 foreach name [dict keys $drivers] {
     set inst [$block findInst $name]
     set master [[$inst getMaster] getName]
