@@ -202,6 +202,10 @@ set counts_before [flavour_counts]
 set leakage_before [leakage $build/power_before.txt]
 set slacks_before [worst_slacks]
 
+# Hold may not fall under the repairs' margin, or under the routed slack
+# where routing has already taken a path under it.
+set hold_floor [expr {min($repair(hold_margin), [lindex $slacks_before 2], [lindex $slacks_before 3])}]
+
 # Detailed routing moves the worst slack by several ps either way from the
 # global route, so a path that routing left under the guard, by no more
 # than the reserve, first takes faster flavours, which need no new wires,
@@ -229,14 +233,11 @@ set slacks_raised [worst_slacks]
 puts [format "vt_recovery: %d cells took a faster flavour for the guard, setup at SS %.1f to %.1f ps" \
     $raised [lindex $slacks_before 0] [lindex $slacks_raised 0]]
 
-# The stage may go on only from a database that keeps every check. Hold
-# may not fall under the repairs' margin, or under the routed slack where
-# routing has already taken a path under it.
+# The stage may go on only from a database that keeps every check.
 lassign $slacks_raised setup_ss setup_ff hold_ff hold_ss
-set hold_floor [expr {min($repair(hold_margin), $hold_ff, $hold_ss)}]
-if {min($setup_ss, $setup_ff) < $guard || min($hold_ff, $hold_ss) < 0} {
-    error [format "vt_recovery: the routed database misses the guard of %s ps or has negative hold, with setup %.1f ps (SS) and %.1f ps (FF) and hold %.1f ps (FF) and %.1f ps (SS)" \
-        $guard $setup_ss $setup_ff $hold_ff $hold_ss]
+if {min($setup_ss, $setup_ff) < $guard || min($hold_ff, $hold_ss) < max(0, $hold_floor)} {
+    error [format "vt_recovery: the routed database misses the guard of %s ps or the hold floor of %.1f ps, with setup %.1f ps (SS) and %.1f ps (FF) and hold %.1f ps (FF) and %.1f ps (SS)" \
+        $guard $hold_floor $setup_ss $setup_ff $hold_ff $hold_ss]
 }
 
 # The margin is read down to a quarter of the cells' input limit (80 ps of
