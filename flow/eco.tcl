@@ -62,6 +62,8 @@ puts "eco: [expr {[llength $violators] / 2}] pins over the slew limit at SS"
 # cell, less the cell's own delay, reaches the margin. One such cell goes
 # from each input, the one that leaves the most slack.
 set_case_analysis 0 [get_ports $scan(enable)]
+set setup_before [worst_slack -max -corner ss]
+set hold_before [worst_slack -min -corner ff]
 
 proc early_arrival {pin} {
     with_output_to_variable text [list report_arrival -scene ff -digits 3 $pin]
@@ -335,3 +337,15 @@ report_tns -digits 1 > $build/setup_tns.txt
 report_worst_slack -min -digits 1 > $build/hold_worst.txt
 report_tns -min -digits 1 > $build/hold_tns.txt
 report_design_area > $build/area.txt
+
+# The ECO may not spend the recovery's guard or the hold margin, since its
+# new routes also move neighbouring wires.
+set setup_after [worst_slack -max -corner ss]
+set hold_after [worst_slack -min -corner ff]
+set setup_floor [expr {min($vt(setup_guard), $setup_before)}]
+set hold_floor [expr {min($repair(hold_margin), $hold_before)}]
+puts [format "eco: setup at SS %.1f to %.1f ps, hold at FF %.1f to %.1f ps" $setup_before $setup_after $hold_before $hold_after]
+if {$setup_after < $setup_floor - 0.05 || $hold_after < $hold_floor - 0.05} {
+    error [format "eco: the ECO took setup at SS to %.1f ps against %.1f ps or hold at FF to %.1f ps against %.1f ps" \
+        $setup_after $setup_floor $hold_after $hold_floor]
+}
