@@ -87,7 +87,9 @@ foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b get
 }
 
 set delay_table [open $build/input_delay.tsv w]
-puts $delay_table "port\tcells\tsetup_ss\thold_ff\tstop"
+# Slacks are those of the last round that timed the input, with its
+# newest cell in place, also where that cell came out again.
+puts $delay_table "port\tcells\tsetup_ss_last\thold_ff_last\tstop"
 set round 0
 while {[llength $open] && $round < $repair(input_delay_rounds)} {
     incr round
