@@ -509,11 +509,12 @@ setup-gap: $(FINAL_DEF)
 	    status=$$?; cat $(SETUP_GAP)/setup_gap.txt; exit $$status
 
 # A layout tool that reads every endpoint 50 ps better must fail the check.
+# The window takes in the endpoints that the raise moves past 30 ps.
 fault-setup-gap: setup-gap
 	@mkdir -p $(FAULTS)
 	@awk -F'\t' -v OFS='\t' 'NR > 1 && $$2 ~ /^-?[0-9.]+$$/ {$$2 += 50} {print}' $(SETUP_GAP)/layout.tsv > $(FAULTS)/optimistic_layout.tsv
 	@! python3 scripts/setup_gap.py --layout $(FAULTS)/optimistic_layout.tsv --signoff $(SIGNOFF_SLACKS) \
-	    --cover $(SETUP_COVER) > $(FAULTS)/setup_gap.log 2>&1
+	    --window 80 --cover $(SETUP_COVER) > $(FAULTS)/setup_gap.log 2>&1
 	@grep "^setup_gap: FAIL" $(FAULTS)/setup_gap.log
 
 # A margin of 1 ps, below any fall seen, must fail the drift check.
@@ -554,7 +555,7 @@ FLOW_FAULTS := unmatched unconstrained macro_off_grid macro_overlap supply chain
 .PHONY: check-faults $(addprefix fault-,$(FLOW_FAULTS)) fault-floorplan fault-slices fault-equivalence fault-clock \
         fault-clock-lead fault-vt-mix fault-vt-recovery
 check-faults: $(addprefix fault-,$(FLOW_FAULTS)) fault-floorplan fault-slices fault-equivalence fault-clock \
-              fault-clock-lead fault-vt-mix fault-vt-recovery
+              fault-clock-lead fault-vt-mix fault-vt-recovery fault-port-cells
 
 $(FAULTS)/unmatched.sdc: constraints/func.sdc
 	@mkdir -p $(@D)

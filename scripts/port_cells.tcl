@@ -112,6 +112,7 @@ proc pin_of {inst name} {
 set table [open $::env(PORT_TABLE) w]
 puts $table "port\tdirection\tdelay_cells\thold_cells\tport_buffers\tsetup_ss\thold_ff\tremovable"
 set failures {}
+set untimed {}
 set totals [dict create delay 0 hold 0 buffer 0 delayed 0]
 foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getBTerms]] {
     set net [$bterm getNet]
@@ -141,6 +142,7 @@ foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b get
         set output [pin_of $inst Y]
         set through [get_property $output slack_min]
         if {![string is double -strict $through] || $through > 1e6} {
+            lappend untimed $cell_name
             continue
         }
         set delay [expr {[early_arrival $output] - [early_arrival [pin_of $inst A]]}]
@@ -165,6 +167,9 @@ close $table
 
 puts [format "port_cells: %d delay cells at %d inputs, %d hold cells and %d port buffers on the port nets" \
     [dict get $totals delay] [dict get $totals delayed] [dict get $totals hold] [dict get $totals buffer]]
+if {[llength $untimed]} {
+    puts "port_cells: [llength $untimed] delay or hold cells on no timed hold path, not judged: [join $untimed {, }]"
+}
 foreach failure $failures {
     puts "port_cells: FAIL $failure"
 }

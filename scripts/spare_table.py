@@ -55,7 +55,13 @@ def region_of(x, regions):
     for name, low, high in regions:
         if low <= x < high:
             return name
-    return regions[-1][0] if x >= regions[-1][2] else regions[0][0]
+    # The regions span the core, and a cluster in the margin outside it
+    # belongs to the region at that edge.
+    if x >= regions[-1][2]:
+        return regions[-1][0]
+    if x < regions[0][1]:
+        return regions[0][0]
+    sys.exit(f"spare_table: x {x:.1f} um lies in no region")
 
 
 def main():
