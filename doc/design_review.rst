@@ -342,7 +342,7 @@ release runs, and release 1.2 closes them.
        both corners, would pass a macro that lost its lead at FF or lagged
        by up to 20 ps.
      - low
-     - Closed in release 1.2: -60 to -22 ps at SS and -37 to -5 ps at FF,
+     - Closed in release 1.2: -61 to -19 ps at SS and -38 to -3 ps at FF,
        the leads measured on the trees of runs r13 and r15 with 6 ps of
        room (section 5).
      - ``make measure-clock``, and ``make fault-clock-lead``, which fails it

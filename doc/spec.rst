@@ -288,7 +288,7 @@ gate feeds.
 
 The macros lead the registers on purpose. Their inputs ask for 50 ps of
 hold time, and their read path through D1 is the longest path of the block.
-A lead of 11 to 31 ps at FF (28 to 54 ps at SS) against the registers' mean
+A lead of 9 to 31 ps at FF (26 to 54 ps at SS) against the registers' mean
 clock arrival takes the hold cells off most write and address pins and gives
 the read path that time. The input paths pay for it in setup. The write
 data and address paths hold only a register and its wire (303 ps or more of
@@ -297,16 +297,16 @@ gates from the quad queue and is the one macro input near its limit
 (section 9.3).
 
 The project's clock measurement (``make measure-clock``) holds each macro
-clock pin to a window about the designed lead at each corner, 22 to 60 ps
-ahead of the registers' mean at SS and 5 to 37 ps ahead at FF. The lead
+clock pin to a window about the designed lead at each corner, 19 to 61 ps
+ahead of the registers' mean at SS and 3 to 38 ps ahead at FF. The lead
 that the three buffer levels give depends on the tree: 42 to 54 ps at SS and
-20 to 31 ps at FF on the tree of run r13, 28 to 47 ps and 11 to 26 ps on the
+20 to 31 ps at FF on the tree of run r13, 26 to 47 ps and 9 to 26 ps on the
 tree of release 1.2 (run r15), over the clock tree and final databases. Each
-window spans those leads with 6 ps of room at either end, for the later
-stages, which moved no lead by more than 2.5 ps. A macro that loses its
+window spans those leads with 6 ps of room at either end. The lead itself
+is not set to a figure, only to a level of the tree. A macro that loses its
 lead fails at FF, as ``make fault-clock-lead`` shows on a copy of the clock
-tree database whose macros are clocked from the register leaves (4 to 10 ps
-behind the mean at FF).
+tree database whose macros are clocked from the register leaves (4 to
+13 ps behind the mean at FF).
 
 The sign-off modes are listed below.
 

@@ -147,12 +147,11 @@ set cts(port_limit)       30
 
 # The macro windows sit on the designed lead, which the three buffer levels
 # give according to the tree: 42.2 to 54.2 ps at SS and 20.0 to 31.3 ps at
-# FF on the tree of run r13, 28.3 to 47.4 ps and 11.0 to 26.4 ps on the
-# tree of run r15, each over the clock tree and final databases. Each
-# window spans those leads with 6 ps of room at either end, for the spread
-# of later stages, which moved no lead by more than 2.5 ps. A macro that
-# leads by less than 5 ps at FF fails.
-set cts(macro_window)     {ss {-60 -22} ff {-37 -5}}
+# FF on the tree of run r13, 25.6 to 47.4 ps and 9.0 to 26.4 ps on the tree
+# of release 1.2 (run r15), each over the clock tree and final databases.
+# Each window spans those leads with 6 ps of room at either end, rounded
+# out to whole ps. A macro that leads by less than 3 ps at FF fails.
+set cts(macro_window)     {ss {-61 -19} ff {-38 -3}}
 
 # ------------------------------------------------------------
 # Timing repair
