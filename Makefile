@@ -297,7 +297,7 @@ $(RECOVER_DB): $(RECOVER_DEF) ;
 ECO              := $(BUILD)/eco
 ECO_STAMP        := $(ECO)/inputs.sha
 ECO_DB           := $(ECO)/$(TOP).odb
-ECO_SCRIPTS      := flow/settings.tcl flow/setup.tcl flow/checks.tcl flow/capacity.tcl flow/eco.tcl
+ECO_SCRIPTS      := flow/settings.tcl flow/setup.tcl flow/checks.tcl flow/capacity.tcl flow/eco.tcl flow/vt_recovery.tcl
 ECO_SIGNOFF      ?= $(SIGNOFF_OUT)/$(TOP)
 
 $(ECO_STAMP): $(RECOVER_DEF) FORCE
@@ -314,6 +314,12 @@ $(FINAL_DEF): $(ECO_STAMP)
 	    $(call run_layout,flow/eco.tcl,$(ECO)/eco.log) || $(call show_log,$(ECO)/eco.log)
 	@grep -h "^check_\|^eco:" $(ECO)/eco.log
 	@cat $(ECO)/setup_worst.txt $(ECO)/setup_tns.txt $(ECO)/hold_worst.txt $(ECO)/area.txt
+	@GUARD_ONLY=1 STAGE_DIR=$(abspath $(ECO))/guard STAGE_INPUT_DB=$(abspath $(ECO_DB)) \
+	    $(call run_layout,flow/vt_recovery.tcl,$(ECO)/guard.log) || $(call show_log,$(ECO)/guard.log)
+	@grep -h "^vt_recovery: [0-9]* cells took" $(ECO)/guard.log
+	@if ! grep -q "^vt_recovery: 0 cells took" $(ECO)/guard.log; then \
+	    cp $(ECO)/guard/$(TOP).odb $(ECO_DB) && cp $(ECO)/guard/$(TOP).def $(FINAL_DEF) && \
+	    cp $(ECO)/guard/$(TOP).v $(FINAL_NETLIST) && echo "eco: final views from the guard's flavours"; fi
 	@STAGE_DEF=$(abspath $(FINAL_DEF)) SLICE_DIR=$(abspath $(PLACE)) \
 	    $(call run_layout,scripts/measure_slices.tcl,$(ECO)/measure_slices.log) || $(call show_log,$(ECO)/measure_slices.log)
 	@grep "^measure_slices:" $(ECO)/measure_slices.log

@@ -338,14 +338,14 @@ report_worst_slack -min -digits 1 > $build/hold_worst.txt
 report_tns -min -digits 1 > $build/hold_tns.txt
 report_design_area > $build/area.txt
 
-# The ECO may not spend the recovery's guard or the hold margin, since its
-# new routes also move neighbouring wires.
+# The ECO's new routes also move neighbouring wires. It may not take hold
+# under the margin, and setup that falls under the recovery's guard is
+# brought back to it by faster flavours in a session of its own, which
+# writes its views after extraction without losing the router's patches.
 set setup_after [worst_slack -max -corner ss]
 set hold_after [worst_slack -min -corner ff]
-set setup_floor [expr {min($vt(setup_guard), $setup_before)}]
 set hold_floor [expr {min($repair(hold_margin), $hold_before)}]
 puts [format "eco: setup at SS %.1f to %.1f ps, hold at FF %.1f to %.1f ps" $setup_before $setup_after $hold_before $hold_after]
-if {$setup_after < $setup_floor - 0.05 || $hold_after < $hold_floor - 0.05} {
-    error [format "eco: the ECO took setup at SS to %.1f ps against %.1f ps or hold at FF to %.1f ps against %.1f ps" \
-        $setup_after $setup_floor $hold_after $hold_floor]
+if {$hold_after < $hold_floor - 0.05} {
+    error [format "eco: the ECO took hold at FF to %.1f ps against %.1f ps" $hold_after $hold_floor]
 }

@@ -8,6 +8,8 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 
 # The fault check raises the guard above any slack through VT_SETUP_GUARD.
+# GUARD_ONLY=1 only brings the database back to the guard, after the ECO.
+set guard_only [expr {[info exists ::env(GUARD_ONLY)] && $::env(GUARD_ONLY) eq "1"}]
 set guard $vt(setup_guard)
 if {[info exists ::env(VT_SETUP_GUARD)] && $::env(VT_SETUP_GUARD) ne ""} {
     set guard $::env(VT_SETUP_GUARD)
@@ -397,32 +399,34 @@ proc recovery_pass {cells from to} {
 # setup stay, because those swaps took setup slack from nearly all of them.
 # A retry of all 15,605 of them swapped 108, in five minutes.
 set passes {}
-foreach {from to} {SL L L R L R} {
-    set pass [expr {[llength $passes] + 1}]
-    set label "pass $pass, [dict get $flavour_names $from] to [dict get $flavour_names $to]"
-    set start [clock seconds]
-    set cells [candidates $from]
-    if {$pass == 3} {
-        set retried {}
-        foreach cell $cells {
-            if {[dict exists $kept $cell] && [dict get $kept $cell] ne "setup"} {
-                lappend retried $cell
+if {!$guard_only} {
+    foreach {from to} {SL L L R L R} {
+        set pass [expr {[llength $passes] + 1}]
+        set label "pass $pass, [dict get $flavour_names $from] to [dict get $flavour_names $to]"
+        set start [clock seconds]
+        set cells [candidates $from]
+        if {$pass == 3} {
+            set retried {}
+            foreach cell $cells {
+                if {[dict exists $kept $cell] && [dict get $kept $cell] ne "setup"} {
+                    lappend retried $cell
+                }
+            }
+            set cells $retried
+        }
+        set swapped [recovery_pass $cells $from $to]
+        set reasons {}
+        foreach kind {setup hold slew capacitance} {
+            set count [llength [lsearch -all -exact [dict values $kept] $kind]]
+            if {$count} {
+                lappend reasons "$count on $kind"
             }
         }
-        set cells $retried
+        set reasons [expr {[llength $reasons] ? [join $reasons ", "] : "none"}]
+        lappend passes [list $label [llength $cells] $swapped $checks $reasons]
+        puts [format "vt_recovery: %s, %d of %d candidates swapped, %d checks, %d s, kept %s, %d untimed cells left" \
+            $label $swapped [llength $cells] $checks [expr {[clock seconds] - $start}] $reasons $untimed]
     }
-    set swapped [recovery_pass $cells $from $to]
-    set reasons {}
-    foreach kind {setup hold slew capacitance} {
-        set count [llength [lsearch -all -exact [dict values $kept] $kind]]
-        if {$count} {
-            lappend reasons "$count on $kind"
-        }
-    }
-    set reasons [expr {[llength $reasons] ? [join $reasons ", "] : "none"}]
-    lappend passes [list $label [llength $cells] $swapped $checks $reasons]
-    puts [format "vt_recovery: %s, %d of %d candidates swapped, %d checks, %d s, kept %s, %d untimed cells left" \
-        $label $swapped [llength $cells] $checks [expr {[clock seconds] - $start}] $reasons $untimed]
 }
 
 # ------------------------------------------------------------
