@@ -300,11 +300,14 @@ release runs, and release 1.2 closes them.
        does ``tri_valid`` with 34.3 ps. Without the buffers both keep over
        27 ps of hold.
      - medium
-     - Closed in release 1.2: the buffers came from the layout tool's
-       padding of ends that meet the hold margin narrowly, at the
-       global-route stage, before the ports had their buffers. Hold repair
+     - Closed in release 1.2: at the global-route stage of r13, before the
+       ports had their buffers, hold repair inserted 363 buffers, padding
+       ends that met the margin narrowly, and the hold pass within setup
+       repair one more; the two at the pins were among them. Hold repair
        now mends only ends under the margin, the port buffers go in before
-       the repairs, and the port nets are kept from them (section 9.12).
+       the repairs, the pin nets are kept from them, and the ECO takes out
+       a hold cell on an input's buffer tree that the routed wires no
+       longer need (sections 9.4 and 9.12).
      - ``make port-cells`` (a hold cell on a port net that could go fails),
        run r16
    * - R24
@@ -358,3 +361,120 @@ release runs, and release 1.2 closes them.
        (section 7).
      - The link report of the clock tree stage, ``make cell-kinds`` and
        ``make scan-shift`` on the final netlist, run r16
+
+5. Review of the changes of release 1.2
+=======================================
+
+The changes of release 1.2 (sections 5, 7, 9.4, 9.12 and 9.13 of the block
+specification) were reviewed against the requirements and the specification
+by a reviewer without part in them, on the layout of trial 8 of run r15 and
+before the recording run r16. Findings R29 to R38 are the review's. Trial 8
+carried two flow changes that were taken back afterwards (electrical repair
+ahead of the delay cells, and global routing without timing-driven critical
+nets), and findings that rest on them say so.
+
+.. list-table:: Findings of the review of release 1.2
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R29
+     - Hold cells on port nets again on trial 8: a BUFx4 behind the
+       ``quad_ready`` port buffer that could go, and two on ``scan_in[3]``.
+       They came from the hold pass within setup repair at the
+       global-route stage, which the hold option does not reach, on nets
+       behind the port buffers, which are not kept from the repairs.
+     - medium
+     - The ECO takes out, one for each input, a hold cell on the input's
+       buffer tree when the worst hold slack through it less its delay
+       still reaches the margin on the routed wires, and routes the net
+       again; ``make port-cells`` fails on any such cell left. The cause of
+       R23 is stated with both sources. Keeping the nets behind the port
+       buffers from the repairs was not taken, because it changes every
+       repair and the trials showed how that moves the route.
+     - ``make port-cells`` on the final database, run r16
+   * - R30
+     - ``scan_in[3]`` read 8.4 ps of setup with one delay cell at the pin,
+       because the restitch begins chain 3 at a flop 102.9 um from its
+       ``scan_in`` pin and the weak delay cell drove that whole wire. The
+       cell came out, and hold repair put cells there that the routed
+       layout does not need.
+     - medium
+     - The ECO takes out the cell that the routed wires leave unneeded
+       (R29). A restitch that also keeps each chain's first flop near its
+       ``scan_in`` pin is open: a trial that placed the delay cells by their
+       loads instead overflowed the global route (run r15, trial 9).
+     - ``make port-cells``, run r16; open for the restitch
+   * - R31
+     - The committed macro windows (-60 to -36 ps at SS, -38 to -14 ps at
+       FF) failed on the trial's tree, whose macros lead by 25.6 ps at SS
+       and 9.0 ps at FF at the clock tree stage, and the widened windows
+       were derived from the final database alone.
+     - medium
+     - The windows span the leads of both trees at both stages with 6 ps of
+       room (-61 to -19 ps at SS, -38 to -3 ps at FF). The lead is set by
+       a level of the tree, not to a figure, which stays open.
+     - ``make measure-clock``, ``make fault-clock-lead``, run r16
+   * - R32
+     - The hold slack of a scan link fell 8.05 ps from the global route to
+       the routed database on trial 8, more than the 7 ps margin.
+     - medium
+     - Trial 8's global route without timing-driven critical nets was
+       taken back; with it, trials 6 and 10 fell 6.7 ps at most. The
+       margin stays at 7 ps, and ``make hold-drift`` holds it.
+     - ``make hold-drift``, run r16
+   * - R33
+     - ``fault-setup-gap`` raised every slack by 50 ps, which left no
+       endpoint under the 30 ps window, so the script stopped before its
+       failure line. Neither new fault was in ``check-faults``.
+     - medium
+     - The fault reads a window of 80 ps, and ``fault-port-cells`` is in
+       ``check-faults``. ``fault-setup-gap`` needs a sign-off run and runs
+       after one.
+     - Both faults, run r16
+   * - R34
+     - The specification said the 5 ps cover holds the views' fall, which
+       was 5.2 ps at the inputs on trial 8.
+     - low
+     - The specification now states that the cover is for the sign-off's
+       fall near the guard, and that the port paths, which keep their
+       flavours, stay far above it.
+     - Section 9.13
+   * - R35
+     - The documents closed R21 to R28 on a run not yet made, gave 1,571
+       cells on the port paths against 1,204 on the trial, and held
+       placeholders.
+     - medium
+     - Every figure now names its run, r16 for the release.
+     - Sections 9.3, 9.4, 9.10 to 9.13, run r16
+   * - R36
+     - The ECO after the recovery routes nets again and checked neither the
+       guard nor the hold margin; trial 3 ended at +8.3 ps.
+     - low
+     - The ECO stops when it takes hold under the margin, and a session of
+       its own then brings setup back to the guard with faster flavours,
+       or stops.
+     - The ECO stage, run r16
+   * - R37
+     - The recovery took its hold floor after raising flavours for the
+       guard, so a hold fall in that step would lower the floor.
+     - low
+     - The floor comes from the routed slacks before the raise, and the
+       stage stops when the raise takes hold under it.
+     - The recovery stage, run r16
+   * - R38
+     - ``make port-cells`` judges each cell alone and skipped untimed cells
+       silently, the delay table gave the slacks of a cell that came out
+       beside a count of 0, and the spare table put out-of-range clusters
+       in the end regions.
+     - low
+     - The report lists untimed cells, the delay table names its columns
+       as those of the last round, and the spare table stops on a cluster
+       in no region. Judging cells one at a time stays, since the ECO
+       takes out one cell an input.
+     - The scripts, run r16
+
