@@ -500,7 +500,7 @@ fault-port-cells: $(FINAL_DEF)
 # guard exceeds the cover that the guard keeps for it.
 SETUP_GAP   := $(ROUTE)/setup_gap
 SETUP_COVER ?= $(shell awk '$$2 == "vt(setup_cover)" {print $$3}' flow/settings.tcl)
-SIGNOFF_SLACKS := $(SIGNOFF_OUT)/$(TOP)/timing/func/SS/sta.tsv
+SIGNOFF_SLACKS  = $(SIGNOFF_OUT)/$(TOP)/timing/func/SS/sta.tsv
 
 setup-gap: $(FINAL_DEF)
 	@python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["inputs"].get(sys.argv[2]) != sys.argv[3])' \
