@@ -2,15 +2,15 @@ name,figure,value
 milos_rast,bench_cycles,3091
 milos_rast,bench_first_quad_latency,16
 milos_rast,bench_quad_rate_pct,100
-milos_rast,cell_area_um2,10096.1
+milos_rast,cell_area_um2,10021.2
 milos_rast,core_area_um2,18270.5
 milos_rast,die_area_um2,18895.7
 milos_rast,excepted_endpoints,0
 milos_rast,exceptions,2
-milos_rast,hold_slack_ns,0.0089
+milos_rast,hold_slack_ns,0.005821
 milos_rast,period_ns,0.8888
-milos_rast,power_mw,70.3605
-milos_rast,setup_slack_ns,0.003391
-milos_rast,synth_cells,59352
+milos_rast,power_mw,70.3154
+milos_rast,setup_slack_ns,0.017808
+milos_rast,synth_cells,59586
 milos_rast,timed_endpoints,43010
-milos_rast,wire_length_um,498253
+milos_rast,wire_length_um,493015
