@@ -498,3 +498,71 @@ final DEF against the sites that the script recorded. Every scripted register
 must lie within 2 um of its site, and each sample's 24 depth bits within its
 slice. In run r13 all 2,400 registers lie on their sites (worst distance
 0.000 um), and all 48 depth words of 24 bits lie in their slices.
+
+8. Spare cells
+==============
+
+The layout holds spare cells for a later change in metal alone. They stand
+in 62 clusters of nine cells and a tie cell, spread over every floorplan
+region and the six depth channels (Milos-RAST block specification, section
+8.7). Every spare input is tied low by its cluster's tie cell, and the
+spare gates are RVT and kept from the repairs. The spare flop is a scan
+flop (``SDFHx1``) on the root clock, with its scan enable on ``scan_en``,
+and it stands in a scan chain, so a change that uses it needs no clock or
+scan wiring. A change that takes a spare cell must cut the tie from the
+inputs it uses, and a change on the flop must also keep its chain whole.
+
+The kinds and counts below, and the places of the clusters, come from the
+final DEF of run r16 (``make spare-table``, which prints these tables).
+
+.. list-table:: Spare cells by kind
+   :header-rows: 1
+
+   * - Cell
+     - Count
+   * - ``BUFx2``
+     - 124
+   * - ``INVx2``
+     - 124
+   * - ``NAND2x1``
+     - 124
+   * - ``NOR2x1``
+     - 124
+   * - ``SDFHx1``
+     - 62
+   * - ``TIELOx1``
+     - 62
+   * - Total
+     - 620 in 62 clusters
+
+.. list-table:: Spare clusters by region, each at the mean lower-left corner of its cells (um)
+   :header-rows: 1
+
+   * - Region
+     - Clusters
+     - Cluster (x, y)
+   * - input
+     - 5
+     - 06 (3.4, 10.4), 07 (3.5, 29.6), 08 (3.5, 48.7), 09 (3.6, 67.7), 10 (3.2, 86.6)
+   * - scanner
+     - 10
+     - 11 (16.6, 10.4), 12 (16.2, 29.3), 13 (16.0, 48.5), 14 (16.3, 67.6), 15 (16.5, 86.7), 16 (37.6, 10.8), 17 (37.6, 29.6), 18 (36.5, 47.8), 19 (37.5, 67.6), 20 (37.6, 86.8)
+   * - coverage
+     - 15
+     - 21 (58.3, 10.8), 22 (58.1, 29.6), 23 (58.2, 48.7), 24 (58.0, 67.7), 25 (58.3, 86.6), 26 (77.5, 10.8), 27 (77.8, 29.6), 28 (77.9, 48.4), 29 (77.8, 67.7), 30 (77.6, 86.6), 31 (97.5, 10.7), 32 (97.5, 29.5), 33 (97.7, 48.7), 34 (97.7, 67.8), 35 (97.5, 86.8)
+   * - queue
+     - 5
+     - 36 (114.1, 10.7), 37 (114.1, 29.6), 38 (114.1, 48.4), 39 (114.2, 67.6), 40 (114.1, 86.4)
+   * - depth
+     - 22
+     - 00 (125.9, 24.7), 01 (148.1, 24.6), 02 (170.7, 24.5), 03 (125.8, 72.1), 04 (149.3, 72.0), 05 (170.7, 72.1), 41 (129.2, 7.7), 42 (129.3, 41.8), 43 (129.4, 55.2), 44 (130.0, 89.3), 45 (146.1, 7.9), 46 (146.6, 41.8), 47 (145.8, 55.3), 48 (146.1, 89.4), 49 (162.9, 7.9), 50 (163.2, 41.8), 51 (162.9, 55.4), 52 (163.0, 89.2), 53 (179.6, 7.7), 54 (179.8, 41.6), 55 (179.7, 55.4), 56 (179.8, 89.2)
+   * - output
+     - 5
+     - 57 (190.6, 10.5), 58 (190.6, 29.5), 59 (190.5, 48.9), 60 (190.8, 67.6), 61 (190.6, 86.3)
+
+A change on a path near its setup limit spends the reserve that the
+threshold-voltage recovery keeps, 10 ps on every path in the layout tool's
+timing over the cover for the sign-off (block specification, section
+9.13). Paths from and to the ports keep more, since the recovery leaves
+their cells as they are.
+

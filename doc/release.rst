@@ -2,7 +2,7 @@
 Milos-RAST releases
 ==========================
 
-1. Release 1.1
+2. Release 1.1
 ==============
 
 Release 1.1 of the Milos-RAST fine rasterizer is commit 22d8068. It has the
@@ -13,7 +13,7 @@ block from the RTL to GDS, runs the whole sign-off with the release bars,
 the project's own checks and the hand-off views. Its sign-off is run r14,
 which compares the figures with the record of run r13.
 
-1.1 Changes
+2.1 Changes
 -----------
 
 The changes below are in the layout flow and its checks alone. The
@@ -46,7 +46,7 @@ testbench and the reference model are those of release 1.0, unchanged.
        readable
      - reports
 
-1.2 Sign-off
+2.2 Sign-off
 ------------
 
 The runs below signed the release off.
@@ -129,10 +129,10 @@ The three goals of the release are met: 3,337 fewer placed cells than
 71.5 mW), and 12 hold cells on scan links (at most 236). Every target of
 release 1.0 is still met.
 
-1.3 Not run and limits
+2.3 Not run and limits
 ----------------------
 
-The limits of section 2.3 hold for release 1.1 as well. In addition:
+The limits of section 3.3 hold for release 1.1 as well. In addition:
 
 .. list-table:: Limits of release 1.1
    :header-rows: 1
@@ -158,7 +158,7 @@ The limits of section 2.3 hold for release 1.1 as well. In addition:
        workload's power at TT, so most of the 1.1 mW saved comes from fewer
        and slower cells switching.
 
-1.4 Open items
+2.4 Open items
 --------------
 
 No item of the sign-off is open. ``signoff/pending`` and ``tb/pending`` do
@@ -172,10 +172,10 @@ R26 to R28 in the macro derates, the clock measurement's window and the
 length of the scan links. The documents were corrected where they were
 wrong, and the fixes of the flow are planned for the next release.
 
-2. Release 1.0
+3. Release 1.0
 ==============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.0 of the Milos-RAST fine rasterizer is commit 4c9ed5b. From
@@ -211,7 +211,7 @@ The release holds the items below.
        design review (R1 to R20), protocol model check, testbench notes,
        run records r00 to r11
 
-2.2 Sign-off of release 1.0
+3.2 Sign-off of release 1.0
 ---------------------------
 
 The runs below signed the release off.
@@ -252,7 +252,7 @@ registers, port registers and macro clock pins, the floorplan and scan
 targets, the strict latency run with the queue-credit checker, the Vt mix,
 the cell count by kind, and the read-back of the views.
 
-2.3 Not run and estimates
+3.3 Not run and estimates
 -------------------------
 
 The figures below rest on estimates or on checks that do not cover
@@ -294,7 +294,7 @@ everything.
        the other corner each figure is off by the change of insertion
        delay.
 
-2.4 Open items of release 1.0
+3.4 Open items of release 1.0
 -----------------------------
 
 No item is open. ``signoff/pending`` does not exist, and the release bars

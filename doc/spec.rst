@@ -829,8 +829,8 @@ of picoseconds of setup. The read enable comes through about eleven gates
 from the quad queue and is the one macro input near its limit: the check
 derate takes 5 ps from it, from 11.1 to 6.1 ps in the layout tool's timing
 of the routed layout of run r13 (19.4 ps in that run's sign-off). The flow
-now repairs against the derated check, and in run r15 the read enable keeps
-TBD ps at SS in the sign-off.
+now repairs against the derated check, and in run r16 the read enable keeps
+27.1 ps at SS in the sign-off.
 
 9.4 Port budgets
 ----------------
@@ -901,6 +901,15 @@ margin. The inputs and outputs without delay cells get a port buffer
 (BUFx2) in the same stage, before the repairs, so that hold repair sees
 their delay. The port nets and these cells are then kept from the repairs.
 
+In run r16, 199 inputs stood under the margin before any cell. One round
+settled them all: 196 reached the margin with one cell, and three kept
+none, because the cell took their setup under the reserve (``quad_ready``
+and ``tri_valid``, whose paths were still to be repaired for setup, and
+``scan_in[3]``, whose first scan link runs 103 um from its pin and was not
+yet buffered). Hold repair gave ``scan_in[3]`` a hold cell, which the routed
+wires made unneeded, so the ECO takes it out (10.8 ps of hold left at FF)
+and routes its net again.
+
 ``make port-cells`` checks the final database. It walks each port's buffer
 tree and fails when a delay or hold cell there could go, which is when the
 worst hold slack at FF through the cell, less the cell's own delay, still
@@ -912,7 +921,7 @@ reaches the margin, or when an input with delay cells keeps less than
 
    * - Figure
      - Run r13 (release 1.1)
-     - Trial run r15
+     - Run r16 (release 1.2)
    * - Inputs with delay cells
      - 196
      - 196
@@ -924,11 +933,11 @@ reaches the margin, or when an input with delay cells keeps less than
      - 0
    * - Hold cells on the port nets
      - 4 (``quad_ready``, ``tri_valid``, two on ``scan_in[0]``)
-     - 0
+     - 0 (the one at ``scan_in[3]`` taken out by the ECO)
    * - ``tri_data`` inputs under 100 ps of setup at SS in the sign-off,
        by the path ends that start at them
      - 4 (36.9 ps least, ``tri_data[190]``)
-     - TBD
+     - 0 (246.2 ps least, ``tri_data[85]``)
 
 9.5 Pins against edges
 ----------------------
@@ -1182,49 +1191,50 @@ with the pair's write path, about 1,600, so the synthesized netlist holds
 59,358 cells (section 2.1). This is above the requirements' estimate of about
 48,000 and well inside the ceiling of 96,000.
 
-The layout adds cells at every stage. The final netlists of runs r10
-(release 1.0) and r13 (release 1.1) hold the cells below, sorted by the step
-that made them (``make cell-kinds``). Taps, fill and the macros are left out.
+The layout adds cells at every stage. The final netlists of runs r13
+(release 1.1) and r16 (release 1.2) hold the cells below, sorted by the step
+that made them (``make cell-kinds``). Taps, fill and the macros are left
+out. The macro check derate of section 5 changed the synthesized netlist
+of release 1.2 (59,584 cells, ties aside, against 59,350).
 
 .. list-table:: Placed cells by kind
    :header-rows: 1
 
    * - Kind
-     - r10
      - r13
+     - r16
      - Made by
    * - Logic from synthesis
-     - 56,145
      - 56,078
-     - synthesis, of its 59,350 cells (ties aside) the rest removed or
-       replaced by repair
+     - 56,655
+     - synthesis, the rest of its cells removed or replaced by repair
    * - Electrical repair at placement
-     - 5,740
      - 5,484
+     - 5,236
      - buffers of timing-driven global placement and of ``repair_design``
    * - Clock tree
      - 547
-     - 547
+     - 548
      - clock tree buffers, the macros' own included
    * - Setup repair, restructured gates
-     - 3,104
      - 3,155
+     - 2,406
      - gates that setup repair put in place of synthesized ones
    * - Setup and slew repair, buffers
-     - 2,106
      - 2,417
+     - 2,610
      - buffers of repair after the clock tree and on global routes
    * - Hold cells
-     - 4,180
      - 420
+     - 192
      - hold repair at FF
    * - Input delay cells
-     - \-
      - 387
+     - 196
      - hold delay at the input pins (section 9.4)
    * - Port buffers
-     - 76
      - 73
+     - 77
      - one buffer at each port that switches and has no delay cell
    * - Tie cells
      - 405
@@ -1239,19 +1249,23 @@ that made them (``make cell-kinds``). Taps, fill and the macros are left out.
      - 62
      - section 8.7
    * - Total
-     - 72,923
      - 69,586
+     - 68,945
      -
 
-In r10, 2,364 of the 4,180 hold cells sat on scan links. A scan link is a
-flop's QN wired straight to the next flop's SI, so its data path is a few
-picoseconds long, and it must still cover the hold uncertainty, the repair
-margin and the skew between the two flops' clock arrivals at FF, with the
-derates on the clock paths below their divergence. The chains were stitched
-before the clock tree existed, and 2,117 of the 5,128 links that crossed
-from one leaf to another took a hold cell. With the chains stitched again
-along the tree (section 7) 12 hold cells stand on scan links in r13, and
-408 on functional paths, sorted in section 9.12.
+In r10 (release 1.0), 2,364 of its 4,180 hold cells sat on scan links. A
+scan link is a flop's QN wired straight to the next flop's SI, so its data
+path is a few picoseconds long, and it must still cover the hold
+uncertainty, the repair margin and the skew between the two flops' clock
+arrivals at FF, with the derates on the clock paths below their divergence.
+The chains were stitched before the clock tree existed, and 2,117 of the
+5,128 links that crossed from one leaf to another took a hold cell. With the
+chains stitched again along the tree (section 7) 12 hold cells stood on
+scan links in r13, and with the chains kept to their regions 15 stand in
+r16, on 448 links between leaves. Functional paths hold 177 hold cells in
+r16 against 408 in r13, sorted in section 9.12. Most of the difference is
+the layout tool's padding of ends that met the margin narrowly, which the
+hold repair of release 1.2 leaves out.
 
 The threshold flavours of the cells, their leakage, and the area, wire,
 power and slack of the two runs are given below from their sign-off. The
@@ -1406,7 +1420,7 @@ cells at the inputs and the macros keep their flavour, and so does every
 cell on a port path: the cells in the fan-out of ``tri_valid``,
 ``tri_data``, ``quad_ready`` and ``rst_n`` up to their registers, and in the
 fan-in of ``tri_ready``, ``quad_valid`` and ``quad_data`` back to theirs,
-TBD cells in run r16. Their slack belongs to the budgets that the parent
+1,203 cells in run r16. Their slack belongs to the budgets that the parent
 plans with, and flat timing of the hand-off views reads the input paths
 lower than the layout tool does, by 4.2 ps at SS in run r13 and 5.2 ps in
 a trial of run r15, more than the sign-off reads any other path. The candidates are taken largest setup slack first, in batches
@@ -1469,34 +1483,43 @@ only while the layout tool reads it under 30 ps). The goal of the guard is
 a worst ``func`` setup slack at SS of 10 ps or more in the sign-off, with
 every port group at 5 ps or more in flat timing of the views.
 
-.. list-table:: Threshold-voltage recovery in run r13
+.. list-table:: Threshold-voltage recovery in runs r13 and r16
    :header-rows: 1
 
-   * - Pass
-     - Candidates
-     - Swapped
-     - Kept on setup
-     - Kept on slew
-   * - SLVT to LVT
-     - 18,282
-     - 14,642
-     - 3,639
-     - 1
-   * - LVT to RVT
-     - 30,921
-     - 15,683
-     - 15,231
-     - 7
-   * - LVT to RVT, cells kept on slew
-     - 7
-     - 0
+   * - Step
+     - r13: swapped of candidates
+     - r16: swapped of candidates
+     - r16: kept on setup
+     - r16: kept on slew
+   * - Faster flavours for the guard
      - \-
-     - 7
+     - 8 cells, 13.1 to 15.4 ps
+     - \-
+     - \-
+   * - SLVT to LVT
+     - 14,642 of 18,282
+     - 10,445 of 15,526
+     - 5,081
+     - 0
+   * - LVT to RVT
+     - 15,683 of 30,921
+     - 12,519 of 28,111
+     - 15,587
+     - 5
+   * - LVT to RVT, cells kept on slew
+     - 0 of 7
+     - 0 of 5
+     - \-
+     - 5
 
-The stage takes setup slack at SS from +18.9 ps to +5.0 ps in the layout
-tool, leaves hold at FF at +9.0 ps, and takes the standard cells' leakage
-at SS from 1.108 mW to 0.441 mW. The slew ECO that follows finds no pin over
-its limit.
+In r16 the stage takes the standard cells' leakage at SS from 0.970 mW to
+0.517 mW in the layout tool (0.441 mW in r13, with the 5 ps guard and the
+port paths swapped too), and SLVT from 22.6% to 7.4% of the cells. Hold at
+FF stays at +7.5 ps. The ECO then takes out the hold cell at ``scan_in[3]``
+(section 9.4) and routes its net again, which moves neighbouring wires and
+takes setup from 15.0 to 13.7 ps. A session of its own brings it back to
+15.0 ps with 3 faster cells, as the recovery's first step does, and writes
+the final views.
 
 10. Protocol model check
 ========================

@@ -218,6 +218,78 @@ figure of a stage that the run did not reach.
      - 0
      - 0
      - 10,096 (sign-off count)
+   * - r15_setup_reserve, trial 1
+     - 6dc23bc
+     - ECO, partial sign-off (timing, power, drop)
+     - +18.2 (sign-off)
+     - 0.0
+     - +8.3 (FF, sign-off)
+     - 0
+     - 0
+     - 11,673 (layout tool, macros in)
+   * - r15_setup_reserve, trial 2
+     - 6dc23bc
+     - global route, stopped
+     - \-
+     - \-
+     - \-
+     - 1
+     - \-
+     - \-
+   * - r15_setup_reserve, trial 3
+     - 6dc23bc
+     - ECO, under the guard
+     - +8.3
+     - 0.0
+     - +7.2 (FF)
+     - 0
+     - 0
+     - 11,566 (layout tool, macros in)
+   * - r15_setup_reserve, trials 4 and 5
+     - 6dc23bc
+     - detailed route, recovery stopped
+     - +13.1, +11.8
+     - 0.0
+     - +7.6, +6.8 (FF)
+     - 0
+     - 0
+     - 11,518, 11,525 (layout tool, macros in)
+   * - r15_setup_reserve, trial 6
+     - 6dc23bc
+     - ECO, partial sign-off (timing, power, drop)
+     - +17.8 (sign-off)
+     - 0.0
+     - +5.8 (FF, sign-off)
+     - 0
+     - 0
+     - 11,518 (layout tool, macros in)
+   * - r15_setup_reserve, trials 7 and 9
+     - 6dc23bc
+     - global route, stopped
+     - \-
+     - \-
+     - \-
+     - 2, 2
+     - \-
+     - \-
+   * - r15_setup_reserve, trial 8 (reviewed)
+     - 6dc23bc
+     - ECO, partial sign-off (timing, power, drop)
+     - +17.2 (sign-off)
+     - 0.0
+     - +6.9 (FF, sign-off)
+     - 0
+     - 0
+     - 11,629 (layout tool, macros in)
+   * - r15_setup_reserve, trial 10
+     - 6dc23bc
+     - ECO with hold cell removal and the guard's flavours
+     - +15.0
+     - 0.0
+     - +7.5 (FF)
+     - 0
+     - 0
+     - 11,518 (layout tool, macros in)
    * - r02_back_half_timing, before
      - 80489c8
      - global placement
