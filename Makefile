@@ -490,7 +490,7 @@ port-cells: $(FINAL_DEF)
 # A hold buffer put at the quad_ready pin, whose endpoints keep tens of ps
 # of hold, must fail the report.
 fault-port-cells: $(FINAL_DEF)
-	@! $(call port_cells,$(FAULTS)/port_cells,hold_fault)
+	@! { $(call port_cells,$(FAULTS)/port_cells,hold_fault); }
 	@grep "^port_cells: FAIL quad_ready: hold_fault could go" $(FAULTS)/port_cells/port_cells.log
 
 # Setup slack at SS of the sign-off and of flat timing of the views against

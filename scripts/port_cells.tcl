@@ -20,9 +20,19 @@ set margin $::env(HOLD_MARGIN)
 set keep $::env(SETUP_KEEP)
 
 # ------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------
+
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $build/extracted.spef
+read_spef $build/extracted.spef
+
+# ------------------------------------------------------------
 # Fault
 # ------------------------------------------------------------
 
+# The cell goes in after the extraction, which refuses a net that its
+# wires no longer join, so its two nets carry no wire.
 if {[info exists ::env(FAULT_CELL)] && $::env(FAULT_CELL) ne ""} {
     set net [[$block findBTerm quad_ready] getNet]
     $net setDoNotTouch 0
@@ -42,14 +52,6 @@ if {[info exists ::env(FAULT_CELL)] && $::env(FAULT_CELL) ne ""} {
     $cell setPlacementStatus PLACED
     puts "port_cells: fault, $::env(FAULT_CELL) put at the quad_ready pin"
 }
-
-# ------------------------------------------------------------
-# Parasitics
-# ------------------------------------------------------------
-
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $build/extracted.spef
-read_spef $build/extracted.spef
 
 # ------------------------------------------------------------
 # Buffer trees of the ports
