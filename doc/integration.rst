@@ -141,8 +141,8 @@ signal over the block.
 The block is signed off for a static drop of 3% of the supply on each rail,
 measured from its M9 straps. The sign-off adds the specified 1.5 mW to each
 depth macro's own Liberty power, so the drop is computed at about 7.7 mW a
-macro, and the block gives 1.64% (11.5 mV) on VDD at the south-east macro
-and 1.32% (9.2 mV) on VSS at the north-east macro at that load (run r13). The drop of the shader
+macro, and the block gives 1.65% (11.5 mV) on VDD at the south-east macro
+and 1.31% (9.2 mV) on VSS at the north-east macro at that load (run r16). The drop of the shader
 core's grid adds to the block's own, so the top level must keep its share
 within what remains of the chip's limit.
 
@@ -356,13 +356,12 @@ The sum of 3.3 ps is rounded up to 4 ps. A missing derate or a model of the
 wrong corner moves the slacks by 19 ps or more.
 
 The worst port slacks of the models are listed below beside flat timing of
-the routed block with the block's own SDC. The figures come from
-the views of run r13. The threshold-voltage recovery spends setup slack down
-to its guard on every path that has slack to spare, the port paths too, so
-``quad_ready`` and the west inputs now keep little of it at SS. Their
-budgets hold, and the worst setup slack of the block is +3.4 ps.
+the routed block with the block's own SDC. The figures come from the views
+of run r16. The threshold-voltage recovery leaves the cells on the port
+paths as they are (block specification, section 9.13), so every port group
+keeps most of its setup slack at SS.
 
-.. list-table:: Port slacks in ``func``, model against flat timing
+.. list-table:: Port slacks in ``func``, model against flat timing (run r16)
    :header-rows: 1
 
    * - Port group
@@ -371,35 +370,35 @@ budgets hold, and the worst setup slack of the block is +3.4 ps.
      - Hold at FF, flat (ps)
      - Hold at FF, model (ps)
    * - west inputs
-     - 7.3
-     - 7.9
-     - 30.5
-     - 29.8
+     - 139.5
+     - 139.8
+     - 14.2
+     - 13.8
    * - ``tri_ready``
-     - 270.7
-     - 269.5
-     - 69.6
-     - 70.0
+     - 266.8
+     - 265.8
+     - 64.1
+     - 64.4
    * - east outputs
-     - 149.6
-     - 148.4
-     - 42.7
-     - 43.3
+     - 166.0
+     - 165.0
+     - 46.6
+     - 46.9
    * - ``quad_ready``
-     - 1.2
-     - 1.4
-     - 40.2
-     - 39.7
+     - 89.6
+     - 90.1
+     - 15.4
+     - 15.0
    * - south inputs
-     - 18.2
-     - 18.9
-     - 36.2
-     - 35.5
+     - 133.9
+     - 134.3
+     - 11.8
+     - 11.3
    * - ``scan_out[7:0]``
-     - 134.8
-     - 134.0
-     - 39.8
-     - 40.4
+     - 150.5
+     - 149.7
+     - 38.9
+     - 39.2
 
 7.4 Rebuilding the views
 ------------------------
@@ -429,14 +428,14 @@ scripts, the libraries or a tool version changes.
 ---------------------------
 
 The tree's insertion delay and skew at the registers are given below from
-the whole sign-off of run r13 and the clock measurement of ``make
+the whole sign-off of run r16 and the clock measurement of ``make
 measure-clock`` on the same views. Port skew is the distance of the 527 port
 registers from the mean arrival at all registers, against which the port
-budgets count. The six depth macros lead that mean by 45 to 54 ps at SS and
-22 to 31 ps at FF on purpose (Milos-RAST block specification, section 5).
+budgets count. The six depth macros lead that mean by 28 to 47 ps at SS and
+11 to 26 ps at FF on purpose (Milos-RAST block specification, section 5).
 They are inside the block and change no port budget.
 
-.. list-table:: Clock insertion delay and skew (run r13)
+.. list-table:: Clock insertion delay and skew (run r16)
    :header-rows: 1
 
    * - Corner
@@ -444,29 +443,32 @@ They are inside the block and change no port budget.
      - Register skew
      - Port skew
    * - SS
-     - 239.2 ps
-     - 19.4 ps
-     - 8.5 ps
+     - 233.6 ps
+     - 31.2 ps
+     - 15.9 ps
    * - TT
-     - 173.8 ps
+     - 170.7 ps
      - \-
-     - 9.7 ps
+     - 16.4 ps
    * - FF
-     - 137.2 ps
-     - 18.7 ps
-     - 12.2 ps
+     - 135.6 ps
+     - 26.8 ps
+     - 16.8 ps
 
-The sign-off gives 20.1 ps of skew over its corners and a worst clock slew
-of 29.3 ps at the registers. The chip's tree must deliver ``clk`` at the pin
-with the insertion delay above in view, because the hand-off constraints of
-section 7.2 state the budgets against the clock at the pin.
+The sign-off gives 30.0 ps of skew over its corners and a worst clock slew
+of 30.8 ps at the registers. The tree of release 1.2 is that of its own
+placement, whose synthesized netlist the macro check derate changed, and its
+skew is about 10 ps larger than that of release 1.1 (20.1 ps). The chip's
+tree must deliver ``clk`` at the pin with the insertion delay above in view,
+because the hand-off constraints of section 7.2 state the budgets against
+the clock at the pin.
 
 The power and supply current in the sign-off's workload, the bench's
 sustained run at 1.125 GHz with the activity of its simulation, are given
 below at the typical corner (0.7 V, 25 C). The macro figures rest on the
 abstract view and are estimates, and so is the total.
 
-.. list-table:: Power and supply current in the workload (run r13)
+.. list-table:: Power and supply current in the workload (run r16)
    :header-rows: 1
 
    * - Part
@@ -476,16 +478,16 @@ abstract view and are estimates, and so is the total.
      - 46.3 mW
      - 66.1 mA
    * - Standard cells
-     - 24.1 mW
-     - 34.4 mA
+     - 24.0 mW
+     - 34.3 mA
    * - of which the clock tree
      - 4.0 mW
      - 5.7 mA
    * - of which leakage
-     - 0.06 mW
-     - 0.08 mA
+     - 0.07 mW
+     - 0.10 mA
    * - Block (estimate)
-     - 70.4 mW
+     - 70.3 mW
      - 100.5 mA
 
 The datapath registers are placed in bit slices by ``flow/slices.tcl``
@@ -496,7 +498,7 @@ Slices stack in sample order from south to north, and stages run west to
 east. ``scripts/measure_slices.tcl`` (``make measure-slices``) measures the
 final DEF against the sites that the script recorded. Every scripted register
 must lie within 2 um of its site, and each sample's 24 depth bits within its
-slice. In run r13 all 2,400 registers lie on their sites (worst distance
+slice. In run r16 all 2,400 registers lie on their sites (worst distance
 0.000 um), and all 48 depth words of 24 bits lie in their slices.
 
 8. Spare cells

@@ -386,11 +386,13 @@ A link between flops of one leaf sees the leaf's small skew and the full
 common-path credit, and is seldom short of hold. A link to another leaf loses
 the credit below the two leaves' divergence, which at FF costs up to about
 13 ps. The clock tree stage prints the links and their length, measured
-between cell centres and from and to the pins. In the trial run r15 of 10,466
+between cell centres and from and to the pins. In run r16, of 10,466
 links 10,018 stay within a leaf, 221 go to a sibling leaf under the same
 parent buffer and 227 to another leaf, and the links total 18.18 mm (0.78 mm
 of them at the pins), with none between flops over 50 um and the longest
-41.3 um.
+41.3 um. The regions follow the chain ends and not the ``scan_in`` pins, so
+a chain's first link from its pin can be long: 103 um on chain 3, whose
+input then needs the ECO of section 9.4.
 
 8. Floorplan
 ============
@@ -1268,45 +1270,59 @@ the layout tool's padding of ends that met the margin narrowly, which the
 hold repair of release 1.2 leaves out.
 
 The threshold flavours of the cells, their leakage, and the area, wire,
-power and slack of the two runs are given below from their sign-off. The
-swap to slower flavours (section 9.13) changes no cell count.
+power, slack and scan links of the two runs are given below from their
+sign-off and the project's own checks. The power is the sign-off's, in its
+workload (the bench's sustained run at 1.125 GHz, the activity window of
+r10, since the configuration sets none), and rests on the macros' abstract
+views.
 
-.. list-table:: Flavours, leakage, area, power and slack
+.. list-table:: Flavours, leakage, area, power, slack and scan links
    :header-rows: 1
 
    * - Figure
-     - r10
      - r13
+     - r16
    * - SLVT cells
-     - 16,269 (22.3%)
      - 3,640 (5.2%)
+     - 5,125 (7.4%)
    * - LVT cells
-     - 18,534 (25.4%)
      - 16,191 (23.3%)
+     - 16,734 (24.3%)
    * - RVT cells
-     - 38,120 (52.3%)
      - 49,755 (71.5%)
-   * - Standard-cell leakage at SS, layout tool
-     - \-
-     - 1.108 mW before the swap, 0.441 mW after
+     - 47,086 (68.3%)
+   * - Standard-cell leakage at SS, layout tool, before and after the swap
+     - 1.108 mW, 0.441 mW
+     - 0.970 mW, 0.517 mW
    * - Standard-cell leakage at TT in the workload, sign-off
-     - 0.154 mW
-     - 0.057 mW (0.170 mW in r12, C0, before the swap)
+     - 0.057 mW
+     - 0.069 mW
    * - Power in the workload, sign-off (estimate)
-     - 71.5 mW
-     - 70.4 mW (71.1 mW in r12, C0, before the swap)
+     - 70.4 mW
+     - 70.3 mW
    * - Cell area, sign-off
-     - 10,354.7 um2
      - 10,096.1 um2
+     - 10,021.2 um2
    * - Wire length, signal nets
-     - 500,930 um
      - 498,253 um
-   * - Setup slack at SS, ``func`` and ``shift``
-     - +15.9 ps, +5.52 ns
+     - 493,015 um
+   * - Setup slack at SS, ``func`` and ``shift``, sign-off
      - +3.4 ps, +5.48 ns
-   * - Hold slack at FF, ``func`` and ``shift``
-     - +8.7 ps, +8.7 ps
+     - +17.8 ps, +5.61 ns
+   * - Setup slack at SS of the port groups, flat timing of the views
+     - +1.2 ps (``quad_ready``), +7.3 ps (west inputs) the least
+     - +89.6 ps (``quad_ready``) the least
+   * - Hold slack at FF, ``func`` and ``shift``, sign-off
      - +8.9 ps, +8.9 ps
+     - +5.8 ps, +5.8 ps
+   * - Scan links at the clock tree stage, total, over 50 um between
+       flops, longest
+     - 28.35 mm, 50, 151.9 um
+     - 18.18 mm, 0, 41.3 um
+
+The hold slack is lower in r16 at a macro's write data input, whose check
+now asks 55 ps (section 5), and at scan links near the margin, since hold
+repair no longer pads ends that meet it narrowly.
 
 9.11 Hold margin
 ----------------
@@ -1322,7 +1338,7 @@ by input. The inputs that a repair left near the margin are the ones the
 margin must protect, so the check takes the worst fall of the inputs that a
 stage left under 20 ps and fails when it exceeds the margin.
 
-.. list-table:: Fall of hold slack at FF to the routed database (run r12, trial C0)
+.. list-table:: Fall of hold slack at FF to the routed database
    :header-rows: 1
 
    * - From
@@ -1331,24 +1347,42 @@ stage left under 20 ps and fails when it exceeds the margin.
      - Inputs under 30 ps
      - Worst fall
      - 0.1% of them fall more than
-   * - Repair stage
+   * - Repair stage, r12 (trial C0)
      - 731
      - 4.5 ps
      - 8,748
      - 9.0 ps
      - 4.2 ps
-   * - Global-route stage
+   * - Global-route stage, r12 (trial C0)
      - 478
      - 1.9 ps
      - 8,475
      - 4.4 ps
      - 2.9 ps
+   * - Repair stage, r16
+     - 1,093
+     - 5.8 ps
+     - 9,163
+     - 6.8 ps
+     - 4.5 ps
+   * - Global-route stage, r16
+     - 1,133
+     - 6.7 ps
+     - 9,106
+     - 7.3 ps
+     - 5.4 ps
 
-The falls do not grow as the slack shrinks. The largest come from long scan
-links, whose wire the placement estimate misjudges most, and such a link
-has tens of picoseconds of slack. The worst fall near the margin, 4.5 ps,
-leaves 2.5 ps of the 7 ps margin in hand. The release run measures the
-drift again on its own databases (section 9.10).
+The falls do not grow as the slack shrinks. The largest come from scan
+links, whose wire the estimates misjudge most, and such a link has more
+slack than the margin: in r16 the worst fall near the margin, 6.7 ps, is a
+scan link in the coverage region that went from 18.0 to 11.3 ps, and the
+least hold slack of any register input on the routed database is 7.5 ps in
+the layout tool. In r12 the worst fall left 2.5 ps of the 7 ps
+margin in hand. Release 1.2 has more inputs near the margin, because hold
+repair no longer pads ends that meet it narrowly, and its worst fall leaves
+0.3 ps in hand. The margin stays at 7 ps, but a flow change that moves the
+estimates further must raise it, and ``make hold-drift`` fails until it
+does.
 
 9.12 Hold cells by path group and cause
 ---------------------------------------
@@ -1371,34 +1405,47 @@ the tree.
    * - Path group
      - Run r10 (margin 10 ps)
      - Run r12, C0 (margin 7 ps)
+     - Run r16 (margin 7 ps)
      - Cause and what was done
    * - Macro inputs
      - 908 (238 skew, 227 derate, 407 short, 36 met at the tree)
      - 149 (20 derate, 129 met at the tree)
-     - The macros were clocked after the write registers and need 50 ps of
-       hold. They now lead the registers (section 5). What is left serves
-       paths that setup repair shortened, and the derates of the longer
-       clock paths below the divergence.
+     - 177 (6 skew, 102 derate, 55 short, 14 met at the tree)
+     - The macros need 55 ps of hold with the check derate of section 5.
+       They lead the registers (section 5), by less on the tree of r16,
+       and what is left serves the derates of the longer clock paths below
+       the divergence and the shortest write paths.
    * - Port inputs
      - 814 (10 skew, 5 derate, 798 short, 1 met at the tree)
-     - 108 (5 skew, 20 derate, 72 short, 11 met at the tree), and 387 delay
-       cells at 196 pins
-     - The minimum input delay of 0 asks for the delay, which now stands at
-       the pins (section 9.4). The cells left top up the inputs whose setup
-       slack allowed fewer delay cells than they needed.
+     - 108, and 387 delay cells at 196 pins
+     - 0, and 196 delay cells at 196 pins
+     - The minimum input delay of 0 asks for the delay, which stands at the
+       pins (section 9.4). In r16 one cell an input reaches the margin.
    * - Control
      - 84 (1 skew, 83 met at the tree)
      - 120 (met at the tree)
+     - 0
      - Short paths between control registers that setup repair sped up.
-       They stay, since keeping the repair off those paths would cost setup.
+       They met the margin, narrowly, and were padded.
    * - Coverage partial sums
      - 9 (met at the tree)
      - 31 (met at the tree)
+     - 0
      - As for control.
    * - Output ports
      - 1 (met at the tree)
      - 0
+     - 0
      -
+
+The layout tool's hold repair pads ends that meet the margin narrowly, for
+coupling and variation that the sign-off does not time, and puts such a
+buffer where one cell serves every end of a net. In r13 the global-route
+stage found one end under the margin and inserted 363 hold buffers of that
+kind, among them the buffers at the ``quad_ready`` and ``tri_valid`` pins,
+whose every end kept tens of picoseconds of hold. Release 1.2 repairs hold
+at ends under the margin only, and the margin covers the measured fall to
+the routed database (section 9.11).
 
 No hold cell serves a path from slice to slice, since each slice stage
 feeds the next through interpolation or compare logic.
@@ -1454,28 +1501,29 @@ compared by port group.
 
    * - Figure
      - Run r13 (guard 5 ps)
-     - Trial run r15 (guard 15 ps)
+     - Run r16 (guard 15 ps)
    * - Endpoints under 30 ps in the layout tool
      - 3,304
-     - TBD
+     - 2,699
    * - Largest fall of such an endpoint in the sign-off
      - 2.8 ps (``quad_ready`` to ``u_quad_out``)
-     - TBD
+     - 0.3 ps (``u_quad_queue.entry_mask_q[1][2][10]``, 21.5 to 21.3 ps)
    * - 0.1% of them fall more than
      - 0.4 ps
-     - TBD
-   * - Fall of a port group in flat timing of the views
-     - 4.2 ps (the inputs), the outputs 2.4 ps better
-     - TBD
+     - none falls (the sign-off reads 0.01 ps higher or more)
+   * - Fall of the port groups in flat timing of the views
+     - inputs 4.2 ps, outputs 2.4 ps better
+     - inputs 2.8 ps, east outputs and ``scan_out`` 1.6 ps, ``tri_ready``
+       8.0 ps better; every group +89.6 ps or more
    * - Worst setup slack, layout tool and sign-off
      - +5.0 ps, +3.4 ps
-     - TBD
+     - +15.0 ps, +17.8 ps
 
-All inputs fall by the same amount in the views, 4.2 ps in run r13, and
-the outputs rise by 2.4 ps, because the views time each corner in a
-session of its own, as the sign-off does, and the reference register of the
-port budgets is then the one nearest the mean at SS alone, not at both
-corners. The cover of 5 ps is for the sign-off's fall at the endpoints near
+All inputs fall by the same amount in the views, 4.2 ps in run r13 and
+2.8 ps in r16, and the outputs move by their own amounts, because the views
+time each corner in a session of its own, as the sign-off does, and the
+reference register of the port budgets is then the one nearest the mean at
+SS alone, not at both corners. The cover of 5 ps is for the sign-off's fall at the endpoints near
 the guard, and ``make setup-gap`` fails when such a fall exceeds it. The
 port paths keep their flavours, so their slack stays far above the guard
 and the views' fall there does not reach the cover (a port group counts
