@@ -290,6 +290,15 @@ figure of a stage that the run did not reach.
      - 0
      - 0
      - 11,518 (layout tool, macros in)
+   * - r16_record_signoff, make signoff with --record at 47125eb
+     - 6dc23bc
+     - detailed route, recovery, ECO, GDS, whole sign-off, views
+     - +17.8 (sign-off)
+     - 0.0
+     - +5.8 (FF, sign-off)
+     - 0
+     - 0
+     - 10,021 (sign-off count)
    * - r02_back_half_timing, before
      - 80489c8
      - global placement

@@ -11,35 +11,38 @@ sends 64-bit quads east. It is one flat ASAP7 block, `milos_rast`, with one
 clock at 1.125 GHz, and its depth and coverage registers are placed in bit
 slices by script.
 
-![Placement of release 1.1: depth slice registers green, coverage partial-sum registers yellow, spare cells magenta, the six depth macros outlined, lines between regions in cyan, region names above the die](runs/placement.png)
+![Placement of release 1.2: depth slice registers green, coverage partial-sum registers yellow, spare cells magenta, the six depth macros outlined, lines between regions in cyan, region names above the die](runs/placement.png)
 
-The picture shows the final placement of release 1.1 with wires hidden: the
+The picture shows the final placement of release 1.2 (run r16) with wires hidden: the
 six depth macros, the scripted registers of the depth slices (green) and of
 the coverage partial sums (yellow), the spare-cell clusters (magenta), the
 lines between floorplan regions, each labelled with its length (the die's
 height of 97.2 um), and the regions' names above the die. The routed layout
 is in [runs/layout.png](runs/layout.png).
 
-The block is **signed off**: the whole sign-off run r13 gives SIGNOFF PASS
+The block is **signed off**: the whole sign-off run r16 gives SIGNOFF PASS
 with the locked die-area goal, and the project's own checks and the
 read-back of the hand-off views pass on the same views. The RTL and the
 outline are frozen at 6dc23bc (die 194.400 x 97.200 um, core 192.240 x
-95.040 um, 53.5% starting utilization by the floorplan check). The layout
-holds 62 clusters of spare cells for metal-only changes.
+95.040 um, 53.6% starting utilization by the floorplan check of run r16). The layout
+holds 62 clusters of spare cells for metal-only changes, listed in the
+integration notes.
 
 ## Targets and results
 
-**Release 1.1** is commit 22d8068, whose `make signoff` from a clean
+**Release 1.2** is commit 1b1bb2d, whose `make signoff` from a clean
 checkout rebuilt the block, passed the sign-off with the release bars (run
-r14), the project's own checks and the view read-back. It takes back the
-area and power that release 1.0 (commit 4c9ed5b, runs r10 and r11) spent on
-hold repair and fast cells, with the same RTL, outline, targets and margins
-of uncertainty and derate. Both releases are described in
-[doc/release.rst](doc/release.rst).
+r17), the project's own checks and the view read-back. It gives the block a
+setup reserve of 10 ps over the sign-off's cover for later metal-only
+changes, keeps the port paths out of the threshold-voltage recovery and
+closes the findings of the review of release 1.1, with the same RTL,
+outline, targets and uncertainty. Release 1.1 is commit 22d8068 (runs r13
+and r14) and release 1.0 commit 4c9ed5b (runs r10 and r11). The releases
+are described in [doc/release.rst](doc/release.rst).
 
 Each figure names the commit and the run that produced it. Runs are recorded
-in [runs/README.rst](runs/README.rst). Run r13 is `make signoff` with
-`--record` in a clean clone of 38fd370, which built the layout from an
+in [runs/README.rst](runs/README.rst). Run r16 is `make signoff` with
+`--record` in a clean clone of 47125eb, which built the layout from an
 empty folder and ran the whole sign-off, the own checks and the views.
 
 Figures that rest on the depth macros' abstract, typical-only views are
@@ -48,30 +51,30 @@ power and supply current, and the static drop at the macros.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Setup, SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | 888.8 ps, slack >= 0 | +3.4 ps (func), +5.48 ns (shift) | 38fd370, r13 |
-| Hold, FF, 8 ps uncertainty | slack >= 0 | +8.9 ps (func and shift) | 38fd370, r13 |
-| Clock skew, port registers from the mean | ASAP7 5% or 30 ps | 20.1 ps skew; port skew 8.5 ps at SS, 12.2 ps at FF; 239 ps insertion at SS | 38fd370, r13 |
-| West input / east output budgets | 355 ps / 445 ps | met within the setup slack above | 38fd370, r13 |
-| First-quad latency | <= 16 cycles | 16 cycles worst, 12 with a covered sample in the first block | 38fd370, r13 (bench test=latency) |
-| Quad throughput, 8 to 24 quads per triangle | >= 95% | 100% | 38fd370, r13 (bench test=workload) |
-| Outline | 2:1, 54% starting utilization; die at most 18,895.7 um2 | 194.400 x 97.200 um die (18,895.7 um2), 53.5% by the floorplan check | 38fd370, r13 |
-| Cells (estimate 48,000, ceiling 96,000) | about 48,000 | 59,072 logic cells; 69,586 placed, of which 420 hold cells, 387 input delay cells and 620 spare cells (taps and fill excluded) | 38fd370, r13 (make cell-kinds) |
-| SLVT share | <= 28% of cells | 5.2% | 38fd370, r13 (make vt-mix) |
-| Signal layers | M1 to M7, M8 and M9 power only | signals on M2 to M7, no wire on M8 or M9 | 38fd370, r13 |
-| Static IR drop, macros at 1.5 mW | <= 3% per rail | 1.64% on VDD, 1.32% on VSS, computed at 7.7 mW a macro (estimate) | 38fd370, r13 |
-| Slew, capacitance, fanout | Liberty limits | met, worst slew 0.285 ns against 0.32 ns | 38fd370, r13 |
-| Routing, DRC, LVS | clean | 0 router violations, 0 DRC beyond a stock block, LVS pass | 38fd370, r13 |
-| Slice placement | every scripted register within 2 um, 24 depth bits in one slice | 2,400 registers, worst 0.000 um | 38fd370, r13 (make measure-slices) |
-| Coverage, mutants | 90% lines and branches; 85% and 70% caught | 100%, 100%; 30 of 30, 20 of 20 | 38fd370, r13 |
-| Power, workload at 1.125 GHz | reported | 70.4 mW, of which 46.3 mW in the six macros (estimate) | 38fd370, r13 |
-| Hand-off views | built from the final database | GDS, LEF, Liberty and SPEF at SS and FF, netlist, SDC per mode; read back, model slacks within 1.2 ps of flat timing | 38fd370, r13 (make views) |
+| Setup, SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | 888.8 ps, slack >= 0 | +17.8 ps (func), +5.61 ns (shift) | 47125eb, r16 |
+| Hold, FF, 8 ps uncertainty | slack >= 0 | +5.8 ps (func and shift) | 47125eb, r16 |
+| Clock skew, port registers from the mean | ASAP7 5% or 30 ps | 30.0 ps skew; port skew 15.9 ps at SS, 16.8 ps at FF; 234 ps insertion at SS | 47125eb, r16 |
+| West input / east output budgets | 355 ps / 445 ps | met, every port group +89.6 ps or more at SS in flat timing of the views | 47125eb, r16 |
+| First-quad latency | <= 16 cycles | 16 cycles worst, 12 with a covered sample in the first block | 47125eb, r16 (bench test=latency) |
+| Quad throughput, 8 to 24 quads per triangle | >= 95% | 100% | 47125eb, r16 (bench test=workload) |
+| Outline | 2:1, 54% starting utilization; die at most 18,895.7 um2 | 194.400 x 97.200 um die (18,895.7 um2), 53.6% by the floorplan check | 47125eb, r16 |
+| Cells (estimate 48,000, ceiling 96,000) | about 48,000 | 59,336 logic cells; 68,945 placed, of which 192 hold cells, 196 input delay cells and 620 spare cells (taps and fill excluded) | 47125eb, r16 (make cell-kinds) |
+| SLVT share | <= 28% of cells | 7.4% | 47125eb, r16 (make vt-mix) |
+| Signal layers | M1 to M7, M8 and M9 power only | signals on M2 to M7, no wire on M8 or M9 | 47125eb, r16 |
+| Static IR drop, macros at 1.5 mW | <= 3% per rail | 1.65% on VDD, 1.31% on VSS, computed at 7.7 mW a macro (estimate) | 47125eb, r16 |
+| Slew, capacitance, fanout | Liberty limits | met | 47125eb, r16 |
+| Routing, DRC, LVS | clean | 0 router violations, 0 DRC beyond a stock block, LVS pass | 47125eb, r16 |
+| Slice placement | every scripted register within 2 um, 24 depth bits in one slice | 2,400 registers, worst 0.000 um | 47125eb, r16 (make measure-slices) |
+| Coverage, mutants | 90% lines and branches; 85% and 70% caught | 100%, 100%; 30 of 30, 20 of 20 | 47125eb, r16 |
+| Power, workload at 1.125 GHz | reported | 70.3 mW, of which 46.3 mW in the six macros (estimate) | 47125eb, r16 |
+| Hand-off views | built from the final database | GDS, LEF, Liberty and SPEF at SS and FF, netlist, SDC per mode; read back, model slacks within 1.0 ps of flat timing | 47125eb, r16 (make views) |
 
-Release 1.1 against release 1.0, from the same runs: placed cells 69,586
-against 72,923, hold cells 420 (12 on scan links) against 4,180 (2,364),
-cell area 10,096 um2 against 10,355 um2, wire length 498,253 um against
-500,930 um, SLVT 5.2% against 22.3%, standard-cell leakage in the workload
-0.057 mW against 0.154 mW, power 70.4 mW against 71.5 mW, setup +3.4 ps
-against +15.9 ps and hold +8.9 ps against +8.7 ps.
+Release 1.2 against release 1.1, from the same runs: setup +17.8 ps against
++3.4 ps, the least port group in the views +89.6 ps against +1.2 ps, hold
++5.8 ps against +8.9 ps, placed cells 68,945 against 69,586, hold cells 192
+(15 on scan links) against 420 (12), input delay cells 196 against 387,
+SLVT 7.4% against 5.2%, power 70.3 mW against 70.4 mW, scan links 18.2 mm
+against 28.4 mm at the clock tree stage.
 
 ## Notes on the results
 
@@ -85,18 +88,22 @@ against +15.9 ps and hold +8.9 ps against +8.7 ps.
   needles found as fixed cases.
 * The pairs grew the block to 59,000 logic cells, above the estimate of
   about 48,000 and well inside the ceiling.
-* The threshold-voltage recovery after routing spends setup slack down to
-  its 5 ps guard wherever a path has slack to spare, so the worst setup
-  slack is +3.4 ps where release 1.0 had +15.9 ps. In flat timing of the
-  views, `quad_ready` keeps +1.2 ps at SS and the west inputs +7.3 ps.
+* The threshold-voltage recovery after routing keeps 15 ps of setup slack
+  in the layout tool: 5 ps cover the sign-off's fall, measured endpoint by
+  endpoint by `make setup-gap` (0.3 ps at worst in r16), and 10 ps are
+  kept for later metal-only changes. The port paths keep their flavours.
 * The hold margin of 7 ps rests on the measured fall of hold slack from the
-  repair stages to the routed database (worst 4.5 ps near the margin), which
-  `make hold-drift` checks on every build.
-* The review of the release 1.1 changes found eight faults of medium and
-  low severity after the release runs (Milos-RAST design review, section 4,
-  R21 to R28), among them input delay cells counted too fast at SS and a
-  hold buffer at `quad_ready` that its setup path does not need. Their fixes
-  are planned for the next release.
+  repair stages to the routed database, which `make hold-drift` checks on
+  every build. In r16 the worst fall near the margin is 6.7 ps, so 0.3 ps
+  are left in hand, and the sign-off's hold slack is +5.8 ps.
+* The clock tree of release 1.2 comes from its own placement. Its skew is
+  30.0 ps, and the macros lead the registers by 9 to 26 ps at FF, less than
+  in release 1.1. The lead is set by a level of the tree, not to a figure.
+* The review of the release 1.2 changes (Milos-RAST design review, section
+  5, R29 to R38) found ten faults of medium and low severity on a trial
+  layout, all fixed before the record run or stated, with two parts left
+  open: chain 3's first scan link runs 103 um from its pin, and the macro
+  lead is not held to a figure.
 * The kit's LEFs state no antenna rules, so the antenna check has nothing to
   judge. The DRC deck ran on 40 of the die's 200 windows.
 * No hand-off view is committed or held by a rebuilt check. `make views`
@@ -125,11 +132,13 @@ RTL, and the early sign-off of the placed design. Other targets:
 | `make latency-strict` | the latency run with the 16-cycle bound enforced per triangle and the queue-credit checker bound in |
 | `make cell-kinds` | the final cells by the step that made them, and the hold cells on scan links |
 | `make hold-causes`, `make hold-drift` | the functional hold cells by path group and cause, and the fall of hold slack from the repair stages to the routed database against the hold margin |
+| `make port-cells`, `make setup-gap` | delay and hold cells on the port nets that could go, and the sign-off's and the views' setup slack against the layout tool's (after a sign-off run) |
+| `make spare-table` | the spare cells of the final layout by kind and cluster place |
 | `make latency-search` | the search for the slowest thin triangles behind the latency bound (outside CI) |
 | `make check-floorplan` | utilization, halos, pin sides, macro orientation, layers, chains |
 | `make measure-slices` | every scripted register against its recorded site |
 | `make equivalence` | the placed netlist against the RTL |
-| `make check-faults` | each of the project's own checks failing on a damaged input (with `make fault-scan-shift`, `fault-reset-x`, `fault-views`, `fault-cell-kinds`, `fault-hold-drift` and `fault-queue-credit`) |
+| `make check-faults` | each of the project's own checks failing on a damaged input (with `make fault-scan-shift`, `fault-reset-x`, `fault-views`, `fault-cell-kinds`, `fault-hold-drift`, `fault-setup-gap` and `fault-queue-credit`) |
 | `make model` | the Murphi models of the packet protocol and the depth pipeline (outside CI) |
 | `make picture`, `make layout-picture` | the placed layout, and the final placement with slices, spares and regions marked |
 
