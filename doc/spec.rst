@@ -1469,9 +1469,10 @@ cell on a port path: the cells in the fan-out of ``tri_valid``,
 fan-in of ``tri_ready``, ``quad_valid`` and ``quad_data`` back to theirs,
 1,203 cells in run r16. Their slack belongs to the budgets that the parent
 plans with, and flat timing of the hand-off views reads the input paths
-lower than the layout tool does, by 4.2 ps at SS in run r13 and 5.2 ps in
-a trial of run r15, more than the sign-off reads any other path. The candidates are taken largest setup slack first, in batches
-of up to 256 cells. After every batch the timer updates the routed
+lower than the layout tool does, by 4.2 ps at SS in run r13 and 2.8 ps in
+run r16, more than the sign-off reads any path near the guard. The
+candidates are taken largest setup slack first, in batches of up to 256
+cells. After every batch the timer updates the routed
 parasitics at both corners, and the batch stays only if setup slack at SS
 and FF is still at the guard or above, hold slack at FF and SS is at the
 repairs' hold margin of 7 ps or above (or at the routed slack, where routing
