@@ -14,11 +14,12 @@ The documents of the Milos-RAST fine rasterizer are listed below.
    * - `Milos-RAST interface specification <interface.rst>`_
      - ports, packets, arithmetic, output, ordering, reset values
    * - `Milos-RAST integration notes <integration.rst>`_
-     - budgets, pins, clock, scan, power, abstract macro, hand-off views
+     - budgets, pins, clock, scan, power, abstract macro, hand-off views,
+       spare cells
    * - `Milos-RAST design review <design_review.rst>`_
      - findings of the plan's review and the runs that cover them
    * - `Milos-RAST protocol model check <model_check.rst>`_
      - packet and depth pipeline models and the rules they fixed
    * - `Milos-RAST releases <release.rst>`_
      - changes, sign-off runs, figures, limits and open items of releases
-       1.1 and 1.0
+       1.2, 1.1 and 1.0
