@@ -1324,6 +1324,35 @@ The hold slack is lower in r16 at a macro's write data input, whose check
 now asks 55 ps (section 5), and at scan links near the margin, since hold
 repair no longer pads ends that meet it narrowly.
 
+The port groups' setup slack at SS in flat timing of the hand-off views
+(``make views``) is given below. The recovery of r13 spent the port paths
+down to its guard, and that of r16 leaves their cells as they are.
+
+.. list-table:: Setup slack at SS by port group, flat timing of the views
+   :header-rows: 1
+
+   * - Port group
+     - r13
+     - r16
+   * - West inputs (``tri_valid``, ``tri_data``)
+     - +7.3 ps
+     - +139.5 ps
+   * - ``tri_ready``
+     - +270.7 ps
+     - +266.8 ps
+   * - East outputs (``quad_valid``, ``quad_data``)
+     - +149.6 ps
+     - +166.0 ps
+   * - ``quad_ready``
+     - +1.2 ps
+     - +89.6 ps
+   * - South inputs (``rst_n``, ``scan_en``, ``scan_in``)
+     - +18.2 ps
+     - +133.9 ps
+   * - ``scan_out``
+     - +134.8 ps
+     - +150.5 ps
+
 9.11 Hold margin
 ----------------
 
