@@ -97,6 +97,22 @@ So ``make signoff`` as a whole did not pass at 47125eb. Its record
      - 1.64%, 1.32%
      - 1.65%, 1.31%
 
+The views' read-back of the same run, with flat timing of the routed block
+beside each timing model:
+
+.. code-block:: text
+
+   port group     check         flat      model difference
+   west inputs    setup        139.5      139.8        0.3
+   tri_ready      setup        266.8      265.8       -1.0
+   east outputs   setup        166.0      165.0       -1.0
+   quad_ready     setup         89.6       90.1        0.5
+   south inputs   setup        133.9      134.3        0.5
+   scan_out       setup        150.5      149.7       -0.8
+   west inputs    hold          14.2       13.8       -0.4
+   quad_ready     hold          15.4       15.0       -0.4
+   south inputs   hold          11.8       11.3       -0.4
+
 4. Faults
 =========
 
