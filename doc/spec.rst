@@ -305,7 +305,7 @@ tree of release 1.2 (run r15), over the clock tree and final databases. Each
 window spans those leads with 6 ps of room at either end. The lead itself
 is not set to a figure, only to a level of the tree. A macro that loses its
 lead fails at FF, as ``make fault-clock-lead`` shows on a copy of the clock
-tree database whose macros are clocked from the register leaves (4 to
+tree database whose macros are clocked from the register leaves (6 to
 13 ps behind the mean at FF).
 
 The sign-off modes are listed below.
