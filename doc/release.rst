@@ -2,6 +2,202 @@
 Milos-RAST releases
 ==========================
 
+1. Release 1.2
+==============
+
+Release 1.2 of the Milos-RAST fine rasterizer is commit 1b1bb2d. It keeps
+the RTL, outline, targets and uncertainty of release 1.1, the 5% derates
+and the macros' 10% delay derate, gives the block a setup reserve back and
+closes the findings R21 to R28 of the review of release 1.1. From a clean
+checkout of that commit, ``make signoff`` rebuilds the block from the RTL
+to GDS, runs the whole sign-off with the release bars, the project's own
+checks and the hand-off views. Its sign-off is run r17, which compares the
+figures with the record of run r16.
+
+1.1 Changes
+-----------
+
+The changes below are in the constraints, the layout flow and its checks.
+The testbench, its models and the reference model are those of release
+1.1, unchanged, and the testbench lock passes.
+
+.. list-table:: Changes of release 1.2
+   :header-rows: 1
+
+   * - Change
+     - Effect
+   * - The recovery keeps a guard of 15 ps, 5 ps of cover for the
+       sign-off's fall and 10 ps of reserve for metal-only changes, leaves
+       the port paths as they are, floors hold at the margin, and first
+       brings routed paths under the guard back to it (block
+       specification, section 9.13); a session after the ECO does the same
+     - setup at SS from +3.4 ps to +17.8 ps in the sign-off, the port
+       groups from +1.2 ps to +89.6 ps or more in the views (R24, R25)
+   * - Hold repair mends only ends under the margin, port buffers go in
+       before the repairs, the pin nets are kept from them, and the ECO
+       takes out a hold cell on an input's buffer tree that the routed
+       wires no longer need (sections 9.4 and 9.12)
+     - hold cells from 420 to 192, none on the port nets (R23)
+   * - Delay cells at the inputs one at a time, each input timed again
+       with its cell placed (section 9.4)
+     - 196 delay cells, one an input, where r13 had 387 (R21, R22)
+   * - Macro setup and hold checks derated 10% (sections 5 and 9.3)
+     - the read enable keeps 27.1 ps at SS (R26)
+   * - A macro clock window for each corner (section 5)
+     - a macro that loses its lead fails at FF (R27)
+   * - Scan restitch in eight regions (section 7)
+     - scan links from 28.35 to 18.18 mm, none between flops over 50 um
+       (R28)
+   * - Electrical repair with the scan enable free
+     - the scan enable tree is buffered before routing
+   * - ``make port-cells``, ``make setup-gap`` and ``make spare-table``,
+       with their faults
+     - reports and checks
+
+1.2 Sign-off
+------------
+
+The runs below signed the release off.
+
+.. list-table:: Runs behind release 1.2
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - What ran
+     - Result
+   * - r15
+     - the flow changes of main up to 6be5aca, one change a trial
+     - ten trials of the flow to the final database, partial sign-off runs
+       on trials 1, 6 and 8, and the review on trial 8
+     - flow chosen
+   * - r16
+     - 47125eb
+     - ``make signoff SIGNOFF_OPTIONS=--record`` in a clean clone
+     - SIGNOFF PASS, 28 passed, record written; own checks and view
+       read-back pass, ``make setup-gap`` failed on a Makefile path and
+       passed once the path was fixed
+   * - r17
+     - 1b1bb2d
+     - ``make signoff`` in a clean clone: flow from an empty build, whole
+       sign-off with the release bars, own checks, views, setup gap
+     - SIGNOFF PASS, 29 passed with the record compared; own checks, view
+       read-back and setup gap pass; final DEF equal to r16's
+
+The CI entry point (``.ci/run``, which runs ``make ci``) passed on a clean
+clone of 0e616f1 with an empty HOME in 8 minutes. Later commits change
+documents only. ``make check-faults`` passed on the clone of run r16 with
+the fault recipes of 0e616f1.
+
+The figures of release 1.2 against release 1.1 are given below, from the
+record runs of each.
+
+.. list-table:: Release 1.2 (run r16) against release 1.1 (run r13)
+   :header-rows: 1
+
+   * - Figure
+     - 1.1
+     - 1.2
+   * - Setup slack at SS, ``func`` and ``shift``, sign-off
+     - +3.4 ps, +5.48 ns
+     - +17.8 ps, +5.61 ns
+   * - Least port group setup at SS, flat timing of the views
+     - +1.2 ps (``quad_ready``)
+     - +89.6 ps (``quad_ready``)
+   * - Hold slack at FF, ``func`` and ``shift``
+     - +8.9 ps
+     - +5.8 ps
+   * - Placed cells, taps, fill and macros aside
+     - 69,586
+     - 68,945
+   * - Hold cells, on scan links and on functional paths
+     - 12 and 408
+     - 15 and 177
+   * - Delay cells at the inputs
+     - 387 at 196 inputs
+     - 196 at 196 inputs
+   * - SLVT share
+     - 5.2%
+     - 7.4%
+   * - Standard-cell leakage at TT in the workload
+     - 0.057 mW
+     - 0.069 mW
+   * - Power in the workload (estimate)
+     - 70.4 mW
+     - 70.3 mW
+   * - Cell area, wire length
+     - 10,096.1 um2, 498,253 um
+     - 10,021.2 um2, 493,015 um
+   * - Scan links at the clock tree stage
+     - 28.35 mm, 50 over 50 um, longest 151.9 um
+     - 18.18 mm, none over 50 um, longest 41.3 um
+   * - Clock skew, port skew at FF
+     - 20.1 ps, 12.2 ps
+     - 30.0 ps, 16.8 ps
+   * - Static drop on VDD and VSS (estimate)
+     - 1.64%, 1.32%
+     - 1.65%, 1.31%
+
+Every goal of the release is met: setup at SS of +17.8 ps in the sign-off
+(at least +10 ps asked) with every port group at +89.6 ps or more in the
+views (at least +5 ps); no hold cell on a port net and no delay cell that
+could go (``make port-cells``); every input with delay cells keeps 246 ps
+or more of setup in the sign-off (at least 100 ps); scan links of 18.18 mm
+(at most 20), none between flops over 50 um, 15 hold cells on scan links
+(at most 236); 68,945 placed cells (at most 69,586), 70.3 mW (at most
+70.4 mW) and 7.4% SLVT (at most 28%). Every target of release 1.1 is still
+met.
+
+1.3 Not run and limits
+----------------------
+
+The limits of sections 2.3 and 3.3 hold for release 1.2 as well, except
+that of the setup slack. In addition:
+
+.. list-table:: Limits of release 1.2
+   :header-rows: 1
+
+   * - Item
+     - Limit
+   * - Hold margin
+     - The worst fall of hold slack near the margin, 6.7 ps from the
+       global route to the routed database, leaves 0.3 ps of the 7 ps
+       margin in hand. Hold repair no longer pads ends that meet the margin
+       narrowly, so more inputs stand near it, and the sign-off's hold
+       slack is +5.8 ps.
+   * - Clock tree
+     - The tree of release 1.2 comes from its own placement, since the
+       macro check derate changed the synthesized netlist. Its skew is
+       30.0 ps, 10 ps more than release 1.1's, and the macros lead by 9 to
+       26 ps at FF where release 1.1's led by 20 to 31 ps. The lead is set
+       by a level of the tree, not to a figure.
+   * - ECO
+     - The ECO's one new route (``scan_in[3]``) moved neighbouring wires
+       and cost a path 1.3 ps, which 3 faster cells gave back.
+   * - Checks
+     - ``make setup-gap`` reads the sign-off's own table of path ends, so it
+       runs after a sign-off run on the same DEF, and so does its fault.
+       ``make port-cells`` estimates a cell's removal by its own delay and
+       judges each cell alone.
+   * - Global route
+     - The flow routes without overflow, but a gcell column on the west edge
+       of the third coverage register column (x = 71 um) came within one or
+       two tracks of its reserve in three trials of run r15.
+
+1.4 Open items
+--------------
+
+No item of the sign-off is open. ``signoff/pending`` and ``tb/pending`` do
+not exist, and the release bars would fail on any open item.
+
+The review of the release's changes (Milos-RAST design review, section 5)
+found ten faults on a trial layout before the record run, none of high
+severity, R29 to R38. All are fixed or stated, except two parts left open:
+the restitch keeps each chain's first flop near its chain end but not near
+its ``scan_in`` pin, so chain 3's first link runs 103 um (R30), and the
+macros' lead is set by a level of the tree rather than held to a figure
+(R31).
+
 2. Release 1.1
 ==============
 

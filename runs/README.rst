@@ -299,6 +299,16 @@ figure of a stage that the run did not reach.
      - 0
      - 0
      - 10,021 (sign-off count)
+   * - r17_release, make signoff at 1b1bb2d
+     - 6dc23bc
+     - detailed route, recovery, ECO, GDS, sign-off with the release bars,
+       views, setup gap
+     - +17.8 (sign-off)
+     - 0.0
+     - +5.8 (FF, sign-off)
+     - 0
+     - 0
+     - 10,021 (sign-off count)
    * - r02_back_half_timing, before
      - 80489c8
      - global placement
@@ -403,6 +413,17 @@ and the figures before and after.
    * - r14_release.rst
      - ``make signoff`` from a clean clone with the release bars, the own
        checks and the view read-back; release 1.1
+   * - r15_setup_reserve.rst
+     - trials of release 1.2: the recovery's guard from the measured setup
+       gap, port paths kept, hold repair without padding, delay cells one
+       at a time, scan regions, the ECO's hold cell removal and the guard's
+       session after it; the global route's hot column at x = 71 um
+   * - r16_record_signoff.rst
+     - whole sign-off of release 1.2 recorded; setup +17.8 ps, 68,945
+       placed cells, 70.3 mW
+   * - r17_release.rst
+     - ``make signoff`` from a clean clone with the release bars, the own
+       checks, the view read-back and the setup gap; release 1.2
    * - r02_back_half_timing.rst
      - one-compare maxima in the farthest-depth update, D1 sources chosen
        in D0, row writes formed in W
