@@ -20,9 +20,10 @@ lines between floorplan regions, each labelled with its length (the die's
 height of 97.2 um), and the regions' names above the die. The routed layout
 is in [runs/layout.png](runs/layout.png).
 
-The block is **signed off**: the whole sign-off run r16 gives SIGNOFF PASS
-with the locked die-area goal, and the project's own checks and the
-read-back of the hand-off views pass on the same views. The RTL and the
+The block is **signed off**: the release run r17 gives SIGNOFF PASS with the
+release bars and the locked die-area goal, and the project's own checks,
+the read-back of the hand-off views and the setup gap pass on the same
+views. The RTL and the
 outline are frozen at 6dc23bc (die 194.400 x 97.200 um, core 192.240 x
 95.040 um, 53.6% starting utilization by the floorplan check of run r16). The layout
 holds 62 clusters of spare cells for metal-only changes, listed in the
@@ -43,7 +44,9 @@ are described in [doc/release.rst](doc/release.rst).
 Each figure names the commit and the run that produced it. Runs are recorded
 in [runs/README.rst](runs/README.rst). Run r16 is `make signoff` with
 `--record` in a clean clone of 47125eb, which built the layout from an
-empty folder and ran the whole sign-off, the own checks and the views.
+empty folder and ran the whole sign-off, the own checks and the views. Its
+last step, the setup gap, failed on a path of the Makefile and passed once
+the path was fixed. Run r17 rebuilt the same final DEF and passed every step.
 
 Figures that rest on the depth macros' abstract, typical-only views are
 estimates: timing through the macros, the macros' power, the block's total
