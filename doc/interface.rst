@@ -369,9 +369,16 @@ transferred beat in order.
      - the held TRI0 is dropped, then the packet is processed
    * - unknown
      - either
-     - the beat is dropped, and a held TRI0 is dropped
+     - the beat is dropped, and a held TRI0 stays held (release 1.3)
 
 A dropped beat has no other effect. A reset drops a held TRI0.
+
+Release 1.3 changed the last row. In releases 1.0 to 1.2 an unknown beat also
+dropped a held TRI0, so a TRI1 after it was dropped as well. From release 1.3
+on, triangle setup may place beats of the unknown codes 0, 5, 6 and 7 between
+the two beats of a triangle, with or without idle cycles, and the triangle is
+formed from the TRI0 and the next TRI1. A second TRI0, a TILE and a STATE still
+drop the held TRI0.
 
 5. Geometry and arithmetic
 ==========================
@@ -508,10 +515,21 @@ follows.
      - Field
    * - 15:0
      - ``tile_number``
-   * - 62:16
+   * - 61:16
      - zero
+   * - 62
+     - ``empty``, set when the tile before this marker sent no quad (release 1.3)
    * - 63
      - 1
+
+Release 1.3 added ``empty``, which was zero in releases 1.0 to 1.2. It is set
+when no quad word was transferred at the east port between the previous tile
+marker and this one. For the first marker after a reset it is set when no quad
+word was transferred since the reset ended, that is from cycle B+2 of
+section 3 on. A quad word counts when it is transferred, so a tile whose
+quads all fail the depth test, and a TILE directly behind another, give a
+marker with ``empty`` set. Quads that were sent before a reset do not count
+for the first marker after it. Quad words keep bits 62:54 zero.
 
 6.3 Merge window
 ----------------
@@ -741,7 +759,10 @@ behaves like registers, and its values after reset are those given.
      - TILE, depth write
    * - Held TRI0
      - none
-     - TRI0, any other beat
+     - TRI0, TRI1, TILE, STATE (release 1.3: an unknown beat keeps it)
+   * - Tile empty (bit 62 of the next tile marker)
+     - set
+     - quad word sent (clears), tile marker sent (sets), release 1.3
    * - Merge window, post-depth buffer, output buffer
      - empty
      - traffic
