@@ -68,6 +68,26 @@ run_equivalence = \
 	  echo "report_json: 'report.json'"; } > $(1)/job.yaml && \
 	( cd $$(readlink -f $(1)) && $(EQUIVALENCE) --config job.yaml > $(3) 2>&1 )
 
+# $(call compare_netlists,FOLDER,REFERENCE,NETLIST,LOG) compares two
+# synthesized netlists of the same top register by register, without scan,
+# and exits as the checker does. Its report.json names the points that
+# differ, the cells it suspects and the registers that have no partner.
+compare_netlists = \
+	rm -rf $(1) && mkdir -p $(1)/inputs && \
+	cp $(2) $(1)/inputs/reference.v && cp $(3) $(1)/inputs/netlist.v && \
+	{ echo "input_paths:"; \
+	  echo "  - ['inputs/reference.v']"; \
+	  echo "  - ['inputs/netlist.v']"; \
+	  echo "verilog_design1_top: '$(TOP)'"; \
+	  echo "verilog_design2_top: '$(TOP)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(LIB_SLOW) $(MACRO_LIB)))]"; \
+	  echo "mode: replace"; \
+	  echo "clock: ['clk']"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: $(EQUIVALENCE_BUDGET)"; \
+	  echo "report_json: 'report.json'"; } > $(1)/job.yaml && \
+	( cd $$(readlink -f $(1)) && $(EQUIVALENCE) --config job.yaml > $(4) 2>&1 )
+
 EQUIVALENCE_VERSION = $(shell $(EQUIVALENCE) --version 2>/dev/null)
 
 # ------------------------------------------------------------
