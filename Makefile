@@ -500,11 +500,12 @@ fault-port-cells: $(FINAL_DEF)
 # guard exceeds the cover that the guard keeps for it.
 SETUP_GAP   := $(ROUTE)/setup_gap
 SETUP_COVER ?= $(shell awk '$$2 == "vt(setup_cover)" {print $$3}' flow/settings.tcl)
-SIGNOFF_SLACKS  = $(SIGNOFF_OUT)/$(TOP)/timing/func/SS/sta.tsv
+SIGNOFF_RUN    ?= $(SIGNOFF_OUT)/$(TOP)
+SIGNOFF_SLACKS  = $(SIGNOFF_RUN)/timing/func/SS/sta.tsv
 
 setup-gap: $(FINAL_DEF)
 	@python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["inputs"].get(sys.argv[2]) != sys.argv[3])' \
-	    $(SIGNOFF_OUT)/$(TOP)/report.json $(FINAL_DEF) $$(sha256sum < $(FINAL_DEF) | cut -d" " -f1) \
+	    $(SIGNOFF_RUN)/report.json $(FINAL_DEF) $$(sha256sum < $(FINAL_DEF) | cut -d" " -f1) \
 	    || { echo "setup-gap: no sign-off run on $(FINAL_DEF)"; exit 1; }
 	@mkdir -p $(SETUP_GAP)
 	@SLACK_CHECK=setup PARASITICS=extracted SLACK_TABLE=$(abspath $(SETUP_GAP))/layout.tsv STAGE_DIR=$(abspath $(SETUP_GAP))/work \
@@ -1022,3 +1023,9 @@ clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/repair $(BUILD)/groute \
 	    $(BUILD)/route $(BUILD)/recover $(BUILD)/eco $(BUILD)/final $(BUILD)/equivalence $(BUILD)/picture $(BUILD)/faults \
 	    $(BUILD)/views $(BUILD)/views_work
+
+# ============================================================
+# Release 1.3
+# ============================================================
+
+include eco/eco.mk
