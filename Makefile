@@ -778,10 +778,11 @@ SIGNOFF_OUT    := build/signoff
 
 # Hand-worked cases of the reference model, built without the design.
 MODEL_SELFTEST := build/model_selftest
+MODEL_SOURCES  := model/milos_rast_model_pkg.sv tests/cases/model_selftest.sv
 model-selftest:
 	@mkdir -p $(MODEL_SELFTEST)
 	@verilator --binary --timing --build-jobs $(THREADS) -Wno-fatal -Wno-WIDTH -Mdir $(MODEL_SELFTEST) \
-	    --top-module model_selftest model/milos_rast_model_pkg.sv tests/cases/model_selftest.sv \
+	    --top-module model_selftest $(MODEL_SOURCES) \
 	    > $(MODEL_SELFTEST)/build.log 2>&1 || $(call show_log,$(MODEL_SELFTEST)/build.log)
 	@$(MODEL_SELFTEST)/Vmodel_selftest > $(MODEL_SELFTEST)/run.log 2>&1 || $(call show_log,$(MODEL_SELFTEST)/run.log)
 	@grep "^model self-test:" $(MODEL_SELFTEST)/run.log
@@ -850,8 +851,10 @@ latency-search:
 	@echo "pairs:  $$(grep -h worst $(LATENCY_SEARCH)/run_1_*.txt | sort -k2 -n | tail -1)"
 	@echo "single: $$(grep -h worst $(LATENCY_SEARCH)/run_0_*.txt | sort -k2 -n | tail -1)"
 
-# The test command of the README, run by CI on every landing.
-ci: model-selftest bench place check-floorplan equivalence early
+# The test command of the README, run by CI on every landing. The last two
+# run the hand-worked model cases and the lock, design and bench checks of
+# release 1.3 on the patched copy.
+ci: model-selftest bench place check-floorplan equivalence early eco-selftest eco-bench
 
 # The whole sign-off on the final views, then the project's own checks on
 # the final netlist and database, then the hand-off views with their

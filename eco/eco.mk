@@ -169,3 +169,25 @@ eco-signoff: $(METAL_ECO_GDS) $(METAL_ECO_JSON)
 	echo "eco: setup-gap on the changed views"; \
 	$(METAL_ECO_MAKE) setup-gap || { echo "eco: setup-gap FAIL"; status=1; }; \
 	exit $$status
+
+# The packet model of the patched copy, run as make model runs release
+# 1.2's. It runs outside CI.
+METAL_ECO_MODEL := $(METAL_ECO)/model
+.PHONY: eco-model
+eco-model: $(METAL_ECO_JSON)
+	@mkdir -p $(METAL_ECO_MODEL)
+	@rumur --set-capacity $(MODEL_STATES) --output $(METAL_ECO_MODEL)/packet_protocol.c $(METAL_ECO_SRC)/model/packet_protocol.m
+	@cc $(MODEL_CFLAGS) -o $(METAL_ECO_MODEL)/packet_protocol $(METAL_ECO_MODEL)/packet_protocol.c -lpthread
+	@echo "model: packet_protocol of the patched copy"
+	@$(METAL_ECO_MODEL)/packet_protocol > $(METAL_ECO_MODEL)/packet_protocol.log 2>&1 || { echo "model failed, see $(METAL_ECO_MODEL)/packet_protocol.log"; \
+	    sed -n '/^Status:/,$$p' $(METAL_ECO_MODEL)/packet_protocol.log | head -60; exit 1; }
+	@grep -q "No error found" $(METAL_ECO_MODEL)/packet_protocol.log || { echo "model did not finish"; exit 1; }
+	@grep "states, .* rules fired" $(METAL_ECO_MODEL)/packet_protocol.log
+
+# Hand-worked cases of the patched reference model, built without the
+# design.
+METAL_ECO_SELFTEST := $(METAL_ECO)/model_selftest
+.PHONY: eco-selftest
+eco-selftest: $(METAL_ECO_JSON)
+	@$(MAKE) --no-print-directory model-selftest MODEL_SELFTEST=$(METAL_ECO_SELFTEST) \
+	    MODEL_SOURCES="$(METAL_ECO_SRC)/model/milos_rast_model_pkg.sv $(METAL_ECO_SRC)/tests/cases/model_selftest.sv"

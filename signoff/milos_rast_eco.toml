@@ -84,3 +84,46 @@ reason = "scan flops are swapped in after the floorplan, chained after global pl
 what   = "unread_input"
 names  = ["tri_data[186]", "tri_data[187]", "tri_data[188]"]
 reason = "bits 188:186 of every input beat are reserved and ignored by the interface specification, section 4"
+
+# --------------------------------------------------------------
+# Mutants of the changed lines
+# --------------------------------------------------------------
+
+# The drawn mutants seldom fall on the few changed lines, so each change
+# has faults of its own, planted in the patched copy.
+
+[[fault]]
+patch = "eco/faults/unknown_drops_tri0.patch"   # an unknown beat drops a held TRI0 again, as in release 1.2
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/state_keeps_tri0.patch"   # a STATE no longer drops a held TRI0
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/tile_keeps_tri0.patch"   # a TILE no longer drops a held TRI0
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/flag_reset_clear.patch"   # the empty-tile flag resets to 0
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/flag_not_cleared_by_quad.patch"   # a quad word leaves the empty-tile flag set
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/flag_on_quad_words.patch"   # quad words carry the flag in bit 62
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/output_register_without_flag.patch"   # a marker loaded straight into the output register loses the flag
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/skid_entry_without_flag.patch"   # a marker held in the skid entry loses the flag
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/flag_cleared_at_port_transfer.patch"   # the flag follows transfers at the port instead of words accepted from the window
+fails = "bench"
