@@ -132,7 +132,19 @@ number and the reset generation in which it was taken.
 
 A reference decode applies the rules of the specification to each
 transferred beat in transfer order and lists the items owed to
-``tri_setup``. The checks are listed below.
+``tri_setup``.
+
+The model in the project follows the beat rule of releases 1.0 to 1.2, in
+which an unknown beat also drops a held TRI0. Release 1.3 keeps the held TRI0
+(the Milos-RAST interface specification, section 4.5), so a TRI1 that follows
+any number of unknown beats forms a triangle with that TRI0, while a second
+TRI0 replaces it and a TILE, a STATE or a reset drops it. The release 1.3
+model is the project's model with the release 1.3 patch of the packet model
+applied (``make eco-model``). It changes the rule in the decode of
+``tri_in``, in the reference decode and in the held items check, and all
+three must agree.
+
+The checks are listed below.
 
 .. list-table:: Packet model checks
    :header-rows: 1
@@ -251,8 +263,10 @@ GREATER and two clear depths did not finish within ten minutes (more than
 5. Results
 ==========
 
-Both models were run on 15 threads with rumur 2025.02.02, with the generated
-C compiled by ``cc -std=c11 -O2 -mcx16``.
+Both models were run with rumur 2025.02.02, with the generated C compiled by
+``cc -std=c11 -O2 -mcx16``. The depth model was run on 15 threads and the
+packet model of release 1.3 on 2 threads. The results are given in the
+following table.
 
 .. list-table:: Model runs
    :header-rows: 1
@@ -262,9 +276,9 @@ C compiled by ``cc -std=c11 -O2 -mcx16``.
      - Rules fired
      - Time
      - Result
-   * - packet protocol
-     - 800
-     - 19,200
+   * - packet protocol, release 1.3
+     - 1,664
+     - 39,936
      - below 1 s
      - no error
    * - depth pipeline
@@ -273,8 +287,12 @@ C compiled by ``cc -std=c11 -O2 -mcx16``.
      - 68 s
      - no error
 
-With the decisions of section 2 neither model finds an error. The model
-runs found the following.
+With the decisions of section 2 neither model finds an error. The packet
+model of releases 1.0 to 1.2 had 800 states and 19,200 rules fired. A copy
+of the release 1.3 model whose ``tri_in`` decode still drops the held TRI0 on
+an unknown beat fails the check "owed items are held in tri_in" after 226
+states, in the cycle in which the unknown beat behind a TRI0 leaves the input
+register. The model runs found the following.
 
 1. The post-depth buffer needs one free entry more than the items in D0, D1
    and W. Counting only those items lets a fifth item reach a full buffer
@@ -385,9 +403,9 @@ the model. In the block, the same quads must reach D0 at the same distances.
        is taken only after ``tri_setup`` takes the triangle. The triangle and
        the last TRI0 are kept and nothing is lost.
    * - 12
-     - a TILE or an unknown type drops a held TRI0
-     - TRI0, then TILE (or an unknown type), then TRI1. The TILE is
-       delivered and no triangle is formed.
+     - a TILE drops a held TRI0 (releases 1.0 to 1.2: an unknown type too)
+     - TRI0, then TILE, then TRI1. The TILE is delivered and no triangle is
+       formed.
    * - 13
      - ``tri_ready`` held low by ``reset_early_q`` at release
      - ``rst_n`` low for one cycle, a beat offered in every cycle after it.
@@ -397,3 +415,14 @@ the model. In the block, the same quads must reach D0 at the same distances.
      - ``tri_ready`` cleared from ``rst_n`` directly
      - ``rst_n`` low for three cycles with a TRI0 offered in cycle A+2. No
        beat may be taken from cycle A+1 to B+1.
+   * - 15
+     - an unknown type keeps a held TRI0 (release 1.3)
+     - TRI0, then an unknown type, then TRI1. The unknown beat is dropped and
+       the triangle is formed. A decode that drops the TRI0, as releases 1.0
+       to 1.2 did, fails as soon as the unknown beat leaves the input
+       register.
+
+Case 12 holds in every release for the TILE. In releases 1.0 to 1.2 it also
+holds for an unknown type. Case 15 is release 1.3's, and the release 1.3
+testbench runs it in ``tri0_then_unknown`` and the unknown-beat tests of the
+``malformed`` run.

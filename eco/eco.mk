@@ -191,3 +191,9 @@ METAL_ECO_SELFTEST := $(METAL_ECO)/model_selftest
 eco-selftest: $(METAL_ECO_JSON)
 	@$(MAKE) --no-print-directory model-selftest MODEL_SELFTEST=$(METAL_ECO_SELFTEST) \
 	    MODEL_SOURCES="$(METAL_ECO_SRC)/model/milos_rast_model_pkg.sv $(METAL_ECO_SRC)/tests/cases/model_selftest.sv"
+
+# Spare cells left after the change, by kind and by the clusters it used
+.PHONY: eco-spares
+eco-spares: $(METAL_ECO_DEF)
+	@python3 scripts/spare_table.py --def $(METAL_ECO_DEF) --regions $(FLOORPLAN)/regions.tsv \
+	    --used $(METAL_ECO_LAYOUT)/gate_patch.tsv

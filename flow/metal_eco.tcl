@@ -186,6 +186,46 @@ proc move_pin {inst pin net} {
     lappend sinks [list [$inst getName]/$pin [$old getName] [$net getName]]
 }
 
+# Register inputs whose logic the patch changes: a moved register pin, or
+# the register pins that a gate with a moved pin drives
+proc changed_ends {} {
+    global sinks block
+    set ends {}
+    foreach row $sinks {
+        set name [lindex $row 0]
+        set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
+        if {[[$inst getMaster] isSequential]} {
+            lappend ends $name
+            continue
+        }
+        foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+            if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+                lappend ends [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            }
+        }
+    }
+    foreach name [array names ::spare_of] {
+        if {[[$::spare_of($name) getMaster] isSequential]} {
+            lappend ends [$::spare_of($name) getName]/D
+        }
+    }
+    lsort -unique $ends
+}
+
+# Setup at SS and hold at FF at every register data input
+proc data_slacks {} {
+    set slacks [dict create]
+    foreach inst [$::block getInsts] {
+        set iterm [$inst findITerm D]
+        if {![[$inst getMaster] isSequential] || $iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set pin [get_pins [string map {\\ {}} [$inst getName]]/D]
+        dict set slacks [$inst getName]/D [list [get_property $pin slack_max] [get_property $pin slack_min]]
+    }
+    return $slacks
+}
+
 # ------------------------------------------------------------
 # Timing before the change
 # ------------------------------------------------------------
@@ -199,6 +239,7 @@ set_case_analysis 0 [get_ports $scan(enable)]
 set setup_before [worst_slack -max -corner ss]
 set hold_before [worst_slack -min -corner ff]
 puts [format "metal_eco: base setup at SS %.1f ps, hold at FF %.1f ps" $setup_before $hold_before]
+set slacks_before [data_slacks]
 
 # ------------------------------------------------------------
 # Gate patch
@@ -306,6 +347,21 @@ foreach row $patch_table {
 close $channel
 report_checks -through [get_pins [lmap row $patch_table {expr {"[lindex $row 2]/*"}}]] -corner ss -digits 1 \
     -group_path_count 5 > $build/patch_setup.txt
+
+# Changed register inputs before and after; a used spare flop had none
+set slacks_after [data_slacks]
+set channel [open $build/changed_ends.tsv w]
+puts $channel "end\tsetup_before_ps\tsetup_after_ps\thold_before_ps\thold_after_ps"
+foreach name [changed_ends] {
+    lassign [dict get $slacks_after $name] setup_after hold_after
+    if {[dict exists $slacks_before $name] && ![string match spare_* $name]} {
+        lassign [dict get $slacks_before $name] setup_base hold_base
+        puts $channel [format "%s\t%.1f\t%.1f\t%.1f\t%.1f" $name $setup_base $setup_after $hold_base $hold_after]
+    } else {
+        puts $channel [format "%s\t-\t%.1f\t-\t%.1f" $name $setup_after $hold_after]
+    }
+}
+close $channel
 
 set setup_after [worst_slack -max -corner ss]
 set hold_after [worst_slack -min -corner ff]

@@ -64,13 +64,70 @@ def region_of(x, regions):
     sys.exit(f"spare_table: x {x:.1f} um lies in no region")
 
 
+def read_used(path, spares):
+    names = {name for name, _, _, _, _ in spares}
+    used = set()
+    with open(path) as table:
+        header = table.readline().rstrip("\n").split("\t")
+        if "spare" not in header:
+            sys.exit(f"spare_table: {path} has no spare column")
+        column = header.index("spare")
+        for line in table:
+            name = line.rstrip("\n").split("\t")[column]
+            if name not in names:
+                sys.exit(f"spare_table: {name} of {path} is no spare cell")
+            used.add(name)
+    if not used:
+        sys.exit(f"spare_table: no spare used in {path}")
+    return used
+
+
+def kind_of(master):
+    return master.rsplit("_ASAP7_75t_", 1)[0]
+
+
+def print_left(spares, used):
+    kinds = sorted({kind_of(master) for _, _, master, _, _ in spares})
+    total = defaultdict(int)
+    left = defaultdict(int)
+    by_cluster = defaultdict(lambda: defaultdict(int))
+    for name, cluster, master, _, _ in spares:
+        kind = kind_of(master)
+        total[kind] += 1
+        if name in used:
+            by_cluster[cluster][kind] += 1
+        else:
+            left[kind] += 1
+    print(".. list-table:: Spare cells left by kind")
+    print("   :header-rows: 1\n")
+    print("   * - Cell\n     - Placed\n     - Used\n     - Left")
+    for kind in kinds:
+        print(f"   * - ``{kind}``\n     - {total[kind]}\n     - {total[kind] - left[kind]}\n     - {left[kind]}")
+    print(f"   * - Total\n     - {sum(total.values())}\n     - {len(used)}\n     - {sum(left.values())}\n")
+    per_cluster = defaultdict(lambda: defaultdict(int))
+    for name, cluster, master, _, _ in spares:
+        per_cluster[cluster][kind_of(master)] += 1
+    print(".. list-table:: Clusters with spares used, cells left by kind")
+    print("   :header-rows: 1\n")
+    print("   * - Cluster\n" + "".join(f"     - ``{kind}``\n" for kind in kinds), end="")
+    for cluster in sorted(by_cluster):
+        cells = "".join(f"     - {per_cluster[cluster][kind] - by_cluster[cluster][kind]} of {per_cluster[cluster][kind]}\n"
+                        for kind in kinds)
+        print(f"   * - {cluster:02d}\n" + cells, end="")
+    print()
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--regions", required=True)
+    parser.add_argument("--used", help="gate patch table of a metal-only change: the spares it took")
     options = parser.parse_args()
     units, spares = read_spares(options.def_path)
     regions = read_regions(options.regions)
+    if options.used:
+        print_left(spares, read_used(options.used, spares))
+        return
 
     kinds = defaultdict(int)
     clusters = defaultdict(list)
