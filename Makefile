@@ -512,17 +512,22 @@ setup-gap: $(FINAL_DEF)
 	    STAGE_INPUT_DB=$(abspath $(ECO_DB)) $(call run_layout,scripts/register_slacks.tcl,$(SETUP_GAP)/layout.log) \
 	    || $(call show_log,$(SETUP_GAP)/layout.log)
 	@python3 scripts/setup_gap.py --layout $(SETUP_GAP)/layout.tsv --signoff $(SIGNOFF_SLACKS) \
-	    --views $(VIEWS_WORK)/block_func_SS.tsv --cover $(SETUP_COVER) > $(SETUP_GAP)/setup_gap.txt; \
+	    --views $(VIEWS_WORK)/block_func_SS.tsv --cover $(SETUP_COVER) $(if $(SETUP_LEAST),--least $(SETUP_LEAST)) \
+	    > $(SETUP_GAP)/setup_gap.txt; \
 	    status=$$?; cat $(SETUP_GAP)/setup_gap.txt; exit $$status
 
-# A layout tool that reads every endpoint 50 ps better must fail the check.
-# The window takes in the endpoints that the raise moves past 30 ps.
+# A layout tool that reads every endpoint 50 ps better must fail the check,
+# and so must a bar of 1000 ps on the port groups in the views. The window
+# takes in the endpoints that the raise moves past 30 ps.
 fault-setup-gap: setup-gap
 	@mkdir -p $(FAULTS)
 	@awk -F'\t' -v OFS='\t' 'NR > 1 && $$2 ~ /^-?[0-9.]+$$/ {$$2 += 50} {print}' $(SETUP_GAP)/layout.tsv > $(FAULTS)/optimistic_layout.tsv
 	@! python3 scripts/setup_gap.py --layout $(FAULTS)/optimistic_layout.tsv --signoff $(SIGNOFF_SLACKS) \
 	    --window 80 --cover $(SETUP_COVER) > $(FAULTS)/setup_gap.log 2>&1
 	@grep "^setup_gap: FAIL" $(FAULTS)/setup_gap.log
+	@! python3 scripts/setup_gap.py --layout $(SETUP_GAP)/layout.tsv --signoff $(SIGNOFF_SLACKS) \
+	    --views $(VIEWS_WORK)/block_func_SS.tsv --least 1000 > $(FAULTS)/setup_gap_least.log 2>&1
+	@grep "^setup_gap: FAIL port groups under" $(FAULTS)/setup_gap_least.log
 
 # A margin of 1 ps, below any fall seen, must fail the drift check.
 fault-hold-drift: hold-drift
@@ -858,7 +863,8 @@ ci: model-selftest bench place check-floorplan equivalence early eco-selftest ec
 
 # The whole sign-off on the final views, then the project's own checks on
 # the final netlist and database, then the hand-off views with their
-# read-back. Every check runs, and the target fails when any of them fails.
+# read-back, and the same for the release 1.3 change on that database.
+# Every check runs, and the target fails when any of them fails.
 # The sign-off runs with the release bars, under which nothing may be open;
 # SIGNOFF_OPTIONS="--release --record" also renews runs/signoff.csv.
 SIGNOFF_JOBS    := 8
@@ -877,6 +883,8 @@ signoff: $(FINAL_GDS)
 	$(MAKE) --no-print-directory views || { echo "signoff: views FAIL"; status=1; }; \
 	echo "signoff: setup-gap on the final views"; \
 	$(MAKE) --no-print-directory setup-gap || { echo "signoff: setup-gap FAIL"; status=1; }; \
+	echo "signoff: release 1.3, the metal-only change on the final database"; \
+	$(MAKE) --no-print-directory eco-signoff || { echo "signoff: release 1.3 FAIL"; status=1; }; \
 	exit $$status
 
 # ============================================================

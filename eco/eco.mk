@@ -12,7 +12,7 @@ METAL_ECO_STAMP := $(METAL_ECO)/src.sha
 METAL_ECO_JSON  := $(METAL_ECO_SRC)/design.json
 
 # Applied in this order
-METAL_ECO_PATCHES := $(wildcard eco/rtl.patch eco/model.patch eco/protocol.patch eco/bench.patch eco/tests.patch)
+METAL_ECO_PATCHES := eco/rtl.patch eco/model.patch eco/protocol.patch eco/bench.patch eco/tests.patch
 METAL_ECO_BASE    := $(shell find rtl tb model tests -type f 2>/dev/null | sort) design.json
 
 .PHONY: eco-src eco-synth eco-cones eco-layout eco-gds eco-bench eco-signoff
@@ -28,6 +28,7 @@ $(METAL_ECO_STAMP): FORCE
 # configuration of the change reads them from the project's root.
 $(METAL_ECO_JSON): $(METAL_ECO_STAMP)
 	@echo "patched copy: $(METAL_ECO_SRC)"
+	@for patch in $(METAL_ECO_PATCHES); do test -f $$patch || { echo "$$patch is missing"; exit 1; }; done
 	@rm -rf $(METAL_ECO_SRC) && mkdir -p $(METAL_ECO_SRC)
 	@cp -r rtl tb model tests design.json $(METAL_ECO_SRC)/
 	@for patch in $(METAL_ECO_PATCHES); do \
@@ -159,15 +160,18 @@ eco-views: $(METAL_ECO_GDS)
 	@$(METAL_ECO_MAKE) views
 
 # The whole sign-off of the change with the release bars, the project's
-# checks on its layout, its hand-off views and the setup gap against them.
-eco-signoff: $(METAL_ECO_GDS) $(METAL_ECO_JSON)
+# checks on its layout, its hand-off views and the setup gap against them,
+# in which every port group must keep 5 ps at SS in flat timing of the
+# views.
+METAL_ECO_PORT_LEAST := 5
+eco-signoff: $(METAL_ECO_GDS) $(METAL_ECO_JSON) $(METAL_ECO_NETLIST) $(METAL_ECO_CONES)/cones.txt
 	@status=0; \
 	signoff run $(METAL_ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	echo "eco: hand-off views from the changed database"; \
 	$(MAKE) --no-print-directory eco-views || { echo "eco: views FAIL"; status=1; }; \
 	echo "eco: setup-gap on the changed views"; \
-	$(METAL_ECO_MAKE) setup-gap || { echo "eco: setup-gap FAIL"; status=1; }; \
+	$(METAL_ECO_MAKE) setup-gap SETUP_LEAST=$(METAL_ECO_PORT_LEAST) || { echo "eco: setup-gap FAIL"; status=1; }; \
 	exit $$status
 
 # The packet model of the patched copy, run as make model runs release

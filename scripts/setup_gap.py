@@ -94,7 +94,10 @@ def main():
     parser.add_argument("--views")
     parser.add_argument("--window", type=float, default=30.0)
     parser.add_argument("--cover", type=float)
+    parser.add_argument("--least", type=float, help="setup (ps) that every port group keeps in the views")
     options = parser.parse_args()
+    if options.least is not None and not options.views:
+        sys.exit("setup_gap: --least needs --views")
     layout = read_layout(options.layout)
     signoff, starts = read_signoff(options.signoff)
 
@@ -135,6 +138,7 @@ def main():
     # Port groups in flat timing of the views
     if options.views:
         views = read_views(options.views)
+        short = []
         print(f"setup_gap: {'port group':14s} {'layout':>8s} {'views':>8s} {'fall':>8s}")
         for group, _ in PORT_GROUPS:
             ports = [port for port in views if port_group(port) == group and port in layout]
@@ -146,6 +150,13 @@ def main():
             print(f"setup_gap: {group:14s} {worst_layout:8.2f} {worst_views:8.2f} {fall:8.2f}")
             if worst_layout < options.window:
                 falls.append((fall, f"views, {group}"))
+            if options.least is not None and worst_views < options.least:
+                short.append(f"{group} {worst_views:.2f} ps")
+        if short:
+            print(f"setup_gap: FAIL port groups under {options.least:.2f} ps in the views: {', '.join(short)}")
+            sys.exit(1)
+        if options.least is not None:
+            print(f"setup_gap: every port group keeps {options.least:.2f} ps or more in the views")
 
     if options.cover is not None:
         fall, source = max(falls)
