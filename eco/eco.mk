@@ -170,6 +170,8 @@ eco-signoff: $(METAL_ECO_GDS) $(METAL_ECO_JSON) $(METAL_ECO_NETLIST) $(METAL_ECO
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	echo "eco: hand-off views from the changed database"; \
 	$(MAKE) --no-print-directory eco-views || { echo "eco: views FAIL"; status=1; }; \
+	echo "eco: layers against release 1.2's GDS"; \
+	$(MAKE) --no-print-directory eco-layers || { echo "eco: layers FAIL"; status=1; }; \
 	echo "eco: setup-gap on the changed views"; \
 	$(METAL_ECO_MAKE) setup-gap SETUP_LEAST=$(METAL_ECO_PORT_LEAST) || { echo "eco: setup-gap FAIL"; status=1; }; \
 	exit $$status
@@ -196,8 +198,26 @@ eco-selftest: $(METAL_ECO_JSON)
 	@$(MAKE) --no-print-directory model-selftest MODEL_SELFTEST=$(METAL_ECO_SELFTEST) \
 	    MODEL_SOURCES="$(METAL_ECO_SRC)/model/milos_rast_model_pkg.sv $(METAL_ECO_SRC)/tests/cases/model_selftest.sv"
 
+# Layers of the change's GDS that differ from release 1.2's, with every
+# cell flattened. Only signal metals and their vias may differ.
+METAL_ECO_LAYERS_ALLOWED := M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6
+.PHONY: eco-layers
+eco-layers: $(METAL_ECO_GDS) $(FINAL_GDS)
+	@$(PYTHON_EXE) scripts/gds_layers.py --base $(FINAL_GDS) --changed $(METAL_ECO_GDS) \
+	    --lyp $(PLATFORM_DIR)/KLayout/asap7.lyp --allowed $(METAL_ECO_LAYERS_ALLOWED) > $(METAL_ECO_LAYOUT)/layers.txt; \
+	    status=$$?; cat $(METAL_ECO_LAYOUT)/layers.txt; exit $$status
+
 # Spare cells left after the change, by kind and by the clusters it used
 .PHONY: eco-spares
 eco-spares: $(METAL_ECO_DEF)
 	@python3 scripts/spare_table.py --def $(METAL_ECO_DEF) --regions $(FLOORPLAN)/regions.tsv \
 	    --used $(METAL_ECO_LAYOUT)/gate_patch.tsv
+
+# With M7 and V6 left off the allowed layers, the comparison must fail.
+.PHONY: fault-eco-layers
+fault-eco-layers: $(METAL_ECO_GDS) $(FINAL_GDS)
+	@mkdir -p $(FAULTS)
+	@! $(PYTHON_EXE) scripts/gds_layers.py --base $(FINAL_GDS) --changed $(METAL_ECO_GDS) \
+	    --lyp $(PLATFORM_DIR)/KLayout/asap7.lyp --allowed $(filter-out M7 V6,$(METAL_ECO_LAYERS_ALLOWED)) \
+	    > $(FAULTS)/eco_layers.log 2>&1
+	@grep "^gds_layers: FAIL" $(FAULTS)/eco_layers.log
