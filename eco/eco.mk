@@ -221,3 +221,17 @@ fault-eco-layers: $(METAL_ECO_GDS) $(FINAL_GDS)
 	    --lyp $(PLATFORM_DIR)/KLayout/asap7.lyp --allowed $(filter-out M7 V6,$(METAL_ECO_LAYERS_ALLOWED)) \
 	    > $(FAULTS)/eco_layers.log 2>&1
 	@grep "^gds_layers: FAIL" $(FAULTS)/eco_layers.log
+
+# Routed layout of the change, about 800 pixels wide: the used spares and
+# their nets over the rest of the spares.
+METAL_ECO_PICTURE := $(METAL_ECO)/picture/$(TOP)_eco.png
+.PHONY: eco-picture
+eco-picture: $(METAL_ECO_PICTURE)
+$(METAL_ECO_PICTURE): $(METAL_ECO_DEF) flow/picture.tcl
+	@mkdir -p $(@D)
+	@PICTURE_DEF=$(abspath $(METAL_ECO_DEF)) PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=800 \
+	    PICTURE_ECO=$(abspath $(METAL_ECO_LAYOUT)/gate_patch.tsv) QT_QPA_PLATFORM=offscreen \
+	    timeout 600 openroad -no_init -gui flow/picture.tcl > $(@D)/eco.log 2>&1 || $(call show_log,$(@D)/eco.log)
+	@! grep -q "^\[ERROR" $(@D)/eco.log || $(call show_log,$(@D)/eco.log)
+	@test -s $@ || $(call show_log,$(@D)/eco.log)
+	@echo "picture: $@"

@@ -56,6 +56,30 @@ if {[info exists ::env(PICTURE_SLICES)]} {
     close $regions
 }
 
+# Metal-only change: wires hidden but the change's own nets, the spares it
+# used in one colour and the rest of the spares in another.
+if {[info exists ::env(PICTURE_ECO)]} {
+    gui::set_display_controls "Nets/*" visible false
+    set used {}
+    set nets {}
+    set table [open $::env(PICTURE_ECO)]
+    gets $table
+    while {[gets $table line] >= 0} {
+        lassign [split $line \t] gate cell spare cluster x y distance net
+        lappend used $spare
+        lappend nets $net
+    }
+    close $table
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match spare_* [$inst getName]]} {
+            gui::highlight_inst [$inst getName] [expr {[$inst getName] in $used ? 0 : 3}]
+        }
+    }
+    foreach net [lsort -unique $nets] {
+        gui::highlight_net $net 1
+    }
+}
+
 # Congestion or DRC markers in the router's report format, when given.
 if {[info exists ::env(PICTURE_MARKERS)] && [file exists $::env(PICTURE_MARKERS)]} {
     set markers [odb::dbMarkerCategory_fromTR [[ord::get_db] getChip] markers $::env(PICTURE_MARKERS)]
