@@ -865,8 +865,9 @@ ci: model-selftest bench place check-floorplan equivalence early eco-selftest ec
 # the final netlist and database, then the hand-off views with their
 # read-back, and the same for the release 1.3 change on that database.
 # Every check runs, and the target fails when any of them fails.
-# The sign-off runs with the release bars, under which nothing may be open;
-# SIGNOFF_OPTIONS="--release --record" also renews runs/signoff.csv.
+# The sign-off runs with the release bars, under which nothing may be open.
+# SIGNOFF_OPTIONS=--record runs it without them and renews runs/signoff.csv,
+# since a release run compares the figures with that record.
 SIGNOFF_JOBS    := 8
 SIGNOFF_OPTIONS ?= --release
 FINAL_CHECKS := scan-shift reset-x measure-slices measure-clock check-floorplan latency-strict vt-mix cell-kinds \

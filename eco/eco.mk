@@ -150,6 +150,7 @@ METAL_ECO_BENCH = $(shell python3 -c 'import json; print(" ".join(json.load(open
 
 .PHONY: eco-checks eco-views
 eco-checks: $(METAL_ECO_GDS) $(METAL_ECO_JSON)
+	@mkdir -p $(METAL_ECO)/checks
 	@status=0; \
 	for check in $(METAL_ECO_CHECKS); do \
 	    echo "eco: $$check on the changed layout"; \
