@@ -478,3 +478,63 @@ nets), and findings that rest on them say so.
        takes out one cell an input.
      - The scripts, run r16
 
+
+6. Review of the change of release 1.3
+======================================
+
+The metal-only change of release 1.3 (the Milos-RAST release 1.3
+metal-only change) was reviewed against the requirements, the change
+request and the interface specification by a reviewer without part in it,
+on the trial layout of run r18 and before the recording run r19. The
+reviewer read the RTL patch, the gate patch, the layout stage and the
+sign-off configuration, worked every row of the beat table, reset cycles A
+to B+2 with words in the output register and the skid entry, and the gate
+patch by hand from the base netlist's nets, compared the two DEF files, and
+ran a random test of ``quad_out`` alone (200,000 cycles with stalls and
+resets, 28,353 markers, no error on the patched RTL and 8,660 on release
+1.2's), the reset-from-X check on the trial netlist and an equivalence
+check of the trial netlist with the patched synthesis. No functional fault
+was shown. Findings R39 to R41 are the review's.
+
+.. list-table:: Findings of the review of release 1.3
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R39
+     - ``make signoff`` from a clean checkout built and judged release 1.2
+       alone. None of the change's targets was reached, so a recording
+       run would not have covered the change.
+     - medium
+     - ``make signoff`` runs ``make eco-signoff`` after release 1.2's
+       checks and views and fails when it fails.
+     - runs r19 and r20
+   * - R40
+     - Nothing checked the goal of at least 5 ps of setup at SS on every
+       port group in flat timing of the change's views. The setup gap
+       failed only on a fall larger than its cover, so a ``quad_ready`` at
+       1 ps would have passed.
+     - low
+     - ``make setup-gap`` takes a bar on the port groups in the views
+       (``--least``), which the change's sign-off sets to 5 ps, and
+       ``make fault-setup-gap`` shows it failing at 1000 ps.
+     - ``make eco-signoff``, run r19
+   * - R41
+     - The patch list was taken by wildcard, so a missing patch was skipped
+       without a word. On the reviewed commit the model and bench patches
+       were not yet there, and the copy held release 1.2's model and bench,
+       on which three bench runs failed.
+     - low
+     - The patches are named one by one, and the copy stops when one is
+       missing.
+     - ``make eco-src``
+
+The reviewer also noted that choosing each spare by its distance to one
+anchor register gives about 535 um of new wire for 23 gates, and that the
+output net of the oldest slot's marker bit grows from 1.9 to 43 um. Both
+meet timing with room (the marker bit keeps over 150 ps of setup), and
+they are stated here rather than changed.

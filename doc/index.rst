@@ -20,6 +20,10 @@ The documents of the Milos-RAST fine rasterizer are listed below.
      - findings of the plan's review and the runs that cover them
    * - `Milos-RAST protocol model check <model_check.rst>`_
      - packet and depth pipeline models and the rules they fixed
+   * - `Milos-RAST release 1.3 metal-only change <eco.rst>`_
+     - change request, RTL change, cones, gate patch in spare cells, nets
+       and layers changed, timing of the changed paths, sign-off of the
+       change
    * - `Milos-RAST releases <release.rst>`_
      - changes, sign-off runs, figures, limits and open items of releases
-       1.2, 1.1 and 1.0
+       1.3, 1.2, 1.1 and 1.0

@@ -562,9 +562,139 @@ final DEF of run r16 (``make spare-table``, which prints these tables).
      - 5
      - 57 (190.6, 10.5), 58 (190.6, 29.5), 59 (190.5, 48.9), 60 (190.8, 67.6), 61 (190.6, 86.3)
 
+8.1 Spares left after release 1.3
+---------------------------------
+
+Release 1.3 took 23 spare cells for its metal-only change (the Milos-RAST
+release 1.3 metal-only change, section 5). The tables below give what is
+left, by kind and in the nine clusters that lost cells; every other cluster
+keeps its full set. They come from the changed DEF of run r19
+(``make eco-spares``, which prints them). The tie cells stay and still hold
+every unused spare input low.
+
+.. list-table:: Spare cells left by kind
+   :header-rows: 1
+
+   * - Cell
+     - Placed
+     - Used
+     - Left
+   * - ``BUFx2``
+     - 124
+     - 0
+     - 124
+   * - ``INVx2``
+     - 124
+     - 5
+     - 119
+   * - ``NAND2x1``
+     - 124
+     - 6
+     - 118
+   * - ``NOR2x1``
+     - 124
+     - 11
+     - 113
+   * - ``SDFHx1``
+     - 62
+     - 1
+     - 61
+   * - ``TIELOx1``
+     - 62
+     - 0
+     - 62
+   * - Total
+     - 620
+     - 23
+     - 597
+
+.. list-table:: Clusters with spares used, cells left by kind
+   :header-rows: 1
+
+   * - Cluster
+     - ``BUFx2``
+     - ``INVx2``
+     - ``NAND2x1``
+     - ``NOR2x1``
+     - ``SDFHx1``
+     - ``TIELOx1``
+   * - 08
+     - 2 of 2
+     - 1 of 2
+     - 1 of 2
+     - 0 of 2
+     - 1 of 1
+     - 1 of 1
+   * - 09
+     - 2 of 2
+     - 2 of 2
+     - 2 of 2
+     - 0 of 2
+     - 1 of 1
+     - 1 of 1
+   * - 13
+     - 2 of 2
+     - 2 of 2
+     - 2 of 2
+     - 1 of 2
+     - 1 of 1
+     - 1 of 1
+   * - 53
+     - 2 of 2
+     - 2 of 2
+     - 2 of 2
+     - 0 of 2
+     - 1 of 1
+     - 1 of 1
+   * - 55
+     - 2 of 2
+     - 2 of 2
+     - 1 of 2
+     - 2 of 2
+     - 1 of 1
+     - 1 of 1
+   * - 57
+     - 2 of 2
+     - 0 of 2
+     - 1 of 2
+     - 0 of 2
+     - 0 of 1
+     - 1 of 1
+   * - 58
+     - 2 of 2
+     - 2 of 2
+     - 2 of 2
+     - 0 of 2
+     - 1 of 1
+     - 1 of 1
+   * - 59
+     - 2 of 2
+     - 2 of 2
+     - 1 of 2
+     - 2 of 2
+     - 1 of 1
+     - 1 of 1
+   * - 60
+     - 2 of 2
+     - 0 of 2
+     - 0 of 2
+     - 2 of 2
+     - 1 of 1
+     - 1 of 1
+
+
+8.2 Setup reserve
+-----------------
+
 A change on a path near its setup limit spends the reserve that the
 threshold-voltage recovery keeps, 10 ps on every path in the layout tool's
 timing over the cover for the sign-off (block specification, section
 9.13). Paths from and to the ports keep more, since the recovery leaves
 their cells as they are.
 
+
+Release 1.3 spent 0.8 ps of it: the least setup slack at SS in the layout
+tool went from 15.0 to 14.2 ps (run r19), on the path that pops the input
+register, whose type bits the change taps. A further change that taps a
+net of that path should expect about 20 ps for each added load on an x1
+driver (run r18).

@@ -708,6 +708,14 @@ every spare within 1 um of its grid point. Equivalence, the floorplan and
 scan check, the slice measurement, LVS and the netlist structure check pass
 with the spares in place, and they need no allowance.
 
+Release 1.3 took 23 of them, 11 NOR2, 6 NAND2, 5 INV and one flop from nine
+clusters, for its metal-only change (the Milos-RAST release 1.3 metal-only
+change, section 5). The gates, up to 19 um from the registers they serve,
+met timing with over 90 ps to spare in the layout tool (run r19). The loads
+that they added to x1 drivers on the input register's pop path cost that
+path up to 32 ps in a trial, until each type bit was tapped once (run
+r18).
+
 9. Sizes and margins
 ====================
 
