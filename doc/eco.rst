@@ -100,8 +100,8 @@ register.
 4. Cones that differ
 ====================
 
-Synthesis of the patched copy with the release 1.2 script gives 58,698
-cells, where release 1.2 has 59,592. The two netlists differ throughout in
+Synthesis of the patched copy with the release 1.2 script gives 58,692
+cells by the sign-off's count, where release 1.2 has 59,586. The two netlists differ throughout in
 structure, so the change is not taken from the new netlist. Registers keep
 their RTL names in both, and an equivalence check of the two netlists, with
 registers paired by name, gives the cones below (``make eco-cones``).
@@ -352,7 +352,9 @@ Besides the 22 new nets of the spare gates, the patch adds loads to base
 nets (the type bits, ``keep``, ``window_valid``, ``skid_valid``, the oldest
 slot's marker bit, the internal reset, ``out_free``, ``load`` and the two
 old data nets) and cuts 23 spare inputs from their tie nets. Every net whose
-pins changed loses its wire and is routed again: 44 nets in run r19.
+pins changed loses its wire and is routed again, 44 nets in run r19. The
+sign-off's frozen check counts 48 nets whose routes differ, because the
+router also moved a few neighbouring wires.
 
 6. Layout stage
 ===============
@@ -443,8 +445,8 @@ change needs.
 Every other layer is equal, the base layers (wells, active, gate, select,
 threshold implants, local interconnect, V0 and the cell boundaries), M1,
 V7, M8, V8, M9 and every pin and label layer. The GDS holds 22 more M1
-shapes, router patches that lie on existing M1 and leave its XOR empty, so
-the M1 mask is unchanged. The change thus needs new masks for M2 to M7 and
+shapes, the M1 enclosures of the 22 new V1 cuts, which lie on the cells'
+own M1 pins and leave the XOR of M1 empty, so the M1 mask is unchanged. The change thus needs new masks for M2 to M7 and
 V1 to V6.
 
 7. Timing
@@ -485,6 +487,47 @@ layout tool's own extraction at SS and FF (run r19).
      - 186.1
      - 55.7
      - 55.8
+
+The sign-off times the same inputs as below (run r19, release 1.2 from its
+own sign-off in the same run). The flag flop's input had no path before,
+since its data input was tied low.
+
+.. list-table:: Changed register inputs in the sign-off, setup at SS and hold at FF (ps, run r19)
+   :header-rows: 1
+
+   * - Register input
+     - Setup, 1.2
+     - Setup, 1.3
+     - Hold, 1.2
+     - Hold, 1.3
+   * - ``u_quad_out.skid_data_q[62]/D``
+     - +167.9
+     - +93.2
+     - +38.4
+     - +30.1
+   * - ``u_quad_out.out_data_q[62]/D``
+     - +174.8
+     - +115.3
+     - +18.4
+     - +21.9
+   * - ``u_tri_in.tri0_held_q/D``
+     - +207.2
+     - +207.0
+     - +54.9
+     - +54.9
+   * - ``spare_57_sdfh_0/D`` (flag flop)
+     - none
+     - +239.9
+     - none
+     - +75.7
+
+The worst setup of ``func`` at SS stays +17.8 ps and the worst hold at FF
++5.8 ps in both modes, on paths that the change does not touch.
+``quad_ready`` has the least setup of the port groups in flat timing of the
+views, +80.4 ps against +89.6 ps in release 1.2. Its worst ends are the
+data inputs of the skid entry (``skid_data_q[4]`` at +90.4 ps in the
+sign-off, +99.5 ps in release 1.2), which all wait for the entry's load
+enable, and the patch hangs one more gate 11.5 um away on that net.
 
 8. Sign-off
 ===========
@@ -564,7 +607,9 @@ and resizes no cell.
 
 The DRC deck runs on 40 of the die's 200 windows, as for release 1.2, so
 the changed wires are judged by the router's own rule check, which found
-no violation, and by DRC only where a window falls on them. The gate patch
+no violation, and by DRC only where a window falls on them. Three more
+draws of 40 windows (``--only drc --seed`` 2, 3 and 4) on the changed
+layout of run r19 passed as well; the draws may overlap. The gate patch
 is proved by the equivalence checks of the result, not by simulation of
 the gates alone. Figures that rest on the macros' abstract views (timing
 through the macros, power and the drop at the macros) are estimates, as in

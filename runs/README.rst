@@ -309,6 +309,34 @@ figure of a stage that the run did not reach.
      - 0
      - 0
      - 10,021 (sign-off count)
+   * - r18_metal_eco_trials, release 1.3 gate patch, trial 1
+     - 6dc23bc with the release 1.3 RTL patch
+     - metal-only change on the release 1.2 database
+     - -17.2 (layout tool)
+     - \-
+     - +7.5 (FF, layout tool)
+     - \-
+     - 0
+     - 10,021
+   * - r18_metal_eco_trials, trial 3 (kept), partial sign-off
+     - 6dc23bc with the release 1.3 RTL patch
+     - metal-only change, sign-off without bench, mutants and record
+     - +14.2 (layout tool), +17.8 (sign-off)
+     - 0.0
+     - +7.5 (FF, layout tool)
+     - \-
+     - 0
+     - 10,021
+   * - r19_record_signoff, make signoff with --record at 7021d2e
+     - 6dc23bc, and with the release 1.3 RTL patch
+     - release 1.2 from an empty build and its sign-off; the change, its
+       sign-off, own checks, views, layers and setup gap
+     - +17.8 (sign-off, both)
+     - 0.0
+     - +5.8 (FF, sign-off, both)
+     - 0
+     - 0
+     - 10,021 (sign-off count, both)
    * - r02_back_half_timing, before
      - 80489c8
      - global placement
@@ -424,6 +452,13 @@ and the figures before and after.
    * - r17_release.rst
      - ``make signoff`` from a clean clone with the release bars, the own
        checks, the view read-back and the setup gap; release 1.2
+   * - r18_metal_eco_trials.rst
+     - trials of the release 1.3 gate patch: the taps of the type bits on
+       the pop path, the cones from the two synthesized netlists, a
+       partial sign-off and the review
+   * - r19_record_signoff.rst
+     - both sign-offs recorded from a clean clone; the change keeps every
+       release 1.2 figure but the views' port slacks and the wire
    * - r02_back_half_timing.rst
      - one-compare maxima in the farthest-depth update, D1 sources chosen
        in D0, row writes formed in W

@@ -20,14 +20,18 @@ lines between floorplan regions, each labelled with its length (the die's
 height of 97.2 um), and the regions' names above the die. The routed layout
 is in [runs/layout.png](runs/layout.png).
 
-The block is **signed off**: the release run r17 gives SIGNOFF PASS with the
-release bars and the locked die-area goal, and the project's own checks,
-the read-back of the hand-off views and the setup gap pass on the same
-views. The RTL and the
-outline are frozen at 6dc23bc (die 194.400 x 97.200 um, core 192.240 x
-95.040 um, 53.6% starting utilization by the floorplan check of run r16). The layout
-holds 62 clusters of spare cells for metal-only changes, listed in the
-integration notes.
+The block is **signed off**: the release run r17 gives SIGNOFF PASS with
+the release bars, and the record run r19 gives SIGNOFF PASS for release
+1.2's configuration and for the metal-only change's, with the project's own
+checks, the read-back of the hand-off views and the setup gap passing on
+both. The RTL and the outline are
+frozen at 6dc23bc (die 194.400 x 97.200 um, core 192.240 x 95.040 um, 53.6%
+starting utilization by the floorplan check of run r16). Release 1.3 is a
+metal-only change of release 1.2, with every cell, place, flavour and the
+fill of release 1.2 kept: it changes M2 to M7 and V1 to V6 and uses 23 of
+the 620 spare cells, as [doc/eco.rst](doc/eco.rst) describes. The changed
+layout is in [runs/eco.png](runs/eco.png), with the used spares and the
+change's nets drawn.
 
 ## Targets and results
 
@@ -42,11 +46,12 @@ and r14) and release 1.0 commit 4c9ed5b (runs r10 and r11). The releases
 are described in [doc/release.rst](doc/release.rst).
 
 Each figure names the commit and the run that produced it. Runs are recorded
-in [runs/README.rst](runs/README.rst). Run r16 is `make signoff` with
-`--record` in a clean clone of 47125eb, which built the layout from an
-empty folder and ran the whole sign-off, the own checks and the views. Its
-last step, the setup gap, failed on a path of the Makefile and passed once
-the path was fixed. Run r17 rebuilt the same final DEF and passed every step.
+in [runs/README.rst](runs/README.rst). Run r19 is `make signoff` with
+`--record` in a clean clone of 7021d2e, which built release 1.2 from an
+empty folder, applied the change and ran both sign-offs, the own checks and
+the views of both. The release 1.2 figures are those of run r16
+at 47125eb, and the change keeps every one of them that the table gives,
+except where a second figure is named for release 1.3.
 
 Figures that rest on the depth macros' abstract, typical-only views are
 estimates: timing through the macros, the macros' power, the block's total
@@ -54,12 +59,12 @@ power and supply current, and the static drop at the macros.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Setup, SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | 888.8 ps, slack >= 0 | +17.8 ps (func), +5.61 ns (shift) | 47125eb, r16 |
-| Hold, FF, 8 ps uncertainty | slack >= 0 | +5.8 ps (func and shift) | 47125eb, r16 |
+| Setup, SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | 888.8 ps, slack >= 0 | +17.8 ps (func), +5.61 ns (shift), in release 1.2 and 1.3 | 47125eb, r16; 7021d2e, r19 |
+| Hold, FF, 8 ps uncertainty | slack >= 0 | +5.8 ps (func and shift), in release 1.2 and 1.3 | 47125eb, r16; 7021d2e, r19 |
 | Clock skew, port registers from the mean | ASAP7 5% or 30 ps | 30.0 ps skew; port skew 15.9 ps at SS, 16.8 ps at FF; 234 ps insertion at SS | 47125eb, r16 |
-| West input / east output budgets | 355 ps / 445 ps | met, every port group +89.6 ps or more at SS in flat timing of the views | 47125eb, r16 |
-| First-quad latency | <= 16 cycles | 16 cycles worst, 12 with a covered sample in the first block | 47125eb, r16 (bench test=latency) |
-| Quad throughput, 8 to 24 quads per triangle | >= 95% | 100% | 47125eb, r16 (bench test=workload) |
+| West input / east output budgets | 355 ps / 445 ps | met, every port group +89.6 ps or more at SS in flat timing of the views; +80.4 ps or more in release 1.3 | 47125eb, r16; 7021d2e, r19 |
+| First-quad latency | <= 16 cycles | 16 cycles worst, 12 with a covered sample in the first block; 16 in release 1.3 | 47125eb, r16; 7021d2e, r19 (bench test=latency) |
+| Quad throughput, 8 to 24 quads per triangle | >= 95% | 100% in release 1.2 and 1.3 | 47125eb, r16; 7021d2e, r19 (bench test=workload) |
 | Outline | 2:1, 54% starting utilization; die at most 18,895.7 um2 | 194.400 x 97.200 um die (18,895.7 um2), 53.6% by the floorplan check | 47125eb, r16 |
 | Cells (estimate 48,000, ceiling 96,000) | about 48,000 | 59,336 logic cells; 68,945 placed, of which 192 hold cells, 196 input delay cells and 620 spare cells (taps and fill excluded) | 47125eb, r16 (make cell-kinds) |
 | SLVT share | <= 28% of cells | 7.4% | 47125eb, r16 (make vt-mix) |
@@ -68,9 +73,11 @@ power and supply current, and the static drop at the macros.
 | Slew, capacitance, fanout | Liberty limits | met | 47125eb, r16 |
 | Routing, DRC, LVS | clean | 0 router violations, 0 DRC beyond a stock block, LVS pass | 47125eb, r16 |
 | Slice placement | every scripted register within 2 um, 24 depth bits in one slice | 2,400 registers, worst 0.000 um | 47125eb, r16 (make measure-slices) |
-| Coverage, mutants | 90% lines and branches; 85% and 70% caught | 100%, 100%; 30 of 30, 20 of 20 | 47125eb, r16 |
+| Coverage, mutants | 90% lines and branches; 85% and 70% caught | 100%, 100%; 30 of 30, 20 of 20, in release 1.2 and on the release 1.3 RTL, which also fails the bench under each of 9 faults of its changed lines | 47125eb, r16; 7021d2e, r19 |
 | Power, workload at 1.125 GHz | reported | 70.3 mW, of which 46.3 mW in the six macros (estimate) | 47125eb, r16 |
 | Hand-off views | built from the final database | GDS, LEF, Liberty and SPEF at SS and FF, netlist, SDC per mode; read back, model slacks within 1.0 ps of flat timing | 47125eb, r16 (make views) |
+| Release 1.3 change in metal alone | no cell added, removed, moved or resized; base layers, pins and clock tree kept | 0 added, removed, moved, resized; 48 nets rerouted; GDS differs on M2 to M7 and V1 to V6 only; 23 spares used | 7021d2e, r19 (frozen, make eco-layers) |
+| Release 1.3 timing goals | setup of func at SS >= +5 ps; every port group >= +5 ps in the views; hold >= 0 in both modes | +17.8 ps; +80.4 ps (quad_ready); +5.8 ps | 7021d2e, r19 |
 
 Release 1.2 against release 1.1, from the same runs: setup +17.8 ps against
 +3.4 ps, the least port group in the views +89.6 ps against +1.2 ps, hold
@@ -107,8 +114,23 @@ against 28.4 mm at the clock tree stage.
   layout, all fixed before the record run or stated, with two parts left
   open: chain 3's first scan link runs 103 um from its pin, and the macro
   lead is not held to a figure.
+* Release 1.3's gate patch is written by hand in the spare kinds from the
+  cones that a register-by-register comparison of the release 1.2 and the
+  patched synthesis names (`make eco-cones`), and the sign-off's
+  equivalence checks prove the changed netlist equal to the patched
+  synthesis and to the patched RTL. Its first trial loaded x1 drivers on
+  the input register's pop path and lost 32 ps, and tapping each type bit
+  once brought the change's cost to 0.8 ps in the layout tool (run r18).
+  It spent 0.8 ps of the 10 ps reserve.
+* The review of the release 1.3 change (design review, section 6, R39 to
+  R41) found no functional fault. It found that `make signoff` did not
+  reach the change, that no check held the port groups to 5 ps in the
+  views, and that a missing patch was skipped; all three were fixed before
+  the record run.
 * The kit's LEFs state no antenna rules, so the antenna check has nothing to
-  judge. The DRC deck ran on 40 of the die's 200 windows.
+  judge. The DRC deck ran on 40 of the die's 200 windows, so the change's
+  wires are judged by the router's own rule check and by the deck only
+  where a window falls on them.
 * No hand-off view is committed or held by a rebuilt check. `make views`
   builds them from the final database and reads each back.
 
@@ -121,7 +143,9 @@ The test command, which CI runs on every landing:
 It runs the reference model's self-check, the sign-off tool's lock, design,
 bench, mutant and coverage checks, synthesis through global placement with the flow's
 checks and the slice measurement, equivalence of the placed netlist with the
-RTL, and the early sign-off of the placed design. Other targets:
+RTL, and the early sign-off of the placed design, and for release 1.3 the
+patched model's self-check and the lock, design and bench checks of the
+change's configuration on the patched copy. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -129,7 +153,12 @@ RTL, and the early sign-off of the placed design. Other targets:
 | `make gds` | clock tree, repair, global and detailed route, fill and the GDS |
 | `make recover` | slower threshold flavours on the routed database where the slack allows, with the flavour counts and leakage before and after |
 | `make views` | the hand-off views: GDS, LEF, Liberty and SPEF at SS and FF, netlist, DEF and stand-alone SDC, with their read-back |
-| `make signoff` | everything from a clean checkout to GDS, the whole sign-off with the release bars, the project's own checks and the hand-off views |
+| `make signoff` | everything from a clean checkout to GDS, the whole sign-off with the release bars, the project's own checks and the hand-off views, then the same for the release 1.3 change |
+| `make eco-src`, `make eco-synth`, `make eco-cones` | the release 1.3 copy of the sources with the patches of `eco/` applied, its synthesis, and the cones that differ from release 1.2's |
+| `make eco-layout`, `make eco-gds` | the release 1.3 gate patch in spare cells on the routed release 1.2 database, and its GDS |
+| `make eco-signoff` | the release 1.3 sign-off with the release bars, the project's checks on the changed layout, its views, the layers against release 1.2's GDS and the setup gap |
+| `make eco-bench`, `make eco-selftest`, `make eco-model` | the change's lock, design and bench checks, the patched model's own cases and the patched packet model |
+| `make eco-spares`, `make eco-layers`, `make eco-picture` | the spares left after the change, the GDS layers that differ, and the picture of the change |
 | `make scan-shift`, `make reset-x` | a pattern through every scan chain, and known control outputs after reset from X |
 | `make measure-clock` | skew and insertion delay at the registers, port registers and macro clock pins |
 | `make latency-strict` | the latency run with the 16-cycle bound enforced per triangle and the queue-credit checker bound in |
@@ -160,6 +189,7 @@ package `rumur`. Which program runs each step, and their versions, is in
 | `rtl/` | the block's RTL, one module per file |
 | `tb/` | the self-checking top-level testbench and the macro and cell models |
 | `model/` | the reference model package and the Murphi models |
+| `eco/` | release 1.3: patches of the RTL, model, bench and checks, the gate patch, its make include and the faults of the changed lines |
 | `doc/` | specification, interface specification, integration notes, design review, model check, release notes |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | floorplan, power grid, scan, slice placement and placement scripts |
