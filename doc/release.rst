@@ -2,7 +2,195 @@
 Milos-RAST releases
 ==========================
 
-1. Release 1.2
+1. Release 1.3
+==============
+
+Release 1.3 of the Milos-RAST fine rasterizer is release 1.2 with two
+functional changes made in metal alone, commit e67e67c. The base
+layers of release 1.2 stay as they are: every cell, its place, its flavour
+and the fill. Only wires, vias and the connections of 23 spare cells and
+three base pins differ, and the GDS differs from release 1.2's on M2 to M7
+and V1 to V6 alone. The release 1.2 RTL, constraints, flow scripts,
+testbench and reference model are unchanged, and ``make`` still rebuilds
+the release 1.2 database bit for bit. From a clean checkout, ``make
+signoff`` rebuilds and signs off release 1.2, applies the change, and signs
+off the change with its own configuration, ``signoff/milos_rast_eco.toml``
+(Milos-RAST release 1.3 metal-only change). Its sign-off is run r20, which
+compares the figures of both configurations with the record of run r19.
+
+1.1 Changes
+-----------
+
+The changes below are asked for by the change request of release 1.3. They
+are specified in the Milos-RAST interface specification, sections 4.5 and
+6.2, and marked there as release 1.3's.
+
+.. list-table:: Changes of release 1.3
+   :header-rows: 1
+
+   * - Change
+     - How it is made
+   * - C1: an unknown beat (codes 0, 5, 6 and 7) between the two beats of a
+       triangle no longer drops the held TRI0
+     - the held-TRI0 flag does not load on an unknown beat; in metal, seven
+       spare gates decode the unknown codes and OR them into the flag's
+       hold term
+   * - C2: bit 62 of a tile marker is set when no quad word was sent since
+       the previous marker, or since the reset ended
+     - a flag flop in the output buffer, set by the reset and loaded with
+       the marker bit of each accepted word; in metal, the spare flop of
+       cluster 57 and fifteen spare gates, feeding bit 62 of the output
+       register and of the skid entry
+   * - Verification
+     - the RTL, reference model, packet model, testbench and reset check of
+       release 1.3 are patches in ``eco/``, applied to a copy in the build
+       folder; nine faults of the changed lines must each fail the bench
+   * - Checks
+     - ``make eco-cones``, ``make eco-layers``, ``make eco-spares``, a bar of
+       5 ps on the port groups in ``make setup-gap``, and the project's
+       checks run on the changed layout
+
+Neither change adds a cycle or a stall: the latency stays at 16 cycles and
+the quad rate at 100% in the patched bench.
+
+1.2 Sign-off
+------------
+
+The runs below signed the release off.
+
+.. list-table:: Runs behind release 1.3
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - What ran
+     - Result
+   * - r18
+     - main from fa5daf5 to 96b79c5
+     - four trials of the gate patch on the routed release 1.2 database, a
+       partial sign-off of the change on trial 3, and the review on it
+     - gate patch chosen; R39 to R41 fixed
+   * - r19
+     - 7021d2e
+     - ``make signoff SIGNOFF_OPTIONS=--record`` in a clean clone: release
+       1.2 from an empty build, the change, both sign-offs recorded, the
+       own checks and the views of both
+     - SIGNOFF PASS for both, 28 and 30 passed, records written; own
+       checks, views, layers and setup gap pass; release 1.2's final DEF
+       equal to r16's
+   * - r20
+     - e67e67c
+     - ``make signoff`` in a clean clone, both configurations with the
+       release bars
+     - SIGNOFF PASS for both with the release bars, 29 and 31 passed,
+       records compared (17 of 17 each); own checks, views, layers and
+       setup gap pass; both final DEFs equal to r19's
+
+The CI entry point (``.ci/run``, which runs ``make ci``, now with the
+patched model's own cases and the change's lock, design and bench checks)
+passed on a clean clone of e67e67c with an empty HOME in 7 minutes (425 s).
+``make fault-eco-layers`` and ``make fault-setup-gap``'s bar on the port
+groups were seen to fail as they must on the layout of run r19's change.
+
+The figures of release 1.3 against release 1.2 are given below, from the
+record runs of each. The change touches no path near the limits, so the
+sign-off's setup and hold slacks are those of release 1.2.
+
+.. list-table:: Release 1.3 (run r19) against release 1.2 (run r16)
+   :header-rows: 1
+
+   * - Figure
+     - 1.2
+     - 1.3
+   * - Setup slack at SS, ``func`` and ``shift``, sign-off
+     - +17.8 ps, +5.61 ns
+     - +17.8 ps, +5.61 ns
+   * - Hold slack at FF, ``func`` and ``shift``
+     - +5.8 ps
+     - +5.8 ps
+   * - Least setup slack at SS in the layout tool
+     - 15.0 ps
+     - 14.2 ps
+   * - Port groups at SS, flat timing of the views: west inputs,
+       ``tri_ready``, east outputs, ``quad_ready``, south inputs,
+       ``scan_out``
+     - 139.5, 266.8, 166.0, 89.6, 133.9, 150.5 ps
+     - 139.7, 262.4, 174.1, 80.4, 134.4, 160.0 ps
+   * - Changed register inputs, setup at SS in the sign-off:
+       ``skid_data_q[62]``, ``out_data_q[62]``, ``tri0_held_q``, the
+       flag flop
+     - not changed
+     - +93.2, +115.3, +207.0, +239.9 ps
+   * - Placed cells, frozen figures
+     - 68,945
+     - 68,945; 0 added, removed, moved or resized; 48 nets rerouted
+   * - Spare cells free
+     - 620
+     - 597
+   * - Wire length, vias
+     - 493,015 um, 728,123
+     - 493,542 um, 728,390
+   * - Power in the workload (estimate)
+     - 70.3 mW
+     - 70.3 mW
+   * - Clock skew, port skew at FF
+     - 30.0 ps, 16.8 ps
+     - 30.0 ps, 16.8 ps
+   * - Static drop on VDD (estimate)
+     - 1.65%
+     - 1.65%
+   * - Synthesized cells of the sign-off's reference netlist
+     - 59,586
+     - 58,692 (synthesis of the patched copy)
+
+1.3 Not run and limits
+----------------------
+
+The limits of release 1.2 (section 2.3) hold for release 1.3 as well. In
+addition:
+
+.. list-table:: Limits of release 1.3
+   :header-rows: 1
+
+   * - Item
+     - Limit
+   * - Gate patch
+     - It is written by hand in the spare kinds from the cones that the
+       comparison of the two synthesized netlists names, and proved by the
+       sign-off's equivalence checks of the result, with the patched
+       synthesis and with the patched RTL. No tool derives it.
+   * - Spare choice
+     - Each spare is the free one of its kind nearest to one anchor
+       register, which gives about 535 um of new wire for 23 gates. All
+       changed paths keep over 90 ps of setup.
+   * - DRC
+     - The deck ran on 40 of the die's 200 windows in each sign-off, and on
+       three more draws of 40 (seeds 2 to 4) on the changed layout. The
+       changed wires are judged by the router's own rule check and, where
+       a window falls on them, by the deck.
+   * - Checks of the repair stages
+     - ``make hold-causes``, ``make hold-drift`` and ``make cell-kinds`` are
+       not run on the change, which adds no cell; their release 1.2 results
+       stand.
+   * - Packet model
+     - The release 1.3 packet model runs outside CI (``make eco-model``),
+       1,664 states, no error.
+
+1.4 Open items
+--------------
+
+No item of either sign-off is open. ``signoff/pending`` and ``tb/pending``
+do not exist, and the release bars would fail on any open item.
+
+The review of the change (Milos-RAST design review, section 6) found no
+functional fault and three faults of the build and the checks, R39 to R41,
+all fixed before the record run. The open items of release 1.2 need
+changes in the base layers, so they stay open in this release: chain 3's
+first scan link of 103 um (R30), the macros' lead set by a level of the
+tree rather than held to a figure (R31), the hold margin with 0.3 ps in
+hand in run r16, and the global route's marginal tracks at x = 71 um.
+
+2. Release 1.2
 ==============
 
 Release 1.2 of the Milos-RAST fine rasterizer is commit 1b1bb2d. It keeps
@@ -14,7 +202,7 @@ to GDS, runs the whole sign-off with the release bars, the project's own
 checks and the hand-off views. Its sign-off is run r17, which compares the
 figures with the record of run r16.
 
-1.1 Changes
+2.1 Changes
 -----------
 
 The changes below are in the constraints, the layout flow and its checks.
@@ -54,7 +242,7 @@ The testbench, its models and the reference model are those of release
        with their faults
      - reports and checks
 
-1.2 Sign-off
+2.2 Sign-off
 ------------
 
 The runs below signed the release off.
@@ -148,10 +336,10 @@ or more of setup in the sign-off (at least 100 ps); scan links of 18.18 mm
 70.4 mW) and 7.4% SLVT (at most 28%). Every target of release 1.1 is still
 met.
 
-1.3 Not run and limits
+2.3 Not run and limits
 ----------------------
 
-The limits of sections 2.3 and 3.3 hold for release 1.2 as well, except
+The limits of sections 3.3 and 4.3 hold for release 1.2 as well, except
 that of the setup slack. In addition:
 
 .. list-table:: Limits of release 1.2
@@ -184,7 +372,7 @@ that of the setup slack. In addition:
        of the third coverage register column (x = 71 um) came within one or
        two tracks of its reserve in three trials of run r15.
 
-1.4 Open items
+2.4 Open items
 --------------
 
 No item of the sign-off is open. ``signoff/pending`` and ``tb/pending`` do
@@ -198,7 +386,7 @@ its ``scan_in`` pin, so chain 3's first link runs 103 um (R30), and the
 macros' lead is set by a level of the tree rather than held to a figure
 (R31).
 
-2. Release 1.1
+3. Release 1.1
 ==============
 
 Release 1.1 of the Milos-RAST fine rasterizer is commit 22d8068. It has the
@@ -209,7 +397,7 @@ block from the RTL to GDS, runs the whole sign-off with the release bars,
 the project's own checks and the hand-off views. Its sign-off is run r14,
 which compares the figures with the record of run r13.
 
-2.1 Changes
+3.1 Changes
 -----------
 
 The changes below are in the layout flow and its checks alone. The
@@ -242,7 +430,7 @@ testbench and the reference model are those of release 1.0, unchanged.
        readable
      - reports
 
-2.2 Sign-off
+3.2 Sign-off
 ------------
 
 The runs below signed the release off.
@@ -325,10 +513,10 @@ The three goals of the release are met: 3,337 fewer placed cells than
 71.5 mW), and 12 hold cells on scan links (at most 236). Every target of
 release 1.0 is still met.
 
-2.3 Not run and limits
+3.3 Not run and limits
 ----------------------
 
-The limits of section 3.3 hold for release 1.1 as well. In addition:
+The limits of section 4.3 hold for release 1.1 as well. In addition:
 
 .. list-table:: Limits of release 1.1
    :header-rows: 1
@@ -354,7 +542,7 @@ The limits of section 3.3 hold for release 1.1 as well. In addition:
        workload's power at TT, so most of the 1.1 mW saved comes from fewer
        and slower cells switching.
 
-2.4 Open items
+3.4 Open items
 --------------
 
 No item of the sign-off is open. ``signoff/pending`` and ``tb/pending`` do
@@ -368,10 +556,10 @@ R26 to R28 in the macro derates, the clock measurement's window and the
 length of the scan links. The documents were corrected where they were
 wrong, and the fixes of the flow are planned for the next release.
 
-3. Release 1.0
+4. Release 1.0
 ==============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.0 of the Milos-RAST fine rasterizer is commit 4c9ed5b. From
@@ -407,7 +595,7 @@ The release holds the items below.
        design review (R1 to R20), protocol model check, testbench notes,
        run records r00 to r11
 
-3.2 Sign-off of release 1.0
+4.2 Sign-off of release 1.0
 ---------------------------
 
 The runs below signed the release off.
@@ -448,7 +636,7 @@ registers, port registers and macro clock pins, the floorplan and scan
 targets, the strict latency run with the queue-credit checker, the Vt mix,
 the cell count by kind, and the read-back of the views.
 
-3.3 Not run and estimates
+4.3 Not run and estimates
 -------------------------
 
 The figures below rest on estimates or on checks that do not cover
@@ -490,7 +678,7 @@ everything.
        the other corner each figure is off by the change of insertion
        delay.
 
-3.4 Open items of release 1.0
+4.4 Open items of release 1.0
 -----------------------------
 
 No item is open. ``signoff/pending`` does not exist, and the release bars

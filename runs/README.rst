@@ -337,6 +337,15 @@ figure of a stage that the run did not reach.
      - 0
      - 0
      - 10,021 (sign-off count, both)
+   * - r20_release, make signoff at e67e67c
+     - 6dc23bc, and with the release 1.3 RTL patch
+     - as r19, with the release bars
+     - +17.8 (sign-off, both)
+     - 0.0
+     - +5.8 (FF, sign-off, both)
+     - 0
+     - 0
+     - 10,021 (sign-off count, both)
    * - r02_back_half_timing, before
      - 80489c8
      - global placement
@@ -459,6 +468,9 @@ and the figures before and after.
    * - r19_record_signoff.rst
      - both sign-offs recorded from a clean clone; the change keeps every
        release 1.2 figure but the views' port slacks and the wire
+   * - r20_release.rst
+     - ``make signoff`` from a clean clone with the release bars for both
+       configurations; release 1.3
    * - r02_back_half_timing.rst
      - one-compare maxima in the farthest-depth update, D1 sources chosen
        in D0, row writes formed in W

@@ -20,11 +20,10 @@ lines between floorplan regions, each labelled with its length (the die's
 height of 97.2 um), and the regions' names above the die. The routed layout
 is in [runs/layout.png](runs/layout.png).
 
-The block is **signed off**: the release run r17 gives SIGNOFF PASS with
-the release bars, and the record run r19 gives SIGNOFF PASS for release
-1.2's configuration and for the metal-only change's, with the project's own
-checks, the read-back of the hand-off views and the setup gap passing on
-both. The RTL and the outline are
+The block is **signed off** in release 1.3: the release run r20 gives
+SIGNOFF PASS with the release bars for release 1.2's configuration and for
+the metal-only change's, and the project's own checks, the read-back of the
+hand-off views and the setup gap pass on both. The RTL and the outline are
 frozen at 6dc23bc (die 194.400 x 97.200 um, core 192.240 x 95.040 um, 53.6%
 starting utilization by the floorplan check of run r16). Release 1.3 is a
 metal-only change of release 1.2, with every cell, place, flavour and the
@@ -35,21 +34,23 @@ change's nets drawn.
 
 ## Targets and results
 
-**Release 1.2** is commit 1b1bb2d, whose `make signoff` from a clean
-checkout rebuilt the block, passed the sign-off with the release bars (run
-r17), the project's own checks and the view read-back. It gives the block a
-setup reserve of 10 ps over the sign-off's cover for later metal-only
-changes, keeps the port paths out of the threshold-voltage recovery and
-closes the findings of the review of release 1.1, with the same RTL,
-outline, targets and uncertainty. Release 1.1 is commit 22d8068 (runs r13
-and r14) and release 1.0 commit 4c9ed5b (runs r10 and r11). The releases
-are described in [doc/release.rst](doc/release.rst).
+**Release 1.3** is commit e67e67c, a metal-only change of release 1.2
+with its base layers: an unknown beat between a triangle's two beats keeps
+the held TRI0, and bit 62 of the tile marker flags a tile that sent no
+quad. Its `make signoff` from a clean checkout rebuilt release 1.2 bit for
+bit, signed it off, applied the change on its routed database and signed
+off the change with its own configuration (`signoff/milos_rast_eco.toml`),
+both with the release bars (run r20). Release 1.2 is commit 1b1bb2d (runs
+r16 and r17), release 1.1 commit 22d8068 (runs r13 and r14) and release 1.0
+commit 4c9ed5b (runs r10 and r11). The releases are described in
+[doc/release.rst](doc/release.rst).
 
 Each figure names the commit and the run that produced it. Runs are recorded
 in [runs/README.rst](runs/README.rst). Run r19 is `make signoff` with
 `--record` in a clean clone of 7021d2e, which built release 1.2 from an
 empty folder, applied the change and ran both sign-offs, the own checks and
-the views of both. The release 1.2 figures are those of run r16
+the views of both. Run r20 rebuilt the same final DEFs and passed every
+step with the release bars. The release 1.2 figures are those of run r16
 at 47125eb, and the change keeps every one of them that the table gives,
 except where a second figure is named for release 1.3.
 
