@@ -89,6 +89,7 @@ The runs below signed the release off.
 The CI entry point (``.ci/run``, which runs ``make ci``, now with the
 patched model's own cases and the change's lock, design and bench checks)
 passed on a clean clone of e67e67c with an empty HOME in 7 minutes (425 s).
+Later commits change documents only.
 ``make fault-eco-layers`` and ``make fault-setup-gap``'s bar on the port
 groups were seen to fail as they must on the layout of run r19's change.
 
