@@ -2,23 +2,17 @@
 Milos-RAST releases
 ==========================
 
-1. Release 1.4 (not yet released)
-=================================
+1. Release 1.4
+==============
 
 Release 1.4 of the Milos-RAST fine rasterizer is the 1.2 GHz speed grade of
 the block: the functional clock is 833.3 ps at SS (0.63 V, 100 C), with
 release 1.3's function in the RTL and new base layers. Every other target
 of the specification stays as it is, the port budgets in picoseconds
-among them (west 355 ps, east 445 ps). Its candidate is commit fa64b3d.
-The whole sign-off with the record (run r22, at 2f95e82, the same flow)
-passed, with every own check, the views and the setup gap. The release
-run r23 (``make signoff`` in a clean checkout of fa64b3d, with the release
-bars) rebuilt the same final DEF, but ended with SIGNOFF FAIL: the
-sign-off's single-threaded timing audit, which took 61 minutes in r22, ran
-past its 60-minute time-out under the load of other runs, so the checks
-clocks, sdc, exceptions and constrained could not finish. The sign-off's
-time-outs are tripled from cd55b18 on, and the release run is to be
-repeated on that commit or a later one before release 1.4 is named.
+among them (west 355 ps, east 445 ps). Release 1.4 is commit 1a91eb0,
+from which ``make signoff`` in a clean checkout with the release bars
+(run r24) passed, with the record of run r22 compared, every own check,
+the views with their read-back and the setup gap.
 
 1.1 Changes
 -----------
@@ -70,7 +64,7 @@ repeated on that commit or a later one before release 1.4 is named.
 1.2 Sign-off
 ------------
 
-The runs below led to the release candidate and judged it.
+The runs below led to the release and judged it.
 
 .. list-table:: Runs behind release 1.4
    :header-rows: 1
@@ -96,15 +90,19 @@ The runs below led to the release candidate and judged it.
        measured figure equal to the record; clocks, sdc, exceptions and
        constrained ended on the timing audit's time-out, and the record
        check on the three figures that the audit gives
+   * - r24
+     - 1a91eb0
+     - ``make signoff`` in a clean clone, with the release bars and the
+       tripled time-outs, on an idle machine
+     - SIGNOFF PASS, 30 passed, record compared (17 of 17); the final DEF
+       equal to r22's; own checks, views and setup gap pass
 
-The CI entry point (``.ci/run``, which runs ``make ci``) passed on a clean
-clone of fa64b3d with an empty HOME in 13 minutes (782 s), while the
-release run was under way, which loaded the machine. The commits after
-fa64b3d change documents, except 5cf8aed, which mends ``make
-fault-clock-lead`` (not part of ``make signoff``): the copy whose macros
-lose their lead also raised the register skew over the new limit of 20 ps,
-which the fault's own check forbids; and cd55b18, which triples the
-sign-off's time-outs.
+The timing audit behind the clock, constraint and exception checks took
+79 minutes in r24 on an idle machine (61 minutes in r22), so the time-out
+of 60 minutes that ended r23 was too short in any case. The CI entry point
+(``.ci/run``, which runs ``make ci``) passed on a clean clone of 1a91eb0
+with an empty HOME in 13 minutes (773 s). The commits after 1a91eb0 change
+documents only.
 
 The figures of release 1.4 against release 1.3 are given below from the
 record runs (r22, and r16 and r19 for release 1.3, whose base layers are
@@ -220,20 +218,20 @@ random cycles, and the latency bound from a search. In addition:
 1.4 Open items
 --------------
 
-The release itself is open: a ``make signoff`` with the release bars must
-pass on the commit with the tripled time-outs before release 1.4 is named.
-No item of the record run's sign-off is open, and ``signoff/pending`` and
-``tb/pending`` do not exist. Every goal of the grade is met in run r22: period 833.3 ps, setup +16.1 ps
-at SS in the sign-off, every port group +63.7 ps or more in the views, hold
-+6.8 ps at FF in both modes. The base-layer items open since release 1.2
-are closed: no scan link over 50 um (20.6 um the longest at a pin), the
-macro lead built to a derived figure within its windows, the hold margin
-with 4.5 ps in hand over the measured fall, the column at x = 71 um fixed
-at its cause, and 17.5 ps of clock skew. The review of the grade (design
-review, section 7, R42 to R50) found one fault of high severity, the
-skew, fixed before the record run; R45 is stated, not changed. Of the
-project's own fault targets, ``make fault-equivalence`` is a listed miss
-(section 1.3).
+The release is made: ``make signoff`` with the release bars passed on
+commit 1a91eb0 (run r24). No item of the record run's sign-off is open,
+and ``signoff/pending`` and ``tb/pending`` do not exist. Every goal of the
+grade is met in runs r22 and r24: period 833.3 ps, setup +16.1 ps at SS in
+the sign-off, every port group +63.7 ps or more in the views, hold +6.8 ps
+at FF in both modes. The base-layer items open since release 1.2 are
+closed: no scan link over 50 um (20.6 um the longest at a pin), the macro
+lead built to a derived figure within its windows, the hold margin with
+4.5 ps in hand over the measured fall, the column at x = 71 um fixed at
+its cause, and 17.5 ps of clock skew. The review of the grade (design
+review, section 7, R42 to R50) found one fault of high severity, the skew,
+fixed before the record run; R45 is stated, not changed. Of the project's
+own fault targets, ``make fault-equivalence`` is a listed miss (section
+1.3).
 
 2. Release 1.3
 ==============

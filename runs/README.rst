@@ -401,6 +401,16 @@ figure of a stage that the run did not reach.
      - 0
      - 0
      - 10,141 (sign-off count)
+   * - r24_release, make signoff at 1a91eb0
+     - eeeb3ff
+     - as r23, on an idle machine with the tripled time-outs; SIGNOFF
+       PASS, release 1.4
+     - +16.1 (sign-off)
+     - 0.0
+     - +6.8 (FF, sign-off)
+     - 0
+     - 0
+     - 10,141 (sign-off count)
    * - r02_back_half_timing, before
      - 80489c8
      - global placement
@@ -536,6 +546,9 @@ and the figures before and after.
    * - r23_release.rst
      - release run of the 1.2 GHz grade: SIGNOFF FAIL on the time-out of
        the sign-off's timing audit under load; time-outs tripled
+   * - r24_release.rst
+     - ``make signoff`` from a clean clone with the release bars, the own
+       checks, the view read-back and the setup gap; release 1.4
    * - r02_back_half_timing.rst
      - one-compare maxima in the farthest-depth update, D1 sources chosen
        in D0, row writes formed in W

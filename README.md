@@ -24,15 +24,12 @@ register columns stand between the M5 straps. The routed layout is in
 [runs/r22_congestion.png](runs/r22_congestion.png); both pictures, like
 the placement, are reduced to 64 colours.
 
-The block is **signed off** in release 1.3 at 1.125 GHz (commit e67e67c,
-release run r20). Its 1.2 GHz speed grade, release 1.4, is **not yet
-released**: at commit 2f95e82 it gives SIGNOFF PASS in the whole sign-off
-with the record (run r22), and every own check, the read-back of the
-hand-off views and the setup gap pass, but the release run r23 at the
-candidate commit fa64b3d ended with SIGNOFF FAIL, because the sign-off's
-single-threaded timing audit ran past its 60-minute time-out under load and
-four checks (clocks, sdc, exceptions, constrained) could not finish. The
-time-outs are now tripled (cd55b18), and the release run is to be repeated.
+The block is **signed off** in release 1.4, its 1.2 GHz speed grade, at
+commit 1a91eb0: `make signoff` from a clean checkout with the release bars
+(run r24) gives SIGNOFF PASS with the record of run r22 compared, and every
+own check, the read-back of the hand-off views and the setup gap pass.
+Release 1.3 (commit e67e67c, release run r20) is the block at the
+specified 1.125 GHz.
 The die is unchanged (194.400 x 97.200 um, core 192.240 x 95.040 um),
 at 54.7% starting utilization by the floorplan check of run r22, since
 synthesis for speed adds 2.1% of cell area. Release 1.4 has release 1.3's
@@ -40,14 +37,17 @@ function in its RTL and new base layers.
 
 ## Targets and results
 
-**Release 1.4**, the 1.2 GHz grade of the block, has its candidate at
-commit fa64b3d: the functional clock is 833.3 ps at SS, and every other
-target of the specification stays as it is, the port budgets in
-picoseconds among them. Its record run is r22 (`make signoff` with
-`--record` in a clean clone of 2f95e82, SIGNOFF PASS), and its release run
-r23 (`make signoff` with the release bars in a clean clone of fa64b3d)
-ended with SIGNOFF FAIL on the time-outs named above; the table gives the
-figures of r22, which r23 reproduced in its final DEF bit for bit.
+**Release 1.4**, the 1.2 GHz grade of the block, is commit 1a91eb0: the
+functional clock is 833.3 ps at SS, and every other target of the
+specification stays as it is, the port budgets in picoseconds among them.
+Its record run is r22 (`make signoff` with `--record` in a clean clone of
+2f95e82) and its release run r24 (`make signoff` with the release bars in
+a clean clone of 1a91eb0, SIGNOFF PASS). The release run rebuilt the
+record run's final DEF bit for bit and measured every recorded figure
+equal, so the table gives the figures of r24, which are those of r22. An
+earlier release run, r23 at fa64b3d, ended with SIGNOFF FAIL because the
+sign-off's single-threaded timing audit ran past its 60-minute time-out;
+the time-outs are tripled since cd55b18.
 Release 1.3 is commit e67e67c (runs r19 and r20), a metal-only change of
 release 1.2 with its base layers; release 1.2 is commit 1b1bb2d (runs r16 and r17), release 1.1 commit 22d8068 (runs
 r13 and r14) and release 1.0 commit 4c9ed5b (runs r10 and r11). Releases
@@ -65,24 +65,24 @@ power and supply current, and the static drop at the macros.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Setup, SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | 888.8 ps, slack >= 0; the grade: 833.3 ps, slack >= +10 ps | 833.3 ps: +16.1 ps (func), +5.63 ns (shift) | 2f95e82, r22 |
-| Hold, FF, 8 ps uncertainty | slack >= 0 | +6.8 ps (func and shift) | 2f95e82, r22 |
-| Clock skew, port registers from the mean | ASAP7 5% or 30 ps; the grade's goal 20 ps | 17.5 ps skew, 6.0 ps port skew (sign-off); 15.4 ps at SS and 13.2 ps at FF at the registers; 263 ps insertion at SS | 2f95e82, r22 (make measure-clock) |
-| West input / east output budgets | 355 ps / 445 ps | met, every port group +63.7 ps or more at SS in flat timing of the views (goal +5 ps) | 2f95e82, r22 (make setup-gap) |
-| First-quad latency | <= 16 cycles | 16 cycles worst | 2f95e82, r22 (bench test=latency, make latency-strict) |
-| Quad throughput, 8 to 24 quads per triangle | >= 95% | 100% | 2f95e82, r22 (bench test=workload) |
-| Outline | 2:1, 54% starting utilization; die at most 18,895.7 um2 | 194.400 x 97.200 um die (18,895.7 um2), unchanged; 54.7% by the floorplan check | 2f95e82, r22 |
-| Cells (estimate 48,000, ceiling 96,000) | about 48,000 | 61,153 logic cells; 69,942 placed, of which 127 hold cells, 195 input delay cells and 620 spare cells (taps and fill excluded) | 2f95e82, r22 (make cell-kinds) |
-| SLVT share | <= 28% of cells | 5.4% (23.2% before the recovery) | 2f95e82, r22 (make vt-mix) |
-| Signal layers | M1 to M7, M8 and M9 power only | signals on M2 to M7, no wire on M8 or M9 | 2f95e82, r22 |
-| Static IR drop, macros at 1.5 mW | <= 3% per rail | 1.74% on VDD, 1.39% on VSS, computed at 7.7 mW a macro (estimate) | 2f95e82, r22 |
-| Slew, capacitance, fanout | Liberty limits | met | 2f95e82, r22 |
-| Routing, DRC, LVS | clean | 0 router violations, 0 DRC beyond a stock block, LVS pass | 2f95e82, r22 |
-| Slice placement | every scripted register within 2 um, 24 depth bits in one slice | 2,400 registers, worst 0.000 um | 2f95e82, r22 (make measure-slices) |
-| Scan links | none over 50 um, pin links included (release 1.4 goal) | 42.6 um between flops, 20.6 um at a pin, 17.46 mm in all | 2f95e82, r22 |
-| Coverage, mutants | 90% lines and branches; 85% and 70% caught | 100%, 100%; all mutants caught; each of the 9 faults of the release 1.3 lines fails the bench | 2f95e82, r22 |
-| Power, workload at 1.2 GHz | reported | 74.9 mW, of which 48.7 mW in the six macros (estimate) | 2f95e82, r22 |
-| Hand-off views | built from the final database | GDS, LEF, Liberty and SPEF at SS and FF, netlist, SDC per mode; read back, model slacks within 2.6 ps of flat timing (tolerance 4 ps) | 2f95e82, r22 (make views) |
+| Setup, SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | 888.8 ps, slack >= 0; the grade: 833.3 ps, slack >= +10 ps | 833.3 ps: +16.1 ps (func), +5.63 ns (shift) | 1a91eb0, r24 |
+| Hold, FF, 8 ps uncertainty | slack >= 0 | +6.8 ps (func and shift) | 1a91eb0, r24 |
+| Clock skew, port registers from the mean | ASAP7 5% or 30 ps; the grade's goal 20 ps | 17.5 ps skew, 6.0 ps port skew (sign-off); 15.4 ps at SS and 13.2 ps at FF at the registers; 263 ps insertion at SS | 1a91eb0, r24 (make measure-clock) |
+| West input / east output budgets | 355 ps / 445 ps | met, every port group +63.7 ps or more at SS in flat timing of the views (goal +5 ps) | 1a91eb0, r24 (make setup-gap) |
+| First-quad latency | <= 16 cycles | 16 cycles worst | 1a91eb0, r24 (bench test=latency, make latency-strict) |
+| Quad throughput, 8 to 24 quads per triangle | >= 95% | 100% | 1a91eb0, r24 (bench test=workload) |
+| Outline | 2:1, 54% starting utilization; die at most 18,895.7 um2 | 194.400 x 97.200 um die (18,895.7 um2), unchanged; 54.7% by the floorplan check | 1a91eb0, r24 |
+| Cells (estimate 48,000, ceiling 96,000) | about 48,000 | 61,153 logic cells; 69,942 placed, of which 127 hold cells, 195 input delay cells and 620 spare cells (taps and fill excluded) | 1a91eb0, r24 (make cell-kinds) |
+| SLVT share | <= 28% of cells | 5.4% (23.2% before the recovery) | 1a91eb0, r24 (make vt-mix) |
+| Signal layers | M1 to M7, M8 and M9 power only | signals on M2 to M7, no wire on M8 or M9 | 1a91eb0, r24 |
+| Static IR drop, macros at 1.5 mW | <= 3% per rail | 1.74% on VDD, 1.39% on VSS, computed at 7.7 mW a macro (estimate) | 1a91eb0, r24 |
+| Slew, capacitance, fanout | Liberty limits | met | 1a91eb0, r24 |
+| Routing, DRC, LVS | clean | 0 router violations, 0 DRC beyond a stock block, LVS pass | 1a91eb0, r24 |
+| Slice placement | every scripted register within 2 um, 24 depth bits in one slice | 2,400 registers, worst 0.000 um | 1a91eb0, r24 (make measure-slices) |
+| Scan links | none over 50 um, pin links included (release 1.4 goal) | 42.6 um between flops, 20.6 um at a pin, 17.46 mm in all | 1a91eb0, r24 |
+| Coverage, mutants | 90% lines and branches; 85% and 70% caught | 100%, 100%; all mutants caught; each of the 9 faults of the release 1.3 lines fails the bench | 1a91eb0, r24 |
+| Power, workload at 1.2 GHz | reported | 74.9 mW, of which 48.7 mW in the six macros (estimate) | 1a91eb0, r24 |
+| Hand-off views | built from the final database | GDS, LEF, Liberty and SPEF at SS and FF, netlist, SDC per mode; read back, model slacks within 2.6 ps of flat timing (tolerance 4 ps) | 1a91eb0, r24 (make views) |
 
 Release 1.4 against release 1.3, from runs r22 and r19: period 833.3 ps
 against 888.8 ps, setup +16.1 ps against +17.8 ps, the least port group in
