@@ -237,6 +237,52 @@ module block_scan #(
     // first one is the only partner that a pair needs.
     assign pair_bx = pick_bx + 2'd1;
 
+    // Each half block is tested over its own sample extent, 1/8 to 15/8
+    // pixel east of its west edge, so that a half outside an edge or the box
+    // takes no cycle. The block's corner moves by 2a towards the half's,
+    // west where a is positive and east where it is negative. A half that
+    // passes lies in a block that passes.
+    if (COVERAGE_WIDTH == 2) begin : g_half_test
+        logic [7:0] half_candidates;
+
+        for (genvar n = 0; n < 8; n++) begin : g_half
+            localparam int BX   = n / 2;
+            localparam int EAST = n % 2;
+
+            logic [2:0] edge_inside;
+            logic       in_box;
+
+            for (genvar i = 0; i < 3; i++) begin : g_edge
+                logic               a_positive;
+                logic               a_negative;
+                logic signed [26:0] corner;
+                logic signed [41:0] column_term;
+
+                assign a_positive = ~edge_a[i][20] & (|edge_a[i]);
+                assign a_negative = edge_a[i][20];
+
+                if (EAST == 1) begin : g_east
+                    assign corner = edge_corner[i] + (a_negative ? 27'(edge_a[i]) <<< 4 : 27'sd0);
+                end else begin : g_west
+                    assign corner = edge_corner[i] - (a_positive ? 27'(edge_a[i]) <<< 4 : 27'sd0);
+                end
+
+                if (BX == 0) begin : g_first
+                    assign column_term = '0;
+                end else if (BX == 3) begin : g_last
+                    assign column_term = 42'(edge_a3[i]) <<< 10;
+                end else begin : g_middle
+                    assign column_term = 42'(edge_a[i]) <<< (9 + BX);
+                end
+
+                assign edge_inside[i] = (42'(edge_now[i]) + (42'(corner) <<< 5) + column_term) >= 42'sd0;
+            end
+
+            assign in_box             = (x_min <= 4'(4 * BX + 2 * EAST + 1)) & (x_max >= 4'(4 * BX + 2 * EAST));
+            assign half_candidates[n] = ~box_empty & in_box & (&edge_inside);
+        end
+    end
+
     // A raising triangle counts its quads in every surviving block when the
     // row is first tested, before any of its blocks can reach the queue.
     // With half blocks only the halves that will be issued are counted.
@@ -247,8 +293,8 @@ module block_scan #(
             logic west_half;
             logic east_half;
 
-            assign west_half       = x_min <= 4'(4 * bx + 1);
-            assign east_half       = x_max >= 4'(4 * bx + 2);
+            assign west_half       = g_half_test.half_candidates[2 * bx];
+            assign east_half       = g_half_test.half_candidates[2 * bx + 1];
             assign block_quads[bx] = {west_half & east_half, west_half ^ east_half, 1'b0};
         end else begin : g_whole_quads
             assign block_quads[bx] = 3'd4;
@@ -278,16 +324,27 @@ module block_scan #(
     logic       advance;
 
     if (COVERAGE_WIDTH == 2) begin : g_half
-        logic       east_pending_q;
-        logic [1:0] held_bx_q;
-        logic [3:0] held_mask;
-        logic       west_needed;
-        logic       east_needed;
-        logic       start_east;
+        logic [7:0] half_survivors;
+        logic [7:0] half_pick;
+        logic [2:0] half_pick_index;
+        logic [7:0] half_issued_q;
 
-        assign held_mask   = 4'b0001 << held_bx_q;
-        assign west_needed = x_min <= {pick_bx, 2'd1};
-        assign east_needed = x_max >= {pick_bx, 2'd2};
+        always_comb begin
+            for (int n = 0; n < 8; n++) begin
+                half_survivors[n] = g_half_test.half_candidates[n] & ~depth_reject[n / 2] & ~half_issued_q[n];
+            end
+        end
+
+        always_comb begin
+            half_pick_index = 3'd7;
+            for (int n = 7; n >= 0; n--) begin
+                if (half_survivors[n]) begin
+                    half_pick_index = 3'(n);
+                end
+            end
+        end
+
+        assign half_pick = 8'b0000_0001 << half_pick_index;
 
         // half blocks are issued one at a time
         /* verilator lint_off UNUSEDSIGNAL */
@@ -299,41 +356,24 @@ module block_scan #(
 
         always_comb begin
             issue      = 1'b0;
-            issue_half = 1'b0;
-            issue_bx   = pick_bx;
+            issue_half = half_pick_index[0];
+            issue_bx   = half_pick_index[2:1];
             block_done = 1'b0;
-            start_east = 1'b0;
             row_done   = 1'b0;
             if (is_triangle && step) begin
-                if (east_pending_q) begin
-                    issue      = 1'b1;
-                    issue_half = 1'b1;
-                    issue_bx   = held_bx_q;
-                    block_done = 1'b1;
-                    row_done   = ~|(survivors & ~held_mask);
-                end else if (any_survivor) begin
-                    issue      = 1'b1;
-                    issue_half = ~west_needed;
-                    start_east = west_needed & east_needed;
-                    block_done = ~start_east;
-                    row_done   = block_done & ~|remaining;
-                end else begin
-                    row_done   = 1'b1;
-                end
+                issue      = |half_survivors;
+                block_done = issue;
+                row_done   = ~|(half_survivors & ~half_pick);
             end
         end
 
+        // Every half up to the issued one counts as passed, so that a half
+        // whose rejection lifts later is never issued out of order.
         always_ff @(posedge clk) begin
-            if (reset_q) begin
-                east_pending_q <= 1'b0;
-            end else if (step) begin
-                east_pending_q <= start_east;
-            end
-        end
-
-        always_ff @(posedge clk) begin
-            if (start_east) begin
-                held_bx_q <= pick_bx;
+            if (reset_q || row_done) begin
+                half_issued_q <= 8'd0;
+            end else if (issue) begin
+                half_issued_q <= half_issued_q | ((half_pick << 1) - 8'd1);
             end
         end
     end else begin : g_whole
