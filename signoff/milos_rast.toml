@@ -25,6 +25,12 @@ max    = 0.8334
 figure = "setup_slack_func_SS_ns"
 min    = 0.010
 
+# Power takes the activity of the workload stream alone. The rate windows
+# that follow it in the same run send their triangles under ALWAYS without
+# depth writes or merging.
+[power]
+to_ns = "workload_end_ns"
+
 [files]
 synth = "build/flow/synth/milos_rast.v"
 def   = "build/flow/final/milos_rast.def"
@@ -113,4 +119,11 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/faults/flag_cleared_at_port_transfer.patch"   # the flag follows transfers at the port instead of words accepted from the window
+fails = "bench"
+
+# A fault whose only symptom is a later first quad fails the bench, since
+# the latency run fails on any isolated triangle over 16 cycles.
+
+[[fault]]
+patch = "tests/faults/no_pairs.patch"   # the scanner never pairs a block with its east neighbour
 fails = "bench"

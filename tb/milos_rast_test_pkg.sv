@@ -10,6 +10,7 @@ package milos_rast_test_pkg;
   localparam int LATENCY_LIMIT   = 16;
   localparam int LATENCY_NOMINAL = 12;
   localparam int RATE_LIMIT_PCT  = 95;
+  localparam int RATE_WINDOW     = 100;
 
   class bench_env;
 
@@ -124,6 +125,8 @@ package milos_rast_test_pkg;
     int          west_beats = 0;
     int          west_stalls = 0;
     int          beat_at_release = -1;
+    bit          log_east = 0;
+    int          east_log [$];
 
     // independent checks on the east stream
     bit          forbidden_tag [256];
@@ -254,6 +257,8 @@ package milos_rast_test_pkg;
             first_east = c;
           last_east = c;
           east_words++;
+          if (log_east)
+            east_log.push_back(c);
           inspect_word(qd, c);
           flags.observe(qd, c);
           scoreboard.observe(qd, c, offer_start);
@@ -591,8 +596,84 @@ package milos_rast_test_pkg;
                model.triangles, model.covered_quads, first_east, last_east);
       $display("FIGURE quad_rate_pct %0d", rate_scaled);
       $display("FIGURE cycles %0d", cycle);
+      $display("FIGURE workload_end_ns %0d", $time);
       if (longint'(model.covered_quads) * 100 < longint'(RATE_LIMIT_PCT) * span)
         bench_fail(cycle, $sformatf("quad rate %0d%% below %0d%%", rate_scaled, RATE_LIMIT_PCT));
+
+      // every window of the rule, on one fixed and on random small triangles
+      send_state(COMPARE_ALWAYS, 0, 0);
+      drain(4);
+      rate_windows("workload_windows_fixed", 60, 0);
+      rate_windows("workload_windows_random", 300, 1);
+    endtask
+
+    // The fixed triangle covers 8 quads in 5 blocks of a 7x7-pixel box. At
+    // a coverage width of 2, three of its half blocks lie outside an edge
+    // and one more holds no covered sample.
+    function triangle_t window_triangle(int tag);
+      edge_t e0, e1, e2;
+      e0 = '{a: 1621, b: -1065, c: -273213};
+      e1 = '{a: -641, b: 1519, c: -1695749};
+      e2 = '{a: -980, b: -454, c: 3748596};
+      return stimulus::with_plane(stimulus::from_edges(e0, e1, e2, 4, 10, 6, 12, tag), 'h100000, 0, 0);
+    endfunction
+
+    // Back-to-back triangles under ALWAYS without writes or merging, so that
+    // every covered quad leaves as one word a fixed number of cycles after
+    // its depth test. Every window of RATE_WINDOW cycles from the first word
+    // to the last must hold RATE_LIMIT_PCT words.
+    task rate_windows(string name, int count, bit random_shapes);
+      triangle_t t;
+      int        quads, span, worst, worst_start, window;
+      int        words_before [];
+      test(name);
+      quads = 0;
+      east_log.delete();
+      log_east = 1;
+      for (int i = 0; i < count; i++) begin
+        if (random_shapes)
+          t = stimulus::random_triangle(random, 8, 24, 0, 'hFFFFFE, next_tag());
+        else
+          t = window_triangle(next_tag());
+        if (!random_shapes && stimulus::quads(t) != 8)
+          bench_fail(cycle, $sformatf("%s: the fixed triangle covers %0d quads, not 8", name, stimulus::quads(t)));
+        quads += stimulus::quads(t);
+        send_triangle(t);
+      end
+      drain();
+      log_east = 0;
+      if (east_log.size() != quads) begin
+        bench_fail(cycle, $sformatf("%s: %0d east words for %0d covered quads", name, east_log.size(), quads));
+        return;
+      end
+      span = east_log[east_log.size() - 1] - east_log[0] + 1;
+      if (span < RATE_WINDOW) begin
+        bench_fail(cycle, $sformatf("%s: %0d cycles of words, shorter than a window", name, span));
+        return;
+      end
+
+      // words_before[k]: words in the first k cycles of the span
+      words_before = new[span + 1];
+      foreach (words_before[k])
+        words_before[k] = 0;
+      foreach (east_log[i])
+        words_before[east_log[i] - east_log[0] + 1]++;
+      for (int k = 1; k <= span; k++)
+        words_before[k] += words_before[k - 1];
+      worst = RATE_WINDOW;
+      worst_start = 0;
+      for (int k = 0; k + RATE_WINDOW <= span; k++) begin
+        window = words_before[k + RATE_WINDOW] - words_before[k];
+        if (window < worst) begin
+          worst = window;
+          worst_start = k;
+        end
+      end
+      $display("%s: %0d triangles, %0d quads in %0d cycles, worst window of %0d cycles holds %0d from cycle %0d",
+               name, count, quads, span, RATE_WINDOW, worst, east_log[0] + worst_start);
+      if (worst < RATE_LIMIT_PCT)
+        bench_fail(cycle, $sformatf("%s: %0d quads in the %0d cycles from cycle %0d, below %0d",
+                                    name, worst, RATE_WINDOW, east_log[0] + worst_start, RATE_LIMIT_PCT));
     endtask
 
     // ==========================================================
@@ -639,17 +720,9 @@ package milos_rast_test_pkg;
         $display("latency %0d: triangle %0d, %s", latency, index, label);
       if (latency > worst_latency && !ready_low)
         worst_latency = latency;
-      // The bound is judged by the sign-off goal on the printed figure, so
-      // that a known miss leaves this run's other checks in force for the
-      // mutant and coverage runs. With +strict_latency the run fails here.
-      if (latency > LATENCY_LIMIT) begin
-        if ($test$plusargs("strict_latency"))
-          bench_fail(cycle, $sformatf("latency %0d over %0d: triangle %0d, %s, box x %0d..%0d y %0d..%0d",
-                                      latency, LATENCY_LIMIT, index, label, t.x_min, t.x_max, t.y_min, t.y_max));
-        else
-          $display("NOTE cycle %0d: latency %0d over %0d: triangle %0d, %s, box x %0d..%0d y %0d..%0d",
-                   cycle, latency, LATENCY_LIMIT, index, label, t.x_min, t.x_max, t.y_min, t.y_max);
-      end
+      if (latency > LATENCY_LIMIT)
+        bench_fail(cycle, $sformatf("latency %0d over %0d: triangle %0d, %s, box x %0d..%0d y %0d..%0d",
+                                    latency, LATENCY_LIMIT, index, label, t.x_min, t.x_max, t.y_min, t.y_max));
       if (latency < LATENCY_NOMINAL)
         bench_fail(cycle, $sformatf("latency %0d under the schedule's %0d: triangle %0d, %s",
                                     latency, LATENCY_NOMINAL, index, label));
