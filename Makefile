@@ -376,6 +376,22 @@ check-floorplan: $(LAYOUT_DEF)
 	    $(call run_layout,scripts/check_floorplan.tcl,$(CHECK_DIR)/check_floorplan.log) || $(call show_log,$(CHECK_DIR)/check_floorplan.log)
 	@grep "^check_floorplan:" $(CHECK_DIR)/check_floorplan.log
 
+# The scan enable in shift on the placed design, with wires estimated from
+# the placement and an ideal clock. It must be timed at SS and FF and meet
+# setup. Hold is repaired after the clock tree and judged by the sign-off.
+SCAN_ENABLE := $(BUILD)/scan_enable
+.PHONY: scan-enable
+scan-enable: $(PLACE_DEF)
+	@mkdir -p $(SCAN_ENABLE)
+	@for corner in SS FF; do \
+	    PORT_SDC=$(abspath constraints/shift.sdc) PORT_CORNER=$$corner PORT_SPEF= FINAL_DEF=$(abspath $(PLACE_DEF)) \
+	    PORT_TABLE=$(abspath $(SCAN_ENABLE))/shift_$$corner.tsv \
+	    $(call run_layout,flow/port_timing.tcl,$(SCAN_ENABLE)/shift_$$corner.log) || \
+	    $(call show_log,$(SCAN_ENABLE)/shift_$$corner.log); \
+	done
+	@python3 scripts/handoff.py groups --name scan_enable --require scan_en --met setup \
+	    --setup $(SCAN_ENABLE)/shift_SS.tsv --hold $(SCAN_ENABLE)/shift_FF.tsv
+
 # The last netlist of the flow against the RTL, scan_en held low.
 EQUIVALENCE_BUDGET ?= 900
 EQUIVALENCE_DIR    := $(BUILD)/equivalence
@@ -949,7 +965,7 @@ latency-search:
 	@echo "single: $$(grep -h worst $(LATENCY_SEARCH)/run_0_*.txt | sort -k2 -n | tail -1)"
 
 # The test command of the README, run by CI on every landing.
-ci: model-selftest bench bench-width-2 place check-floorplan equivalence early
+ci: model-selftest bench bench-width-2 place check-floorplan scan-enable equivalence early
 
 # The whole sign-off on the final views, then the project's own checks on
 # the final netlist and database, then the hand-off views with their
@@ -994,6 +1010,8 @@ VIEWS_SCRIPTS := flow/settings.tcl flow/views.tcl flow/port_timing.tcl scripts/h
                  scripts/lef_readback.tcl scripts/model_readback.tcl
 VIEW_CORNERS  := SS FF
 VIEW_MODES    := func shift
+
+# The scan enable is held low in func and must be timed in shift.
 TIMER_VERSION  = $(shell sta -version 2>/dev/null)
 
 # Read-back tolerances (ps). The hand-off constraints must give every port
@@ -1070,7 +1088,9 @@ $(VIEWS_TABLE): $(VIEWS_STAMP)
 	    $(call view_step,$$mode hand-off SDC check,python3 scripts/handoff.py compare --name sdc_check \
 	        --setup $(VIEWS_WORK)/block_$${mode}_SS.tsv $(VIEWS_WORK)/handoff_$${mode}_SS.tsv \
 	        --hold $(VIEWS_WORK)/block_$${mode}_FF.tsv $(VIEWS_WORK)/handoff_$${mode}_FF.tsv \
-	        --tolerance $(SDC_TOLERANCE) --labels block$(comma)hand-off --out $(VIEWS_WORK)/sdc_check_$$mode.txt); \
+	        $$(test $$mode = shift && echo --require scan_en) \
+	        --tolerance $(SDC_TOLERANCE) --labels block$(comma)hand-off --out $(VIEWS_NEW)/port_slacks_$$mode.txt \
+	        --title "Port slacks (ps) of $(TOP) in $$mode$(comma) block and hand-off constraints$(comma) worst setup at SS and worst hold at FF"); \
 	done; \
 	$(call view_step,abstract read-back,$(call lef_readback,$(VIEWS_NEW)/$(TOP).lef,$(VIEWS_WORK)/lef_readback.log)); \
 	for corner in $(VIEW_CORNERS); do \
@@ -1089,7 +1109,8 @@ $(VIEWS_TABLE): $(VIEWS_STAMP)
 
 # A model without the quad_ready pin, an abstract without tri_ready, a
 # hand-off SDC with the tri_ready setup budget 2 ps off and the FF model
-# timed as the SS one must each fail the read-back.
+# timed as the SS one must each fail the read-back, and the func tables,
+# where scan_en is held low, the demand that scan_en be timed.
 VIEW_FAULTS := $(FAULTS)/views
 fault-views: $(VIEWS_TABLE)
 	@rm -rf $(VIEW_FAULTS) && mkdir -p $(VIEW_FAULTS)
@@ -1113,6 +1134,10 @@ fault-views: $(VIEWS_TABLE)
 	@! python3 scripts/handoff.py compare --name model_check --tolerance $(MODEL_TOLERANCE) --labels flat,model \
 	    --setup $(VIEWS_WORK)/block_func_SS.tsv $(VIEW_FAULTS)/model_FF_as_SS.tsv > $(VIEW_FAULTS)/model_check.log
 	@grep "^model_check: FAIL" $(VIEW_FAULTS)/model_check.log | tail -2
+	@! python3 scripts/handoff.py compare --name sdc_check --tolerance $(SDC_TOLERANCE) --labels block,hand-off \
+	    --require scan_en --setup $(VIEWS_WORK)/block_func_SS.tsv $(VIEWS_WORK)/handoff_func_SS.tsv \
+	    > $(VIEW_FAULTS)/scan_en_held.log
+	@grep "^sdc_check: FAIL scan_en setup: timed in neither" $(VIEW_FAULTS)/scan_en_held.log
 
 # ============================================================
 # Housekeeping

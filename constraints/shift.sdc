@@ -29,14 +29,6 @@ set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late  1.10 -cell_check [get_lib_cells */fakeregfile_64x64]
 
 # ------------------------------------------------------------
-# Mode
-# ------------------------------------------------------------
-
-# Shift mode holds the scan enable high, which opens every clock gate and
-# selects the scan input of every scan flop, so the chains shift on each edge.
-set_case_analysis 1 [get_ports scan_en]
-
-# ------------------------------------------------------------
 # Port electrical environment
 # ------------------------------------------------------------
 
@@ -56,8 +48,14 @@ set_input_delay  {*}$outside -min    0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 4000 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min    0 [get_ports {scan_out[*]}]
 
+# Scan enable, south. It is left free, so that the mode times the shift
+# paths, the capture paths at the test clock and the switch between them,
+# from scan_en to every scan flop's enable and every clock gate's test enable.
+set_input_delay  {*}$outside -max 4000 [get_ports scan_en]
+set_input_delay  {*}$outside -min    0 [get_ports scan_en]
+
 # functional ports, held by the tester during shift
-set data_inputs [get_ports {rst_n scan_en tri_valid tri_data[*] quad_ready}]
+set data_inputs [get_ports {rst_n tri_valid tri_data[*] quad_ready}]
 set_input_delay  {*}$outside -max 4000 $data_inputs
 set_input_delay  {*}$outside -min    0 $data_inputs
 set data_outputs [get_ports {tri_ready quad_valid quad_data[*]}]

@@ -23,11 +23,19 @@ foreach lib [concat $libs $::env(MACRO_LIB)] {
 }
 
 # ------------------------------------------------------------
-# Routed design and parasitics
+# Design and parasitics
 # ------------------------------------------------------------
 
 read_def $::env(FINAL_DEF)
-read_spef $::env(PORT_SPEF)
+if {$::env(PORT_SPEF) ne ""} {
+    read_spef $::env(PORT_SPEF)
+    set ::clock_tree_built 1
+} else {
+    # a placed design: wires estimated from the placement, clock ideal
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    estimate_parasitics -placement
+    set ::clock_tree_built 0
+}
 
 # ------------------------------------------------------------
 # Constraints, with every port delay recorded
@@ -94,7 +102,6 @@ foreach kind {input output} {
 # The budgets follow the built tree. The constraints are read after the
 # parasitics, as in sign-off, because the reference register is chosen
 # from the routed clock arrivals.
-set ::clock_tree_built 1
 read_sdc $::env(PORT_SDC)
 
 foreach kind {input output} {

@@ -14,7 +14,8 @@ PORT_GROUPS = OrderedDict([
     ("tri_ready", ["tri_ready"]),
     ("east outputs", ["quad_valid", "quad_data"]),
     ("quad_ready", ["quad_ready"]),
-    ("south inputs", ["rst_n", "scan_en", "scan_in"]),
+    ("south inputs", ["rst_n", "scan_in"]),
+    ("scan_en", ["scan_en"]),
     ("scan_out", ["scan_out"]),
 ])
 
@@ -233,15 +234,20 @@ def format_slack(value):
     return "-" if value is None else f"{round(value, 1) + 0.0:.1f}"
 
 
-def compare(pairs, tolerance, labels):
+def compare(pairs, tolerance, labels, required=()):
     """Rows of group, side, reference, other, difference; and the faults."""
     rows, faults = [], []
+    for group in required:
+        if group not in PORT_GROUPS:
+            fail(f"no port group {group}")
     for side, reference_path, other_path in pairs:
         reference = group_worst(read_table(reference_path)[2], side)
         other = group_worst(read_table(other_path)[2], side)
         for group in PORT_GROUPS:
             first, second = reference[group], other[group]
             if first is None and second is None:
+                if group in required:
+                    faults.append(f"{group} {side}: timed in neither {labels[0]} nor {labels[1]}")
                 rows.append((group, side, first, second, None))
                 continue
             if first is None or second is None:
@@ -268,7 +274,7 @@ def command_compare(arguments):
     pairs = [("setup", *pair) for pair in arguments.setup or []] + [("hold", *pair) for pair in arguments.hold or []]
     if not pairs:
         fail("nothing to compare")
-    rows, faults = compare(pairs, arguments.tolerance, labels)
+    rows, faults = compare(pairs, arguments.tolerance, labels, arguments.require or [])
     body = table_text(rows, labels)
     if arguments.out:
         with open(arguments.out, "w") as out:
@@ -280,6 +286,32 @@ def command_compare(arguments):
     for fault in faults:
         print(f"{arguments.name}: FAIL {fault}")
     print(f"{arguments.name}: {'FAIL' if faults else 'pass'} within {arguments.tolerance:g} ps")
+    sys.exit(1 if faults else 0)
+
+
+def command_groups(arguments):
+    """Worst setup at one corner and worst hold at another, by port group."""
+    setup = group_worst(read_table(arguments.setup)[2], "setup")
+    hold = group_worst(read_table(arguments.hold)[2], "hold")
+    faults = []
+    print(f"{'port group':14s} {'setup':>8s} {'hold':>8s}")
+    for group in PORT_GROUPS:
+        print(f"{group:14s} {format_slack(setup[group]):>8s} {format_slack(hold[group]):>8s}")
+    for group in arguments.require or []:
+        if group not in PORT_GROUPS:
+            fail(f"no port group {group}")
+        for side, worst in (("setup", setup[group]), ("hold", hold[group])):
+            if worst is None:
+                faults.append(f"{group} {side}: no timed path")
+            elif worst < 0 and side in arguments.met:
+                faults.append(f"{group} {side}: slack {worst:.1f} ps")
+    for fault in faults:
+        print(f"{arguments.name}: FAIL {fault}")
+    if faults:
+        print(f"{arguments.name}: FAIL")
+    else:
+        print(f"{arguments.name}: pass, {', '.join(arguments.require or [])} timed, "
+              f"{' and '.join(arguments.met) or 'no check'} met")
     sys.exit(1 if faults else 0)
 
 
@@ -309,10 +341,20 @@ def main():
     check.add_argument("--hold", nargs=2, action="append", metavar=("REFERENCE", "OTHER"))
     check.add_argument("--tolerance", type=float, required=True)
     check.add_argument("--labels", default="reference,other")
+    check.add_argument("--require", action="append", metavar="GROUP", help="a port group that must be timed")
     check.add_argument("--name", default="compare")
     check.add_argument("--title")
     check.add_argument("--out")
     check.set_defaults(run=command_compare)
+
+    groups = commands.add_parser("groups", help="worst slack of each port group in one timing")
+    groups.add_argument("--setup", required=True, metavar="TABLE")
+    groups.add_argument("--hold", required=True, metavar="TABLE")
+    groups.add_argument("--require", action="append", metavar="GROUP", help="a port group that must be timed")
+    groups.add_argument("--met", nargs="*", choices=["setup", "hold"], default=["setup", "hold"],
+                        help="checks that the required groups must meet")
+    groups.add_argument("--name", default="groups")
+    groups.set_defaults(run=command_groups)
 
     arguments = parser.parse_args()
     arguments.run(arguments)
