@@ -161,6 +161,10 @@ kit, each 8.36 x 28 um with 208 signal pins on one edge on M4. The kit gives
 an abstract LEF without layout and a Liberty view at the typical corner only
 (0.7 V, 25 C). Its Verilog model has other ports than the LEF, so the project
 uses a behavioural model of its own (``tb/models/fakeregfile_64x64.sv``).
+The clock-gate cell has a model of its own as well
+(``tb/models/ICGx1_ASAP7_75t_R.sv``). The clock-gate model takes its enable
+at the falling edge of ``clk`` in place of the cell's latch, so a simulation
+must change the block's inputs before that edge, as their budgets do.
 
 The figures below rest on these abstract views and are estimates.
 

@@ -567,8 +567,9 @@ enable set. A tile marker never merges and occupies a slot. Merging is decided
 per pixel, so the coverage bits and tag of a pixel always come from one
 triangle, and the fragments of every pixel leave in triangle order.
 
-With ``quad_ready`` held high the window advances every cycle, and a quad stays
-exactly four cycles in the window. A quad at position P that leaves the depth
+With ``quad_ready`` held high the window advances every cycle, a quad that
+enters slot 0 stays exactly four cycles in the window, and a quad that merges
+leaves with the slot that it joins. A quad at position P that leaves the depth
 test in cycle t can therefore merge with every quad that left it in cycles t-4
 to t-1 without contention.
 
@@ -587,9 +588,13 @@ straight from flops.
 The latency of a triangle is the number of cycles from the transfer of its
 TRI1 to the first cycle in which ``quad_valid`` is high with a quad that holds
 one of its pixels. It is 12 cycles when the first block issued holds a covered
-sample, and at most 16 cycles for an isolated triangle (sent when the block is
-idle, with ``quad_ready`` high). Four of these cycles are the fixed residency
-of the merge window (section 6.3).
+sample and its first quad does not merge. At ``COVERAGE_WIDTH`` = 2 this is the
+first half block issued. The latency is at most 16 cycles for an isolated
+triangle, one sent when no earlier beat, quad or word remains in the block,
+with ``quad_ready`` high. Four of the 12 cycles are the fixed residency of the
+merge window (section 6.3). A triangle's pixels can reach the east port from 8
+cycles after its TRI1, since a quad that merges leaves with the slot that it
+joins.
 
 The depth test takes one quad per cycle. On a stream of triangles that each
 cover 8 to 24 quads, with ``quad_ready`` high, the block issues at least 95
@@ -598,7 +603,8 @@ issue.
 
 The testbench prints two figures. ``FIGURE quad_rate_pct N`` comes from the
 workload run, a stream of random triangles each covering 8 to 24 quads with
-``quad_ready`` high. N is the number of quads that the reference model gives a
+``quad_ready`` high. The workload run sends its triangles under LESS with
+depth writes and merging enabled. N is the number of quads that the reference model gives a
 covered sample, divided by the number of cycles from the first to the last
 word at the east port plus one, in percent. It must be at least 95.
 ``FIGURE first_quad_latency N`` comes from the latency run of isolated

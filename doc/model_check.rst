@@ -89,9 +89,12 @@ models were written, and the RTL follows them.
 1. ``tri_in`` holds at most two beats, the input register and one skid
    entry, besides the TRI0 holding register. ``tri_ready`` is high in the next
    cycle when at most one beat is held after the edge and neither ``rst_n``
-   nor ``reset_early_q`` asks for reset. A TRI0 never waits, because it moves
-   to the holding register or replaces the TRI0 there. A triangle, a TILE or
-   a STATE waits in the input register until ``tri_setup`` takes it.
+   nor ``reset_early_q`` asks for reset. A TRI0 in the input register never
+   waits, because it moves to the holding register or replaces the TRI0
+   there. A triangle or a TILE waits there until ``tri_setup`` takes it, and
+   a beat taken behind it waits in the skid entry. A TRI0 taken then is held
+   as a second beat, and ``tri_ready`` falls in the next cycle. A STATE waits
+   in the input register until ``tri_setup`` takes it.
 
 2. Reset empties the input register, the skid entry and the holding
    register. A triangle, TILE or STATE passed to ``tri_setup`` before the
@@ -100,9 +103,9 @@ models were written, and the RTL follows them.
 2.3 Differences in the RTL
 --------------------------
 
-The RTL departs from three of the decisions above for timing. None of them
-changes a result, but the model checks the decisions as written, not these
-forms.
+The RTL departs from four of the decisions above, the first three for
+timing. None of them changes a result, but the model checks the decisions as
+written, not these forms.
 
 1. The word in W is forwarded for every row that its quad covered, not only
    for the rows that it wrote (decision 2a). A covered row that was not
@@ -119,6 +122,12 @@ forms.
    holds rejection off in that cycle, so the CV2 decrement also lands one
    cycle later (decisions 5 and 7). Rejection stays off a cycle longer, which
    is conservative.
+
+4. A STATE leaves the input register in the cycle after it arrives there and
+   loads the state registers at once, without waiting for ``tri_setup``
+   (section 2.2, decision 1). Every triangle ahead of it has left the input
+   register by then, so each triangle is set up under the state that
+   precedes it.
 
 3. Packet protocol model
 ========================
