@@ -968,8 +968,8 @@ latency-search:
 ci: model-selftest bench bench-width-2 place check-floorplan scan-enable equivalence early
 
 # The whole sign-off on the final views, then the project's own checks on
-# the final netlist and database, then the hand-off views with their
-# read-back and the setup gap against them.
+# the final netlist and database, the bench at COVERAGE_WIDTH = 2, then the
+# hand-off views with their read-back and the setup gap against them.
 # Every check runs, and the target fails when any of them fails.
 # The sign-off runs with the release bars, under which nothing may be open.
 # SIGNOFF_OPTIONS=--record runs it without them and renews runs/signoff.csv,
@@ -986,6 +986,8 @@ signoff: $(FINAL_GDS)
 	    $(MAKE) --no-print-directory $$check LAYOUT_NETLIST=$(FINAL_NETLIST) \
 	        LAYOUT_DEF=$(FINAL_DEF) CLOCK_DB=$(ECO_DB) || { echo "signoff: $$check FAIL"; status=1; }; \
 	done; \
+	echo "signoff: bench at COVERAGE_WIDTH = 2"; \
+	$(MAKE) --no-print-directory bench-width-2 || { echo "signoff: bench-width-2 FAIL"; status=1; }; \
 	echo "signoff: hand-off views from the final database"; \
 	$(MAKE) --no-print-directory views || { echo "signoff: views FAIL"; status=1; }; \
 	echo "signoff: setup-gap on the final views"; \
