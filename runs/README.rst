@@ -411,6 +411,16 @@ figure of a stage that the run did not reach.
      - 0
      - 0
      - 10,141 (sign-off count)
+   * - r25_record_signoff, make signoff with --record at f762d35
+     - 4caef62
+     - release 1.5 from an empty build, its sign-off, own checks, views
+       and setup gap; final DEF equal to r22's
+     - +16.1 (sign-off)
+     - 0.0
+     - +2.2 (FF, sign-off, ``shift``)
+     - 0
+     - 0
+     - 10,141 (sign-off count)
    * - r02_back_half_timing, before
      - 80489c8
      - global placement
@@ -549,6 +559,10 @@ and the figures before and after.
    * - r24_release.rst
      - ``make signoff`` from a clean clone with the release bars, the own
        checks, the view read-back and the setup gap; release 1.4
+   * - r25_record_signoff.rst
+     - release 1.5 recorded from a clean clone: the half-block test at
+       width 2, ``scan_en`` timed in ``shift``, the latency bound in the
+       bench; the same layout as release 1.4
    * - r02_back_half_timing.rst
      - one-compare maxima in the farthest-depth update, D1 sources chosen
        in D0, row writes formed in W
