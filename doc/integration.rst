@@ -68,7 +68,7 @@ is characterized with a ``BUFx4_ASAP7_75t_L`` driver and every output with a
    * - ``scan_en``
      - south
      - M5, M7
-     - input 445 ps, held low in ``func``
+     - input 445 ps, held low in ``func``; input 4.0 ns in ``shift``
    * - ``scan_in[7:0]``, ``scan_out[7:0]``
      - south
      - M5, M7
@@ -125,11 +125,14 @@ which loads 0 on every clock. The chain order is written by the flow
      - normal operation
    * - ``shift``
      - 10 ns
-     - high
-     - scan load and unload
+     - timed, 4.0 ns budget
+     - scan load, unload and capture
 
-``scan_en`` must be held low in ``func``. It also drives the test enable of
-every clock gate, so a high ``scan_en`` opens every gate.
+``scan_en`` must be held low in ``func``, where no path starts at it. It
+drives the scan enable of every scan flop and the test enable of every clock
+gate, so a high ``scan_en`` opens every gate. In ``shift`` it is timed to all
+of them against its 4.0 ns budget, so the switch between shift and capture
+is checked at SS and FF (section 7.2).
 
 5. Power
 ========
@@ -312,7 +315,7 @@ stand in a comment of each file, and are given below with the resulting
      - 445 / 0
      - 699.8
      - 123.7
-   * - south inputs
+   * - south inputs (``rst_n``, ``scan_in``)
      - 445 / 0
      - 699.8
      - 123.7
@@ -332,7 +335,43 @@ off by the change of insertion delay between the corners (90.4 ps early,
 ``make views`` times the routed design once with the block's SDC and once
 with the hand-off SDC, setup at SS and hold at FF, in both modes. The worst
 slack of every port group must agree within 1 ps, and every group agreed to
-0.0 ps.
+0.0 ps. In ``shift`` the ``scan_en`` group must be timed at both corners.
+Every port has a budget of 4.0 ns there, and the worst slacks are given
+below (``port_slacks_shift.txt`` of the views, run r25).
+
+.. list-table:: Port slacks in ``shift``, flat timing of the views
+   :header-rows: 1
+
+   * - Port group
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+   * - west inputs
+     - 5,616.0
+     - 16.0
+   * - ``tri_ready``
+     - 5,768.4
+     - 50.5
+   * - east outputs
+     - 5,764.9
+     - 34.1
+   * - ``quad_ready``
+     - 5,675.4
+     - 27.4
+   * - south inputs (``rst_n``, ``scan_in``)
+     - 5,738.2
+     - 14.6
+   * - ``scan_en``
+     - 4,708.9
+     - 3.4
+   * - ``scan_out[7:0]``
+     - 5,785.8
+     - 31.6
+
+The ``scan_en`` hold figure is that of the scan enable of a spare flop near
+the port, whose branch of the enable's tree is the shortest. The sign-off
+reads 2.2 ps there. Every other endpoint of ``scan_en`` keeps 20 ps or more
+of hold at FF. The flow repairs hold with ``scan_en`` held low, so these
+paths have no margin of their own.
 
 7.3 Read-back
 -------------

@@ -29,7 +29,8 @@ behaviour at the ports and no port budget.
 
 All ports are synchronous to ``clk``. Budgets count from the mean clock arrival
 at the registers. In scan shift mode every port has 4.0 ns of input and output
-budget against the 10 ns shift clock.
+budget against the 10 ns shift clock, and ``scan_en`` is timed there to the
+scan enable of every scan flop and the test enable of every clock gate.
 
 .. list-table:: Ports
    :header-rows: 1
@@ -92,8 +93,8 @@ budget against the 10 ns shift clock.
      - in
      - 1
      - south
-     - scan shift enable, held low in functional mode
-     - input 445 ps
+     - scan enable, held low in functional mode
+     - input 445 ps, held low, so no path is timed
    * - ``scan_in``
      - in
      - 8

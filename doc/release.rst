@@ -2,7 +2,119 @@
 Milos-RAST releases
 ==========================
 
-1. Release 1.4
+1. Release 1.5
+==============
+
+Release 1.5 of the Milos-RAST fine rasterizer is the 1.2 GHz grade of
+release 1.4 with three mends, of the scanner at ``COVERAGE_WIDTH`` = 2, of
+the scan enable's timing and of the bench's latency bound. Its layout at
+``COVERAGE_WIDTH`` = 4 is release 1.4's: synthesis of its RTL gives the same
+netlist byte for byte, the flow the same final DEF, and the sign-off's rtl
+check proves the new RTL equal to that netlist. Every target and goal of
+release 1.4 stands. The record run r25 (commit f762d35) passed; the release
+run is not yet made.
+
+1.1 Changes
+-----------
+
+.. list-table:: Changes of release 1.5
+   :header-rows: 1
+
+   * - Change
+     - How it is made
+   * - Quad rate at ``COVERAGE_WIDTH`` = 2
+     - The scanner tests each half block over its own sample extent and
+       against the box, so that a half outside an edge or the box takes no
+       cycle; the workload run holds the rate in every window of 100
+       cycles on a fixed and a random stream of small triangles, and ``make
+       bench-width-2`` (CI and ``make signoff``) runs the bench at width 2
+   * - ``scan_en`` timed
+     - ``shift`` leaves ``scan_en`` free against its 4.0 ns budget, so the
+       mode times it to every scan flop's enable and every clock gate's
+       test enable at SS and FF; the views report it as a port group of its
+       own and must time it, and ``make scan-enable`` (CI) checks it on the
+       placed design
+   * - Latency bound in the bench
+     - The latency run fails on any isolated triangle over 16 cycles, with
+       no flag; the planted fault ``no_pairs`` (the scanner without its
+       pairs) fails the bench, and CI runs the planted faults
+   * - Power window
+     - The sign-off takes the workload's activity from the start of the run
+       to the end of its first stream (``FIGURE workload_end_ns``), ahead
+       of the window streams
+
+1.2 Sign-off
+------------
+
+The runs below judge the release.
+
+.. list-table:: Runs behind release 1.5
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - What ran
+     - Result
+   * - r25
+     - f762d35
+     - ``make signoff SIGNOFF_OPTIONS=--record`` in a clean clone
+     - SIGNOFF PASS, 29 passed, record written; the final DEF equal to
+       r22's and r24's; own checks, views and setup gap pass
+
+The CI entry point (``.ci/run``, which runs ``make ci``) passed on a clean
+clone of abeaada with an empty HOME in 7 minutes 40 seconds (460 s). The
+figures that change against release 1.4 are given below. Every other figure
+of release 1.4 (section 2.2) stands, and figures that rest on the macros'
+abstract views are estimates.
+
+.. list-table:: Release 1.5 (run r25) against release 1.4 (run r24)
+   :header-rows: 1
+
+   * - Figure
+     - 1.4
+     - 1.5
+   * - Setup slack at SS, ``shift``, sign-off
+     - +5.63 ns
+     - +4.73 ns, from ``scan_en``
+   * - Hold slack at FF, ``shift``, sign-off
+     - +6.8 ps
+     - +2.2 ps, ``scan_en`` to a spare flop's scan enable
+   * - ``scan_en`` in ``shift``, flat timing of the views
+     - no timed path
+     - setup +4,708.9 ps at SS, hold +3.4 ps at FF
+   * - Timed endpoints, exceptions
+     - 43,014, 2
+     - 53,587, 1
+   * - Power in the workload (estimate)
+     - 74.9 mW
+     - 75.1 mW (the first stream alone)
+   * - Worst window of 100 cycles at ``COVERAGE_WIDTH`` = 2, fixed stream
+     - 79 quads
+     - 99 quads
+   * - Planted faults that fail the bench
+     - 9 of 9 (``no_pairs`` passes this bench)
+     - 10 of 10
+
+1.3 Not run and limits
+----------------------
+
+The limits of release 1.4 (section 2.3) hold for release 1.5, with 247 of
+the rtl check's 32,910 compare points on random cycles in r25. In
+addition, the paths from ``scan_en`` are not hold-repaired by the flow,
+which times ``func`` with ``scan_en`` held low. Their worst hold slack at
+FF is +2.2 ps in the sign-off, at a spare flop near the port, and every
+other endpoint of ``scan_en`` keeps 20 ps or more. At
+``COVERAGE_WIDTH`` = 2 the latency run fails on thin needles (up to 21
+cycles before it stops at its error limit) and is left out of ``make
+bench-width-2``.
+
+1.4 Open items
+--------------
+
+The release run, ``make signoff`` with the release bars in a clean clone,
+is to be made on the commit that carries the record of run r25.
+
+2. Release 1.4
 ==============
 
 Release 1.4 of the Milos-RAST fine rasterizer is the 1.2 GHz speed grade of
@@ -14,7 +126,7 @@ from which ``make signoff`` in a clean checkout with the release bars
 (run r24) passed, with the record of run r22 compared, every own check,
 the views with their read-back and the setup gap.
 
-1.1 Changes
+2.1 Changes
 -----------
 
 .. list-table:: Changes of release 1.4
@@ -61,7 +173,7 @@ the views with their read-back and the setup gap.
        fault-scan-links``, the port groups' bar of 5 ps in ``make
        setup-gap``, and the 2 ps in hand of ``make hold-drift``
 
-1.2 Sign-off
+2.2 Sign-off
 ------------
 
 The runs below led to the release and judged it.
@@ -177,10 +289,10 @@ cycles, quad rate 100%, slices intact (2,400 registers at 0.000 um),
 signals on M2 to M7, the coverage block width of 4, and placed cells far
 under the ceiling of 96,000.
 
-1.3 Not run and limits
+2.3 Not run and limits
 ----------------------
 
-The limits of release 1.2 (section 3.3) hold for release 1.4 as well: DRC
+The limits of release 1.2 (section 4.3) hold for release 1.4 as well: DRC
 on 40 of the die's 200 windows, no antenna rules in the kit, LVS without
 device extraction, the macros' typical-only and abstract views (timing
 through the macros, their power, the block's power and the drop at the
@@ -215,7 +327,7 @@ random cycles, and the latency bound from a search. In addition:
        equivalence check itself fails on that netlist, since only exit 0
        passes. The fault stays as it is and is listed here.
 
-1.4 Open items
+2.4 Open items
 --------------
 
 The release is made: ``make signoff`` with the release bars passed on
@@ -231,9 +343,9 @@ its cause, and 17.5 ps of clock skew. The review of the grade (design
 review, section 7, R42 to R50) found one fault of high severity, the skew,
 fixed before the record run; R45 is stated, not changed. Of the project's
 own fault targets, ``make fault-equivalence`` is a listed miss (section
-1.3).
+2.3).
 
-2. Release 1.3
+3. Release 1.3
 ==============
 
 Release 1.3 of the Milos-RAST fine rasterizer is release 1.2 with two
@@ -255,7 +367,7 @@ model, packet model, bench and reset check) and take its patches, gate
 patch and change configuration out of main, so ``make signoff`` at a later
 commit builds neither release.
 
-2.1 Changes
+3.1 Changes
 -----------
 
 The changes below are asked for by the change request of release 1.3. They
@@ -290,7 +402,7 @@ are specified in the Milos-RAST interface specification, sections 4.5 and
 Neither change adds a cycle or a stall: the latency stays at 16 cycles and
 the quad rate at 100% in the patched bench.
 
-2.2 Sign-off
+3.2 Sign-off
 ------------
 
 The runs below signed the release off.
@@ -381,10 +493,10 @@ sign-off's setup and hold slacks are those of release 1.2.
      - 59,586
      - 58,692 (synthesis of the patched copy)
 
-2.3 Not run and limits
+3.3 Not run and limits
 ----------------------
 
-The limits of release 1.2 (section 3.3) hold for release 1.3 as well. In
+The limits of release 1.2 (section 4.3) hold for release 1.3 as well. In
 addition:
 
 .. list-table:: Limits of release 1.3
@@ -414,7 +526,7 @@ addition:
      - The release 1.3 packet model runs outside CI (``make eco-model``),
        1,664 states, no error.
 
-2.4 Open items
+3.4 Open items
 --------------
 
 No item of either sign-off is open. ``signoff/pending`` and ``tb/pending``
@@ -428,7 +540,7 @@ first scan link of 103 um (R30), the macros' lead set by a level of the
 tree rather than held to a figure (R31), the hold margin with 0.3 ps in
 hand in run r16, and the global route's marginal tracks at x = 71 um.
 
-3. Release 1.2
+4. Release 1.2
 ==============
 
 Release 1.2 of the Milos-RAST fine rasterizer is commit 1b1bb2d. It keeps
@@ -440,7 +552,7 @@ to GDS, runs the whole sign-off with the release bars, the project's own
 checks and the hand-off views. Its sign-off is run r17, which compares the
 figures with the record of run r16.
 
-3.1 Changes
+4.1 Changes
 -----------
 
 The changes below are in the constraints, the layout flow and its checks.
@@ -480,7 +592,7 @@ The testbench, its models and the reference model are those of release
        with their faults
      - reports and checks
 
-3.2 Sign-off
+4.2 Sign-off
 ------------
 
 The runs below signed the release off.
@@ -574,7 +686,7 @@ or more of setup in the sign-off (at least 100 ps); scan links of 18.18 mm
 70.4 mW) and 7.4% SLVT (at most 28%). Every target of release 1.1 is still
 met.
 
-3.3 Not run and limits
+4.3 Not run and limits
 ----------------------
 
 The limits of sections 3.3 and 4.3 hold for release 1.2 as well, except
@@ -610,7 +722,7 @@ that of the setup slack. In addition:
        of the third coverage register column (x = 71 um) came within one or
        two tracks of its reserve in three trials of run r15.
 
-3.4 Open items
+4.4 Open items
 --------------
 
 No item of the sign-off is open. ``signoff/pending`` and ``tb/pending`` do
@@ -624,7 +736,7 @@ its ``scan_in`` pin, so chain 3's first link runs 103 um (R30), and the
 macros' lead is set by a level of the tree rather than held to a figure
 (R31).
 
-4. Release 1.1
+5. Release 1.1
 ==============
 
 Release 1.1 of the Milos-RAST fine rasterizer is commit 22d8068. It has the
@@ -635,7 +747,7 @@ block from the RTL to GDS, runs the whole sign-off with the release bars,
 the project's own checks and the hand-off views. Its sign-off is run r14,
 which compares the figures with the record of run r13.
 
-4.1 Changes
+5.1 Changes
 -----------
 
 The changes below are in the layout flow and its checks alone. The
@@ -668,7 +780,7 @@ testbench and the reference model are those of release 1.0, unchanged.
        readable
      - reports
 
-4.2 Sign-off
+5.2 Sign-off
 ------------
 
 The runs below signed the release off.
@@ -751,10 +863,10 @@ The three goals of the release are met: 3,337 fewer placed cells than
 71.5 mW), and 12 hold cells on scan links (at most 236). Every target of
 release 1.0 is still met.
 
-4.3 Not run and limits
+5.3 Not run and limits
 ----------------------
 
-The limits of section 5.3 hold for release 1.1 as well. In addition:
+The limits of section 6.3 hold for release 1.1 as well. In addition:
 
 .. list-table:: Limits of release 1.1
    :header-rows: 1
@@ -780,7 +892,7 @@ The limits of section 5.3 hold for release 1.1 as well. In addition:
        workload's power at TT, so most of the 1.1 mW saved comes from fewer
        and slower cells switching.
 
-4.4 Open items
+5.4 Open items
 --------------
 
 No item of the sign-off is open. ``signoff/pending`` and ``tb/pending`` do
@@ -794,10 +906,10 @@ R26 to R28 in the macro derates, the clock measurement's window and the
 length of the scan links. The documents were corrected where they were
 wrong, and the fixes of the flow are planned for the next release.
 
-5. Release 1.0
+6. Release 1.0
 ==============
 
-5.1 Release
+6.1 Release
 -----------
 
 Release 1.0 of the Milos-RAST fine rasterizer is commit 4c9ed5b. From
@@ -833,7 +945,7 @@ The release holds the items below.
        design review (R1 to R20), protocol model check, testbench notes,
        run records r00 to r11
 
-5.2 Sign-off of release 1.0
+6.2 Sign-off of release 1.0
 ---------------------------
 
 The runs below signed the release off.
@@ -874,7 +986,7 @@ registers, port registers and macro clock pins, the floorplan and scan
 targets, the strict latency run with the queue-credit checker, the Vt mix,
 the cell count by kind, and the read-back of the views.
 
-5.3 Not run and estimates
+6.3 Not run and estimates
 -------------------------
 
 The figures below rest on estimates or on checks that do not cover
@@ -916,7 +1028,7 @@ everything.
        the other corner each figure is off by the change of insertion
        delay.
 
-5.4 Open items of release 1.0
+6.4 Open items of release 1.0
 -----------------------------
 
 No item is open. ``signoff/pending`` does not exist, and the release bars

@@ -182,6 +182,14 @@ column steps of 4a to 7a, so the pair costs no second set of row sums. The
 queue takes the pair's blocks in order, and a block that the sign tests find
 empty takes no entry. The pair is built at ``COVERAGE_WIDTH`` = 4 only.
 
+At ``COVERAGE_WIDTH`` = 2 the scanner issues half blocks, one per cycle. It
+tests each half over its own sample extent (1/8 to 15/8 pixel east of the
+half's west edge) and against the box, and issues the first half of the row
+that passes both and lies in a block that the depth test keeps. A half
+outside an edge or the box therefore takes no cycle. A half whose extent
+passes every edge but which holds no covered sample still takes one, as does
+a block row without a surviving half.
+
 The queue's credit toward the scanner is a registered count. In every cycle
 it is taken from the queue entries of the next cycle and the items that will
 be in CV1 and CV2 in the next cycle, and a pair counts two. The scanner may
@@ -431,8 +439,13 @@ on the period.
      - 27 ps, 8 ps
    * - ``shift``
      - 10 ns
-     - 1
+     - free, input budget 4.0 ns
      - 27 ps, 8 ps
+
+``shift`` leaves ``scan_en`` free, so it times the shift paths, the capture
+paths at the 10 ns test clock and ``scan_en`` to the scan enable of every scan
+flop and the test enable of every clock gate. Its input budget there is
+4.0 ns, as for every port.
 
 Timing is signed off at SS (0.63 V, 100 C) for setup and at FF for hold, with
 5% derates on cells and nets. The depth macros take a 10% derate on their
@@ -458,9 +471,9 @@ contents.
 7. Scan
 =======
 
-Every flop is scanned, in eight chains of 1,309 or 1,310 flops. In
-``shift`` mode ``scan_en`` is high, every scan flop takes its scan input and
-every clock gate is open. Chain i enters at ``scan_in[i]`` and leaves at
+Every flop is scanned, in eight chains of 1,309 or 1,310 flops. While
+``scan_en`` is high, every scan flop takes its scan input and every clock
+gate is open. Chain i enters at ``scan_in[i]`` and leaves at
 ``scan_out[i]``, both on the south edge. Its last flop must be known once
 the reset has run with ``scan_en`` low, so that ``scan_out`` is known. The
 spare flops (section 8.7) are in the chains.
@@ -1228,9 +1241,12 @@ fails is not sent, and the next one follows a cycle later.
 
 At ``COVERAGE_WIDTH`` = 2 the array tests half a block per cycle and the pair
 is not built, so the needle above takes at least the 18 cycles of one block
-per cycle. The bench built at that width gives 100% in the workload run but
-25 cycles in the latency run (run r09), so 4 is the only width that meets
-the requirements.
+per cycle. The bench built at that width (``make bench-width-2``) gives 100%
+in the workload run and at least 99 quads in every window of 100 cycles in
+both of its window streams. Its latency run fails on thin needles, of up to
+21 cycles before the run stops at its limit of 12 errors, so 4 is the only
+width that meets the requirements and ``make bench-width-2`` leaves that
+run out.
 
 9.8 Throughput
 --------------
@@ -1246,6 +1262,11 @@ quads. The next triangle is set up and scanned while the
 current one drains, so no cycle is lost between triangles that keep the depth
 test busy for five cycles. A single idle cycle per triangle would already
 miss the rate target, because at a mean of 16 quads it gives 16 / 17 = 94%.
+At ``COVERAGE_WIDTH`` = 2 an issued half holds at most two quads, so the rate
+rests on the half-block test of section 2.2, under which a half outside an
+edge or the box takes no cycle. The workload run holds the rule of the
+interface specification, section 7, in every window of 100 cycles on two
+streams of triangles of 8 to 24 quads.
 The merge window and the output take one item per cycle and never limit the
 rate with ``quad_ready`` high.
 
@@ -1562,7 +1583,7 @@ port paths have 55.5 ps less of the cycle.
      - +1.2 ps
      - +89.6 ps
      - +63.7 ps
-   * - South inputs (``rst_n``, ``scan_en``, ``scan_in``)
+   * - South inputs (``rst_n``, ``scan_in``)
      - +18.2 ps
      - +133.9 ps
      - +126.5 ps
@@ -1571,12 +1592,20 @@ port paths have 55.5 ps less of the cycle.
      - +150.5 ps
      - +174.1 ps
 
+``scan_en`` is held low in ``func``, so no path starts at it there. Its
+slacks in ``shift`` are given in the Milos-RAST integration notes,
+section 7.2.
+
 9.11 Hold margin
 ----------------
 
 Hold repair aims each register input at 10 ps of slack at FF over the 8 ps
 of uncertainty and the 5% derates, which stay as they are. The margin was
-7 ps up to release 1.3. The margin must
+7 ps up to release 1.3. The repair times ``func``, where ``scan_en`` is held
+low, so the paths from ``scan_en`` to the scan enables are not repaired.
+Their worst hold slack at FF in ``shift`` is +2.2 ps in the sign-off (run
+r25), at the scan enable of a spare flop near the port, and every other one
+keeps 20 ps or more. The margin must
 cover what the slack loses between the repair, which times on estimated
 parasitics, and the routed and extracted database. ``make hold-drift`` times
 the hold slack of all 21,431 register inputs on the repair stage's database

@@ -9,8 +9,8 @@ in six two-port register-file macros with forwarding of in-flight writes,
 packs partial quads of adjacent triangles in a four-slot merge window and
 sends 64-bit quads east. It is one flat ASAP7 block, `milos_rast`, with one
 clock, and its depth and coverage registers are placed in bit slices by
-script. Release 1.4 is its 1.2 GHz speed grade (833.3 ps at SS); releases
-1.0 to 1.3 run at the specified 1.125 GHz.
+script. Releases 1.4 and 1.5 are its 1.2 GHz speed grade (833.3 ps at SS);
+releases 1.0 to 1.3 run at the specified 1.125 GHz.
 
 ![Placement of release 1.4: depth slice registers green, coverage partial-sum registers yellow, spare cells magenta, the six depth macros outlined, lines between regions in cyan, region names above the die](runs/placement.png)
 
@@ -28,6 +28,10 @@ The block is **signed off** in release 1.4, its 1.2 GHz speed grade, at
 commit 1a91eb0: `make signoff` from a clean checkout with the release bars
 (run r24) gives SIGNOFF PASS with the record of run r22 compared, and every
 own check, the read-back of the hand-off views and the setup gap pass.
+Release 1.5 keeps release 1.4's layout bit for bit and mends the scanner at
+`COVERAGE_WIDTH` = 2, times the scan enable in `shift` and holds the
+latency bound in the bench. Its record run r25 (commit f762d35) gives
+SIGNOFF PASS with every own check; its release run is **not yet made**.
 Release 1.3 (commit e67e67c, release run r20) is the block at the
 specified 1.125 GHz.
 The die is unchanged (194.400 x 97.200 um, core 192.240 x 95.040 um),
@@ -37,17 +41,24 @@ function in its RTL and new base layers.
 
 ## Targets and results
 
-**Release 1.4**, the 1.2 GHz grade of the block, is commit 1a91eb0: the
-functional clock is 833.3 ps at SS, and every other target of the
-specification stays as it is, the port budgets in picoseconds among them.
-Its record run is r22 (`make signoff` with `--record` in a clean clone of
-2f95e82) and its release run r24 (`make signoff` with the release bars in
-a clean clone of 1a91eb0, SIGNOFF PASS). The release run rebuilt the
-record run's final DEF bit for bit and measured every recorded figure
-equal, so the table gives the figures of r24, which are those of r22. An
-earlier release run, r23 at fa64b3d, ended with SIGNOFF FAIL because the
-sign-off's single-threaded timing audit ran past its 60-minute time-out;
-the time-outs are tripled since cd55b18.
+**Release 1.5** is the 1.2 GHz grade with three mends: at
+`COVERAGE_WIDTH` = 2 the scanner tests each half block over its own sample
+extent, so that the quad rate holds in every window of 100 cycles; the
+`shift` mode leaves `scan_en` free and times it against its 4.0 ns budget;
+and the latency run fails on any isolated triangle over 16 cycles. Its
+layout at width 4 is release 1.4's: synthesis gives the same netlist byte
+for byte, the flow the same final DEF (sha256 a7f22e3e...), and the
+sign-off's rtl check proves the new RTL equal to it. Its record run is r25
+(`make signoff` with `--record` in a clean clone of f762d35, SIGNOFF PASS),
+and the table gives its figures.
+**Release 1.4** is commit 1a91eb0: the functional clock is 833.3 ps at SS,
+and every other target of the specification stays as it is, the port
+budgets in picoseconds among them. Its record run is r22 (`make signoff`
+with `--record` in a clean clone of 2f95e82) and its release run r24
+(`make signoff` with the release bars in a clean clone of 1a91eb0, SIGNOFF
+PASS). An earlier release run, r23 at fa64b3d, ended with SIGNOFF FAIL
+because the sign-off's single-threaded timing audit ran past its 60-minute
+time-out; the time-outs are tripled since cd55b18.
 Release 1.3 is commit e67e67c (runs r19 and r20), a metal-only change of
 release 1.2 with its base layers; release 1.2 is commit 1b1bb2d (runs r16 and r17), release 1.1 commit 22d8068 (runs
 r13 and r14) and release 1.0 commit 4c9ed5b (runs r10 and r11). Releases
@@ -65,24 +76,25 @@ power and supply current, and the static drop at the macros.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Setup, SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | 888.8 ps, slack >= 0; the grade: 833.3 ps, slack >= +10 ps | 833.3 ps: +16.1 ps (func), +5.63 ns (shift) | 1a91eb0, r24 |
-| Hold, FF, 8 ps uncertainty | slack >= 0 | +6.8 ps (func and shift) | 1a91eb0, r24 |
-| Clock skew, port registers from the mean | ASAP7 5% or 30 ps; the grade's goal 20 ps | 17.5 ps skew, 6.0 ps port skew (sign-off); 15.4 ps at SS and 13.2 ps at FF at the registers; 263 ps insertion at SS | 1a91eb0, r24 (make measure-clock) |
-| West input / east output budgets | 355 ps / 445 ps | met, every port group +63.7 ps or more at SS in flat timing of the views (goal +5 ps) | 1a91eb0, r24 (make setup-gap) |
-| First-quad latency | <= 16 cycles | 16 cycles worst | 1a91eb0, r24 (bench test=latency, make latency-strict) |
-| Quad throughput, 8 to 24 quads per triangle | >= 95% | 100% | 1a91eb0, r24 (bench test=workload) |
-| Outline | 2:1, 54% starting utilization; die at most 18,895.7 um2 | 194.400 x 97.200 um die (18,895.7 um2), unchanged; 54.7% by the floorplan check | 1a91eb0, r24 |
-| Cells (estimate 48,000, ceiling 96,000) | about 48,000 | 61,153 logic cells; 69,942 placed, of which 127 hold cells, 195 input delay cells and 620 spare cells (taps and fill excluded) | 1a91eb0, r24 (make cell-kinds) |
-| SLVT share | <= 28% of cells | 5.4% (23.2% before the recovery) | 1a91eb0, r24 (make vt-mix) |
-| Signal layers | M1 to M7, M8 and M9 power only | signals on M2 to M7, no wire on M8 or M9 | 1a91eb0, r24 |
-| Static IR drop, macros at 1.5 mW | <= 3% per rail | 1.74% on VDD, 1.39% on VSS, computed at 7.7 mW a macro (estimate) | 1a91eb0, r24 |
-| Slew, capacitance, fanout | Liberty limits | met | 1a91eb0, r24 |
-| Routing, DRC, LVS | clean | 0 router violations, 0 DRC beyond a stock block, LVS pass | 1a91eb0, r24 |
-| Slice placement | every scripted register within 2 um, 24 depth bits in one slice | 2,400 registers, worst 0.000 um | 1a91eb0, r24 (make measure-slices) |
-| Scan links | none over 50 um, pin links included (release 1.4 goal) | 42.6 um between flops, 20.6 um at a pin, 17.46 mm in all | 1a91eb0, r24 |
-| Coverage, mutants | 90% lines and branches; 85% and 70% caught | 100%, 100%; all mutants caught; each of the 9 faults of the release 1.3 lines fails the bench | 1a91eb0, r24 |
-| Power, workload at 1.2 GHz | reported | 74.9 mW, of which 48.7 mW in the six macros (estimate) | 1a91eb0, r24 |
-| Hand-off views | built from the final database | GDS, LEF, Liberty and SPEF at SS and FF, netlist, SDC per mode; read back, model slacks within 2.6 ps of flat timing (tolerance 4 ps) | 1a91eb0, r24 (make views) |
+| Setup, SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | 888.8 ps, slack >= 0; the grade: 833.3 ps, slack >= +10 ps | 833.3 ps: +16.1 ps (func), +4.73 ns (shift) | f762d35, r25 |
+| Hold, FF, 8 ps uncertainty | slack >= 0 | +6.8 ps (func), +2.2 ps (shift, `scan_en` to a spare flop's scan enable) | f762d35, r25 |
+| Clock skew, port registers from the mean | ASAP7 5% or 30 ps; the grade's goal 20 ps | 17.5 ps skew, 6.0 ps port skew (sign-off); 15.4 ps at SS and 13.2 ps at FF at the registers; 263 ps insertion at SS | f762d35, r25 (make measure-clock) |
+| West input / east output budgets | 355 ps / 445 ps | met, every port group +63.7 ps or more at SS in flat timing of the views (goal +5 ps) | f762d35, r25 (make setup-gap) |
+| Scan enable in shift | 4.0 ns input budget | met: +4,708.9 ps setup at SS, +3.4 ps hold at FF in flat timing of the views | f762d35, r25 (make views) |
+| First-quad latency | <= 16 cycles | 16 cycles worst; the run fails on any triangle over 16 | f762d35, r25 (bench test=latency, make latency-strict) |
+| Quad throughput, 8 to 24 quads per triangle | >= 95 in every 100 cycles | 100%; 100 in every window of 100 cycles at width 4, 99 at width 2 | f762d35, r25 (bench test=workload); width 2 at abeaada, CI (make bench-width-2) |
+| Outline | 2:1, 54% starting utilization; die at most 18,895.7 um2 | 194.400 x 97.200 um die (18,895.7 um2), unchanged; 54.7% by the floorplan check | f762d35, r25 |
+| Cells (estimate 48,000, ceiling 96,000) | about 48,000 | 61,153 logic cells; 69,942 placed, of which 127 hold cells, 195 input delay cells and 620 spare cells (taps and fill excluded) | f762d35, r25 (make cell-kinds) |
+| SLVT share | <= 28% of cells | 5.4% (23.2% before the recovery) | f762d35, r25 (make vt-mix) |
+| Signal layers | M1 to M7, M8 and M9 power only | signals on M2 to M7, no wire on M8 or M9 | f762d35, r25 |
+| Static IR drop, macros at 1.5 mW | <= 3% per rail | 1.74% on VDD, 1.39% on VSS, computed at 7.7 mW a macro (estimate) | f762d35, r25 |
+| Slew, capacitance, fanout | Liberty limits | met | f762d35, r25 |
+| Routing, DRC, LVS | clean | 0 router violations, 0 DRC beyond a stock block, LVS pass | f762d35, r25 |
+| Slice placement | every scripted register within 2 um, 24 depth bits in one slice | 2,400 registers, worst 0.000 um | f762d35, r25 (make measure-slices) |
+| Scan links | none over 50 um, pin links included (release 1.4 goal) | 42.6 um between flops, 20.6 um at a pin, 17.46 mm in all | f762d35, r25 |
+| Coverage, mutants | 90% lines and branches; 85% and 70% caught | 100%, 100%; all mutants caught; each of the 10 planted faults fails the bench | f762d35, r25 |
+| Power, workload at 1.2 GHz | reported | 75.1 mW, of which 48.7 mW in the six macros (estimate) | f762d35, r25 |
+| Hand-off views | built from the final database | GDS, LEF, Liberty and SPEF at SS and FF, netlist, SDC per mode; read back, model slacks within 2.6 ps of flat timing (tolerance 4 ps) | f762d35, r25 (make views) |
 
 Release 1.4 against release 1.3, from runs r22 and r19: period 833.3 ps
 against 888.8 ps, setup +16.1 ps against +17.8 ps, the least port group in
@@ -101,7 +113,15 @@ cells 69,942 against 68,945, hold cells 127 against 192, SLVT 5.4% against
 * The latency bound of 16 cycles rests on the scanner's pairs. Its worst
   case was found by search (`make latency-search`, 1.8 million thin
   needles), not proven in closed form, and the latency run keeps the worst
-  needles found as fixed cases.
+  needles found as fixed cases. At `COVERAGE_WIDTH` = 2 there are no pairs
+  and the latency run fails on thin needles (up to 21 cycles), so width 4
+  is the only width that meets the requirements; `make bench-width-2` runs
+  every other run at width 2.
+* `scan_en` is held low in `func` and timed in `shift`. The flow repairs
+  hold in `func` only, so the paths from `scan_en` have no repair margin:
+  the sign-off's worst, +2.2 ps at FF, is the scan enable of a spare flop
+  near the port, and every other endpoint of `scan_en` keeps 20 ps or more
+  (run r25).
 * The pairs grew the block to 59,000 logic cells, and synthesis for speed
   at 1.2 GHz to 61,000, above the estimate of about 48,000 and well inside
   the ceiling.
@@ -136,8 +156,8 @@ cells 69,942 against 68,945, hold cells 127 against 192, SLVT 5.4% against
   the lead, is stated and not changed.
 * The kit's LEFs state no antenna rules, so the antenna check has nothing to
   judge. The DRC deck runs on 40 of the die's 200 windows in each sign-off.
-* The rtl check rests 1,074 of its 32,910 compare points on 20,000 random
-  cycles rather than a proof, as in earlier releases.
+* The rtl check rests 247 of its 32,910 compare points on 20,000 random
+  cycles rather than a proof (run r25), as in earlier releases.
 * `make fault-equivalence` is a listed miss on the grade's netlist: the
   checker finds the swapped gate's 7,987 differing points but ends
   inconclusive (exit 2) where the fault asks for exit 1; the equivalence
@@ -152,9 +172,11 @@ The test command, which CI runs on every landing:
     make ci
 
 It runs the reference model's self-check, the sign-off tool's lock, design,
-bench, mutant and coverage checks, synthesis through global placement with the flow's
-checks and the slice measurement, equivalence of the placed netlist with the
-RTL, and the early sign-off of the placed design. Other targets:
+bench, mutant, coverage and planted-fault checks, the bench at
+`COVERAGE_WIDTH` = 2, synthesis through global placement with the flow's
+checks and the slice measurement, the scan enable's timing in `shift` on the
+placed design, equivalence of the placed netlist with the RTL, and the early
+sign-off of the placed design. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -170,7 +192,9 @@ RTL, and the early sign-off of the placed design. Other targets:
 | `make eco-spares`, `make eco-layers`, `make eco-picture` | the spares left after the change, the GDS layers that differ, and the picture of the change |
 | `make scan-shift`, `make reset-x` | a pattern through every scan chain, and known control outputs after reset from X |
 | `make measure-clock` | skew and insertion delay at the registers, port registers and macro clock pins |
-| `make latency-strict` | the latency run with the 16-cycle bound enforced per triangle and the queue-credit checker bound in |
+| `make latency-strict` | the latency run with the queue-credit checker bound in |
+| `make bench-width-2` | every bench run but the latency run at `COVERAGE_WIDTH` = 2 |
+| `make scan-enable` | `scan_en` timed in `shift` at SS and FF on the placed design |
 | `make cell-kinds` | the final cells by the step that made them, and the hold cells on scan links |
 | `make hold-causes`, `make hold-drift` | the functional hold cells by path group and cause, and the fall of hold slack from the repair stages to the routed database against the hold margin |
 | `make port-cells`, `make setup-gap` | delay and hold cells on the port nets that could go, and the sign-off's and the views' setup slack against the layout tool's (after a sign-off run) |
@@ -209,4 +233,4 @@ package `rumur`. Which program runs each step, and their versions, is in
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `runs/` | run table, run records and the layout picture |
 | `tests/cases/` | the reference model's hand-worked cases |
-| `tests/faults/` | faults of the release 1.3 lines, each of which must fail the bench |
+| `tests/faults/` | planted faults of the release 1.3 lines and of the latency bound, each of which must fail the bench |
