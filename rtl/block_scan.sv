@@ -249,22 +249,26 @@ module block_scan #(
             localparam int BX   = n / 2;
             localparam int EAST = n % 2;
 
+            localparam int WEST_PIXEL = 4 * BX + 2 * EAST;
+
             logic [2:0] edge_inside;
-            logic       in_box;
+            logic       box_west;
+            logic       box_east;
 
             for (genvar i = 0; i < 3; i++) begin : g_edge
-                logic               a_positive;
-                logic               a_negative;
                 logic signed [26:0] corner;
                 logic signed [41:0] column_term;
 
-                assign a_positive = ~edge_a[i][20] & (|edge_a[i]);
-                assign a_negative = edge_a[i][20];
-
                 if (EAST == 1) begin : g_east
-                    assign corner = edge_corner[i] + (a_negative ? 27'(edge_a[i]) <<< 4 : 27'sd0);
+                    logic a_negative;
+
+                    assign a_negative = edge_a[i][20];
+                    assign corner     = edge_corner[i] + (a_negative ? 27'(edge_a[i]) <<< 4 : 27'sd0);
                 end else begin : g_west
-                    assign corner = edge_corner[i] - (a_positive ? 27'(edge_a[i]) <<< 4 : 27'sd0);
+                    logic a_positive;
+
+                    assign a_positive = ~edge_a[i][20] & (|edge_a[i]);
+                    assign corner     = edge_corner[i] - (a_positive ? 27'(edge_a[i]) <<< 4 : 27'sd0);
                 end
 
                 if (BX == 0) begin : g_first
@@ -278,8 +282,20 @@ module block_scan #(
                 assign edge_inside[i] = (42'(edge_now[i]) + (42'(corner) <<< 5) + column_term) >= 42'sd0;
             end
 
-            assign in_box             = (x_min <= 4'(4 * BX + 2 * EAST + 1)) & (x_max >= 4'(4 * BX + 2 * EAST));
-            assign half_candidates[n] = ~box_empty & in_box & (&edge_inside);
+            // box reaches the half from the west and from the east
+            if (WEST_PIXEL == 0) begin : g_tile_west
+                assign box_west = 1'b1;
+            end else begin : g_box_west
+                assign box_west = x_max >= 4'(WEST_PIXEL);
+            end
+
+            if (WEST_PIXEL == 14) begin : g_tile_east
+                assign box_east = 1'b1;
+            end else begin : g_box_east
+                assign box_east = x_min <= 4'(WEST_PIXEL + 1);
+            end
+
+            assign half_candidates[n] = ~box_empty & box_west & box_east & (&edge_inside);
         end
     end
 
@@ -346,12 +362,14 @@ module block_scan #(
 
         assign half_pick = 8'b0000_0001 << half_pick_index;
 
-        // half blocks are issued one at a time
+        // half blocks are issued one at a time, by their own choice
         /* verilator lint_off UNUSEDSIGNAL */
         logic unused_allow_pair;
+        logic unused_block_choice;
         /* verilator lint_on UNUSEDSIGNAL */
 
-        assign unused_allow_pair = scan_allow_pair;
+        assign unused_allow_pair   = scan_allow_pair;
+        assign unused_block_choice = any_survivor ^ (^remaining);
         assign issue_pair        = 1'b0;
 
         always_comb begin
