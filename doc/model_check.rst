@@ -58,7 +58,8 @@ models were written, and the RTL follows them.
 5. The raise counter counts quads of raising triangles (GREATER, GEQUAL,
    NOTEQUAL or ALWAYS with writes enabled) from the scanner to the end of H.
    It adds 4 for every surviving block of a raising triangle in the cycle in
-   which the scanner tests that block's row, issued or not. It subtracts, in
+   which the scanner tests that block's row, issued or not (2 for every
+   surviving half block at ``COVERAGE_WIDTH`` = 2). It subtracts, in
    CV2, the quads of such a block that hold no covered sample, and it
    subtracts 1 at the end of H for every quad of a raising triangle, whatever
    its tag and whether or not a sample passed. Its largest value is 44 (16

@@ -265,8 +265,9 @@ or a TILE packet lies between the scanner and the update stage. Rejection never
 changes the output, only the time it takes.
 
 A raising triangle's quads are counted when the scanner first tests their
-block row, four for every block that passes the edge and box tests, before
-any of them is issued. The quads that the sign tests find empty leave the
+block row, four for every block that passes the edge and box tests (at
+``COVERAGE_WIDTH`` = 2, two for every half that passes its own), before any
+of them is issued. The quads that the sign tests find empty leave the
 count one cycle after CV2, and the others leave it in H2, when their block's
 register holds their depth. Counting at the row test closes the gap in which
 a block issued but not yet through CV2 would otherwise go uncounted, and a
