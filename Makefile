@@ -899,16 +899,20 @@ latency-strict:
 	    grep -q "^CHECK queue_credit" $(LATENCY_STRICT)/run.log && \
 	    grep "^BENCH" $(LATENCY_STRICT)/run.log | tail -1 | grep -qx "BENCH PASS"
 
-# The bench at COVERAGE_WIDTH = 2, every run but the latency run, since only
-# the width of 4 meets the 16-cycle bound (Milos-RAST block specification,
-# section 9.7). Its workload run holds the quad rate in every window of 100
-# cycles. The target passes when every run ends with BENCH PASS.
+# The RTL's lint and the bench at COVERAGE_WIDTH = 2, every run but the
+# latency run, since only the width of 4 meets the 16-cycle bound
+# (Milos-RAST block specification, section 9.7). Its workload run holds the
+# quad rate in every window of 100 cycles. The target passes when the lint
+# gives no warning and every run ends with BENCH PASS.
 WIDTH_TWO      := build/width_two
 WIDTH_TWO_RUNS := workload random+seed=1 random+seed=2 stalls+seed=3 reset tile_state forwarding compare \
                   edges malformed review
 .PHONY: bench-width-2
 bench-width-2:
 	@mkdir -p $(WIDTH_TWO)
+	@verilator --lint-only -Wall -GCOVERAGE_WIDTH=2 --top-module $(TOP) $(RTL_FILES) tb/models/ICGx1_ASAP7_75t_R.sv \
+	    tb/models/fakeregfile_64x64.sv > $(WIDTH_TWO)/lint.log 2>&1 || $(call show_log,$(WIDTH_TWO)/lint.log)
+	@echo "bench-width-2: lint at width 2 clean"
 	@sed 's/^\( *parameter int COVERAGE_WIDTH = \)4$$/\12/' rtl/milos_rast.sv > $(WIDTH_TWO)/milos_rast.sv
 	@grep -q "parameter int COVERAGE_WIDTH = 2$$" $(WIDTH_TWO)/milos_rast.sv || \
 	    { echo "bench-width-2: the width parameter of rtl/milos_rast.sv was not found"; exit 1; }
