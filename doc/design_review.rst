@@ -641,3 +641,42 @@ ends were found correct. Findings R42 to R50 are the review's.
 The reviewer did not run a sign-off, the scan shift, the equivalence check
 or the bench, and did not read the recovered, ECO or final databases of
 t6; these are covered by the record run.
+
+8. Review of release 1.5
+========================
+
+The half-block test of the scanner at ``COVERAGE_WIDTH`` = 2 (release 1.5)
+was reviewed by a reviewer without part in it, against the scanner, setup
+and coverage RTL, the specification and the interface specification. The
+reviewer checked the half corner against the samples' x extremes (1/8 to
+15/8 and 17/8 to 31/8 pixel), the widths of the corner and the sums, the box
+bounds of all eight halves over all 65,536 boxes, the raise count and the
+order of issue when depth rejection lifts within a row. A unit bench of the
+scanner compared 2.3 million items with the exact sample test, with far
+depths, rejection and queue stalls changing every cycle, and found no lost
+or repeated half. The old and new scanners ran 0.9 million items in
+lockstep at width 4 with no difference, and the raise counter returned to
+zero over 0.5 million raising triangles. Nine faults planted in copies of
+the scanner were each caught. The reviewer did not run synthesis,
+equivalence, layout or the sign-off, and did not time the width-2 row test.
+Finding R51 is the review's.
+
+.. list-table:: Findings of the review of release 1.5
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R51
+     - Lint of the scanner at ``COVERAGE_WIDTH`` = 2 gave six warnings where
+       the earlier scanner gave none: two signals of the block choice that
+       width 2 leaves unread, a sign of a declared in halves that do not use
+       it, and the constant box compares of the tile's two end halves.
+     - low
+     - The end halves' box bounds are built without the constant compares,
+       each sign is declared only in the half that uses it, and the unread
+       signals go to a sink; the lint of the whole RTL at width 2 is clean.
+     - ``make bench-width-2`` (its lint step, in CI)
