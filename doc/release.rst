@@ -38,6 +38,10 @@ run is not yet made.
      - The latency run fails on any isolated triangle over 16 cycles, with
        no flag; the planted fault ``no_pairs`` (the scanner without its
        pairs) fails the bench, and CI runs the planted faults
+   * - Review of the half-block test
+     - No functional fault; the lint warnings at width 2 (R51) are fixed,
+       and ``make bench-width-2`` lints the RTL at width 2 (Milos-RAST
+       design review, section 8)
    * - Power window
      - The sign-off takes the workload's activity from the start of the run
        to the end of its first stream (``FIGURE workload_end_ns``), ahead

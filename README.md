@@ -193,7 +193,7 @@ sign-off of the placed design. Other targets:
 | `make scan-shift`, `make reset-x` | a pattern through every scan chain, and known control outputs after reset from X |
 | `make measure-clock` | skew and insertion delay at the registers, port registers and macro clock pins |
 | `make latency-strict` | the latency run with the queue-credit checker bound in |
-| `make bench-width-2` | every bench run but the latency run at `COVERAGE_WIDTH` = 2 |
+| `make bench-width-2` | the RTL's lint and every bench run but the latency run at `COVERAGE_WIDTH` = 2 |
 | `make scan-enable` | `scan_en` timed in `shift` at SS and FF on the placed design |
 | `make cell-kinds` | the final cells by the step that made them, and the hold cells on scan links |
 | `make hold-causes`, `make hold-drift` | the functional hold cells by path group and cause, and the fall of hold slack from the repair stages to the routed database against the hold margin |
