@@ -78,10 +78,15 @@ flavours (5.4% SLVT), cell kinds, hold causes, hold drift (4.51 ps in
 hand), port cells, the views with their read-back (the model within 2.6 ps
 of flat timing) and the setup gap (worst fall 0.31 ps).
 
-``make check-faults`` ran on this clone after the run, and ``make
-fault-views`` (with the new fault of the ``scan_en`` demand) and ``make
-fault-queue-credit`` passed in the working tree on the same database and
-RTL.
+``make check-faults`` ran on this clone after the run (211 s). Every fault
+target failed its damaged input as it must, and ``make fault-equivalence``
+stayed the listed miss of run r22: the checker ended INCONCLUSIVE (exit 2)
+on the netlist with the swapped gate, where the target asks for exit 1.
+``make fault-views`` (with the new demand that ``shift`` time ``scan_en``,
+which fails on the ``func`` tables), ``fault-scan-shift``,
+``fault-reset-x``, ``fault-cell-kinds``, ``fault-hold-drift``,
+``fault-setup-gap`` and ``fault-queue-credit`` then passed on the same
+clone (66 s).
 
 4. Before and after
 ===================
