@@ -11,8 +11,10 @@ the scan enable's timing and of the bench's latency bound. Its layout at
 ``COVERAGE_WIDTH`` = 4 is release 1.4's: synthesis of its RTL gives the same
 netlist byte for byte, the flow the same final DEF, and the sign-off's rtl
 check proves the new RTL equal to that netlist. Every target and goal of
-release 1.4 stands. The record run r25 (commit f762d35) passed; the release
-run is not yet made.
+release 1.4 stands. Release 1.5 is commit 458c907, from which ``make
+signoff`` in a clean checkout with the release bars (run r26) passed, with
+the record of run r25 compared, every own check, the bench at
+``COVERAGE_WIDTH`` = 2, the views with their read-back and the setup gap.
 
 1.1 Changes
 -----------
@@ -64,9 +66,16 @@ The runs below judge the release.
      - ``make signoff SIGNOFF_OPTIONS=--record`` in a clean clone
      - SIGNOFF PASS, 29 passed, record written; the final DEF equal to
        r22's and r24's; own checks, views and setup gap pass
+   * - r26
+     - 458c907
+     - ``make signoff`` in a clean clone, with the release bars
+     - SIGNOFF PASS, 30 passed, record compared (18 of 18); the final DEF
+       equal to r25's; own checks, the bench at width 2, views and setup
+       gap pass
 
 The CI entry point (``.ci/run``, which runs ``make ci``) passed on a clean
-clone of abeaada with an empty HOME in 7 minutes 40 seconds (460 s). The
+clone of 458c907 with an empty HOME in 8 minutes (463 s). The commits
+after 458c907 change documents only. The
 figures that change against release 1.4 are given below. Every other figure
 of release 1.4 (section 2.2) stands, and figures that rest on the macros'
 abstract views are estimates.
@@ -115,8 +124,12 @@ bench-width-2``.
 1.4 Open items
 --------------
 
-The release run, ``make signoff`` with the release bars in a clean clone,
-is to be made on the commit that carries the record of run r25.
+The release is made: ``make signoff`` with the release bars passed on
+commit 458c907 (run r26). No item of the sign-off is open, and
+``signoff/pending`` and ``tb/pending`` do not exist. The scan enable meets
+its 4.0 ns budget in ``shift`` at SS and FF, with the thin hold margin of
+section 1.3. Of the project's own fault targets, ``make
+fault-equivalence`` is a listed miss (section 2.3).
 
 2. Release 1.4
 ==============

@@ -421,6 +421,16 @@ figure of a stage that the run did not reach.
      - 0
      - 0
      - 10,141 (sign-off count)
+   * - r26_release, make signoff at 458c907
+     - 4aebf6c
+     - as r25, with the release bars; final DEF equal to r25's; SIGNOFF
+       PASS, release 1.5
+     - +16.1 (sign-off)
+     - 0.0
+     - +2.2 (FF, sign-off, ``shift``)
+     - 0
+     - 0
+     - 10,141 (sign-off count)
    * - r02_back_half_timing, before
      - 80489c8
      - global placement
@@ -563,6 +573,10 @@ and the figures before and after.
      - release 1.5 recorded from a clean clone: the half-block test at
        width 2, ``scan_en`` timed in ``shift``, the latency bound in the
        bench; the same layout as release 1.4
+   * - r26_release.rst
+     - ``make signoff`` from a clean clone with the release bars, the own
+       checks, the bench at width 2, the view read-back and the setup gap;
+       release 1.5
    * - r02_back_half_timing.rst
      - one-compare maxima in the farthest-depth update, D1 sources chosen
        in D0, row writes formed in W
