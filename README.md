@@ -164,7 +164,7 @@ cells 69,942 against 68,945, hold cells 127 against 192, SLVT 5.4% against
 * `make fault-equivalence` is a listed miss on the grade's netlist: the
   checker finds the swapped gate's 7,987 differing points but ends
   inconclusive (exit 2) where the fault asks for exit 1; the equivalence
-  check fails on that netlist all the same (run r22).
+  check fails on that netlist all the same (runs r22 and r25).
 * No hand-off view is committed or held by a rebuilt check. `make views`
   builds them from the final database and reads each back.
 
