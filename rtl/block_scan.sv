@@ -67,6 +67,9 @@ module block_scan #(
     output logic               scan_pair_q,
     output logic signed [43:0] scan_depth_pair_q,
 
+    // halves issued east of the item's half, up to two
+    output logic [1:0]         scan_east_halves_q,
+
     // edge terms of the item's triangle, so that CV1 needs no context select
     output logic signed [20:0] scan_edge_a_q     [0:2],
     output logic signed [22:0] scan_edge_a3_q    [0:2],
@@ -342,7 +345,14 @@ module block_scan #(
     if (COVERAGE_WIDTH == 2) begin : g_half
         logic [7:0] half_survivors;
         logic [7:0] half_pick;
+        logic [7:0] half_last;
         logic [2:0] half_pick_index;
+        logic       second_survives;
+        logic       third_survives;
+        logic       take_second;
+        logic       take_third;
+        logic       next_block;
+        logic [1:0] issue_east_halves;
         logic [7:0] half_issued_q;
 
         always_comb begin
@@ -360,38 +370,49 @@ module block_scan #(
             end
         end
 
-        assign half_pick = 8'b0000_0001 << half_pick_index;
+        assign half_pick       = 8'b0000_0001 << half_pick_index;
+        assign second_survives = |(half_survivors & (half_pick << 1));
+        assign third_survives  = |(half_survivors & (half_pick << 2));
 
-        // half blocks are issued one at a time, by their own choice
+        // The surviving halves of a row are contiguous, so the first one is
+        // issued with up to two east neighbours. Halves of one block share a
+        // queue entry, and the halves of the next block take a second one,
+        // which the pair credit must allow.
+        assign take_second = second_survives & (~half_pick_index[0] | scan_allow_pair);
+        assign take_third  = take_second & third_survives & (half_pick_index[0] | scan_allow_pair);
+        assign next_block  = half_pick_index[0] ? take_second : take_third;
+        assign half_last   = take_third ? half_pick << 2 : take_second ? half_pick << 1 : half_pick;
+
         /* verilator lint_off UNUSEDSIGNAL */
-        logic unused_allow_pair;
         logic unused_block_choice;
         /* verilator lint_on UNUSEDSIGNAL */
 
-        assign unused_allow_pair   = scan_allow_pair;
         assign unused_block_choice = any_survivor ^ (^remaining);
-        assign issue_pair        = 1'b0;
 
         always_comb begin
-            issue      = 1'b0;
-            issue_half = half_pick_index[0];
-            issue_bx   = half_pick_index[2:1];
-            block_done = 1'b0;
-            row_done   = 1'b0;
+            issue             = 1'b0;
+            issue_half        = half_pick_index[0];
+            issue_bx          = half_pick_index[2:1];
+            issue_pair        = 1'b0;
+            issue_east_halves = 2'd0;
+            block_done        = 1'b0;
+            row_done          = 1'b0;
             if (is_triangle && step) begin
-                issue      = |half_survivors;
-                block_done = issue;
-                row_done   = ~|(half_survivors & ~half_pick);
+                issue             = |half_survivors;
+                issue_pair        = issue & next_block;
+                issue_east_halves = issue ? {take_third, take_second & ~take_third} : 2'd0;
+                block_done        = issue;
+                row_done          = ~|(half_survivors & ~((half_last << 1) - 8'd1));
             end
         end
 
-        // Every half up to the issued one counts as passed, so that a half
-        // whose rejection lifts later is never issued out of order.
+        // Every half up to the last issued one counts as passed, so that a
+        // half whose rejection lifts later is never issued out of order.
         always_ff @(posedge clk) begin
             if (reset_q || row_done) begin
                 half_issued_q <= 8'd0;
             end else if (issue) begin
-                half_issued_q <= half_issued_q | ((half_pick << 1) - 8'd1);
+                half_issued_q <= half_issued_q | ((half_last << 1) - 8'd1);
             end
         end
     end else begin : g_whole
@@ -613,7 +634,20 @@ module block_scan #(
         end else begin
             scan_depth_q <= depth_block[issue_bx];
         end
-        scan_depth_pair_q <= depth_block[pair_bx];
+    end
+
+    // east halves, and the depth origin of the next block
+    if (COVERAGE_WIDTH == 2) begin : g_half_out
+        always_ff @(posedge item_clk) begin
+            scan_east_halves_q <= g_half.issue_east_halves;
+            scan_depth_pair_q  <= depth_block[issue_bx + 2'd1];
+        end
+    end else begin : g_block_out
+        assign scan_east_halves_q = 2'd0;
+
+        always_ff @(posedge item_clk) begin
+            scan_depth_pair_q <= depth_block[pair_bx];
+        end
     end
 
 endmodule

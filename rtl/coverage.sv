@@ -23,6 +23,7 @@ module coverage #(
     input  logic signed [43:0] scan_depth_q,
     input  logic               scan_pair_q,
     input  logic signed [43:0] scan_depth_pair_q,
+    input  logic [1:0]         scan_east_halves_q,
     input  logic signed [20:0] scan_edge_a_q     [0:2],
     input  logic signed [22:0] scan_edge_a3_q    [0:2],
     input  logic signed [20:0] scan_edge_b_q     [0:2],
@@ -119,6 +120,15 @@ module coverage #(
     logic signed [39:0] origin;
     logic signed [37:0] quad_step [0:3];
 
+    function automatic logic signed [39:0] origin_clamp(logic signed [43:0] depth);
+        if (depth > 44'sh7F_FFFF_FFFF) begin
+            return 40'sh7F_FFFF_FFFF;
+        end else if (depth < -44'sh80_0000_0000) begin
+            return -40'sh80_0000_0000;
+        end
+        return 40'(depth);
+    endfunction
+
     always_comb begin
         if (scan_depth_q > 44'sh7F_FFFF_FFFF) begin
             origin = 40'sh7F_FFFF_FFFF;
@@ -202,13 +212,6 @@ module coverage #(
         always_ff @(posedge sums_clk) begin
             cv2_edge_a3_q <= scan_edge_a3_q;
         end
-    end else begin : g_no_step_three
-        // half blocks test two columns only
-        /* verilator lint_off UNUSEDSIGNAL */
-        logic signed [22:0] unused_a3 [0:2];
-        /* verilator lint_on UNUSEDSIGNAL */
-
-        assign unused_a3 = scan_edge_a3_q;
     end
 
     // ============================================================
@@ -237,6 +240,79 @@ module coverage #(
             end
 
             assign sample_in[r][c] = (&edge_inside) & column_mask_q[c] & row_mask_q[r / 4];
+        end
+    end
+
+    // ============================================================
+    // CV2 east half
+    // ============================================================
+
+    // At a width of 2 up to two halves east of the issued one are tested
+    // with it. Their samples sit two to five pixels east of the issued
+    // half's west column, so their sign tests reuse the row sums with steps
+    // of 2a to 5a. A column that is not issued is masked like one outside
+    // the box.
+    if (COVERAGE_WIDTH == 2) begin : g_east_half
+        logic [3:0]         east_column;
+        logic signed [23:0] edge_a5       [0:2];
+        logic [1:0]         cv2_east_q;
+        logic               cv2_cross_q;
+        logic signed [22:0] cv2_edge_a3_q [0:2];
+        logic signed [23:0] cv2_edge_a5_q [0:2];
+        logic [3:0]         east_column_q;
+        logic [3:0]         east_in       [0:15];
+
+        for (genvar c = 0; c < 4; c++) begin : g_column
+            logic [4:0] pixel_x;
+            logic       issued;
+
+            assign pixel_x        = 5'({scan_bx_q, scan_half_q, 1'b0}) + 5'(c + 2);
+            assign issued         = (c < 2) ? (scan_east_halves_q != 2'd0) : scan_east_halves_q[1];
+            assign east_column[c] = issued & (pixel_x >= 5'(ctx_x_min[scan_ctx_q])) & (pixel_x <= 5'(ctx_x_max[scan_ctx_q]));
+        end
+
+        for (genvar i = 0; i < 3; i++) begin : g_step
+            assign edge_a5[i] = 24'(scan_edge_a_q[i]) + (24'(scan_edge_a_q[i]) <<< 2);
+        end
+
+        always_ff @(posedge clk) begin
+            if (reset_q) begin
+                cv2_east_q  <= 2'd0;
+                cv2_cross_q <= 1'b0;
+            end else begin
+                cv2_east_q  <= scan_valid_q ? scan_east_halves_q : 2'd0;
+                cv2_cross_q <= scan_valid_q & scan_pair_q;
+            end
+        end
+
+        always_ff @(posedge sums_clk) begin
+            cv2_edge_a3_q <= scan_edge_a3_q;
+            cv2_edge_a5_q <= edge_a5;
+            east_column_q <= east_column;
+        end
+
+        for (genvar r = 0; r < 16; r++) begin : g_test_row
+            for (genvar c = 0; c < 4; c++) begin : g_test_column
+                logic [2:0] edge_inside;
+
+                for (genvar i = 0; i < 3; i++) begin : g_test_edge
+                    logic signed [26:0] step;
+
+                    if (c == 0) begin : g_two
+                        assign step = 27'(cv2_edge_a_q[i]) <<< 1;
+                    end else if (c == 1) begin : g_three
+                        assign step = 27'(cv2_edge_a3_q[i]);
+                    end else if (c == 2) begin : g_four
+                        assign step = 27'(cv2_edge_a_q[i]) <<< 2;
+                    end else begin : g_five
+                        assign step = 27'(cv2_edge_a5_q[i]);
+                    end
+
+                    assign edge_inside[i] = (27'(row_sum_q[r][i]) + step) >= 27'sd0;
+                end
+
+                assign east_in[r][c] = (&edge_inside) & east_column_q[c] & row_mask_q[r / 4];
+            end
         end
     end
 
@@ -280,7 +356,9 @@ module coverage #(
             localparam int BLOCK_ROW    = 4 * (2 * QUAD_ROW + PIXEL / 2) + SAMPLE;
             localparam int BLOCK_COLUMN = 2 * QUAD_COLUMN + PIXEL % 2;
 
-            if (COVERAGE_WIDTH == 2) begin : g_half
+            if (COVERAGE_WIDTH == 2 && QUAD_COLUMN == 1) begin : g_half_east
+                assign mask[q][t] = cv2_half ? sample_in[BLOCK_ROW][PIXEL % 2] : g_east_half.east_in[BLOCK_ROW][PIXEL % 2];
+            end else if (COVERAGE_WIDTH == 2) begin : g_half
                 assign mask[q][t] = (cv2_half == 1'(QUAD_COLUMN)) & sample_in[BLOCK_ROW][PIXEL % 2];
             end else begin : g_whole
                 assign mask[q][t] = sample_in[BLOCK_ROW][BLOCK_COLUMN];
@@ -382,19 +460,46 @@ module coverage #(
 
         assign cover_pair      = cv2_pair_q;
         assign cover_pair_base = pair_base_q;
-    end else begin : g_no_pair
-        // half blocks are issued one at a time
+
+        // whole blocks are issued with no east halves
         /* verilator lint_off UNUSEDSIGNAL */
-        logic               unused_pair;
-        logic signed [43:0] unused_pair_depth;
+        logic [1:0] unused_east_halves;
         /* verilator lint_on UNUSEDSIGNAL */
 
-        assign unused_pair       = scan_pair_q;
-        assign unused_pair_depth = scan_depth_pair_q;
-        assign cover_pair        = 1'b0;
-        assign cover_pair_quads  = 4'd0;
-        assign cover_pair_mask   = '{default: 16'd0};
-        assign cover_pair_base   = '{default: 41'sd0};
+        assign unused_east_halves = scan_east_halves_q;
+    end else begin : g_half_pair
+        // The next block's halves sit four or two pixels east of the issued
+        // half, as that is its block's west or east half.
+        logic signed [40:0] pair_base   [0:3];
+        logic signed [40:0] pair_base_q [0:3];
+
+        for (genvar q = 0; q < 4; q++) begin : g_base
+            assign pair_base[q] = 41'(origin_clamp(scan_depth_pair_q)) + 41'(quad_step[q]);
+        end
+
+        always_ff @(posedge sums_clk) begin
+            pair_base_q <= pair_base;
+        end
+
+        for (genvar q = 0; q < 4; q++) begin : g_quad
+            for (genvar t = 0; t < 16; t++) begin : g_sample
+                localparam int PIXEL     = t / 4;
+                localparam int SAMPLE    = t % 4;
+                localparam int BLOCK_ROW = 4 * (2 * (q % 2) + PIXEL / 2) + SAMPLE;
+
+                if (q < 2) begin : g_west
+                    assign cover_pair_mask[q][t] = cv2_half ? g_east_half.east_in[BLOCK_ROW][PIXEL % 2]
+                                                            : g_east_half.east_in[BLOCK_ROW][2 + PIXEL % 2];
+                end else begin : g_east
+                    assign cover_pair_mask[q][t] = cv2_half & g_east_half.east_in[BLOCK_ROW][2 + PIXEL % 2];
+                end
+            end
+
+            assign cover_pair_quads[q] = g_east_half.cv2_cross_q & (|cover_pair_mask[q]);
+        end
+
+        assign cover_pair      = g_east_half.cv2_cross_q;
+        assign cover_pair_base = pair_base_q;
     end
 
     // ============================================================
@@ -411,7 +516,11 @@ module coverage #(
         end
     end
 
-    assign tested_quads = cover_pair ? 4'd8 : 4'(COVERAGE_WIDTH);
+    if (COVERAGE_WIDTH == 2) begin : g_half_tested
+        assign tested_quads = 4'd2 + {1'b0, g_east_half.cv2_east_q, 1'b0};
+    end else begin : g_block_tested
+        assign tested_quads = cover_pair ? 4'd8 : 4'd4;
+    end
 
     // The empty quads of a raising block leave the raise count one cycle
     // after CV2. A late decrement only keeps rejection off a cycle longer,
