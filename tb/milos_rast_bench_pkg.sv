@@ -258,6 +258,43 @@ package milos_rast_bench_pkg;
       return t;
     endfunction
 
+    // Long thin triangle from an apex to a base at most one pixel wide, in
+    // any direction. The base's half-width vector is perpendicular to the
+    // axis and scaled by its larger component, so the base stays below
+    // 2 * 90 * sqrt(2) = 255 units of 1/256 px.
+    static function triangle_t random_sliver(bench_random r, int min_quads, int max_quads, int tag);
+      triangle_t t;
+      int        vx [3];
+      int        vy [3];
+      longint    vz [3];
+      int        axis_x, axis_y, half, reach, side_x, side_y;
+      for (int attempt = 0; attempt < 4000; attempt++) begin
+        vx[0]  = r.range(-4 * 256, 20 * 256);
+        vy[0]  = r.range(-4 * 256, 20 * 256);
+        axis_x = r.range(-28 * 256, 28 * 256);
+        axis_y = r.range(-28 * 256, 28 * 256);
+        reach  = axis_x < 0 ? -axis_x : axis_x;
+        if ((axis_y < 0 ? -axis_y : axis_y) > reach)
+          reach = axis_y < 0 ? -axis_y : axis_y;
+        if (reach < 6 * 256)
+          continue;
+        half   = r.range(1, 90);
+        side_x = int'(-longint'(axis_y) * half / reach);
+        side_y = int'(longint'(axis_x) * half / reach);
+        vx[1]  = vx[0] + axis_x + side_x;
+        vy[1]  = vy[0] + axis_y + side_y;
+        vx[2]  = vx[0] + axis_x - side_x;
+        vy[2]  = vy[0] + axis_y - side_y;
+        for (int i = 0; i < 3; i++)
+          vz[i] = 0;
+        t = triangle_from_vertices(vx, vy, vz, tag);
+        if (covered_quad_count(t) >= min_quads && covered_quad_count(t) <= max_quads)
+          return t;
+      end
+      bench_fail(-1, $sformatf("no sliver of %0d to %0d quads found", min_quads, max_quads));
+      return t;
+    endfunction
+
     // edge 0 replaced, for edges placed to the exact unit
     static function triangle_t with_edge(triangle_t t, edge_t e);
       t.a[0] = e.a;

@@ -12,6 +12,13 @@ package milos_rast_test_pkg;
   localparam int RATE_LIMIT_PCT  = 95;
   localparam int RATE_WINDOW     = 100;
 
+  // triangle shapes of the window streams
+  localparam int WINDOW_FIXED          = 0;
+  localparam int WINDOW_RANDOM         = 1;
+  localparam int WINDOW_SLIVER         = 2;
+  localparam int WINDOW_RANDOM_SLIVERS = 3;
+  localparam int WINDOW_WEDGE          = 4;
+
   class bench_env;
 
     string          test_name;
@@ -600,11 +607,14 @@ package milos_rast_test_pkg;
       if (longint'(model.covered_quads) * 100 < longint'(RATE_LIMIT_PCT) * span)
         bench_fail(cycle, $sformatf("quad rate %0d%% below %0d%%", rate_scaled, RATE_LIMIT_PCT));
 
-      // every window of the rule, on one fixed and on random small triangles
+      // every window of the rule, on fixed and random small triangles and slivers
       send_state(COMPARE_ALWAYS, 0, 0);
       drain(4);
-      rate_windows("workload_windows_fixed", 60, 0);
-      rate_windows("workload_windows_random", 300, 1);
+      rate_windows("workload_windows_fixed", 60, WINDOW_FIXED);
+      rate_windows("workload_windows_random", 300, WINDOW_RANDOM);
+      rate_windows("workload_windows_sliver", 60, WINDOW_SLIVER);
+      rate_windows("workload_windows_random_slivers", 300, WINDOW_RANDOM_SLIVERS);
+      rate_windows("workload_windows_wedge", 60, WINDOW_WEDGE);
     endtask
 
     // The fixed triangle covers 8 quads in 5 blocks of a 7x7-pixel box. At
@@ -618,11 +628,36 @@ package milos_rast_test_pkg;
       return stimulus::with_plane(stimulus::from_edges(e0, e1, e2, 4, 10, 6, 12, tag), 'h100000, 0, 0);
     endfunction
 
+    // The sliver (0, 3.25), (15, 4), (15, 4.625) px covers 8 quads, one in
+    // each of 8 half blocks. Three more halves pass every edge at their
+    // sample extent, but the sliver runs between their samples.
+    function triangle_t window_sliver(int tag);
+      edge_t e0, e1, e2;
+      e0 = '{a: -192, b: 3840, c: -3194880};
+      e1 = '{a: -160, b: 0, c: 614400};
+      e2 = '{a: 352, b: -3840, c: 3194880};
+      return stimulus::from_edges(e0, e1, e2, 0, 15, 3, 4, tag);
+    endfunction
+
+    // The wedge from (35,3525) to (5484,761) and (4339,1815) in 1/256 px
+    // covers 8 quads in 13 half blocks of three block rows, and its box
+    // holds a fourth row with none. Issued two halves at a time, it takes
+    // 9 cycles.
+    function triangle_t window_wedge(int tag);
+      int     vx [3];
+      int     vy [3];
+      longint vz [3];
+      vx = '{35, 5484, 4339};
+      vy = '{3525, 761, 1815};
+      vz = '{0, 0, 0};
+      return triangle_from_vertices(vx, vy, vz, tag);
+    endfunction
+
     // Back-to-back triangles under ALWAYS without writes or merging, so that
     // every covered quad leaves as one word a fixed number of cycles after
     // its depth test. Every window of RATE_WINDOW cycles from the first word
     // to the last must hold RATE_LIMIT_PCT words.
-    task rate_windows(string name, int count, bit random_shapes);
+    task rate_windows(string name, int count, int shapes);
       triangle_t t;
       int        quads, span, worst, worst_start, window;
       int        words_before [];
@@ -631,11 +666,14 @@ package milos_rast_test_pkg;
       east_log.delete();
       log_east = 1;
       for (int i = 0; i < count; i++) begin
-        if (random_shapes)
-          t = stimulus::random_triangle(random, 8, 24, 0, 'hFFFFFE, next_tag());
-        else
-          t = window_triangle(next_tag());
-        if (!random_shapes && stimulus::quads(t) != 8)
+        case (shapes)
+          WINDOW_FIXED:  t = window_triangle(next_tag());
+          WINDOW_RANDOM: t = stimulus::random_triangle(random, 8, 24, 0, 'hFFFFFE, next_tag());
+          WINDOW_SLIVER: t = window_sliver(next_tag());
+          WINDOW_WEDGE:  t = window_wedge(next_tag());
+          default:       t = stimulus::random_sliver(random, 8, 24, next_tag());
+        endcase
+        if (shapes != WINDOW_RANDOM && shapes != WINDOW_RANDOM_SLIVERS && stimulus::quads(t) != 8)
           bench_fail(cycle, $sformatf("%s: the fixed triangle covers %0d quads, not 8", name, stimulus::quads(t)));
         quads += stimulus::quads(t);
         send_triangle(t);
