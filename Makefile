@@ -859,7 +859,7 @@ fault-reset-x: $(CELL_MODELS)/cells.f $(LAYOUT_BUILD)
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_OUT    := build/signoff
 
-.PHONY: model-selftest bench early latency-strict fault-queue-credit latency-search ci signoff
+.PHONY: model-selftest bench early latency-strict fault-queue-credit latency-search rate-search ci signoff
 
 # Hand-worked cases of the reference model, built without the design.
 MODEL_SELFTEST := build/model_selftest
@@ -967,6 +967,21 @@ latency-search:
 	    xargs -P $(THREADS) -L 1 sh -c '$(LATENCY_SEARCH)/latency_search $$0 $$1 $$2 > $(LATENCY_SEARCH)/run_$$0_$$2.txt'
 	@echo "pairs:  $$(grep -h worst $(LATENCY_SEARCH)/run_1_*.txt | sort -k2 -n | tail -1)"
 	@echo "single: $$(grep -h worst $(LATENCY_SEARCH)/run_0_*.txt | sort -k2 -n | tail -1)"
+
+# Search for the triangles of 8 to 24 quads on which the scanner spends the
+# most cycles beyond their covered quads, at width 2 with one, two and three
+# halves a cycle and at width 4 with pairs, for the rate rule of the
+# specification. It runs outside CI.
+RATE_SEARCH := build/rate_search
+rate-search:
+	@mkdir -p $(RATE_SEARCH)
+	@gcc -O2 -Wall -o $(RATE_SEARCH)/rate_search scripts/rate_search.c -lm
+	@for group in "2 1" "2 2" "2 3" "4 2"; do for seed in 1 2 3 4; do \
+	    test "$$group" = "4 2" -a $$seed -gt 2 || echo "$$group 100000 $$seed"; done; done | \
+	    xargs -P $(THREADS) -L 1 sh -c '$(RATE_SEARCH)/rate_search $$0 $$1 $$2 $$3 > $(RATE_SEARCH)/run_$$0_$$1_$$3.txt'
+	@for group in 2_1 2_2 2_3 4_2; do \
+	    echo "width $${group%_*}, group $${group#*_}: $$(grep -h worst $(RATE_SEARCH)/run_$${group}_*.txt | sort -k3 -n | tail -1)"; \
+	done
 
 # The test command of the README, run by CI on every landing.
 ci: model-selftest bench bench-width-2 place check-floorplan scan-enable equivalence early
