@@ -859,7 +859,7 @@ fault-reset-x: $(CELL_MODELS)/cells.f $(LAYOUT_BUILD)
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_OUT    := build/signoff
 
-.PHONY: model-selftest bench early latency-strict fault-queue-credit latency-search rate-search ci signoff
+.PHONY: model-selftest bench early latency-strict fault-queue-credit fault-half-groups latency-search rate-search ci signoff
 
 # Hand-worked cases of the reference model, built without the design.
 MODEL_SELFTEST := build/model_selftest
@@ -902,8 +902,11 @@ latency-strict:
 # The RTL's lint and the bench at COVERAGE_WIDTH = 2, every run but the
 # latency run, since only the width of 4 meets the 16-cycle bound
 # (Milos-RAST block specification, section 9.7). Its workload run holds the
-# quad rate in every window of 100 cycles. The target passes when the lint
-# gives no warning and every run ends with BENCH PASS.
+# quad rate in every window of 100 cycles. The group checker is bound in, and
+# checks the half groups' pair entry and the counters of an idle block. The
+# target passes when the lint gives no warning, every run ends with BENCH
+# PASS and the checker reported in every run.
+GROUP_CHECKER  := tb/milos_rast_group_checker.sv
 WIDTH_TWO      := build/width_two
 WIDTH_TWO_RUNS := workload random+seed=1 random+seed=2 stalls+seed=3 reset tile_state forwarding compare \
                   edges malformed review
@@ -918,7 +921,7 @@ bench-width-2:
 	    { echo "bench-width-2: the width parameter of rtl/milos_rast.sv was not found"; exit 1; }
 	@verilator --binary --timing --build-jobs $(THREADS) -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
 	    -Mdir $(WIDTH_TWO) --top-module tb_milos_rast \
-	    $(patsubst rtl/milos_rast.sv,$(WIDTH_TWO)/milos_rast.sv,$(RTL_FILES)) $(BENCH_FILES) \
+	    $(patsubst rtl/milos_rast.sv,$(WIDTH_TWO)/milos_rast.sv,$(RTL_FILES)) $(BENCH_FILES) $(GROUP_CHECKER) \
 	    > $(WIDTH_TWO)/build.log 2>&1 || $(call show_log,$(WIDTH_TWO)/build.log)
 	@status=0; \
 	for run in $(WIDTH_TWO_RUNS); do \
@@ -926,9 +929,37 @@ bench-width-2:
 	    $(WIDTH_TWO)/Vtb_milos_rast $$(echo "+test=$$run" | sed 's/+seed/ +seed/') +period_ns=$(PERIOD_NS) \
 	        > $(WIDTH_TWO)/$$name.log 2>&1; \
 	    result=$$(grep "^BENCH" $(WIDTH_TWO)/$$name.log | tail -1); \
-	    echo "bench-width-2: $$run: $${result:-no BENCH line}"; \
+	    echo "bench-width-2: $$run: $${result:-no BENCH line}, $$(grep -h "^CHECK half_groups" $(WIDTH_TWO)/$$name.log)"; \
 	    grep -h "^workload_windows" $(WIDTH_TWO)/$$name.log; \
 	    test "$$result" = "BENCH PASS" || status=1; \
+	    grep -q "^CHECK half_groups" $(WIDTH_TWO)/$$name.log || status=1; \
+	done; \
+	exit $$status
+
+# The width-2 bench with the group checker, on two faulty copies of the RTL:
+# a raise count that takes one quad for each east half tested, and a pair
+# entry taken by every group of two halves. Each must fail its run with the
+# checker's message. It runs outside CI.
+FAULT_HALF_GROUPS := build/fault_half_groups
+fault-half-groups:
+	@mkdir -p $(FAULT_HALF_GROUPS)/raise $(FAULT_HALF_GROUPS)/pair
+	@sed 's/^\( *parameter int COVERAGE_WIDTH = \)4$$/\12/' rtl/milos_rast.sv > $(FAULT_HALF_GROUPS)/milos_rast.sv
+	@sed "s/4'd2 + {1'b0, g_east_half.cv2_east_q, 1'b0}/4'd2 + {2'b0, g_east_half.cv2_east_q}/" \
+	    rtl/coverage.sv > $(FAULT_HALF_GROUPS)/raise/coverage.sv
+	@sed "s/^\( *assign next_block  = \).*;$$/\1take_second;/" rtl/block_scan.sv > $(FAULT_HALF_GROUPS)/pair/block_scan.sv
+	@! cmp -s rtl/coverage.sv $(FAULT_HALF_GROUPS)/raise/coverage.sv && ! cmp -s rtl/block_scan.sv $(FAULT_HALF_GROUPS)/pair/block_scan.sv || \
+	    { echo "fault-half-groups: a line to damage was not found"; exit 1; }
+	@status=0; \
+	for fault in raise:coverage pair:block_scan; do \
+	    name=$${fault%%:*}; unit=$${fault#*:}; \
+	    files=$$(echo $(RTL_FILES) | sed "s#rtl/milos_rast.sv#$(FAULT_HALF_GROUPS)/milos_rast.sv#; s#rtl/$$unit.sv#$(FAULT_HALF_GROUPS)/$$name/$$unit.sv#"); \
+	    verilator --binary --timing --build-jobs $(THREADS) -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	        -Mdir $(FAULT_HALF_GROUPS)/$$name --top-module tb_milos_rast $$files $(BENCH_FILES) $(GROUP_CHECKER) \
+	        > $(FAULT_HALF_GROUPS)/$$name/build.log 2>&1 || { echo "fault-half-groups: $$name does not build"; status=1; continue; }; \
+	    $(FAULT_HALF_GROUPS)/$$name/Vtb_milos_rast +test=compare +period_ns=$(PERIOD_NS) > $(FAULT_HALF_GROUPS)/$$name/run.log 2>&1; \
+	    run_status=$$?; \
+	    echo "fault-half-groups: $$name: exit status $$run_status, $$(grep -h "half group\|idle block" $(FAULT_HALF_GROUPS)/$$name/run.log | head -1)"; \
+	    test $$run_status -ne 0 && grep -q "half group: pair flag\|idle block holds" $(FAULT_HALF_GROUPS)/$$name/run.log || status=1; \
 	done; \
 	exit $$status
 
