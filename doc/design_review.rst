@@ -680,3 +680,52 @@ Finding R51 is the review's.
        each sign is declared only in the half that uses it, and the unread
        signals go to a sink; the lint of the whole RTL at width 2 is clean.
      - ``make bench-width-2`` (its lint step, in CI)
+
+9. Review of the half groups
+============================
+
+The half groups of the scanner at ``COVERAGE_WIDTH`` = 2 (the scanner issues
+a half block with up to two halves east of it, and coverage tests them with
+four more sample columns) were reviewed by a reviewer without part in them,
+against the scanner, coverage and queue RTL, the specification, the
+interface specification and the reference model. The reviewer worked
+through the order of quads when a group spans two blocks, when the depth
+test rejects a block inside a row and when the credit holds a pair, the
+tile's east edge, the box edges, the pair depth at block 3, the widths of the
+2a to 5a steps and of the 33-bit edge bound over six pixels, and the raise
+count. A checker bound into the width-2 bench checked 1.83 million issues
+over 430 runs with seeds beyond the project's (queue at most six entries, no
+pair without credit, no half repeated, lost or out of order), and 12,000
+thin triangles of 8 to 24 quads, each sent 24 times, gave at least 99 quads
+in every window of 100 cycles. Of 14 faults planted in copies of the RTL, the
+width-2 runs caught 9 and passed 2 (findings R52 and R53); the other 3 did
+not change the behaviour. No fault of the design was found. The reviewer
+did not run synthesis, equivalence, timing or the rate search.
+
+.. list-table:: Findings of the review of the half groups
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R52
+     - A raise count that takes one quad for each east half tested instead
+       of two passes every width-2 run: the count stays above zero, block
+       rejection stays off and no word at the east port changes. Only the
+       latency run would see it, and the width-2 target leaves it out.
+     - medium
+     - The group checker, bound into the width-2 bench, fails a run when the
+       raise or TILE count is not zero after the block has been idle for 16
+       cycles.
+     - ``make bench-width-2`` (CI), ``make fault-half-groups``
+   * - R53
+     - A pair entry taken for a group of two halves of one block passes
+       every width-2 run: the entry stays empty and only the credit is
+       spent.
+     - low
+     - The group checker fails a run when an item's pair flag differs from
+       whether its halves reach the next block.
+     - ``make bench-width-2`` (CI), ``make fault-half-groups``

@@ -590,7 +590,7 @@ The latency of a triangle is the number of cycles from the transfer of its
 TRI1 to the first cycle in which ``quad_valid`` is high with a quad that holds
 one of its pixels. It is 12 cycles when the first block issued holds a covered
 sample and its first quad does not merge. At ``COVERAGE_WIDTH`` = 2 this is the
-first half block issued. The latency is at most 16 cycles for an isolated
+first group of half blocks issued. The latency is at most 16 cycles for an isolated
 triangle, one sent when no earlier beat, quad or word remains in the block,
 with ``quad_ready`` high. Four of the 12 cycles are the fixed residency of the
 merge window (section 6.3). A triangle's pixels can reach the east port from 8

@@ -21,8 +21,9 @@ in six two-port 64x64 register-file macros (``fakeregfile_64x64``).
 
 The parameter ``COVERAGE_WIDTH`` is the width in pixels of the region that the
 coverage array tests in one cycle. It is set to 4, so the region is a whole
-block. The value 2 is legal and halves the coverage rate, and 3 is not legal
-because quads are two pixels wide.
+block. The value 2 is legal and halves the region to a half block, of which
+the scanner issues up to three in a cycle (section 2.2). The value 3 is not
+legal because quads are two pixels wide.
 
 The ports and handshakes, the reset behaviour by cycle, the packet formats and
 sequence rules, the geometry and arithmetic, the depth test, the output word,
@@ -180,15 +181,21 @@ queue has room for two more blocks, counting every block already in CV1 or
 CV2. Its east block's sign tests reuse the row sums of the west block with
 column steps of 4a to 7a, so the pair costs no second set of row sums. The
 queue takes the pair's blocks in order, and a block that the sign tests find
-empty takes no entry. The pair is built at ``COVERAGE_WIDTH`` = 4 only.
+empty takes no entry.
 
-At ``COVERAGE_WIDTH`` = 2 the scanner issues half blocks, one per cycle. It
-tests each half over its own sample extent (1/8 to 15/8 pixel east of the
-half's west edge) and against the box, and issues the first half of the row
-that passes both and lies in a block that the depth test keeps. A half
-outside an edge or the box therefore takes no cycle. A half whose extent
-passes every edge but which holds no covered sample still takes one, as does
-a block row without a surviving half.
+At ``COVERAGE_WIDTH`` = 2 the scanner issues half blocks. It tests each half
+over its own sample extent (1/8 to 15/8 pixel east of the half's west edge)
+and against the box, and the halves that pass both are contiguous, as the
+blocks are. A half survives when it passes both and lies in a block that the
+depth test keeps. In each cycle the scanner issues the first surviving half
+of the row with up to two halves directly east of it that survive too. Halves of one block share a queue entry,
+and halves of the next block take a second one, as the east block of a pair
+does, so they are issued only while a pair could be. Coverage tests the east
+halves with the row sums of the first and column steps of 2a to 5a, so the
+array makes up to 96 sample tests a cycle at width 2 against 128 at width 4.
+A half outside an edge or the box takes no cycle. A half whose extent passes
+every edge but which holds no covered sample is still tested, and a block
+row without a surviving half takes one cycle.
 
 The queue's credit toward the scanner is a registered count. In every cycle
 it is taken from the queue entries of the next cycle and the items that will
@@ -1240,14 +1247,11 @@ block of the triangle (a rejected block in the middle of a row splits its
 pairs), and a first covered quad that passes the depth test. A quad that
 fails is not sent, and the next one follows a cycle later.
 
-At ``COVERAGE_WIDTH`` = 2 the array tests half a block per cycle and the pair
-is not built, so the needle above takes at least the 18 cycles of one block
-per cycle. The bench built at that width (``make bench-width-2``) gives 100%
-in the workload run and at least 99 quads in every window of 100 cycles in
-both of its window streams. Its latency run fails on thin needles, of up to
-21 cycles before the run stops at its limit of 12 errors, so 4 is the only
-width that meets the requirements and ``make bench-width-2`` leaves that
-run out.
+At ``COVERAGE_WIDTH`` = 2 a half block is the unit of issue, so the bound
+above does not carry over. The bench built at that width (``make
+bench-width-2``) fails its latency run on one flat needle that enters the
+box in block row 3, at 17 cycles, so 4 is the only width that meets the
+requirements and ``make bench-width-2`` leaves that run out.
 
 9.8 Throughput
 --------------
@@ -1263,13 +1267,48 @@ quads. The next triangle is set up and scanned while the
 current one drains, so no cycle is lost between triangles that keep the depth
 test busy for five cycles. A single idle cycle per triangle would already
 miss the rate target, because at a mean of 16 quads it gives 16 / 17 = 94%.
-At ``COVERAGE_WIDTH`` = 2 an issued half holds at most two quads, so the rate
-rests on the half-block test of section 2.2, under which a half outside an
-edge or the box takes no cycle. The workload run holds the rule of the
-interface specification, section 7, in every window of 100 cycles on two
-streams of triangles of 8 to 24 quads.
 The merge window and the output take one item per cycle and never limit the
 rate with ``quad_ready`` high.
+
+The rule of the interface specification, section 7, therefore holds while
+the scanner spends no more cycles on a triangle than the triangle has
+covered quads. A thin triangle can cross regions that hold no covered
+sample, and each region issued costs a share of a cycle whether or not it
+holds one. The rate search of the Makefile (``make rate-search``) models the
+row test, the box and every sample exactly, and climbs from random slivers
+and triangles of 8 to 24 quads to the one with the most scanner cycles
+beyond its quads. The table below gives the largest excess that it found
+for each way of issue, in 117,434 climbed triangles at width 2 and 58,814
+at width 4.
+
+.. list-table:: Scanner cycles beyond covered quads (rate search)
+   :header-rows: 1
+
+   * - Width, issue per cycle
+     - Largest excess
+     - Worst triangle
+   * - 2, one half
+     - +6
+     - 14 cycles for 8 quads
+   * - 2, two halves
+     - +1
+     - 9 cycles for 8 quads
+   * - 2, up to three halves
+     - -1
+     - 7 cycles for 8 quads
+   * - 4, a block and its east neighbour
+     - -2
+     - 6 cycles for 8 quads
+
+A wedge of 8 quads whose box holds an empty block row takes 9 cycles with
+two halves a cycle, because three block rows hold 13 surviving halves and
+six of them no covered sample. With up to three halves a cycle it takes 6,
+and every triangle that the search found takes at least one cycle fewer
+than it has quads. A search is no proof, so the workload run keeps the
+triangles of the rule as window streams at both widths: small triangles,
+a sliver that passes between the samples of three halves, random slivers
+with a base of at most one pixel and the wedge (Milos-RAST top-level
+testbench, section 3).
 
 9.9 IR drop
 -----------

@@ -85,7 +85,7 @@ power and supply current, and the static drop at the macros.
 | West input / east output budgets | 355 ps / 445 ps | met, every port group +63.7 ps or more at SS in flat timing of the views (goal +5 ps) | 458c907, r26 (make setup-gap) |
 | Scan enable in shift | 4.0 ns input budget | met: +4,708.9 ps setup at SS, +3.4 ps hold at FF in flat timing of the views | 458c907, r26 (make views) |
 | First-quad latency | <= 16 cycles | 16 cycles worst; the run fails on any triangle over 16 | 458c907, r26 (bench test=latency, make latency-strict) |
-| Quad throughput, 8 to 24 quads per triangle | >= 95 in every 100 cycles | 100%; 100 in every window of 100 cycles at width 4, 99 at width 2 | 458c907, r26 (bench test=workload, make bench-width-2) |
+| Quad throughput, 8 to 24 quads per triangle | >= 95 in every 100 cycles | 100%; 100 in every window of 100 cycles of the five window streams at width 4 and at width 2; the rate search found no triangle on which the scanner spends more cycles than it has quads | a7141ce (bench test=workload, make bench-width-2, make rate-search) |
 | Outline | 2:1, 54% starting utilization; die at most 18,895.7 um2 | 194.400 x 97.200 um die (18,895.7 um2), unchanged; 54.7% by the floorplan check | 458c907, r26 |
 | Cells (estimate 48,000, ceiling 96,000) | about 48,000 | 61,153 logic cells; 69,942 placed, of which 127 hold cells, 195 input delay cells and 620 spare cells (taps and fill excluded) | 458c907, r26 (make cell-kinds) |
 | SLVT share | <= 28% of cells | 5.4% (23.2% before the recovery) | 458c907, r26 (make vt-mix) |
@@ -116,10 +116,15 @@ cells 69,942 against 68,945, hold cells 127 against 192, SLVT 5.4% against
 * The latency bound of 16 cycles rests on the scanner's pairs. Its worst
   case was found by search (`make latency-search`, 1.8 million thin
   needles), not proven in closed form, and the latency run keeps the worst
-  needles found as fixed cases. At `COVERAGE_WIDTH` = 2 there are no pairs
-  and the latency run fails on thin needles (up to 21 cycles), so width 4
-  is the only width that meets the requirements; `make bench-width-2` runs
-  every other run at width 2.
+  needles found as fixed cases. At `COVERAGE_WIDTH` = 2 the latency run
+  fails on a flat needle entering the box in block row 3 (17 cycles), so
+  width 4 is the only width that meets the requirements; `make
+  bench-width-2` runs every other run at width 2.
+* The quad rate at `COVERAGE_WIDTH` = 2 rests on the scanner issuing up to
+  three half blocks a cycle. Its margin was found by search (`make
+  rate-search`, 117,434 climbed triangles at each way of issue), not proven:
+  with up to three halves a cycle the worst triangle found takes 7 cycles
+  for 8 quads, with two halves 9 and with one 14.
 * `scan_en` is held low in `func` and timed in `shift`. The flow repairs
   hold in `func` only, so the paths from `scan_en` have no repair margin:
   the sign-off's worst, +2.2 ps at FF, is the scan enable of a spare flop
@@ -197,6 +202,8 @@ sign-off of the placed design. Other targets:
 | `make measure-clock` | skew and insertion delay at the registers, port registers and macro clock pins |
 | `make latency-strict` | the latency run with the queue-credit checker bound in |
 | `make bench-width-2` | the RTL's lint and every bench run but the latency run at `COVERAGE_WIDTH` = 2 |
+| `make fault-half-groups` | the width-2 bench's group checker on two faulty copies of the RTL, each of which must fail (outside CI) |
+| `make rate-search` | the search for the triangles of 8 to 24 quads that keep the scanner longest, behind the quad rate (outside CI) |
 | `make scan-enable` | `scan_en` timed in `shift` at SS and FF on the placed design |
 | `make cell-kinds` | the final cells by the step that made them, and the hold cells on scan links |
 | `make hold-causes`, `make hold-drift` | the functional hold cells by path group and cause, and the fall of hold slack from the repair stages to the routed database against the hold margin |
