@@ -622,7 +622,7 @@ through the macros, power and the drop at the macros) are estimates, as in
 release 1.2.
 
 The runs and figures of the change are given in the Milos-RAST releases,
-section 1.
+section 4.
 
 9. A later metal-only change
 ============================

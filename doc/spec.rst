@@ -1279,7 +1279,7 @@ row test, the box and every sample exactly, and climbs from random slivers
 and triangles of 8 to 24 quads to the one with the most scanner cycles
 beyond its quads. The table below gives the largest excess that it found
 for each way of issue, in 117,434 climbed triangles at width 2 and 58,814
-at width 4.
+at width 4, in its run at commit ef26ba0.
 
 .. list-table:: Scanner cycles beyond covered quads (rate search)
    :header-rows: 1

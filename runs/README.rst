@@ -431,6 +431,16 @@ figure of a stage that the run did not reach.
      - 0
      - 0
      - 10,141 (sign-off count)
+   * - r27_release, make signoff at 95c45f4
+     - fdf2f75
+     - as r26, with the half groups at width 2; final DEF equal to r25's;
+       SIGNOFF PASS, release 1.6
+     - +16.1 (sign-off)
+     - 0.0
+     - +2.2 (FF, sign-off, ``shift``)
+     - 0
+     - 0
+     - 10,141 (sign-off count)
    * - r02_back_half_timing, before
      - 80489c8
      - global placement
@@ -577,6 +587,10 @@ and the figures before and after.
      - ``make signoff`` from a clean clone with the release bars, the own
        checks, the bench at width 2, the view read-back and the setup gap;
        release 1.5
+   * - r27_release.rst
+     - ``make signoff`` from a clean clone with the release bars and the
+       record of r25: up to three half blocks a cycle at width 2, the
+       window streams of slivers and a wedge, the group checker; release 1.6
    * - r02_back_half_timing.rst
      - one-compare maxima in the farthest-depth update, D1 sources chosen
        in D0, row writes formed in W
