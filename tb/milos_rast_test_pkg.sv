@@ -18,6 +18,8 @@ package milos_rast_test_pkg;
   localparam int WINDOW_SLIVER         = 2;
   localparam int WINDOW_RANDOM_SLIVERS = 3;
   localparam int WINDOW_WEDGE          = 4;
+  localparam int WINDOW_CREDIT         = 5;
+  localparam int WINDOW_FAR_SLIVER     = 6;
 
   class bench_env;
 
@@ -615,6 +617,8 @@ package milos_rast_test_pkg;
       rate_windows("workload_windows_sliver", 60, WINDOW_SLIVER);
       rate_windows("workload_windows_random_slivers", 300, WINDOW_RANDOM_SLIVERS);
       rate_windows("workload_windows_wedge", 60, WINDOW_WEDGE);
+      rate_windows("workload_windows_credit", 60, WINDOW_CREDIT);
+      rate_windows("workload_windows_far_sliver", 60, WINDOW_FAR_SLIVER);
     endtask
 
     // The fixed triangle covers 8 quads in 5 blocks of a 7x7-pixel box. At
@@ -653,6 +657,27 @@ package milos_rast_test_pkg;
       return triangle_from_vertices(vx, vy, vz, tag);
     endfunction
 
+    // Vertices (4688,3513) (2213,2015) (-1127,215) in 1/256 px, box clamped
+    // to x 0..15 and y 0..13. It covers 8 quads in four block rows, and two
+    // of its half groups reach the next block in consecutive cycles.
+    function triangle_t window_credit(int tag);
+      edge_t e0, e1, e2;
+      e0 = '{a: -1498, b: 2475, c: -1672051};
+      e1 = '{a: -1800, b: 3340, c: -2746700};
+      e2 = '{a: 3298, b: -5815, c: 4967071};
+      return stimulus::from_edges(e0, e1, e2, 0, 15, 0, 13, tag);
+    endfunction
+
+    // A long sliver from (-26620,14687) to (23707,-9179) and (23652,-9294)
+    // in 1/256 px, far outside the tile, with the box of the whole tile.
+    function triangle_t window_far_sliver(int tag);
+      edge_t e0, e1, e2;
+      e0 = '{a: -23866, b: -50327, c: 103839729};
+      e1 = '{a: -115, b: 55, c: 3231150};
+      e2 = '{a: 23981, b: 50272, c: -99970644};
+      return stimulus::from_edges(e0, e1, e2, 0, 15, 0, 15, tag);
+    endfunction
+
     // Back-to-back triangles under ALWAYS without writes or merging, so that
     // every covered quad leaves as one word a fixed number of cycles after
     // its depth test. Every window of RATE_WINDOW cycles from the first word
@@ -671,6 +696,8 @@ package milos_rast_test_pkg;
           WINDOW_RANDOM: t = stimulus::random_triangle(random, 8, 24, 0, 'hFFFFFE, next_tag());
           WINDOW_SLIVER: t = window_sliver(next_tag());
           WINDOW_WEDGE:  t = window_wedge(next_tag());
+          WINDOW_CREDIT: t = window_credit(next_tag());
+          WINDOW_FAR_SLIVER: t = window_far_sliver(next_tag());
           default:       t = stimulus::random_sliver(random, 8, 24, next_tag());
         endcase
         if (shapes != WINDOW_RANDOM && shapes != WINDOW_RANDOM_SLIVERS && stimulus::quads(t) != 8)
