@@ -936,30 +936,34 @@ bench-width-2:
 	done; \
 	exit $$status
 
-# The width-2 bench with the group checker, on two faulty copies of the RTL:
-# a raise count that takes one quad for each east half tested, and a pair
-# entry taken by every group of two halves. Each must fail its run with the
-# checker's message. It runs outside CI.
+# The width-2 bench with the group checker, on three faulty copies of the
+# RTL: a raise count that takes one quad for each east half tested, a pair
+# entry taken by every group of two halves, and the six queue entries of
+# width 4. Each must fail its run with the checker's message. It runs
+# outside CI.
 FAULT_HALF_GROUPS := build/fault_half_groups
 fault-half-groups:
-	@mkdir -p $(FAULT_HALF_GROUPS)/raise $(FAULT_HALF_GROUPS)/pair
+	@mkdir -p $(FAULT_HALF_GROUPS)/raise $(FAULT_HALF_GROUPS)/pair $(FAULT_HALF_GROUPS)/queue
 	@sed 's/^\( *parameter int COVERAGE_WIDTH = \)4$$/\12/' rtl/milos_rast.sv > $(FAULT_HALF_GROUPS)/milos_rast.sv
 	@sed "s/4'd2 + {1'b0, g_east_half.cv2_east_q, 1'b0}/4'd2 + {2'b0, g_east_half.cv2_east_q}/" \
 	    rtl/coverage.sv > $(FAULT_HALF_GROUPS)/raise/coverage.sv
 	@sed "s/^\( *assign next_block  = \).*;$$/\1take_second;/" rtl/block_scan.sv > $(FAULT_HALF_GROUPS)/pair/block_scan.sv
-	@! cmp -s rtl/coverage.sv $(FAULT_HALF_GROUPS)/raise/coverage.sv && ! cmp -s rtl/block_scan.sv $(FAULT_HALF_GROUPS)/pair/block_scan.sv || \
+	@sed "s/(COVERAGE_WIDTH == 2) ? 9 : 6;/(COVERAGE_WIDTH == 2) ? 6 : 6;/" \
+	    $(FAULT_HALF_GROUPS)/milos_rast.sv > $(FAULT_HALF_GROUPS)/queue/milos_rast.sv
+	@! cmp -s rtl/coverage.sv $(FAULT_HALF_GROUPS)/raise/coverage.sv && ! cmp -s rtl/block_scan.sv $(FAULT_HALF_GROUPS)/pair/block_scan.sv && \
+	    ! cmp -s $(FAULT_HALF_GROUPS)/milos_rast.sv $(FAULT_HALF_GROUPS)/queue/milos_rast.sv || \
 	    { echo "fault-half-groups: a line to damage was not found"; exit 1; }
 	@status=0; \
-	for fault in raise:coverage pair:block_scan; do \
-	    name=$${fault%%:*}; unit=$${fault#*:}; \
-	    files=$$(echo $(RTL_FILES) | sed "s#rtl/milos_rast.sv#$(FAULT_HALF_GROUPS)/milos_rast.sv#; s#rtl/$$unit.sv#$(FAULT_HALF_GROUPS)/$$name/$$unit.sv#"); \
+	for fault in raise:coverage:compare pair:block_scan:compare queue:milos_rast:workload; do \
+	    name=$${fault%%:*}; unit=$$(echo $$fault | cut -d: -f2); run=$${fault##*:}; \
+	    files=$$(echo $(RTL_FILES) | sed "s#rtl/$$unit.sv#$(FAULT_HALF_GROUPS)/$$name/$$unit.sv#; s#rtl/milos_rast.sv#$(FAULT_HALF_GROUPS)/milos_rast.sv#"); \
 	    verilator --binary --timing --build-jobs $(THREADS) -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
 	        -Mdir $(FAULT_HALF_GROUPS)/$$name --top-module tb_milos_rast $$files $(BENCH_FILES) $(GROUP_CHECKER) \
 	        > $(FAULT_HALF_GROUPS)/$$name/build.log 2>&1 || { echo "fault-half-groups: $$name does not build"; status=1; continue; }; \
-	    $(FAULT_HALF_GROUPS)/$$name/Vtb_milos_rast +test=compare +period_ns=$(PERIOD_NS) > $(FAULT_HALF_GROUPS)/$$name/run.log 2>&1; \
+	    $(FAULT_HALF_GROUPS)/$$name/Vtb_milos_rast +test=$$run +period_ns=$(PERIOD_NS) > $(FAULT_HALF_GROUPS)/$$name/run.log 2>&1; \
 	    run_status=$$?; \
-	    echo "fault-half-groups: $$name: exit status $$run_status, $$(grep -h "half group\|idle block" $(FAULT_HALF_GROUPS)/$$name/run.log | head -1)"; \
-	    test $$run_status -ne 0 && grep -q "half group: pair flag\|idle block holds" $(FAULT_HALF_GROUPS)/$$name/run.log || status=1; \
+	    echo "fault-half-groups: $$name: exit status $$run_status, $$(grep -h "half group\|idle block\|credit short" $(FAULT_HALF_GROUPS)/$$name/run.log | head -1)"; \
+	    test $$run_status -ne 0 && grep -q "half group: pair flag\|idle block holds\|credit short of a pair" $(FAULT_HALF_GROUPS)/$$name/run.log || status=1; \
 	done; \
 	exit $$status
 

@@ -331,7 +331,15 @@ module milos_rast #(
     logic [23:0]        issue_clear_depth;
     logic [15:0]        issue_tile_number;
 
-    quad_queue u_quad_queue (
+    // At width 2 an entry can hold a single quad, and a group of halves is
+    // charged two entries before coverage has tested it. Nine entries keep
+    // four items queued whenever the credit holds the scanner back, which
+    // covers the four cycles until its next item reaches the depth test.
+    localparam int QUEUE_ENTRIES = (COVERAGE_WIDTH == 2) ? 9 : 6;
+
+    quad_queue #(
+        .ENTRIES (QUEUE_ENTRIES)
+    ) u_quad_queue (
         .clk                 (clk),
         .reset_q             (reset_q),
         .scan_en             (scan_en),

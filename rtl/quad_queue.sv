@@ -2,7 +2,9 @@
 // quad_queue.sv   block queue ahead of the depth test
 // ============================================================
 
-module quad_queue (
+module quad_queue #(
+    parameter int ENTRIES = 6
+) (
     input  logic               clk,
     input  logic               reset_q,
     input  logic               scan_en,
@@ -57,8 +59,6 @@ module quad_queue (
     output logic [23:0]        issue_clear_depth,
     output logic [15:0]        issue_tile_number
 );
-
-    localparam int ENTRIES = 6;
 
     // ============================================================
     // Entries

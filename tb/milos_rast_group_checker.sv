@@ -15,6 +15,11 @@
 // block has held nothing between the scanner and the queue for IDLE_CYCLES
 // cycles, since every quad issued to D0 has then passed the farthest-depth
 // update. A count left behind would keep block rejection off unseen.
+//
+// The queue must hold at least four items in every cycle in which the
+// scanner holds an item and the credit is short of a pair. The depth test
+// then has work for the four cycles that the scanner's next item needs to
+// reach it, so the credit never lets the queue run dry.
 
 module milos_rast_group_checker #(
     parameter int COVERAGE_WIDTH = 4
@@ -24,6 +29,7 @@ module milos_rast_group_checker #(
 
     // scanner and CV1 item, block_scan.sv
     input logic       loaded_q,
+    input logic       scan_allow_pair,
     input logic       scan_valid_q,
     input logic       scan_block_q,
     input logic       scan_half_q,
@@ -42,6 +48,7 @@ module milos_rast_group_checker #(
     import milos_rast_bench_pkg::*;
 
     localparam int IDLE_CYCLES = 16;
+    localparam int HELD_ITEMS  = 4;
 
     logic reaches_next;
     logic idle;
@@ -52,6 +59,7 @@ module milos_rast_group_checker #(
     int items = 0;
     int idle_checks = 0;
     int idle_run = 0;
+    int credit_holds = 0;
 
     always @(negedge clk) begin
         if (reset_q) begin
@@ -63,6 +71,13 @@ module milos_rast_group_checker #(
                     bench_fail(bench_cycle,
                                $sformatf("half group: pair flag %0d for a group of %0d halves starting in the %s half of a block",
                                          scan_pair_q, 1 + int'(scan_east_halves_q), scan_half_q ? "east" : "west"));
+            end
+            if (COVERAGE_WIDTH == 2 && loaded_q && !scan_allow_pair) begin
+                credit_holds++;
+                if (queue_count_q < 4'(HELD_ITEMS))
+                    bench_fail(bench_cycle,
+                               $sformatf("credit short of a pair while the queue holds %0d items, fewer than %0d",
+                                         queue_count_q, HELD_ITEMS));
             end
             idle_run = idle ? idle_run + 1 : 0;
             if (idle_run == IDLE_CYCLES) begin
@@ -76,7 +91,8 @@ module milos_rast_group_checker #(
     end
 
     final
-        $display("CHECK half_groups: %0d items checked, %0d idle counter checks", items, idle_checks);
+        $display("CHECK half_groups: %0d items checked, %0d idle counter checks, %0d credit holds checked",
+                 items, idle_checks, credit_holds);
 
 endmodule
 
@@ -86,6 +102,7 @@ bind milos_rast milos_rast_group_checker #(
     .clk                (clk),
     .reset_q            (reset_q),
     .loaded_q           (u_block_scan.loaded_q),
+    .scan_allow_pair    (scan_allow_pair),
     .scan_valid_q       (scan_valid_q),
     .scan_block_q       (scan_block_q),
     .scan_half_q        (scan_half_q),
