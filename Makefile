@@ -1003,20 +1003,35 @@ latency-search:
 	@echo "pairs:  $$(grep -h worst $(LATENCY_SEARCH)/run_1_*.txt | sort -k2 -n | tail -1)"
 	@echo "single: $$(grep -h worst $(LATENCY_SEARCH)/run_0_*.txt | sort -k2 -n | tail -1)"
 
-# Search for the triangles of 8 to 24 quads on which the scanner spends the
-# most cycles beyond their covered quads, at width 2 with one, two and three
-# halves a cycle and at width 4 with pairs, for the rate rule of the
-# specification. It runs outside CI.
+# Search on the RTL, built at both widths with the depth macro's model, for
+# the triangles of 8 to 24 quads and any box whose streams hold the fewest
+# quads in a window of 100 cycles: a stream of copies and a stream that
+# alternates with the fixed 8-quad triangle of the workload run. Every
+# climbed triangle must keep at least 95. It runs outside CI.
 RATE_SEARCH := build/rate_search
+RATE_STARTS := 1500
+RATE_STEPS  := 300
 rate-search:
-	@mkdir -p $(RATE_SEARCH)
-	@gcc -O2 -Wall -o $(RATE_SEARCH)/rate_search scripts/rate_search.c -lm
-	@for group in "2 1" "2 2" "2 3" "4 2"; do for seed in 1 2 3 4; do \
-	    test "$$group" = "4 2" -a $$seed -gt 2 || echo "$$group 100000 $$seed"; done; done | \
-	    xargs -P $(THREADS) -L 1 sh -c '$(RATE_SEARCH)/rate_search $$0 $$1 $$2 $$3 > $(RATE_SEARCH)/run_$$0_$$1_$$3.txt'
-	@for group in 2_1 2_2 2_3 4_2; do \
-	    echo "width $${group%_*}, group $${group#*_}: $$(grep -h worst $(RATE_SEARCH)/run_$${group}_*.txt | sort -k3 -n | tail -1)"; \
+	@rm -f $(RATE_SEARCH)/run_*.txt
+	@for width in 2 4; do \
+	    mkdir -p $(RATE_SEARCH)/width_$$width; \
+	    verilator --cc --exe --build -j $(THREADS) -O3 -Wno-fatal -Wno-lint -Wno-style -GCOVERAGE_WIDTH=$$width \
+	        --top-module $(TOP) -CFLAGS -O2 -Mdir $(RATE_SEARCH)/width_$$width \
+	        $(RTL_FILES) $(MACRO_MODELS) tb/models/ICGx1_ASAP7_75t_R.sv scripts/rate_search.cpp \
+	        > $(RATE_SEARCH)/width_$$width/build.log 2>&1 || $(call show_log,$(RATE_SEARCH)/width_$$width/build.log); \
 	done
+	@for width in 2 4; do for seed in 1 2 3 4; do echo "$$width $$seed"; done; done | \
+	    xargs -P $(THREADS) -L 1 sh -c '$(RATE_SEARCH)/width_$$0/V$(TOP) $(RATE_STARTS) $(RATE_STEPS) $$1 > $(RATE_SEARCH)/run_$$0_$$1.txt'
+	@status=0; \
+	for width in 2 4; do \
+	    climbed=$$(cat $(RATE_SEARCH)/run_$${width}_*.txt | awk '/^climbed/ { n += $$2 } END { print n + 0 }'); \
+	    worst=$$(grep -h "^worst:" $(RATE_SEARCH)/run_$${width}_*.txt | sort -k3 -n | head -1); \
+	    misses=$$(cat $(RATE_SEARCH)/run_$${width}_*.txt | grep -c "^miss:"); \
+	    echo "rate-search: width $$width: $$climbed triangles climbed, $$misses below 95"; \
+	    echo "rate-search: width $$width: $${worst:-no result}"; \
+	    test -n "$$worst" -a "$$climbed" -gt 0 -a "$$misses" -eq 0 || status=1; \
+	done; \
+	exit $$status
 
 # The test command of the README, run by CI on every landing.
 ci: model-selftest bench bench-width-2 place check-floorplan scan-enable equivalence early
