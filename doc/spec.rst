@@ -85,8 +85,9 @@ The units are listed below from west to east. Each is one module under
      - 21,718
      - 21,403
    * - ``quad_queue``
-     - six block entries between coverage (up to eight quads per cycle) and
-       the depth test (one quad per cycle), bypassed when empty
+     - six block entries (nine at ``COVERAGE_WIDTH`` = 2) between coverage
+       (up to eight quads per cycle) and the depth test (one quad per
+       cycle), bypassed when empty
      - 4,671
      - 4,595
    * - ``depth_interp``
@@ -199,8 +200,10 @@ row without a surviving half takes one cycle.
 
 The queue's credit toward the scanner is a registered count. In every cycle
 it is taken from the queue entries of the next cycle and the items that will
-be in CV1 and CV2 in the next cycle, and a pair counts two. The scanner may
-issue one block while the count is below 6 and a pair while it is below 5.
+be in CV1 and CV2 in the next cycle, and a pair counts two. The queue has six
+entries, and nine at ``COVERAGE_WIDTH`` = 2 (section 9.8). The scanner may
+issue one block while the count is below the number of entries and a pair
+while it is below one less.
 An item in CV2 that covers nothing is not written to the queue, so it drops
 out of the count taken during its CV2 cycle rather than a cycle later.
 A triangle that enters an idle block therefore never waits for queue space.
@@ -1256,59 +1259,78 @@ requirements and ``make bench-width-2`` leaves that run out.
 9.8 Throughput
 --------------
 
-The depth test takes one quad per cycle, and the coverage array delivers up
-to eight quads per cycle when the scanner issues a pair (four for a single
-block, two at ``COVERAGE_WIDTH`` = 2), so coverage keeps ahead of the depth
-test while the issued blocks hold covered quads. The west port needs two
-cycles per triangle, which a triangle of eight or more quads covers. The
+The depth test takes one quad per cycle. Coverage delivers up to eight quads
+in a cycle when the scanner issues a pair, four for a single block and six
+for a group of three halves at ``COVERAGE_WIDTH`` = 2. The west port needs
+two cycles per triangle, which a triangle of eight or more quads covers. The
 five cycles from TRI1 to the queue write (IN to CV2) are hidden by the second
-triangle context and the quad queue, whose six block entries hold up to 24
-quads. The next triangle is set up and scanned while the
-current one drains, so no cycle is lost between triangles that keep the depth
-test busy for five cycles. A single idle cycle per triangle would already
-miss the rate target, because at a mean of 16 quads it gives 16 / 17 = 94%.
-The merge window and the output take one item per cycle and never limit the
-rate with ``quad_ready`` high.
+triangle context and the quad queue. The merge window and the output take one
+item per cycle and never limit the rate with ``quad_ready`` high. A single
+idle cycle per triangle would already miss the rule of the interface
+specification, section 7, because at a mean of 16 quads it gives 16 / 17 =
+94%.
 
-The rule of the interface specification, section 7, therefore holds while
-the scanner spends no more cycles on a triangle than the triangle has
-covered quads. A thin triangle can cross regions that hold no covered
-sample, and each region issued costs a share of a cycle whether or not it
-holds one. The rate search of the Makefile (``make rate-search``) models the
-row test, the box and every sample exactly, and climbs from random slivers
-and triangles of 8 to 24 quads to the one with the most scanner cycles
-beyond its quads. The table below gives the largest excess that it found
-for each way of issue, in 117,434 climbed triangles at width 2 and 58,814
-at width 4, in its run at commit ef26ba0.
+The depth test stays busy on a stream of triangles while three conditions
+hold.
 
-.. list-table:: Scanner cycles beyond covered quads (rate search)
+1. The scanner spends no more cycles on the triangles than they have covered
+   quads. A thin triangle can cross regions that hold no covered sample, and
+   each region issued costs a share of a cycle whether or not it holds one.
+   A block row of the box without a surviving region costs a cycle too, so a
+   box larger than the triangle adds up to three.
+2. The credit never lets the queue run dry. Every item is charged its
+   entries before coverage has tested it, two for a pair or for a group of
+   halves that reaches the next block, so up to four entries are charged in
+   CV1 and CV2 for items that may hold one quad or none. When the credit is
+   short of a pair, a queue of N entries therefore still holds N - 5 items,
+   and the scanner's next item reaches D0 four cycles later. At
+   ``COVERAGE_WIDTH`` = 2 an entry holds one block's halves, often a single
+   quad of a thin triangle, so the queue has nine entries there and a hold
+   leaves at least four items queued, which the group checker of the
+   width-2 bench asserts in every cycle. At width 4 a pair can be held with
+   one entry queued.
+3. The middle one of three triangles covers the gap between the other two.
+   A context is free in the cycle after the last quad of its triangle has
+   left D0, so the first quad of triangle n + 2 reaches D0 five cycles after
+   the last quad of triangle n at the earliest, one cycle later for every
+   scanner cycle that triangle n + 2 spends ahead of its first covered
+   region. Triangle n + 1 must cover those cycles, which takes four quads
+   and one more for each such cycle.
+
+None of the three is proven for every shape and box. The rate search of the
+Makefile (``make rate-search``) therefore measures the rule on the RTL
+itself, built at each width with the macro's model, so that the scanner,
+coverage, the queue and its credit, the contexts and the depth test are all
+in it. It climbs from random slivers and free triangles of 8 to 24 quads,
+with boxes grown or cut on every side, to the triangle whose stream holds
+the fewest quads in a window of 100 cycles. Each triangle is scored on a
+stream of its copies and on a stream that alternates it with the 8-quad
+triangle of the workload run, which shows condition 3. The table below gives
+the search at commit 04eeab5, 1,500 climbs of 300 steps in each of four
+seeds per width (8.5 minutes at 8 threads).
+
+.. list-table:: Worst window of 100 cycles (rate search on the RTL)
    :header-rows: 1
 
-   * - Width, issue per cycle
-     - Largest excess
-     - Worst triangle
-   * - 2, one half
-     - +6
-     - 14 cycles for 8 quads
-   * - 2, two halves
-     - +1
-     - 9 cycles for 8 quads
-   * - 2, up to three halves
-     - -1
-     - 7 cycles for 8 quads
-   * - 4, a block and its east neighbour
-     - -2
-     - 6 cycles for 8 quads
+   * - Width
+     - Triangles climbed
+     - Below 95
+     - Worst window
+   * - 2
+     - 6,000
+     - 0
+     - 99
+   * - 4
+     - 6,000
+     - 0
+     - 99
 
-A wedge of 8 quads whose box holds an empty block row takes 9 cycles with
-two halves a cycle, because three block rows hold 13 surviving halves and
-six of them no covered sample. With up to three halves a cycle it takes 6,
-and every triangle that the search found takes at least one cycle fewer
-than it has quads. A search is no proof, so the workload run keeps the
-triangles of the rule as window streams at both widths: small triangles,
-a sliver that passes between the samples of three halves, random slivers
-with a base of at most one pixel and the wedge (Milos-RAST top-level
-testbench, section 3).
+The worst windows found hold one idle cycle. In the worst triangle of each
+seed and width it falls one or two cycles after the first word of the
+stream of copies, before a queue has formed. A search is no proof, so
+this document does not claim the rule for every shape at either width. The
+workload run keeps the window streams of the Milos-RAST top-level
+testbench, section 3, at both widths.
 
 9.9 IR drop
 -----------
