@@ -2,7 +2,122 @@
 Milos-RAST releases
 ==========================
 
-1. Release 1.6
+1. Release 1.7
+==============
+
+Release 1.7 of the Milos-RAST fine rasterizer is release 1.6 with one mend,
+of the quad rate at ``COVERAGE_WIDTH`` = 2 where the queue credit held the
+scanner back. Its layout at ``COVERAGE_WIDTH`` = 4 is release 1.6's:
+synthesis of its RTL gives the same netlist byte for byte, the flow the same
+final DEF, and the sign-off's rtl check proves the new RTL equal to that
+netlist. Every target and goal of release 1.6 stands. Release 1.7 is commit
+03b82ae, from which ``make signoff`` in a clean checkout with the release bars
+(run r28) passed, with the record of run r25 compared, every own check, the
+bench at ``COVERAGE_WIDTH`` = 2 with its group checker, the views with their
+read-back and the setup gap.
+
+1.1 Changes
+-----------
+
+.. list-table:: Changes of release 1.7
+   :header-rows: 1
+
+   * - Change
+     - How it is made
+   * - Queue entries at ``COVERAGE_WIDTH`` = 2
+     - The quad queue has nine entries at width 2 and six at width 4. A
+       group of halves is charged two entries before coverage has tested
+       it, so nine entries leave at least four items queued whenever the
+       credit is short of a pair (Milos-RAST block specification, section
+       9.8)
+   * - Window streams
+     - The workload run holds the rule in every window of 100 cycles on two
+       more streams at both widths: a triangle of 8 quads over four block
+       rows whose half groups reach the next block in consecutive cycles,
+       and a long sliver of 8 quads with its vertices far outside the tile
+   * - Rate search on the RTL
+     - ``make rate-search`` (outside CI) builds the RTL at both widths and
+       climbs to the triangles of 8 to 24 quads with any box whose streams
+       hold the fewest quads in a window of 100 cycles, so the queue, its
+       credit and the contexts are measured with the scanner; it fails on a
+       window below 95
+   * - Group checker
+     - In every cycle in which the credit is short of a pair, the width-2
+       bench requires at least four items in the queue; ``make
+       fault-half-groups`` shows it failing on a copy with six entries
+
+1.2 Sign-off
+------------
+
+The runs below judge the release.
+
+.. list-table:: Runs behind release 1.7
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - What ran
+     - Result
+   * - r25
+     - f762d35
+     - ``make signoff SIGNOFF_OPTIONS=--record`` in a clean clone (release
+       1.5)
+     - SIGNOFF PASS, record written
+   * - r28
+     - 03b82ae
+     - ``make signoff`` in a clean clone, with the release bars
+     - SIGNOFF PASS, 30 passed, record compared (18 of 18); the final DEF
+       equal to r25's; own checks, the bench at width 2 with the group
+       checker, views and setup gap pass
+
+The CI entry point (``.ci/run``, which runs ``make ci``) passed on a clean
+clone of 03b82ae with an empty HOME in 6 minutes (379 s). The commits after
+03b82ae change documents only. The rate search (``make rate-search``, 8.5 minutes at 8 threads) ran
+at 04eeab5, whose search program 03b82ae keeps. The figures that change
+against release 1.6 are given below. Every other figure of release 1.6
+(section 2.2) stands, and figures that rest on the macros' abstract views
+are estimates.
+
+.. list-table:: Release 1.7 (run r28) against release 1.6 (run r27)
+   :header-rows: 1
+
+   * - Figure
+     - 1.6
+     - 1.7
+   * - Worst window of 100 cycles at ``COVERAGE_WIDTH`` = 2, the triangle
+       over four block rows and the far sliver (streams added in release
+       1.7)
+     - 88, 88
+     - 100, 100
+   * - Rate search on the RTL at width 2, climbed triangles below 95
+     - 9 of 361, worst window 88 (release 1.6's RTL)
+     - 0 of 6,000, worst window 99
+   * - Rate search on the RTL at width 4
+     - 0 of 361, worst window 99 (the same RTL)
+     - 0 of 6,000, worst window 99
+   * - rtl check, compare points on random cycles
+     - 259 of 32,910
+     - 259 of 32,910
+
+1.3 Not run and limits
+----------------------
+
+The limits of release 1.6 (section 2.3) hold for release 1.7, except that
+the rule of the quad rate now rests on a search of the RTL at both widths,
+not on a model of the scanner alone, and is not proven for every shape and
+box at either width. At width 4 the credit can hold a pair with one entry
+queued, and no climbed triangle turned that into a window below 99. The
+width-2 latency run still fails on one flat needle at 17 cycles.
+
+1.4 Open items
+--------------
+
+The release is made: ``make signoff`` with the release bars passed on
+commit 03b82ae (run r28). No item of the sign-off is open, and
+``signoff/pending`` and ``tb/pending`` do not exist. Of the project's own
+fault targets, ``make fault-equivalence`` is a listed miss (section 4.3).
+
+2. Release 1.6
 ==============
 
 Release 1.6 of the Milos-RAST fine rasterizer is release 1.5 with one mend,
@@ -16,7 +131,7 @@ the record of run r25 compared, every own check, the bench at
 ``COVERAGE_WIDTH`` = 2 with its group checker, the views with their
 read-back and the setup gap.
 
-1.1 Changes
+2.1 Changes
 -----------
 
 .. list-table:: Changes of release 1.6
@@ -46,7 +161,7 @@ read-back and the setup gap.
        fault-half-groups`` shows it failing on two faulty copies of the RTL
        (findings R52 and R53 of the Milos-RAST design review, section 9)
 
-1.2 Sign-off
+2.2 Sign-off
 ------------
 
 The runs below judge the release.
@@ -75,7 +190,7 @@ clone of 95c45f4 with an empty HOME in 7 minutes (447 s). The commits after
 95c45f4 change documents only. The rate search (``make rate-search``, 8
 minutes at 8 threads) ran at ef26ba0, whose search program 95c45f4 keeps.
 The figures that change against release 1.5 are given below. Every other
-figure of release 1.5 (section 2.2) stands, and figures that rest on the
+figure of release 1.5 (section 3.2) stands, and figures that rest on the
 macros' abstract views are estimates.
 
 .. list-table:: Release 1.6 (run r27) against release 1.5 (run r26)
@@ -101,31 +216,31 @@ macros' abstract views are estimates.
      - 247 of 32,910 (r25)
      - 259 of 32,910
 
-1.3 Not run and limits
+2.3 Not run and limits
 ----------------------
 
-The limits of release 1.5 (section 2.3) hold for release 1.6, except that at
+The limits of release 1.5 (section 3.3) hold for release 1.6, except that at
 ``COVERAGE_WIDTH`` = 2 the latency run now fails on one flat needle that
 enters the box in block row 3, at 17 cycles, where it failed on thin
-needles of up to 21. The rule of the quad rate at width 2 rests on a search,
-not a proof: the rate search found no triangle of 8 to 24 quads that takes
-the scanner more cycles than it has quads, and its worst took 7 cycles for
-8 quads. At width 2 the array makes up to 96 sample tests a cycle, three
-quarters of the 128 at width 4, so the width no longer halves the array's
-peak rate, only its region.
+needles of up to 21. Its rate search modelled the scanner alone, without
+the queue and its credit, and at width 2 the queue of release 1.6 misses
+the rule on triangles whose half groups reach the next block in
+consecutive cycles (88 quads in the worst window, section 1). At width 2
+the array makes up to 96 sample tests a cycle, three quarters of the 128 at
+width 4, so the width no longer halves the array's peak rate, only its
+region.
 
-1.4 Open items
+2.4 Open items
 --------------
 
 The release is made: ``make signoff`` with the release bars passed on
 commit 95c45f4 (run r27). No item of the sign-off is open, and
 ``signoff/pending`` and ``tb/pending`` do not exist. The quad rate at
-``COVERAGE_WIDTH`` = 2 holds on every stream of the bench and on every
-triangle that the rate search found, with the caveat of section 1.3. Of the
-project's own fault targets, ``make fault-equivalence`` is a listed miss
-(section 3.3).
+``COVERAGE_WIDTH`` = 2 misses the rule as section 2.3 states, which release
+1.7 mends. Of the project's own fault targets, ``make fault-equivalence``
+is a listed miss (section 4.3).
 
-2. Release 1.5
+3. Release 1.5
 ==============
 
 Release 1.5 of the Milos-RAST fine rasterizer is the 1.2 GHz grade of
@@ -139,7 +254,7 @@ signoff`` in a clean checkout with the release bars (run r26) passed, with
 the record of run r25 compared, every own check, the bench at
 ``COVERAGE_WIDTH`` = 2, the views with their read-back and the setup gap.
 
-2.1 Changes
+3.1 Changes
 -----------
 
 .. list-table:: Changes of release 1.5
@@ -172,7 +287,7 @@ the record of run r25 compared, every own check, the bench at
        to the end of its first stream (``FIGURE workload_end_ns``), ahead
        of the window streams
 
-2.2 Sign-off
+3.2 Sign-off
 ------------
 
 The runs below judge the release.
@@ -200,7 +315,7 @@ The CI entry point (``.ci/run``, which runs ``make ci``) passed on a clean
 clone of 458c907 with an empty HOME in 8 minutes (463 s). The commits
 after 458c907 change documents only. The
 figures that change against release 1.4 are given below. Every other figure
-of release 1.4 (section 3.2) stands, and figures that rest on the macros'
+of release 1.4 (section 4.2) stands, and figures that rest on the macros'
 abstract views are estimates.
 
 .. list-table:: Release 1.5 (run r25) against release 1.4 (run r24)
@@ -231,10 +346,10 @@ abstract views are estimates.
      - 9 of 9 (``no_pairs`` passes this bench)
      - 10 of 10
 
-2.3 Not run and limits
+3.3 Not run and limits
 ----------------------
 
-The limits of release 1.4 (section 3.3) hold for release 1.5, with 247 of
+The limits of release 1.4 (section 4.3) hold for release 1.5, with 247 of
 the rtl check's 32,910 compare points on random cycles in r25. In
 addition, the paths from ``scan_en`` are not hold-repaired by the flow,
 which times ``func`` with ``scan_en`` held low. Their worst hold slack at
@@ -244,17 +359,17 @@ other endpoint of ``scan_en`` keeps 20 ps or more. At
 cycles before it stops at its error limit) and is left out of ``make
 bench-width-2``.
 
-2.4 Open items
+3.4 Open items
 --------------
 
 The release is made: ``make signoff`` with the release bars passed on
 commit 458c907 (run r26). No item of the sign-off is open, and
 ``signoff/pending`` and ``tb/pending`` do not exist. The scan enable meets
 its 4.0 ns budget in ``shift`` at SS and FF, with the thin hold margin of
-section 2.3. Of the project's own fault targets, ``make
-fault-equivalence`` is a listed miss (section 3.3).
+section 3.3. Of the project's own fault targets, ``make
+fault-equivalence`` is a listed miss (section 4.3).
 
-3. Release 1.4
+4. Release 1.4
 ==============
 
 Release 1.4 of the Milos-RAST fine rasterizer is the 1.2 GHz speed grade of
@@ -266,7 +381,7 @@ from which ``make signoff`` in a clean checkout with the release bars
 (run r24) passed, with the record of run r22 compared, every own check,
 the views with their read-back and the setup gap.
 
-3.1 Changes
+4.1 Changes
 -----------
 
 .. list-table:: Changes of release 1.4
@@ -313,7 +428,7 @@ the views with their read-back and the setup gap.
        fault-scan-links``, the port groups' bar of 5 ps in ``make
        setup-gap``, and the 2 ps in hand of ``make hold-drift``
 
-3.2 Sign-off
+4.2 Sign-off
 ------------
 
 The runs below led to the release and judged it.
@@ -429,10 +544,10 @@ cycles, quad rate 100%, slices intact (2,400 registers at 0.000 um),
 signals on M2 to M7, the coverage block width of 4, and placed cells far
 under the ceiling of 96,000.
 
-3.3 Not run and limits
+4.3 Not run and limits
 ----------------------
 
-The limits of release 1.2 (section 5.3) hold for release 1.4 as well: DRC
+The limits of release 1.2 (section 6.3) hold for release 1.4 as well: DRC
 on 40 of the die's 200 windows, no antenna rules in the kit, LVS without
 device extraction, the macros' typical-only and abstract views (timing
 through the macros, their power, the block's power and the drop at the
@@ -467,7 +582,7 @@ random cycles, and the latency bound from a search. In addition:
        equivalence check itself fails on that netlist, since only exit 0
        passes. The fault stays as it is and is listed here.
 
-3.4 Open items
+4.4 Open items
 --------------
 
 The release is made: ``make signoff`` with the release bars passed on
@@ -483,9 +598,9 @@ its cause, and 17.5 ps of clock skew. The review of the grade (design
 review, section 7, R42 to R50) found one fault of high severity, the skew,
 fixed before the record run; R45 is stated, not changed. Of the project's
 own fault targets, ``make fault-equivalence`` is a listed miss (section
-3.3).
+4.3).
 
-4. Release 1.3
+5. Release 1.3
 ==============
 
 Release 1.3 of the Milos-RAST fine rasterizer is release 1.2 with two
@@ -507,7 +622,7 @@ model, packet model, bench and reset check) and take its patches, gate
 patch and change configuration out of main, so ``make signoff`` at a later
 commit builds neither release.
 
-4.1 Changes
+5.1 Changes
 -----------
 
 The changes below are asked for by the change request of release 1.3. They
@@ -542,7 +657,7 @@ are specified in the Milos-RAST interface specification, sections 4.5 and
 Neither change adds a cycle or a stall: the latency stays at 16 cycles and
 the quad rate at 100% in the patched bench.
 
-4.2 Sign-off
+5.2 Sign-off
 ------------
 
 The runs below signed the release off.
@@ -633,10 +748,10 @@ sign-off's setup and hold slacks are those of release 1.2.
      - 59,586
      - 58,692 (synthesis of the patched copy)
 
-4.3 Not run and limits
+5.3 Not run and limits
 ----------------------
 
-The limits of release 1.2 (section 5.3) hold for release 1.3 as well. In
+The limits of release 1.2 (section 6.3) hold for release 1.3 as well. In
 addition:
 
 .. list-table:: Limits of release 1.3
@@ -666,7 +781,7 @@ addition:
      - The release 1.3 packet model runs outside CI (``make eco-model``),
        1,664 states, no error.
 
-4.4 Open items
+5.4 Open items
 --------------
 
 No item of either sign-off is open. ``signoff/pending`` and ``tb/pending``
@@ -680,7 +795,7 @@ first scan link of 103 um (R30), the macros' lead set by a level of the
 tree rather than held to a figure (R31), the hold margin with 0.3 ps in
 hand in run r16, and the global route's marginal tracks at x = 71 um.
 
-5. Release 1.2
+6. Release 1.2
 ==============
 
 Release 1.2 of the Milos-RAST fine rasterizer is commit 1b1bb2d. It keeps
@@ -692,7 +807,7 @@ to GDS, runs the whole sign-off with the release bars, the project's own
 checks and the hand-off views. Its sign-off is run r17, which compares the
 figures with the record of run r16.
 
-5.1 Changes
+6.1 Changes
 -----------
 
 The changes below are in the constraints, the layout flow and its checks.
@@ -708,7 +823,7 @@ The testbench, its models and the reference model are those of release
        sign-off's fall and 10 ps of reserve for metal-only changes, leaves
        the port paths as they are, floors hold at the margin, and first
        brings routed paths under the guard back to it (block
-       specification, section 9.13); a session after the ECO does the same
+       specification, section 9.13); a run after the ECO does the same
      - setup at SS from +3.4 ps to +17.8 ps in the sign-off, the port
        groups from +1.2 ps to +89.6 ps or more in the views (R24, R25)
    * - Hold repair mends only ends under the margin, port buffers go in
@@ -732,7 +847,7 @@ The testbench, its models and the reference model are those of release
        with their faults
      - reports and checks
 
-5.2 Sign-off
+6.2 Sign-off
 ------------
 
 The runs below signed the release off.
@@ -826,10 +941,10 @@ or more of setup in the sign-off (at least 100 ps); scan links of 18.18 mm
 70.4 mW) and 7.4% SLVT (at most 28%). Every target of release 1.1 is still
 met.
 
-5.3 Not run and limits
+6.3 Not run and limits
 ----------------------
 
-The limits of sections 6.3 and 7.3 hold for release 1.2 as well, except
+The limits of sections 7.3 and 8.3 hold for release 1.2 as well, except
 that of the setup slack. In addition:
 
 .. list-table:: Limits of release 1.2
@@ -862,7 +977,7 @@ that of the setup slack. In addition:
        of the third coverage register column (x = 71 um) came within one or
        two tracks of its reserve in three trials of run r15.
 
-5.4 Open items
+6.4 Open items
 --------------
 
 No item of the sign-off is open. ``signoff/pending`` and ``tb/pending`` do
@@ -876,7 +991,7 @@ its ``scan_in`` pin, so chain 3's first link runs 103 um (R30), and the
 macros' lead is set by a level of the tree rather than held to a figure
 (R31).
 
-6. Release 1.1
+7. Release 1.1
 ==============
 
 Release 1.1 of the Milos-RAST fine rasterizer is commit 22d8068. It has the
@@ -887,7 +1002,7 @@ block from the RTL to GDS, runs the whole sign-off with the release bars,
 the project's own checks and the hand-off views. Its sign-off is run r14,
 which compares the figures with the record of run r13.
 
-6.1 Changes
+7.1 Changes
 -----------
 
 The changes below are in the layout flow and its checks alone. The
@@ -920,7 +1035,7 @@ testbench and the reference model are those of release 1.0, unchanged.
        readable
      - reports
 
-6.2 Sign-off
+7.2 Sign-off
 ------------
 
 The runs below signed the release off.
@@ -1003,10 +1118,10 @@ The three goals of the release are met: 3,337 fewer placed cells than
 71.5 mW), and 12 hold cells on scan links (at most 236). Every target of
 release 1.0 is still met.
 
-6.3 Not run and limits
+7.3 Not run and limits
 ----------------------
 
-The limits of section 7.3 hold for release 1.1 as well. In addition:
+The limits of section 8.3 hold for release 1.1 as well. In addition:
 
 .. list-table:: Limits of release 1.1
    :header-rows: 1
@@ -1032,7 +1147,7 @@ The limits of section 7.3 hold for release 1.1 as well. In addition:
        workload's power at TT, so most of the 1.1 mW saved comes from fewer
        and slower cells switching.
 
-6.4 Open items
+7.4 Open items
 --------------
 
 No item of the sign-off is open. ``signoff/pending`` and ``tb/pending`` do
@@ -1046,10 +1161,10 @@ R26 to R28 in the macro derates, the clock measurement's window and the
 length of the scan links. The documents were corrected where they were
 wrong, and the fixes of the flow are planned for the next release.
 
-7. Release 1.0
+8. Release 1.0
 ==============
 
-7.1 Release
+8.1 Release
 -----------
 
 Release 1.0 of the Milos-RAST fine rasterizer is commit 4c9ed5b. From
@@ -1085,7 +1200,7 @@ The release holds the items below.
        design review (R1 to R20), protocol model check, testbench notes,
        run records r00 to r11
 
-7.2 Sign-off of release 1.0
+8.2 Sign-off of release 1.0
 ---------------------------
 
 The runs below signed the release off.
@@ -1126,7 +1241,7 @@ registers, port registers and macro clock pins, the floorplan and scan
 targets, the strict latency run with the queue-credit checker, the Vt mix,
 the cell count by kind, and the read-back of the views.
 
-7.3 Not run and estimates
+8.3 Not run and estimates
 -------------------------
 
 The figures below rest on estimates or on checks that do not cover
@@ -1168,7 +1283,7 @@ everything.
        the other corner each figure is off by the change of insertion
        delay.
 
-7.4 Open items of release 1.0
+8.4 Open items of release 1.0
 -----------------------------
 
 No item is open. ``signoff/pending`` does not exist, and the release bars

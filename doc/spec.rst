@@ -1327,7 +1327,9 @@ seeds per width (8.5 minutes at 8 threads).
 
 The worst windows found hold one idle cycle. In the worst triangle of each
 seed and width it falls one or two cycles after the first word of the
-stream of copies, before a queue has formed. A search is no proof, so
+stream of copies, before a queue has formed. Five more seeds per width
+found one triangle at width 2 whose first triangles lose two such cycles
+(98 in the window) and none below it. A search is no proof, so
 this document does not claim the rule for every shape at either width. The
 workload run keeps the window streams of the Milos-RAST top-level
 testbench, section 3, at both widths.

@@ -9,13 +9,13 @@ in six two-port register-file macros with forwarding of in-flight writes,
 packs partial quads of adjacent triangles in a four-slot merge window and
 sends 64-bit quads east. It is one flat ASAP7 block, `milos_rast`, with one
 clock, and its depth and coverage registers are placed in bit slices by
-script. Releases 1.4 to 1.6 are its 1.2 GHz speed grade (833.3 ps at SS);
+script. Releases 1.4 to 1.7 are its 1.2 GHz speed grade (833.3 ps at SS);
 releases 1.0 to 1.3 run at the specified 1.125 GHz.
 
 ![Placement of release 1.4: depth slice registers green, coverage partial-sum registers yellow, spare cells magenta, the six depth macros outlined, lines between regions in cyan, region names above the die](runs/placement.png)
 
 The picture shows the final placement of release 1.4 (run r22), which
-releases 1.5 and 1.6 keep, with wires hidden: the
+releases 1.5 to 1.7 keep, with wires hidden: the
 six depth macros, the scripted registers of the depth slices (green) and of
 the coverage partial sums (yellow), the spare-cell clusters (magenta), the
 lines between floorplan regions, each labelled with its length (the die's
@@ -25,14 +25,14 @@ register columns stand between the M5 straps. The routed layout is in
 [runs/r22_congestion.png](runs/r22_congestion.png); both pictures, like
 the placement, are reduced to 64 colours.
 
-The block is **signed off** in release 1.6, its 1.2 GHz speed grade, at
-commit 95c45f4: `make signoff` from a clean checkout with the release bars
-(run r27) gives SIGNOFF PASS with the record of run r25 compared, and every
+The block is **signed off** in release 1.7, its 1.2 GHz speed grade, at
+commit 03b82ae: `make signoff` from a clean checkout with the release bars
+(run r28) gives SIGNOFF PASS with the record of run r25 compared, and every
 own check, the bench at `COVERAGE_WIDTH` = 2 with its group checker, the
-read-back of the hand-off views and the setup gap pass. Release 1.6 keeps
+read-back of the hand-off views and the setup gap pass. Release 1.7 keeps
 release 1.4's layout bit for bit (commit 1a91eb0, release run r24), as
-release 1.5 (commit 458c907, release run r26) did, and mends the quad rate
-at `COVERAGE_WIDTH` = 2 on thin triangles. Release 1.3 (commit e67e67c, release run
+releases 1.5 and 1.6 did, and mends the quad rate at `COVERAGE_WIDTH` = 2
+where the queue credit held the scanner back. Release 1.3 (commit e67e67c, release run
 r20) is the block at the specified 1.125 GHz.
 The die is unchanged (194.400 x 97.200 um, core 192.240 x 95.040 um),
 at 54.7% starting utilization by the floorplan check of run r22, since
@@ -41,18 +41,22 @@ function in its RTL and new base layers.
 
 ## Targets and results
 
-**Release 1.6** is release 1.5 with one mend: at `COVERAGE_WIDTH` = 2 the
-scanner issues up to three half blocks a cycle, so that the quad rate
-holds in every window of 100 cycles on thin triangles too (slivers, and a
-wedge that halves in pairs do not carry). Its layout at width 4 is release
-1.5's: synthesis gives the same netlist byte for byte, the flow the same
-final DEF (sha256 a7f22e3e...), and the sign-off's rtl check proves the new
-RTL equal to it. Release 1.6 is commit 95c45f4, and its release run r27
-(`make signoff` with the release bars in a clean clone of 95c45f4, SIGNOFF
+**Release 1.7** is release 1.6 with one mend: at `COVERAGE_WIDTH` = 2 the
+quad queue has nine entries, so that the queue still holds four items
+whenever its credit, which charges every item before coverage has tested
+it, holds the scanner back. Two new window
+streams, whose half groups reach the next block in consecutive cycles, hold
+100 quads in every window of 100 cycles, where release 1.6 held 88. Its
+layout at width 4 is release 1.6's: synthesis gives the same netlist byte
+for byte, the flow the same final DEF (sha256 a7f22e3e...), and the sign-off's rtl check proves the
+new RTL equal to it. Release 1.7 is commit 03b82ae, and its release run r28
+(`make signoff` with the release bars in a clean clone of 03b82ae, SIGNOFF
 PASS) compared its figures with the record of run r25 (`make signoff` with
 `--record` in a clean clone of f762d35), rebuilt r25's final DEF bit for bit
 and measured every recorded figure equal, so the table gives the figures of
-r27, which are those of r25.
+r28, which are those of r25.
+**Release 1.6** is commit 95c45f4 (run r27): at width 2 the scanner issues
+up to three half blocks a cycle.
 **Release 1.5** is commit 458c907 (runs r25 and r26): at width 2 the
 scanner tests each half block over its own sample extent, `shift` times
 `scan_en` against its 4.0 ns budget, and the latency run fails on any
@@ -82,25 +86,25 @@ power and supply current, and the static drop at the macros.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Setup, SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | 888.8 ps, slack >= 0; the grade: 833.3 ps, slack >= +10 ps | 833.3 ps: +16.1 ps (func), +4.73 ns (shift) | 95c45f4, r27 |
-| Hold, FF, 8 ps uncertainty | slack >= 0 | +6.8 ps (func), +2.2 ps (shift, `scan_en` to a spare flop's scan enable) | 95c45f4, r27 |
-| Clock skew, port registers from the mean | ASAP7 5% or 30 ps; the grade's goal 20 ps | 17.5 ps skew, 6.0 ps port skew (sign-off); 15.4 ps at SS and 13.2 ps at FF at the registers; 263 ps insertion at SS | 95c45f4, r27 (make measure-clock) |
-| West input / east output budgets | 355 ps / 445 ps | met, every port group +63.7 ps or more at SS in flat timing of the views (goal +5 ps) | 95c45f4, r27 (make setup-gap) |
-| Scan enable in shift | 4.0 ns input budget | met: +4,708.9 ps setup at SS, +3.4 ps hold at FF in flat timing of the views | 95c45f4, r27 (make views) |
-| First-quad latency | <= 16 cycles | 16 cycles worst; the run fails on any triangle over 16 | 95c45f4, r27 (bench test=latency, make latency-strict) |
-| Quad throughput, 8 to 24 quads per triangle | >= 95 in every 100 cycles | 100%; 100 in every window of 100 cycles of the five window streams at width 4 and at width 2; the rate search found no triangle on which the scanner spends more cycles than it has quads | 95c45f4, r27 (bench test=workload, make bench-width-2); ef26ba0 (make rate-search) |
-| Outline | 2:1, 54% starting utilization; die at most 18,895.7 um2 | 194.400 x 97.200 um die (18,895.7 um2), unchanged; 54.7% by the floorplan check | 95c45f4, r27 |
-| Cells (estimate 48,000, ceiling 96,000) | about 48,000 | 61,153 logic cells; 69,942 placed, of which 127 hold cells, 195 input delay cells and 620 spare cells (taps and fill excluded) | 95c45f4, r27 (make cell-kinds) |
-| SLVT share | <= 28% of cells | 5.4% (23.2% before the recovery) | 95c45f4, r27 (make vt-mix) |
-| Signal layers | M1 to M7, M8 and M9 power only | signals on M2 to M7, no wire on M8 or M9 | 95c45f4, r27 |
-| Static IR drop, macros at 1.5 mW | <= 3% per rail | 1.74% on VDD, 1.39% on VSS, computed at 7.7 mW a macro (estimate) | 95c45f4, r27 |
-| Slew, capacitance, fanout | Liberty limits | met | 95c45f4, r27 |
-| Routing, DRC, LVS | clean | 0 router violations, 0 DRC beyond a stock block, LVS pass | 95c45f4, r27 |
-| Slice placement | every scripted register within 2 um, 24 depth bits in one slice | 2,400 registers, worst 0.000 um | 95c45f4, r27 (make measure-slices) |
-| Scan links | none over 50 um, pin links included (release 1.4 goal) | 42.6 um between flops, 20.6 um at a pin, 17.46 mm in all | 95c45f4, r27 |
-| Coverage, mutants | 90% lines and branches; 85% and 70% caught | 100%, 100%; all mutants caught; each of the 10 planted faults fails the bench | 95c45f4, r27 |
-| Power, workload at 1.2 GHz | reported | 75.1 mW, of which 48.7 mW in the six macros (estimate) | 95c45f4, r27 |
-| Hand-off views | built from the final database | GDS, LEF, Liberty and SPEF at SS and FF, netlist, SDC per mode; read back, model slacks within 2.6 ps of flat timing (tolerance 4 ps) | 95c45f4, r27 (make views) |
+| Setup, SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | 888.8 ps, slack >= 0; the grade: 833.3 ps, slack >= +10 ps | 833.3 ps: +16.1 ps (func), +4.73 ns (shift) | 03b82ae, r28 |
+| Hold, FF, 8 ps uncertainty | slack >= 0 | +6.8 ps (func), +2.2 ps (shift, `scan_en` to a spare flop's scan enable) | 03b82ae, r28 |
+| Clock skew, port registers from the mean | ASAP7 5% or 30 ps; the grade's goal 20 ps | 17.5 ps skew, 6.0 ps port skew (sign-off); 15.4 ps at SS and 13.2 ps at FF at the registers; 263 ps insertion at SS | 03b82ae, r28 (make measure-clock) |
+| West input / east output budgets | 355 ps / 445 ps | met, every port group +63.7 ps or more at SS in flat timing of the views (goal +5 ps) | 03b82ae, r28 (make setup-gap) |
+| Scan enable in shift | 4.0 ns input budget | met: +4,708.9 ps setup at SS, +3.4 ps hold at FF in flat timing of the views | 03b82ae, r28 (make views) |
+| First-quad latency | <= 16 cycles | 16 cycles worst; the run fails on any triangle over 16 | 03b82ae, r28 (bench test=latency, make latency-strict) |
+| Quad throughput, 8 to 24 quads per triangle | >= 95 in every 100 cycles | 100%; 100 in every window of 100 cycles of the seven window streams at width 4 and at width 2; the rate search on the RTL found no window below 99 in 6,000 climbed triangles at each width (a search, not a proof) | 03b82ae, r28 (bench test=workload, make bench-width-2); 04eeab5 (make rate-search) |
+| Outline | 2:1, 54% starting utilization; die at most 18,895.7 um2 | 194.400 x 97.200 um die (18,895.7 um2), unchanged; 54.7% by the floorplan check | 03b82ae, r28 |
+| Cells (estimate 48,000, ceiling 96,000) | about 48,000 | 61,153 logic cells; 69,942 placed, of which 127 hold cells, 195 input delay cells and 620 spare cells (taps and fill excluded) | 03b82ae, r28 (make cell-kinds) |
+| SLVT share | <= 28% of cells | 5.4% (23.2% before the recovery) | 03b82ae, r28 (make vt-mix) |
+| Signal layers | M1 to M7, M8 and M9 power only | signals on M2 to M7, no wire on M8 or M9 | 03b82ae, r28 |
+| Static IR drop, macros at 1.5 mW | <= 3% per rail | 1.74% on VDD, 1.39% on VSS, computed at 7.7 mW a macro (estimate) | 03b82ae, r28 |
+| Slew, capacitance, fanout | Liberty limits | met | 03b82ae, r28 |
+| Routing, DRC, LVS | clean | 0 router violations, 0 DRC beyond a stock block, LVS pass | 03b82ae, r28 |
+| Slice placement | every scripted register within 2 um, 24 depth bits in one slice | 2,400 registers, worst 0.000 um | 03b82ae, r28 (make measure-slices) |
+| Scan links | none over 50 um, pin links included (release 1.4 goal) | 42.6 um between flops, 20.6 um at a pin, 17.46 mm in all | 03b82ae, r28 |
+| Coverage, mutants | 90% lines and branches; 85% and 70% caught | 100%, 100%; all mutants caught; each of the 10 planted faults fails the bench | 03b82ae, r28 |
+| Power, workload at 1.2 GHz | reported | 75.1 mW, of which 48.7 mW in the six macros (estimate) | 03b82ae, r28 |
+| Hand-off views | built from the final database | GDS, LEF, Liberty and SPEF at SS and FF, netlist, SDC per mode; read back, model slacks within 2.6 ps of flat timing (tolerance 4 ps) | 03b82ae, r28 (make views) |
 
 Release 1.4 against release 1.3, from runs r22 and r19: period 833.3 ps
 against 888.8 ps, setup +16.1 ps against +17.8 ps, the least port group in
@@ -123,12 +127,14 @@ cells 69,942 against 68,945, hold cells 127 against 192, SLVT 5.4% against
   fails on a flat needle entering the box in block row 3 (17 cycles), so
   width 4 is the only width that meets the requirements; `make
   bench-width-2` runs every other run at width 2.
-* The quad rate at `COVERAGE_WIDTH` = 2 rests on the scanner issuing up to
-  three half blocks a cycle. Its margin was found by search (`make
-  rate-search` at ef26ba0, 117,434 climbed triangles for each way of issue
-  at width 2), not proven: with up to three halves a cycle the worst
-  triangle found takes 7 cycles for 8 quads, with two halves 9 and with one
-  14. The width-2 array then makes up to 96 sample tests a cycle, three
+* The quad rate rests on a search, not a proof, at both widths. `make
+  rate-search` (at 04eeab5) runs the RTL itself, with the queue, its credit
+  and the two triangle contexts, on streams of climbed triangles of 8 to 24
+  quads with any box, and found no window of 100 cycles below 99 in 6,000
+  triangles at each width (specification, section 9.8). At width 2 the
+  group checker holds the queue to at least four items whenever the credit
+  is short of a pair; at width 4 the credit can hold a pair with one entry
+  queued. The width-2 array makes up to 96 sample tests a cycle, three
   quarters of the 128 at width 4, so width 2 halves the region but not the
   array's peak rate.
 * `scan_en` is held low in `func` and timed in `shift`. The flow repairs
@@ -209,7 +215,7 @@ sign-off of the placed design. Other targets:
 | `make latency-strict` | the latency run with the queue-credit checker bound in |
 | `make bench-width-2` | the RTL's lint and every bench run but the latency run at `COVERAGE_WIDTH` = 2 |
 | `make fault-half-groups` | the width-2 bench's group checker on two faulty copies of the RTL, each of which must fail (outside CI) |
-| `make rate-search` | the search for the triangles of 8 to 24 quads that keep the scanner longest, behind the quad rate (outside CI) |
+| `make rate-search` | the search on the RTL at both widths for the triangles of 8 to 24 quads with the worst window of 100 cycles, behind the quad rate; fails below 95 (outside CI) |
 | `make scan-enable` | `scan_en` timed in `shift` at SS and FF on the placed design |
 | `make cell-kinds` | the final cells by the step that made them, and the hold cells on scan links |
 | `make hold-causes`, `make hold-drift` | the functional hold cells by path group and cause, and the fall of hold slack from the repair stages to the routed database against the hold margin |
