@@ -20,6 +20,8 @@ package milos_rast_test_pkg;
   localparam int WINDOW_WEDGE          = 4;
   localparam int WINDOW_CREDIT         = 5;
   localparam int WINDOW_FAR_SLIVER     = 6;
+  localparam int WINDOW_PAIR_GROWN     = 7;
+  localparam int WINDOW_PAIR_OWN       = 8;
 
   class bench_env;
 
@@ -619,6 +621,8 @@ package milos_rast_test_pkg;
       rate_windows("workload_windows_wedge", 60, WINDOW_WEDGE);
       rate_windows("workload_windows_credit", 60, WINDOW_CREDIT);
       rate_windows("workload_windows_far_sliver", 60, WINDOW_FAR_SLIVER);
+      rate_windows("workload_windows_pair_grown", 60, WINDOW_PAIR_GROWN);
+      rate_windows("workload_windows_pair_own", 60, WINDOW_PAIR_OWN);
     endtask
 
     // The fixed triangle covers 8 quads in 5 blocks of a 7x7-pixel box. At
@@ -678,6 +682,35 @@ package milos_rast_test_pkg;
       return stimulus::from_edges(e0, e1, e2, 0, 15, 0, 15, tag);
     endfunction
 
+    // Two triangles that alternate, the first of each pair 9 or 8 quads and
+    // the second 8 quads with four scanner cycles ahead of its first covered
+    // block at width 4. The first pair has boxes larger than its vertices
+    // give, the second the vertices' own boxes.
+    function triangle_t window_pair(int tag, bit own, bit second);
+      int     vx [3];
+      int     vy [3];
+      longint vz [3];
+      vz = '{0, 0, 0};
+      if (!own && !second) begin
+        vx = '{3414, -6344, -6590};
+        vy = '{113, 7435, 8568};
+        return stimulus::with_box(triangle_from_vertices(vx, vy, vz, tag), 3, 14, 0, 12);
+      end
+      if (!own) begin
+        vx = '{1630, 7201, 5240};
+        vy = '{3660, 3833, 3073};
+        return stimulus::with_box(triangle_from_vertices(vx, vy, vz, tag), 1, 14, 0, 15);
+      end
+      if (!second) begin
+        vx = '{1917, 4066, -691};
+        vy = '{1678, 3786, -679};
+        return triangle_from_vertices(vx, vy, vz, tag);
+      end
+      vx = '{90607, -32388, 325};
+      vy = '{-3775, 40474, 3877};
+      return triangle_from_vertices(vx, vy, vz, tag);
+    endfunction
+
     // Back-to-back triangles under ALWAYS without writes or merging, so that
     // every covered quad leaves as one word a fixed number of cycles after
     // its depth test. Every window of RATE_WINDOW cycles from the first word
@@ -698,10 +731,15 @@ package milos_rast_test_pkg;
           WINDOW_WEDGE:  t = window_wedge(next_tag());
           WINDOW_CREDIT: t = window_credit(next_tag());
           WINDOW_FAR_SLIVER: t = window_far_sliver(next_tag());
+          WINDOW_PAIR_GROWN: t = window_pair(next_tag(), 0, i % 2);
+          WINDOW_PAIR_OWN:   t = window_pair(next_tag(), 1, i % 2);
           default:       t = stimulus::random_sliver(random, 8, 24, next_tag());
         endcase
-        if (shapes != WINDOW_RANDOM && shapes != WINDOW_RANDOM_SLIVERS && stimulus::quads(t) != 8)
+        if (shapes != WINDOW_RANDOM && shapes != WINDOW_RANDOM_SLIVERS && shapes != WINDOW_PAIR_GROWN
+            && stimulus::quads(t) != 8)
           bench_fail(cycle, $sformatf("%s: the fixed triangle covers %0d quads, not 8", name, stimulus::quads(t)));
+        if (shapes == WINDOW_PAIR_GROWN && stimulus::quads(t) != (i % 2 ? 8 : 9))
+          bench_fail(cycle, $sformatf("%s: the fixed triangle covers %0d quads", name, stimulus::quads(t)));
         quads += stimulus::quads(t);
         send_triangle(t);
       end
