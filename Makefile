@@ -948,7 +948,7 @@ fault-half-groups:
 	@sed "s/4'd2 + {1'b0, g_east_half.cv2_east_q, 1'b0}/4'd2 + {2'b0, g_east_half.cv2_east_q}/" \
 	    rtl/coverage.sv > $(FAULT_HALF_GROUPS)/raise/coverage.sv
 	@sed "s/^\( *assign next_block  = \).*;$$/\1take_second;/" rtl/block_scan.sv > $(FAULT_HALF_GROUPS)/pair/block_scan.sv
-	@sed "s/(COVERAGE_WIDTH == 2) ? 9 : 6;/(COVERAGE_WIDTH == 2) ? 6 : 6;/" \
+	@sed "s/(COVERAGE_WIDTH == 2) ? 9 : 7;/(COVERAGE_WIDTH == 2) ? 6 : 7;/" \
 	    $(FAULT_HALF_GROUPS)/milos_rast.sv > $(FAULT_HALF_GROUPS)/queue/milos_rast.sv
 	@! cmp -s rtl/coverage.sv $(FAULT_HALF_GROUPS)/raise/coverage.sv && ! cmp -s rtl/block_scan.sv $(FAULT_HALF_GROUPS)/pair/block_scan.sv && \
 	    ! cmp -s $(FAULT_HALF_GROUPS)/milos_rast.sv $(FAULT_HALF_GROUPS)/queue/milos_rast.sv || \

@@ -331,11 +331,13 @@ module milos_rast #(
     logic [23:0]        issue_clear_depth;
     logic [15:0]        issue_tile_number;
 
-    // At width 2 an entry can hold a single quad, and a group of halves is
-    // charged two entries before coverage has tested it. Nine entries keep
-    // four items queued whenever the credit holds the scanner back, which
-    // covers the four cycles until its next item reaches the depth test.
-    localparam int QUEUE_ENTRIES = (COVERAGE_WIDTH == 2) ? 9 : 6;
+    // An item is charged its entries before coverage has tested it, so a
+    // thin triangle can hold the scanner back with few quads queued. Nine
+    // entries at width 2 keep four items queued whenever the credit is
+    // short of a pair, which covers the four cycles until the scanner's next
+    // item reaches the depth test. Seven at width 4 are what the outline's
+    // utilization leaves room for.
+    localparam int QUEUE_ENTRIES = (COVERAGE_WIDTH == 2) ? 9 : 7;
 
     quad_queue #(
         .ENTRIES (QUEUE_ENTRIES)
