@@ -1004,12 +1004,13 @@ latency-search:
 	@echo "single: $$(grep -h worst $(LATENCY_SEARCH)/run_0_*.txt | sort -k2 -n | tail -1)"
 
 # Search on the RTL, built at both widths with the depth macro's model, for
-# the triangles of 8 to 24 quads and any box whose streams hold the fewest
-# quads in a window of 100 cycles: a stream of copies and a stream that
-# alternates with the fixed 8-quad triangle of the workload run. Every
-# climbed triangle must keep at least 95. It runs outside CI.
+# the pairs of triangles of 8 to 24 quads and any box whose streams hold the
+# fewest quads in a window of 100 cycles: copies of the first, the first
+# after the fixed 8-quad triangle of the workload run, and the first after
+# the second, each in turn. Every climbed pair must keep at least 95. It
+# runs outside CI.
 RATE_SEARCH := build/rate_search
-RATE_STARTS := 1500
+RATE_STARTS := 1000
 RATE_STEPS  := 300
 rate-search:
 	@rm -f $(RATE_SEARCH)/run_*.txt
@@ -1027,7 +1028,7 @@ rate-search:
 	    climbed=$$(cat $(RATE_SEARCH)/run_$${width}_*.txt | awk '/^climbed/ { n += $$2 } END { print n + 0 }'); \
 	    worst=$$(grep -h "^worst:" $(RATE_SEARCH)/run_$${width}_*.txt | sort -k3 -n | head -1); \
 	    misses=$$(cat $(RATE_SEARCH)/run_$${width}_*.txt | grep -c "^miss:"); \
-	    echo "rate-search: width $$width: $$climbed triangles climbed, $$misses below 95"; \
+	    echo "rate-search: width $$width: $$climbed pairs climbed, $$misses below 95"; \
 	    echo "rate-search: width $$width: $${worst:-no result}"; \
 	    test -n "$$worst" -a "$$climbed" -gt 0 -a "$$misses" -eq 0 || status=1; \
 	done; \

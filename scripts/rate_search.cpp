@@ -345,38 +345,45 @@ struct score {
     int lost;
 };
 
-// A stream of copies of the triangle and a stream in which it alternates
-// with the 8-quad filler. The worse window decides, then the idle cycles.
-static score evaluate(bench &b, const shape &s)
+// Streams of copies of the triangle, of the triangle after the 8-quad
+// filler and of the triangle after its partner, each in turn. The worst
+// window decides, then the idle cycles.
+static score evaluate(bench &b, const shape &s, const shape &partner)
 {
     score v = {};
     triangle t = shape_triangle(s);
-    if (!t.live)
+    triangle p = shape_triangle(partner);
+    if (!t.live || !p.live)
         return v;
     v.quads = covered_quads(t);
-    if (v.quads < 8 || v.quads > 24)
+    int partner_quads = covered_quads(p);
+    if (v.quads < 8 || v.quads > 24 || partner_quads < 8 || partner_quads > 24)
         return v;
 
-    std::vector<triangle> copies, mixed;
+    std::vector<triangle> streams[3];
     triangle f = filler();
-    int count = 200 / v.quads + 2;
-    for (int k = 0; k < count; k++)
-        copies.push_back(t);
+    for (int k = 0; k < 200 / v.quads + 2; k++)
+        streams[0].push_back(t);
     for (int k = 0; k < 200 / (v.quads + 8) + 2; k++) {
-        mixed.push_back(f);
-        mixed.push_back(t);
+        streams[1].push_back(f);
+        streams[1].push_back(t);
+    }
+    for (int k = 0; k < 200 / (v.quads + partner_quads) + 2; k++) {
+        streams[2].push_back(p);
+        streams[2].push_back(t);
     }
 
-    result first  = run_stream(b, copies);
-    result second = run_stream(b, mixed);
-    if (first.words != first.quads || second.words != second.quads) {
-        fprintf(stderr, "rate_search: %d and %d east words for %ld and %ld covered quads\n", first.words,
-                second.words, first.quads, second.quads);
-        exit(1);
-    }
     v.valid = 1;
-    v.worst = first.worst < second.worst ? first.worst : second.worst;
-    v.lost  = first.lost > second.lost ? first.lost : second.lost;
+    v.worst = RATE_WINDOW;
+    for (const std::vector<triangle> &stream : streams) {
+        result r = run_stream(b, stream);
+        if (r.words != r.quads) {
+            fprintf(stderr, "rate_search: %d east words for %ld covered quads\n", r.words, r.quads);
+            exit(1);
+        }
+        v.worst = r.worst < v.worst ? r.worst : v.worst;
+        v.lost  = r.lost > v.lost ? r.lost : v.lost;
+    }
     return v;
 }
 
@@ -434,26 +441,46 @@ static shape moved_shape(const shape &s, int step)
     return m;
 }
 
-static void print_shape(const char *label, const shape &s, const score &v)
+static void print_triangle(const char *label, const shape &s)
 {
     triangle t = shape_triangle(s);
-    printf("%s: window %d, %d idle cycles, %d quads, vertices (%lld,%lld) (%lld,%lld) (%lld,%lld) box x %d..%d y %d..%d",
-           label, v.worst, v.lost, v.quads, s.x[0], s.y[0], s.x[1], s.y[1], s.x[2], s.y[2], t.x_min, t.x_max,
-           t.y_min, t.y_max);
-    for (int i = 0; i < 3; i++)
-        printf(" a%d %lld b%d %lld c%d %lld", i, t.a[i], i, t.b[i], i, t.c[i]);
+    printf(" %s (%lld,%lld) (%lld,%lld) (%lld,%lld) box x %d..%d y %d..%d", label, s.x[0], s.y[0], s.x[1], s.y[1],
+           s.x[2], s.y[2], t.x_min, t.x_max, t.y_min, t.y_max);
+}
+
+static void print_case(const char *label, const shape &s, const shape &partner, const score &v)
+{
+    printf("%s: window %d, %d idle cycles, %d quads,", label, v.worst, v.lost, v.quads);
+    print_triangle("triangle", s);
+    print_triangle("after", partner);
     printf("\n");
 }
 
-// STARTS random slivers and free triangles of 8 to 24 quads with any box,
-// each climbed on the RTL by vertex and box moves that keep or worsen its worst
-// window. A fixed triangle, given as six vertex coordinates in 1/256 px and
-// its box (x_min, x_max, y_min, y_max in pixels), is measured alone.
+static shape read_shape(char **argv)
+{
+    shape s = {};
+    for (int i = 0; i < 3; i++) {
+        s.x[i] = atoll(argv[2 * i]);
+        s.y[i] = atoll(argv[2 * i + 1]);
+    }
+    s.given = 1;
+    for (int k = 0; k < 4; k++)
+        s.box[k] = atoi(argv[6 + k]);
+    return s;
+}
+
+// STARTS random pairs of slivers and free triangles of 8 to 24 quads with
+// any box, each climbed on the RTL by vertex and box moves of one of the two
+// that keep or worsen the worst window. A fixed triangle, given as six
+// vertex coordinates in 1/256 px and its box (x_min, x_max, y_min, y_max in
+// pixels), is measured alone, after a copy of itself, or after a second
+// triangle given the same way.
 int main(int argc, char **argv)
 {
     Verilated::commandArgs(argc, argv);
     if (argc < 4) {
-        fprintf(stderr, "usage: rate_search STARTS STEPS SEED, or rate_search 0 0 0 X0 Y0 X1 Y1 X2 Y2 XMIN XMAX YMIN YMAX\n");
+        fprintf(stderr, "usage: rate_search STARTS STEPS SEED, or rate_search 0 0 0 TRIANGLE [PARTNER],"
+                        " each X0 Y0 X1 Y1 X2 Y2 XMIN XMAX YMIN YMAX\n");
         return 2;
     }
     long starts = atol(argv[1]);
@@ -464,45 +491,45 @@ int main(int argc, char **argv)
     start(b);
 
     if (starts == 0) {
-        if (argc != 14) {
-            fprintf(stderr, "rate_search: a fixed triangle takes six coordinates and a box\n");
+        if (argc != 14 && argc != 24) {
+            fprintf(stderr, "rate_search: a fixed triangle takes six coordinates and a box, and so does its partner\n");
             return 2;
         }
-        shape s = {};
-        for (int i = 0; i < 3; i++) {
-            s.x[i] = atoll(argv[4 + 2 * i]);
-            s.y[i] = atoll(argv[5 + 2 * i]);
-        }
-        s.given = 1;
-        for (int k = 0; k < 4; k++)
-            s.box[k] = atoi(argv[10 + k]);
-        score v = evaluate(b, s);
+        shape s = read_shape(argv + 4);
+        shape partner = argc == 24 ? read_shape(argv + 14) : s;
+        score v = evaluate(b, s, partner);
         if (!v.valid) {
-            fprintf(stderr, "rate_search: the fixed triangle covers %d quads, not 8 to 24\n", v.quads);
+            fprintf(stderr, "rate_search: a fixed triangle covers fewer than 8 or more than 24 quads\n");
             return 1;
         }
-        print_shape("fixed", s, v);
+        print_case("fixed", s, partner, v);
         return 0;
     }
 
     long  histogram[RATE_WINDOW + 1] = {0};
     long  climbed = 0;
-    shape worst_shape = {};
+    shape worst_shape = {}, worst_partner = {};
     score worst = {};
 
     for (long n = 0; n < starts; n++) {
-        shape s;
+        shape s, partner;
         score v;
         do {
             s = random_shape();
-            v = evaluate(b, s);
+            partner = random_shape();
+            v = evaluate(b, s, partner);
         } while (!v.valid);
         climbed++;
         for (int step = 0; step < steps; step++) {
-            shape m = moved_shape(s, step);
-            score w = evaluate(b, m);
+            shape m = s, q = partner;
+            if (rand() % 2)
+                m = moved_shape(s, step);
+            else
+                q = moved_shape(partner, step);
+            score w = evaluate(b, m, q);
             if (worse(w, v)) {
                 s = m;
+                partner = q;
                 v = w;
             }
         }
@@ -510,17 +537,18 @@ int main(int argc, char **argv)
         if (worse(v, worst)) {
             worst = v;
             worst_shape = s;
+            worst_partner = partner;
         }
         if (v.worst < RATE_LIMIT)
-            print_shape("miss", s, v);
+            print_case("miss", s, partner, v);
         fflush(stdout);
     }
 
     for (int k = 0; k <= RATE_WINDOW; k++)
         if (histogram[k])
-            printf("worst window %3d  triangles %ld\n", k, histogram[k]);
-    printf("climbed %ld triangles of 8 to 24 quads, %ld cycles\n", climbed, b.cycle);
-    print_shape("worst", worst_shape, worst);
+            printf("worst window %3d  pairs %ld\n", k, histogram[k]);
+    printf("climbed %ld pairs of triangles of 8 to 24 quads, %ld cycles\n", climbed, b.cycle);
+    print_case("worst", worst_shape, worst_partner, worst);
     delete b.top;
     return 0;
 }
