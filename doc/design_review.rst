@@ -729,3 +729,59 @@ did not run synthesis, equivalence, timing or the rate search.
      - The group checker fails a run when an item's pair flag differs from
        whether its halves reach the next block.
      - ``make bench-width-2`` (CI), ``make fault-half-groups``
+
+10. Review of the queue credit
+==============================
+
+The queue of nine entries at ``COVERAGE_WIDTH`` = 2 and the throughput
+derivation of the Milos-RAST block specification, section 9.8, were
+reviewed by a reviewer without part in them, against the RTL, the
+specification and the interface specification, with the rate search's
+builds and a harness of the reviewer's own that counts the issues at D0.
+The reviewer confirmed that a credit short of a pair leaves at least
+N - 5 entries queued (1,472 holds measured at width 2, none with fewer than
+four, 194 with exactly four) and that the next-but-one triangle's first
+quad reaches D0 five cycles after the last quad of a freed context. Searches
+of copies, of mixes with the 8-quad triangle, of pairs, of idle cycles
+inside one triangle and of latency found no window below 97 at width 2 and
+no triangle of 8 to 24 quads with five scanner cycles ahead of its first
+covered region. At width 4, with six entries, the reviewer found streams
+of two alternating triangles that miss the rule (finding R54), which the
+rate search could not reach (finding R55).
+
+.. list-table:: Findings of the review of the queue credit
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R54
+     - At width 4 the stream Y X Y X of Y = (3414, 113) (-6344, 7435)
+       (-6590, 8568) with the box x 3..14, y 0..12 (9 quads) and X = (1630,
+       3660) (7201, 3833) (5240, 3073) with the box x 1..14, y 0..15 (8
+       quads) holds 88 quads in its worst window of 100 cycles, and a pair
+       with the vertices' own boxes 94. The six-entry credit holds Y's scan
+       for 7 of 12 cycles with two to five entries of one or two quads
+       queued, so X, whose first covered block comes four scanner cycles
+       late, starts late and the depth test idles two cycles in each pair.
+       Each triangle alone gives 100.
+     - high
+     - The queue has seven entries at width 4, as many as the outline's
+       starting utilization leaves room for (0.552 against 0.540 +- 0.015),
+       and both streams give 100. A hold at width 4 still leaves only two
+       entries queued, so the rule there rests on the search.
+     - the window streams ``workload_windows_pair_grown`` and
+       ``workload_windows_pair_own`` (bench, CI)
+   * - R55
+     - The rate search scored a triangle only on its copies and after the
+       8-quad triangle of the workload run, so it could not reach R54. It
+       also runs ALWAYS without depth writes, so no block is rejected and a
+       pair split by a rejected block is never measured.
+     - medium
+     - The search climbs pairs of triangles and scores the first after the
+       second as well. Block rejection stays outside the search, and the
+       specification says so.
+     - ``make rate-search``

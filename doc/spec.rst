@@ -85,7 +85,7 @@ The units are listed below from west to east. Each is one module under
      - 21,718
      - 21,403
    * - ``quad_queue``
-     - six block entries (nine at ``COVERAGE_WIDTH`` = 2) between coverage
+     - seven block entries (nine at ``COVERAGE_WIDTH`` = 2) between coverage
        (up to eight quads per cycle) and the depth test (one quad per
        cycle), bypassed when empty
      - 4,671
@@ -200,8 +200,8 @@ row without a surviving half takes one cycle.
 
 The queue's credit toward the scanner is a registered count. In every cycle
 it is taken from the queue entries of the next cycle and the items that will
-be in CV1 and CV2 in the next cycle, and a pair counts two. The queue has six
-entries, and nine at ``COVERAGE_WIDTH`` = 2 (section 9.8). The scanner may
+be in CV1 and CV2 in the next cycle, and a pair counts two. The queue has
+seven entries, and nine at ``COVERAGE_WIDTH`` = 2 (section 9.8). The scanner may
 issue one block while the count is below the number of entries and a pair
 while it is below one less.
 An item in CV2 that covers nothing is not written to the queue, so it drops
@@ -940,6 +940,11 @@ is rounded up to a pair of rows (0.54 um). This gives the die of
 194.400 x 97.200 um and the core of 192.240 x 95.040 um (352 rows of 3,560
 sites, 18,270.5 um2), which the cells and macros fill to 53.7%.
 
+The floorplan check holds the starting utilization of every synthesis,
+cells and macros over the core, to 54% within 1.5%. Synthesis for the grade
+puts the current RTL at 55.2% (10,083 um2), with the queue's 749 um2 for
+seven entries. An eighth entry, about 100 um2, would take it past 55.5%.
+
 The depth section is set by its macro columns, 3 x 22.36 = 67.1 um wide, and
 holds 2,239.9 um2 of synthesized cells (``depth_interp``, ``depth_test`` and
 ``hiz``) besides the macros, so it fills 57.2% of its 6,375.3 um2. The other
@@ -1287,49 +1292,60 @@ hold.
    ``COVERAGE_WIDTH`` = 2 an entry holds one block's halves, often a single
    quad of a thin triangle, so the queue has nine entries there and a hold
    leaves at least four items queued, which the group checker of the
-   width-2 bench asserts in every cycle. At width 4 a pair can be held with
-   one entry queued.
+   width-2 bench asserts in every cycle. At width 4 the queue has seven
+   entries, as many as the outline's starting utilization leaves room for
+   (section 9.2), and a pair can be held with two entries queued.
 3. The middle one of three triangles covers the gap between the other two.
    A context is free in the cycle after the last quad of its triangle has
    left D0, so the first quad of triangle n + 2 reaches D0 five cycles after
    the last quad of triangle n at the earliest, one cycle later for every
    scanner cycle that triangle n + 2 spends ahead of its first covered
    region. Triangle n + 1 must cover those cycles, which takes four quads
-   and one more for each such cycle.
+   and one more for each such cycle, and it must have been scanned by
+   then. A credit that holds the scan of triangle n + 1 delays the scan of
+   triangle n + 2 as well. With six entries at width 4 a triangle of 9
+   quads whose scan was held for 7 of 12 cycles left a gap of two cycles
+   before a triangle with four scanner cycles ahead of its first covered
+   block, in every pair of a stream that alternates the two (Milos-RAST
+   design review, section 10, R54).
 
 None of the three is proven for every shape and box. The rate search of the
 Makefile (``make rate-search``) therefore measures the rule on the RTL
 itself, built at each width with the macro's model, so that the scanner,
 coverage, the queue and its credit, the contexts and the depth test are all
-in it. It climbs from random slivers and free triangles of 8 to 24 quads,
-with boxes grown or cut on every side, to the triangle whose stream holds
-the fewest quads in a window of 100 cycles. Each triangle is scored on a
-stream of its copies and on a stream that alternates it with the 8-quad
-triangle of the workload run, which shows condition 3. The table below gives
-the search at commit 04eeab5, 1,500 climbs of 300 steps in each of four
-seeds per width (8.5 minutes at 8 threads).
+in it. It climbs from random pairs of slivers and free triangles of 8 to
+24 quads, with boxes grown or cut on every side, to the pair whose streams
+hold the fewest quads in a window of 100 cycles. Each pair is scored on
+copies of its first triangle, on the first triangle after the 8-quad
+triangle of the workload run, and on the first triangle after the second,
+each in turn, which shows condition 3. The search runs ALWAYS without depth
+writes, so no block is rejected and a pair of blocks split by a rejected
+block (section 9.7) is not in it. The table below gives the search at
+commit a6976a5, 1,000 climbs of 300 steps in each of four seeds per width
+(23 minutes at 4 threads).
 
 .. list-table:: Worst window of 100 cycles (rate search on the RTL)
    :header-rows: 1
 
    * - Width
-     - Triangles climbed
+     - Pairs climbed
      - Below 95
      - Worst window
    * - 2
-     - 6,000
+     - 4,000
      - 0
      - 99
    * - 4
-     - 6,000
+     - 4,000
      - 0
      - 99
 
-The worst windows found hold one idle cycle. In the worst triangle of each
-seed and width it falls one or two cycles after the first word of the
-stream of copies, before a queue has formed. Five more seeds per width
-found one triangle at width 2 whose first triangles lose two such cycles
-(98 in the window) and none below it. A search is no proof, so
+The worst windows found hold one idle cycle. In an earlier form of the
+search, which scored single triangles (04eeab5, with six entries at width
+4), the worst triangle of each
+seed and width lost that cycle one or two cycles after the first word of
+its stream of copies, before a queue had formed, and one triangle at width
+2 lost two such cycles (98). A search is no proof, so
 this document does not claim the rule for every shape at either width. The
 workload run keeps the window streams of the Milos-RAST top-level
 testbench, section 3, at both widths.
