@@ -106,16 +106,33 @@ The limits of release 1.6 (section 2.3) hold for release 1.7, except that
 the rule of the quad rate now rests on a search of the RTL at both widths,
 not on a model of the scanner alone, and is not proven for every shape and
 box at either width. At width 4 the credit can hold a pair with one entry
-queued, and no climbed triangle turned that into a window below 99. The
-width-2 latency run still fails on one flat needle at 17 cycles.
+queued. The review of the change (Milos-RAST design review, section 10)
+found that at width 4 release 1.7, like every earlier release, misses the
+rule on streams that alternate two triangles: 88 quads in the worst window
+of 100 cycles for the first pair of R54 and 94 for the second, where the
+rate search of release 1.7, which scored each triangle only on its copies
+and after the 8-quad triangle, found nothing below 99 (R55). The width-2
+latency run still fails on one flat needle at 17 cycles.
 
 1.4 Open items
 --------------
 
 The release is made: ``make signoff`` with the release bars passed on
-commit 03b82ae (run r28). No item of the sign-off is open, and
-``signoff/pending`` and ``tb/pending`` do not exist. Of the project's own
-fault targets, ``make fault-equivalence`` is a listed miss (section 4.3).
+commit 03b82ae (run r28). No item of its sign-off is open. Of the project's
+own fault targets, ``make fault-equivalence`` is a listed miss (section
+4.3).
+
+The mend of R54 follows release 1.7 on the main line and is not yet a
+release: since 52a8d70 the queue has seven entries at width 4, as many as
+the outline's starting utilization leaves room for, both alternating
+streams give 100 at both widths, and the rate search, which now climbs
+pairs of triangles (a6976a5), found no pair below 95 in 4,000 at each
+width (worst 99). The width-4 RTL changes, so this needs a new layout. Its
+record run r29 (``make signoff`` with ``--record`` in a clean clone of
+52a8d70) failed one item, the hold of ``scan_en`` at a spare flop's scan
+enable in ``shift`` at FF, -2.72 ps, because the flow repairs hold in
+``func`` alone, where ``scan_en`` is held low. The item stands in
+``signoff/pending``.
 
 2. Release 1.6
 ==============

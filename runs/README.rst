@@ -441,16 +441,26 @@ figure of a stage that the run did not reach.
      - 0
      - 0
      - 10,141 (sign-off count)
-   * - r28_width_two_queue, make signoff at 03b82ae
+   * - r28_release, make signoff at 03b82ae
      - 3e521de
      - as r27, with nine queue entries at width 2; final DEF equal to
-       r25's; SIGNOFF PASS, not released (R54)
+       r25's; SIGNOFF PASS, release 1.7
      - +16.1 (sign-off)
      - 0.0
      - +2.2 (FF, sign-off, ``shift``)
      - 0
      - 0
      - 10,141 (sign-off count)
+   * - r29_record_signoff, make signoff with --record at 52a8d70
+     - 52a8d70
+     - seven queue entries at width 4, new layout from an empty build;
+       SIGNOFF FAIL on one hold item in ``shift``
+     - +16.9 (sign-off)
+     - 0.0
+     - -2.7 (FF, sign-off, ``shift``)
+     - 0
+     - 0
+     - 10,262 (sign-off count)
    * - r02_back_half_timing, before
      - 80489c8
      - global placement
@@ -601,11 +611,16 @@ and the figures before and after.
      - ``make signoff`` from a clean clone with the release bars and the
        record of r25: up to three half blocks a cycle at width 2, the
        window streams of slivers and a wedge, the group checker; release 1.6
-   * - r28_width_two_queue.rst
+   * - r28_release.rst
      - ``make signoff`` from a clean clone with the release bars and the
        record of r25: nine queue entries at width 2, two more window
-       streams, the rate search on the RTL, the checker's credit rule; not
-       released after finding R54
+       streams, the rate search on the RTL, the checker's credit rule;
+       release 1.7
+   * - r29_record_signoff.rst
+     - seven queue entries at width 4 (finding R54): a new layout that
+       closes setup, fails the hold of ``scan_en`` at a spare flop's scan
+       enable in ``shift`` by 2.72 ps, since the flow repairs hold in
+       ``func`` alone; listed in ``signoff/pending``
    * - r02_back_half_timing.rst
      - one-compare maxima in the farthest-depth update, D1 sources chosen
        in D0, row writes formed in W

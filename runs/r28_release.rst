@@ -1,5 +1,5 @@
 =====================================================
-r28: sign-off of the width-2 queue
+r28: release 1.7
 =====================================================
 
 1. Run
@@ -10,8 +10,8 @@ an empty build folder and the default options, so the sign-off ran with
 the release bars and the record of run r25. Builds of other simulations
 shared the machine during the sign-off. The run took 41 minutes.
 
-Commit 03b82ae changes the quad queue at ``COVERAGE_WIDTH`` = 2 only. At
-that width release 1.6 charged every item in CV1 and CV2 one entry, or two when
+Release 1.7 changes the quad queue at ``COVERAGE_WIDTH`` = 2 only. At that
+width release 1.6 charged every item in CV1 and CV2 one entry, or two when
 its halves reach the next block, before coverage had tested it, and
 stepped the scanner only while that charge and the queue's entries stayed
 below six. On a triangle of 8 quads over four block rows, (4688, 3513),
@@ -36,7 +36,7 @@ a netlist byte for byte equal to release 1.6's (sha256 ed4a6e22...).
 
    * - Stream
      - Six entries (release 1.6)
-     - Nine entries (03b82ae)
+     - Nine entries (release 1.7)
    * - 60 copies of the triangle over four block rows
      - 88 (480 quads in 539 cycles)
      - 100 (480 in 480)
@@ -129,13 +129,12 @@ width 2 failed the workload run with the checker's message:
 4. Outcome
 ==========
 
-The sign-off passed, but the review of the queue credit that followed
+Commit 03b82ae is release 1.7. The review of the queue credit that followed
 (Milos-RAST design review, section 10) found at width 4 two streams of
 alternating triangles below the rule (R54), which this search could not
 reach because it scored each triangle only on its copies and after the
-8-quad triangle (R55). Commit 03b82ae was therefore not made a release.
-The queue has seven entries at width 4 since 52a8d70, with a new layout
-(run r29).
+8-quad triangle (R55). The queue has seven entries at width 4 since
+52a8d70, with a new layout (run r29).
 
 5. Not run
 ==========

@@ -32,7 +32,13 @@ own check, the bench at `COVERAGE_WIDTH` = 2 with its group checker, the
 read-back of the hand-off views and the setup gap pass. Release 1.7 keeps
 release 1.4's layout bit for bit (commit 1a91eb0, release run r24), as
 releases 1.5 and 1.6 did, and mends the quad rate at `COVERAGE_WIDTH` = 2
-where the queue credit held the scanner back. Release 1.3 (commit e67e67c, release run
+where the queue credit held the scanner back. The main line after release
+1.7 is **not signed off**: it mends finding R54 of the design review (at
+width 4 every release up to 1.7 misses the quad rate on streams that
+alternate two triangles) with seven queue entries at width 4 (52a8d70),
+which needs a new layout, and that layout's record run r29 failed one hold
+item of `scan_en` in `shift`, listed in `signoff/pending` (see the notes
+below). Release 1.3 (commit e67e67c, release run
 r20) is the block at the specified 1.125 GHz.
 The die is unchanged (194.400 x 97.200 um, core 192.240 x 95.040 um),
 at 54.7% starting utilization by the floorplan check of run r22, since
@@ -92,7 +98,7 @@ power and supply current, and the static drop at the macros.
 | West input / east output budgets | 355 ps / 445 ps | met, every port group +63.7 ps or more at SS in flat timing of the views (goal +5 ps) | 03b82ae, r28 (make setup-gap) |
 | Scan enable in shift | 4.0 ns input budget | met: +4,708.9 ps setup at SS, +3.4 ps hold at FF in flat timing of the views | 03b82ae, r28 (make views) |
 | First-quad latency | <= 16 cycles | 16 cycles worst; the run fails on any triangle over 16 | 03b82ae, r28 (bench test=latency, make latency-strict) |
-| Quad throughput, 8 to 24 quads per triangle | >= 95 in every 100 cycles | 100%; 100 in every window of 100 cycles of the seven window streams at width 4 and at width 2; the rate search on the RTL found no window below 99 in 6,000 climbed triangles at each width (a search, not a proof) | 03b82ae, r28 (bench test=workload, make bench-width-2); 04eeab5 (make rate-search) |
+| Quad throughput, 8 to 24 quads per triangle | >= 95 in every 100 cycles | 100%; 100 in every window of 100 cycles of the seven window streams at width 4 and at width 2; the rate search on the RTL found no window below 99 in 6,000 climbed triangles at each width (a search, not a proof); but at width 4 two streams of alternating triangles hold 88 and 94 (design review R54), mended on the main line with seven entries (100, and no pair below 95 in 4,000 climbed pairs at each width) | 03b82ae, r28 (bench test=workload, make bench-width-2); 04eeab5 (make rate-search); 52a8d70, r29 and a6976a5 for the mend |
 | Outline | 2:1, 54% starting utilization; die at most 18,895.7 um2 | 194.400 x 97.200 um die (18,895.7 um2), unchanged; 54.7% by the floorplan check | 03b82ae, r28 |
 | Cells (estimate 48,000, ceiling 96,000) | about 48,000 | 61,153 logic cells; 69,942 placed, of which 127 hold cells, 195 input delay cells and 620 spare cells (taps and fill excluded) | 03b82ae, r28 (make cell-kinds) |
 | SLVT share | <= 28% of cells | 5.4% (23.2% before the recovery) | 03b82ae, r28 (make vt-mix) |
@@ -128,15 +134,26 @@ cells 69,942 against 68,945, hold cells 127 against 192, SLVT 5.4% against
   width 4 is the only width that meets the requirements; `make
   bench-width-2` runs every other run at width 2.
 * The quad rate rests on a search, not a proof, at both widths. `make
-  rate-search` (at 04eeab5) runs the RTL itself, with the queue, its credit
-  and the two triangle contexts, on streams of climbed triangles of 8 to 24
-  quads with any box, and found no window of 100 cycles below 99 in 6,000
-  triangles at each width (specification, section 9.8). At width 2 the
-  group checker holds the queue to at least four items whenever the credit
-  is short of a pair; at width 4 the credit can hold a pair with one entry
-  queued. The width-2 array makes up to 96 sample tests a cycle, three
-  quarters of the 128 at width 4, so width 2 halves the region but not the
-  array's peak rate.
+  rate-search` runs the RTL itself, with the queue, its credit and the two
+  triangle contexts, on streams of climbed pairs of triangles of 8 to 24
+  quads with any box. On release 1.7 it scored single triangles only
+  (04eeab5) and found no window below 99, but the design review then found
+  two streams of alternating triangles at width 4 that hold 88 and 94
+  (R54). The main line gives the queue seven entries at width 4, as many as
+  the outline's starting utilization leaves room for; with them the search
+  of pairs (a6976a5) finds no pair below 95 in 4,000 at each width
+  (specification, section 9.8). At width 2 the group checker holds the
+  queue to at least four items whenever the credit is short of a pair; at
+  width 4 a hold leaves two. The width-2 array makes up to 96 sample tests
+  a cycle, three quarters of the 128 at width 4, so width 2 halves the
+  region but not the array's peak rate.
+* The main line's layout with seven entries (run r29, commit 52a8d70)
+  closes setup (+16.9 ps) and every physical check, but misses hold by 2.72
+  ps from `scan_en` to the scan enable of a spare flop near the port in
+  `shift` at FF. The flow repairs hold in `func` alone, where `scan_en` is
+  held low; the mend is a hold repair of the `scan_en` endpoints under the
+  `shift` constraints, followed by a record and a release run
+  ([runs/r29_record_signoff.rst](runs/r29_record_signoff.rst)).
 * `scan_en` is held low in `func` and timed in `shift`. The flow repairs
   hold in `func` only, so the paths from `scan_en` have no repair margin:
   the sign-off's worst, +2.2 ps at FF, is the scan enable of a spare flop
@@ -215,7 +232,7 @@ sign-off of the placed design. Other targets:
 | `make latency-strict` | the latency run with the queue-credit checker bound in |
 | `make bench-width-2` | the RTL's lint and every bench run but the latency run at `COVERAGE_WIDTH` = 2 |
 | `make fault-half-groups` | the width-2 bench's group checker on two faulty copies of the RTL, each of which must fail (outside CI) |
-| `make rate-search` | the search on the RTL at both widths for the triangles of 8 to 24 quads with the worst window of 100 cycles, behind the quad rate; fails below 95 (outside CI) |
+| `make rate-search` | the search on the RTL at both widths for the pairs of triangles of 8 to 24 quads with the worst window of 100 cycles, behind the quad rate; fails below 95 (outside CI) |
 | `make scan-enable` | `scan_en` timed in `shift` at SS and FF on the placed design |
 | `make cell-kinds` | the final cells by the step that made them, and the hold cells on scan links |
 | `make hold-causes`, `make hold-drift` | the functional hold cells by path group and cause, and the fall of hold slack from the repair stages to the routed database against the hold margin |
